@@ -1,0 +1,784 @@
+==================
+Crevasse-ACU plan
+==================
+
+Crevasse-ACU is the target-side atomic combining unit of a 400 Gb/s NIC, built
+in ASAP7 with CORE_CLK at 850 MHz (1176 ps) at SS, 0.63 V, 100 C. Fetch-add,
+AND, OR and unsigned min requests arrive at one per cycle on a 160-bit stream.
+Each request is hashed by address onto one of eight identical slices. A slice
+merges requests to one address into one entry of a 4-way, 32-set combining
+buffer, sends one update per entry to memory over its own channel, and
+rebuilds every requester's fetched value from the returned old value with an
+exclusive prefix scan. The top collects the responses onto one 104-bit stream
+and holds the registers behind a request and acknowledge port.
+
+The formats, the hash, the protocols and the outcomes at the ports are
+specified in *Crevasse-ACU at its ports*. This plan gives the structure
+behind them, the physical plan, and the derivation of its sizes.
+
+Levels and parameters
+=====================
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 26 14 14 12 8 10
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+     - Routed to
+   * - slice, hardened
+     - ``acu_slice``
+     - ``u_slice0`` .. ``u_slice7``
+     - 26,000 each
+     - 7
+     - M6
+   * - top
+     - ``acu``
+     - 1
+     - 16,000 own
+     - 5
+     - M7
+
+The cell counts are estimates until the first synthesis. The eight slice
+instances are written out one by one in the top, without a generate loop, so
+that their physical names stay plain. One hardened layout serves all eight.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 34 14 38
+
+   * - Clock
+     - Ports
+     - Period (func)
+     - Domain
+   * - CORE_CLK
+     - ``core_clk`` (top and slice)
+     - 1176 ps
+     - all datapaths, SRAMs and the register file
+   * - MEM_CLK
+     - ``mem0_clk`` .. ``mem7_clk`` at the top, ``mem_clk`` at the slice
+     - 1000 ps
+     - memory side of each channel
+   * - REG_CLK
+     - ``reg_clk`` (top only)
+     - 5000 ps
+     - register port interface
+
+The eight memory clock pins carry one clock, MEM_CLK, delivered in phase by
+the memory fabric. The three clocks are asynchronous to one another. The modes
+are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case analysis
+and all three clocks run at 10 ns.
+
+``COMBINE_DEGREE`` is the number of records per entry, a parameter of
+``acu_slice`` with default 4 and legal values 2 to 4. It is never overridden
+at the instance.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 7 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Edge (own frame)
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     - south, west end
+     - CORE_CLK
+   * - ``mem_clk``
+     - in
+     - 1
+     - north
+     - MEM_CLK
+   * - ``core_rst_n``, ``mem_rst_n``
+     - in
+     - 1
+     - south
+     - raw reset pins, synchronized inside
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     - north
+     - chains 0 and 1 on CORE_CLK, chain 2 on MEM_CLK
+   * - ``in_valid``, ``in_data``
+     - in
+     - 1, 158
+     - south
+     - request link from the distribution register
+   * - ``in_credit``
+     - out
+     - 1
+     - south
+     - one pulse per free input queue slot, 6 in all
+   * - ``in_up``
+     - in
+     - 1
+     - south
+     - the top's core side is out of reset
+   * - ``out_valid``, ``out_data``
+     - out
+     - 1, 104
+     - north
+     - response link, format of ``rsp_data``
+   * - ``out_credit``
+     - in
+     - 1
+     - north
+     - pulse from the top's 2-entry skid buffer
+   * - ``out_up``
+     - out
+     - 1
+     - north
+     - the slice's core side is out of reset
+   * - ``mem_req_valid``, ``mem_req_data``, ``mem_req_credit``, ``mem_req_up``
+     - out, out, in, out
+     - 1, 128, 1, 1
+     - north
+     - update link of the memory channel
+   * - ``mem_rsp_valid``, ``mem_rsp_data``, ``mem_rsp_credit``, ``mem_rsp_up``
+     - in, in, out, in
+     - 1, 72, 1, 1
+     - north
+     - response link of the memory channel
+   * - ``cfg_combine_enable``
+     - in
+     - 1
+     - south
+     - quasi-static, from the register file
+   * - ``cfg_timeout``
+     - in
+     - 8
+     - south
+     - quasi-static, 1 to 255
+   * - ``slice_index``
+     - in
+     - 3
+     - south
+     - tied off for each instance at the top
+   * - ``stat_open``, ``stat_merge``, ``stat_update``, ``stat_timeout``
+     - out
+     - 1
+     - north
+     - one-cycle CORE_CLK event pulses
+   * - ``stat_busy``
+     - out
+     - 1
+     - north
+     - level, the registered clock gate enable
+
+The slice request ``in_data`` is the request without its reserved bits, with
+the set in bits 157:153 above it. Every slice output comes from a flop, and
+every slice input is registered at or near the slice boundary, except the
+``cfg_*`` inputs and ``slice_index``, which are quasi-static. The slice needs
+its own index to rebuild the low address byte of an update, and one layout
+serves all eight instances, so the index is an input and not a parameter.
+
+Top datapath
+============
+
+#. The ingress register takes the request with a skid buffer behind it, so
+   that ``req_ready`` comes from a flop.
+#. The hash selects the slice and set. The request buffer, three two-port
+   128x64 SRAMs side by side (158 of 192 bits used), runs as eight queues of
+   16 rows, one for each slice. Each cycle at most one request enters the
+   distribution register. A queued head whose slice has a credit has
+   priority: an arriving request bypasses its queue only when that queue is
+   empty, no queued head can issue in the cycle and no queue read is in
+   progress. Otherwise it is written to its queue. Heads issue round-robin
+   over the queues whose slice has a credit, so a slice that waits for a free
+   way holds back only its own traffic. ``req_ready`` falls only when the
+   queue of the request in the ingress register cannot take it.
+#. The distribution register drives one 158-bit bus with a one-hot valid east
+   along the center channel, shared by all eight slices. The top holds 6
+   credits for each slice.
+#. The response collector ends each slice's response link in a two-entry
+   skid buffer. A round-robin arbiter moves one response per cycle into the
+   response FIFO (128 rows of 104 bits in two 128x64 SRAMs, bypassed when
+   empty) and on to the egress register. A credit returns to the slice when
+   its response leaves the skid buffer.
+#. The register block registers the port on REG_CLK and passes each access to
+   the core-domain register file by a four-phase request and acknowledge
+   through two-flop synchronizers, with address and data held stable. The
+   register file drives ``cfg_combine_enable`` and ``cfg_timeout`` to every
+   slice and counts the slice events and the requests issued to each slice.
+
+Order for one address is kept through the top, because an address maps to one
+slice and each queue is a FIFO.
+
+Links between top and slices
+----------------------------
+
+Both links of each slice follow the credit rule of *Crevasse-ACU at its
+ports*, section Credit links and up levels. The top drives ``in_up`` (one
+level for all slices) and each slice drives ``out_up``, both from flops that
+rise once the driving side's core logic is out of reset. The slice input queue
+grants 6 credits and the top's skid buffer 2. Because a credit is counted only
+while both levels are high, no request or response reaches logic that is in
+reset, and the order in which top and slices leave reset is free.
+
+Slice pipeline
+==============
+
+Latency is counted in CORE_CLK edges. Edge 0 is the edge at which
+``req_valid`` and ``req_ready`` are both high and the ingress register loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Edge
+     - Register or memory loaded
+     - Work in the cycle before it
+   * - 0
+     - ingress register
+     - port
+   * - 1
+     - distribution register
+     - hash, queue bypass, credit check
+   * - 2
+     - slice input register (6-entry queue, ungated clock)
+     - 600 um of buffered bus
+   * - 3
+     - tag SRAMs latch the set
+     - set address from the input register
+   * - 4
+     - tag write, decision register
+     - four compares on tag, opcode and state OPEN, victim choice, forwarding
+   * - 5
+     - operand SRAM latches the entry, record written to its bank
+     - entry address
+   * - 6
+     - combined operand written
+     - operand read-modify-write with same-entry forwarding
+
+The uncontended path from acceptance to merge is six cycles against the
+specification's limit of seven, from an idle slice as well, because the clock
+gate opens from the ungated input register in time for edge 3. No repeater
+stage is planned on the distribution bus. One would make the path seven
+cycles, which is the limit.
+
+Lookup and combine
+------------------
+
+The tag lookup and the combine are each a one-cycle loop, so that
+back-to-back requests to one set, or to one entry, are handled at one per
+cycle. The lookup reads the four tag rows of the set, compares tag, opcode and
+state OPEN in every way, chooses the way, and writes the row back in the next
+cycle. A request in the following cycle that reads the same set takes the row
+being written from the decision register instead of the SRAM, since a read
+during a write of the same row returns the old row. The combine reads the
+entry's combined operand, applies the operation and writes it back, and
+likewise forwards the value being written to a request of the same entry in
+the next cycle.
+
+A miss takes a FREE way. If no way is FREE, the oldest OPEN way of the set is
+closed as victim and the request waits at the head of the input queue until a
+way is freed. A request whose address matches an OPEN entry with another
+opcode closes that entry and opens a new one. An entry that holds
+``COMBINE_DEGREE`` records is never matched. The ages and the entry states
+(FREE, OPEN, WAIT) of all 128 entries are also kept in flops, for the
+timeouts, the victim choice and the channel-down sweep.
+
+Closes
+------
+
+An entry closes when it holds ``COMBINE_DEGREE`` records, when its age reaches
+``cfg_timeout``, when it is chosen as victim, when a request with another
+opcode matches it, or at once when ``cfg_combine_enable`` is 0. Every close
+passes down the lookup pipeline as an operation of its own. A close for a full
+entry travels with the request that fills it, and a mismatch close with the
+request that causes it. A close for a timeout or a victim takes an empty input
+slot, which a stalled input always leaves, so closes cannot starve. The close
+takes the entry out of OPEN at its lookup, so that no later request merges
+into it, and it reads the combined operand in the operand stage with
+same-entry forwarding, so that it carries every earlier merge. It then pushes
+the update into the update FIFO, or, while ``chan_down`` is high, marks the
+entry to complete with error responses.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 26 42
+
+   * - Memory
+     - Count
+     - Use
+     - Row
+   * - fakeregfile_32x46 (two-port)
+     - 4
+     - one per way, 32 sets
+     - address tag 40, opcode 2, record count 2, state 2
+   * - fakeregfile_128x64 (two-port)
+     - 1
+     - combined operand, one row per entry
+     - operand 64
+   * - fakeram_256x128 (single-port)
+     - 2
+     - records
+     - operand 64, request tag 15, source 24, 25 unused
+
+The entry number is ``e = way * 32 + set``. Record ``i`` of entry ``e`` is in
+bank ``i % 2`` at row ``2e + i / 2``. Each request writes one record and each
+response reads one, so a bank sees two accesses per request. Merges write with
+priority, and the scan reads the other bank.
+
+Scan and output queue
+---------------------
+
+A memory response pops from the response FIFO and moves its entry, which must
+be in WAIT, to the scan. The scan reads the records in arrival order, two per
+cycle when both banks are free, forms the exclusive prefix (the old value,
+then ``old op operand0``, and so on), and writes up to four responses into a
+four-entry output queue in arrival order. The entry returns to FREE when its
+last response is in the output queue. An error response from memory, or an
+entry marked to complete with errors, gives every requester an error response
+with value 0. The output queue drives the response link under the top's
+credits.
+
+Memory channel handling
+=======================
+
+The memory side of each slice (``acu_slice_mem``) runs on MEM_CLK and holds
+both asynchronous FIFOs, each 8 deep with Gray pointers through two-flop
+synchronizers. The update FIFO carries 121 bits (entry, opcode, word address,
+combined operand) from the core side. The memory side pops it only while it
+holds a request credit and sends the update on the channel with the rebuilt
+word address in place. Memory responses enter the response FIFO, and the
+memory side grants the fabric one response credit for each free slot.
+
+The memory side keeps a ``down`` state, reset value 1. It is set while the
+slice's memory reset is asserted, while its core reset (synchronized into
+MEM_CLK) is asserted, or while ``mem_rsp_up`` is low. While it is set,
+``mem_req_up`` is 0, the request credits are cleared, no update is sent,
+every update in the update FIFO is popped and discarded, every arriving
+response is dropped and no response credit is granted.
+
+``down`` is synchronized into CORE_CLK as ``chan_down`` (reset value 1, on
+the ungated clock). The core side answers with the level ``chan_ack`` once it
+will push no further update, every entry in WAIT has been marked to complete
+with error responses, and every response already in the response FIFO has
+been popped and dropped. While ``chan_down`` is high, every entry that closes
+completes with error responses instead of pushing an update, and every popped
+response is dropped. ``chan_ack`` falls after ``chan_down`` falls.
+
+``down`` clears when all its causes are gone, the synchronized ``chan_ack``
+is high, the update FIFO is empty as seen from MEM_CLK, and at least 16
+MEM_CLK cycles have passed since ``down`` was set. ``mem_req_up`` rises once
+the synchronized ``chan_ack`` has fallen again. A response is accepted only
+while ``down`` is clear, and a popped response whose entry is not in WAIT is
+dropped.
+
+This handshake is what makes an old response unable to complete a reused
+entry. The fabric discards its unanswered updates when the channel goes down,
+the slice drops every response that arrives or waits while it is down, and
+every WAIT entry is completed with errors before the channel can come up
+again.
+
+Resets
+======
+
+Each domain has an active-low reset pin. Every level synchronizes each reset
+it uses with two flops in the target domain, and every flop is reset
+synchronously, since the ASAP7 scan flops have no asynchronous reset. Each
+asynchronous FIFO is cleared from both sides while either the core or the
+memory reset of the slice is asserted, each synchronized into the side's own
+clock. The slice clock gate is held open while a core or memory reset of the
+slice is asserted or clearing, so that gated flops see the edges that their
+synchronous reset needs.
+
+The minimum lengths are 20 ns for ``core_rst_n`` and ``mem_rst_n`` and 40 ns
+for ``reg_rst_n``, with the functional clocks running. The core reset must
+cover the two-flop synchronizer (2 cycles), the opening of the clock gate
+through its registered enable (2 cycles), and the synchronization of the core
+reset into MEM_CLK that clears the memory side of the FIFOs (2 MEM_CLK
+cycles), about 6 cycles of each clock. 16 cycles of each clock, or 20 ns,
+leave more than twice that. The memory reset needs the same in the other
+direction, and 20 ns give 20 MEM_CLK and 17 CORE_CLK cycles. The register
+reset needs its synchronizer and one cycle to clear the port, 3 REG_CLK
+cycles, and 40 ns give 8. The effects of each reset alone, and what the ports
+show, are stated in *Crevasse-ACU at its ports*, section Resets and channel
+down.
+
+Scan and clock gating
+=====================
+
+The design has full scan with synchronous reset. Flops map to scan flops in
+synthesis, and chains are stitched by location after placement. A chain never
+mixes clocks. Each slice has two CORE_CLK chains and one MEM_CLK chain, and the
+top has two CORE_CLK chains and one REG_CLK chain and passes every slice chain
+straight to its own pins, which gives 27 chains. The clock gates are ICGx1
+cells behind the ``acu_clock_gate`` wrapper, with their test enable tied to
+``scan_en``.
+
+The MEM_CLK logic is ungated. The slice's CORE_CLK logic sits behind one clock
+gate at the slice's clock root, except the input queue, the link credit
+counters, the channel-down synchronizer and the busy logic, which are on the
+ungated clock. The gate enable is computed in the cycle before each edge that
+it passes, from the ungated input register and from busy flags that hold their
+value while the gate is closed. It is high while any of these holds:
+
+* a request in the input register or queue;
+* an entry OPEN or WAIT;
+* a valid in any lookup, operand, close, scan or update stage;
+* a response in the output queue, or a link credit not yet returned;
+* the memory side pending (its FIFOs not empty as seen from the core side, or
+  its channel handshake not idle);
+* a core or memory reset of the slice asserted or still clearing.
+
+The registered enable is the slice's ``stat_busy``. An entry is freed only
+when its last response is in the output queue, so the gate cannot close
+before that response is written.
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice outline is about 106 um wide and 127 um tall, 1.2 times taller than
+wide, at 52% utilization with scan flops, taps and SRAMs counted. This is the
+plan's first estimate, derived in the section on sizes below. The slice
+floorplan stage resets it from the cell area of the first synthesis by the
+same rule.
+
+The request link and ``core_clk`` enter on the south edge (``core_clk`` at its
+west end), and the memory channel and response link leave on the north edge,
+so data flows south to north. The two record SRAMs stand against the west
+and east edges, flush with the north edge, with their pins facing inward. They
+get no ring, since the outline leaves no room outside them, and M5 straps
+cross their M4 supply pins. The four tag SRAMs sit near the south edge beside
+the lookup logic, and the operand SRAM is at the center. The MEM_CLK logic
+sits at the north edge beside its pins. Signals use M2 to M6, and the supply
+pins are M6 straps.
+
+Top
+---
+
+The eight slices stand at the east in two rows of four, slices 0 to 3 in the
+north row and 4 to 7 in the south row, each row ordered west to east, with
+12 um channels between them. North-row slices are placed R0 and south-row
+slices MX, so every slice's north edge faces the nearer die edge, where its
+memory channel pins stand, and every south edge faces the center channel.
+Each die edge keeps a 25 um margin beside the slices for the four response
+links, the event lines, the busy levels and the scan wires on M4 and M6,
+since the slices use M6 and the top has only vertical M7 above them. The
+distribution bus, its valids, credits and up levels, the configuration
+signals, the resets, ``scan_en`` and the CORE_CLK trunk run in the center
+channel. The top's own logic, its five SRAMs, and all request, response,
+register, clock, reset and test pins are in the west region. The die is about
+632 um by 316 um, with a west region about 165 um wide.
+
+.. list-table:: Pin sides at the top
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Side
+   * - request, response, register port, ``reg_clk``, resets, scan
+     - west
+   * - ``core_clk``
+     - west, at the southwest corner
+   * - memory channels 0 to 3 with ``mem0_clk`` .. ``mem3_clk``
+     - north, each beside its slice
+   * - memory channels 4 to 7 with ``mem4_clk`` .. ``mem7_clk``
+     - south, each beside its slice
+
+Clocks and schedule
+===================
+
+CORE_CLK enters at the southwest corner. A trunk of LVT BUFx16f on M6 and M7
+with double width and spacing runs to the center channel and branches to the
+eight slice clock pins and to the west region. The slice's latency is
+measured by a clock tree run on the placed slice before the top is built, and
+every CORE_CLK sink, slice flops and SRAMs included, is balanced to the far
+slices' latency.
+
+.. list-table:: CORE_CLK insertion budget at SS
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Segment
+     - Estimate
+     - Basis
+   * - trunk, corner to the farthest slice pin, about 690 um
+     - 230 ps
+     - 30 ps per 100 um and the trunk buffers
+   * - slice tree, ICGx1 and three or four BUFx12f levels
+     - 180 to 280 ps
+     - slice clock tree run
+   * - farthest sinks
+     - 410 to 510 ps
+     -
+   * - limit
+     - 600 ps
+     - the specification's
+
+Skew stays under 100 ps outside scheduled groups. The port registers of the
+request, response and register ports are in the balanced tree, within 30 ps of
+the mean arrival. Scheduled offsets are planned for the tag SRAM clocks, the
+operand SRAM clock and the scan's prefix stage, once the first placed timing
+shows their paths. A late offset adds to the far slices' insertion, so the
+schedule uses early offsets where it can. Each offset is listed in the clock
+schedule with its reason and is met within 15 ps. The hold paths that the
+offsets create are repaired at FF, and hold buffers stay under 10% of the cell
+area at each level. MEM_CLK has a short local tree in each slice from the pin
+beside its channel, and REG_CLK a local tree in the west region.
+
+Power
+=====
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with rings around
+each SRAM except the record SRAMs. The top joins the slice M6 straps with M7
+straps. Static IR drops of the two levels add, so the specification's 3% per
+rail is shared out: 1% (6.3 mV) inside the slice and 2% (12.6 mV) at the top.
+
+.. list-table:: SRAM power taken for the IR analysis
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Memory
+     - Each
+     - Per slice
+     - Top
+     - Die
+   * - fakeram_256x128
+     - 2.4 mW
+     - 2 (4.8 mW)
+     -
+     - 38.4 mW
+   * - fakeregfile_128x64
+     - 1.6 mW
+     - 1 (1.6 mW)
+     - 5 (8.0 mW)
+     - 20.8 mW
+   * - fakeregfile_32x46
+     - 0.8 mW
+     - 4 (3.2 mW)
+     -
+     - 25.6 mW
+   * - total
+     -
+     - 9.6 mW
+     - 8.0 mW
+     - 84.8 mW
+
+Each slice thus draws about 15 mA for its SRAMs at 0.63 V. The cell power
+comes from the activity of the testbench's sustained workload.
+
+Timing budgets
+==============
+
+All budgets are at SS with 5% OCV and the specification's uncertainty (setup
+35 ps on CORE_CLK, 30 ps on MEM_CLK, 150 ps on REG_CLK, hold 8 ps). Port
+budgets count from the mean arrival of the port's clock at the port registers,
+since the NIC's clock spine is balanced to the block's insertion delay at
+integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Path
+     - Content
+     - Budget
+   * - tag lookup loop
+     - SRAM clock to data 218 ps, 240 ps with the 10% derate of a typical-only
+       view, forwarding mux, four 40-bit compares, victim choice, tag write
+       setup 50 ps
+     - about 600 ps of 1141 ps (estimate)
+   * - combine loop
+     - SRAM 240 ps derated, forwarding mux, 64-bit adder or unsigned min,
+       write setup
+     - about 650 ps of 1141 ps (estimate)
+   * - top to slice
+     - distribution register to slice input register, about 600 um of
+       buffered wire, with the latency spread between top and far slices
+     - one cycle
+   * - slice to top
+     - slice output flop to the top's skid buffer
+     - one cycle
+   * - request port
+     - 470 ps outside
+     - 1176 - 470 - 35 = 671 ps to the ingress flops
+   * - response port
+     - 530 ps outside
+     - 1176 - 530 - 35 = 611 ps from the egress flops
+   * - memory ports
+     - 500 ps outside at 1000 ps
+     - 1000 - 500 - 30 = 470 ps inside
+   * - register port
+     - 2.75 ns outside at 5 ns
+     - 5000 - 2750 - 150 = 2100 ps inside
+   * - clock crossings
+     - Gray pointers, synchronized levels, and held register-port address
+       and data
+     - one period of the receiving clock, bounded with clock latency ignored
+
+Figures that rest on the typical-only SRAM views are estimates: every SRAM
+path, the two loops above, and the SRAM share of the power.
+
+Sizes and margins
+=================
+
+Input queue
+  The top spends a slice credit when the distribution register loads (edge
+  1). The request reaches the slice input register at edge 2 and can leave
+  the queue at edge 3, when the slot frees and the credit pulse is registered.
+  The pulse reaches the top's credit counter at edge 4, and the top can issue
+  on it for edge 5. The loop is four cycles, five or six with a waiting
+  request or a registered credit path. Six slots sustain one request per
+  cycle into one slice over a loop of up to six cycles.
+
+Top skid buffer
+  A response sent at edge n is in the top's skid buffer at n+1, leaves it at
+  n+2 at the earliest, and its credit is usable by the slice for n+4. Two
+  credits over a four-cycle loop carry 0.5 response per cycle from one slice,
+  four times the average share of 1/8, and enough for one entry's four
+  responses to leave the output queue within eight cycles.
+
+Top queues
+  128 rows is the depth of one 128x64 SRAM, and three side by side hold a
+  158-bit request. Eight queues of 16 rows hold back a slice that waits for a
+  way without holding the others. Such a wait lasts about R = 68 CORE_CLK
+  cycles (the close-to-free time derived in *Crevasse-ACU at its ports*,
+  section Throughput), in which spread traffic brings 68 / 8, about 9
+  requests to the slice. Its 6 input slots and 16 queue rows take 22, so a
+  wait costs no port cycle while the backlog it leaves stays under the queue
+  depth.
+
+Response FIFO
+  128 rows is again one SRAM depth, and two side by side hold the 104-bit
+  response. It absorbs a 128-cycle stall of ``rsp_ready`` at one response per
+  cycle before the skid buffers, the output queues and then the request port
+  are held.
+
+Asynchronous FIFOs
+  A pointer crosses in about three cycles of the receiving clock (its own
+  register and two synchronizer flops), so a slot is seen free again about
+  eight cycles after it was written. Eight slots keep either direction at one
+  transfer per cycle. The update FIFO also holds as many updates as the
+  fabric's eight credits, and the response FIFO backs the eight response
+  credits granted to the fabric.
+
+Records
+  128 entries of four records are 512 records, two banks of 256 rows, which is
+  the depth of the 256x128 SRAM. Alternating banks by ``i % 2`` lets the scan
+  read two records of one entry per cycle and lets a merge write one bank
+  while the scan reads the other. Row ``2e + i / 2`` keeps the records of an
+  entry in two adjacent rows of each bank. With ``COMBINE_DEGREE`` 2 the odd
+  rows stay unused.
+
+Stream and channel widths
+  Request 160 = 7 reserved + 2 opcode + 24 source + 15 tag + 48 address + 64
+  operand. Slice request 158 = 5 set + the 153 bits that follow the reserved
+  field. Response 104 = 1 + 24 + 15 + 64. Update 128 = 7 reserved + 7 entry +
+  2 opcode + 48 address + 64 operand. Memory response 72 = 1 + 7 + 64. Tag row
+  46 = 40 + 2 + 2 + 2. Record 103 of 128 bits.
+
+Update rate
+  The fabric grants at most 8 credits and answers after 64 MEM_CLK cycles, so
+  with about 3 cycles of credit return one channel carries 8 / 67 = 0.119
+  update per ns. A slice at 1/8 request per CORE_CLK cycle receives 0.106
+  request per ns, so even with no combining the channels run at about 89%.
+
+Slice outline
+  The SRAMs take 3,499 um² (four 6.08 x 16.80 um, one 8.36 x 33.60 um and two
+  16.72 x 84.00 um, from their LEF outlines). 26,000 cells at about
+  0.135 um² each, scan flops and taps counted, add about 3,500 um² (an
+  estimate). At 52% utilization the area is 7,000 / 0.52 = 13,460 um², and at
+  1.2 times taller than wide the outline is sqrt(13,460 / 1.2) = 106 um wide
+  and 127 um tall. The record SRAMs, 84 um tall, fit flush with the north
+  edge, and the two take 33 um of the width.
+
+Floorplan channels
+  The center channel is 12 um wide, 250 M4 and 187 M6 tracks (48 nm and
+  64 nm pitch). It carries the 158-bit bus, 8 valids, 8 credits, the up
+  levels, 9 configuration bits, the two resets and ``scan_en``, about 195
+  wires, which is 45% of its tracks. The trunk's double width and spacing and
+  the repeaters' pin access bring it to about 60%. Each 25 um margin has 520
+  M4 and 390 M6 tracks. At its west end it carries four response links of
+  107 wires, 20 event and busy lines and 24 scan wires, 472 in all, about 52%.
+
+Die
+  The height is two slices, the center channel and two margins:
+  2 x 127 + 12 + 2 x 25 = 316 um. The top is a 2:1 rectangle, so the width is
+  632 um. The slices and their three 12 um channels take 4 x 106 + 3 x 12 =
+  460 um, which leaves 172 um for the west region (about 165 um) and the east
+  edge margin. The west region holds the top's 16,000 cells (about 2,200 um²,
+  an estimate) and its five SRAMs (1,404 um²), so its width is set by the
+  slices and the aspect, not by its contents.
+
+Throughput
+  The single-address bound, four ways times ``COMBINE_DEGREE`` records per
+  entry lifetime, and the timeout range in which one request per cycle holds
+  are derived in *Crevasse-ACU at its ports*, section Throughput: about 0.22
+  request per cycle for one address at ``COMBINE_DEGREE`` 4 and a 64 MEM_CLK
+  round trip, and ``cfg_timeout`` from 1 to about 40 cycles under traffic that
+  never merges.
+
+Verification
+============
+
+Reference model
+  A transaction-level model in Python defines the results: for a stream of
+  requests and the fabric's answers, the value and error bit of every
+  response and the final memory image, following the rule of *Crevasse-ACU
+  at its ports*, section Outcome at the ports.
+
+Murphi models
+  The entry protocol with the memory channel is model-checked before its RTL
+  is written, at the smallest size at which requests collide. The message
+  model holds one set of two ways, two addresses and three requesters, with
+  the entry states, updates, responses, credits, the up levels and each
+  reset alone, and a message that a state does not expect is an error. The
+  pipeline model steps the lookup pipeline cycle by cycle, with the tag and
+  operand tables, the forwarding paths, and only the stalls and bypasses that
+  this plan states. Both check ownership, data, order and deadlock. They run
+  under ``make model`` with rumur, outside CI, and a model that runs past five
+  minutes is cut down, with what it leaves out stated below.
+
+Testbench
+  The self-checking top-level testbench is written from *Crevasse-ACU at its
+  ports* and instantiates ``acu`` as ``dut``, with a memory fabric model on
+  each channel that follows the fabric obligations and records what it
+  applied. It checks every response against the serial order that its
+  memory model applied, the address and entry of every update, the register
+  map, and that every request was answered. Its sustained workload offers
+  one request per cycle with ``rsp_ready`` at 1, a 64 MEM_CLK round trip and
+  half of the requests drawn from 16 hot addresses, and prints ``FIGURE
+  throughput_permille N`` (requests accepted per 1000 cycles in its window,
+  rounded down), with 1000 as the goal. Its other runs cover the review cases
+  listed in *Crevasse-ACU design review*, each reset alone and together in
+  mid-traffic at its minimum length, and an access in the first cycle after
+  each reset.
+
+Project scripts
+  The checks that sign-off does not make are the project's own: a scan shift
+  simulation through every chain, a four-state Icarus run in which no control
+  output is unknown after reset, flat timing across the hierarchy, CORE_CLK
+  insertion and skew, the clock schedule with its achieved offsets,
+  hold-buffer area per level, SLVT share, ingress-to-merge latency from a
+  running slice and from an idle, gated one, and the floorplan and scan
+  settings (utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers).
+
+Model checking results
+----------------------
+
+The results of the Murphi models, and what their writer had to decide, are
+recorded here once the models have run.
