@@ -1,0 +1,191 @@
+==========================
+Crevasse-ACU design review
+==========================
+
+Before design work started, the plan was checked against the requirements
+alone by working concrete cases through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Only faults that could be shown
+with a failing case were kept. Each was fixed in the plan before the RTL was
+written, and each fix is part of the specification.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. Entry e holds record A. Request B merges into e, and e times out (or
+       is chosen as victim) while B is between its operand read and its
+       write. A close that reads the operand row in the first free cycle gets
+       A alone, so memory never receives B's operand while B still gets a
+       fetched value.
+     - high, silent lost update
+     - Every close passes down the lookup pipeline as its own operation,
+       leaves OPEN at its lookup and reads the operand with same-entry
+       forwarding.
+     - Testbench runs with TIMEOUT 1, 2 and 3 under back-to-back merges, and
+       a victim close with a merge in flight. The pipeline model.
+   * - 2. One request to an idle slice. Its entry goes FREE when the scan
+       reads the last record, every idle term then holds, and the gate blocks
+       the edge that would write the response. The response waits for the
+       next request to the slice, forever if none comes.
+     - high, hang
+     - The gate enable includes every pipeline, close, scan and update stage
+       valid, and an entry is freed only when its last response is in the
+       output queue.
+     - A single request to an idle slice, and the check at the end of every
+       testbench run that each request was answered.
+   * - 3. Word 1 hashes to slice 1, set 0, tag 0. One layout serves all eight
+       slices and a parameter cannot differ, so the slice rebuilds the low
+       byte without its index and the update goes to word 0.
+     - high, wrong memory word
+     - Input ``slice_index[2:0]``, tied off for each instance at the top.
+     - The testbench's fabric model checks the address of every update
+       against the requests that it combines, with traffic on all eight
+       slices.
+   * - 4. With the gate enable registered from the queue, the first request
+       to an idle slice reaches its tag SRAMs one edge late and merges in
+       eight cycles. A reserved repeater stage on the bus adds another.
+     - medium, latency target
+     - Latency is counted in edges from the accepting edge, the gate opens
+       from the ungated input register in time for edge 3, and no repeater
+       stage is planned, which gives six cycles.
+     - The latency script, from a running slice and from an idle, gated one.
+   * - 5. Five addresses in one set (A, A ^ 0x0101, A ^ 0x0202, A ^ 0x0303,
+       A ^ 0x0404). The fifth waits about 60 cycles for a way, its slice's
+       credits run out, the next request for it blocks the single FIFO head,
+       and no slice receives anything. Models of the plan gave 800 to 985
+       requests accepted per 1000 cycles.
+     - high, throughput target
+     - The request buffer runs as eight queues of 16 rows in the same three
+       SRAMs, and any head whose slice has a credit is issued.
+     - A testbench run with those five addresses under spread traffic, and
+       the sustained workload's throughput figure.
+   * - 6. The credit is spent at edge 1, the slot frees at edge 3 at the
+       earliest and the credit is usable at edge 5. A waiting request or a
+       repeater stage makes the loop five or six cycles, and with four
+       credits one slice accepts 0.8 or 0.67 requests per cycle.
+     - medium, merge rate
+     - A 6-entry input queue with six credits.
+     - Back-to-back requests to one address at one per cycle, with
+       ``req_ready`` never low and one merge per cycle.
+   * - 7. The update FIFO pointers stand at 5 and the slice is gated. A memory
+       reset clears the MEM_CLK side to 0, but the core-side pointer needs a
+       gated edge to take its synchronous reset. After release the memory
+       side resends five old updates, and the response FIFO yields phantom
+       responses.
+     - high, repeated atomics and false responses
+     - The gate is held open while a core or memory reset of the slice is
+       asserted or clearing.
+     - Each reset alone on an idle, gated slice, followed by traffic, with a
+       check for duplicate updates and for responses that match no request.
+   * - 8. Entry e holds three records when a memory reset starts. The fourth
+       fills it, the rule that open entries stay open keeps it matchable, and
+       the fifth writes row 2e+2 of bank 0, which is record 0 of entry e+1,
+       while the 2-bit count wraps.
+     - high, misrouted and lost responses
+     - An entry with ``COMBINE_DEGREE`` records is never matched, and an
+       entry that closes while the memory side is down completes with error
+       responses.
+     - A memory reset with a hot address in traffic, and the message model.
+   * - 9. The plan took 130 ps for a slice tree. ICGx1 and three or four
+       BUFx12f levels at SS give 180 to 280 ps, and with the 320 ps trunk the
+       far slices reach 500 to 600 ps, up to 620 ps with stock wire settings.
+     - high, insertion target
+     - A trunk of LVT BUFx16f on double-width M6 and M7 (about 230 ps),
+       ``core_clk`` at the west end of the slice's south edge, the slice
+       latency measured by a clock tree run on the placed slice before the
+       top is built, and early offsets in preference to late ones.
+     - The slice clock tree run in the trial netlist, and the insertion
+       script at every level after the tree.
+   * - 10. The record SRAMs stand flush with the west, east and north edges,
+       so a 2 um ring and the tap halo fall outside the slice, into the top's
+       M6 margin.
+     - low
+     - No rings on the record SRAMs. M5 straps cross their M4 supply pins.
+     - The slice's power grid stage and the grid check of the slice's
+       sign-off run.
+
+Two observations changed the plan without being faults. The center channel
+was estimated at 81% of its M4 and M6 tracks, so the event lines and scan
+wires were moved to the margins beside the die edges, which leaves the center
+channel about 60% full. The ASAP7 behavioural model of fakeregfile_128x64 has
+one port where its LEF and Liberty have two, and the fakeregfile models OR the
+write data into the row, so the project simulates its own SRAM models behind
+the wrappers.
+
+Further cases
+=============
+
+The plan with these fixes was checked again in the same way, against the
+links between clock domains and levels, the queues of the top and the port
+budgets. Every case below held for the plan and was fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 26 26
+
+   * - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - A. Credits granted to a link end that is still in reset are lost. A
+       slice leaves reset first and grants its six input credits while the
+       top is still in reset, and the top, once out of reset, starts with
+       none and never sends to that slice. The same holds for the memory
+       channels when the fabric and the block leave reset apart.
+     - high, hang
+     - held, fixed
+     - Every link has an up level from each end. Credits are granted and
+       counted only while both are high, and both ends forget them when
+       either falls (*Crevasse-ACU at its ports*, section Credit links and up
+       levels).
+     - A testbench run that releases the fabric end 20 cycles after the
+       slice, and pulses ``mem_rst_n`` alone with the fabric running, then
+       checks that updates flow.
+   * - B. After a memory reset, an old response completes a reused entry.
+       Entry e sends an update and waits. The memory reset completes e with
+       errors and frees it, a new request reuses e, and the fabric's response
+       to the old update then arrives and completes the new entry with the
+       wrong old value.
+     - high, wrong fetched values
+     - held, fixed
+     - The fabric discards its unanswered updates when the channel goes
+       down, and the slice drops every response while its end is down and
+       completes every WAIT entry with errors before the channel comes up
+       again (*Crevasse-ACU at its ports*, section The block's end of a
+       channel).
+     - A testbench run with a long memory round trip and ``mem_rst_n`` alone
+       while updates are in flight, followed by reuse of the same entries.
+   * - C. Port budgets omit insertion delay. The plan did not say from which
+       clock arrival the port budgets count. Counted from the pin, the
+       egress flops at about 450 ps of insertion leave 611 - 450 = 161 ps of
+       the response port's budget for clock to output and the route to the
+       west edge.
+     - medium, port timing
+     - held, fixed
+     - Port budgets count from the mean clock arrival at the port registers,
+       which stand in the balanced tree within 30 ps of the mean, because the
+       NIC's clock spine is balanced to the block's insertion delay at
+       integration (this plan, section Timing budgets).
+     - Sign-off's timing and clocks checks after the clock tree.
+   * - D. Bypass starves a queued request. Slice 0's queue holds a request
+       while a stream to slices 1 to 7 arrives at one per cycle. If an
+       arriving request may bypass whenever its own queue is empty, every
+       cycle's issue slot goes to the stream and slice 0's head waits as long
+       as the stream lasts.
+     - medium, unbounded wait
+     - held, fixed
+     - A queued head whose slice has a credit has priority. An arriving
+       request bypasses only when its own queue is empty and no queued head
+       can issue (this plan, section Top datapath).
+     - A testbench run with slice 0's queue loaded and a stream to slices 1
+       to 7, with a bound on slice 0's wait.
