@@ -221,11 +221,11 @@ These figures are estimates until the signed-off run replaces them:
 
 * the cell counts (26,000 per slice, 16,000 in the top) and the slice outline
   of 106 um by 127 um, which the first synthesis resets, and with it the die
-  size;
+  size
 * every figure that rests on the SRAMs' timing and power views, which exist
-  at the typical corner only and are derated by 10% at the others;
+  at the typical corner only and are derated by 10% at the others
 * the CORE_CLK insertion delay of 410 to 510 ps and the clock schedule, until
-  the clock tree of the top is built;
+  the clock tree of the top is built
 * the single-address throughput bound and the range of the entry timeout in
   which one request per cycle holds, which the testbench measures only at
-  the reset timeout of 32 cycles.
+  the reset timeout of 32 cycles

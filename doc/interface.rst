@@ -11,8 +11,8 @@ that it would have fetched had the requests been applied one at a time in
 arrival order. A register port on its own clock sets the combining controls
 and reads status and event counters.
 
-This document states everything that can be seen at the ports of the top
-level ``acu``. The internal structure is described in the plan.
+Everything below is seen at the ports of the top level ``acu``. The
+structure behind the ports is described in *Crevasse-ACU plan*.
 
 Ports
 =====
@@ -635,6 +635,16 @@ Where requests meet
        memory and entries that close while the channel is down complete with
        error responses, value 0. Their updates were applied only if the fabric
        had already sent the response before the block dropped it.
+   * - Queued and arriving requests
+     - A request held in the top's queue for a slice that has a credit has
+       priority over arriving requests for other slices, and the queue heads
+       issue round-robin. Such a request leaves the top within 16 cycles,
+       whatever the traffic to other slices. A slice that waits for a way
+       holds back only the requests for itself.
+   * - Responses of different slices
+     - The slices' responses are taken round-robin, one per cycle, so a
+       slice with a response waiting is served within 8 cycles while the
+       response FIFO has room. Their order at the response port is free.
    * - Different entries and addresses
      - The order between entries, and between addresses, is free, at the
        memory channels and at the response port.

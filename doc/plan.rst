@@ -432,13 +432,13 @@ ungated clock. The gate enable is computed in the cycle before each edge that
 it passes, from the ungated input register and from busy flags that hold their
 value while the gate is closed. It is high while any of these holds:
 
-* a request in the input register or queue;
-* an entry OPEN or WAIT;
-* a valid in any lookup, operand, close, scan or update stage;
-* a response in the output queue, or a link credit not yet returned;
+* a request in the input register or queue
+* an entry OPEN or WAIT
+* a valid in any lookup, operand, close, scan or update stage
+* a response in the output queue, or a link credit not yet returned
 * the memory side pending (its FIFOs not empty as seen from the core side, or
-  its channel handshake not idle);
-* a core or memory reset of the slice asserted or still clearing.
+  its channel handshake not idle)
+* a core or memory reset of the slice asserted or still clearing
 
 The registered enable is the slice's ``stat_busy``. An entry is freed only
 when its last response is in the output queue, so the gate cannot close
