@@ -1,0 +1,301 @@
+from dataclasses import dataclass
+from enum import Enum
+
+FETCH_ADD = 0
+AND = 1
+OR = 2
+MIN = 3
+OPCODES = (FETCH_ADD, AND, OR, MIN)
+
+WORD_MASK = (1 << 64) - 1
+ADDRESS_BITS = 48
+SLICES = 8
+SETS = 32
+WAYS = 4
+COMBINE_DEGREE = 4
+
+
+@dataclass(frozen=True)
+class Request:
+    opcode: int
+    source: int
+    tag: int
+    address: int
+    operand: int
+
+
+@dataclass(frozen=True)
+class Update:
+    entry: int
+    opcode: int
+    address: int
+    operand: int
+
+
+@dataclass(frozen=True)
+class Response:
+    error: int
+    source: int
+    tag: int
+    value: int
+
+
+class Outcome(Enum):
+    APPLIED = "applied"
+    DROPPED = "dropped"
+    FAILED = "failed"
+
+
+class GroupingError(ValueError):
+    pass
+
+
+def _check(value, bits, name):
+    if not 0 <= value < (1 << bits):
+        raise ValueError(f"{name} {value:#x} does not fit in {bits} bits")
+    return value
+
+
+# address hash
+
+def hash_index(address):
+    _check(address, ADDRESS_BITS, "address")
+    index = 0
+    for shift in range(0, ADDRESS_BITS, 8):
+        index ^= (address >> shift) & 0xFF
+    return index
+
+
+def set_of(address):
+    return hash_index(address) >> 3
+
+
+def slice_of(address):
+    return hash_index(address) & 0x7
+
+
+def address_tag(address):
+    _check(address, ADDRESS_BITS, "address")
+    return address >> 8
+
+
+def low_byte(tag, set_index, slice_index):
+    _check(tag, 40, "address tag")
+    _check(set_index, 5, "set")
+    _check(slice_index, 3, "slice index")
+    byte = (set_index << 3) | slice_index
+    for shift in range(0, 40, 8):
+        byte ^= (tag >> shift) & 0xFF
+    return byte
+
+
+def rebuild_address(tag, set_index, slice_index):
+    return (tag << 8) | low_byte(tag, set_index, slice_index)
+
+
+def entry_index(way, set_index):
+    _check(way, 2, "way")
+    _check(set_index, 5, "set")
+    return way * SETS + set_index
+
+
+# operations
+
+def apply(opcode, value, operand):
+    if opcode == FETCH_ADD:
+        return (value + operand) & WORD_MASK
+    if opcode == AND:
+        return value & operand
+    if opcode == OR:
+        return value | operand
+    if opcode == MIN:
+        return min(value, operand)
+    raise ValueError(f"opcode {opcode} is not one of {OPCODES}")
+
+
+def combine(opcode, operands):
+    if not operands:
+        raise ValueError("an entry holds at least one record")
+    result = operands[0]
+    for operand in operands[1:]:
+        result = apply(opcode, result, operand)
+    return result
+
+
+def exclusive_prefix(opcode, old, operands):
+    values = []
+    value = old
+    for operand in operands:
+        values.append(value)
+        value = apply(opcode, value, operand)
+    return values
+
+
+def serial_values(initial, requests):
+    values = []
+    value = initial
+    for request in requests:
+        values.append(value)
+        value = apply(request.opcode, value, request.operand)
+    return values, value
+
+
+# words
+
+def request_word(request):
+    return (_check(request.opcode, 2, "opcode") << 151
+            | _check(request.source, 24, "source") << 127
+            | _check(request.tag, 15, "tag") << 112
+            | _check(request.address, 48, "address") << 64
+            | _check(request.operand, 64, "operand"))
+
+
+def decode_request(word):
+    _check(word, 160, "request word")
+    return Request(opcode=(word >> 151) & 0x3,
+                   source=(word >> 127) & 0xFFFFFF,
+                   tag=(word >> 112) & 0x7FFF,
+                   address=(word >> 64) & 0xFFFFFFFFFFFF,
+                   operand=word & WORD_MASK)
+
+
+def slice_request_word(request):
+    return set_of(request.address) << 153 | request_word(request)
+
+
+def update_word(update):
+    return (_check(update.entry, 7, "entry") << 114
+            | _check(update.opcode, 2, "opcode") << 112
+            | _check(update.address, 48, "address") << 64
+            | _check(update.operand, 64, "operand"))
+
+
+def decode_update(word):
+    _check(word, 128, "update word")
+    if word >> 121:
+        raise ValueError("reserved update bits 127:121 must be 0")
+    return Update(entry=(word >> 114) & 0x7F,
+                  opcode=(word >> 112) & 0x3,
+                  address=(word >> 64) & 0xFFFFFFFFFFFF,
+                  operand=word & WORD_MASK)
+
+
+def memory_response_word(error, entry, old):
+    return (_check(error, 1, "error") << 71
+            | _check(entry, 7, "entry") << 64
+            | _check(old, 64, "old value"))
+
+
+def response_word(response):
+    return (_check(response.error, 1, "error") << 103
+            | _check(response.source, 24, "source") << 79
+            | _check(response.tag, 15, "tag") << 64
+            | _check(response.value, 64, "value"))
+
+
+def decode_response(word):
+    _check(word, 104, "response word")
+    return Response(error=word >> 103,
+                    source=(word >> 79) & 0xFFFFFF,
+                    tag=(word >> 64) & 0x7FFF,
+                    value=word & WORD_MASK)
+
+
+# one entry
+
+def update_for(entry, records):
+    opcode = records[0].opcode
+    address = records[0].address
+    if any(r.opcode != opcode or r.address != address for r in records):
+        raise GroupingError("an entry holds records of one address and one opcode")
+    return Update(entry, opcode, address, combine(opcode, [r.operand for r in records]))
+
+
+def entry_responses(records, old):
+    values = exclusive_prefix(records[0].opcode, old, [r.operand for r in records])
+    return [Response(0, r.source, r.tag, v) for r, v in zip(records, values)]
+
+
+def error_responses(records):
+    return [Response(1, r.source, r.tag, 0) for r in records]
+
+
+# grouping
+
+def groupings(requests, updates, degree=COMBINE_DEGREE):
+    """Yield every split of the requests into runs, one run per update, that is legal."""
+    if not 2 <= degree <= 4:
+        raise ValueError("COMBINE_DEGREE is 2 to 4")
+
+    def fits(start, count, update):
+        run = requests[start:start + count]
+        return (all(r.opcode == update.opcode and r.address == update.address for r in run)
+                and combine(update.opcode, [r.operand for r in run]) == update.operand)
+
+    def split(start, index):
+        if index == len(updates):
+            if start == len(requests):
+                yield ()
+            return
+        for count in range(1, degree + 1):
+            if start + count > len(requests):
+                break
+            if fits(start, count, updates[index]):
+                for rest in split(start + count, index + 1):
+                    yield (count,) + rest
+
+    return split(0, 0)
+
+
+def check_grouping(requests, updates, degree=COMBINE_DEGREE):
+    for runs in groupings(requests, updates, degree):
+        return runs
+    raise GroupingError(f"{len(updates)} updates are no legal grouping of {len(requests)} requests")
+
+
+def is_legal_grouping(requests, updates, degree=COMBINE_DEGREE):
+    try:
+        check_grouping(requests, updates, degree)
+    except GroupingError:
+        return False
+    return True
+
+
+# transaction level
+
+def run(requests, updates, outcomes, memory=None, degree=COMBINE_DEGREE):
+    """Responses and final memory for requests in acceptance order.
+
+    updates are in the channel's issue order, with one Outcome each: APPLIED
+    (old value returned and used), DROPPED (applied by the fabric, response
+    dropped by the slice) or FAILED (never applied).
+    """
+    if len(updates) != len(outcomes):
+        raise ValueError("one outcome per update")
+    memory = dict(memory or {})
+
+    records = [None] * len(updates)
+    for address in dict.fromkeys(r.address for r in requests):
+        mine = [i for i, r in enumerate(requests) if r.address == address]
+        theirs = [k for k, u in enumerate(updates) if u.address == address]
+        runs = check_grouping([requests[i] for i in mine], [updates[k] for k in theirs], degree)
+        start = 0
+        for k, count in zip(theirs, runs):
+            records[k] = mine[start:start + count]
+            start += count
+    if None in records:
+        raise GroupingError("an update matches no accepted request")
+
+    responses = [None] * len(requests)
+    for k, (update, outcome) in enumerate(zip(updates, outcomes)):
+        entry = [requests[i] for i in records[k]]
+        old = memory.get(update.address, 0)
+        if outcome in (Outcome.APPLIED, Outcome.DROPPED):
+            memory[update.address] = apply(update.opcode, old, update.operand)
+        if outcome == Outcome.APPLIED:
+            answers = entry_responses(entry, old)
+        else:
+            answers = error_responses(entry)
+        for index, answer in zip(records[k], answers):
+            responses[index] = answer
+    return responses, memory

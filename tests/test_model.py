@@ -1,0 +1,202 @@
+import json
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import acu_model as model  # noqa: E402
+
+
+def load(name):
+    return json.loads((ROOT / "tests" / "cases" / name).read_text())
+
+
+def number(text):
+    return int(text, 0)
+
+
+HASH = load("model_hash.json")
+LOW_BYTE = load("model_low_byte.json")
+PREFIX = load("model_prefix.json")
+WORDS = load("model_words.json")
+GROUPING = load("model_grouping.json")
+RUNS = load("model_runs.json")
+
+
+def request_of(case):
+    return model.Request(case["opcode"], number(case["source"]), number(case["tag"]),
+                         number(case["address"]), number(case["operand"]))
+
+
+# hash
+
+@pytest.mark.parametrize("case", HASH["hash"], ids=lambda c: c["address"])
+def test_hash(case):
+    address = number(case["address"])
+    assert model.hash_index(address) == number(case["index"])
+    assert model.set_of(address) == case["set"]
+    assert model.slice_of(address) == case["slice"]
+    assert model.address_tag(address) == number(case["tag"])
+
+
+def test_one_set():
+    group = HASH["one_set"]
+    for text in group["addresses"]:
+        address = number(text)
+        assert (model.set_of(address), model.slice_of(address)) == (group["set"], group["slice"])
+
+
+@pytest.mark.parametrize("case", HASH["entry"], ids=lambda c: str(c["entry"]))
+def test_entry_index(case):
+    assert model.entry_index(case["way"], case["set"]) == case["entry"]
+
+
+@pytest.mark.parametrize("case", LOW_BYTE["low_byte"],
+                         ids=lambda c: f"{c['tag']}-{c['set']}-{c['slice']}")
+def test_low_byte(case):
+    tag = number(case["tag"])
+    byte = model.low_byte(tag, case["set"], case["slice"])
+    assert byte == number(case["low_byte"])
+
+    address = model.rebuild_address(tag, case["set"], case["slice"])
+    assert address == tag << 8 | byte
+    assert (model.set_of(address), model.slice_of(address)) == (case["set"], case["slice"])
+
+
+def test_low_byte_needs_slice_index():
+    assert model.rebuild_address(0, 0, 1) == 1
+    assert model.rebuild_address(0, 0, 0) == 0
+
+
+# operations
+
+@pytest.mark.parametrize("case", PREFIX["prefix"], ids=lambda c: c["name"])
+def test_prefix(case):
+    opcode = case["opcode"]
+    old = number(case["old"])
+    operands = [number(x) for x in case["operands"]]
+    assert model.exclusive_prefix(opcode, old, operands) == [number(x) for x in case["values"]]
+
+    combined = model.combine(opcode, operands)
+    assert combined == number(case["combined"])
+    assert model.apply(opcode, old, combined) == number(case["new"])
+
+    requests = [model.Request(opcode, 1, i, 0x10, x) for i, x in enumerate(operands)]
+    values, final = model.serial_values(old, requests)
+    assert values == [number(x) for x in case["values"]]
+    assert final == number(case["new"])
+
+
+# words
+
+@pytest.mark.parametrize("case", WORDS["request"], ids=lambda c: c["word"])
+def test_request_word(case):
+    request = request_of(case)
+    word = number(case["word"])
+    assert model.request_word(request) == word
+    assert model.decode_request(word) == request
+    assert model.decode_request(word | 0x7F << 153) == request
+
+    slice_word = model.slice_request_word(request)
+    assert slice_word >> 153 == case["set"]
+    assert slice_word & ((1 << 153) - 1) == word
+
+
+@pytest.mark.parametrize("case", WORDS["update"], ids=lambda c: c["word"])
+def test_update_word(case):
+    update = model.Update(case["entry"], case["opcode"], number(case["address"]), number(case["operand"]))
+    word = number(case["word"])
+    assert model.update_word(update) == word
+    assert model.decode_update(word) == update
+    with pytest.raises(ValueError):
+        model.decode_update(word | 1 << 121)
+
+
+@pytest.mark.parametrize("case", WORDS["memory_response"], ids=lambda c: c["word"])
+def test_memory_response_word(case):
+    word = model.memory_response_word(case["error"], case["entry"], number(case["old"]))
+    assert word == number(case["word"])
+
+
+@pytest.mark.parametrize("case", WORDS["response"], ids=lambda c: c["word"])
+def test_response_word(case):
+    response = model.Response(case["error"], number(case["source"]), number(case["tag"]),
+                              number(case["value"]))
+    word = number(case["word"])
+    assert model.response_word(response) == word
+    assert model.decode_response(word) == response
+
+
+def test_error_response():
+    case = WORDS["error_entry"]
+    records = [model.Request(model.FETCH_ADD, number(r["source"]), number(r["tag"]), 0x10,
+                             number(r["operand"])) for r in case["records"]]
+    responses = model.error_responses(records)
+    assert [model.response_word(r) for r in responses] == [number(w) for w in case["words"]]
+    assert all(r.error == 1 and r.value == 0 for r in responses)
+
+
+def test_field_ranges():
+    with pytest.raises(ValueError):
+        model.hash_index(1 << 48)
+    with pytest.raises(ValueError):
+        model.low_byte(0, 32, 0)
+    with pytest.raises(ValueError):
+        model.entry_index(4, 0)
+    with pytest.raises(ValueError):
+        model.apply(4, 0, 0)
+
+
+# grouping
+
+@pytest.mark.parametrize("case", GROUPING["grouping"], ids=lambda c: c["name"])
+def test_grouping(case):
+    address = number(GROUPING["address"])
+    requests = [model.Request(op, 1, i, address, number(x)) for i, (op, x) in enumerate(case["requests"])]
+    updates = [model.Update(2, op, address, number(x)) for op, x in case["updates"]]
+    expected = [tuple(runs) for runs in case["runs"]]
+    assert list(model.groupings(requests, updates, case["degree"])) == expected
+    assert model.is_legal_grouping(requests, updates, case["degree"]) == bool(expected)
+    if not expected:
+        with pytest.raises(model.GroupingError):
+            model.check_grouping(requests, updates, case["degree"])
+
+
+def test_update_of_an_entry():
+    records = [model.Request(model.MIN, 1, i, 0x10, x) for i, x in enumerate([9, 4, 4])]
+    assert model.update_for(34, records) == model.Update(34, model.MIN, 0x10, 4)
+    with pytest.raises(model.GroupingError):
+        model.update_for(34, records + [model.Request(model.OR, 1, 3, 0x10, 4)])
+
+
+# transaction level
+
+@pytest.mark.parametrize("case", RUNS["runs"], ids=lambda c: c["name"])
+def test_run(case):
+    requests = [request_of(r) for r in case["requests"]]
+    updates = [model.Update(u["entry"], u["opcode"], number(u["address"]), number(u["operand"]))
+               for u in case["updates"]]
+    outcomes = [model.Outcome(u["outcome"]) for u in case["updates"]]
+    memory = {number(a): number(v) for a, v in case["memory"].items()}
+
+    responses, final = model.run(requests, updates, outcomes, memory, case["degree"])
+    assert [(r.error, r.value) for r in responses] == [(e, number(v)) for e, v in case["responses"]]
+    assert [(r.source, r.tag) for r in responses] == [(q.source, q.tag) for q in requests]
+    assert final == {number(a): number(v) for a, v in case["final"].items()}
+
+    if all(o == model.Outcome.APPLIED for o in outcomes):
+        for address in {q.address for q in requests}:
+            mine = [i for i, q in enumerate(requests) if q.address == address]
+            values, last = model.serial_values(memory.get(address, 0), [requests[i] for i in mine])
+            assert [responses[i].value for i in mine] == values
+            assert final[address] == last
+
+
+def test_run_rejects_illegal_grouping():
+    requests = [model.Request(model.FETCH_ADD, 1, i, 0x10, 1) for i in range(5)]
+    updates = [model.Update(2, model.FETCH_ADD, 0x10, 5)]
+    with pytest.raises(model.GroupingError):
+        model.run(requests, updates, [model.Outcome.APPLIED])
