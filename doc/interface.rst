@@ -727,10 +727,11 @@ which each request holds an entry for L = TIMEOUT + R cycles. A slice then
 holds L / 8 entries on average, 13 at TIMEOUT 32 and 40 at 255, against its
 128, so the slice as a whole never binds. The set binds first. A set holds
 m = L / 256 entries on average, and a request that finds all four ways of its
-set busy waits about R cycles. At one request per cycle the top has no spare
-cycle in which to catch up, so each such wait leaves about four requests
-(R / 8 arrivals less the slice's free input credits) queued for good, and the
-request port stalls once a slice's queue holds 16. Taking the number of busy
+set busy waits about R cycles. At exactly one request per cycle the top has no
+spare cycle in which to catch up, so each such wait leaves about four requests
+(R / 8 arrivals less the slice's free input credits) as backlog in the top's
+queues, an idle cycle at the request port removes one, and the port stalls
+once one queue holds 16 rows. Taking the number of busy
 ways as Poisson distributed:
 
 .. list-table::
@@ -766,9 +767,10 @@ ways as Poisson distributed:
      - 1.26
      - 3.9%
 
-With at most one request in 1000 waiting for a way, one request per cycle
-holds for TIMEOUT from 1 to about 40 cycles under traffic that never merges.
-Traffic that merges holds fewer entries and widens the range. At the low end
+With at most one request in 1000 waiting for a way, the backlog grows by at
+most 40 requests in 10,000 cycles, about 5 rows per queue, so one request per
+cycle holds for TIMEOUT from 1 to about 40 cycles under traffic that never
+merges. Traffic that merges holds fewer entries and widens the range. At the low end
 every request may send its own update. A channel with 8 credits and a credit
 loop of about 67 MEM_CLK cycles carries 8 / 67 = 0.119 updates per ns,
 against 1/8 request per CORE_CLK cycle, or 0.106 per ns, for each slice, so
