@@ -453,8 +453,9 @@ Slice
 The slice outline is about 106 um wide and 127 um tall, 1.2 times taller than
 wide, at 52% utilization with scan flops, taps and SRAMs counted. This is the
 plan's first estimate, derived in the section on sizes below. The slice
-floorplan stage resets it from the cell area of the first synthesis by the
-same rule.
+floorplan stage resets it from the cell area of the synthesized netlist by the
+same rule, with the tap area included, the width rounded up to a whole M6
+strap pitch and the height to a pair of rows.
 
 The request link and ``core_clk`` enter on the south edge (``core_clk`` at its
 west end), and the memory channel and response link leave on the north edge,
@@ -735,10 +736,15 @@ Verification
 ============
 
 Reference model
-  A transaction-level model in Python defines the results: for a stream of
-  requests and the fabric's answers, the value and error bit of every
-  response and the final memory image, following the rule of *Crevasse-ACU
-  at its ports*, section Outcome at the ports.
+  A transaction-level model in Python defines the results. It takes the
+  requests in acceptance order and the updates in issue order, each with its
+  outcome at the fabric (answered, applied with its response dropped, or
+  never applied). It checks that the updates are a legal grouping of the
+  requests (runs of consecutive requests of one address and opcode, at most
+  ``COMBINE_DEGREE`` long, with the right combined operand), and gives every
+  response and the final memory image by the rule of *Crevasse-ACU at its
+  ports*, section Outcome at the ports. Its own cases cover the hash, the low
+  byte, the prefixes, the stream formats, errors and groupings.
 
 Murphi models
   The entry protocol with the memory channel is model-checked before its RTL
