@@ -108,6 +108,8 @@ module acu_distribution (
         end
     end
 
+    // the bus also loads a request that goes to its queue, with no valid, so that the
+    // bypass decision stays off the 158 load enables
     always @(posedge clk) begin
         if (read_pending | ingress_valid) begin
             dist_data <= read_pending ? queue_read_data : slice_request;

@@ -34,7 +34,8 @@ module acu_response_fifo (
     wire         stage_push;
     wire         stage_pop;
 
-    // the front holds the egress register and two staging entries
+    // the front holds the egress register and two staging entries. Reads are launched on
+    // registered counts, kept off rsp_ready, and the third slot covers the read latency.
     assign front_count = {1'b0, rsp_valid} + stage_count;
     assign front_claimed = {1'b0, front_count} + {2'b00, read_pending};
 
