@@ -29,8 +29,8 @@ Findings on the plan
      - Every close passes down the lookup pipeline as its own operation,
        leaves OPEN at its lookup and reads the operand with same-entry
        forwarding.
-     - Testbench runs with TIMEOUT 1, 2 and 3 under back-to-back merges, and
-       a victim close with a merge in flight. The pipeline model.
+     - ``+test=review``: TIMEOUT 1, 2 and 3 under back-to-back merges, and a
+       victim close with a merge in flight. The pipeline model.
    * - 2. One request to an idle slice. Its entry goes FREE when the scan
        reads the last record, every idle term then holds, and the gate blocks
        the edge that would write the response. The response waits for the
@@ -39,16 +39,16 @@ Findings on the plan
      - The gate enable includes every pipeline, close, scan and update stage
        valid, and an entry is freed only when its last response is in the
        output queue.
-     - A single request to an idle slice, and the check at the end of every
-       testbench run that each request was answered.
+     - ``+test=review``: a single request to an idle slice. Every run checks
+       at its end that each request was answered.
    * - 3. Word 1 hashes to slice 1, set 0, tag 0. One layout serves all eight
        slices and a parameter cannot differ, so the slice rebuilds the low
        byte without its index and the update goes to word 0.
      - high, wrong memory word
      - Input ``slice_index[2:0]``, tied off for each instance at the top.
-     - The testbench's fabric model checks the address of every update
-       against the requests that it combines, with traffic on all eight
-       slices.
+     - ``+test=review``: words 0 to 255 and every set of every slice. The
+       fabric model checks the address of every update in every run against
+       the requests that it combines.
    * - 4. With the gate enable registered from the queue, the first request
        to an idle slice reaches its tag SRAMs one edge late and merges in
        eight cycles. A reserved repeater stage on the bus adds another.
@@ -56,7 +56,8 @@ Findings on the plan
      - Latency is counted in edges from the accepting edge, the gate opens
        from the ungated input register in time for edge 3, and no repeater
        stage is planned, which gives six cycles.
-     - The latency script, from a running slice and from an idle, gated one.
+     - ``+test=review``: acceptance to update from a gated and from a running
+       slice. The latency script, from both.
    * - 5. Five addresses in one set (A, A ^ 0x0101, A ^ 0x0202, A ^ 0x0303,
        A ^ 0x0404). The fifth waits about 60 cycles for a way, its slice's
        credits run out, the next request for it blocks the single FIFO head,
@@ -65,16 +66,18 @@ Findings on the plan
      - high, throughput target
      - The request buffer runs as eight queues of 16 rows in the same three
        SRAMs, and any head whose slice has a credit is issued.
-     - A testbench run with those five addresses under spread traffic, and
-       the sustained workload's throughput figure.
+     - ``+test=review``: those five addresses under spread traffic, at least
+       990 requests accepted in 1000 cycles. ``+test=workload``: the
+       throughput figure.
    * - 6. The credit is spent at edge 1, the slot frees at edge 3 at the
        earliest and the credit is usable at edge 5. A waiting request or a
        repeater stage makes the loop five or six cycles, and with four
        credits one slice accepts 0.8 or 0.67 requests per cycle.
      - medium, merge rate
      - A 6-entry input queue with six credits.
-     - Back-to-back requests to one address at one per cycle, with
-       ``req_ready`` never low and one merge per cycle.
+     - ``+test=merge``: bursts of 16 back-to-back requests to one address for
+       each opcode, with ``req_ready`` never low, four full entries and one
+       merge per cycle.
    * - 7. The update FIFO pointers stand at 5 and the slice is gated. A memory
        reset clears the MEM_CLK side to 0, but the core-side pointer needs a
        gated edge to take its synchronous reset. After release the memory
@@ -83,8 +86,9 @@ Findings on the plan
      - high, repeated atomics and false responses
      - The gate is held open while a core or memory reset of the slice is
        asserted or clearing.
-     - Each reset alone on an idle, gated slice, followed by traffic, with a
-       check for duplicate updates and for responses that match no request.
+     - ``+test=review``: each reset alone on an idle, gated slice, followed by
+       traffic. The fabric model fails an update that matches no request, and
+       the response monitor a response that matches none.
    * - 8. Entry e holds three records when a memory reset starts. The fourth
        fills it, the rule that open entries stay open keeps it matchable, and
        the fifth writes row 2e+2 of bank 0, which is record 0 of entry e+1,
@@ -93,7 +97,8 @@ Findings on the plan
      - An entry with ``COMBINE_DEGREE`` records is never matched, and an
        entry that closes while the memory side is down completes with error
        responses.
-     - A memory reset with a hot address in traffic, and the message model.
+     - ``+test=review``: a memory reset with a hot address in traffic. The
+       message model.
    * - 9. The plan took 130 ps for a slice tree. ICGx1 and three or four
        BUFx12f levels at SS give 180 to 280 ps, and with the 320 ps trunk the
        far slices reach 500 to 600 ps, up to 620 ps with stock wire settings.
@@ -148,9 +153,9 @@ specification.
        counted only while both are high, and both ends forget them when
        either falls (*Crevasse-ACU at its ports*, section Credit links and up
        levels).
-     - A testbench run that releases the fabric end 20 cycles after the
-       slice, and pulses ``mem_rst_n`` alone with the fabric running, then
-       checks that updates flow.
+     - ``+test=channel``: the fabric end released 20 cycles after the block's
+       end and the other way round, then ``mem_rst_n`` pulsed alone with the
+       fabric running, each followed by traffic that must be answered.
    * - B. After a memory reset, an old response completes a reused entry.
        Entry e sends an update and waits. The memory reset completes e with
        errors and frees it, a new request reuses e, and the fabric's response
@@ -163,8 +168,10 @@ specification.
        completes every WAIT entry with errors before the channel comes up
        again (*Crevasse-ACU at its ports*, section The block's end of a
        channel).
-     - A testbench run with a long memory round trip and ``mem_rst_n`` alone
-       while updates are in flight, followed by reuse of the same entries.
+     - ``+test=channel``: a 200-cycle round trip and ``mem_rst_n`` alone at
+       each of several cycles before the old response, then a request that
+       reuses the entry and must get no error. ``+test=sweep`` moves each
+       reset across the cycles around a memory response.
    * - C. Port budgets omit insertion delay. The plan did not say from which
        clock arrival the port budgets count. Counted from the pin, the
        egress flops at about 450 ps of insertion leave 611 - 450 = 161 ps of
@@ -187,5 +194,6 @@ specification.
      - A queued head whose slice has a credit has priority. An arriving
        request bypasses only when its own queue is empty and no queued head
        can issue (this plan, section Top datapath).
-     - A testbench run with slice 0's queue loaded and a stream to slices 1
-       to 7, with a bound on slice 0's wait.
+     - ``+test=starve``: slice 0's queue loaded behind a full set and a
+       stream to slices 1 to 7, with each queued request's wait bounded at 20
+       cycles over its wait without the stream.
