@@ -616,11 +616,15 @@ Where requests meet
        closes with the request that fills it, and the next request to the
        address opens a new entry.
    * - Timeout against merge
-     - An entry closes no earlier than TIMEOUT cycles after it opened. A
-       request accepted in time to reach its slice's lookup before the close
-       joins the entry, and the update carries the operand of every request
-       that joined. A request that reaches the lookup after the close opens a
-       new entry. Which of the two happens near the timeout is free.
+     - An entry's age expires no earlier than TIMEOUT cycles after it opened
+       and no later than TIMEOUT + 2P, where the age is kept in steps of P
+       cycles: P = 1 for TIMEOUT up to 15, 2 up to 27, 4 up to 55, 8 up to
+       111, 16 up to 223 and 32 above. The entry then closes in the next
+       lookup slot that no request takes. A request that reaches the lookup
+       before the close joins the entry, and the update carries the operand
+       of every request that joined. A request that reaches the lookup after
+       the close opens a new entry. Which of the two happens near the timeout
+       is free.
    * - Combining disabled
      - With ``combine_enable`` 0, every request opens its own entry, which
        closes at once. Each request sends its own update with its own operand
@@ -723,60 +727,73 @@ The timeout range for which one request per cycle holds follows from the
 entries per slice, the arrival rate per slice and the entry lifetime. At one
 request per cycle spread evenly, each slice receives 1/8 request per cycle and
 each set 1/256. The worst case for entries is traffic that never merges, in
-which each request holds an entry for L = TIMEOUT + R cycles. A slice then
-holds L / 8 entries on average, 13 at TIMEOUT 32 and 40 at 255, against its
-128, so the slice as a whole never binds. The set binds first. A set holds
+which each request holds an entry for L = E + R cycles, where E is the mean
+time to expiry (TIMEOUT, plus 1.5P on average from the age steps). A slice
+then holds L / 8 entries on average, 13 at TIMEOUT 32 and 43 at 255, against
+its 128, so the slice as a whole never binds. The set binds first. A set holds
 m = L / 256 entries on average, and a request that finds all four ways of its
-set busy waits about R cycles. At exactly one request per cycle the top has no
-spare cycle in which to catch up, so each such wait leaves about four requests
-(R / 8 arrivals less the slice's free input credits) as backlog in the top's
-queues, an idle cycle at the request port removes one, and the port stalls
-once one queue holds 16 rows. Taking the number of busy
-ways as Poisson distributed:
+set busy waits in its slice until one of them frees. The port loses cycles
+when such a wait outlasts what the slice's five free input credits cover, 40
+cycles at 1/8 request per cycle, which a victim's full R of 68 cycles does.
+Taking the number of busy ways as Poisson distributed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 16 16 16 36
 
    * - TIMEOUT
+     - E (cycles)
      - L (cycles)
      - m (ways)
      - requests that wait for a way
    * - 1
+     - 1
      - 69
      - 0.27
      - 0.02%
+   * - 16
+     - 19.5
+     - 87.5
+     - 0.34
+     - 0.04%
    * - 32
-     - 100
-     - 0.39
-     - 0.07%
-   * - 40
-     - 108
+     - 38.5
+     - 106.5
      - 0.42
      - 0.09%
+   * - 48
+     - 54.5
+     - 122.5
+     - 0.48
+     - 0.15%
    * - 64
-     - 132
-     - 0.52
-     - 0.2%
+     - 76.5
+     - 144.5
+     - 0.56
+     - 0.27%
    * - 128
-     - 196
-     - 0.77
-     - 0.8%
+     - 152.5
+     - 220.5
+     - 0.86
+     - 1.2%
    * - 255
-     - 323
-     - 1.26
-     - 3.9%
+     - 272.5
+     - 340.5
+     - 1.33
+     - 4.6%
 
-With at most one request in 1000 waiting for a way, the backlog grows by at
-most 40 requests in 10,000 cycles, about 5 rows per queue, so one request per
-cycle holds for TIMEOUT from 1 to about 40 cycles under traffic that never
-merges. Traffic that merges holds fewer entries and widens the range. At the low end
-every request may send its own update. A channel with 8 credits and a credit
-loop of about 67 MEM_CLK cycles carries 8 / 67 = 0.119 updates per ns,
-against 1/8 request per CORE_CLK cycle, or 0.106 per ns, for each slice, so
-the channels keep up with evenly spread traffic at about 89% of their
-capacity. The testbench measures one request per cycle at the reset value 32
-only. The range is otherwise a derived figure.
+With at most one request in 1000 waiting for a way, one request per cycle
+holds, to within about one cycle in 1000, for TIMEOUT from 1 to about 35
+cycles under traffic that never merges. Traffic that merges holds fewer
+entries and widens the range. At the low end every request may send its own
+update. A channel with 8 credits and a credit loop of about 67 MEM_CLK cycles
+carries 8 / 67 = 0.119 updates per ns, against 1/8 request per CORE_CLK
+cycle, or 0.106 per ns, for each slice. The channels keep up with evenly
+spread traffic at about 89% of their capacity, and a burst of updates can
+then fill a slice's update FIFO and hold its lookup for a few cycles. The
+testbench measures one request per cycle at the reset value 32 only, with
+half of its requests on 16 hot addresses. The range is otherwise a derived
+figure.
 
 Resets and channel down
 =======================

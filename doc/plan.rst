@@ -729,7 +729,7 @@ Throughput
   entry lifetime, and the timeout range in which one request per cycle holds
   are derived in *Crevasse-ACU at its ports*, section Throughput: about 0.22
   request per cycle for one address at ``COMBINE_DEGREE`` 4 and a 64 MEM_CLK
-  round trip, and ``cfg_timeout`` from 1 to about 40 cycles under traffic that
+  round trip, and ``cfg_timeout`` from 1 to about 35 cycles under traffic that
   never merges.
 
 Verification
