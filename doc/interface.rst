@@ -626,9 +626,11 @@ Where requests meet
        the close opens a new entry. Which of the two happens near the timeout
        is free.
    * - Combining disabled
-     - With ``combine_enable`` 0, every request opens its own entry, which
-       closes at once. Each request sends its own update with its own operand
-       and receives the old value.
+     - With ``combine_enable`` 0, no entry stays open. A request that finds
+       no open entry opens one and closes it at once, and a request that
+       finds an entry left open from before the change joins it and closes
+       it. After that, each request sends its own update with its own
+       operand and receives the old value.
    * - Error from memory
      - A memory response with error 1 gives every request of its entry an
        error response with value 0. Whether the update was applied is the
