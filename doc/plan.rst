@@ -290,7 +290,12 @@ way is freed. A request whose address matches an OPEN entry with another
 opcode closes that entry and opens a new one. An entry that holds
 ``COMBINE_DEGREE`` records is never matched. The ages and the entry states
 (FREE, OPEN, WAIT) of all 128 entries are also kept in flops, for the
-timeouts, the victim choice and the channel-down sweep.
+timeouts, the victim choice and the channel-down sweep, with the opening
+order of the four ways of each set for the victim choice. An age is a 4-bit
+counter. Up to a timeout of 15 it counts every cycle and is exact. Above that
+it counts a shared tick every P cycles (P from 2 to 32) and is loaded with
+``cfg_timeout / P + 2`` ticks, so that an entry expires between
+``cfg_timeout`` and ``cfg_timeout + 2P`` cycles after it opened.
 
 Closes
 ------
@@ -299,9 +304,12 @@ An entry closes when it holds ``COMBINE_DEGREE`` records, when its age reaches
 ``cfg_timeout``, when it is chosen as victim, when a request with another
 opcode matches it, or at once when ``cfg_combine_enable`` is 0. Every close
 passes down the lookup pipeline as an operation of its own. A close for a full
-entry travels with the request that fills it, and a mismatch close with the
-request that causes it. A close for a timeout or a victim takes an empty input
-slot, which a stalled input always leaves, so closes cannot starve. The close
+entry travels with the request that fills it. A victim or mismatch close is
+made in the lookup slot of the request that causes it, and that request is
+sent back to the head of the input queue to look up again. A timeout close
+takes a lookup slot that no request wants, or the slot after a request was
+sent back, which a stalled input always leaves, so closes cannot starve. The
+close
 takes the entry out of OPEN at its lookup, so that no later request merges
 into it, and it reads the combined operand in the operand stage with
 same-entry forwarding, so that it carries every earlier merge. It then pushes
