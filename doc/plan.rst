@@ -300,21 +300,20 @@ it counts a shared tick every P cycles (P from 2 to 32) and is loaded with
 Closes
 ------
 
-An entry closes when it holds ``COMBINE_DEGREE`` records, when its age reaches
-``cfg_timeout``, when it is chosen as victim, when a request with another
-opcode matches it, or at once when ``cfg_combine_enable`` is 0. Every close
-passes down the lookup pipeline as an operation of its own. A close for a full
-entry travels with the request that fills it. A victim or mismatch close is
-made in the lookup slot of the request that causes it, and that request is
-sent back to the head of the input queue to look up again. A timeout close
-takes a lookup slot that no request wants, or the slot after a request was
-sent back, which a stalled input always leaves, so closes cannot starve. The
-close
-takes the entry out of OPEN at its lookup, so that no later request merges
-into it, and it reads the combined operand in the operand stage with
-same-entry forwarding, so that it carries every earlier merge. It then pushes
-the update into the update FIFO, or, while ``chan_down`` is high, marks the
-entry to complete with error responses.
+An entry closes when it holds ``COMBINE_DEGREE`` records, when its age
+expires, when it is chosen as victim, when a request with another opcode
+matches it, or at once when ``cfg_combine_enable`` is 0. Every close passes
+down the lookup pipeline as an operation of its own. A close for a full entry
+travels with the request that fills it. A victim or mismatch close is made in
+the lookup slot of the request that causes it, and that request is sent back
+to the head of the input queue to look up again. A timeout close takes a
+lookup slot that no request wants, or the slot after a request was sent back,
+which a stalled input always leaves, so closes cannot starve. The close takes
+the entry out of OPEN at its lookup, so that no later request merges into it,
+and it reads the combined operand in the operand stage with same-entry
+forwarding, so that it carries every earlier merge. It then pushes the update
+into the update FIFO, or, while ``chan_down`` is high, marks the entry to
+complete with error responses.
 
 Storage
 -------
