@@ -459,8 +459,8 @@ The controller raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` stable and holds all four until it sees ``csr_ack`` high. It
 then lowers ``csr_req`` for at least one REG_CLK cycle before the next
 access. ``csr_ack`` is high for exactly one REG_CLK cycle per access, with
-``csr_rdata`` valid in that cycle (0 for a write). Accesses are 32 bits wide
-and ``csr_addr[1:0]`` must be 0.
+``csr_rdata`` valid in that cycle (0 for a write). Accesses are 32 bits wide,
+and an address whose bits 1:0 are not 0 is unmapped.
 
 The register file is in the core domain. The port registers the access on
 REG_CLK and passes it to the core side by a four-phase request and
@@ -497,8 +497,9 @@ Register map
      - TIMEOUT
      - RW
      - 0x00000020
-     - bits 7:0 entry timeout in CORE_CLK cycles, 1 to 255. A write of 0
-       stores 1. Other bits read 0.
+     - bits 7:0 entry timeout in CORE_CLK cycles, 1 to 255. A write takes
+       bits 7:0 of the data, and stores 1 where they are 0. Other bits read
+       0.
    * - 0x000C
      - BUSY
      - RO
