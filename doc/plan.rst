@@ -613,13 +613,17 @@ integration.
      - SRAM 240 ps derated, forwarding mux, 64-bit adder or unsigned min,
        write setup
      - about 650 ps of 1141 ps (estimate)
-   * - top to slice
-     - distribution register to slice input register, about 600 um of
-       buffered wire, with the latency spread between top and far slices
-     - one cycle
-   * - slice to top
-     - slice output flop to the top's skid buffer
-     - one cycle
+   * - links between top and slice
+     - one CORE_CLK cycle from a register at the top to a slice port register
+       or back. The top's share covers its register's clock to output, about
+       600 um of buffered wire at 50 ps per 100 um, and the skew between the
+       two trees.
+     - top 700 ps, slice 1176 - 700 - 35 = 441 ps
+   * - memory ports at the slice
+     - the top's own share is a port buffer and about 30 um of wire from the
+       slice's north edge to the die edge
+     - top 30 ps, so the slice is held to 530 ps outside and has
+       1000 - 530 - 30 = 440 ps inside
    * - request port
      - 470 ps outside
      - 1176 - 470 - 35 = 671 ps to the ingress flops
@@ -633,9 +637,10 @@ integration.
      - 2.75 ns outside at 5 ns
      - 5000 - 2750 - 150 = 2100 ps inside
    * - clock crossings
-     - Gray pointers, synchronized levels, and held register-port address
-       and data
-     - one period of the receiving clock, bounded with clock latency ignored
+     - Gray pointers, FIFO words, clear flags and handshake levels into
+       two-flop synchronizers, and the held register-port address and data
+     - one period of the faster clock of the pair (1000 ps between CORE_CLK
+       and MEM_CLK), with clock latency ignored
 
 Figures that rest on the typical-only SRAM views are estimates: every SRAM
 path, the two loops above, and the SRAM share of the power.
