@@ -1,0 +1,365 @@
+module acu_slice #(
+    parameter COMBINE_DEGREE = 4
+) (
+    input  wire         core_clk,
+    input  wire         mem_clk,
+    input  wire         core_rst_n,
+    input  wire         mem_rst_n,
+    input  wire         scan_en,
+    input  wire [2:0]   scan_in,
+    output wire [2:0]   scan_out,
+
+    input  wire         in_valid,
+    input  wire [157:0] in_data,
+    output wire         in_credit,
+    input  wire         in_up,
+    output wire         out_valid,
+    output wire [103:0] out_data,
+    input  wire         out_credit,
+    output reg          out_up,
+
+    output wire         mem_req_valid,
+    output wire [127:0] mem_req_data,
+    input  wire         mem_req_credit,
+    input  wire         mem_rsp_valid,
+    input  wire [71:0]  mem_rsp_data,
+    output wire         mem_rsp_credit,
+    output wire         mem_req_up,
+    input  wire         mem_rsp_up,
+
+    input  wire         cfg_combine_enable,
+    input  wire [7:0]   cfg_timeout,
+    input  wire [2:0]   slice_index,
+
+    output reg          stat_open,
+    output reg          stat_merge,
+    output reg          stat_update,
+    output reg          stat_timeout,
+    output reg          stat_busy
+);
+
+    // resets and clock gate
+    wire         core_reset;
+    wire         memory_reset;
+    wire         core_clear;
+    reg          clear_settling;
+    wire         core_gclk;
+    wire         gate_enable;
+
+    // links
+    reg          in_up_seen;
+    wire         link_up;
+
+    // memory side
+    wire         update_push;
+    wire [120:0] update_data;
+    wire [3:0]   update_space;
+    wire         response_valid;
+    wire [71:0]  response_data;
+    wire         response_pop;
+    wire         chan_down;
+    reg          chan_ack;
+    wire         core_pending;
+
+    // input queue
+    wire         head_issued;
+    wire         accept;
+    wire         issue_available;
+    wire [4:0]   issue_set;
+    wire [144:0] head_request;
+    wire         queue_busy;
+
+    // entry table
+    wire [4:0]   lookup_set;
+    wire [7:0]   way_state;
+    wire [7:0]   way_count;
+    wire [5:0]   way_order;
+    wire         write_valid;
+    wire [3:0]   write_way;
+    wire         write_open;
+    wire         write_record;
+    wire [1:0]   write_index;
+    wire         write_close;
+    wire         free_valid;
+    wire [6:0]   free_entry;
+    wire [6:0]   read_entry;
+    wire [1:0]   read_count;
+    wire [127:0] expired;
+    wire [127:0] waiting;
+    wire [127:0] failed;
+    wire         any_waiting;
+    wire         entries_busy;
+
+    // decision register
+    wire         stage_valid;
+    wire [6:0]   stage_entry;
+    wire         stage_record;
+    wire [1:0]   stage_index;
+    wire         stage_open;
+    wire         stage_merge;
+    wire         stage_close;
+    wire         stage_error;
+    wire [1:0]   stage_opcode;
+    wire [39:0]  stage_address_tag;
+    wire [63:0]  stage_operand;
+    wire [23:0]  stage_source;
+    wire [14:0]  stage_tag;
+    wire [1:0]   later_closes;
+
+    // scan and output queue
+    wire [2:0]   output_count;
+    wire [1:0]   lane_valid;
+    wire [103:0] lane_first;
+    wire [103:0] lane_second;
+
+    wire         event_open;
+    wire         event_merge;
+    wire         event_timeout;
+    wire         lookup_busy;
+    wire         combine_busy;
+    wire         scan_busy;
+    wire         output_busy;
+
+    assign scan_out = 3'd0;
+
+    acu_reset_sync u_core_reset_sync (
+        .clk(core_clk),
+        .rst_n_in(core_rst_n),
+        .reset(core_reset)
+    );
+
+    acu_reset_sync u_memory_reset_sync (
+        .clk(core_clk),
+        .rst_n_in(mem_rst_n),
+        .reset(memory_reset)
+    );
+
+    assign core_clear = core_reset | memory_reset;
+
+    always @(posedge core_clk) begin
+        clear_settling <= core_clear;
+    end
+
+    // the enable comes from flops of the cycle before the edge, so a request
+    // written into the free-running queue at one edge opens the gate for the next
+    assign gate_enable = core_clear | clear_settling | queue_busy | entries_busy | lookup_busy | combine_busy | scan_busy | output_busy | core_pending;
+
+    acu_clock_gate u_clock_gate (
+        .clk(core_clk),
+        .enable(gate_enable),
+        .test_enable(scan_en),
+        .gated_clk(core_gclk)
+    );
+
+    // link up levels
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            in_up_seen <= 1'b0;
+            out_up <= 1'b0;
+        end else begin
+            in_up_seen <= in_up;
+            out_up <= 1'b1;
+        end
+    end
+
+    assign link_up = in_up_seen & out_up;
+
+    acu_slice_input u_input (
+        .clk(core_clk),
+        .reset(core_reset),
+        .link_up(link_up),
+        .in_valid(in_valid),
+        .in_data(in_data),
+        .in_credit(in_credit),
+        .head_issued(head_issued),
+        .accept(accept),
+        .issue_available(issue_available),
+        .issue_set(issue_set),
+        .head_request(head_request),
+        .queue_busy(queue_busy)
+    );
+
+    acu_slice_lookup #(
+        .COMBINE_DEGREE(COMBINE_DEGREE)
+    ) u_lookup (
+        .clk(core_gclk),
+        .reset(core_reset),
+        .combine_enable(cfg_combine_enable),
+        .chan_down(chan_down),
+        .update_space(update_space),
+        .later_closes(later_closes),
+        .issue_available(issue_available),
+        .issue_set(issue_set),
+        .head_request(head_request),
+        .head_issued(head_issued),
+        .accept(accept),
+        .lookup_set(lookup_set),
+        .way_state(way_state),
+        .way_count(way_count),
+        .way_order(way_order),
+        .expired(expired),
+        .write_valid(write_valid),
+        .write_way(write_way),
+        .write_open(write_open),
+        .write_record(write_record),
+        .write_index(write_index),
+        .write_close(write_close),
+        .stage_valid(stage_valid),
+        .stage_entry(stage_entry),
+        .stage_record(stage_record),
+        .stage_index(stage_index),
+        .stage_open(stage_open),
+        .stage_merge(stage_merge),
+        .stage_close(stage_close),
+        .stage_error(stage_error),
+        .stage_opcode(stage_opcode),
+        .stage_address_tag(stage_address_tag),
+        .stage_operand(stage_operand),
+        .stage_source(stage_source),
+        .stage_tag(stage_tag),
+        .event_open(event_open),
+        .event_merge(event_merge),
+        .event_timeout(event_timeout),
+        .lookup_busy(lookup_busy)
+    );
+
+    acu_slice_entries u_entries (
+        .clk(core_gclk),
+        .reset(core_reset),
+        .cfg_timeout(cfg_timeout),
+        .chan_down(chan_down),
+        .lookup_set(lookup_set),
+        .way_state(way_state),
+        .way_count(way_count),
+        .way_order(way_order),
+        .write_valid(write_valid),
+        .write_way(write_way),
+        .write_open(write_open),
+        .write_record(write_record),
+        .write_index(write_index),
+        .write_close(write_close),
+        .free_valid(free_valid),
+        .free_entry(free_entry),
+        .read_entry(read_entry),
+        .read_count(read_count),
+        .expired(expired),
+        .waiting(waiting),
+        .failed(failed),
+        .any_waiting(any_waiting),
+        .entries_busy(entries_busy)
+    );
+
+    acu_slice_combine u_combine (
+        .clk(core_gclk),
+        .reset(core_reset),
+        .slice_index(slice_index),
+        .chan_down(chan_down),
+        .stage_valid(stage_valid),
+        .stage_entry(stage_entry),
+        .stage_open(stage_open),
+        .stage_merge(stage_merge),
+        .stage_close(stage_close),
+        .stage_error(stage_error),
+        .stage_opcode(stage_opcode),
+        .stage_address_tag(stage_address_tag),
+        .stage_operand(stage_operand),
+        .update_push(update_push),
+        .update_data(update_data),
+        .later_closes(later_closes),
+        .combine_busy(combine_busy)
+    );
+
+    acu_slice_scan u_scan (
+        .clk(core_gclk),
+        .reset(core_reset),
+        .chan_down(chan_down),
+        .record_write(stage_valid & stage_record),
+        .record_entry(stage_entry),
+        .record_index(stage_index),
+        .record_data({stage_opcode, stage_source, stage_tag, stage_operand}),
+        .response_valid(response_valid),
+        .response_data(response_data),
+        .response_pop(response_pop),
+        .waiting(waiting),
+        .failed(failed),
+        .read_entry(read_entry),
+        .read_count(read_count),
+        .free_valid(free_valid),
+        .free_entry(free_entry),
+        .output_count(output_count),
+        .lane_valid(lane_valid),
+        .lane_first(lane_first),
+        .lane_second(lane_second),
+        .scan_busy(scan_busy)
+    );
+
+    acu_slice_output u_output (
+        .clk(core_clk),
+        .gated_clk(core_gclk),
+        .reset(core_reset),
+        .link_up(link_up),
+        .lane_valid(lane_valid),
+        .lane_first(lane_first),
+        .lane_second(lane_second),
+        .output_count(output_count),
+        .out_valid(out_valid),
+        .out_data(out_data),
+        .out_credit(out_credit),
+        .output_busy(output_busy)
+    );
+
+    // channel-down acknowledge
+    // no update is pushed while chan_down is high, marked entries are no longer
+    // WAIT, and the response FIFO has been drained
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            chan_ack <= 1'b0;
+        end else begin
+            chan_ack <= chan_down & ~any_waiting & ~response_valid;
+        end
+    end
+
+    acu_slice_mem u_mem (
+        .core_clk(core_clk),
+        .core_gclk(core_gclk),
+        .core_clear(core_clear),
+        .update_push(update_push),
+        .update_data(update_data),
+        .update_space(update_space),
+        .response_valid(response_valid),
+        .response_data(response_data),
+        .response_pop(response_pop),
+        .chan_down(chan_down),
+        .chan_ack(chan_ack),
+        .core_pending(core_pending),
+        .mem_clk(mem_clk),
+        .mem_rst_n(mem_rst_n),
+        .core_rst_n(core_rst_n),
+        .mem_req_valid(mem_req_valid),
+        .mem_req_data(mem_req_data),
+        .mem_req_credit(mem_req_credit),
+        .mem_rsp_valid(mem_rsp_valid),
+        .mem_rsp_data(mem_rsp_data),
+        .mem_rsp_credit(mem_rsp_credit),
+        .mem_req_up(mem_req_up),
+        .mem_rsp_up(mem_rsp_up)
+    );
+
+    // statistics
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            stat_open <= 1'b0;
+            stat_merge <= 1'b0;
+            stat_update <= 1'b0;
+            stat_timeout <= 1'b0;
+            stat_busy <= 1'b0;
+        end else begin
+            stat_open <= event_open;
+            stat_merge <= event_merge;
+            stat_update <= update_push;
+            stat_timeout <= event_timeout;
+            stat_busy <= gate_enable;
+        end
+    end
+
+endmodule
