@@ -1,0 +1,122 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+THREADS ?= 4
+REPAIR_PASSES ?= 10
+BUILD ?= build
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+YOSYS := yosys
+OPENROAD := openroad -exit -no_splash
+SIGNOFF := signoff
+STAMP := flow/stamp.sh
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+acu_slice_rtl := $(call design_files,acu_slice)
+acu_rtl := $(call design_files,acu)
+acu_slice_blocks :=
+acu_blocks := acu_slice
+period_ps := 1176
+
+.PHONY: all test signoff model clean FORCE
+all: slice-place top-synth
+
+# one set of stages for each level
+# every stage keeps a stamp with the hash of its inputs. A stamp is rewritten
+# only when that hash changes, so a stage is redone when the content of its
+# scripts, constraints or upstream results changes, and not for a newer date.
+define level_stages
+$(2)_dir := $(BUILD)/$(1)
+
+$$($(2)_dir)/synth.stamp: $$($(1)_rtl) flow/synth.tcl flow/libraries.tcl flow/abc_delay.script designs/$(1).json FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$($(1)_blocks) $(period_ps)
+$$($(2)_dir)/1_synth.v: $$($(2)_dir)/synth.stamp
+	mkdir -p $$(@D)/reports
+	LEVEL=$(1) RESULTS=$$(@D) REPORTS=$$(@D)/reports PERIOD_PS=$(period_ps) \
+	RTL_FILES="$$($(1)_rtl)" HARD_BLOCKS="$$($(1)_blocks)" \
+	/usr/bin/time -f 'synth %e s' -o $$(@D)/reports/synth.time $(YOSYS) -c flow/synth.tcl > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	cat $$(@D)/reports/synth_summary.txt
+
+$$($(2)_dir)/floorplan.stamp: $$($(2)_dir)/1_synth.v flow/floorplan_$(1).tcl flow/scan.tcl flow/libraries.tcl flow/$(1)_settings.tcl FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_dir)/2_floorplan.odb: $$($(2)_dir)/floorplan.stamp
+	$$(call openroad_stage,floorplan,flow/floorplan_$(1).tcl,$(1))
+
+$$($(2)_dir)/pdn.stamp: $$($(2)_dir)/2_floorplan.odb flow/pdn_$(1).tcl flow/$(1)_settings.tcl FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_dir)/3_pdn.odb: $$($(2)_dir)/pdn.stamp
+	$$(call openroad_stage,pdn,flow/pdn_$(1).tcl,$(1))
+
+$$($(2)_dir)/place.stamp: $$($(2)_dir)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/$(1)_settings.tcl \
+    constraints/$(1)_func.sdc constraints/$(1).sdc FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES)
+$$($(2)_dir)/4_place.odb: $$($(2)_dir)/place.stamp
+	$$(call openroad_stage,place,flow/place.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
+
+$$($(2)_dir)/timing.stamp: $$($(2)_dir)/4_place.odb flow/report_timing.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc \
+    constraints/$(1)_shift.sdc constraints/$(1).sdc FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_dir)/reports/timing.txt: $$($(2)_dir)/timing.stamp
+	for mode in func shift; do \
+	  LEVEL=$(1) MODE=$$$$mode ODB=$$($(2)_dir)/4_place.odb REPORTS=$$($(2)_dir)/reports THREADS=$(THREADS) \
+	  SDC_FILES="constraints/$(1)_$$$$mode.sdc constraints/$(1).sdc" \
+	  $(OPENROAD) flow/report_timing.tcl > $$($(2)_dir)/timing_$$$$mode.log 2>&1 \
+	    || { tail -20 $$($(2)_dir)/timing_$$$$mode.log; exit 1; }; \
+	done
+	cat $$($(2)_dir)/reports/timing_func.summary $$($(2)_dir)/reports/timing_shift.summary > $$@
+	cat $$@
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-early
+$(2)-synth: $$($(2)_dir)/1_synth.v
+$(2)-floorplan: $$($(2)_dir)/2_floorplan.odb
+$(2)-pdn: $$($(2)_dir)/3_pdn.odb
+$(2)-place: $$($(2)_dir)/4_place.odb $$($(2)_dir)/reports/timing.txt
+$(2)-timing: $$($(2)_dir)/reports/timing.txt
+endef
+
+# openroad_stage NAME, SCRIPT, LEVEL, SDC FILES
+define openroad_stage
+mkdir -p $(@D)/reports
+LEVEL=$(3) RESULTS=$(@D) REPORTS=$(@D)/reports THREADS=$(THREADS) REPAIR_PASSES=$(REPAIR_PASSES) SDC_FILES="$(4)" \
+/usr/bin/time -f '$(1) %e s' -o $(@D)/reports/$(1).time $(OPENROAD) $(2) > $(@D)/$(1).log 2>&1 \
+  || { grep -v 'ORD-2011\|STA-1212\|PSM-0039' $(@D)/$(1).log | tail -20; exit 1; }
+endef
+
+$(eval $(call level_stages,acu_slice,slice))
+$(eval $(call level_stages,acu,top))
+
+# checks
+.PHONY: design-bench slice-check slice-early top-early pytest
+design-bench:
+	$(SIGNOFF) run signoff/acu_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/acu.toml --only lock,design,bench
+
+slice-check: $(slice_dir)/4_place.odb
+	ODB=$(slice_dir)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+slice-early: $(slice_dir)/4_place.odb
+	$(SIGNOFF) run signoff/acu_slice.toml --early $(slice_dir)/4_place.odb
+
+top-early: $(top_dir)/1_synth.v
+	$(SIGNOFF) run signoff/acu.toml --early $(top_dir)/1_synth.v
+
+pytest:
+	python3 -m pytest -q tests
+
+test: design-bench slice-place slice-check slice-early top-synth top-early pytest
+
+model:
+	$(MAKE) -C model
+
+signoff: slice-place top-synth
+	$(SIGNOFF) run signoff/acu_slice.toml
+	$(SIGNOFF) run signoff/acu.toml
+
+clean:
+	rm -rf $(slice_dir) $(top_dir)
+
+FORCE:

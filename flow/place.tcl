@@ -1,0 +1,75 @@
+source flow/libraries.tcl
+source flow/scan.tcl
+set level $::env(LEVEL)
+source flow/${level}_settings.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+set_thread_count $::env(THREADS)
+
+read_db $results/3_pdn.odb
+source $platform_dir/liberty_suppressions.tcl
+foreach library [concat $cell_libraries(SS) $sram_libraries] {
+  read_liberty $library
+}
+sta::redirect_string_begin
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set sdc_messages [sta::redirect_string_end]
+puts $sdc_messages
+if {[regexp {not found|no valid objects} $sdc_messages]} {
+  error "place: a constraint matches nothing"
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# wires
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use $dont_use_cells
+
+# density over the area that rows leave free
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set density [expr {min(0.9, $cell_area / $row_area + $placement_density_margin)}]
+puts [format "place: cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
+
+global_placement -timing_driven -density $density
+
+# scan chains by location
+stitch_scan_chains $block $scan_chains $scan_band_um
+
+# port buffers and electrical repair
+# case analysis holds scan_en in each mode, which would leave its net and port
+# unbuffered, so it is freed for this step.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock [get_clocks $scan_enable_clock] [get_ports scan_en]
+buffer_ports -inputs -outputs
+repair_design
+
+# setup repair in functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies reach every placed cell
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/4_place.odb

@@ -1,0 +1,79 @@
+yosys -import
+source flow/libraries.tcl
+
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+set period_ps $::env(PERIOD_PS)
+file mkdir $results $reports
+
+# kit cells and SRAMs stay black boxes
+foreach library [concat $cell_libraries(SS) $sram_libraries] {
+  read_liberty -lib $library
+}
+
+foreach file $::env(RTL_FILES) {
+  read_verilog -defer -sv $file
+}
+hierarchy -check -top $level
+
+# the slice is hardened on its own and stands as a block at the top
+foreach block $::env(HARD_BLOCKS) {
+  blackbox $block
+}
+hierarchy -check -top $level
+
+# coarse synthesis, flattened
+synth -flatten -top $level -noabc -run :fine
+opt -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -full
+chformal -remove
+delete t:\$print
+
+# registers keep their source names
+yosys rename -wire
+opt -purge
+
+# flops, with no adder map ahead of them so that ABC sees the carry logic
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $flop_library {*}$dont_use_args
+opt
+
+# gates for delay at the slow corner
+setundef -zero
+set constraints [open $results/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.898"
+close $constraints
+set liberty_args {}
+foreach library $cell_libraries(SS) {
+  lappend liberty_args -liberty $library
+}
+abc -D $period_ps -script flow/abc_delay.script -constr $results/abc.constr {*}$liberty_args {*}$dont_use_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+check -assert -mapped
+
+# reports
+tee -o $reports/synth_check.txt check
+tee -o $reports/synth_stat.txt stat {*}$liberty_args -liberty [lindex $sram_libraries 0] -liberty [lindex $sram_libraries 1] -liberty [lindex $sram_libraries 2]
+set total [llength [split [string trim [tee -q -s result.string select -list t:*]] "\n"]]
+set flops [llength [split [string trim [tee -q -s result.string select -list t:DFF* t:SDF*]] "\n"]]
+set slvt [llength [split [string trim [tee -q -s result.string select -list t:*_ASAP7_75t_SL]] "\n"]]
+set report [open $reports/synth_summary.txt w]
+puts $report "cells $total"
+puts $report "flops $flops"
+puts $report "slvt_pct [format %.1f [expr {100.0 * $slvt / $total}]]"
+close $report
+
+write_verilog -noattr -noexpr -nohex -nodec $results/1_synth.v
