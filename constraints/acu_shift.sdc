@@ -1,0 +1,11 @@
+create_clock -name CORE_CLK -period 10000 [get_ports core_clk]
+create_clock -name MEM_CLK -period 10000 [get_ports {mem0_clk mem1_clk mem2_clk mem3_clk mem4_clk mem5_clk mem6_clk mem7_clk}]
+create_clock -name REG_CLK -period 10000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 35 [get_clocks CORE_CLK]
+set_clock_uncertainty -setup 30 [get_clocks MEM_CLK]
+set_clock_uncertainty -setup 150 [get_clocks REG_CLK]
+set_clock_uncertainty -hold 8 [get_clocks {CORE_CLK MEM_CLK REG_CLK}]
+
+# shift mode selects scan data at every flop and holds the clock gates open
+set_case_analysis 1 [get_ports scan_en]

@@ -1,0 +1,88 @@
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only, so their derate is doubled
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# links to the top, CORE_CLK
+# each link is one CORE_CLK cycle between a register at the top and a port
+# register of the slice. The top's share is 700 ps: its register's clock to
+# output, about 600 um of buffered wire at 50 ps per 100 um, and the skew
+# between the two trees. That leaves the slice 441 ps after uncertainty to
+# reach its port registers from the south and north edges.
+set core_outside [at_mean_arrival CORE_CLK]
+set core_inputs [get_ports {in_valid in_data[*] in_up out_credit cfg_combine_enable cfg_timeout[*] slice_index[*] scan_in[0] scan_in[1]}]
+set core_outputs [get_ports {in_credit out_valid out_data[*] out_up stat_open stat_merge stat_update stat_timeout stat_busy scan_out[0] scan_out[1]}]
+set_input_delay {*}$core_outside -max 700 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 700 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# memory channel, MEM_CLK
+# the top's budget is 500 ps outside its memory pins. Its own share, a port
+# buffer and about 30 um of wire between the slice's north edge and the die
+# edge, is taken as 30 ps, so the slice is held to 530 ps outside.
+set memory_outside [at_mean_arrival MEM_CLK]
+set memory_inputs [get_ports {mem_req_credit mem_rsp_valid mem_rsp_data[*] mem_rsp_up scan_in[2]}]
+set memory_outputs [get_ports {mem_req_valid mem_req_data[*] mem_rsp_credit mem_req_up scan_out[2]}]
+set_input_delay {*}$memory_outside -max 530 $memory_inputs
+set_input_delay {*}$memory_outside -min 0 $memory_inputs
+set_output_delay {*}$memory_outside -max 530 $memory_outputs
+set_output_delay {*}$memory_outside -min 0 $memory_outputs
+
+# raw resets
+# both resets are asynchronous pins that only reset synchronizers sample, in
+# each clock that uses them. The input delays only give the paths a start,
+# and one MEM_CLK period bounds their spread.
+set_input_delay 0 -clock CORE_CLK [get_ports core_rst_n]
+set_input_delay 0 -clock MEM_CLK [get_ports mem_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mem_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n mem_rst_n}]
+
+# FIFO pointers, both FIFOs and both ways
+# Gray pointers cross into two-flop synchronizers, and one MEM_CLK period
+# keeps their bits from skewing by more than one count.
+set pointers [get_cells {u_mem.u_*_fifo.*_gray*}]
+set pointer_stages [get_pins {u_mem.u_*_fifo.u_*_pointer_sync.stage*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $pointers -to $pointer_stages
+set_false_path -hold -from $pointers -to $pointer_stages
+
+# FIFO clears
+# each side's clear flag is a level that the other side synchronizes. The two
+# FIFOs clear on the same resets, so synthesis keeps one set of flags and
+# synchronizers for both, and the patterns name whichever remains.
+set clear_flags [get_cells {u_mem.u_*_fifo.*_clear_flag*}]
+set clear_stages [get_pins {u_mem.u_*_fifo.u_*_clear_sync.stage*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $clear_flags -to $clear_stages
+set_false_path -hold -from $clear_flags -to $clear_stages
+
+# FIFO words
+# a word is first read at the third edge of the reading clock after its
+# pointer was launched with it, since the pointer takes two edges through the
+# synchronizer. The bound of 1800 ps stays below two MEM_CLK periods.
+set update_words [get_cells {u_mem.u_update_fifo.storage*}]
+set_max_delay 1800 -ignore_clock_latency -from $update_words -to [get_clocks MEM_CLK]
+set_false_path -hold -from $update_words -to [get_clocks MEM_CLK]
+set response_words [get_cells {u_mem.u_response_fifo.storage*}]
+set_max_delay 1800 -ignore_clock_latency -from $response_words -to [get_clocks CORE_CLK]
+set_false_path -hold -from $response_words -to [get_clocks CORE_CLK]
+
+# channel handshake and stored flag
+# chan_down, chan_ack and the stored-response flag are levels, each held
+# until the other side has answered through its synchronizer
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_mem.down_request*}] -to [get_pins {u_mem.u_down_sync.stage*/D}]
+set_false_path -hold -from [get_cells {u_mem.down_request*}] -to [get_pins {u_mem.u_down_sync.stage*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {chan_ack*}] -to [get_pins {u_mem.u_ack_sync.stage*/D}]
+set_false_path -hold -from [get_cells {chan_ack*}] -to [get_pins {u_mem.u_ack_sync.stage*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_mem.response_stored*}] -to [get_pins {u_mem.u_stored_sync.stage*/D}]
+set_false_path -hold -from [get_cells {u_mem.response_stored*}] -to [get_pins {u_mem.u_stored_sync.stage*/D}]

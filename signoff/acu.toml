@@ -1,0 +1,90 @@
+include = "signoff/acu.limits.toml"
+design = "designs/acu.json"
+
+[files]
+synth = "build/acu/1_synth.v"
+odb = "build/acu/6_final.odb"
+gds = "build/acu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acu_func.sdc", "constraints/acu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acu_shift.sdc", "constraints/acu.sdc"]
+
+# shift keeps the functional port budgets, and scan data gets the tightest of its clocks' budgets
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "mem*_req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "mem*_rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.75]
+output_ns = [0.0, 2.75]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[macro]]
+name = "acu_slice"
+lef = "build/acu_slice/acu_slice.lef"
+gds = "build/acu_slice/6_final.gds"
+lib = { slow = "build/acu_slice/acu_slice_SS.lib", typical = "build/acu_slice/acu_slice_TT.lib", fast = "build/acu_slice/acu_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops in the floorplan and are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n", "reg_rst_n"]
+reason = "raw reset pins, synchronized by two flops in each clock that uses them, here and in every slice"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.cross_request*", "u_csr_registers.cross_acknowledge*"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.cross_wdata*", "u_csr_registers.cross_rdata*"]
+reason = "access and read data held stable from before the level that announces them until after its answer"
