@@ -2,7 +2,8 @@
 
 module xcheck_tb;
 
-    // only channel 0 answers; the others stay down, so their slices complete with errors
+    // Only channel 0 answers. The other channels stay down, so their slices
+    // complete every request with an error response.
     localparam [7:0] ANSWERING = 8'h01;
 
     `include "acu_instance.vh"
@@ -171,7 +172,7 @@ module xcheck_tb;
             req_data = {7'd0, opcode, 24'h5a0000 + requests[23:0], requests[14:0], address, operand};
             cycle = 0;
             @(posedge core_clk);
-            while (req_ready !== 1'b1 && cycle < 500) begin
+            while (req_ready !== 1'b1 && cycle < 100) begin
                 cycle = cycle + 1;
                 @(posedge core_clk);
             end
@@ -185,12 +186,12 @@ module xcheck_tb;
         end
     endtask
 
-    // address low bytes: {set, slice}; slice 0 reaches the answering channel
+    // low address bytes are {set, slice}, and slice 0 has the answering channel
     reg [7:0] addresses [0:23];
     reg [1:0] opcodes [0:23];
 
     initial begin
-        for (i = 0; i < 24 && refused == 0; i = i + 1) begin
+        for (i = 0; i < 24; i = i + 1) begin
             opcodes[i] = 2'd0;
         end
         opcodes[9] = 2'd3;
@@ -259,7 +260,7 @@ module xcheck_tb;
         end
 
         cycle = 0;
-        while (responses < requests && cycle < 5000) begin
+        while (responses < requests && cycle < 5000 && refused == 0) begin
             @(negedge core_clk);
             cycle = cycle + 1;
         end

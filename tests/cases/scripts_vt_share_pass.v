@@ -1,0 +1,41 @@
+module lane(a, y);
+  input a;
+  output y;
+  wire n1, n2, n3, n4;
+  INVx1_ASAP7_75t_SL \u_lane.inv0  (.A(a), .Y(n1));
+  NAND2xp33_ASAP7_75t_SL _12_ (.A(n1), .B(a), .Y(n2));
+  INVx2_ASAP7_75t_R _13_ (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_R _14_ (.A(n3), .Y(n4));
+  INVx1_ASAP7_75t_R _15_ (.A(n4), .Y(y));
+endmodule
+
+module top(clk, a, y);
+  input clk;
+  input [1:0] a;
+  output [1:0] y;
+  wire [10:0] n;
+  wire [63:0] q;
+  wire spare;
+  lane \u_lane[0]  (.a(a[0]), .y(n[0]));
+  lane \u_lane[1]  (.a(a[1]), .y(n[1]));
+  fakeregfile_128x64 \u_combine.u_operands.u_ram  (.rclk(clk), .wclk(clk), .rdata_out(q));
+  TAPCELL_ASAP7_75t_L tap_0 ();
+  FILLERxp5_ASAP7_75t_R fill_0 ();
+  DECAPx2_ASAP7_75t_SL decap_0 ();
+  INVx1_ASAP7_75t_SL _20_ (.A(n[0]), .Y(n[2]));
+  INVx1_ASAP7_75t_SL _21_ (.A(n[1]), .Y(n[3]));
+  AND2x2_ASAP7_75t_SL _22_ (.A(n[2]), .B(n[3]), .Y(n[4]));
+  DFFHQNx1_ASAP7_75t_SL _23_ (.CLK(clk), .D(n[4]), .QN(n[5]));
+  DFFHQNx1_ASAP7_75t_L _24_ (.CLK(clk), .D(n[5]), .QN(n[6]));
+  DFFHQNx1_ASAP7_75t_L _25_ (.CLK(clk), .D(n[6]), .QN(n[7]));
+  DFFHQNx1_ASAP7_75t_L _26_ (.CLK(clk), .D(n[7]), .QN(n[8]));
+  BUFx2_ASAP7_75t_L _27_ (.A(n[8]), .Y(n[9]));
+  BUFx2_ASAP7_75t_L _28_ (.A(n[9]), .Y(n[10]));
+  INVx1_ASAP7_75t_L _29_ (.A(n[10]), .Y(y[0]));
+  INVx1_ASAP7_75t_L _30_ (.A(q[0]), .Y(y[1]));
+  TIEHIx1_ASAP7_75t_L _31_ (.H());
+  TIELOx1_ASAP7_75t_L _32_ (.L());
+  BUFx2_ASAP7_75t_L _33_ (.A(q[1]), .Y());
+  BUFx2_ASAP7_75t_L _34_ (.A(q[2]), .Y());
+  assign spare = n[0];
+endmodule
