@@ -11,7 +11,7 @@ module latency_tb;
 
     localparam [7:0] ANSWERING = 8'hff;
     localparam [2:0] TARGET = `SLICE_INDEX;
-    localparam       IDLE_CYCLES = 64;
+    localparam       IDLE_CYCLES = 100;
     localparam       LIMIT_WAIT = 64;
 
     `include "acu_instance.vh"
@@ -79,8 +79,10 @@ module latency_tb;
         input [63:0]  operand;
         input [63:0]  written;
         integer       latency;
+        integer       quiet_before;
         begin
             @(negedge core_clk);
+            quiet_before = quiet_cycles;
             if (idle && quiet_cycles < IDLE_CYCLES) begin
                 $display("LATENCY %0s: the gated clock pulsed %0d cycles before, not idle", name, quiet_cycles);
                 failures = failures + 1;
@@ -111,7 +113,8 @@ module latency_tb;
                 waiting = 1'b0;
             end else begin
                 latency = write_edge - start_edge;
-                $display("LATENCY sample %0s %0s %0d", idle ? "idle" : "running", name, latency);
+                $display("LATENCY sample %0s %0s %0d (gated clock stopped for %0d cycles before)",
+                         idle ? "idle" : "running", name, latency, quiet_before);
                 if (idle && latency > worst_idle) begin
                     worst_idle = latency;
                 end
