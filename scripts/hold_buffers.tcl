@@ -19,7 +19,7 @@ if {[info exists ::env(ODB)]} {
   if {![file isfile $design]} {
     fail "$design not found"
   }
-  source flow/libraries.tcl
+  source [file join [file dirname [file normalize [info script]]] .. flow libraries.tcl]
   if {[catch {
     read_lef $technology_lef
     foreach lef [concat $cell_lefs $sram_lefs] {
