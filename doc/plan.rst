@@ -482,14 +482,18 @@ north row and 4 to 7 in the south row, each row ordered west to east, with
 12 um channels between them. North-row slices are placed R0 and south-row
 slices MX, so every slice's north edge faces the nearer die edge, where its
 memory channel pins stand, and every south edge faces the center channel.
-Each die edge keeps a 25 um margin beside the slices for the four response
-links, the event lines, the busy levels and the scan wires on M4 and M6,
-since the slices use M6 and the top has only vertical M7 above them. The
+The north and south die edges keep a 25 um margin beside the slices for the
+four response links, the event lines, the busy levels and the scan wires on
+M4 and M6, since the slices use M6 and the top has only vertical M7 above
+them, and the east edge keeps a margin of the same width. The
 distribution bus, its valids, credits and up levels, the configuration
 signals, the resets, ``scan_en`` and the CORE_CLK trunk run in the center
 channel. The top's own logic, its five SRAMs, and all request, response,
 register, clock, reset and test pins are in the west region. The die is about
-632 um by 316 um, with a west region about 165 um wide.
+632 um by 316 um, with a west region about 147 um wide. The request buffer
+SRAMs stand just north of the center line and the response FIFO SRAMs just
+south of it, near the east side of the west region where the distribution
+bus and the response links meet.
 
 .. list-table:: Pin sides at the top
    :header-rows: 1
@@ -731,8 +735,9 @@ Die
   The height is two slices, the center channel and two margins:
   2 x 127 + 12 + 2 x 25 = 316 um. The top is a 2:1 rectangle, so the width is
   632 um. The slices and their three 12 um channels take 4 x 106 + 3 x 12 =
-  460 um, which leaves 172 um for the west region (about 165 um) and the east
-  edge margin. The west region holds the top's 16,000 cells (about 2,200 um²,
+  460 um and the east margin 25 um, which leaves 147 um for the west region.
+  The top floorplan stage computes the outline by this rule from the slice's
+  own outline. The west region holds the top's 16,000 cells (about 2,200 um²,
   an estimate) and its five SRAMs (1,404 um²), so its width is set by the
   slices and the aspect, not by its contents.
 
