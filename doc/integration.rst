@@ -121,8 +121,11 @@ Port budgets
 The inside figures leave out the setup uncertainty (35 ps, 30 ps and 150 ps).
 Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
 10 fF load. The minimum outside delay is 0 on every port, and hold is checked
-with 8 ps of uncertainty. ``scan_en``, ``scan_in`` and ``scan_out`` are timed
-in the ``shift`` mode only, and the reset pins are asynchronous.
+with 8 ps of uncertainty. Each bit of ``scan_in`` and ``scan_out`` takes the
+budget of its chain's clock in both modes, and ``scan_en`` is a constant in
+each mode (0 in ``func``, 1 in ``shift``). The reset pins are asynchronous,
+and only the spread of their paths to the synchronizers is bounded, at
+1000 ps.
 
 Resets
 ======

@@ -643,8 +643,8 @@ integration.
    * - clock crossings
      - Gray pointers, FIFO words, clear flags and handshake levels into
        two-flop synchronizers, and the held register-port address and data
-     - one period of the faster clock of the pair (1000 ps between CORE_CLK
-       and MEM_CLK), with clock latency ignored
+     - 1000 ps, one MEM_CLK period and less than either other period, with
+       clock latency ignored
 
 Figures that rest on the typical-only SRAM views are estimates: every SRAM
 path, the two loops above, and the SRAM share of the power.
