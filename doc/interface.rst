@@ -666,6 +666,9 @@ Throughput
 
 The request port accepts one request per cycle while requests spread over the
 slices and sets, and while the response port takes one response per cycle.
+One slice returns at most one response every two cycles (two link credits
+over a four-cycle loop), so traffic that goes to a single slice is bounded at
+0.5 request per cycle once the queues in its path are full.
 
 A single address is bounded by its set's four ways. Each way holds one entry
 of at most ``COMBINE_DEGREE`` requests from the time the entry opens until its
