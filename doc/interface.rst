@@ -666,9 +666,12 @@ Throughput
 
 The request port accepts one request per cycle while requests spread over the
 slices and sets, and while the response port takes one response per cycle.
-One slice returns at most one response every two cycles (two link credits
-over a four-cycle loop), so traffic that goes to a single slice is bounded at
-0.5 request per cycle once the queues in its path are full.
+Traffic that goes to a single slice has two bounds of its own. Its channel
+carries at most 8 updates per credit loop of about 67 MEM_CLK cycles, 0.14
+update per CORE_CLK cycle, which bounds requests that do not merge. Its
+response link returns at most one response every two cycles (two link
+credits over a four-cycle loop), which bounds requests that do merge at 0.5
+per cycle.
 
 A single address is bounded by its set's four ways. Each way holds one entry
 of at most ``COMBINE_DEGREE`` requests from the time the entry opens until its
