@@ -8,13 +8,15 @@ module acu_async_fifo #(
     input  wire [WIDTH-1:0]        write_data,
     output wire                    write_full,
     output wire [ADDRESS_BITS:0]   write_count,
+    output wire                    write_clearing,
 
     input  wire                    read_clk,
     input  wire                    read_clear,
     input  wire                    read_pop,
     output wire [WIDTH-1:0]        read_data,
     output wire                    read_empty,
-    output wire [ADDRESS_BITS:0]   read_count
+    output wire [ADDRESS_BITS:0]   read_count,
+    output wire                    read_clearing
 );
 
     localparam DEPTH = 1 << ADDRESS_BITS;
@@ -22,9 +24,11 @@ module acu_async_fifo #(
 
     reg  [WIDTH-1:0]        storage [0:DEPTH-1];
 
-    reg                     write_clear_flag;
-    wire                    write_remote_clear;
-    wire                    write_clearing;
+    reg                     write_request;
+    reg                     write_ack;
+    wire                    write_seen_request;
+    wire                    write_seen_ack;
+    wire                    write_pointer_clear;
     reg  [ADDRESS_BITS:0]   write_binary;
     reg  [ADDRESS_BITS:0]   write_gray;
     wire [ADDRESS_BITS:0]   write_binary_next;
@@ -33,9 +37,11 @@ module acu_async_fifo #(
     wire [ADDRESS_BITS:0]   write_used;
     wire                    write_accept;
 
-    reg                     read_clear_flag;
-    wire                    read_remote_clear;
-    wire                    read_clearing;
+    reg                     read_request;
+    reg                     read_ack;
+    wire                    read_seen_request;
+    wire                    read_seen_ack;
+    wire                    read_pointer_clear;
     reg  [ADDRESS_BITS:0]   read_binary;
     reg  [ADDRESS_BITS:0]   read_gray;
     wire [ADDRESS_BITS:0]   read_binary_next;
@@ -46,39 +52,45 @@ module acu_async_fifo #(
 
     genvar g;
 
-    // clear crossings
-    // a clear on either side also clears the other, so the pointers agree after
-    // release. each side reads as full or empty while it clears.
+    // clear handshake
+    // a clear on either side is passed to the other by a four-phase request and
+    // acknowledge. a side resets its pointers only while it sees the other side
+    // clearing, so neither side can see a pointer go back, and each side reads
+    // as full or empty until the whole handshake has ended.
     always @(posedge write_clk) begin
-        write_clear_flag <= write_clear;
+        write_request <= write_clear | (write_request & ~write_seen_ack);
+        write_ack <= write_seen_request;
     end
 
     always @(posedge read_clk) begin
-        read_clear_flag <= read_clear;
+        read_request <= read_clear | (read_request & ~read_seen_ack);
+        read_ack <= read_seen_request;
     end
 
     acu_sync2 #(
-        .WIDTH(1),
-        .RESET_VALUE(1'b1)
-    ) u_write_clear_sync (
+        .WIDTH(2),
+        .RESET_VALUE(2'b00)
+    ) u_write_handshake_sync (
         .clk(write_clk),
-        .reset(write_clear),
-        .d(read_clear_flag),
-        .q(write_remote_clear)
+        .reset(1'b0),
+        .d({read_request, read_ack}),
+        .q({write_seen_request, write_seen_ack})
     );
 
     acu_sync2 #(
-        .WIDTH(1),
-        .RESET_VALUE(1'b1)
-    ) u_read_clear_sync (
+        .WIDTH(2),
+        .RESET_VALUE(2'b00)
+    ) u_read_handshake_sync (
         .clk(read_clk),
-        .reset(read_clear),
-        .d(write_clear_flag),
-        .q(read_remote_clear)
+        .reset(1'b0),
+        .d({write_request, write_ack}),
+        .q({read_seen_request, read_seen_ack})
     );
 
-    assign write_clearing = write_clear | write_remote_clear;
-    assign read_clearing = read_clear | read_remote_clear;
+    assign write_pointer_clear = write_seen_request | write_seen_ack;
+    assign write_clearing = write_clear | write_request | write_pointer_clear;
+    assign read_pointer_clear = read_seen_request | read_seen_ack;
+    assign read_clearing = read_clear | read_request | read_pointer_clear;
 
     // write side
     assign write_used = write_binary - write_seen_binary;
@@ -88,7 +100,7 @@ module acu_async_fifo #(
     assign write_binary_next = write_binary + {{ADDRESS_BITS{1'b0}}, 1'b1};
 
     always @(posedge write_clk) begin
-        if (write_clearing) begin
+        if (write_pointer_clear) begin
             write_binary <= {(ADDRESS_BITS + 1){1'b0}};
             write_gray <= {(ADDRESS_BITS + 1){1'b0}};
         end else if (write_accept) begin
@@ -128,7 +140,7 @@ module acu_async_fifo #(
     assign read_data = storage[read_binary[ADDRESS_BITS-1:0]];
 
     always @(posedge read_clk) begin
-        if (read_clearing) begin
+        if (read_pointer_clear) begin
             read_binary <= {(ADDRESS_BITS + 1){1'b0}};
             read_gray <= {(ADDRESS_BITS + 1){1'b0}};
         end else if (read_accept) begin

@@ -52,6 +52,8 @@ module acu_slice_mem (
     wire         update_empty;
     wire [120:0] update_head;
     wire [3:0]   update_read_count;
+    wire         update_write_clearing;
+    wire         update_read_clearing;
     wire         update_pop;
     wire         update_send;
     wire         update_discard;
@@ -62,6 +64,8 @@ module acu_slice_mem (
     wire [3:0]   response_write_count;
     wire         response_empty;
     wire [3:0]   response_read_count;
+    wire         response_write_clearing;
+    wire         response_read_clearing;
     wire         response_accept;
     reg  [3:0]   response_outstanding;
     wire [4:0]   response_claimed;
@@ -108,7 +112,7 @@ module acu_slice_mem (
     // acknowledge has fallen, so an old acknowledge is never taken for a new one.
     // a reset outlasts an old acknowledge, so it raises the request at once.
     assign down_cause = mem_clear | ~response_up_in;
-    assign down_exit = down & down_request & ~down_cause & ack_seen & ack_held & (update_read_count == 4'd0) & (down_cycles == DOWN_CYCLES);
+    assign down_exit = down & down_request & ~down_cause & ack_seen & ack_held & ~update_read_clearing & ~response_write_clearing & (update_read_count == 4'd0) & (down_cycles == DOWN_CYCLES);
     assign link_up = mem_req_up & ~down_cause;
 
     acu_sync2 #(
@@ -178,12 +182,14 @@ module acu_slice_mem (
         .write_data(update_data),
         .write_full(update_full),
         .write_count(update_write_count),
+        .write_clearing(update_write_clearing),
         .read_clk(mem_clk),
         .read_clear(mem_clear),
         .read_pop(update_pop),
         .read_data(update_head),
         .read_empty(update_empty),
-        .read_count(update_read_count)
+        .read_count(update_read_count),
+        .read_clearing(update_read_clearing)
     );
 
     assign update_space = update_full ? 4'd0 : FIFO_DEPTH - update_write_count;
@@ -234,12 +240,14 @@ module acu_slice_mem (
         .write_data(response_data_in),
         .write_full(response_full),
         .write_count(response_write_count),
+        .write_clearing(response_write_clearing),
         .read_clk(core_gclk),
         .read_clear(core_clear),
         .read_pop(response_pop),
         .read_data(response_data),
         .read_empty(response_empty),
-        .read_count(response_read_count)
+        .read_count(response_read_count),
+        .read_clearing(response_read_clearing)
     );
 
     assign response_valid = ~response_empty;
@@ -297,6 +305,6 @@ module acu_slice_mem (
         .q(chan_down)
     );
 
-    assign core_pending = (update_write_count != 4'd0) | (response_read_count != 4'd0) | response_stored_seen | (chan_down ^ chan_ack);
+    assign core_pending = update_write_clearing | response_read_clearing | (update_write_count != 4'd0) | (response_read_count != 4'd0) | response_stored_seen | (chan_down ^ chan_ack);
 
 endmodule
