@@ -1,4 +1,5 @@
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk mem_clk}]
 set_load 10 [all_outputs]
 
 # on-chip variation
@@ -58,13 +59,13 @@ set_max_delay 1000 -ignore_clock_latency -from $pointers -to $pointer_stages
 set_false_path -hold -from $pointers -to $pointer_stages
 
 # FIFO clears
-# each side's clear flag is a level that the other side synchronizes. The two
-# FIFOs clear on the same resets, so synthesis keeps one set of flags and
-# synchronizers for both, and the patterns name whichever remains.
-set clear_flags [get_cells {u_mem.u_*_fifo.*_clear_flag*}]
-set clear_stages [get_pins {u_mem.u_*_fifo.u_*_clear_sync.stage*/D}]
-set_max_delay 1000 -ignore_clock_latency -from $clear_flags -to $clear_stages
-set_false_path -hold -from $clear_flags -to $clear_stages
+# Each side passes its clear to the other by a four-phase request and
+# acknowledge, levels that the other side synchronizes. Synthesis may keep one
+# copy for both FIFOs, since they clear on the same resets.
+set clear_levels [get_cells {u_mem.u_*_fifo.*_request* u_mem.u_*_fifo.*_ack*}]
+set clear_stages [get_pins {u_mem.u_*_fifo.u_*_handshake_sync.stage*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $clear_levels -to $clear_stages
+set_false_path -hold -from $clear_levels -to $clear_stages
 
 # FIFO words
 # a word is first read at the third edge of the reading clock after its

@@ -134,8 +134,8 @@ reason = "Gray pointers of the update and response FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mem.u_*_fifo.*_clear_flag*"]
-reason = "FIFO clear levels, each synchronized into the other side so that both pointers clear"
+from = ["u_mem.u_*_fifo.*_request*", "u_mem.u_*_fifo.*_ack*"]
+reason = "four-phase clear request and acknowledge of each FIFO, so that both sides clear their pointers together"
 
 [[crossing]]
 scheme = "synchroniser"
