@@ -19,6 +19,9 @@ acu_slice_rtl := $(call design_files,acu_slice)
 acu_rtl := $(call design_files,acu)
 acu_slice_blocks :=
 acu_blocks := acu_slice
+corners := SS TT FF
+acu_slice_views := $(BUILD)/acu_slice/acu_slice.lef $(foreach corner,$(corners),$(BUILD)/acu_slice/acu_slice_$(corner).lib)
+acu_block_views := $(acu_slice_views)
 period_ps := 1176
 
 .PHONY: all test signoff model clean FORCE
@@ -41,7 +44,8 @@ $$($(2)_dir)/1_synth.v: $$($(2)_dir)/synth.stamp
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
 	cat $$(@D)/reports/synth_summary.txt
 
-$$($(2)_dir)/floorplan.stamp: $$($(2)_dir)/1_synth.v flow/floorplan_$(1).tcl flow/scan.tcl flow/libraries.tcl flow/$(1)_settings.tcl FORCE
+$$($(2)_dir)/floorplan.stamp: $$($(2)_dir)/1_synth.v flow/floorplan_$(1).tcl flow/scan.tcl flow/libraries.tcl flow/$(1)_settings.tcl \
+    $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_dir)/2_floorplan.odb: $$($(2)_dir)/floorplan.stamp
 	$$(call openroad_stage,floorplan,flow/floorplan_$(1).tcl,$(1))
@@ -82,12 +86,27 @@ endef
 define openroad_stage
 mkdir -p $(@D)/reports
 LEVEL=$(3) RESULTS=$(@D) REPORTS=$(@D)/reports THREADS=$(THREADS) REPAIR_PASSES=$(REPAIR_PASSES) SDC_FILES="$(4)" \
+SLICE_VIEWS=$(slice_dir) \
 /usr/bin/time -f '$(1) %e s' -o $(@D)/reports/$(1).time $(OPENROAD) $(2) > $(@D)/$(1).log 2>&1 \
   || { grep -v 'ORD-2011\|STA-1212\|PSM-0039' $(@D)/$(1).log | tail -20; exit 1; }
 endef
 
 $(eval $(call level_stages,acu_slice,slice))
 $(eval $(call level_stages,acu,top))
+
+# slice views for the top, one session for each corner
+# They are written from the placed slice until the slice is routed, so the
+# top's timing through the slices is an estimate.
+.PHONY: slice-views
+slice-views: $(acu_slice_views)
+$(slice_dir)/views.stamp: $(slice_dir)/4_place.odb flow/abstract.tcl constraints/acu_slice_func.sdc constraints/acu_slice.sdc FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(acu_slice_views) &: $(slice_dir)/views.stamp
+	for corner in $(corners); do \
+	  LEVEL=acu_slice CORNER=$$corner ODB=$(slice_dir)/4_place.odb RESULTS=$(slice_dir) THREADS=$(THREADS) \
+	  SDC_FILES="constraints/acu_slice_func.sdc constraints/acu_slice.sdc" \
+	  $(OPENROAD) flow/abstract.tcl > $(slice_dir)/views_$$corner.log 2>&1 || { tail -20 $(slice_dir)/views_$$corner.log; exit 1; }; \
+	done
 
 # checks
 .PHONY: design-bench slice-check slice-early top-early pytest

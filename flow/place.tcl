@@ -72,4 +72,32 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# cell counts, with the SLVT share that the specification bounds
+set counts [dict create cells 0 flops 0 slvt 0 srams 0 taps 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts srams
+  } elseif {[string match TAPCELL* $name]} {
+    dict incr counts taps
+  } else {
+    dict incr counts cells
+    if {[regexp {^(SDF|DFF)} $name]} {
+      dict incr counts flops
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+      dict incr counts slvt
+    }
+  }
+}
+set summary [format "%s placed: %d cells, %d flops, %d SRAMs or blocks, %d taps, SLVT %.1f%%" $level \
+  [dict get $counts cells] [dict get $counts flops] [dict get $counts srams] [dict get $counts taps] \
+  [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+puts $summary
+file mkdir $reports
+set file [open $reports/place_cells.txt w]
+puts $file $summary
+close $file
+
 write_db $results/4_place.odb

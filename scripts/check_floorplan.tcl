@@ -92,6 +92,20 @@ foreach inst $srams {
   check sram/inside/[$inst getName] [expr {[$box xMin] >= [$die xMin] && [$box xMax] <= [$die xMax]
     && [$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax] && [$inst isFixed]}] "[$inst getOrient] at [um [$box xMin]] [um [$box yMin]]"
 }
+set overlaps {}
+foreach first $srams {
+  foreach second $srams {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+      lappend overlaps "[$first getName]/[$second getName]"
+    }
+  }
+}
+check sram/overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlapping pairs [lrange $overlaps 0 1]"
 set sram_counts {}
 foreach master {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {
   lappend sram_counts [expr {[dict exists $by_master $master] ? [llength [dict get $by_master $master]] : 0}]

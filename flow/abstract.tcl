@@ -1,0 +1,35 @@
+source flow/libraries.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+read_db $::env(ODB)
+source $platform_dir/liberty_suppressions.tcl
+foreach library [concat $cell_libraries($corner) $sram_libraries] {
+  read_liberty $library
+}
+
+# The model would add the clock ports' driving cell to every arc, so the
+# line that drives them is left out of the constraints it is written from.
+set model_sdc $results/${level}_model.sdc
+set output [open $model_sdc w]
+foreach sdc $::env(SDC_FILES) {
+  set input [open $sdc]
+  foreach line [split [read $input] "\n"] {
+    if {![regexp {^set_driving_cell .*\[get_ports \{[a-z_ 0-9]*clk[a-z_ 0-9]*\}\]} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+}
+close $output
+read_sdc $model_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+}
