@@ -112,7 +112,10 @@ module acu_slice_mem (
     // acknowledge has fallen, so an old acknowledge is never taken for a new one.
     // a reset outlasts an old acknowledge, so it raises the request at once.
     assign down_cause = mem_clear | ~response_up_in;
-    assign down_exit = down & down_request & ~down_cause & ack_seen & ack_held & ~update_read_clearing & ~response_write_clearing & (update_read_count == 4'd0) & (down_cycles == DOWN_CYCLES);
+    assign down_exit = down & down_request & ~down_cause
+                     & ack_seen & ack_held
+                     & ~update_read_clearing & ~response_write_clearing & (update_read_count == 4'd0)
+                     & (down_cycles == DOWN_CYCLES);
     assign link_up = mem_req_up & ~down_cause;
 
     acu_sync2 #(
@@ -125,6 +128,8 @@ module acu_slice_mem (
         .q(ack_seen)
     );
 
+    // the acknowledge counts only a cycle after it is seen, so that a pointer
+    // moved by the last push ahead of it has crossed first
     always @(posedge mem_clk) begin
         if (mem_clear) begin
             ack_held <= 1'b0;
@@ -305,6 +310,8 @@ module acu_slice_mem (
         .q(chan_down)
     );
 
-    assign core_pending = update_write_clearing | response_read_clearing | (update_write_count != 4'd0) | (response_read_count != 4'd0) | response_stored_seen | (chan_down ^ chan_ack);
+    assign core_pending = update_write_clearing | response_read_clearing
+                        | (update_write_count != 4'd0) | (response_read_count != 4'd0)
+                        | response_stored_seen | (chan_down ^ chan_ack);
 
 endmodule
