@@ -402,11 +402,15 @@ Resets
 Each domain has an active-low reset pin. Every level synchronizes each reset
 it uses with two flops in the target domain, and every flop is reset
 synchronously, since the ASAP7 scan flops have no asynchronous reset. Each
-asynchronous FIFO is cleared from both sides while either the core or the
+asynchronous FIFO is cleared from both sides when either the core or the
 memory reset of the slice is asserted, each synchronized into the side's own
-clock. The slice clock gate is held open while a core or memory reset of the
-slice is asserted or clearing, so that gated flops see the edges that their
-synchronous reset needs.
+clock. A side that clears passes its clear to the other side by a four-phase
+request and acknowledge. Each side resets its pointers only while it sees the
+other side clearing, so that neither side sees a pointer go back, and each
+side reads as full or empty until the whole handshake has ended. The slice
+clock gate is held open while a core or memory reset of the slice is asserted
+and until both FIFOs have cleared, so that gated flops see the edges that
+their synchronous reset needs.
 
 The minimum lengths are 20 ns for ``core_rst_n`` and ``mem_rst_n`` and 40 ns
 for ``reg_rst_n``, with the functional clocks running. The core reset must
@@ -641,10 +645,14 @@ integration.
      - 2.75 ns outside at 5 ns
      - 5000 - 2750 - 150 = 2100 ps inside
    * - clock crossings
-     - Gray pointers, FIFO words, clear flags and handshake levels into
-       two-flop synchronizers, and the held register-port address and data
+     - Gray pointers, clear handshakes and other levels into two-flop
+       synchronizers, and the held register-port address and data
      - 1000 ps, one MEM_CLK period and less than either other period, with
        clock latency ignored
+   * - FIFO words
+     - a word is read only after its pointer has passed the synchronizer, two
+       or more cycles of the reading clock after it was written
+     - 1800 ps, under two MEM_CLK periods, with clock latency ignored
 
 Figures that rest on the typical-only SRAM views are estimates: every SRAM
 path, the two loops above, and the SRAM share of the power.
