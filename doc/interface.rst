@@ -638,9 +638,9 @@ Where requests meet
        fabric's knowledge, and later requests to the address see memory as
        the fabric left it.
    * - Channel down
-     - As in the section on the block's end of a channel: entries waiting for
-       memory and entries that close while the channel is down complete with
-       error responses, value 0. Their updates were applied only if the fabric
+     - Entries waiting for memory, and entries that close while the channel
+       is down, complete with error responses of value 0, as stated in the
+       section on the block's end of a channel. Their updates were applied only if the fabric
        had already sent the response before the block dropped it.
    * - Queued and arriving requests
      - A request held in the top's queue for a slice that has a credit has

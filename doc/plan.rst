@@ -195,8 +195,8 @@ Top datapath
    128x64 SRAMs side by side (158 of 192 bits used), runs as eight queues of
    16 rows, one for each slice. Each cycle at most one request enters the
    distribution register. A queued head whose slice has a credit has
-   priority: an arriving request bypasses its queue only when that queue is
-   empty, no queued head can issue in the cycle and no queue read is in
+   priority, so an arriving request bypasses its queue only when that queue
+   is empty, no queued head can issue in the cycle and no queue read is in
    progress. Otherwise it is written to its queue. Heads issue round-robin
    over the queues whose slice has a credit, so a slice that waits for a free
    way holds back only its own traffic. ``req_ready`` falls only when the
@@ -752,10 +752,10 @@ Die
 Throughput
   The single-address bound, four ways times ``COMBINE_DEGREE`` records per
   entry lifetime, and the timeout range in which one request per cycle holds
-  are derived in *Crevasse-ACU at its ports*, section Throughput: about 0.22
-  request per cycle for one address at ``COMBINE_DEGREE`` 4 and a 64 MEM_CLK
-  round trip, and ``cfg_timeout`` from 1 to about 35 cycles under traffic that
-  never merges.
+  are derived in *Crevasse-ACU at its ports*, section Throughput. They give
+  about 0.22 request per cycle for one address at ``COMBINE_DEGREE`` 4 and a
+  64 MEM_CLK round trip, and ``cfg_timeout`` from 1 to about 35 cycles under
+  traffic that never merges.
 
 Verification
 ============
