@@ -793,10 +793,47 @@ Testbench
   one request per cycle with ``rsp_ready`` at 1, a 64 MEM_CLK round trip and
   half of the requests drawn from 16 hot addresses, and prints ``FIGURE
   throughput_permille N`` (requests accepted per 1000 cycles in its window,
-  rounded down), with 1000 as the goal. Its other runs cover the review cases
-  listed in *Crevasse-ACU design review*, each reset alone and together in
-  mid-traffic at its minimum length, and an access in the first cycle after
-  each reset.
+  rounded down), with 1000 as the goal. Its runs are listed below, and each
+  ends with a check that every accepted request was answered or lost in a
+  core reset.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - the sustained workload and its throughput figure, then the counters
+       after draining
+   * - ``+test=merge``
+     - bursts of 16 back-to-back requests to one address for each opcode,
+       one of them with response stalls, with ``req_ready`` high, four full
+       entries and one merge per cycle
+   * - ``+test=review``
+     - one phase for each of the design review's findings 1 to 8
+   * - ``+test=resets``
+     - each reset alone in mid-traffic, an access in the first cycle after
+       each reset, and resets of minimum length alone and together from
+       random states
+   * - ``+test=sweep``
+     - reset pulses moved over each cycle of the register crossing, of the
+       update crossing and around memory responses
+   * - ``+test=channel``
+     - the fabric end released after the block's end and before it, a
+       memory reset with the fabric running, an old response around a memory
+       reset with the entry reused, fabric error responses, and the fabric
+       end pulsed low in traffic
+   * - ``+test=starve``
+     - slice 0's queue loaded behind a full set against a stream to slices
+       1 to 7
+   * - ``+test=csr``
+     - reset values, writes, read-only and unmapped addresses, counters
+       against known traffic, busy status, combining disabled, and the
+       register file across core and register resets
+   * - ``+test=random``
+     - random traffic, response stalls, opcodes, round trips, fabric errors
+       and register accesses
 
 Project scripts
   The checks that sign-off does not make are the project's own: a scan shift
