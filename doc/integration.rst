@@ -78,7 +78,7 @@ The three clocks are asynchronous to one another, and every crossing inside
 the block is synchronized. In the ``shift`` mode all three run at 10 ns with
 ``scan_en`` at 1.
 
-The CORE_CLK insertion delay of the block is under the specification's 600 ps,
+The CORE_CLK insertion delay of the block is held under the specification's 600 ps,
 and the NIC's clock spine must be balanced to it. The port budgets of the
 request, response and register ports count from the mean clock arrival at the
 block's port registers, which stand within 30 ps of the mean. The chip's
