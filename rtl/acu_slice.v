@@ -46,6 +46,10 @@ module acu_slice #(
     wire         core_gclk;
     wire         gate_enable;
 
+    // configuration, registered since it comes from across the top
+    reg          combine_enable;
+    reg  [7:0]   timeout;
+
     // links
     reg          in_up_seen;
     wire         link_up;
@@ -74,12 +78,9 @@ module acu_slice #(
     wire [7:0]   way_state;
     wire [7:0]   way_count;
     wire [5:0]   way_order;
-    wire         write_valid;
-    wire [3:0]   write_way;
-    wire         write_open;
-    wire         write_record;
-    wire [1:0]   write_index;
-    wire         write_close;
+    wire [3:0]   stage_way;
+    wire [5:0]   stage_order;
+    wire         close_pending;
     wire         free_valid;
     wire [6:0]   free_entry;
     wire [6:0]   read_entry;
@@ -105,6 +106,10 @@ module acu_slice #(
     wire [23:0]  stage_source;
     wire [14:0]  stage_tag;
     wire [1:0]   later_closes;
+    wire         record_write;
+    wire [6:0]   record_entry;
+    wire [1:0]   record_index;
+    wire [104:0] record_data;
 
     // scan and output queue
     wire [2:0]   output_count;
@@ -151,6 +156,11 @@ module acu_slice #(
         .gated_clk(core_gclk)
     );
 
+    always @(posedge core_clk) begin
+        combine_enable <= cfg_combine_enable;
+        timeout <= cfg_timeout;
+    end
+
     // link up levels
     always @(posedge core_clk) begin
         if (core_reset) begin
@@ -184,7 +194,7 @@ module acu_slice #(
     ) u_lookup (
         .clk(core_gclk),
         .reset(core_reset),
-        .combine_enable(cfg_combine_enable),
+        .combine_enable(combine_enable),
         .chan_down(chan_down),
         .update_space(update_space),
         .later_closes(later_closes),
@@ -198,12 +208,8 @@ module acu_slice #(
         .way_count(way_count),
         .way_order(way_order),
         .expired(expired),
-        .write_valid(write_valid),
-        .write_way(write_way),
-        .write_open(write_open),
-        .write_record(write_record),
-        .write_index(write_index),
-        .write_close(write_close),
+        .stage_way(stage_way),
+        .stage_order(stage_order),
         .stage_valid(stage_valid),
         .stage_entry(stage_entry),
         .stage_record(stage_record),
@@ -220,24 +226,28 @@ module acu_slice #(
         .event_open(event_open),
         .event_merge(event_merge),
         .event_timeout(event_timeout),
+        .close_pending(close_pending),
         .lookup_busy(lookup_busy)
     );
 
     acu_slice_entries u_entries (
         .clk(core_gclk),
         .reset(core_reset),
-        .cfg_timeout(cfg_timeout),
+        .cfg_timeout(timeout),
         .chan_down(chan_down),
         .lookup_set(lookup_set),
         .way_state(way_state),
         .way_count(way_count),
         .way_order(way_order),
-        .write_valid(write_valid),
-        .write_way(write_way),
-        .write_open(write_open),
-        .write_record(write_record),
-        .write_index(write_index),
-        .write_close(write_close),
+        .write_valid(stage_valid),
+        .write_set(stage_entry[4:0]),
+        .write_way(stage_way),
+        .write_open(stage_open),
+        .write_record(stage_record),
+        .write_index(stage_index),
+        .write_close(stage_close),
+        .write_error(stage_error),
+        .write_order(stage_order),
         .free_valid(free_valid),
         .free_entry(free_entry),
         .read_entry(read_entry),
@@ -256,6 +266,8 @@ module acu_slice #(
         .chan_down(chan_down),
         .stage_valid(stage_valid),
         .stage_entry(stage_entry),
+        .stage_record(stage_record),
+        .stage_index(stage_index),
         .stage_open(stage_open),
         .stage_merge(stage_merge),
         .stage_close(stage_close),
@@ -263,6 +275,12 @@ module acu_slice #(
         .stage_opcode(stage_opcode),
         .stage_address_tag(stage_address_tag),
         .stage_operand(stage_operand),
+        .stage_source(stage_source),
+        .stage_tag(stage_tag),
+        .record_write(record_write),
+        .record_entry(record_entry),
+        .record_index(record_index),
+        .record_data(record_data),
         .update_push(update_push),
         .update_data(update_data),
         .later_closes(later_closes),
@@ -273,10 +291,10 @@ module acu_slice #(
         .clk(core_gclk),
         .reset(core_reset),
         .chan_down(chan_down),
-        .record_write(stage_valid & stage_record),
-        .record_entry(stage_entry),
-        .record_index(stage_index),
-        .record_data({stage_opcode, stage_source, stage_tag, stage_operand}),
+        .record_write(record_write),
+        .record_entry(record_entry),
+        .record_index(record_index),
+        .record_data(record_data),
         .response_valid(response_valid),
         .response_data(response_data),
         .response_pop(response_pop),
@@ -310,12 +328,13 @@ module acu_slice #(
 
     // channel-down acknowledge
     // no update is pushed while chan_down is high, marked entries are no longer
-    // WAIT, and the response FIFO has been drained
+    // WAIT, no close is still on its way to the entry table, and the response
+    // FIFO has been drained
     always @(posedge core_clk) begin
         if (core_reset) begin
             chan_ack <= 1'b0;
         end else begin
-            chan_ack <= chan_down & ~any_waiting & ~response_valid;
+            chan_ack <= chan_down & ~any_waiting & ~close_pending & ~response_valid;
         end
     end
 

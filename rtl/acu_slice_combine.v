@@ -6,6 +6,8 @@ module acu_slice_combine (
 
     input  wire         stage_valid,
     input  wire [6:0]   stage_entry,
+    input  wire         stage_record,
+    input  wire [1:0]   stage_index,
     input  wire         stage_open,
     input  wire         stage_merge,
     input  wire         stage_close,
@@ -13,6 +15,13 @@ module acu_slice_combine (
     input  wire [1:0]   stage_opcode,
     input  wire [39:0]  stage_address_tag,
     input  wire [63:0]  stage_operand,
+    input  wire [23:0]  stage_source,
+    input  wire [14:0]  stage_tag,
+
+    output wire         record_write,
+    output wire [6:0]   record_entry,
+    output wire [1:0]   record_index,
+    output wire [104:0] record_data,
 
     output wire         update_push,
     output wire [120:0] update_data,
@@ -23,6 +32,8 @@ module acu_slice_combine (
     // operand stage
     reg          operand_valid;
     reg  [6:0]   operand_entry;
+    reg          operand_record;
+    reg  [1:0]   operand_index;
     reg          operand_open;
     reg          operand_merge;
     reg          operand_close;
@@ -30,15 +41,17 @@ module acu_slice_combine (
     reg  [1:0]   operand_opcode;
     reg  [39:0]  operand_address_tag;
     reg  [63:0]  operand_request;
+    reg  [23:0]  operand_source;
+    reg  [14:0]  operand_tag;
 
     wire [63:0]  read_value;
-    wire [63:0]  current;
+    wire [63:0]  identity;
+    wire [63:0]  preceding;
     wire [63:0]  combined;
     wire [63:0]  result;
 
     // last written operand, for forwarding and for the update
-    reg          written_valid;
-    reg  [6:0]   written_entry;
+    reg          forward;
     reg  [63:0]  written_value;
 
     // update stage
@@ -70,6 +83,8 @@ module acu_slice_combine (
     // a close decided or travelling while the channel is down never pushes
     always @(posedge clk) begin
         operand_entry <= stage_entry;
+        operand_record <= stage_record;
+        operand_index <= stage_index;
         operand_open <= stage_open;
         operand_merge <= stage_merge;
         operand_close <= stage_close;
@@ -77,31 +92,43 @@ module acu_slice_combine (
         operand_opcode <= stage_opcode;
         operand_address_tag <= stage_address_tag;
         operand_request <= stage_operand;
+        operand_source <= stage_source;
+        operand_tag <= stage_tag;
     end
 
     // read-modify-write
-    // the row written at the edge that read it comes from the written register
-    assign current = (written_valid & (written_entry == operand_entry)) ? written_value : read_value;
+    // the row written at the edge that read it comes from the written
+    // register, and the compare is made a cycle early to keep it off the loop
+    always @(posedge clk) begin
+        if (reset) begin
+            forward <= 1'b0;
+        end else begin
+            forward <= operand_valid & (operand_open | operand_merge) & (stage_entry == operand_entry);
+        end
+    end
+
+    // the value before this request, which is also its prefix within the
+    // entry; an open starts from the identity of its operation
+    assign identity = {64{operand_opcode[0]}};
+    assign preceding = operand_open ? identity : (forward ? written_value : read_value);
 
     acu_slice_alu u_combine (
         .opcode(operand_opcode),
-        .left(current),
+        .left(preceding),
         .right(operand_request),
         .result(combined)
     );
 
-    assign result = operand_open ? operand_request : (operand_merge ? combined : current);
+    assign result = (operand_open | operand_merge) ? combined : preceding;
+
+    // the record keeps the requester and its prefix, so that a response is
+    // the old value combined with the prefix, one operation for each record
+    assign record_write = operand_valid & operand_record;
+    assign record_entry = operand_entry;
+    assign record_index = operand_index;
+    assign record_data = {operand_opcode, operand_source, operand_tag, preceding};
 
     always @(posedge clk) begin
-        if (reset) begin
-            written_valid <= 1'b0;
-        end else begin
-            written_valid <= operand_valid & (operand_open | operand_merge);
-        end
-    end
-
-    always @(posedge clk) begin
-        written_entry <= operand_entry;
         written_value <= result;
     end
 

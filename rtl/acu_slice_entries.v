@@ -10,11 +10,14 @@ module acu_slice_entries (
     output wire [5:0]   way_order,
 
     input  wire         write_valid,
+    input  wire [4:0]   write_set,
     input  wire [3:0]   write_way,
     input  wire         write_open,
     input  wire         write_record,
     input  wire [1:0]   write_index,
     input  wire         write_close,
+    input  wire         write_error,
+    input  wire [5:0]   write_order,
 
     input  wire         free_valid,
     input  wire [6:0]   free_entry,
@@ -41,7 +44,6 @@ module acu_slice_entries (
     wire [31:0]  free_set_select;
     wire [3:0]   free_way_select;
     wire [1:0]   written_state;
-    wire [5:0]   order_written;
     wire [5:0]   shift_mask;
     wire [8:0]   rounded;
     reg  [2:0]   epochs;
@@ -54,11 +56,11 @@ module acu_slice_entries (
     genvar s;
     genvar w;
 
-    assign written_state = write_close ? (chan_down ? FAIL : WAIT) : OPEN;
+    assign written_state = write_close ? (write_error ? FAIL : WAIT) : OPEN;
 
     generate
         for (s = 0; s < 32; s = s + 1) begin : set_decode
-            assign set_select[s] = lookup_set == s;
+            assign set_select[s] = write_set == s;
             assign free_set_select[s] = free_entry[4:0] == s;
         end
     endgenerate
@@ -170,15 +172,6 @@ module acu_slice_entries (
     endgenerate
 
     // opening order of the ways of each set
-    // bit pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3); a bit is 1 when the
-    // lower way of its pair opened first
-    assign order_written[0] = (way_order[0] & ~write_way[0]) | write_way[1];
-    assign order_written[1] = (way_order[1] & ~write_way[0]) | write_way[2];
-    assign order_written[2] = (way_order[2] & ~write_way[0]) | write_way[3];
-    assign order_written[3] = (way_order[3] & ~write_way[1]) | write_way[2];
-    assign order_written[4] = (way_order[4] & ~write_way[1]) | write_way[3];
-    assign order_written[5] = (way_order[5] & ~write_way[2]) | write_way[3];
-
     generate
         for (s = 0; s < 32; s = s + 1) begin : set_order
             reg [5:0] order;
@@ -187,7 +180,7 @@ module acu_slice_entries (
                 if (reset) begin
                     order <= 6'd0;
                 end else if (write_valid & write_open & set_select[s]) begin
-                    order <= order_written;
+                    order <= write_order;
                 end
             end
 

@@ -17,39 +17,55 @@ module acu_slice_input (
 
     localparam [2:0] DEPTH = 3'd6;
 
-    reg  [149:0] slots [0:5];
-    reg  [2:0]   head;
+    // one-hot slot pointers
+    reg  [5:0]   head;
+    reg  [5:0]   tail;
     reg  [2:0]   count;
     reg  [2:0]   granted;
-    wire [2:0]   tail;
-    wire [2:0]   issue_slot;
+    wire [5:0]   issue_slot;
     wire [3:0]   claimed;
     wire         grant;
+    wire [149:0] slot_data [0:5];
+    reg  [144:0] head_select;
+    reg  [4:0]   issue_select;
 
-    function [2:0] wrap;
-        input [3:0] index;
-        begin
-            wrap = (index >= {1'b0, DEPTH}) ? index[2:0] - DEPTH : index[2:0];
-        end
-    endfunction
-
-    assign tail = wrap({1'b0, head} + {1'b0, count});
-    assign issue_slot = wrap({1'b0, head} + {3'd0, head_issued});
+    genvar i;
+    integer k;
 
     // request slots
     // the low address byte is not kept, since an update rebuilds it from the tag
-    always @(posedge clk) begin
-        if (in_valid) begin
-            slots[tail] <= {in_data[157:72], in_data[63:0]};
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : slot
+            reg [149:0] request;
+            always @(posedge clk) begin
+                if (in_valid & tail[i]) begin
+                    request <= {in_data[157:72], in_data[63:0]};
+                end
+            end
+            assign slot_data[i] = request;
+        end
+    endgenerate
+
+    // the request after the one in the lookup stage is the next to issue
+    assign issue_slot = head_issued ? {head[4:0], head[5]} : head;
+
+    always @* begin
+        head_select = 145'd0;
+        issue_select = 5'd0;
+        for (k = 0; k < 6; k = k + 1) begin
+            head_select = head_select | ({145{head[k]}} & slot_data[k][144:0]);
+            issue_select = issue_select | ({5{issue_slot[k]}} & slot_data[k][149:145]);
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            head <= 3'd0;
+            head <= 6'd1;
+            tail <= 6'd1;
             count <= 3'd0;
         end else begin
-            head <= accept ? wrap({1'b0, head} + 4'd1) : head;
+            head <= accept ? {head[4:0], head[5]} : head;
+            tail <= in_valid ? {tail[4:0], tail[5]} : tail;
             count <= count + {2'd0, in_valid} - {2'd0, accept};
         end
     end
@@ -76,8 +92,8 @@ module acu_slice_input (
     end
 
     assign issue_available = count > {2'd0, head_issued};
-    assign issue_set = slots[issue_slot][149:145];
-    assign head_request = slots[head][144:0];
+    assign issue_set = issue_select;
+    assign head_request = head_select;
     assign queue_busy = count != 3'd0;
 
 endmodule

@@ -19,12 +19,8 @@ module acu_slice_lookup #(
     input  wire [7:0]   way_count,
     input  wire [5:0]   way_order,
     input  wire [127:0] expired,
-    output wire         write_valid,
-    output wire [3:0]   write_way,
-    output wire         write_open,
-    output wire         write_record,
-    output wire [1:0]   write_index,
-    output wire         write_close,
+    output reg  [3:0]   stage_way,
+    output reg  [5:0]   stage_order,
 
     output reg          stage_valid,
     output reg  [6:0]   stage_entry,
@@ -43,6 +39,7 @@ module acu_slice_lookup #(
     output wire         event_open,
     output wire         event_merge,
     output wire         event_timeout,
+    output wire         close_pending,
     output wire         lookup_busy
 );
 
@@ -71,11 +68,8 @@ module acu_slice_lookup #(
     wire [4:0]   read_set;
 
     // tag rows and forwarding
-    reg          forward_valid;
-    reg  [4:0]   forward_set;
-    reg  [1:0]   forward_way;
+    reg  [3:0]   forward_way;
     reg  [41:0]  forward_row;
-    wire         forward_hit;
     wire [45:0]  sram_row0;
     wire [45:0]  sram_row1;
     wire [45:0]  sram_row2;
@@ -87,6 +81,13 @@ module acu_slice_lookup #(
     wire [1:0]   request_opcode;
     wire [39:0]  request_address_tag;
 
+    // entry table write still in the decision register
+    reg          pending_match;
+    reg          stage_timeout;
+    wire [3:0]   pending_way;
+    wire [5:0]   order;
+    wire [5:0]   order_written;
+
     // compares and choice
     wire [3:0]   open_way;
     wire [3:0]   free_way;
@@ -95,6 +96,7 @@ module acu_slice_lookup #(
     wire [3:0]   hit_way;
     wire [3:0]   conflict_way;
     wire [3:0]   fills_way;
+    wire [7:0]   way_count_seen;
     wire [3:0]   first_free;
     wire [3:0]   oldest_open;
     wire [3:0]   timeout_way;
@@ -125,7 +127,6 @@ module acu_slice_lookup #(
     wire         op_valid;
     wire [3:0]   op_way;
     wire [1:0]   op_way_number;
-    wire [1:0]   free_way_number;
     wire [41:0]  close_row;
     wire [1:0]   op_index;
 
@@ -173,8 +174,8 @@ module acu_slice_lookup #(
     end
 
     // timeout pick, lowest expired entry
-    // a pick made while a timeout close is in the lookup stage may name that
-    // entry, so it is not used. a pick is at most two cycles old at its lookup,
+    // a pick made while a timeout close is in the lookup stage or still on its
+    // way to the entry table may name that entry, so it is not used. a pick is at most two cycles old at its lookup,
     // too early for the entry to have been freed and opened again, so an entry
     // still OPEN there is the one that expired
     always @* begin
@@ -190,7 +191,7 @@ module acu_slice_lookup #(
         if (reset) begin
             pick_valid <= 1'b0;
         end else begin
-            pick_valid <= (|expired) & ~timeout_in_lookup;
+            pick_valid <= (|expired) & ~timeout_in_lookup & ~(stage_valid & stage_timeout);
         end
     end
 
@@ -241,37 +242,49 @@ module acu_slice_lookup #(
         .write_data(tag_write_data)
     );
 
-    // a row written at the edge that read it comes from the forward register
-    assign forward_hit = forward_valid & (forward_set == lookup_set);
-    assign rows[41:0] = (forward_hit & (forward_way == 2'd0)) ? forward_row : sram_row0[41:0];
-    assign rows[83:42] = (forward_hit & (forward_way == 2'd1)) ? forward_row : sram_row1[41:0];
-    assign rows[125:84] = (forward_hit & (forward_way == 2'd2)) ? forward_row : sram_row2[41:0];
-    assign rows[167:126] = (forward_hit & (forward_way == 2'd3)) ? forward_row : sram_row3[41:0];
+    // a row written at the edge that read it comes from the forward register,
+    // and the set compare is made at that edge to keep it off the loop
+    assign rows[41:0] = forward_way[0] ? forward_row : sram_row0[41:0];
+    assign rows[83:42] = forward_way[1] ? forward_row : sram_row1[41:0];
+    assign rows[125:84] = forward_way[2] ? forward_row : sram_row2[41:0];
+    assign rows[167:126] = forward_way[3] ? forward_row : sram_row3[41:0];
 
     always @(posedge clk) begin
         if (reset) begin
-            forward_valid <= 1'b0;
+            forward_way <= 4'd0;
         end else begin
-            forward_valid <= do_open;
+            forward_way <= {4{do_open & (read_set == lookup_set)}} & first_free;
         end
     end
 
     always @(posedge clk) begin
-        forward_set <= lookup_set;
-        forward_way <= free_way_number;
         forward_row <= tag_write_data[41:0];
     end
+
+    // the entry table is written an edge after the decision, so the decision
+    // register stands in for its way when the next lookup is of the same set
+    always @(posedge clk) begin
+        if (reset) begin
+            pending_match <= 1'b0;
+        end else begin
+            pending_match <= op_valid & (read_set == lookup_set);
+        end
+    end
+
+    assign pending_way = {4{pending_match & stage_valid}} & stage_way;
+    assign order = (pending_match & stage_valid & stage_open) ? stage_order : way_order;
 
     // compares on tag, opcode and state
     // an entry leaves OPEN at the lookup of the request that fills it, so a
     // full entry never matches
     generate
         for (w = 0; w < 4; w = w + 1) begin : way
-            assign open_way[w] = way_state[2 * w +: 2] == OPEN;
-            assign free_way[w] = way_state[2 * w +: 2] == FREE;
+            assign open_way[w] = pending_way[w] ? ~stage_close : (way_state[2 * w +: 2] == OPEN);
+            assign free_way[w] = ~pending_way[w] & (way_state[2 * w +: 2] == FREE);
             assign tag_equal[w] = rows[42 * w +: 40] == request_address_tag;
             assign opcode_equal[w] = rows[42 * w + 40 +: 2] == request_opcode;
-            assign fills_way[w] = way_count[2 * w +: 2] == FILLING_INDEX;
+            assign way_count_seen[2 * w +: 2] = (pending_way[w] & stage_record) ? stage_index : way_count[2 * w +: 2];
+            assign fills_way[w] = way_count_seen[2 * w +: 2] == FILLING_INDEX;
             assign timeout_way[w] = lookup_way == w;
         end
     endgenerate
@@ -284,7 +297,7 @@ module acu_slice_lookup #(
     assign any_open = |open_way;
     assign hit_fills = |(hit_way & fills_way);
 
-    assign hit_count = ({2{hit_way[0]}} & way_count[1:0]) | ({2{hit_way[1]}} & way_count[3:2]) | ({2{hit_way[2]}} & way_count[5:4]) | ({2{hit_way[3]}} & way_count[7:6]);
+    assign hit_count = ({2{hit_way[0]}} & way_count_seen[1:0]) | ({2{hit_way[1]}} & way_count_seen[3:2]) | ({2{hit_way[2]}} & way_count_seen[5:4]) | ({2{hit_way[3]}} & way_count_seen[7:6]);
     assign hit_index = hit_count + 2'd1;
 
     // victim: free way first, else the oldest open way
@@ -292,12 +305,11 @@ module acu_slice_lookup #(
     assign first_free[1] = free_way[1] & ~free_way[0];
     assign first_free[2] = free_way[2] & ~free_way[1] & ~free_way[0];
     assign first_free[3] = free_way[3] & ~free_way[2] & ~free_way[1] & ~free_way[0];
-    assign free_way_number = {first_free[3] | first_free[2], first_free[3] | first_free[1]};
 
-    assign oldest_open[0] = open_way[0] & (~open_way[1] | way_order[0]) & (~open_way[2] | way_order[1]) & (~open_way[3] | way_order[2]);
-    assign oldest_open[1] = open_way[1] & (~open_way[0] | ~way_order[0]) & (~open_way[2] | way_order[3]) & (~open_way[3] | way_order[4]);
-    assign oldest_open[2] = open_way[2] & (~open_way[0] | ~way_order[1]) & (~open_way[1] | ~way_order[3]) & (~open_way[3] | way_order[5]);
-    assign oldest_open[3] = open_way[3] & (~open_way[0] | ~way_order[2]) & (~open_way[1] | ~way_order[4]) & (~open_way[2] | ~way_order[5]);
+    assign oldest_open[0] = open_way[0] & (~open_way[1] | order[0]) & (~open_way[2] | order[1]) & (~open_way[3] | order[2]);
+    assign oldest_open[1] = open_way[1] & (~open_way[0] | ~order[0]) & (~open_way[2] | order[3]) & (~open_way[3] | order[4]);
+    assign oldest_open[2] = open_way[2] & (~open_way[0] | ~order[1]) & (~open_way[1] | ~order[3]) & (~open_way[3] | order[5]);
+    assign oldest_open[3] = open_way[3] & (~open_way[0] | ~order[2]) & (~open_way[1] | ~order[4]) & (~open_way[2] | ~order[5]);
 
     // update FIFO room for every close still before its push
     assign stage_push = {1'b0, stage_valid & stage_close & ~stage_error};
@@ -326,13 +338,15 @@ module acu_slice_lookup #(
 
     assign close_row = ({42{op_way[0]}} & rows[41:0]) | ({42{op_way[1]}} & rows[83:42]) | ({42{op_way[2]}} & rows[125:84]) | ({42{op_way[3]}} & rows[167:126]);
 
-    // entry table writes
-    assign write_valid = op_valid;
-    assign write_way = op_way;
-    assign write_open = do_open;
-    assign write_record = accept;
-    assign write_index = op_index;
-    assign write_close = op_close;
+    // opening order of the set with the opened way last
+    // bit pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3); a bit is 1 when the
+    // lower way of its pair opened first
+    assign order_written[0] = (order[0] & ~first_free[0]) | first_free[1];
+    assign order_written[1] = (order[1] & ~first_free[0]) | first_free[2];
+    assign order_written[2] = (order[2] & ~first_free[0]) | first_free[3];
+    assign order_written[3] = (order[3] & ~first_free[1]) | first_free[2];
+    assign order_written[4] = (order[4] & ~first_free[1]) | first_free[3];
+    assign order_written[5] = (order[5] & ~first_free[2]) | first_free[3];
 
     // decision register
     always @(posedge clk) begin
@@ -345,6 +359,9 @@ module acu_slice_lookup #(
 
     always @(posedge clk) begin
         stage_entry <= {op_way_number, lookup_set};
+        stage_way <= op_way;
+        stage_order <= order_written;
+        stage_timeout <= close_timeout;
         stage_record <= accept;
         stage_index <= op_index;
         stage_open <= do_open;
@@ -361,6 +378,7 @@ module acu_slice_lookup #(
     assign event_open = do_open;
     assign event_merge = do_merge;
     assign event_timeout = close_timeout;
+    assign close_pending = stage_valid & stage_close;
     assign lookup_busy = lookup_valid | stage_valid;
 
 endmodule

@@ -74,20 +74,19 @@ module acu_slice_scan (
     wire [127:0] record_first;
     wire [127:0] record_second;
 
-    // prefix stage
+    // value stage
     reg          result_valid;
     reg          result_second;
     reg          result_last;
     reg          result_error;
     reg  [6:0]   result_entry;
     reg  [1:0]   result_opcode;
-    reg  [63:0]  result_operand_first;
-    reg  [63:0]  result_operand_second;
+    reg  [63:0]  result_prefix_first;
+    reg  [63:0]  result_prefix_second;
     reg  [38:0]  result_info_first;
     reg  [38:0]  result_info_second;
-    reg  [63:0]  prefix;
-    wire [63:0]  prefix_pair;
-    wire [63:0]  prefix_next;
+    reg  [63:0]  old_value;
+    wire [63:0]  value_first;
     wire [63:0]  value_second;
 
     // response intake
@@ -97,11 +96,14 @@ module acu_slice_scan (
     assign response_wanted = waiting[response_entry];
     assign response_drop = response_valid & (chan_down | ~response_wanted);
     // a job that ends with its first read keeps its old value for one more
-    // cycle, until that read loads the prefix
+    // cycle, until that read loads it into the value stage
     assign job_free = ~job_valid | (job_done & (job_next != 2'd0));
     assign start_response = response_valid & ~chan_down & response_wanted & job_free;
     assign response_pop = response_drop | start_response;
 
+    // an entry marked at its close has its last record written two edges
+    // later, at the earliest edge the sweep can read it, and the write takes
+    // the bank first
     assign scan_empty = ~job_valid & ~read_valid & ~result_valid;
     assign sweep_hit = failed[sweep_entry];
     assign start_sweep = ~response_valid & sweep_hit & scan_empty;
@@ -110,7 +112,7 @@ module acu_slice_scan (
     always @(posedge clk) begin
         if (reset) begin
             sweep_entry <= 7'd0;
-        end else if (~sweep_hit | start_sweep) begin
+        end else if (~response_valid & (~sweep_hit | start_sweep)) begin
             sweep_entry <= sweep_entry + 7'd1;
         end
     end
@@ -211,41 +213,37 @@ module acu_slice_scan (
         result_error <= read_error;
         result_entry <= read_job_entry;
         result_opcode <= record_first[104:103];
-        result_operand_first <= record_first[63:0];
-        result_operand_second <= record_second[63:0];
+        result_prefix_first <= record_first[63:0];
+        result_prefix_second <= record_second[63:0];
         result_info_first <= record_first[102:64];
         result_info_second <= record_second[102:64];
     end
 
-    // exclusive prefix
-    // the first pair of a job loads the old value at the edge where the
+    // responses, the old value combined with each record's prefix
+    // the first read of a job loads the old value at the edge where the
     // previous job's last pair leaves
-    acu_slice_alu u_second (
-        .opcode(result_opcode),
-        .left(prefix),
-        .right(result_operand_first),
-        .result(value_second)
-    );
-
-    acu_slice_alu u_prefix (
-        .opcode(result_opcode),
-        .left(value_second),
-        .right(result_operand_second),
-        .result(prefix_pair)
-    );
-
-    assign prefix_next = result_second ? prefix_pair : value_second;
-
     always @(posedge clk) begin
         if (read_valid & read_first) begin
-            prefix <= job_old;
-        end else if (result_valid) begin
-            prefix <= prefix_next;
+            old_value <= job_old;
         end
     end
 
+    acu_slice_alu u_first (
+        .opcode(result_opcode),
+        .left(old_value),
+        .right(result_prefix_first),
+        .result(value_first)
+    );
+
+    acu_slice_alu u_second (
+        .opcode(result_opcode),
+        .left(old_value),
+        .right(result_prefix_second),
+        .result(value_second)
+    );
+
     assign lane_valid = {result_valid & result_second, result_valid};
-    assign lane_first = {result_error, result_info_first, result_error ? 64'd0 : prefix};
+    assign lane_first = {result_error, result_info_first, result_error ? 64'd0 : value_first};
     assign lane_second = {result_error, result_info_second, result_error ? 64'd0 : value_second};
     assign free_valid = result_valid & result_last;
     assign free_entry = result_entry;
