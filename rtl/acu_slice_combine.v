@@ -107,8 +107,8 @@ module acu_slice_combine (
         end
     end
 
-    // the value before this request, which is also its prefix within the
-    // entry; an open starts from the identity of its operation
+    // the value before this request is also its prefix within the entry, and
+    // an open starts from the identity of its operation
     assign identity = {64{operand_opcode[0]}};
     assign preceding = operand_open ? identity : (forward ? written_value : read_value);
 

@@ -175,9 +175,10 @@ module acu_slice_lookup #(
 
     // timeout pick, lowest expired entry
     // a pick made while a timeout close is in the lookup stage or still on its
-    // way to the entry table may name that entry, so it is not used. a pick is at most two cycles old at its lookup,
-    // too early for the entry to have been freed and opened again, so an entry
-    // still OPEN there is the one that expired
+    // way to the entry table may name that entry, so it is not used. a pick is
+    // at most two cycles old at its lookup, too early for the entry to have
+    // been freed and opened again, so an entry still OPEN there is the one
+    // that expired
     always @* begin
         pick_next = 7'd0;
         for (k = 127; k >= 0; k = k - 1) begin
@@ -339,8 +340,8 @@ module acu_slice_lookup #(
     assign close_row = ({42{op_way[0]}} & rows[41:0]) | ({42{op_way[1]}} & rows[83:42]) | ({42{op_way[2]}} & rows[125:84]) | ({42{op_way[3]}} & rows[167:126]);
 
     // opening order of the set with the opened way last
-    // bit pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3); a bit is 1 when the
-    // lower way of its pair opened first
+    // bit pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3), where a bit is 1 when
+    // the lower way of its pair opened first
     assign order_written[0] = (order[0] & ~first_free[0]) | first_free[1];
     assign order_written[1] = (order[1] & ~first_free[0]) | first_free[2];
     assign order_written[2] = (order[2] & ~first_free[0]) | first_free[3];

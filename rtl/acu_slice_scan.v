@@ -91,19 +91,20 @@ module acu_slice_scan (
 
     // response intake
     // a response is dropped while the channel is down or when its entry is
-    // not waiting; a marked entry is completed by the sweep once the scan is idle
+    // not waiting. a marked entry is completed by the sweep once the scan is idle
     assign response_entry = response_data[70:64];
     assign response_wanted = waiting[response_entry];
     assign response_drop = response_valid & (chan_down | ~response_wanted);
+
     // a job that ends with its first read keeps its old value for one more
     // cycle, until that read loads it into the value stage
     assign job_free = ~job_valid | (job_done & (job_next != 2'd0));
     assign start_response = response_valid & ~chan_down & response_wanted & job_free;
     assign response_pop = response_drop | start_response;
 
-    // an entry marked at its close has its last record written two edges
-    // later, at the earliest edge the sweep can read it, and the write takes
-    // the bank first
+    // an entry marked at its close is marked in the entry table one edge after
+    // the decision and gets its last record the edge after that, before the
+    // sweep can read it
     assign scan_empty = ~job_valid & ~read_valid & ~result_valid;
     assign sweep_hit = failed[sweep_entry];
     assign start_sweep = ~response_valid & sweep_hit & scan_empty;
