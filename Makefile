@@ -56,17 +56,17 @@ $$($(2)_dir)/3_pdn.odb: $$($(2)_dir)/pdn.stamp
 	$$(call openroad_stage,pdn,flow/pdn_$(1).tcl,$(1))
 
 $$($(2)_dir)/place.stamp: $$($(2)_dir)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/$(1)_settings.tcl \
-    constraints/$(1)_func.sdc constraints/$(1).sdc FORCE
+    constraints/$(1)_func.sdc constraints/$(1).sdc $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES)
 $$($(2)_dir)/4_place.odb: $$($(2)_dir)/place.stamp
 	$$(call openroad_stage,place,flow/place.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
 
 $$($(2)_dir)/timing.stamp: $$($(2)_dir)/4_place.odb flow/report_timing.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc \
-    constraints/$(1)_shift.sdc constraints/$(1).sdc FORCE
+    constraints/$(1)_shift.sdc constraints/$(1).sdc $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_dir)/reports/timing.txt: $$($(2)_dir)/timing.stamp
 	for mode in func shift; do \
-	  LEVEL=$(1) MODE=$$$$mode ODB=$$($(2)_dir)/4_place.odb REPORTS=$$($(2)_dir)/reports THREADS=$(THREADS) \
+	  LEVEL=$(1) MODE=$$$$mode ODB=$$($(2)_dir)/4_place.odb REPORTS=$$($(2)_dir)/reports THREADS=$(THREADS) SLICE_VIEWS=$(slice_dir) \
 	  SDC_FILES="constraints/$(1)_$$$$mode.sdc constraints/$(1).sdc" \
 	  $(OPENROAD) flow/report_timing.tcl > $$($(2)_dir)/timing_$$$$mode.log 2>&1 \
 	    || { tail -20 $$($(2)_dir)/timing_$$$$mode.log; exit 1; }; \

@@ -8,7 +8,10 @@ set slice_channel 12.0
 set edge_margin 25.0
 
 # placement
+# rows cover the channels and margins too, so the top's logic is held to a
+# density of its own and not spread over the whole die
 set placement_density_margin 0.10
+set placement_density 0.55
 
 # scan, by location after global placement; the slices' chains pass straight through
 set scan_chains {{24 core_clk} {25 core_clk} {26 reg_clk}}
@@ -18,3 +21,6 @@ set scan_band_um 10.8
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set supply_pin_layer M7
+
+# hardened blocks, by their views at the slow corner
+set block_libraries [list $::env(SLICE_VIEWS)/acu_slice_SS.lib]

@@ -18,3 +18,6 @@ set scan_band_um 5.4
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
 set supply_pin_layer M6
+
+# hardened blocks
+set block_libraries {}

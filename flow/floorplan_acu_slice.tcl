@@ -22,10 +22,14 @@ set dbu [$block getDefUnits]
 swap_scan_flops $block
 
 # outline
-# the core holds the synthesized cells (scan flops included), the SRAMs and
+# The core holds the synthesized cells (scan flops included), the SRAMs and
 # the taps at 52% utilization, 1.2 times taller than wide. The tap area
-# depends on the outline, so the size is found by a short fixed-point loop.
-# width is rounded up to four sites and height to a pair of rows.
+# depends on the outline, so the size is found by a short fixed-point loop,
+# with the width rounded up to four sites and the height to a pair of rows.
+# The first synthesis gave 4370.2 um2 of cells, 3498.4 um2 of SRAMs and
+# 95.4 um2 of taps, so the core is 113.184 x 136.080 um. It stays fixed,
+# because the top is floorplanned around it, and later netlists are only
+# measured against it.
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -47,10 +51,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set site_group 0.216
 set row_pair 0.54
-set width [expr {ceil($width / $site_group) * $site_group}]
-set height [expr {ceil($aspect * $width / $row_pair) * $row_pair}]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, taps %.1f um2, outline %.3f x %.3f um" \
-  $cell_area $sram_area $tap_area $width $height]
+set fitted_width [expr {ceil($width / $site_group) * $site_group}]
+set fitted_height [expr {ceil($aspect * $fitted_width / $row_pair) * $row_pair}]
+set width 113.184
+set height 136.08
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, taps %.1f um2 would fit %.3f x %.3f um; core %.3f x %.3f um at %.1f%%" \
+  $cell_area $sram_area $tap_area $fitted_width $fitted_height $width $height \
+  [expr {100 * ($cell_area + $sram_area + $tap_area) / ($width * $height)}]]
 
 # a margin of two sites and one row pair keeps the edge rails and their vias inside the die
 set margin_x 0.108

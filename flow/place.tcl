@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 
 read_db $results/3_pdn.odb
 source $platform_dir/liberty_suppressions.tcl
-foreach library [concat $cell_libraries(SS) $sram_libraries] {
+foreach library [concat $cell_libraries(SS) $sram_libraries $block_libraries] {
   read_liberty $library
 }
 sta::redirect_string_begin
@@ -43,6 +43,9 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set density [expr {min(0.9, $cell_area / $row_area + $placement_density_margin)}]
+if {[info exists placement_density]} {
+  set density $placement_density
+}
 puts [format "place: cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
 global_placement -timing_driven -density $density

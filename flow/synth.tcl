@@ -12,14 +12,13 @@ foreach library [concat $cell_libraries(SS) $sram_libraries] {
   read_liberty -lib $library
 }
 
+# the slice is hardened on its own and stands as a black box at the top
 foreach file $::env(RTL_FILES) {
-  read_verilog -defer -sv $file
-}
-hierarchy -check -top $level
-
-# the slice is hardened on its own and stands as a block at the top
-foreach block $::env(HARD_BLOCKS) {
-  blackbox $block
+  if {[file rootname [file tail $file]] in $::env(HARD_BLOCKS)} {
+    read_verilog -lib -sv $file
+  } else {
+    read_verilog -defer -sv $file
+  }
 }
 hierarchy -check -top $level
 
