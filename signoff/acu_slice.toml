@@ -104,6 +104,110 @@ modes = ["func"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.53]
 
+# The top's M7 straps, 10.8 um apart, land on every M6 strap of the slice,
+# so the slice is fed at those crossings.
+[power.sources]
+VDD = [
+  ["M6", 5.400, 136.437], ["M6", 16.200, 136.437], ["M6", 27.000, 136.437], ["M6", 37.800, 136.437], ["M6", 48.600, 136.437], ["M6", 59.400, 136.437],
+  ["M6", 70.200, 136.437], ["M6", 81.000, 136.437], ["M6", 91.800, 136.437], ["M6", 102.600, 136.437], ["M6", 113.400, 136.437], ["M6", 5.400, 131.037],
+  ["M6", 16.200, 131.037], ["M6", 27.000, 131.037], ["M6", 37.800, 131.037], ["M6", 48.600, 131.037], ["M6", 59.400, 131.037], ["M6", 70.200, 131.037],
+  ["M6", 81.000, 131.037], ["M6", 91.800, 131.037], ["M6", 102.600, 131.037], ["M6", 113.400, 131.037], ["M6", 5.400, 125.637], ["M6", 16.200, 125.637],
+  ["M6", 27.000, 125.637], ["M6", 37.800, 125.637], ["M6", 48.600, 125.637], ["M6", 59.400, 125.637], ["M6", 70.200, 125.637], ["M6", 81.000, 125.637],
+  ["M6", 91.800, 125.637], ["M6", 102.600, 125.637], ["M6", 113.400, 125.637], ["M6", 5.400, 120.237], ["M6", 16.200, 120.237], ["M6", 27.000, 120.237],
+  ["M6", 37.800, 120.237], ["M6", 48.600, 120.237], ["M6", 59.400, 120.237], ["M6", 70.200, 120.237], ["M6", 81.000, 120.237], ["M6", 91.800, 120.237],
+  ["M6", 102.600, 120.237], ["M6", 113.400, 120.237], ["M6", 5.400, 114.837], ["M6", 16.200, 114.837], ["M6", 27.000, 114.837], ["M6", 37.800, 114.837],
+  ["M6", 48.600, 114.837], ["M6", 59.400, 114.837], ["M6", 70.200, 114.837], ["M6", 81.000, 114.837], ["M6", 91.800, 114.837], ["M6", 102.600, 114.837],
+  ["M6", 113.400, 114.837], ["M6", 5.400, 109.437], ["M6", 16.200, 109.437], ["M6", 27.000, 109.437], ["M6", 37.800, 109.437], ["M6", 48.600, 109.437],
+  ["M6", 59.400, 109.437], ["M6", 70.200, 109.437], ["M6", 81.000, 109.437], ["M6", 91.800, 109.437], ["M6", 102.600, 109.437], ["M6", 113.400, 109.437],
+  ["M6", 5.400, 104.037], ["M6", 16.200, 104.037], ["M6", 27.000, 104.037], ["M6", 37.800, 104.037], ["M6", 48.600, 104.037], ["M6", 59.400, 104.037],
+  ["M6", 70.200, 104.037], ["M6", 81.000, 104.037], ["M6", 91.800, 104.037], ["M6", 102.600, 104.037], ["M6", 113.400, 104.037], ["M6", 5.400, 98.637],
+  ["M6", 16.200, 98.637], ["M6", 27.000, 98.637], ["M6", 37.800, 98.637], ["M6", 48.600, 98.637], ["M6", 59.400, 98.637], ["M6", 70.200, 98.637],
+  ["M6", 81.000, 98.637], ["M6", 91.800, 98.637], ["M6", 102.600, 98.637], ["M6", 113.400, 98.637], ["M6", 5.400, 93.237], ["M6", 16.200, 93.237],
+  ["M6", 27.000, 93.237], ["M6", 37.800, 93.237], ["M6", 48.600, 93.237], ["M6", 59.400, 93.237], ["M6", 70.200, 93.237], ["M6", 81.000, 93.237],
+  ["M6", 91.800, 93.237], ["M6", 102.600, 93.237], ["M6", 113.400, 93.237], ["M6", 5.400, 87.837], ["M6", 16.200, 87.837], ["M6", 27.000, 87.837],
+  ["M6", 37.800, 87.837], ["M6", 48.600, 87.837], ["M6", 59.400, 87.837], ["M6", 70.200, 87.837], ["M6", 81.000, 87.837], ["M6", 91.800, 87.837],
+  ["M6", 102.600, 87.837], ["M6", 113.400, 87.837], ["M6", 5.400, 82.437], ["M6", 16.200, 82.437], ["M6", 27.000, 82.437], ["M6", 37.800, 82.437],
+  ["M6", 48.600, 82.437], ["M6", 59.400, 82.437], ["M6", 70.200, 82.437], ["M6", 81.000, 82.437], ["M6", 91.800, 82.437], ["M6", 102.600, 82.437],
+  ["M6", 113.400, 82.437], ["M6", 5.400, 77.037], ["M6", 16.200, 77.037], ["M6", 27.000, 77.037], ["M6", 37.800, 77.037], ["M6", 48.600, 77.037],
+  ["M6", 59.400, 77.037], ["M6", 70.200, 77.037], ["M6", 81.000, 77.037], ["M6", 91.800, 77.037], ["M6", 102.600, 77.037], ["M6", 113.400, 77.037],
+  ["M6", 5.400, 71.637], ["M6", 16.200, 71.637], ["M6", 27.000, 71.637], ["M6", 37.800, 71.637], ["M6", 48.600, 71.637], ["M6", 59.400, 71.637],
+  ["M6", 70.200, 71.637], ["M6", 81.000, 71.637], ["M6", 91.800, 71.637], ["M6", 102.600, 71.637], ["M6", 113.400, 71.637], ["M6", 5.400, 66.237],
+  ["M6", 16.200, 66.237], ["M6", 27.000, 66.237], ["M6", 37.800, 66.237], ["M6", 48.600, 66.237], ["M6", 59.400, 66.237], ["M6", 70.200, 66.237],
+  ["M6", 81.000, 66.237], ["M6", 91.800, 66.237], ["M6", 102.600, 66.237], ["M6", 113.400, 66.237], ["M6", 5.400, 60.837], ["M6", 16.200, 60.837],
+  ["M6", 27.000, 60.837], ["M6", 37.800, 60.837], ["M6", 48.600, 60.837], ["M6", 59.400, 60.837], ["M6", 70.200, 60.837], ["M6", 81.000, 60.837],
+  ["M6", 91.800, 60.837], ["M6", 102.600, 60.837], ["M6", 113.400, 60.837], ["M6", 5.400, 55.437], ["M6", 16.200, 55.437], ["M6", 27.000, 55.437],
+  ["M6", 37.800, 55.437], ["M6", 48.600, 55.437], ["M6", 59.400, 55.437], ["M6", 70.200, 55.437], ["M6", 81.000, 55.437], ["M6", 91.800, 55.437],
+  ["M6", 102.600, 55.437], ["M6", 113.400, 55.437], ["M6", 5.400, 50.037], ["M6", 16.200, 50.037], ["M6", 27.000, 50.037], ["M6", 37.800, 50.037],
+  ["M6", 48.600, 50.037], ["M6", 59.400, 50.037], ["M6", 70.200, 50.037], ["M6", 81.000, 50.037], ["M6", 91.800, 50.037], ["M6", 102.600, 50.037],
+  ["M6", 113.400, 50.037], ["M6", 5.400, 44.637], ["M6", 16.200, 44.637], ["M6", 27.000, 44.637], ["M6", 37.800, 44.637], ["M6", 48.600, 44.637],
+  ["M6", 59.400, 44.637], ["M6", 70.200, 44.637], ["M6", 81.000, 44.637], ["M6", 91.800, 44.637], ["M6", 102.600, 44.637], ["M6", 113.400, 44.637],
+  ["M6", 5.400, 39.237], ["M6", 16.200, 39.237], ["M6", 27.000, 39.237], ["M6", 37.800, 39.237], ["M6", 48.600, 39.237], ["M6", 59.400, 39.237],
+  ["M6", 70.200, 39.237], ["M6", 81.000, 39.237], ["M6", 91.800, 39.237], ["M6", 102.600, 39.237], ["M6", 113.400, 39.237], ["M6", 5.400, 33.837],
+  ["M6", 16.200, 33.837], ["M6", 27.000, 33.837], ["M6", 37.800, 33.837], ["M6", 48.600, 33.837], ["M6", 59.400, 33.837], ["M6", 70.200, 33.837],
+  ["M6", 81.000, 33.837], ["M6", 91.800, 33.837], ["M6", 102.600, 33.837], ["M6", 113.400, 33.837], ["M6", 5.400, 28.437], ["M6", 16.200, 28.437],
+  ["M6", 27.000, 28.437], ["M6", 37.800, 28.437], ["M6", 48.600, 28.437], ["M6", 59.400, 28.437], ["M6", 70.200, 28.437], ["M6", 81.000, 28.437],
+  ["M6", 91.800, 28.437], ["M6", 102.600, 28.437], ["M6", 113.400, 28.437], ["M6", 5.400, 23.037], ["M6", 16.200, 23.037], ["M6", 27.000, 23.037],
+  ["M6", 37.800, 23.037], ["M6", 48.600, 23.037], ["M6", 59.400, 23.037], ["M6", 70.200, 23.037], ["M6", 81.000, 23.037], ["M6", 91.800, 23.037],
+  ["M6", 102.600, 23.037], ["M6", 113.400, 23.037], ["M6", 5.400, 17.637], ["M6", 16.200, 17.637], ["M6", 27.000, 17.637], ["M6", 37.800, 17.637],
+  ["M6", 48.600, 17.637], ["M6", 59.400, 17.637], ["M6", 70.200, 17.637], ["M6", 81.000, 17.637], ["M6", 91.800, 17.637], ["M6", 102.600, 17.637],
+  ["M6", 113.400, 17.637], ["M6", 5.400, 12.237], ["M6", 16.200, 12.237], ["M6", 27.000, 12.237], ["M6", 37.800, 12.237], ["M6", 48.600, 12.237],
+  ["M6", 59.400, 12.237], ["M6", 70.200, 12.237], ["M6", 81.000, 12.237], ["M6", 91.800, 12.237], ["M6", 102.600, 12.237], ["M6", 113.400, 12.237],
+  ["M6", 5.400, 6.837], ["M6", 16.200, 6.837], ["M6", 27.000, 6.837], ["M6", 37.800, 6.837], ["M6", 48.600, 6.837], ["M6", 59.400, 6.837],
+  ["M6", 70.200, 6.837], ["M6", 81.000, 6.837], ["M6", 91.800, 6.837], ["M6", 102.600, 6.837], ["M6", 113.400, 6.837], ["M6", 5.400, 1.437],
+  ["M6", 16.200, 1.437], ["M6", 27.000, 1.437], ["M6", 37.800, 1.437], ["M6", 48.600, 1.437], ["M6", 59.400, 1.437], ["M6", 70.200, 1.437],
+  ["M6", 81.000, 1.437], ["M6", 91.800, 1.437], ["M6", 102.600, 1.437], ["M6", 113.400, 1.437],
+]
+VSS = [
+  ["M6", 5.400, 136.053], ["M6", 16.200, 136.053], ["M6", 27.000, 136.053], ["M6", 37.800, 136.053], ["M6", 48.600, 136.053], ["M6", 59.400, 136.053],
+  ["M6", 70.200, 136.053], ["M6", 81.000, 136.053], ["M6", 91.800, 136.053], ["M6", 102.600, 136.053], ["M6", 113.400, 136.053], ["M6", 5.400, 130.653],
+  ["M6", 16.200, 130.653], ["M6", 27.000, 130.653], ["M6", 37.800, 130.653], ["M6", 48.600, 130.653], ["M6", 59.400, 130.653], ["M6", 70.200, 130.653],
+  ["M6", 81.000, 130.653], ["M6", 91.800, 130.653], ["M6", 102.600, 130.653], ["M6", 113.400, 130.653], ["M6", 5.400, 125.253], ["M6", 16.200, 125.253],
+  ["M6", 27.000, 125.253], ["M6", 37.800, 125.253], ["M6", 48.600, 125.253], ["M6", 59.400, 125.253], ["M6", 70.200, 125.253], ["M6", 81.000, 125.253],
+  ["M6", 91.800, 125.253], ["M6", 102.600, 125.253], ["M6", 113.400, 125.253], ["M6", 5.400, 119.853], ["M6", 16.200, 119.853], ["M6", 27.000, 119.853],
+  ["M6", 37.800, 119.853], ["M6", 48.600, 119.853], ["M6", 59.400, 119.853], ["M6", 70.200, 119.853], ["M6", 81.000, 119.853], ["M6", 91.800, 119.853],
+  ["M6", 102.600, 119.853], ["M6", 113.400, 119.853], ["M6", 5.400, 114.453], ["M6", 16.200, 114.453], ["M6", 27.000, 114.453], ["M6", 37.800, 114.453],
+  ["M6", 48.600, 114.453], ["M6", 59.400, 114.453], ["M6", 70.200, 114.453], ["M6", 81.000, 114.453], ["M6", 91.800, 114.453], ["M6", 102.600, 114.453],
+  ["M6", 113.400, 114.453], ["M6", 5.400, 109.053], ["M6", 16.200, 109.053], ["M6", 27.000, 109.053], ["M6", 37.800, 109.053], ["M6", 48.600, 109.053],
+  ["M6", 59.400, 109.053], ["M6", 70.200, 109.053], ["M6", 81.000, 109.053], ["M6", 91.800, 109.053], ["M6", 102.600, 109.053], ["M6", 113.400, 109.053],
+  ["M6", 5.400, 103.653], ["M6", 16.200, 103.653], ["M6", 27.000, 103.653], ["M6", 37.800, 103.653], ["M6", 48.600, 103.653], ["M6", 59.400, 103.653],
+  ["M6", 70.200, 103.653], ["M6", 81.000, 103.653], ["M6", 91.800, 103.653], ["M6", 102.600, 103.653], ["M6", 113.400, 103.653], ["M6", 5.400, 98.253],
+  ["M6", 16.200, 98.253], ["M6", 27.000, 98.253], ["M6", 37.800, 98.253], ["M6", 48.600, 98.253], ["M6", 59.400, 98.253], ["M6", 70.200, 98.253],
+  ["M6", 81.000, 98.253], ["M6", 91.800, 98.253], ["M6", 102.600, 98.253], ["M6", 113.400, 98.253], ["M6", 5.400, 92.853], ["M6", 16.200, 92.853],
+  ["M6", 27.000, 92.853], ["M6", 37.800, 92.853], ["M6", 48.600, 92.853], ["M6", 59.400, 92.853], ["M6", 70.200, 92.853], ["M6", 81.000, 92.853],
+  ["M6", 91.800, 92.853], ["M6", 102.600, 92.853], ["M6", 113.400, 92.853], ["M6", 5.400, 87.453], ["M6", 16.200, 87.453], ["M6", 27.000, 87.453],
+  ["M6", 37.800, 87.453], ["M6", 48.600, 87.453], ["M6", 59.400, 87.453], ["M6", 70.200, 87.453], ["M6", 81.000, 87.453], ["M6", 91.800, 87.453],
+  ["M6", 102.600, 87.453], ["M6", 113.400, 87.453], ["M6", 5.400, 82.053], ["M6", 16.200, 82.053], ["M6", 27.000, 82.053], ["M6", 37.800, 82.053],
+  ["M6", 48.600, 82.053], ["M6", 59.400, 82.053], ["M6", 70.200, 82.053], ["M6", 81.000, 82.053], ["M6", 91.800, 82.053], ["M6", 102.600, 82.053],
+  ["M6", 113.400, 82.053], ["M6", 5.400, 76.653], ["M6", 16.200, 76.653], ["M6", 27.000, 76.653], ["M6", 37.800, 76.653], ["M6", 48.600, 76.653],
+  ["M6", 59.400, 76.653], ["M6", 70.200, 76.653], ["M6", 81.000, 76.653], ["M6", 91.800, 76.653], ["M6", 102.600, 76.653], ["M6", 113.400, 76.653],
+  ["M6", 5.400, 71.253], ["M6", 16.200, 71.253], ["M6", 27.000, 71.253], ["M6", 37.800, 71.253], ["M6", 48.600, 71.253], ["M6", 59.400, 71.253],
+  ["M6", 70.200, 71.253], ["M6", 81.000, 71.253], ["M6", 91.800, 71.253], ["M6", 102.600, 71.253], ["M6", 113.400, 71.253], ["M6", 5.400, 65.853],
+  ["M6", 16.200, 65.853], ["M6", 27.000, 65.853], ["M6", 37.800, 65.853], ["M6", 48.600, 65.853], ["M6", 59.400, 65.853], ["M6", 70.200, 65.853],
+  ["M6", 81.000, 65.853], ["M6", 91.800, 65.853], ["M6", 102.600, 65.853], ["M6", 113.400, 65.853], ["M6", 5.400, 60.453], ["M6", 16.200, 60.453],
+  ["M6", 27.000, 60.453], ["M6", 37.800, 60.453], ["M6", 48.600, 60.453], ["M6", 59.400, 60.453], ["M6", 70.200, 60.453], ["M6", 81.000, 60.453],
+  ["M6", 91.800, 60.453], ["M6", 102.600, 60.453], ["M6", 113.400, 60.453], ["M6", 5.400, 55.053], ["M6", 16.200, 55.053], ["M6", 27.000, 55.053],
+  ["M6", 37.800, 55.053], ["M6", 48.600, 55.053], ["M6", 59.400, 55.053], ["M6", 70.200, 55.053], ["M6", 81.000, 55.053], ["M6", 91.800, 55.053],
+  ["M6", 102.600, 55.053], ["M6", 113.400, 55.053], ["M6", 5.400, 49.653], ["M6", 16.200, 49.653], ["M6", 27.000, 49.653], ["M6", 37.800, 49.653],
+  ["M6", 48.600, 49.653], ["M6", 59.400, 49.653], ["M6", 70.200, 49.653], ["M6", 81.000, 49.653], ["M6", 91.800, 49.653], ["M6", 102.600, 49.653],
+  ["M6", 113.400, 49.653], ["M6", 5.400, 44.253], ["M6", 16.200, 44.253], ["M6", 27.000, 44.253], ["M6", 37.800, 44.253], ["M6", 48.600, 44.253],
+  ["M6", 59.400, 44.253], ["M6", 70.200, 44.253], ["M6", 81.000, 44.253], ["M6", 91.800, 44.253], ["M6", 102.600, 44.253], ["M6", 113.400, 44.253],
+  ["M6", 5.400, 38.853], ["M6", 16.200, 38.853], ["M6", 27.000, 38.853], ["M6", 37.800, 38.853], ["M6", 48.600, 38.853], ["M6", 59.400, 38.853],
+  ["M6", 70.200, 38.853], ["M6", 81.000, 38.853], ["M6", 91.800, 38.853], ["M6", 102.600, 38.853], ["M6", 113.400, 38.853], ["M6", 5.400, 33.453],
+  ["M6", 16.200, 33.453], ["M6", 27.000, 33.453], ["M6", 37.800, 33.453], ["M6", 48.600, 33.453], ["M6", 59.400, 33.453], ["M6", 70.200, 33.453],
+  ["M6", 81.000, 33.453], ["M6", 91.800, 33.453], ["M6", 102.600, 33.453], ["M6", 113.400, 33.453], ["M6", 5.400, 28.053], ["M6", 16.200, 28.053],
+  ["M6", 27.000, 28.053], ["M6", 37.800, 28.053], ["M6", 48.600, 28.053], ["M6", 59.400, 28.053], ["M6", 70.200, 28.053], ["M6", 81.000, 28.053],
+  ["M6", 91.800, 28.053], ["M6", 102.600, 28.053], ["M6", 113.400, 28.053], ["M6", 5.400, 22.653], ["M6", 16.200, 22.653], ["M6", 27.000, 22.653],
+  ["M6", 37.800, 22.653], ["M6", 48.600, 22.653], ["M6", 59.400, 22.653], ["M6", 70.200, 22.653], ["M6", 81.000, 22.653], ["M6", 91.800, 22.653],
+  ["M6", 102.600, 22.653], ["M6", 113.400, 22.653], ["M6", 5.400, 17.253], ["M6", 16.200, 17.253], ["M6", 27.000, 17.253], ["M6", 37.800, 17.253],
+  ["M6", 48.600, 17.253], ["M6", 59.400, 17.253], ["M6", 70.200, 17.253], ["M6", 81.000, 17.253], ["M6", 91.800, 17.253], ["M6", 102.600, 17.253],
+  ["M6", 113.400, 17.253], ["M6", 5.400, 11.853], ["M6", 16.200, 11.853], ["M6", 27.000, 11.853], ["M6", 37.800, 11.853], ["M6", 48.600, 11.853],
+  ["M6", 59.400, 11.853], ["M6", 70.200, 11.853], ["M6", 81.000, 11.853], ["M6", 91.800, 11.853], ["M6", 102.600, 11.853], ["M6", 113.400, 11.853],
+  ["M6", 5.400, 6.453], ["M6", 16.200, 6.453], ["M6", 27.000, 6.453], ["M6", 37.800, 6.453], ["M6", 48.600, 6.453], ["M6", 59.400, 6.453],
+  ["M6", 70.200, 6.453], ["M6", 81.000, 6.453], ["M6", 91.800, 6.453], ["M6", 102.600, 6.453], ["M6", 113.400, 6.453], ["M6", 5.400, 1.053],
+  ["M6", 16.200, 1.053], ["M6", 27.000, 1.053], ["M6", 37.800, 1.053], ["M6", 48.600, 1.053], ["M6", 59.400, 1.053], ["M6", 70.200, 1.053],
+  ["M6", 81.000, 1.053], ["M6", 91.800, 1.053], ["M6", 102.600, 1.053], ["M6", 113.400, 1.053],
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
