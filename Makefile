@@ -66,7 +66,7 @@ $$($(2)_dir)/timing.stamp: $$($(2)_dir)/4_place.odb flow/report_timing.tcl flow/
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_dir)/reports/timing.txt: $$($(2)_dir)/timing.stamp
 	for mode in func shift; do \
-	  LEVEL=$(1) MODE=$$$$mode ODB=$$($(2)_dir)/4_place.odb REPORTS=$$($(2)_dir)/reports THREADS=$(THREADS) SLICE_VIEWS=$(slice_dir) \
+	  LEVEL=$(1) MODE=$$$$mode ODB=$$($(2)_dir)/4_place.odb REPORTS=$$($(2)_dir)/reports THREADS=$(THREADS) SLICE_VIEWS=$(BUILD)/acu_slice \
 	  SDC_FILES="constraints/$(1)_$$$$mode.sdc constraints/$(1).sdc" \
 	  $(OPENROAD) flow/report_timing.tcl > $$($(2)_dir)/timing_$$$$mode.log 2>&1 \
 	    || { tail -20 $$($(2)_dir)/timing_$$$$mode.log; exit 1; }; \
@@ -86,7 +86,7 @@ endef
 define openroad_stage
 mkdir -p $(@D)/reports
 LEVEL=$(3) RESULTS=$(@D) REPORTS=$(@D)/reports THREADS=$(THREADS) REPAIR_PASSES=$(REPAIR_PASSES) SDC_FILES="$(4)" \
-SLICE_VIEWS=$(slice_dir) \
+SLICE_VIEWS=$(BUILD)/acu_slice \
 /usr/bin/time -f '$(1) %e s' -o $(@D)/reports/$(1).time $(OPENROAD) $(2) > $(@D)/$(1).log 2>&1 \
   || { grep -v 'ORD-2011\|STA-1212\|PSM-0039' $(@D)/$(1).log | tail -20; exit 1; }
 endef

@@ -47,32 +47,25 @@ set_output_delay {*}$memory_outside -max 500 $memory_outputs
 set_output_delay {*}$memory_outside -min 0 $memory_outputs
 
 # scan data
-# bits 3K and 3K+1 are slice K's CORE_CLK chains and 3K+2 its MEM_CLK chain,
-# 24 and 25 the top's CORE_CLK chains and 26 its REG_CLK chain.
-set core_scan_in {}
-set core_scan_out {}
-set memory_scan_in {}
-set memory_scan_out {}
+# Bits 3K and 3K+1 are slice K's CORE_CLK chains and 3K+2 its MEM_CLK chain,
+# 24 and 25 the top's CORE_CLK chains and 26 its REG_CLK chain. Scan data is
+# used only in shift, so each chain's ports get 5% of their clock's period
+# outside: 500 ps at the 10 ns shift clocks, and in func a small budget that
+# only keeps the ports constrained.
+set scan_share 0.05
+set scan_clocks {}
 for {set slice 0} {$slice < 8} {incr slice} {
-  lappend core_scan_in scan_in[[expr {3 * $slice}]] scan_in[[expr {3 * $slice + 1}]]
-  lappend core_scan_out scan_out[[expr {3 * $slice}]] scan_out[[expr {3 * $slice + 1}]]
-  lappend memory_scan_in scan_in[[expr {3 * $slice + 2}]]
-  lappend memory_scan_out scan_out[[expr {3 * $slice + 2}]]
+  lappend scan_clocks [expr {3 * $slice}] CORE_CLK [expr {3 * $slice + 1}] CORE_CLK [expr {3 * $slice + 2}] MEM_CLK
 }
-lappend core_scan_in scan_in[24] scan_in[25]
-lappend core_scan_out scan_out[24] scan_out[25]
-set_input_delay {*}$core_outside -max 470 [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 470 [get_ports $core_scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$memory_outside -max 500 [get_ports $memory_scan_in]
-set_input_delay {*}$memory_outside -min 0 [get_ports $memory_scan_in]
-set_output_delay {*}$memory_outside -max 500 [get_ports $memory_scan_out]
-set_output_delay {*}$memory_outside -min 0 [get_ports $memory_scan_out]
-set_input_delay {*}$register_outside -max 2750 [get_ports scan_in[26]]
-set_input_delay {*}$register_outside -min 0 [get_ports scan_in[26]]
-set_output_delay {*}$register_outside -max 2750 [get_ports scan_out[26]]
-set_output_delay {*}$register_outside -min 0 [get_ports scan_out[26]]
+lappend scan_clocks 24 CORE_CLK 25 CORE_CLK 26 REG_CLK
+foreach {bit clock} $scan_clocks {
+  set outside [at_mean_arrival $clock]
+  set budget [expr {$scan_share * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
+}
 
 # raw resets
 # the reset pins are asynchronous and reach only reset synchronizers, here

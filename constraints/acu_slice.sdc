@@ -22,8 +22,8 @@ source /opt/signoff/sdc.tcl
 # between the two trees. That leaves the slice 441 ps after uncertainty to
 # reach its port registers from the south and north edges.
 set core_outside [at_mean_arrival CORE_CLK]
-set core_inputs [get_ports {in_valid in_data[*] in_up out_credit cfg_combine_enable cfg_timeout[*] slice_index[*] scan_in[0] scan_in[1]}]
-set core_outputs [get_ports {in_credit out_valid out_data[*] out_up stat_open stat_merge stat_update stat_timeout stat_busy scan_out[0] scan_out[1]}]
+set core_inputs [get_ports {in_valid in_data[*] in_up out_credit cfg_combine_enable cfg_timeout[*] slice_index[*]}]
+set core_outputs [get_ports {in_credit out_valid out_data[*] out_up stat_open stat_merge stat_update stat_timeout stat_busy}]
 set_input_delay {*}$core_outside -max 700 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 700 $core_outputs
@@ -34,12 +34,26 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # buffer and about 30 um of wire between the slice's north edge and the die
 # edge, is taken as 30 ps, so the slice is held to 530 ps outside.
 set memory_outside [at_mean_arrival MEM_CLK]
-set memory_inputs [get_ports {mem_req_credit mem_rsp_valid mem_rsp_data[*] mem_rsp_up scan_in[2]}]
-set memory_outputs [get_ports {mem_req_valid mem_req_data[*] mem_rsp_credit mem_req_up scan_out[2]}]
+set memory_inputs [get_ports {mem_req_credit mem_rsp_valid mem_rsp_data[*] mem_rsp_up}]
+set memory_outputs [get_ports {mem_req_valid mem_req_data[*] mem_rsp_credit mem_req_up}]
 set_input_delay {*}$memory_outside -max 530 $memory_inputs
 set_input_delay {*}$memory_outside -min 0 $memory_inputs
 set_output_delay {*}$memory_outside -max 530 $memory_outputs
 set_output_delay {*}$memory_outside -min 0 $memory_outputs
+
+# scan data
+# Scan data is used only in shift, so each chain's ports get 5% of their
+# clock's period outside: 500 ps at the 10 ns shift clocks, and in func a
+# small budget that only keeps the ports constrained.
+set scan_share 0.05
+foreach {clock inputs outputs} {CORE_CLK {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} MEM_CLK scan_in[2] scan_out[2]} {
+  set outside [at_mean_arrival $clock]
+  set budget [expr {$scan_share * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $budget [get_ports $inputs]
+  set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  set_output_delay {*}$outside -max $budget [get_ports $outputs]
+  set_output_delay {*}$outside -min 0 [get_ports $outputs]
+}
 
 # raw resets
 # both resets are asynchronous pins that only reset synchronizers sample, in
@@ -52,20 +66,25 @@ set_false_path -hold -from [get_ports {core_rst_n mem_rst_n}]
 
 # FIFO pointers, both FIFOs and both ways
 # Gray pointers cross into two-flop synchronizers, and one MEM_CLK period
-# keeps their bits from skewing by more than one count.
-set pointers [get_cells {u_mem.u_*_fifo.*_gray*}]
-set pointer_stages [get_pins {u_mem.u_*_fifo.u_*_pointer_sync.stage*/D}]
-set_max_delay 1000 -ignore_clock_latency -from $pointers -to $pointer_stages
-set_false_path -hold -from $pointers -to $pointer_stages
+# keeps their bits from skewing by more than one count. Synthesis keeps one
+# register for the top bits of each binary and Gray count, under either name,
+# so the paths are named by the launching clock.
+set memory_pointer_stages [get_pins {u_mem.u_update_fifo.u_write_pointer_sync.stage*/D u_mem.u_response_fifo.u_read_pointer_sync.stage*/D}]
+set core_pointer_stages [get_pins {u_mem.u_update_fifo.u_read_pointer_sync.stage*/D u_mem.u_response_fifo.u_write_pointer_sync.stage*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks CORE_CLK] -to $memory_pointer_stages
+set_false_path -hold -from [get_clocks CORE_CLK] -to $memory_pointer_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks MEM_CLK] -to $core_pointer_stages
+set_false_path -hold -from [get_clocks MEM_CLK] -to $core_pointer_stages
 
 # FIFO clears
-# Each side passes its clear to the other by a four-phase request and
-# acknowledge, levels that the other side synchronizes. Synthesis may keep one
-# copy for both FIFOs, since they clear on the same resets.
-set clear_levels [get_cells {u_mem.u_*_fifo.*_request* u_mem.u_*_fifo.*_ack*}]
-set clear_stages [get_pins {u_mem.u_*_fifo.u_*_handshake_sync.stage*/D}]
-set_max_delay 1000 -ignore_clock_latency -from $clear_levels -to $clear_stages
-set_false_path -hold -from $clear_levels -to $clear_stages
+# each side passes its clear to the other by a four-phase request and
+# acknowledge, levels that the other side synchronizes
+set memory_clear_stages [get_pins {u_mem.u_update_fifo.u_read_handshake_sync.stage*/D u_mem.u_response_fifo.u_write_handshake_sync.stage*/D}]
+set core_clear_stages [get_pins {u_mem.u_update_fifo.u_write_handshake_sync.stage*/D u_mem.u_response_fifo.u_read_handshake_sync.stage*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks CORE_CLK] -to $memory_clear_stages
+set_false_path -hold -from [get_clocks CORE_CLK] -to $memory_clear_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks MEM_CLK] -to $core_clear_stages
+set_false_path -hold -from [get_clocks MEM_CLK] -to $core_clear_stages
 
 # FIFO words
 # a word is first read at the third edge of the reading clock after its

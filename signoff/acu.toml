@@ -14,7 +14,7 @@ sdc = ["constraints/acu_func.sdc", "constraints/acu.sdc"]
 name = "shift"
 sdc = ["constraints/acu_shift.sdc", "constraints/acu.sdc"]
 
-# shift keeps the functional port budgets, and scan data gets the tightest of its clocks' budgets
+# shift keeps the functional budgets, and scan data gets 5% of its clock's period
 [[timing.port]]
 name = "req_*"
 modes = ["shift"]
@@ -47,8 +47,8 @@ output_ns = [0.0, 2.75]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_pct = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 
 [[macro]]
 name = "acu_slice"

@@ -47,7 +47,7 @@ name = "stat_*"
 modes = ["func"]
 output_ns = [0.0, 0.7]
 
-# shift keeps the functional budgets, and scan data gets the tighter of its clocks' budgets
+# shift keeps the functional budgets, and scan data gets 5% of its clock's period
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
@@ -89,8 +89,8 @@ output_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.53]
-output_ns = [0.0, 0.53]
+input_pct = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 
 [[timing.port]]
 name = "mem_req_*"
@@ -233,8 +233,8 @@ reason = "raw reset pins, synchronized by two flops in each clock that uses them
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mem.u_update_fifo.write_gray*", "u_mem.u_update_fifo.read_gray*", "u_mem.u_response_fifo.write_gray*", "u_mem.u_response_fifo.read_gray*"]
-reason = "Gray pointers of the update and response FIFOs"
+from = ["u_mem.u_*_fifo.*_gray*", "u_mem.u_*_fifo.*_binary[3]*"]
+reason = "Gray pointers of the update and response FIFOs; synthesis keeps one register for the top bits of each binary and Gray count, under either name"
 
 [[crossing]]
 scheme = "synchroniser"
