@@ -234,7 +234,8 @@ reason = "raw reset pins, synchronized by two flops in each clock that uses them
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mem.u_*_fifo.*_gray*", "u_mem.u_*_fifo.*_binary[3]*"]
-reason = "Gray pointers of the update and response FIFOs; synthesis keeps one register for the top bits of each binary and Gray count, under either name"
+gated_by = ["u_mem.u_*_fifo.u_*_handshake_sync.q*", "u_mem.u_*_fifo.*_request*"]
+reason = "Gray pointers of the update and response FIFOs, whose synchronizers clear with the FIFO's clear handshake; synthesis keeps one register for the top bits of each binary and Gray count, under either name"
 
 [[crossing]]
 scheme = "synchroniser"
