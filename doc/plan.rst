@@ -848,5 +848,95 @@ Project scripts
 Model checking results
 ----------------------
 
-The results of the Murphi models, and what their writer had to decide, are
-recorded here once the models have run.
+Both Murphi models pass at the sizes below, with every cover statement
+reached. Each named check was also seen to fail on a copy of its model with
+one deliberate fault. Times are for the verifier with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 14 16
+
+   * - Run
+     - Rules
+     - States
+     - Time
+     - Result
+   * - message model, 3 requests, 2 resets
+     - 52
+     - 9,736,107
+     - 147 s
+     - no error, no stuck state
+   * - message model liveness, 3 requests, 1 reset, 1 request credit
+     - 52
+     - 1,607,011
+     - 54 s
+     - every request answered once resets stop
+   * - pipeline model, ``COMBINE_DEGREE`` 4
+     - 9
+     - 5,967,109
+     - 22 s
+     - no error
+
+The message model uses ``COMBINE_DEGREE`` 2, so that three requesters fill an
+entry and spill into the next, 2 request credits and 2-slot FIFOs. It issues
+3 requests and asserts 2 resets, one at a time, from a channel that is up
+and idle. Resets asserted together, the power-up with all three asserted,
+and longer runs were not checked, because 4 requests with 1 reset did not
+finish in 6 minutes. The pipeline model has one set, so the set-address
+compare of the forwarding is always true, and it leaves out the scan, bank
+conflicts and the output queue.
+
+The models found three rules of this plan that fail as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Rule
+     - Failing case
+     - Fix
+   * - ``down`` synchronized as ``chan_down``
+     - The channel leaves down and the core side drops ``chan_ack`` and pushes
+       an update. The fabric end goes down and up again before the memory
+       side has seen ``chan_ack`` fall, so the old high level ends the new
+       down period. The update is discarded and its entry waits for ever.
+       Only the 16-cycle minimum prevents this.
+     - A separate ``down_request`` is synchronized as ``chan_down``. It rises
+       only while the synchronized ``chan_ack`` is low and falls when
+       ``down`` clears.
+   * - up levels and credits sampled apart
+     - After the channel comes up the slice grants its response credits at
+       once, and a fabric that judges them by a delayed copy of
+       ``memK_req_up`` drops them. It then holds an update that it can never
+       answer.
+     - A credit pulse or an update counts when the sender's up level is high
+       in the same cycle, and each end samples the other's level through the
+       same registers as credits and data.
+   * - timeout close in a slot that no request wants
+     - An entry times out while its slice receives one request per cycle.
+       Every slot goes to a request, and the close waits as long as the
+       stream lasts.
+     - A pending timeout close takes the next lookup slot ahead of a
+       request, at the cost of one slot per timed-out entry.
+
+The following were decided for the models and hold for the design.
+
+* The compare takes the entry states from the flops, which the decision
+  writes at edge 4 and which need no forwarding. The tag row (address tag,
+  opcode, record count) needs one stage of set forwarding, from the decision
+  register.
+* A request that is sent back keeps its input queue slot, and its credit,
+  until its lookup succeeds. No other request issues in the edge of a
+  send-back, and after it the head issues only once a way of its set is
+  FREE.
+* A timeout stays pending from the age expiry until its close issues or the
+  entry closes for another reason. A close that finds its entry no longer
+  OPEN at its lookup does nothing.
+* A popped response whose entry is not in WAIT is never reached, so the drop
+  of such a response is a guard only.
+* The fabric can apply an update after the slice has dropped its response
+  and answered its requests with errors. The outcome rule allows this, and
+  the testbench takes its fabric model's memory as the authority.
+
+Each failing case is a testbench case in *Testbench cases from the model
+checks*.
