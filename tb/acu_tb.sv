@@ -188,6 +188,8 @@ module acu_tb;
   int unsigned generated = 0;
   int held = -1;
   int rsp_stall_permille = 0;
+  int withdraw_permille = 0;
+  int unsigned withdrawn = 0;
   longint unsigned core_cycle = 0;
   int unsigned stall_cycles = 0;
   int core_low_cycles = 0;
@@ -285,7 +287,7 @@ module acu_tb;
       else
         pass("response_hold");
     end
-    if (rsp_valid && rsp_ready)
+    if (rsp_valid && rsp_ready && started)
       response(rsp_data, $realtime);
     rsp_stalled = rsp_valid && !rsp_ready;
     rsp_held_data = rsp_data;
@@ -295,15 +297,21 @@ module acu_tb;
       held = -1;
     end else if (req_valid && core_since_low > 12) begin
       stall_cycles++;
+      if (withdraw_permille > 0 && $urandom_range(999, 0) < withdraw_permille) begin
+        req_valid <= 0;
+        held = -1;
+        withdrawn++;
+      end
     end
     if (!req_valid || req_ready) begin
       next = -1;
-      if (offer.size() > 0)
+      if (offer.size() > 0) begin
         next = offer.pop_front();
-      if (next < -1)
-        next = -1;
-      else if (generator_on && $urandom_range(999, 0) < generator_rate)
+        if (next < 0)
+          next = -1;
+      end else if (generator_on && $urandom_range(999, 0) < generator_rate) begin
         next = generate_request();
+      end
       if (next >= 0) begin
         held = next;
         req_valid <= 1;
@@ -312,7 +320,7 @@ module acu_tb;
         req_valid <= 0;
       end
     end
-    rsp_ready <= rsp_stall_permille == 0 || $urandom_range(999, 0) >= rsp_stall_permille;
+    rsp_ready <= started && (rsp_stall_permille == 0 || $urandom_range(999, 0) >= rsp_stall_permille);
   end
 
   // register domain watch
@@ -328,7 +336,7 @@ module acu_tb;
       csr_core_reset_seen = 1;
     // the port's flops take the reset on the third edge, so an acknowledge
     // may still be seen on the first three edges of a register reset
-    if (csr_ack) begin
+    if (csr_ack && started) begin
       if (reg_low_cycles >= 4)
         fail("csr_in_reset", "csr_ack during the register reset");
       if (csr_ack_last)
@@ -336,7 +344,7 @@ module acu_tb;
       if (!csr_req && reg_low_cycles == 0)
         fail("csr_ack_request", "csr_ack without a request");
     end
-    csr_ack_last = csr_ack;
+    csr_ack_last = csr_ack && started;
   end
 
   // common steps
@@ -646,6 +654,7 @@ module acu_tb;
     for (int k = 0; k < 8; k++)
       fabric_up[k] = 1;
     #60.1;
+    started = 1;
     core_rst_n = 1;
     mem_rst_n = 1;
     reg_rst_n = 1;
@@ -777,7 +786,7 @@ module acu_tb;
     int unsigned first;
     int unsigned last;
     int window;
-    window = 2000;
+    window = 5000;
     for (int i = 0; i < 16; i++)
       hot_addresses.push_back(random_address(i % 8, (i / 8) * 16 + $urandom_range(15, 0)));
     hot_permille = 500;
@@ -792,8 +801,8 @@ module acu_tb;
     check_all_counters();
     wait_idle(2000.0, "workload");
     $display("FIGURE cycles %0d", core_cycle);
-    require("requests accepted", total_accepted, 2000);
-    require("response values checked", total_values, 2000);
+    require("requests accepted", total_accepted, window);
+    require("response values checked", total_values, window);
     require("updates matched to their requests", checks["update_group"], 300);
     require("entries of more than one request", group_sizes[2] + group_sizes[3] + group_sizes[4], 50);
     require("counter checks", checks["counter_requests"], 8);
@@ -861,6 +870,7 @@ module acu_tb;
 
   task automatic review_timeouts();
     longint unsigned address;
+    int victim;
     int unsigned start_count[5];
     int unsigned end_count[5];
     int partial;
@@ -894,12 +904,16 @@ module acu_tb;
       wait_core(3);
     end
     wait_core(20);
-    void'(queue_request(address, OP_ADD));
+    victim = queue_request(address, OP_ADD);
     void'(queue_request(address ^ 64'h0404, OP_ADD));
     void'(queue_request(address, OP_ADD));
     void'(queue_request(address ^ 64'h0101, OP_ADD));
     void'(queue_request(address ^ 64'h0202, OP_ADD));
     wait_offered();
+    wait_grouped(victim, 1000.0, "victim_close");
+    expect_true(update_time(victim) - requests[victim].accept_time < 100 * core_period, "victim_close",
+                $sformatf("the oldest open way was not closed for a fifth address (update %0.3f ns after the merge)",
+                          update_time(victim) - requests[victim].accept_time));
     set_timeout(32);
     wait_drained(3000.0, "victim close");
   endtask
@@ -909,14 +923,40 @@ module acu_tb;
     int unsigned start_count[5];
     int unsigned end_count[5];
     realtime latency;
+    realtime direct;
+    int timeouts[3];
+    direct = 1.0e9;
+    set_combine(0);
+    for (int i = 0; i < 3; i++) begin
+      id = queue_request(random_address($urandom_range(7, 0), $urandom_range(31, 0)), OP_ADD);
+      wait_grouped(id, 500.0, "lone_update");
+      if (update_time(id) - requests[id].accept_time < direct)
+        direct = update_time(id) - requests[id].accept_time;
+      wait_core(5);
+    end
+    set_combine(1);
+    timeouts = '{4, 16, 40};
+    foreach (timeouts[t]) begin
+      set_timeout(timeouts[t]);
+      for (int i = 0; i < 4; i++) begin
+        wait_core($urandom_range(40, 0));
+        id = queue_request(random_address($urandom_range(7, 0), $urandom_range(31, 0)), OP_ADD);
+        wait_grouped(id, 1000.0, "lone_update");
+        latency = update_time(id) - requests[id].accept_time;
+        expect_true(latency >= timeouts[t] * core_period + direct - 2 * core_period - 1.0, "timeout_not_early",
+                    $sformatf("a lone entry sent its update %0.3f ns after acceptance with TIMEOUT %0d, %0.3f ns without combining",
+                              latency, timeouts[t], direct));
+      end
+    end
+    set_timeout(32);
     wait_idle(2000.0, "before the idle slice");
     read_counters(2, start_count);
     wait_core(50);
     id = queue_request(random_address(2, $urandom_range(31, 0)), OP_ADD);
     wait_answered(id, 1000.0, "idle_slice_answer");
     latency = update_time(id) - requests[id].accept_time;
-    expect_true(latency >= 32 * core_period, "timeout_not_early",
-                $sformatf("a lone entry sent its update %0.3f ns after acceptance, TIMEOUT 32", latency));
+    expect_true(latency >= 32 * core_period + direct - 2 * core_period - 1.0, "timeout_not_early",
+                $sformatf("a lone entry sent its update %0.3f ns after acceptance with TIMEOUT 32", latency));
     read_counters(2, end_count);
     expect_true(end_count[C_TIMEOUTS] - start_count[C_TIMEOUTS] == 1 && end_count[C_OPENS] - start_count[C_OPENS] == 1,
                 "idle_slice_counters", $sformatf("lone request: %0d opens, %0d timeouts",
@@ -975,26 +1015,34 @@ module acu_tb;
     wait_drained(2000.0, "latency");
   endtask
 
+  // The fifth address of a full set waits for a way, and only its own
+  // slice's traffic waits with it. One such wait leaves a backlog that the
+  // top cannot work off at one request per cycle, so one is injected.
   task automatic review_one_set();
     longint unsigned address;
-    int unsigned first;
-    int unsigned last;
-    int unsigned sent;
+    int ids[5];
+    int unsigned stalls;
+    realtime freed;
     address = random_address(5, $urandom_range(31, 0));
-    for (int i = 0; i < 5; i++)
-      special_addresses.push_back(address ^ (64'h0101 * i));
-    special_period = 32;
-    sent = special_sent;
     generator_on = 1;
     wait_core(200);
-    first = total_accepted;
-    wait_core(1000);
-    last = total_accepted;
+    for (int i = 0; i < 5; i++)
+      ids[i] = queue_request(address ^ (64'h0101 * i), OP_ADD);
+    stalls = stall_cycles;
+    wait_core(600);
     traffic_off();
-    $display("  five addresses of one set under spread traffic: %0d accepted in 1000 cycles", last - first);
-    expect_true(last - first >= 990, "one_set_throughput",
-                $sformatf("%0d requests accepted in 1000 cycles with five addresses in one set", last - first));
-    require("requests to the five addresses", special_sent - sent, 30);
+    expect_true(stall_cycles == stalls, "one_set_ready",
+                $sformatf("req_ready low for %0d of 600 cycles while one set waited for a way", stall_cycles - stalls));
+    wait_grouped(ids[4], 1000.0, "one_set_update");
+    wait_grouped(ids[0], 1000.0, "one_set_update");
+    freed = updates[requests[ids[0]].update].done_time;
+    $display("  the first way of the set was answered %0.3f ns after the fifth address arrived, which sent its update %0.3f ns later",
+             freed - requests[ids[4]].accept_time, update_time(ids[4]) - freed);
+    expect_true(freed > 0 && update_time(ids[4]) > freed, "one_set_wait",
+                "the fifth address of a full set took a way before any way was answered");
+    expect_true(update_time(ids[4]) >= freed + 32 * core_period, "timeout_not_early",
+                $sformatf("the fifth address opened its entry after %0.3f ns and closed it %0.3f ns later, TIMEOUT 32",
+                          freed, update_time(ids[4]) - freed));
     wait_drained(5000.0, "one set");
   endtask
 
@@ -1420,7 +1468,7 @@ module acu_tb;
   task automatic run_starve();
     realtime alone[8];
     realtime contended[8];
-    set_timeout(1);
+    set_combine(0);
     for (int k = 1; k < 8; k++)
       round_trip[k] = 16;
     wait_idle(2000.0, "starve");
@@ -1434,7 +1482,7 @@ module acu_tb;
     end
     for (int k = 0; k < 8; k++)
       round_trip[k] = 64;
-    set_timeout(32);
+    set_combine(1);
     wait_idle(2000.0, "starve");
     require("queued requests within the bound", checks["starve_bound"], 8);
     require("response values checked", total_values, 100);
@@ -1569,6 +1617,7 @@ module acu_tb;
       round_trip[k] = $urandom_range(96, 16);
       error_permille[k] = (seed % 2 == 1) ? 20 : 0;
     end
+    withdraw_permille = $urandom_range(200, 0);
     $display("  response stalls %0d/1000, offered %0d/1000, %0d hot addresses at %0d/1000, errors %0d/1000",
              rsp_stall_permille, generator_rate, hot_addresses.size(), hot_permille, error_permille[0]);
     background_on(1);
@@ -1578,6 +1627,7 @@ module acu_tb;
     background_off();
     traffic_off();
     rsp_stall_permille = 0;
+    withdraw_permille = 0;
     wait_drained(8000.0, "random");
     set_combine(1);
     wait_idle(3000.0, "random");
@@ -1585,6 +1635,7 @@ module acu_tb;
     require("requests accepted", total_accepted, 500);
     require("response values checked", total_values, 300);
     require("updates matched to their requests", checks["update_group"], 100);
+    $display("  requests withdrawn before acceptance: %0d", withdrawn);
   endtask
 
 

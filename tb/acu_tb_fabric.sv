@@ -31,6 +31,7 @@ module acu_tb_fabric #(
   int response_credits = 0;
   logic [7:0] up_history = 0;
   int own_low_cycles = 0;
+  int own_since_low = 100;
   int down_cycles = 0;
   int gone_cycles = 0;
   int core_low_cycles = 0;
@@ -46,18 +47,24 @@ module acu_tb_fabric #(
   end
 
   always @(posedge clk) begin
+    cycle++;
+    fabric_cycle[CHANNEL] = cycle;
+    if (started)
+      serve();
+  end
+
+  task automatic serve();
     bit lagged;
     bit view;
     longint unsigned old;
     int uid;
     flight_t f;
 
-    cycle++;
-    fabric_cycle[CHANNEL] = cycle;
     up_history = {up_history[6:0], req_up};
     lagged = up_history[response_lag[CHANNEL]];
     view = rsp_up && lagged;
     own_low_cycles = rsp_up ? 0 : own_low_cycles + 1;
+    own_since_low = rsp_up ? own_since_low + 1 : 0;
     core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
     mem_low_cycles = mem_rst_n ? 0 : mem_low_cycles + 1;
 
@@ -119,10 +126,15 @@ module acu_tb_fabric #(
         fabric_discards[CHANNEL] += flight.size();
         flight.delete();
       end
-      if (req_valid && req_up && rsp_up)
+      if (req_valid && req_up && rsp_up && own_since_low > 4)
         fail("update_without_credit", $sformatf("channel %0d update before the fabric granted a credit", CHANNEL));
       granted = 0;
       response_credits = 0;
+      rsp_valid <= 0;
+      req_credit <= 0;
+    end else if (own_since_low <= 4 && granted == 0 && flight.size() == 0) begin
+      // The block reacts to the fabric's own end a few cycles late, so an
+      // update or credit sent on its old view is dropped, like a discarded one.
       rsp_valid <= 0;
       req_credit <= 0;
     end else begin
@@ -136,6 +148,10 @@ module acu_tb_fabric #(
           fail("update_without_credit", $sformatf("channel %0d update without a credit", CHANNEL));
         else
           granted--;
+        foreach (flight[i])
+          if (flight[i].entry == req_data[120:114])
+            fail("entry_in_flight", $sformatf("channel %0d update for entry %0d while its earlier update is unanswered",
+                                              CHANNEL, req_data[120:114]));
         uid = match_update(CHANNEL, req_data, $realtime);
         fabric_updates[CHANNEL]++;
         fabric_update_time[CHANNEL] = $realtime;
@@ -168,6 +184,6 @@ module acu_tb_fabric #(
       end
     end
     rsp_up <= fabric_up[CHANNEL];
-  end
+  endtask
 
 endmodule

@@ -116,6 +116,9 @@ package acu_tb_pkg;
   int unsigned total_flushed = 0;
   int unsigned group_sizes[DEGREE + 1];
 
+  // outputs are judged only once the bench has released the first reset
+  bit started = 0;
+
   // combining disabled, as known from the register writes
   bit combine_off = 0;
   realtime combine_off_time = 0;
@@ -244,7 +247,7 @@ package acu_tb_pkg;
       OP_AND: return (random64() | 64'h0000_ffff_ffff_ffff) & ~mark;
       default: begin
         if (!min_operand.exists(address))
-          min_operand[address] = random64() | 64'h8000_0000_0000_0000;
+          min_operand[address] = random64() | 64'h0000_0100_0000_0000;
         step = 1 + longint'($urandom_range(32'hffff_ffff, 0));
         min_operand[address] = min_operand[address] - step;
         return min_operand[address];
