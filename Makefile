@@ -109,9 +109,11 @@ $(acu_slice_views) &: $(slice_dir)/views.stamp
 	done
 
 # checks
-.PHONY: design-bench slice-check slice-early top-early pytest
-design-bench:
+.PHONY: design-bench slice-bench top-bench slice-check slice-early top-early pytest
+design-bench: slice-bench top-bench
+slice-bench:
 	$(SIGNOFF) run signoff/acu_slice.toml --only lock,design,bench
+top-bench:
 	$(SIGNOFF) run signoff/acu.toml --only lock,design,bench
 
 slice-check: $(slice_dir)/4_place.odb
