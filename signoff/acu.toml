@@ -75,9 +75,15 @@ stage = "layout"
 reason = "flops become scan flops in the floorplan and are stitched by location after global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mem_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.mem_rst_n"]
+reason = "raw resets passed straight to the slices, which synchronize them in each clock inside; the slice's own crossings check holds that"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "mem_rst_n", "reg_rst_n"]
-reason = "raw reset pins, synchronized by two flops in each clock that uses them, here and in every slice"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "raw reset pins, synchronized by two flops in each clock of the top that uses them"
 
 [[crossing]]
 scheme = "synchroniser"
