@@ -74,7 +74,7 @@
       "+test=channel",
       "+test=starve",
       "+test=csr",
-      "+test=random"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
