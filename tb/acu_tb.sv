@@ -510,7 +510,7 @@ module acu_tb;
 
   task automatic set_timeout(int cycles);
     csr_write_register(REG_TIMEOUT, cycles);
-    csr_expect(REG_TIMEOUT, cycles == 0 ? 1 : cycles & 8'hff, "timeout_register");
+    csr_expect(REG_TIMEOUT, (cycles & 8'hff) == 0 ? 1 : cycles & 8'hff, "timeout_register");
   endtask
 
   task automatic set_combine(bit enable);
@@ -918,13 +918,28 @@ module acu_tb;
     wait_drained(3000.0, "victim close");
   endtask
 
+  // an entry's age expires between TIMEOUT and TIMEOUT + 2 steps
+  function automatic int age_step(int timeout);
+    if (timeout <= 15)
+      return 1;
+    if (timeout <= 27)
+      return 2;
+    if (timeout <= 55)
+      return 4;
+    if (timeout <= 111)
+      return 8;
+    if (timeout <= 223)
+      return 16;
+    return 32;
+  endfunction
+
   task automatic review_idle_slice();
     int id;
     int unsigned start_count[5];
     int unsigned end_count[5];
     realtime latency;
     realtime direct;
-    int timeouts[3];
+    int timeouts[4];
     direct = 1.0e9;
     set_combine(0);
     for (int i = 0; i < 3; i++) begin
@@ -935,7 +950,7 @@ module acu_tb;
       wait_core(5);
     end
     set_combine(1);
-    timeouts = '{4, 16, 40};
+    timeouts = '{4, 16, 40, 100};
     foreach (timeouts[t]) begin
       set_timeout(timeouts[t]);
       for (int i = 0; i < 4; i++) begin
@@ -946,6 +961,9 @@ module acu_tb;
         expect_true(latency >= timeouts[t] * core_period + direct - 2 * core_period - 1.0, "timeout_not_early",
                     $sformatf("a lone entry sent its update %0.3f ns after acceptance with TIMEOUT %0d, %0.3f ns without combining",
                               latency, timeouts[t], direct));
+        expect_true(latency <= (timeouts[t] + 2 * age_step(timeouts[t]) + 8) * core_period + direct + 2.0, "timeout_not_late",
+                    $sformatf("a lone entry sent its update %0.3f ns after acceptance with TIMEOUT %0d (age step %0d), %0.3f ns without combining",
+                              latency, timeouts[t], age_step(timeouts[t]), direct));
       end
     end
     set_timeout(32);
@@ -1129,11 +1147,11 @@ module acu_tb;
     rsp_stall_permille = 200;
     background_on(0);
     generator_on = 1;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 6; r++) begin
       wait_core($urandom_range(350, 250));
       #($urandom_range(1100, 0) / 1000.0);
-      pulse_resets(r == 0, r == 1, r == 2, 20.0 + $urandom_range(10, 0), 20.0 + $urandom_range(10, 0),
-                   40.0 + $urandom_range(10, 0));
+      pulse_resets(r % 3 == 0, r % 3 == 1, r % 3 == 2, 20.0 + $urandom_range(30, 0), 20.0 + $urandom_range(30, 0),
+                   40.0 + $urandom_range(30, 0));
     end
     wait_core(300);
     generator_on = 0;
@@ -1186,7 +1204,9 @@ module acu_tb;
 
     $display("minimum-length resets, alone and together, from random states");
     background_on(0);
-    for (int subset = 1; subset < 8; subset++) begin
+    for (int round = 0; round < 14; round++) begin
+      int subset;
+      subset = round % 7 + 1;
       pick_hot(4, 8'hff);
       hot_permille = $urandom_range(400, 0);
       generator_rate = $urandom_range(1000, 400);
@@ -1477,7 +1497,7 @@ module acu_tb;
     starve_phase(1, contended);
     for (int i = 0; i < 8; i++) begin
       $display("  queued request %0d: update %0.3f ns after the set freed, %0.3f ns under the stream", i, alone[i], contended[i]);
-      expect_true(contended[i] <= alone[i] + 20 * core_period + 2.0, "starve_bound",
+      expect_true(contended[i] <= alone[i] + 16 * core_period + 2.0, "starve_bound",
                   $sformatf("queued request %0d of slice 0 issued %0.3f ns later under the stream", i, contended[i] - alone[i]));
     end
     for (int k = 0; k < 8; k++)
@@ -1496,7 +1516,7 @@ module acu_tb;
     int unsigned start_count[5];
     int unsigned end_count[5];
     longint unsigned address;
-    logic [15:0] unmapped[7];
+    logic [15:0] unmapped[10];
 
     $display("reset values");
     csr_expect(REG_CONTROL, 1, "control_register");
@@ -1521,6 +1541,8 @@ module acu_tb;
     csr_expect(REG_TIMEOUT, 32'hff, "timeout_register");
     csr_write_register(REG_TIMEOUT, 32'habcd_0005);
     csr_expect(REG_TIMEOUT, 5, "timeout_register");
+    csr_write_register(REG_TIMEOUT, 32'h300);
+    csr_expect(REG_TIMEOUT, 1, "timeout_register");
     csr_write_register(REG_TIMEOUT, 32'h20);
     csr_expect(REG_TIMEOUT, 32'h20, "timeout_register");
     csr_write_register(REG_ID, 0);
@@ -1529,11 +1551,13 @@ module acu_tb;
     csr_expect(REG_BUSY, 0, "read_only_register");
     csr_write_register(16'h0160, 32'h1234);
     csr_expect(16'h0160, 0, "read_only_register");
-    unmapped = '{16'h0010, 16'h00fc, 16'h0114, 16'h011c, 16'h0200, 16'h8000, 16'hfffc};
+    unmapped = '{16'h0010, 16'h00fc, 16'h0114, 16'h011c, 16'h0200, 16'h8000, 16'hfffc, 16'h0005, 16'h0009, 16'h0102};
     foreach (unmapped[i]) begin
-      csr_write_register(unmapped[i], 32'hdead_beef);
+      csr_write_register(unmapped[i], 32'hdead_be00);
       csr_expect(unmapped[i], 0, "unmapped_register");
     end
+    csr_expect(REG_CONTROL, 1, "unmapped_register");
+    csr_expect(REG_TIMEOUT, 32'h20, "unmapped_register");
 
     $display("counters against known traffic");
     for (int k = 0; k < 8; k++) begin
@@ -1622,7 +1646,7 @@ module acu_tb;
              rsp_stall_permille, generator_rate, hot_addresses.size(), hot_permille, error_permille[0]);
     background_on(1);
     generator_on = 1;
-    wait_core(2500);
+    wait_core(8000);
     generator_on = 0;
     background_off();
     traffic_off();
