@@ -22,7 +22,19 @@ foreach file $::env(RTL_FILES) {
 }
 hierarchy -check -top $level
 
-# coarse synthesis, flattened
+# The combining loops run from an SRAM read through an adder or a compare to an
+# SRAM write. abc sees no SRAM clock-to-output in front of them, so it would keep
+# a ripple carry, and these modules are mapped on their own to a tighter target.
+set fast_modules {}
+foreach module {acu_slice_alu} {
+  if {[llength [tee -q -s result.string select -list =$module]]} {
+    lappend fast_modules $module
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+}
+set fast_ps 400
+
+# coarse synthesis, flattened but for the fast modules
 synth -flatten -top $level -noabc -run :fine
 opt -full
 memory_map
@@ -54,7 +66,25 @@ set liberty_args {}
 foreach library $cell_libraries(SS) {
   lappend liberty_args -liberty $library
 }
-abc -D $period_ps -script flow/abc_delay.script -constr $results/abc.constr {*}$liberty_args {*}$dont_use_args
+# abc sources a script file as it stands, so the delay target is put in here
+set script_in [open flow/abc_delay.script]
+set script_out [open $results/abc.script w]
+puts -nonewline $script_out [string map [list \{D\} $period_ps] [read $script_in]]
+close $script_in
+close $script_out
+foreach module $fast_modules {
+  set script_in [open flow/abc_delay.script]
+  set script_out [open $results/abc_$module.script w]
+  puts -nonewline $script_out [string map [list \{D\} $fast_ps] [read $script_in]]
+  close $script_in
+  close $script_out
+  abc -D $fast_ps -script $results/abc_$module.script -constr $results/abc.constr {*}$liberty_args {*}$dont_use_args $module
+}
+abc -D $period_ps -script $results/abc.script -constr $results/abc.constr {*}$liberty_args {*}$dont_use_args $level
+foreach module $fast_modules {
+  setattr -mod -unset keep_hierarchy $module
+}
+flatten
 
 splitnets
 opt_clean -purge
