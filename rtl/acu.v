@@ -277,6 +277,25 @@ module acu (
 
     // slices
 
+    // reserved update bits, driven here so that no port hangs on a slice's tie cell
+    wire [6:0]   mem0_req_reserved;
+    wire [6:0]   mem1_req_reserved;
+    wire [6:0]   mem2_req_reserved;
+    wire [6:0]   mem3_req_reserved;
+    wire [6:0]   mem4_req_reserved;
+    wire [6:0]   mem5_req_reserved;
+    wire [6:0]   mem6_req_reserved;
+    wire [6:0]   mem7_req_reserved;
+
+    assign mem0_req_data[127:121] = 7'd0;
+    assign mem1_req_data[127:121] = 7'd0;
+    assign mem2_req_data[127:121] = 7'd0;
+    assign mem3_req_data[127:121] = 7'd0;
+    assign mem4_req_data[127:121] = 7'd0;
+    assign mem5_req_data[127:121] = 7'd0;
+    assign mem6_req_data[127:121] = 7'd0;
+    assign mem7_req_data[127:121] = 7'd0;
+
     acu_slice u_slice0 (
         .core_clk(core_clk),
         .mem_clk(mem0_clk),
@@ -294,7 +313,7 @@ module acu (
         .out_credit(slice_out_credit[0]),
         .out_up(slice_out_up[0]),
         .mem_req_valid(mem0_req_valid),
-        .mem_req_data(mem0_req_data),
+        .mem_req_data({mem0_req_reserved, mem0_req_data[120:0]}),
         .mem_req_credit(mem0_req_credit),
         .mem_rsp_valid(mem0_rsp_valid),
         .mem_rsp_data(mem0_rsp_data),
@@ -328,7 +347,7 @@ module acu (
         .out_credit(slice_out_credit[1]),
         .out_up(slice_out_up[1]),
         .mem_req_valid(mem1_req_valid),
-        .mem_req_data(mem1_req_data),
+        .mem_req_data({mem1_req_reserved, mem1_req_data[120:0]}),
         .mem_req_credit(mem1_req_credit),
         .mem_rsp_valid(mem1_rsp_valid),
         .mem_rsp_data(mem1_rsp_data),
@@ -362,7 +381,7 @@ module acu (
         .out_credit(slice_out_credit[2]),
         .out_up(slice_out_up[2]),
         .mem_req_valid(mem2_req_valid),
-        .mem_req_data(mem2_req_data),
+        .mem_req_data({mem2_req_reserved, mem2_req_data[120:0]}),
         .mem_req_credit(mem2_req_credit),
         .mem_rsp_valid(mem2_rsp_valid),
         .mem_rsp_data(mem2_rsp_data),
@@ -396,7 +415,7 @@ module acu (
         .out_credit(slice_out_credit[3]),
         .out_up(slice_out_up[3]),
         .mem_req_valid(mem3_req_valid),
-        .mem_req_data(mem3_req_data),
+        .mem_req_data({mem3_req_reserved, mem3_req_data[120:0]}),
         .mem_req_credit(mem3_req_credit),
         .mem_rsp_valid(mem3_rsp_valid),
         .mem_rsp_data(mem3_rsp_data),
@@ -430,7 +449,7 @@ module acu (
         .out_credit(slice_out_credit[4]),
         .out_up(slice_out_up[4]),
         .mem_req_valid(mem4_req_valid),
-        .mem_req_data(mem4_req_data),
+        .mem_req_data({mem4_req_reserved, mem4_req_data[120:0]}),
         .mem_req_credit(mem4_req_credit),
         .mem_rsp_valid(mem4_rsp_valid),
         .mem_rsp_data(mem4_rsp_data),
@@ -464,7 +483,7 @@ module acu (
         .out_credit(slice_out_credit[5]),
         .out_up(slice_out_up[5]),
         .mem_req_valid(mem5_req_valid),
-        .mem_req_data(mem5_req_data),
+        .mem_req_data({mem5_req_reserved, mem5_req_data[120:0]}),
         .mem_req_credit(mem5_req_credit),
         .mem_rsp_valid(mem5_rsp_valid),
         .mem_rsp_data(mem5_rsp_data),
@@ -498,7 +517,7 @@ module acu (
         .out_credit(slice_out_credit[6]),
         .out_up(slice_out_up[6]),
         .mem_req_valid(mem6_req_valid),
-        .mem_req_data(mem6_req_data),
+        .mem_req_data({mem6_req_reserved, mem6_req_data[120:0]}),
         .mem_req_credit(mem6_req_credit),
         .mem_rsp_valid(mem6_rsp_valid),
         .mem_rsp_data(mem6_rsp_data),
@@ -532,7 +551,7 @@ module acu (
         .out_credit(slice_out_credit[7]),
         .out_up(slice_out_up[7]),
         .mem_req_valid(mem7_req_valid),
-        .mem_req_data(mem7_req_data),
+        .mem_req_data({mem7_req_reserved, mem7_req_data[120:0]}),
         .mem_req_credit(mem7_req_credit),
         .mem_rsp_valid(mem7_rsp_valid),
         .mem_rsp_data(mem7_rsp_data),

@@ -6,8 +6,8 @@ module acu_response_collector (
     input  wire [7:0]   slice_out_valid,
     input  wire [831:0] slice_out_data,
     output wire [7:0]   slice_out_credit,
-    output wire         collect_valid,
-    output wire [103:0] collect_data,
+    output reg          collect_valid,
+    output reg  [103:0] collect_data,
     input  wire         collect_ready
 );
 
@@ -16,6 +16,8 @@ module acu_response_collector (
     wire [7:0]   request;
     wire [7:0]   grant;
     wire [831:0] granted_data;
+    wire         take;
+    wire         pick;
 
     // one skid buffer per slice link
     genvar k;
@@ -41,18 +43,33 @@ module acu_response_collector (
         end
     endgenerate
 
-    // round robin into the response fifo
-    assign request = head_valid & {8{collect_ready}};
+    // round robin into an output register
+    // The register splits the path from the skid buffers beside the slices to
+    // the response fifo in the west region, which is too long for one cycle.
+    assign take = ~collect_valid | collect_ready;
+    assign request = head_valid & {8{take}};
+    assign pick = |request;
 
     acu_round_robin u_arbiter (
         .clk(clk),
         .reset(reset),
         .request(request),
-        .advance(collect_valid),
+        .advance(pick),
         .grant(grant)
     );
 
-    assign collect_valid = |request;
-    assign collect_data = granted_data[831:728];
+    always @(posedge clk) begin
+        if (reset) begin
+            collect_valid <= 1'b0;
+        end else if (take) begin
+            collect_valid <= pick;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            collect_data <= granted_data[831:728];
+        end
+    end
 
 endmodule

@@ -33,6 +33,7 @@ module acu_response_fifo (
     wire [103:0] stage_head;
     wire         stage_push;
     wire         stage_pop;
+    wire         collect_take;
 
     // the front holds the egress register and two staging entries. Reads are launched on
     // registered counts, kept off rsp_ready, and the third slot covers the read latency.
@@ -42,8 +43,9 @@ module acu_response_fifo (
     // rows in the rams, bypassed while they and the read pipeline are empty
     assign ram_empty = (stored == 8'd0);
     assign collect_ready = ~stored[7];
-    assign bypass = collect_valid & ram_empty & ~read_pending & (front_count != 2'd3);
-    assign ram_write = collect_valid & ~bypass;
+    assign collect_take = collect_valid & collect_ready;
+    assign bypass = collect_take & ram_empty & ~read_pending & (front_count != 2'd3);
+    assign ram_write = collect_take & ~bypass;
     assign launch = ~ram_empty & (front_claimed < 3'd3);
 
     always @(posedge clk) begin
