@@ -61,6 +61,13 @@ $$($(2)_dir)/place.stamp: $$($(2)_dir)/3_pdn.odb flow/place.tcl flow/scan.tcl fl
 $$($(2)_dir)/4_place.odb: $$($(2)_dir)/place.stamp
 	$$(call openroad_stage,place,flow/place.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
 
+$$($(2)_dir)/cts.stamp: $$($(2)_dir)/4_place.odb flow/cts.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
+    $$($(1)_block_views) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_dir)/5_cts.odb: $$($(2)_dir)/cts.stamp
+	$$(call openroad_stage,cts,flow/cts.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
+	cat $$($(2)_dir)/reports/clock_latency.txt
+
 $$($(2)_dir)/timing.stamp: $$($(2)_dir)/4_place.odb flow/report_timing.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc \
     constraints/$(1)_shift.sdc constraints/$(1).sdc $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -74,7 +81,8 @@ $$($(2)_dir)/reports/timing.txt: $$($(2)_dir)/timing.stamp
 	cat $$($(2)_dir)/reports/timing_func.summary $$($(2)_dir)/reports/timing_shift.summary > $$@
 	cat $$@
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-early
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-cts
+$(2)-cts: $$($(2)_dir)/5_cts.odb
 $(2)-synth: $$($(2)_dir)/1_synth.v
 $(2)-floorplan: $$($(2)_dir)/2_floorplan.odb
 $(2)-pdn: $$($(2)_dir)/3_pdn.odb
