@@ -81,7 +81,13 @@ $$($(2)_dir)/reports/timing.txt: $$($(2)_dir)/timing.stamp
 	cat $$($(2)_dir)/reports/timing_func.summary $$($(2)_dir)/reports/timing_shift.summary > $$@
 	cat $$@
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-cts
+# layout picture of the latest database of the level
+$(2)-picture: $$($(2)_dir)/4_place.odb flow/picture.tcl flow/picture.py
+	ODB=$$$$(ls $$($(2)_dir)/5_cts.odb 2>/dev/null || echo $$($(2)_dir)/4_place.odb); \
+	ODB=$$$$ODB BOXES=$$($(2)_dir)/picture.boxes $(OPENROAD) flow/picture.tcl > $$($(2)_dir)/picture.log 2>&1
+	$$$${PYTHON_EXE:-python3} flow/picture.py $$($(2)_dir)/picture.boxes $$($(2)_dir)/$(1).png 420
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-cts $(2)-picture
 $(2)-cts: $$($(2)_dir)/5_cts.odb
 $(2)-synth: $$($(2)_dir)/1_synth.v
 $(2)-floorplan: $$($(2)_dir)/2_floorplan.odb
