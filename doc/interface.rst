@@ -392,6 +392,9 @@ handshake has finished.
   levels are high, and each cycle with valid high uses one credit.
 * Either end, on seeing either level low, forgets every credit, granted or
   held.
+* A credit pulse or a valid counts only in a cycle in which the up level of
+  the end that sends it is high, and no end sends one in a cycle in which its
+  own level is low.
 
 A credit granted to an end that is still in reset is therefore never lost,
 because it is granted again once both ends are up. The order in which the two

@@ -375,19 +375,26 @@ MEM_CLK) is asserted, or while ``mem_rsp_up`` is low. While it is set,
 every update in the update FIFO is popped and discarded, every arriving
 response is dropped and no response credit is granted.
 
-``down`` is synchronized into CORE_CLK as ``chan_down`` (reset value 1, on
-the ungated clock). The core side answers with the level ``chan_ack`` once it
-will push no further update, every entry in WAIT has been marked to complete
-with error responses, and every response already in the response FIFO has
-been popped and dropped. While ``chan_down`` is high, every entry that closes
-completes with error responses instead of pushing an update, and every popped
-response is dropped. ``chan_ack`` falls after ``chan_down`` falls.
+The memory side asks the core side for the handshake with a level
+``down_request``, which is synchronized into CORE_CLK as ``chan_down`` (reset
+value 1, on the ungated clock). ``down_request`` is set with ``down`` once the
+synchronized ``chan_ack`` is low, and it clears when ``down`` clears, so that
+every acknowledge answers the request that it sees. The core side answers with
+the level ``chan_ack`` once it will push no further update, every entry in WAIT
+has been marked to complete with error responses, and every response already in
+the response FIFO has been popped and dropped. It then holds ``chan_ack`` high
+until ``chan_down`` falls, so ``chan_ack`` rises and falls once for each
+request. While ``chan_down`` is high, every entry that closes completes with
+error responses instead of pushing an update, and every popped response is
+dropped.
 
 ``down`` clears when all its causes are gone, the synchronized ``chan_ack``
 is high, the update FIFO is empty as seen from MEM_CLK, and at least 16
 MEM_CLK cycles have passed since ``down`` was set. ``mem_req_up`` rises once
-the synchronized ``chan_ack`` has fallen again. A response is accepted only
-while ``down`` is clear, and a popped response whose entry is not in WAIT is
+the synchronized ``chan_ack`` has fallen again. A response credit or an update
+is sent only in a cycle in which ``mem_req_up`` is high, since the fabric
+counts each against the level of the same cycle. A response is accepted only
+while the channel is up, and a popped response whose entry is not in WAIT is
 dropped.
 
 This handshake is what makes an old response unable to complete a reused

@@ -329,12 +329,14 @@ module acu_slice #(
     // channel-down acknowledge
     // no update is pushed while chan_down is high, marked entries are no longer
     // WAIT, no close is still on its way to the entry table, and the response
-    // FIFO has been drained
+    // FIFO has been drained. the acknowledge then holds until chan_down falls,
+    // because a close made while down would otherwise drop it for a cycle and
+    // the memory side would take the fall for the end of the handshake.
     always @(posedge core_clk) begin
         if (core_reset) begin
             chan_ack <= 1'b0;
         end else begin
-            chan_ack <= chan_down & ~any_waiting & ~close_pending & ~response_valid;
+            chan_ack <= chan_down & (chan_ack | (~any_waiting & ~close_pending & ~response_valid));
         end
     end
 

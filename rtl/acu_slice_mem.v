@@ -45,6 +45,7 @@ module acu_slice_mem (
     wire         ack_seen;
     reg          ack_held;
     wire         down_exit;
+    wire         up_next;
     wire         link_up;
 
     wire         update_full;
@@ -116,7 +117,11 @@ module acu_slice_mem (
                      & ack_seen & ack_held
                      & ~update_read_clearing & ~response_write_clearing & (update_read_count == 4'd0)
                      & (down_cycles == DOWN_CYCLES);
-    assign link_up = mem_req_up & ~down_cause;
+    assign up_next = ~down_cause & ~down & ~down_request & ~ack_seen & ~ack_held;
+
+    // a credit or an update leaves only when the up level beside it is high,
+    // since the fabric counts it against the level of the same cycle
+    assign link_up = mem_req_up & up_next;
 
     acu_sync2 #(
         .WIDTH(1),
@@ -172,7 +177,7 @@ module acu_slice_mem (
         if (mem_clear) begin
             mem_req_up <= 1'b0;
         end else begin
-            mem_req_up <= ~down_cause & ~down & ~down_request & ~ack_seen & ~ack_held;
+            mem_req_up <= up_next;
         end
     end
 
