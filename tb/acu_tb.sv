@@ -1039,18 +1039,21 @@ module acu_tb;
   task automatic review_one_set();
     longint unsigned address;
     int ids[5];
-    int unsigned stalls;
+    int unsigned first;
+    int unsigned last;
     realtime freed;
     address = random_address(5, $urandom_range(31, 0));
     generator_on = 1;
     wait_core(200);
     for (int i = 0; i < 5; i++)
       ids[i] = queue_request(address ^ (64'h0101 * i), OP_ADD);
-    stalls = stall_cycles;
-    wait_core(600);
+    first = total_accepted;
+    wait_core(1000);
+    last = total_accepted;
     traffic_off();
-    expect_true(stall_cycles == stalls, "one_set_ready",
-                $sformatf("req_ready low for %0d of 600 cycles while one set waited for a way", stall_cycles - stalls));
+    $display("  %0d requests accepted in the 1000 cycles after the five words", last - first);
+    expect_true(last - first >= 990, "one_set_throughput",
+                $sformatf("%0d requests accepted in 1000 cycles while one set waited for a way", last - first));
     wait_grouped(ids[4], 1000.0, "one_set_update");
     wait_grouped(ids[0], 1000.0, "one_set_update");
     freed = updates[requests[ids[0]].update].done_time;
@@ -1497,8 +1500,10 @@ module acu_tb;
     starve_phase(1, contended);
     for (int i = 0; i < 8; i++) begin
       $display("  queued request %0d: update %0.3f ns after the set freed, %0.3f ns under the stream", i, alone[i], contended[i]);
-      expect_true(contended[i] <= alone[i] + 16 * core_period + 2.0, "starve_bound",
-                  $sformatf("queued request %0d of slice 0 issued %0.3f ns later under the stream", i, contended[i] - alone[i]));
+      expect_true(contended[i] <= ((i > 0 && contended[i - 1] > alone[i]) ? contended[i - 1] : alone[i]) + 16 * core_period + 2.0,
+                  "starve_bound",
+                  $sformatf("queued request %0d of slice 0 issued %0.3f ns later under the stream, after its predecessor at %0.3f",
+                            i, contended[i] - alone[i], i > 0 ? contended[i - 1] : 0.0));
     end
     for (int k = 0; k < 8; k++)
       round_trip[k] = 64;

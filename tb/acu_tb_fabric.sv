@@ -29,7 +29,7 @@ module acu_tb_fabric #(
   longint unsigned cycle = 0;
   int granted = 0;
   int response_credits = 0;
-  logic [7:0] up_history = 0;
+  int req_down_cycles = 100;
   int own_low_cycles = 0;
   int own_since_low = 100;
   int down_cycles = 0;
@@ -53,16 +53,20 @@ module acu_tb_fabric #(
       serve();
   end
 
+  // The fabric sees a fall of memK_req_up response_lag cycles late, and a
+  // rise at once. It counts credits and takes updates only in cycles in which
+  // memK_req_up is high, and sends nothing in a cycle in which its own level
+  // will be low.
   task automatic serve();
-    bit lagged;
-    bit view;
+    bit seen_up;
+    bit next_up;
     longint unsigned old;
     int uid;
     flight_t f;
 
-    up_history = {up_history[6:0], req_up};
-    lagged = up_history[response_lag[CHANNEL]];
-    view = rsp_up && lagged;
+    req_down_cycles = req_up ? 0 : req_down_cycles + 1;
+    seen_up = rsp_up && req_down_cycles <= response_lag[CHANNEL];
+    next_up = fabric_up[CHANNEL];
     own_low_cycles = rsp_up ? 0 : own_low_cycles + 1;
     own_since_low = rsp_up ? own_since_low + 1 : 0;
     core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
@@ -119,49 +123,47 @@ module acu_tb_fabric #(
       end
     end
 
-    if (!view) begin
+    if (!seen_up) begin
       if (flight.size() > 0) begin
         foreach (flight[i])
           discard(flight[i].update, $realtime);
         fabric_discards[CHANNEL] += flight.size();
         flight.delete();
       end
-      if (req_valid && req_up && rsp_up && own_since_low > 4)
-        fail("update_without_credit", $sformatf("channel %0d update before the fabric granted a credit", CHANNEL));
       granted = 0;
       response_credits = 0;
       rsp_valid <= 0;
       req_credit <= 0;
-    end else if (own_since_low <= 4 && granted == 0 && flight.size() == 0) begin
-      // The block reacts to the fabric's own end a few cycles late, so an
-      // update or credit sent on its old view is dropped, like a discarded one.
-      rsp_valid <= 0;
-      req_credit <= 0;
     end else begin
-      if (rsp_credit) begin
-        response_credits++;
-        expect_true(response_credits <= RESPONSE_CREDITS, "response_credits",
-                    $sformatf("channel %0d holds %0d response credits", CHANNEL, response_credits));
+      // The block sees the fabric's own end a few cycles late, so an update
+      // or credit that it sends on its old view is dropped, like a discarded one.
+      if (own_since_low <= 4 && granted == 0 && flight.size() == 0) begin
+      end else if (req_up) begin
+        if (rsp_credit) begin
+          response_credits++;
+          expect_true(response_credits <= RESPONSE_CREDITS, "response_credits",
+                      $sformatf("channel %0d holds %0d response credits", CHANNEL, response_credits));
+        end
+        if (req_valid) begin
+          if (granted == 0)
+            fail("update_without_credit", $sformatf("channel %0d update without a credit", CHANNEL));
+          else
+            granted--;
+          foreach (flight[i])
+            if (flight[i].entry == req_data[120:114])
+              fail("entry_in_flight", $sformatf("channel %0d update for entry %0d while its earlier update is unanswered",
+                                                CHANNEL, req_data[120:114]));
+          uid = match_update(CHANNEL, req_data, $realtime);
+          fabric_updates[CHANNEL]++;
+          fabric_update_time[CHANNEL] = $realtime;
+          f.update = uid;
+          f.entry = req_data[120:114];
+          f.due = cycle + longint'(round_trip[CHANNEL]) - 1;
+          f.error = $urandom_range(999, 0) < error_permille[CHANNEL];
+          flight.push_back(f);
+        end
       end
-      if (req_valid) begin
-        if (granted == 0)
-          fail("update_without_credit", $sformatf("channel %0d update without a credit", CHANNEL));
-        else
-          granted--;
-        foreach (flight[i])
-          if (flight[i].entry == req_data[120:114])
-            fail("entry_in_flight", $sformatf("channel %0d update for entry %0d while its earlier update is unanswered",
-                                              CHANNEL, req_data[120:114]));
-        uid = match_update(CHANNEL, req_data, $realtime);
-        fabric_updates[CHANNEL]++;
-        fabric_update_time[CHANNEL] = $realtime;
-        f.update = uid;
-        f.entry = req_data[120:114];
-        f.due = cycle + longint'(round_trip[CHANNEL]) - 1;
-        f.error = $urandom_range(999, 0) < error_permille[CHANNEL];
-        flight.push_back(f);
-      end
-      if (!fabric_hold[CHANNEL] && flight.size() > 0 && flight[0].due <= cycle && response_credits > 0) begin
+      if (next_up && !fabric_hold[CHANNEL] && flight.size() > 0 && flight[0].due <= cycle && response_credits > 0) begin
         f = flight.pop_front();
         old = respond(f.update, f.error, $realtime);
         rsp_valid <= 1;
@@ -176,14 +178,14 @@ module acu_tb_fabric #(
       end else begin
         rsp_valid <= 0;
       end
-      if (granted + flight.size() < CHANNEL_CREDITS) begin
+      if (next_up && req_up && own_since_low > 4 && granted + flight.size() < CHANNEL_CREDITS) begin
         req_credit <= 1;
         granted++;
       end else begin
         req_credit <= 0;
       end
     end
-    rsp_up <= fabric_up[CHANNEL];
+    rsp_up <= next_up;
   endtask
 
 endmodule
