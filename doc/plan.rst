@@ -290,12 +290,16 @@ way is freed. A request whose address matches an OPEN entry with another
 opcode closes that entry and opens a new one. An entry that holds
 ``COMBINE_DEGREE`` records is never matched. The ages and the entry states
 (FREE, OPEN, WAIT) of all 128 entries are also kept in flops, for the
-timeouts, the victim choice and the channel-down sweep, with the opening
-order of the four ways of each set for the victim choice. An age is a 4-bit
-counter. Up to a timeout of 15 it counts every cycle and is exact. Above that
-it counts a shared tick every P cycles (P from 2 to 32) and is loaded with
-``cfg_timeout / P + 2`` ticks, so that an entry expires between
-``cfg_timeout`` and ``cfg_timeout + 2P`` cycles after it opened.
+timeouts, the victim choice and the channel-down sweep, with the opening order
+of the four ways of each set for the victim choice. Ages are kept against a
+shared 4-bit epoch counter that advances every P cycles, with P taken from
+``cfg_timeout`` in the steps that *Crevasse-ACU at its ports* states. An
+opening stores a 4-bit deadline in the entry, the epoch plus
+``ceil((cfg_timeout - 1) / P) + 1``, which is never more than 15 epochs ahead,
+and the entry expires when the epoch reaches it. It thus expires between
+``cfg_timeout`` and ``cfg_timeout + 2P`` cycles after it opened, always at the
+same cycle for P = 1. A flag, cleared at the opening, keeps the entry expired
+after the epoch has moved past its deadline.
 
 Closes
 ------

@@ -44,12 +44,12 @@ module acu_slice_entries (
     wire [31:0]  free_set_select;
     wire [3:0]   free_way_select;
     wire [1:0]   written_state;
-    wire [5:0]   shift_mask;
+    wire [4:0]   shift_mask;
     wire [8:0]   rounded;
-    reg  [2:0]   epochs;
-    wire [2:0]   target;
-    reg  [5:0]   tick_count;
-    reg  [2:0]   epoch;
+    reg  [3:0]   epochs;
+    wire [3:0]   target;
+    reg  [4:0]   tick_count;
+    reg  [3:0]   epoch;
     wire         tick;
 
     genvar e;
@@ -71,47 +71,45 @@ module acu_slice_entries (
     assign free_way_select[3] = free_valid & (free_entry[6:5] == 2'd3);
 
     // timeout epochs
-    // the epoch advances every 2^shift cycles, with the shift chosen so that
-    // an entry needs at most 7 epochs. an entry opened now gets the target
-    // epoch + ceil((cfg_timeout - 1) / 2^shift) + 1, so it times out at least
-    // cfg_timeout cycles after it opened, exactly so up to 7, and at most two
-    // epochs later above that
-    assign shift_mask[0] = cfg_timeout > 8'd7;
-    assign shift_mask[1] = cfg_timeout > 8'd13;
-    assign shift_mask[2] = cfg_timeout > 8'd25;
-    assign shift_mask[3] = cfg_timeout > 8'd49;
-    assign shift_mask[4] = cfg_timeout > 8'd97;
-    assign shift_mask[5] = cfg_timeout > 8'd193;
-    assign rounded = {1'b0, cfg_timeout} + {3'd0, shift_mask} - 9'd1;
+    // the epoch advances every P = 2^shift cycles, with P = 1 up to 15, 2 up
+    // to 27, 4 up to 55, 8 up to 111, 16 up to 223 and 32 above, so that an
+    // entry needs at most 15 epochs. an entry opened now gets the target
+    // epoch + ceil((cfg_timeout - 1) / P) + 1, so it times out at least
+    // cfg_timeout cycles after it opened, exactly so up to 15, and at most 2P
+    // cycles later above that
+    assign shift_mask[0] = cfg_timeout > 8'd15;
+    assign shift_mask[1] = cfg_timeout > 8'd27;
+    assign shift_mask[2] = cfg_timeout > 8'd55;
+    assign shift_mask[3] = cfg_timeout > 8'd111;
+    assign shift_mask[4] = cfg_timeout > 8'd223;
+    assign rounded = {1'b0, cfg_timeout} + {4'd0, shift_mask} - 9'd1;
 
     always @* begin
-        if (shift_mask[5]) begin
-            epochs = rounded[8:6];
-        end else if (shift_mask[4]) begin
-            epochs = rounded[7:5];
+        if (shift_mask[4]) begin
+            epochs = rounded[8:5];
         end else if (shift_mask[3]) begin
-            epochs = rounded[6:4];
+            epochs = rounded[7:4];
         end else if (shift_mask[2]) begin
-            epochs = rounded[5:3];
+            epochs = rounded[6:3];
         end else if (shift_mask[1]) begin
-            epochs = rounded[4:2];
+            epochs = rounded[5:2];
         end else if (shift_mask[0]) begin
-            epochs = rounded[3:1];
+            epochs = rounded[4:1];
         end else begin
-            epochs = rounded[2:0];
+            epochs = rounded[3:0];
         end
     end
 
-    assign target = epoch + epochs + 3'd1;
-    assign tick = (tick_count & shift_mask) == 6'd0;
+    assign target = epoch + epochs + 4'd1;
+    assign tick = (tick_count & shift_mask) == 5'd0;
 
     always @(posedge clk) begin
         if (reset) begin
-            tick_count <= 6'd0;
-            epoch <= 3'd0;
+            tick_count <= 5'd0;
+            epoch <= 4'd0;
         end else begin
-            tick_count <= tick_count + 6'd1;
-            epoch <= epoch + {2'd0, tick};
+            tick_count <= tick_count + 5'd1;
+            epoch <= epoch + {3'd0, tick};
         end
     end
 
@@ -120,7 +118,7 @@ module acu_slice_entries (
         for (e = 0; e < 128; e = e + 1) begin : entry
             reg  [1:0] state;
             reg  [1:0] count;
-            reg  [2:0] deadline;
+            reg  [3:0] deadline;
             reg        elapsed;
             wire       reached;
             wire       selected;
