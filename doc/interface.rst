@@ -624,11 +624,13 @@ Where requests meet
        and no later than TIMEOUT + 2P, where the age is kept in steps of P
        cycles: P = 1 for TIMEOUT up to 15, 2 up to 27, 4 up to 55, 8 up to
        111, 16 up to 223 and 32 above. The entry then closes in the next
-       lookup slot that no request takes. A request that reaches the lookup
-       before the close joins the entry, and the update carries the operand
-       of every request that joined. A request that reaches the lookup after
-       the close opens a new entry. Which of the two happens near the timeout
-       is free.
+       lookup slot of its slice, ahead of any waiting request, once the slice
+       has room for its update, so requests arriving in every cycle cannot
+       keep it open. Entries that expire together close one at a time. A
+       request that reaches the lookup before the close joins the entry, and
+       the update carries the operand of every request that joined. A request
+       that reaches the lookup after the close opens a new entry. Which of the
+       two happens near the timeout is free.
    * - Combining disabled
      - With ``combine_enable`` 0, no entry stays open. A request that finds
        no open entry opens one and closes it at once, and a request that

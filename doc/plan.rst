@@ -310,14 +310,16 @@ matches it, or at once when ``cfg_combine_enable`` is 0. Every close passes
 down the lookup pipeline as an operation of its own. A close for a full entry
 travels with the request that fills it. A victim or mismatch close is made in
 the lookup slot of the request that causes it, and that request is sent back
-to the head of the input queue to look up again. A timeout close takes a
-lookup slot that no request wants, or the slot after a request was sent back,
-which a stalled input always leaves, so closes cannot starve. The close takes
-the entry out of OPEN at its lookup, so that no later request merges into it,
-and it reads the combined operand in the operand stage with same-entry
-forwarding, so that it carries every earlier merge. It then pushes the update
-into the update FIFO, or, while ``chan_down`` is high, marks the entry to
-complete with error responses.
+to the head of the input queue to look up again. A pending timeout close takes
+the next lookup slot ahead of any request, so a slice that receives a request
+in every cycle still closes the entry, at the cost of one slot for each
+timed-out entry. The next timeout is picked only once the previous timeout
+close has left the decision register, so at most one is in flight. The close
+takes the entry out of OPEN at its lookup, so that no later request merges
+into it, and it reads the combined operand in the operand stage with
+same-entry forwarding, so that it carries every earlier merge. It then pushes
+the update into the update FIFO, or, while ``chan_down`` is high, marks the
+entry to complete with error responses.
 
 Storage
 -------

@@ -52,7 +52,6 @@ module acu_slice_lookup #(
     reg          lookup_valid;
     reg          lookup_timeout;
     reg  [1:0]   lookup_way;
-    reg          retry;
     reg          victim_closed;
 
     // timeout pick
@@ -137,11 +136,11 @@ module acu_slice_lookup #(
     assign request_address_tag = head_request[103:64];
 
     // issue into the lookup stage
-    // a timeout close takes a slot that no request wants, or the slot after a
-    // request was sent back to wait for a way
+    // a pending timeout close takes the next slot ahead of a request, so that
+    // a request every cycle cannot hold it off
     assign head_issued = lookup_valid & ~lookup_timeout;
     assign timeout_in_lookup = lookup_valid & lookup_timeout;
-    assign issue_timeout = pick_valid & ~timeout_in_lookup & (~issue_available | retry);
+    assign issue_timeout = pick_valid & ~timeout_in_lookup;
     assign issue_request = issue_available & ~issue_timeout;
     assign issue = issue_timeout | issue_request;
     assign read_set = issue_timeout ? pick_entry[4:0] : issue_set;
@@ -162,13 +161,10 @@ module acu_slice_lookup #(
 
     always @(posedge clk) begin
         if (reset) begin
-            retry <= 1'b0;
             victim_closed <= 1'b0;
         end else if (accept) begin
-            retry <= 1'b0;
             victim_closed <= 1'b0;
         end else if (reject) begin
-            retry <= 1'b1;
             victim_closed <= victim_closed | close_victim;
         end
     end
