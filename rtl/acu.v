@@ -121,7 +121,7 @@ module acu (
     wire [7:0]   stat_busy;
     wire         collect_valid;
     wire [103:0] collect_data;
-    wire         collect_ready;
+    wire         collect_room;
     wire         cross_request;
     wire         cross_write;
     wire [15:0]  cross_address;
@@ -213,7 +213,7 @@ module acu (
         .slice_out_credit(slice_out_credit),
         .collect_valid(collect_valid),
         .collect_data(collect_data),
-        .collect_ready(collect_ready)
+        .collect_room(collect_room)
     );
 
     acu_response_fifo u_response_fifo (
@@ -221,7 +221,7 @@ module acu (
         .reset(core_reset),
         .collect_valid(collect_valid),
         .collect_data(collect_data),
-        .collect_ready(collect_ready),
+        .collect_room(collect_room),
         .rsp_valid(rsp_valid),
         .rsp_data(rsp_data),
         .rsp_ready(rsp_ready)

@@ -8,7 +8,7 @@ module acu_response_collector (
     output wire [7:0]   slice_out_credit,
     output reg          collect_valid,
     output reg  [103:0] collect_data,
-    input  wire         collect_ready
+    input  wire         collect_room
 );
 
     wire [7:0]   head_valid;
@@ -16,8 +16,8 @@ module acu_response_collector (
     wire [7:0]   request;
     wire [7:0]   grant;
     wire [831:0] granted_data;
-    wire         take;
     wire         pick;
+    reg          room;
 
     // one skid buffer per slice link
     genvar k;
@@ -46,8 +46,16 @@ module acu_response_collector (
     // round robin into an output register
     // The register splits the path from the skid buffers beside the slices to
     // the response fifo in the west region, which is too long for one cycle.
-    assign take = ~collect_valid | collect_ready;
-    assign request = head_valid & {8{take}};
+    // The fifo's room flag is registered again here for the same reason.
+    always @(posedge clk) begin
+        if (reset) begin
+            room <= 1'b0;
+        end else begin
+            room <= collect_room;
+        end
+    end
+
+    assign request = head_valid & {8{room}};
     assign pick = |request;
 
     acu_round_robin u_arbiter (
@@ -61,13 +69,13 @@ module acu_response_collector (
     always @(posedge clk) begin
         if (reset) begin
             collect_valid <= 1'b0;
-        end else if (take) begin
+        end else begin
             collect_valid <= pick;
         end
     end
 
     always @(posedge clk) begin
-        if (take) begin
+        if (pick) begin
             collect_data <= granted_data[831:728];
         end
     end

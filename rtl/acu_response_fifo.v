@@ -3,7 +3,7 @@ module acu_response_fifo (
     input  wire         reset,
     input  wire         collect_valid,
     input  wire [103:0] collect_data,
-    output wire         collect_ready,
+    output reg          collect_room,
     output reg          rsp_valid,
     output reg  [103:0] rsp_data,
     input  wire         rsp_ready
@@ -42,8 +42,18 @@ module acu_response_fifo (
 
     // rows in the rams, bypassed while they and the read pipeline are empty
     assign ram_empty = (stored == 8'd0);
-    assign collect_ready = ~stored[7];
-    assign collect_take = collect_valid & collect_ready;
+    // The collector sits beside the slices and learns of a full fifo two cycles
+    // late, so it is stopped eight rows short of full and every word it sends is
+    // taken.
+    always @(posedge clk) begin
+        if (reset) begin
+            collect_room <= 1'b0;
+        end else begin
+            collect_room <= (stored < 8'd120);
+        end
+    end
+
+    assign collect_take = collect_valid;
     assign bypass = collect_take & ram_empty & ~read_pending & (front_count != 2'd3);
     assign ram_write = collect_take & ~bypass;
     assign launch = ~ram_empty & (front_claimed < 3'd3);
