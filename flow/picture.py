@@ -58,7 +58,7 @@ for kind, colour, dither, frame in kinds:
 view.max_hier()
 view.zoom_fit()
 
-box = view.box()
+box = top.dbbox()
 height = max(100, int(width * box.height() / max(box.width(), 1e-9)))
 view.save_image(png_file, width, height)
 print(f"picture: {png_file} {width}x{height}")

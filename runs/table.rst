@@ -1,0 +1,85 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed here, newest last. Timing is the
+flow's own report at SS with 5% derates and the locked uncertainties, on
+placement parasitics with ideal clocks, unless the stage says otherwise. No
+run has reached routing, so overflow and DRC counts are not yet measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 12 11 11 9 9 10 24
+
+   * - run
+     - level
+     - stage reached
+     - WNS func (ps)
+     - TNS func (ns)
+     - WNS shift (ps)
+     - hold
+     - overflow, DRC
+     - cells (placed), note
+   * - 1
+     - slice
+     - global placement
+     - -494.8
+     - -342.7
+     - -8018.2
+     - not timed
+     - not routed
+     - 32,709 synthesized; first RTL and constraints (:doc:`01_first_synthesis`)
+   * - 2
+     - slice
+     - global placement
+     - -160.5
+     - -4.4
+     - 0.0
+     - not timed
+     - not routed
+     - 32,933; loops shortened in RTL, shift constraints fixed (:doc:`02_slice_placement`)
+   * - 3
+     - slice
+     - global placement
+     - -184.9
+     - -0.29
+     - 0.0
+     - not timed
+     - not routed
+     - 36,093; adders mapped for delay, combine loop met (:doc:`02_slice_placement`)
+   * - 4
+     - slice
+     - clock tree (trial)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - insertion 350 to 421 ps (:doc:`03_slice_clock_tree`)
+   * - 5
+     - top
+     - global placement
+     - -307.5
+     - -34.9
+     - 0.0
+     - not timed
+     - not routed
+     - 28,190 with 17,678 taps; response collector path (:doc:`04_top_placement`)
+   * - 6
+     - top
+     - global placement
+     - -798.9
+     - -650.9
+     - 0.0
+     - not timed
+     - not routed
+     - collector output register with the FIFO's full flag, worse (:doc:`04_top_placement`)
+   * - 7
+     - top
+     - global placement
+     - -82.9
+     - -0.72
+     - 0.0
+     - not timed
+     - not routed
+     - 27,243 with 17,678 taps; collector with a registered room flag (:doc:`04_top_placement`)
