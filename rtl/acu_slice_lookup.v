@@ -58,6 +58,9 @@ module acu_slice_lookup #(
     reg          pick_valid;
     reg  [6:0]   pick_entry;
     reg  [6:0]   pick_next;
+    reg  [7:0]   group_expired;
+    reg  [31:0]  group_lowest;
+    reg  [2:0]   group_pick;
     wire         timeout_in_lookup;
 
     // issue
@@ -131,6 +134,7 @@ module acu_slice_lookup #(
 
     genvar w;
     integer k;
+    integer g;
 
     assign request_opcode = head_request[144:143];
     assign request_address_tag = head_request[103:64];
@@ -175,13 +179,28 @@ module acu_slice_lookup #(
     // at most two cycles old at its lookup, too early for the entry to have
     // been freed and opened again, so an entry still OPEN there is the one
     // that expired
+    // The search runs in eight groups of 16 and then between the groups, so
+    // that it is two short priority chains and not one of 128.
     always @* begin
-        pick_next = 7'd0;
-        for (k = 127; k >= 0; k = k - 1) begin
-            if (expired[k]) begin
-                pick_next = k[6:0];
+        for (g = 0; g < 8; g = g + 1) begin
+            group_expired[g] = |expired[16*g +: 16];
+            group_lowest[4*g +: 4] = 4'd0;
+            for (k = 15; k >= 0; k = k - 1) begin
+                if (expired[16*g + k]) begin
+                    group_lowest[4*g +: 4] = k[3:0];
+                end
             end
         end
+    end
+
+    always @* begin
+        group_pick = 3'd0;
+        for (g = 7; g >= 0; g = g - 1) begin
+            if (group_expired[g]) begin
+                group_pick = g[2:0];
+            end
+        end
+        pick_next = {group_pick, group_lowest[4*group_pick +: 4]};
     end
 
     always @(posedge clk) begin
