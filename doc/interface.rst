@@ -414,7 +414,10 @@ Fabric obligations
 The memory fabric must do the following on each channel K, on ``memK_clk``:
 
 #. Raise ``memK_rsp_up`` when its end of the channel is ready, and lower it
-   when that end goes out of service. It may lower it at any time.
+   when that end goes out of service. It may lower it at any time. Once it
+   has lowered it, it must keep it low until it sees ``memK_req_up`` low, so
+   that an update already on its way cannot arrive in the next up period
+   without a credit.
 #. Grant update credits only while it sees both levels high, with at most 8
    credits outstanding (granted and not yet used by an update).
 #. Take every update sent to it. Apply the updates and answer them in the

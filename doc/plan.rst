@@ -205,9 +205,14 @@ Top datapath
    along the center channel, shared by all eight slices. The top holds 6
    credits for each slice.
 #. The response collector ends each slice's response link in a two-entry
-   skid buffer. A round-robin arbiter moves one response per cycle into the
-   response FIFO (128 rows of 104 bits in two 128x64 SRAMs, bypassed when
-   empty) and on to the egress register. A credit returns to the slice when
+   skid buffer. A round-robin arbiter moves one response per cycle into a
+   collector register and from there into the response FIFO (128 rows of 104
+   bits in two 128x64 SRAMs, bypassed when empty) and on to the egress
+   register. The skid buffers lie along the response links and the FIFO in
+   the west region, so the path between them is split by the collector
+   register. The collector sends only while a registered room flag from the
+   FIFO is high, which the FIFO keeps while more than eight rows are free, so
+   that every response it sends is taken. A credit returns to the slice when
    its response leaves the skid buffer.
 #. The register block registers the port on REG_CLK and passes each access to
    the core-domain register file by a four-phase request and acknowledge
@@ -474,12 +479,12 @@ Floorplan
 Slice
 -----
 
-The slice outline is about 106 um wide and 127 um tall, 1.2 times taller than
-wide, at 52% utilization with scan flops, taps and SRAMs counted. This is the
-plan's first estimate, derived in the section on sizes below. The slice
-floorplan stage resets it from the cell area of the synthesized netlist by the
-same rule, with the tap area included, the width rounded up to a whole M6
-strap pitch and the height to a pair of rows.
+The slice core is 113.184 um wide and 136.080 um tall, 1.2 times taller than
+wide. It was set from the first synthesized netlist (4,310 um² of cells,
+3,498 um² of SRAMs and 95 um² of taps) at 52% utilization, by the rule derived
+in the section on sizes below, and is now fixed so that the top can be
+floorplanned around it. The later netlist, with faster adders on the combining
+loops, places at 53.7%.
 
 The request link and ``core_clk`` enter on the south edge (``core_clk`` at its
 west end), and the memory channel and response link leave on the north edge,
@@ -548,14 +553,20 @@ slices' latency.
      - 230 ps
      - 30 ps per 100 um and the trunk buffers
    * - slice tree, ICGx1 and three or four BUFx12f levels
-     - 180 to 280 ps
-     - slice clock tree run
+     - 343 to 417 ps (measured)
+     - trial clock tree on the placed slice
    * - farthest sinks
-     - 410 to 510 ps
+     - 573 to 647 ps
      -
    * - limit
      - 600 ps
      - the specification's
+
+The trial tree on the placed slice (stock tree builder, LVT BUFx4 to BUFx12f,
+clock wires on M5) measured 343 to 417 ps at SS with the 5% late derate,
+well above the first estimate. With the planned trunk the far slices would
+exceed the limit, so the slice tree must be shortened (a stronger root after
+the gate and fewer levels) or the trunk made faster before the top is built.
 
 Skew stays under 100 ps outside scheduled groups. The port registers of the
 request, response and register ports are in the balanced tree, within 30 ps of
@@ -696,8 +707,11 @@ Top queues
   cycles (the close-to-free time derived in *Crevasse-ACU at its ports*,
   section Throughput), in which spread traffic brings 68 / 8, about 9
   requests to the slice. Its 6 input slots and 16 queue rows take 22, so a
-  wait costs no port cycle while the backlog it leaves stays under the queue
-  depth.
+  single wait does not stop the port. Note that one request issues per cycle,
+  so under an offered load of one request every cycle the backlog that a wait
+  leaves in the queues never drains. It drains only in cycles in which no
+  request arrives, and at a sustained full load those are the cycles in which
+  ``req_ready`` is low.
 
 Response FIFO
   128 rows is again one SRAM depth, and two side by side hold the 104-bit
@@ -758,7 +772,8 @@ Die
   632 um. The slices and their three 12 um channels take 4 x 106 + 3 x 12 =
   460 um and the east margin 25 um, which leaves 147 um for the west region.
   The top floorplan stage computes the outline by this rule from the slice's
-  own outline. The west region holds the top's 16,000 cells (about 2,200 um²,
+  own outline, which gives a die of 670.68 x 335.34 um for the slice as
+  built. The west region holds the top's 16,000 cells (about 2,200 um²,
   an estimate) and its five SRAMs (1,404 um²), so its width is set by the
   slices and the aspect, not by its contents.
 
