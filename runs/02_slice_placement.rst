@@ -53,7 +53,42 @@ main script. Run 3 read:
      - 36,093
 
 The combine loop now meets. The faster adders cost about 3,500 cells. The two
-failing endpoints are the timeout pick (``u_entries.epoch`` to
-``u_lookup.pick_entry``), which scans 128 expiry flags in one cycle. That
-logic is being reworked with the entry-age fix, and its path is the next to
-close. The ``func`` target of -60 ps is not yet met.
+failing endpoints of run 3 were the timeout pick (``u_entries.epoch`` to
+``u_lookup.pick_entry``). After the entry-age fix the same path read
+-163.4 ps, a single priority chain of 128 AOI21 and OAI21 stages that finds
+the lowest expired entry. The search now runs in eight groups of 16 and then
+between the groups. Run 8 read::
+
+  tns max 0.00
+  wns max 0.00
+  worst slack max 7.16
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ns)
+     - worst path
+     - cells
+   * - 2
+     - -160.5
+     - -4.38
+     - operand loop
+     - 32,933
+   * - 3
+     - -184.9
+     - -0.29
+     - timeout pick
+     - 36,093
+   * - 8
+     - +7.2
+     - 0
+     - response FIFO read to the scan register
+     - 36,052
+
+The slice meets 1176 ps at SS in ``func`` after placement with no scheduled
+offset. The margin is small, and the clock tree, routing and the 4 to 6 ps
+that flat timing costs inside a block will take more than 7 ps, so the
+operand SRAM's early offset of the plan stays the first tool for the clock
+tree stage.

@@ -18,5 +18,10 @@ buffer after the gate, fewer levels, balancing the ungated input queue to the
 gated branch rather than the reverse) or a faster trunk, and the schedule
 offsets must be early ones. This is open work for the clock tree stage.
 
+Run 9 repeated the tree on the run 8 placement, with the final timeout pick::
+
+  acu_slice CORE_CLK sinks 4630 latency_min_ps 343.3 latency_mean_ps 370.6 latency_max_ps 417.3
+  acu_slice MEM_CLK sinks 840 latency_min_ps 104.0 latency_mean_ps 107.9 latency_max_ps 110.7
+
 The tree is a trial: it is not repaired for hold, not routed, and the database
 is not used downstream.

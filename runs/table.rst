@@ -28,7 +28,7 @@ run has reached routing, so overflow and DRC counts are not yet measured.
      - -8018.2
      - not timed
      - not routed
-     - 32,709 synthesized; first RTL and constraints (:doc:`01_first_synthesis`)
+     - 32,709 synthesized; first RTL and constraints (record *First synthesis and slice outline*)
    * - 2
      - slice
      - global placement
@@ -37,7 +37,7 @@ run has reached routing, so overflow and DRC counts are not yet measured.
      - 0.0
      - not timed
      - not routed
-     - 32,933; loops shortened in RTL, shift constraints fixed (:doc:`02_slice_placement`)
+     - 32,933; loops shortened in RTL, shift constraints fixed (record *Slice placed timing*)
    * - 3
      - slice
      - global placement
@@ -46,7 +46,7 @@ run has reached routing, so overflow and DRC counts are not yet measured.
      - 0.0
      - not timed
      - not routed
-     - 36,093; adders mapped for delay, combine loop met (:doc:`02_slice_placement`)
+     - 36,093; adders mapped for delay, combine loop met (record *Slice placed timing*)
    * - 4
      - slice
      - clock tree (trial)
@@ -55,7 +55,7 @@ run has reached routing, so overflow and DRC counts are not yet measured.
      - not timed
      - not timed
      - not routed
-     - insertion 350 to 421 ps (:doc:`03_slice_clock_tree`)
+     - insertion 350 to 421 ps (record *Slice trial clock tree*)
    * - 5
      - top
      - global placement
@@ -64,7 +64,7 @@ run has reached routing, so overflow and DRC counts are not yet measured.
      - 0.0
      - not timed
      - not routed
-     - 28,190 with 17,678 taps; response collector path (:doc:`04_top_placement`)
+     - 28,190 with 17,678 taps; response collector path (record *Top placed timing*)
    * - 6
      - top
      - global placement
@@ -73,7 +73,7 @@ run has reached routing, so overflow and DRC counts are not yet measured.
      - 0.0
      - not timed
      - not routed
-     - collector output register with the FIFO's full flag, worse (:doc:`04_top_placement`)
+     - collector output register with the FIFO's full flag, worse (record *Top placed timing*)
    * - 7
      - top
      - global placement
@@ -82,4 +82,22 @@ run has reached routing, so overflow and DRC counts are not yet measured.
      - 0.0
      - not timed
      - not routed
-     - 27,243 with 17,678 taps; collector with a registered room flag (:doc:`04_top_placement`)
+     - 27,243 with 17,678 taps; collector with a registered room flag (record *Top placed timing*)
+   * - 8
+     - slice
+     - global placement
+     - +7.2 (met)
+     - 0.0
+     - 0.0
+     - not timed
+     - not routed
+     - 36,052; timeout pick in groups of 16 (record *Slice placed timing*)
+   * - 9
+     - slice
+     - clock tree (trial)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - insertion 343 to 417 ps on run 8 (record *Slice trial clock tree*)
