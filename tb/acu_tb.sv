@@ -1033,6 +1033,24 @@ module acu_tb;
     wait_drained(2000.0, "latency");
   endtask
 
+  // The first memory response for the set of a request that arrived with all
+  // four ways busy. No way frees before it, so the request's entry cannot
+  // open earlier. Responses up to 20 ns before the arrival are taken too, for
+  // a way that freed just as the request arrived.
+  function automatic realtime first_freed(int id);
+    realtime earliest;
+    earliest = 1.0e9;
+    for (int u = update_next - 1; u >= 0; u--) begin
+      if (updates[u].sent_time < requests[id].accept_time - 2000.0)
+        break;
+      if (updates[u].channel == requests[id].slice && set_of(updates[u].address) == set_of(requests[id].address) &&
+          updates[u].done_time > 0 && updates[u].done_time >= requests[id].accept_time - 20.0 &&
+          updates[u].done_time < earliest)
+        earliest = updates[u].done_time;
+    end
+    return earliest;
+  endfunction
+
   // The fifth address of a full set waits for a way, and only its own
   // slice's traffic waits with it. One such wait leaves a backlog that the
   // top cannot work off at one request per cycle, so one is injected.
@@ -1056,7 +1074,7 @@ module acu_tb;
                 $sformatf("%0d requests accepted in 1000 cycles while one set waited for a way", last - first));
     wait_grouped(ids[4], 1000.0, "one_set_update");
     wait_grouped(ids[0], 1000.0, "one_set_update");
-    freed = updates[requests[ids[0]].update].done_time;
+    freed = first_freed(ids[4]);
     $display("  the first way of the set was answered %0.3f ns after the fifth address arrived, which sent its update %0.3f ns later",
              freed - requests[ids[4]].accept_time, update_time(ids[4]) - freed);
     expect_true(freed > 0 && update_time(ids[4]) > freed, "one_set_wait",
@@ -1064,6 +1082,24 @@ module acu_tb;
     expect_true(update_time(ids[4]) >= freed + 32 * core_period, "timeout_not_early",
                 $sformatf("the fifth address opened its entry after %0.3f ns and closed it %0.3f ns later, TIMEOUT 32",
                           freed, update_time(ids[4]) - freed));
+    wait_drained(5000.0, "one set");
+
+    // the same wait on every slice, with traffic for that slice alone
+    for (int k = 0; k < 8; k++) begin
+      address = random_address(k, $urandom_range(31, 0));
+      generator_slices = 1 << k;
+      generator_rate = 100;
+      generator_on = 1;
+      wait_core($urandom_range(80, 40));
+      for (int i = 0; i < 5; i++)
+        ids[i] = queue_request(address ^ (64'h0101 * i), OP_ADD);
+      wait_grouped(ids[4], 3000.0, "one_set_update");
+      freed = first_freed(ids[4]);
+      expect_true(update_time(ids[4]) >= freed + 32 * core_period, "timeout_not_early",
+                  $sformatf("the fifth word of a full set of slice %0d opened its entry after %0.3f ns and closed it %0.3f ns later, TIMEOUT 32",
+                            k, freed, update_time(ids[4]) - freed));
+      traffic_off();
+    end
     wait_drained(5000.0, "one set");
   endtask
 
