@@ -94,3 +94,8 @@ reason = "four-phase request and acknowledge levels of the register port"
 scheme = "qualified"
 from = ["u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.cross_wdata*", "u_csr_registers.cross_rdata*"]
 reason = "access and read data held stable from before the level that announces them until after its answer"
+
+[[extra_bench]]
+top = "acu_extra_tb"
+files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv", "tb/acu_extra_tb.sv"]
+plusargs = ["+test=ages", "+test=ways", "+test=busy"]
