@@ -966,6 +966,24 @@ module acu_tb;
                               latency, timeouts[t], age_step(timeouts[t]), direct));
       end
     end
+
+    // a timeout close takes the next lookup slot, so requests for other words
+    // of the slice in every cycle cannot keep the first entry open
+    foreach (timeouts[t]) begin
+      if (timeouts[t] > 16)
+        continue;
+      set_timeout(timeouts[t]);
+      wait_drained(2000.0, "before a stream");
+      id = queue_request(random_address(3, 0), OP_ADD);
+      for (int i = 0; i < 30; i++)
+        void'(queue_request(random_address(3, 1 + i % 31), OP_ADD));
+      wait_grouped(id, 1000.0, "lone_update");
+      latency = update_time(id) - requests[id].accept_time;
+      expect_true(latency <= (timeouts[t] + 2 * age_step(timeouts[t]) + 8) * core_period + direct + 2.0, "timeout_not_late",
+                  $sformatf("an entry followed by requests every cycle sent its update %0.3f ns after acceptance with TIMEOUT %0d",
+                            latency, timeouts[t]));
+      wait_drained(3000.0, "stream");
+    end
     set_timeout(32);
     wait_idle(2000.0, "before the idle slice");
     read_counters(2, start_count);
@@ -1051,15 +1069,36 @@ module acu_tb;
     return earliest;
   endfunction
 
+  // A request to another word of the same set that arrives after the fifth
+  // word may find no FREE way and close the fifth word's entry as victim,
+  // which the interface allows before TIMEOUT.
+  function automatic bit set_rival(int id, realtime close_time);
+    for (int r = request_next - 1; r >= 0; r--) begin
+      if (!requests.exists(r) || !requests[r].accepted)
+        continue;
+      if (requests[r].accept_time <= requests[id].accept_time)
+        break;
+      if (requests[r].accept_time < close_time && requests[r].slice == requests[id].slice &&
+          requests[r].address != requests[id].address &&
+          set_of(requests[r].address) == set_of(requests[id].address))
+        return 1;
+    end
+    return 0;
+  endfunction
+
   // The fifth address of a full set waits for a way, and only its own
   // slice's traffic waits with it. One such wait leaves a backlog that the
   // top cannot work off at one request per cycle, so one is injected.
   task automatic review_one_set();
+    int timeout_judged;
+    int victim_allowed;
     longint unsigned address;
     int ids[5];
     int unsigned first;
     int unsigned last;
     realtime freed;
+    timeout_judged = 0;
+    victim_allowed = 0;
     address = random_address(5, $urandom_range(31, 0));
     generator_on = 1;
     wait_core(200);
@@ -1079,9 +1118,14 @@ module acu_tb;
              freed - requests[ids[4]].accept_time, update_time(ids[4]) - freed);
     expect_true(freed > 0 && update_time(ids[4]) > freed, "one_set_wait",
                 "the fifth address of a full set took a way before any way was answered");
-    expect_true(update_time(ids[4]) >= freed + 32 * core_period, "timeout_not_early",
-                $sformatf("the fifth address opened its entry after %0.3f ns and closed it %0.3f ns later, TIMEOUT 32",
-                          freed, update_time(ids[4]) - freed));
+    if (set_rival(ids[4], update_time(ids[4]))) begin
+      victim_allowed++;
+    end else begin
+      timeout_judged++;
+      expect_true(update_time(ids[4]) >= freed + 32 * core_period, "timeout_not_early",
+                  $sformatf("the fifth address opened its entry after %0.3f ns and closed it %0.3f ns later, TIMEOUT 32",
+                            freed, update_time(ids[4]) - freed));
+    end
     wait_drained(5000.0, "one set");
 
     // the same wait on every slice, with traffic for that slice alone
@@ -1095,12 +1139,20 @@ module acu_tb;
         ids[i] = queue_request(address ^ (64'h0101 * i), OP_ADD);
       wait_grouped(ids[4], 3000.0, "one_set_update");
       freed = first_freed(ids[4]);
-      expect_true(update_time(ids[4]) >= freed + 32 * core_period, "timeout_not_early",
-                  $sformatf("the fifth word of a full set of slice %0d opened its entry after %0.3f ns and closed it %0.3f ns later, TIMEOUT 32",
-                            k, freed, update_time(ids[4]) - freed));
+      if (set_rival(ids[4], update_time(ids[4]))) begin
+        victim_allowed++;
+      end else begin
+        timeout_judged++;
+        expect_true(update_time(ids[4]) >= freed + 32 * core_period, "timeout_not_early",
+                    $sformatf("the fifth word of a full set of slice %0d opened its entry after %0.3f ns and closed it %0.3f ns later, TIMEOUT 32",
+                              k, freed, update_time(ids[4]) - freed));
+      end
       traffic_off();
     end
     wait_drained(5000.0, "one set");
+    $display("  fifth words judged against TIMEOUT %0d, left out for a later word of their set %0d", timeout_judged, victim_allowed);
+    expect_true(timeout_judged >= 3, "timeout_not_early_judged",
+                $sformatf("only %0d of 9 fifth words could be judged against TIMEOUT", timeout_judged));
   endtask
 
   task automatic review_reset_gated();

@@ -31,7 +31,7 @@ module acu_tb_fabric #(
   int response_credits = 0;
   int req_down_cycles = 100;
   int own_low_cycles = 0;
-  int own_since_low = 100;
+  bit block_down_seen = 0;
   int down_cycles = 0;
   int gone_cycles = 0;
   int core_low_cycles = 0;
@@ -56,7 +56,8 @@ module acu_tb_fabric #(
   // The fabric sees a fall of memK_req_up response_lag cycles late, and a
   // rise at once. It counts credits and takes updates only in cycles in which
   // memK_req_up is high, and sends nothing in a cycle in which its own level
-  // will be low.
+  // will be low. Once its own level is low it stays low until memK_req_up has
+  // been seen low, so that no update sent on an old credit arrives later.
   task automatic serve();
     bit seen_up;
     bit next_up;
@@ -66,9 +67,12 @@ module acu_tb_fabric #(
 
     req_down_cycles = req_up ? 0 : req_down_cycles + 1;
     seen_up = rsp_up && req_down_cycles <= response_lag[CHANNEL];
-    next_up = fabric_up[CHANNEL];
     own_low_cycles = rsp_up ? 0 : own_low_cycles + 1;
-    own_since_low = rsp_up ? own_since_low + 1 : 0;
+    if (rsp_up)
+      block_down_seen = 0;
+    else if (!req_up)
+      block_down_seen = 1;
+    next_up = fabric_up[CHANNEL] && (rsp_up || block_down_seen);
     core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
     mem_low_cycles = mem_rst_n ? 0 : mem_low_cycles + 1;
 
@@ -135,10 +139,7 @@ module acu_tb_fabric #(
       rsp_valid <= 0;
       req_credit <= 0;
     end else begin
-      // The block sees the fabric's own end a few cycles late, so an update
-      // or credit that it sends on its old view is dropped, like a discarded one.
-      if (own_since_low <= 4 && granted == 0 && flight.size() == 0) begin
-      end else if (req_up) begin
+      if (req_up) begin
         if (rsp_credit) begin
           response_credits++;
           expect_true(response_credits <= RESPONSE_CREDITS, "response_credits",
@@ -178,7 +179,7 @@ module acu_tb_fabric #(
       end else begin
         rsp_valid <= 0;
       end
-      if (next_up && req_up && own_since_low > 4 && granted + flight.size() < CHANNEL_CREDITS) begin
+      if (next_up && req_up && granted + flight.size() < CHANNEL_CREDITS) begin
         req_credit <= 1;
         granted++;
       end else begin
