@@ -834,7 +834,7 @@ module acu_extra_tb;
     for (int k = 0; k < 8; k++)
       round_trip[k] = 16;
     calibrate_ages();
-    sets = '{27, 3, 31};
+    sets = '{27, 3, 31, 11};
     for (int r = 0; r < 3; r++)
       fill_round(12, sets);
     fill_round(40, sets);
@@ -847,8 +847,8 @@ module acu_extra_tb;
     set_timeout(32);
     wait_idle(3000.0, "ages");
     check_all_counters();
-    require("updates checked against the early bound", checks["age_not_early"], 528);
-    require("updates checked against the late bound", checks["age_not_late"], 528);
+    require("updates checked against the early bound", checks["age_not_early"], 656);
+    require("updates checked against the late bound", checks["age_not_late"], 656);
   endtask
 
   // victim choice
