@@ -118,7 +118,10 @@
       "+test=channel",
       "+test=starve",
       "+test=csr",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,8 +29,9 @@ Findings on the plan
      - Every close passes down the lookup pipeline as its own operation,
        leaves OPEN at its lookup and reads the operand with same-entry
        forwarding.
-     - ``+test=review``: TIMEOUT 1, 2 and 3 under back-to-back merges, and a
-       victim close with a merge in flight. The pipeline model.
+     - ``+test=review``: TIMEOUT 1, 2 and 3 under bursts of merges with gaps
+       of 0 to 3 cycles (a timeout close needs a lookup slot), and a victim
+       close with a merge in flight. The pipeline model.
    * - 2. One request to an idle slice. Its entry goes FREE when the scan
        reads the last record, every idle term then holds, and the gate blocks
        the edge that would write the response. The response waits for the
@@ -195,5 +196,6 @@ specification.
        request bypasses only when its own queue is empty and no queued head
        can issue (this plan, section Top datapath).
      - ``+test=starve``: slice 0's queue loaded behind a full set and a
-       stream to slices 1 to 7, with each queued request's wait bounded at 20
-       cycles over its wait without the stream.
+       stream to slices 1 to 7. Each queued request must issue within 16
+       cycles of the later of its own issue time without the stream and its
+       predecessor's issue, since round-robin delays add up down the queue.
