@@ -175,23 +175,9 @@ module acu_extra_tb;
 
   // request driver and response monitor state
   int offer[$];
-  bit generator_on = 0;
-  int generator_rate = 1000;
-  int hot_permille = 0;
-  longint unsigned hot_addresses[$];
-  longint unsigned special_addresses[$];
-  int special_period = 0;
-  int unsigned special_index = 0;
-  int unsigned special_sent = 0;
-  int generator_slices = 8'hff;
-  int generator_opcodes = 4'hf;
-  int unsigned generated = 0;
   int held = -1;
   int rsp_stall_permille = 0;
-  int withdraw_permille = 0;
-  int unsigned withdrawn = 0;
   longint unsigned core_cycle = 0;
-  int unsigned stall_cycles = 0;
   int core_low_cycles = 0;
   int core_since_low = 1000;
   int core_since_release = 0;
@@ -213,35 +199,12 @@ module acu_extra_tb;
   bit watchdog_armed = 0;
   bit finishing = 0;
 
-  function automatic int pick_slice(int mask);
-    int choices[$];
-    for (int k = 0; k < 8; k++)
-      if (mask[k])
-        choices.push_back(k);
-    return choices[$urandom_range(choices.size() - 1, 0)];
-  endfunction
-
   function automatic int pick_opcode(int mask);
     int choices[$];
     for (int k = 0; k < 4; k++)
       if (mask[k])
         choices.push_back(k);
     return choices[$urandom_range(choices.size() - 1, 0)];
-  endfunction
-
-  function automatic int generate_request();
-    longint unsigned address;
-    if (special_period > 0 && special_addresses.size() > 0 && generated % special_period == 0) begin
-      address = special_addresses[special_index % special_addresses.size()];
-      special_index++;
-      special_sent++;
-    end else if (hot_addresses.size() > 0 && $urandom_range(999, 0) < hot_permille) begin
-      address = hot_addresses[$urandom_range(hot_addresses.size() - 1, 0)];
-    end else begin
-      address = random_address(pick_slice(generator_slices), $urandom_range(31, 0));
-    end
-    generated++;
-    return make_request(address, pick_opcode(generator_opcodes));
   endfunction
 
   // core domain: reset watch, request driver, response monitor
@@ -295,13 +258,6 @@ module acu_extra_tb;
     if (req_valid && req_ready) begin
       accept(held, $realtime);
       held = -1;
-    end else if (req_valid && core_since_low > 12) begin
-      stall_cycles++;
-      if (withdraw_permille > 0 && $urandom_range(999, 0) < withdraw_permille) begin
-        req_valid <= 0;
-        held = -1;
-        withdrawn++;
-      end
     end
     if (!req_valid || req_ready) begin
       next = -1;
@@ -309,8 +265,6 @@ module acu_extra_tb;
         next = offer.pop_front();
         if (next < 0)
           next = -1;
-      end else if (generator_on && $urandom_range(999, 0) < generator_rate) begin
-        next = generate_request();
       end
       if (next >= 0) begin
         held = next;
@@ -351,18 +305,6 @@ module acu_extra_tb;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
-  endtask
-
-  task automatic wait_reg(int cycles);
-    repeat (cycles) @(posedge reg_clk);
-  endtask
-
-  task automatic wait_mem(int channel, int cycles);
-    repeat (cycles) @(posedge mem_clk[channel]);
-  endtask
-
-  task automatic send(longint unsigned address, int opcode);
-    offer.push_back(make_request(address, opcode));
   endtask
 
   function automatic int queue_request(longint unsigned address, int opcode);
@@ -571,48 +513,6 @@ module acu_extra_tb;
       check_counters(k, -1);
   endtask
 
-  // resets, driven away from clock edges
-
-  task automatic pulse_resets(bit core, bit memory, bit register, realtime core_length, realtime memory_length,
-                              realtime register_length);
-    realtime longest;
-    longest = 0;
-    $display("[%0.3f ns] reset pulse:%s%s%s", $realtime, core ? " core" : "", memory ? " memory" : "",
-             register ? " register" : "");
-    if (core) begin
-      core_rst_n = 0;
-      longest = core_length;
-    end
-    if (memory) begin
-      mem_rst_n = 0;
-      if (memory_length > longest)
-        longest = memory_length;
-    end
-    if (register) begin
-      reg_rst_n = 0;
-      if (register_length > longest)
-        longest = register_length;
-    end
-    fork
-      if (core) begin
-        #(core_length);
-        core_rst_n = 1;
-      end
-      if (memory) begin
-        #(memory_length);
-        mem_rst_n = 1;
-      end
-      if (register) begin
-        #(register_length);
-        reg_rst_n = 1;
-      end
-    join
-  endtask
-
-  task automatic pulse_minimum(bit core, bit memory, bit register);
-    pulse_resets(core, memory, register, 20.0, 20.0, 40.0);
-  endtask
-
   function automatic realtime update_time(int id);
     if (requests[id].state != RQ_GROUPED)
       return -1.0;
@@ -626,25 +526,6 @@ module acu_extra_tb;
     end else begin
       fail("run_coverage", $sformatf("%s: %0d, at least %0d needed", what, count, minimum));
     end
-  endtask
-
-  // traffic profiles
-
-  task automatic traffic_off();
-    generator_on = 0;
-    hot_addresses.delete();
-    special_addresses.delete();
-    special_period = 0;
-    hot_permille = 0;
-    generator_rate = 1000;
-    generator_slices = 8'hff;
-    generator_opcodes = 4'hf;
-  endtask
-
-  task automatic pick_hot(int count, int slices);
-    hot_addresses.delete();
-    for (int i = 0; i < count; i++)
-      hot_addresses.push_back(random_address(pick_slice(slices), $urandom_range(31, 0)));
   endtask
 
   // start and end of a run
@@ -664,7 +545,6 @@ module acu_extra_tb;
 
   task automatic finish_run();
     string names[$];
-    traffic_off();
     wait_drained(20000.0, "end of run");
     foreach (checks[name])
       names.push_back(name);
