@@ -646,7 +646,7 @@ module acu_extra_tb;
                           requests[id].address, requests[id].slice, set_of(requests[id].address), latency, timeout, high));
   endtask
 
-  // lone opens in other sets of every slice while the listed sets fill
+  // lone opens in other sets of random slices while the listed sets fill
   bit scatter_on = 0;
   int scatter_sets[$];
 
