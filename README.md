@@ -25,7 +25,7 @@ row in `signoff/pending`.
 
 Figures below come from commit ccf842e (the slice) and 05f12a1 (the top,
 whose own RTL is unchanged since), and the runs named in the run table in
-`runs/`. Mutant figures come from commit ef36d70.
+`runs/`. Mutant figures come from a clean-clone run of commit 5aa5b39.
 
 | target (specification) | measured | where |
 |---|---|---|
@@ -40,18 +40,28 @@ whose own RTL is unchanged since), and the runs named in the run table in
 | throughput 1000 requests per 1000 cycles | 997 | `signoff run --only bench`, workload run |
 | static IR drop 3% (1% slice, 2% top) | not measured | open |
 | no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck` |
-| mutants caught (85% of 30, 70% of 20 in control) | slice 27 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | `signoff run --only mutants` |
+| mutants caught (85% of 30, 70% of 20 in control) | slice 28 of 30 and 19 of 20; top 29 of 30 and 20 of 20 (with the second bench) | `signoff run --only mutants` |
 | cells: slice about 26,000, top about 16,000 | slice 36,052 placed, top 27,243 placed (own logic) | runs 7, 8 |
 | slice outline 52% at 1.2:1 | 113.184 x 136.080 um core, 54.1% placed | `scripts/check_floorplan.tcl` |
 
 Closed: the specification, the reference and protocol models, the RTL of both
-levels, the testbench with its nine runs, constraints for both modes at both
-levels, and the flow through placement with its floorplan and scan check.
+levels, the testbench with its twelve runs and a second bench for mutants,
+constraints for both modes at both levels, the flow through placement with its
+floorplan and scan check, and the slice's placed timing.
 
-Open: the top's response collector path (-82.9 ps placed), the clock trees and their schedule, routing, GDS and the full
-sign-off at both levels, the throughput goal (997 against 1000), and the
+Open: the top's response collector path (-82.9 ps placed), the slice's clock
+insertion (343 to 417 ps leaves too little of the 600 ps limit for the
+trunk), the clock trees and their schedule, routing, GDS and the full sign-off
+at both levels, coverage, the throughput goal (997 against 1000), and the
 project's scripts for flat timing, scan shift, insertion and skew, and the
 clock schedule.
+
+Four mutants survive. Three in the slice (bit 3 of the response FIFO's read
+count, the error term of the update push, and a second lookup for an entry
+already in timeout) show no difference at the ports that the tests could
+find. The fourth holds the top's up level to the slices high. The top and the
+slices leave reset through alike synchronizers, and the two-state bench does
+not produce the one-cycle skew between them that the up level covers.
 
 ## Tools
 
