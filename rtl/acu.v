@@ -114,6 +114,7 @@ module acu (
     wire [831:0] slice_out_data;
     wire [7:0]   slice_out_credit;
     wire [7:0]   slice_out_up;
+    reg  [7:0]   slice_up_seen;
     wire [7:0]   stat_open;
     wire [7:0]   stat_merge;
     wire [7:0]   stat_update;
@@ -156,6 +157,20 @@ module acu (
         end
     end
 
+    // Each slice's up level is registered here before the credit logic reads
+    // it, as each slice registers the top's level: the level comes from a
+    // flop in a slice up to 500 um away and would otherwise start the issue
+    // path. A slice's first credit pulse leaves its flop one cycle after the
+    // slice sees both levels high, when this copy is high too, so no credit
+    // is lost; while a slice is in reset the top is too, from the same pin.
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            slice_up_seen <= 8'd0;
+        end else begin
+            slice_up_seen <= slice_out_up;
+        end
+    end
+
     // request path
     acu_ingress u_ingress (
         .clk(core_clk),
@@ -172,7 +187,7 @@ module acu (
         .clk(core_clk),
         .reset(core_reset),
         .link_in_up(link_in_up),
-        .link_out_up(slice_out_up),
+        .link_out_up(slice_up_seen),
         .slice_in_credit(slice_in_credit),
         .ingress_valid(ingress_valid),
         .ingress_data(ingress_data),
@@ -207,7 +222,7 @@ module acu (
         .clk(core_clk),
         .reset(core_reset),
         .link_in_up(link_in_up),
-        .link_out_up(slice_out_up),
+        .link_out_up(slice_up_seen),
         .slice_out_valid(slice_out_valid),
         .slice_out_data(slice_out_data),
         .slice_out_credit(slice_out_credit),
