@@ -128,6 +128,72 @@ foreach inst $collector_flops {
 puts [format "floorplan: response collector %d registers, %.1f um2, held in %.1f x %.1f um" \
   [llength $collector_flops] $collector_area [expr {$collector_east - $collector_west}] $collector_height]
 
+# link anchors
+# The slices' die-facing links (responses, events, scan data) run west along
+# the die's north and south margins, since the slices leave only vertical M7
+# above them. Straight from a slice pin to the collector, the placer's wire
+# estimate and the repair buffers on it crossed the slices: in the first top
+# run 873 nets routed through slice area without capacity, and their detours
+# cost up to 870 ps after global routing. Each such link therefore gets a
+# buffer in a region at the west end of its margin, so that both of its
+# wires lie where the router can take them: along the margin, and within the
+# west region.
+set anchor_cell BUFx4_ASAP7_75t_R
+set anchor_width 24.0
+set anchor_regions [dict create]
+foreach {side y_low y_high} [list north [expr {$height - $edge_margin + 1.0}] [expr {$height - $margin_y - 1.0}] \
+                                  south [expr {$margin_y + 1.0}] [expr {$edge_margin - 1.0}]] {
+  set region [odb::dbRegion_create $block link_anchors_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {int(($slices_west - $anchor_width - 2.0) * $dbu)}] [expr {int($y_low * $dbu)}] \
+    [expr {int(($slices_west - 2.0) * $dbu)}] [expr {int($y_high * $dbu)}]
+  dict set anchor_regions $side [list [odb::dbGroup_create $region link_anchors_$side] \
+    [expr {$slices_west - 2.0 - $anchor_width / 2}] [expr {($y_low + $y_high) / 2}]]
+}
+set anchors 0
+for {set index 0} {$index < 8} {incr index} {
+  set inst [$block findInst u_slice$index]
+  set side [expr {$index < 4 ? "north" : "south"}]
+  lassign [dict get $anchor_regions $side] group anchor_x anchor_y
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$side eq "north" ? ($pin_y < [$box yMax] - 2 * $dbu) : ($pin_y > [$box yMin] + 2 * $dbu)} {
+      continue
+    }
+    # a memory channel joins its own ports beside the slice
+    if {[llength [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] mem*]] > 0} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    # insert_buffer appends a number to the names that it is given
+    set name link_anchor_
+    if {[$iterm isOutputSignal]} {
+      set buffer [insert_buffer -buffer_cell $anchor_cell -net [$net getName] -location [list $anchor_x $anchor_y] \
+        -buffer_name $name -net_name ${name}net_]
+    } else {
+      set buffer [insert_buffer -buffer_cell $anchor_cell -net [$net getName] -load_pins [get_pins $pin_name] \
+        -location [list $anchor_x $anchor_y] -buffer_name $name -net_name ${name}net_]
+    }
+    if {$buffer eq "" || $buffer eq "NULL"} {
+      error "floorplan: no anchor buffer for $pin_name"
+    }
+    set anchor [sta::sta_to_db_inst $buffer]
+    $group addInst $anchor
+    $anchor setDoNotTouch 1
+    incr anchors
+  }
+}
+puts "floorplan: $anchors link anchors at the west ends of the margins"
+
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
