@@ -134,11 +134,13 @@ puts [format "floorplan: response collector %d registers, %.1f um2, held in %.1f
 # above them. Straight from a slice pin to the collector, the placer's wire
 # estimate and the repair buffers on it crossed the slices: in the first top
 # run 873 nets routed through slice area without capacity, and their detours
-# cost up to 870 ps after global routing. Each such link therefore gets a
-# buffer in a region at the west end of its margin, so that both of its
-# wires lie where the router can take them: along the margin, and within the
-# west region.
-set anchor_cell BUFx4_ASAP7_75t_R
+# cost up to 870 ps after global routing. Each such link therefore passes a
+# pair of inverters in a region at the west end of its margin, so that both
+# of its wires lie where the router can take them: along the margin, and
+# within the west region. Inverters, because the timing repair removes
+# buffers that it finds in the way of a straight wire, and a buffer that it
+# may not touch stops its repair of the net (RSZ-3006).
+set anchor_master [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
 set anchor_width 24.0
 set anchor_regions [dict create]
 foreach {side y_low y_high} [list north [expr {$height - $edge_margin + 1.0}] [expr {$height - $margin_y - 1.0}] \
@@ -148,7 +150,15 @@ foreach {side y_low y_high} [list north [expr {$height - $edge_margin + 1.0}] [e
   odb::dbBox_create $region [expr {int(($slices_west - $anchor_width - 2.0) * $dbu)}] [expr {int($y_low * $dbu)}] \
     [expr {int(($slices_west - 2.0) * $dbu)}] [expr {int($y_high * $dbu)}]
   dict set anchor_regions $side [list [odb::dbGroup_create $region link_anchors_$side] \
-    [expr {$slices_west - 2.0 - $anchor_width / 2}] [expr {($y_low + $y_high) / 2}]]
+    [expr {int(($slices_west - 2.0 - $anchor_width / 2) * $dbu)}] [expr {int(($y_low + $y_high) / 2 * $dbu)}]]
+}
+proc anchor_inverter {block master name group x y input output} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $group addInst $inst
 }
 set anchors 0
 for {set index 0} {$index < 8} {incr index} {
@@ -173,22 +183,29 @@ for {set index 0} {$index < 8} {incr index} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-    # insert_buffer appends a number to the names that it is given
-    set name link_anchor_
+    # the slice's side of the link keeps the old net, the far side gets a new one
+    set name link_anchor_$anchors
+    set middle [odb::dbNet_create $block ${name}_middle]
+    set far [odb::dbNet_create $block ${name}_far]
     if {[$iterm isOutputSignal]} {
-      set buffer [insert_buffer -buffer_cell $anchor_cell -net [$net getName] -location [list $anchor_x $anchor_y] \
-        -buffer_name $name -net_name ${name}net_]
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          $other disconnect
+          $other connect $far
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $far
+      }
+      anchor_inverter $block $anchor_master ${name}_slice $group $anchor_x $anchor_y $net $middle
+      anchor_inverter $block $anchor_master ${name}_west $group $anchor_x $anchor_y $middle $far
     } else {
-      set buffer [insert_buffer -buffer_cell $anchor_cell -net [$net getName] -load_pins [get_pins $pin_name] \
-        -location [list $anchor_x $anchor_y] -buffer_name $name -net_name ${name}net_]
+      $iterm disconnect
+      $iterm connect $far
+      anchor_inverter $block $anchor_master ${name}_west $group $anchor_x $anchor_y $net $middle
+      anchor_inverter $block $anchor_master ${name}_slice $group $anchor_x $anchor_y $middle $far
     }
-    if {$buffer eq "" || $buffer eq "NULL"} {
-      error "floorplan: no anchor buffer for $pin_name"
-    }
-    set anchor [sta::sta_to_db_inst $buffer]
-    $group addInst $anchor
-    $anchor setDoNotTouch 1
     incr anchors
   }
 }
