@@ -219,6 +219,8 @@ Top datapath
    through two-flop synchronizers, with address and data held stable. The
    register file drives ``cfg_combine_enable`` and ``cfg_timeout`` to every
    slice and counts the slice events and the requests issued to each slice.
+   The event pulses are registered at the counters before the increment,
+   since they come from flops in slices up to 500 um away.
 
 Order for one address is kept through the top, because an address maps to one
 slice and each queue is a FIFO.
@@ -229,7 +231,11 @@ Links between top and slices
 Both links of each slice follow the credit rule of *Crevasse-ACU at its
 ports*, section Credit links and up levels. The top drives ``in_up`` (one
 level for all slices) and each slice drives ``out_up``, both from flops that
-rise once the driving side's core logic is out of reset. The slice input queue
+rise once the driving side's core logic is out of reset. Each side registers
+the other's level before its credit logic reads it (the slice ``in_up``, the
+top each slice's ``out_up``), because the level crosses up to 500 um of the
+die; a slice's first credit pulse leaves its flop one cycle after the slice
+sees both levels high, when the top's copy is high too. The slice input queue
 grants 6 credits and the top's skid buffer 2. Because a credit is counted only
 while both levels are high, no request or response reaches logic that is in
 reset, and the order in which top and slices leave reset is free.

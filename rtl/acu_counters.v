@@ -23,8 +23,19 @@ module acu_counters (
     generate
         for (k = 0; k < 8; k = k + 1) begin : slice
             wire [4:0] event_pulse;
+            reg  [4:0] event_seen;
 
             assign event_pulse = {timeout[k], update[k], merge[k], open[k], issue[k]};
+
+            // The slices' event pulses come from flops up to 500 um away, so
+            // they are registered here before the increment's carry chain.
+            always @(posedge clk) begin
+                if (reset) begin
+                    event_seen <= 5'd0;
+                end else begin
+                    event_seen <= event_pulse;
+                end
+            end
 
             for (c = 0; c < 5; c = c + 1) begin : counter
                 reg [31:0] count;
@@ -33,7 +44,7 @@ module acu_counters (
                     if (reset) begin
                         count <= 32'd0;
                     end else begin
-                        count <= count + {31'd0, event_pulse[c]};
+                        count <= count + {31'd0, event_seen[c]};
                     end
                 end
 
