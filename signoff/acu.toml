@@ -104,3 +104,9 @@ reason = "access and read data held stable from before the level that announces 
 top = "acu_extra_tb"
 files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv", "tb/acu_extra_tb.sv"]
 plusargs = ["+test=ages", "+test=ways", "+test=busy"]
+
+# the main bench's counter run, since the design's own list already holds the twelve runs a bench may have
+[[extra_bench]]
+top = "acu_tb"
+files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv"]
+plusargs = ["+test=counters"]

@@ -547,9 +547,13 @@ module acu_tb;
 
   // REQUESTS = OPENS + MERGES = accepted, UPDATES = OPENS, valid once drained
   // with every channel up since the last core reset
+  int unsigned counters_read[8][5];
+
   task automatic check_counters(int slice, int timeouts);
     int unsigned values[5];
     read_counters(slice, values);
+    for (int c = 0; c < 5; c++)
+      counters_read[slice][c] = values[c];
     expect_true(values[C_REQUESTS] == slice_accepted[slice], "counter_requests",
                 $sformatf("slice %0d REQUESTS %0d, %0d accepted", slice, values[C_REQUESTS], slice_accepted[slice]));
     expect_true(values[C_OPENS] == slice_groups[slice], "counter_opens",
@@ -1755,6 +1759,110 @@ module acu_tb;
     $display("  requests withdrawn before acceptance: %0d", withdrawn);
   endtask
 
+  // event counters past bit 8
+
+  // Every group is a fresh word taking 1 to 4 back-to-back requests of one
+  // opcode. A slice meets a set again only 32 of its own groups later, long
+  // after the set's entries have answered, so no entry closes as a victim or
+  // on an opcode change. An entry that does not fill then closes by its age,
+  // and TIMEOUTS is known exactly.
+  int counter_sweep = 0;
+  bit counter_reads_on = 0;
+  bit counter_reads_running = 0;
+  int unsigned counter_seen[8][5];
+
+  function automatic int unsigned partial_updates(int slice);
+    int unsigned count;
+    count = 0;
+    foreach (updates[u])
+      if (updates[u].channel == slice && !updates[u].flushed && updates[u].size > 0 && updates[u].size < DEGREE)
+        count++;
+    return count;
+  endfunction
+
+  // A counter read in traffic lies between the values before and after the
+  // read, so it never falls, and REQUESTS never passes the accepted requests.
+  task automatic counter_read_loop();
+    logic [31:0] data;
+    int slice;
+    int index;
+    counter_reads_running = 1;
+    while (counter_reads_on) begin
+      slice = $urandom_range(7, 0);
+      index = $urandom_range(4, 0);
+      csr_read(16'h0100 + 16'(slice * 32 + index * 4), data);
+      expect_true(data >= counter_seen[slice][index], "counter_rising",
+                  $sformatf("slice %0d counter %0d reads %0d after %0d in traffic", slice, index, data, counter_seen[slice][index]));
+      if (index == C_REQUESTS)
+        expect_true(data <= slice_accepted[slice], "counter_requests_bound",
+                    $sformatf("slice %0d REQUESTS reads %0d with %0d accepted", slice, data, slice_accepted[slice]));
+      counter_seen[slice][index] = data;
+    end
+    counter_reads_running = 0;
+  endtask
+
+  task automatic counter_round(int sweeps, int timeout);
+    int order[$];
+    int size;
+    int opcode;
+    longint unsigned address;
+    set_timeout(timeout);
+    for (int s = 0; s < sweeps; s++) begin
+      order = '{0, 1, 2, 3, 4, 5, 6, 7};
+      order.shuffle();
+      foreach (order[i]) begin
+        size = $urandom_range(1, 0) ? DEGREE : $urandom_range(DEGREE - 1, 1);
+        opcode = pick_opcode(4'hf);
+        address = random_address(order[i], counter_sweep % 32);
+        repeat (size)
+          void'(queue_request(address, opcode));
+      end
+      counter_sweep++;
+    end
+    counter_reads_on = 1;
+    fork
+      counter_read_loop();
+    join_none
+    wait (counter_reads_running);
+    wait_offered();
+    counter_reads_on = 0;
+    wait (!counter_reads_running);
+    wait_idle(5000.0, $sformatf("counter round at TIMEOUT %0d", timeout));
+    for (int k = 0; k < 8; k++) begin
+      check_counters(k, partial_updates(k));
+      for (int c = 0; c < 5; c++)
+        expect_true(counters_read[k][c] >= counter_seen[k][c], "counter_after_traffic",
+                    $sformatf("slice %0d counter %0d reads %0d once drained, %0d in traffic", k, c, counters_read[k][c], counter_seen[k][c]));
+    end
+    $display("  round at TIMEOUT %0d done at core cycle %0d, slice 0 counters %0d %0d %0d %0d %0d", timeout, core_cycle,
+             counters_read[0][0], counters_read[0][1], counters_read[0][2], counters_read[0][3], counters_read[0][4]);
+  endtask
+
+  task automatic run_counters();
+    int unsigned low[5];
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = $urandom_range(64, 16);
+    for (int r = 0; r < 4; r++)
+      counter_round(160, $urandom_range(48, 12));
+    set_timeout(32);
+    for (int c = 0; c < 5; c++)
+      low[c] = 32'hffff_ffff;
+    for (int k = 0; k < 8; k++) begin
+      $display("  slice %0d: requests %0d opens %0d merges %0d updates %0d timeouts %0d", k, counters_read[k][0],
+               counters_read[k][1], counters_read[k][2], counters_read[k][3], counters_read[k][4]);
+      for (int c = 0; c < 5; c++)
+        if (counters_read[k][c] < low[c])
+          low[c] = counters_read[k][c];
+    end
+    require("fewest REQUESTS of a slice", low[C_REQUESTS], 1536);
+    require("fewest OPENS of a slice", low[C_OPENS], 512);
+    require("fewest MERGES of a slice", low[C_MERGES], 1024);
+    require("fewest UPDATES of a slice", low[C_UPDATES], 512);
+    require("fewest TIMEOUTS of a slice", low[C_TIMEOUTS], 256);
+    require("counter checks once drained", checks["counter_requests"], 32);
+    require("counter reads in traffic", checks["counter_rising"], 300);
+    require("response values checked", total_values, 12000);
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1781,6 +1889,7 @@ module acu_tb;
       "starve": run_starve();
       "csr": run_csr();
       "random": run_random();
+      "counters": run_counters();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
     finish_run();
