@@ -121,7 +121,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -105,8 +105,8 @@ top = "acu_extra_tb"
 files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv", "tb/acu_extra_tb.sv"]
 plusargs = ["+test=ages", "+test=ways", "+test=busy"]
 
-# the main bench's counter run, since the design's own list already holds the twelve runs a bench may have
+# the fourth random seed, since the design's own list holds twelve runs and the counter run took its place
 [[extra_bench]]
 top = "acu_tb"
 files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv"]
-plusargs = ["+test=counters"]
+plusargs = ["+test=random +seed=4"]
