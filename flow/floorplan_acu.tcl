@@ -183,28 +183,18 @@ for {set index 0} {$index < 8} {incr index} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    # the slice's side of the link keeps the old net, the far side gets a new one
+    # the top's side keeps the old net, whose name may be a port's
     set name link_anchor_$anchors
     set middle [odb::dbNet_create $block ${name}_middle]
-    set far [odb::dbNet_create $block ${name}_far]
+    set slice_net [odb::dbNet_create $block ${name}_slice]
+    $iterm disconnect
+    $iterm connect $slice_net
     if {[$iterm isOutputSignal]} {
-      foreach other [$net getITerms] {
-        if {$other ne $iterm} {
-          $other disconnect
-          $other connect $far
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        $bterm disconnect
-        $bterm connect $far
-      }
-      anchor_inverter $block $anchor_master ${name}_slice $group $anchor_x $anchor_y $net $middle
-      anchor_inverter $block $anchor_master ${name}_west $group $anchor_x $anchor_y $middle $far
+      anchor_inverter $block $anchor_master ${name}_slice $group $anchor_x $anchor_y $slice_net $middle
+      anchor_inverter $block $anchor_master ${name}_west $group $anchor_x $anchor_y $middle $net
     } else {
-      $iterm disconnect
-      $iterm connect $far
       anchor_inverter $block $anchor_master ${name}_west $group $anchor_x $anchor_y $net $middle
-      anchor_inverter $block $anchor_master ${name}_slice $group $anchor_x $anchor_y $middle $far
+      anchor_inverter $block $anchor_master ${name}_slice $group $anchor_x $anchor_y $middle $slice_net
     }
     incr anchors
   }

@@ -73,6 +73,16 @@ what = "unread_input"
 names = ["req_data[153]", "req_data[154]", "req_data[155]", "req_data[156]", "req_data[157]", "req_data[158]", "req_data[159]"]
 reason = "reserved request bits, which the interface specifies as ignored"
 
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "write data above bit 7, which no register takes: CONTROL and TIMEOUT are the only writable fields, in bits 7:0"
+
+[[allow]]
+what = "constant_output"
+names = ["mem0_req_data[121]", "mem0_req_data[122]", "mem0_req_data[123]", "mem0_req_data[124]", "mem0_req_data[125]", "mem0_req_data[126]", "mem0_req_data[127]", "mem1_req_data[121]", "mem1_req_data[122]", "mem1_req_data[123]", "mem1_req_data[124]", "mem1_req_data[125]", "mem1_req_data[126]", "mem1_req_data[127]", "mem2_req_data[121]", "mem2_req_data[122]", "mem2_req_data[123]", "mem2_req_data[124]", "mem2_req_data[125]", "mem2_req_data[126]", "mem2_req_data[127]", "mem3_req_data[121]", "mem3_req_data[122]", "mem3_req_data[123]", "mem3_req_data[124]", "mem3_req_data[125]", "mem3_req_data[126]", "mem3_req_data[127]", "mem4_req_data[121]", "mem4_req_data[122]", "mem4_req_data[123]", "mem4_req_data[124]", "mem4_req_data[125]", "mem4_req_data[126]", "mem4_req_data[127]", "mem5_req_data[121]", "mem5_req_data[122]", "mem5_req_data[123]", "mem5_req_data[124]", "mem5_req_data[125]", "mem5_req_data[126]", "mem5_req_data[127]", "mem6_req_data[121]", "mem6_req_data[122]", "mem6_req_data[123]", "mem6_req_data[124]", "mem6_req_data[125]", "mem6_req_data[126]", "mem6_req_data[127]", "mem7_req_data[121]", "mem7_req_data[122]", "mem7_req_data[123]", "mem7_req_data[124]", "mem7_req_data[125]", "mem7_req_data[126]", "mem7_req_data[127]"]
+reason = "reserved bits of each memory update, driven low by the slices as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
