@@ -5,7 +5,11 @@ MAKEFLAGS += --no-builtin-rules
 
 THREADS ?= 4
 REPAIR_PASSES ?= 10
-ECO_ROUNDS ?= 1 2
+# ECO rounds on the routed database, by level. The top's second round stopped
+# in its setup repair on a net whose global route it could not rebuild
+# (RSZ-0074, run 20), so the top keeps one.
+acu_slice_eco_rounds ?= 1 2
+acu_eco_rounds ?= 1
 BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -103,11 +107,11 @@ $$($(2)_dir)/6_route.odb: $$($(2)_dir)/route.stamp
 # nets of the first round were repaired on estimated wires.
 $$($(2)_dir)/eco.stamp: $$($(2)_dir)/6_route.odb flow/extract.tcl flow/eco.tcl flow/$(1)_settings.tcl \
     constraints/$(1)_func.sdc constraints/$(1).sdc $$($(1)_block_views) FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES) $(ECO_ROUNDS)
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES) $$($(1)_eco_rounds)
 $$($(2)_dir)/6_eco.odb: $$($(2)_dir)/eco.stamp
 	rm -f $$($(2)_dir)/reports/eco_slack.txt
 	input=$$($(2)_dir)/6_route.odb; \
-	for round in $(ECO_ROUNDS); do \
+	for round in $$($(1)_eco_rounds); do \
 	  ODB=$$$$input SPEF=$$($(2)_dir)/eco_$$$$round.spef THREADS=$(THREADS) \
 	    $(OPENROAD) flow/extract.tcl > $$($(2)_dir)/extract_$$$$round.log 2>&1 || { tail -20 $$($(2)_dir)/extract_$$$$round.log; exit 1; }; \
 	  ECO_ROUND=$$$$round ECO_INPUT=$$$$input ECO_SPEF=$$($(2)_dir)/eco_$$$$round.spef ECO_OUTPUT=$$($(2)_dir)/6_eco_$$$$round.odb \
