@@ -183,10 +183,11 @@ for {set index 0} {$index < 8} {incr index} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    # the top's side keeps the old net, whose name may be a port's
+    # the top's side keeps the old net, whose name may be a port's; the new
+    # nets' names differ from the inverters', which share one namespace in Verilog
     set name link_anchor_$anchors
-    set middle [odb::dbNet_create $block ${name}_middle]
-    set slice_net [odb::dbNet_create $block ${name}_slice]
+    set middle [odb::dbNet_create $block ${name}_between]
+    set slice_net [odb::dbNet_create $block ${name}_pin]
     $iterm disconnect
     $iterm connect $slice_net
     if {[$iterm isOutputSignal]} {
