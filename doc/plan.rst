@@ -523,6 +523,16 @@ SRAMs stand just north of the center line and the response FIFO SRAMs just
 south of it, near the east side of the west region where the distribution
 bus and the response links meet.
 
+Every link that leaves a slice's die-facing edge for the west region (the
+response data, valid and credit, the up level, the events and the scan data,
+118 for each slice) passes a pair of inverters in a region 24 um wide at the
+west end of its margin. Drawn straight from a slice pin to the response
+collector, such a link crosses slices, where the top has no horizontal
+layer, and the placer's repair buffers then land in the channels between
+slice columns. The anchor splits each link into a wire along the margin and
+a wire inside the west region, which the placer, the repairs and the router
+all follow.
+
 .. list-table:: Pin sides at the top
    :header-rows: 1
    :widths: 40 60

@@ -174,4 +174,39 @@ router's own count, and sign-off's where the line says so.
      - +10.0
      - not routed
      - as run 14 with a strong buffer at the register tree's root
-
+   * - 18
+     - top
+     - detailed route (stopped)
+     - -165.2 (global route)
+     - -5.23
+     - not timed
+     - +5.3 (global route)
+     - no overflow, 42 s of global routing
+     - links anchored in the margins (commit f3a0e13), slice views of run 15 (record *Top links along the margins*)
+   * - 18s
+     - slice
+     - GDS, sign-off (trial)
+     - -77.0 (signoff)
+     - -2.36
+     - not timed
+     - -2.0 (flow, FF)
+     - 17 slew pins, clock slew 88.6 ps
+     - leaf buffers at their sinks and load splitting in the ECO, not adopted (record *Slice leaf and slew trial*)
+   * - 19
+     - top
+     - GDS, sign-off
+     - -84.9 (signoff)
+     - -3.67
+     - not timed
+     - +10.0 (signoff)
+     - 0 router violations, DRC passes
+     - event pulses registered (9dc1b53); 157 loops in the netlist from anchor nets named after ports
+   * - 20
+     - top
+     - GDS, sign-off
+     - @S20WNS@
+     - @S20TNS@
+     - @S20SHIFT@
+     - @S20HOLD@
+     - 0 router violations, @S20DRC@
+     - anchors keep the top's nets (9c4d0fa), one ECO round (d0eb0d0), slice views of run 15 (record *Top links along the margins*)

@@ -12,74 +12,93 @@ slice (`acu_slice`) is hardened once and placed eight times in the top
 
 ![Top after its clock tree: eight slices at the east, the top's logic and SRAMs in the west region](doc/images/acu.png)
 
-The picture is the top after its clock tree in run 14, drawn by
-`flow/picture.tcl` and `flow/picture.py` as `make top-picture` does
-(`doc/images/acu_slice.png` is the routed slice of run 15, by
-`make slice-picture`).
+The picture is the routed top of run 20, drawn by `flow/picture.tcl` and
+`flow/picture.py` as `make top-picture` does (`doc/images/acu_slice.png` is
+the routed slice of run 15, by `make slice-picture`).
 
 ## Status
 
-The design is not signed off. The slice has been taken through every stage
-to GDS and the whole of `signoff run`. The top has been taken through its
-clock tree and global routing (no overflow), but not yet through detailed
-routing, GDS or a sign-off run. Every miss stands
-as a row in `signoff/pending`. RTL freeze has not been declared, because the
-top's first timing after its tree calls for one more RTL change (see Open).
+The design is not signed off. Both levels have been taken through every
+stage to GDS and the whole of `signoff run`: the slice in run 15 and the top
+in run 20, on the views of that slice. Every miss stands as a row in
+`signoff/pending`. RTL freeze is declared (see below).
 
-Figures below come from commit c6fe5eb and the runs named in the run table in
-`runs/`. The slice's come from its final layout (run 15) and its whole
-`signoff run`; the top's from its first clock tree (run 14), built on slice
-views from the slice's clock-tree database, with placement parasitics.
+Figures below come from the runs named in the run table in `runs/`. The
+slice's come from its final layout (run 15, flow of commit c6fe5eb) and its
+whole `signoff run`, repeated at commit d0eb0d0. The top's come from its
+final layout (run 20, commits 9c4d0fa and d0eb0d0), its whole `signoff run`
+and the project's own scripts. Commit 53749a9 then renamed the nets of the
+top's link anchors, whose names clashed with their inverters' in the final
+netlist, and the top has not yet been rebuilt on it.
 
 | target (specification) | measured | where |
 |---|---|---|
-| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: setup -3.1 ps on 2 of 11,453 endpoints, hold +10.1 ps; top: setup -172.5 ps after its tree | slice `signoff`, run 15; top run 14 |
-| CORE_CLK insertion under 600 ps from the corner | slice tree 279 ps (sign-off's latency); top: about 700 ps, missed | run 15; run 14 |
-| skew under 100 ps, offsets within 15 ps | slice 37 ps, port skew 26.7 ps; no scheduled offsets; flat skew not measured | run 15 |
-| clock-pin slew at most 60 ps at TT | slice 117.6 ps on 78 memory-side flops, missed | run 15 |
-| hold buffers under 10% of cell area | slice 3.43%; top not measured | `scripts/hold_buffers.tcl` |
-| SLVT at most 32% of cells | slice 2.89%; top 6.8% placed | `scripts/vt_share.py`, run 14 |
-| static IR drop 3% (1% slice, 2% top) | slice 0.93% (6.5 mV); top not measured | run 15 |
-| DRC and LVS | slice: no marker beyond the rules that stock blocks break (36 of 168 windows), connectivity LVS passes; top not run | run 15 |
+| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: setup -3.1 ps on 2 of 11,453 endpoints, hold +10.1 ps; top: every internal path met in both modes, memory-channel outputs -83.7 ps, hold +5.8 ps at FF (flow) | `signoff`, runs 15 and 20 |
+| CORE_CLK insertion under 600 ps from the corner | slice tree 279 ps (sign-off's latency); top registers 741 ps, slice registers about 736 ps at SS, missed | run 15; run 20 |
+| skew under 100 ps, offsets within 15 ps | slice 37 ps, port skew 26.7 ps; top not measured (see Open); no scheduled offsets | runs 15 and 20 |
+| clock-pin slew at most 60 ps at TT | slice 117.6 ps on 78 memory-side flops; top @TOPCLKSLEW@, missed | runs 15 and 20 |
+| hold buffers under 10% of cell area | slice 3.43%; top 5.49% | `scripts/hold_buffers.tcl` |
+| SLVT at most 32% of cells | slice 2.89%; top 3.31% | `scripts/vt_share.py` |
+| static IR drop 3% (1% slice, 2% top) | slice 0.93% (6.5 mV); top not judged (see Open) | runs 15 and 20 |
+| DRC and LVS | slice: no marker beyond the rules that stock blocks break (36 of 168 windows); top: @TOPDRC@; connectivity LVS passes at both levels | runs 15 and 20 |
 | ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency` |
 | throughput 1000 requests per 1000 cycles | 997 | workload run |
 | no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck` |
-| scan shift through every chain | slice 3 chains, 5,463 flops pass; top not run on its final netlist | `scripts/scan_shift` |
+| scan shift through every chain | slice 3 chains, 5,463 flops pass; top not run (see Open) | `scripts/scan_shift` |
 | coverage 90% of lines and branches | slice 100% and 99.5%; top 100% and 99.7% | `signoff run --only coverage` |
-| mutants caught (26 of 30, 14 of 20 in control) | slice 28 of 30 and 19 of 20; top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
-| cells: slice about 26,000, top about 16,000 | slice 36,070 placed, 38,774 in the final layout; top 27,201 placed (own logic) | runs 13, 15 |
-| slice outline 52% at 1.2:1 | core 113.184 x 136.080 um, 55.9% in the final layout | run 15 |
-| top die 2:1 | 670.68 x 335.34 um | floorplan |
+| mutants caught (26 of 30, 14 of 20 in control) | slice 28 of 30 and 19 of 20; top 29 of 30, 27 of 30 by the main bench alone | `signoff run --only mutants` |
+| cells: slice about 26,000, top about 16,000 | slice 38,774 in the final layout; top 33,142 standard cells in the final layout | runs 15 and 20 |
+| slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), 55.9% in the final layout | run 15 |
+| top die 2:1 | 672.84 x 336.42 um | run 20 |
 
 Closed: the specification, the reference and protocol models, the RTL of both
-levels, the testbench with its twelve runs and a second bench, constraints for
-both modes at both levels, coverage at both levels in CI, the flow from RTL to
-GDS with an ECO stage on the routed database, and the slice's layout, which
-passes every sign-off check but the three below.
+levels (frozen), the testbench with its twelve runs and two further benches,
+constraints for both modes at both levels, coverage at both levels in CI, the
+flow from RTL to GDS with an ECO stage on the routed database, the slice's
+layout, which passes every sign-off check but the three below, and the top's
+layout, which passes @TOPPASS@.
+
+RTL freeze: the RTL is frozen at commit 9dc1b53. The last changes were
+called for by the top's timing after its clock tree: each slice's up level
+and its event pulses are registered at the top before the credit logic and
+the counters. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Open:
 
 - Slice: setup -3.1 ps on two memory-port inputs, clock-pin slew on the
-  memory-side flops (cause not found), and 97 pins over the Liberty slew limit.
-- Top: the first routed top was built on slice views from the slice's
-  clock-tree database, and no whole sign-off run of a routed top exists yet.
-  Its first tree misses the insertion limit (about 700 ps), and setup misses
-  by 172.5 ps on paths from the slices' `out_up` across the die to the
-  ingress register, which call for a register at the top for each slice's up
-  level. After global routing the worst path is the scan output of slice 7's
-  chain at -582.6 ps, not yet read, and the hold repair there did not finish.
-  RTL freeze waits for these.
-- Flat timing, the top's scan shift, insertion and skew across the levels,
-  and the top's hold-buffer share wait for the routed top.
+  memory-side flops (the router keeps its clock layers only for clock nets
+  without register pins, so every leaf net is routed on M2 and M3), and 97
+  pins over the Liberty slew limit, which the ECO's `repair_design` leaves
+  because it has no wire estimate on a routed database. A trial of leaf
+  placement and load splitting (run 18s) cut the slew misses to 17 and the
+  clock slew to 88.6 ps but cost the memory inputs 77 ps, and was not adopted.
+- Top: run 20's final netlist declares 944 names twice (each link anchor's
+  inverter and its new net share a name, which Verilog forbids), so
+  sign-off could not read it for gate-level simulation, equivalence, RTL
+  and structure checks, crossings, power and IR, its extraction left those
+  944 nets without parasitics, and the project's flat timing, insertion and
+  skew and scan shift scripts failed on it. The floorplan now names them
+  apart (commit 53749a9); the top must be rebuilt. Run 19, before that
+  change, passed crossings and timed every internal path in both modes.
+  The memory channels' outputs miss by 83.7 ps at SS: the top has no
+  MEM_CLK register, so its memory budget counts from the ideal edge, while
+  the slice's counts from its own mean MEM_CLK arrival, about 100 ps later;
+  the slice's memory budget must count from its `mem_clk` pin. Clock-pin
+  slew and 6 pins over the slew limit have the same causes as in the slice.
+- CORE_CLK insertion at the top is about 740 ps against 600: the spine runs
+  on single-width M5 at about 50 ps per 100 um, and the routed slice's view
+  states 341 ps inside the slice.
 - Throughput 997 against 1000: one request issues per cycle, so a backlog
   left by a slice that waits for a way drains only when `req_ready` falls.
 
-Four mutants survive. Three in the slice (bit 3 of the response FIFO's read
-count, the error term of the update push, and a second lookup for an entry
-already in timeout) show no difference at the ports that the tests could
-find. The fourth holds the top's up level to the slices high. The top and the
-slices leave reset through alike synchronizers, and the two-state bench does
-not produce the one-cycle skew between them that the up level covers.
+Three mutants survive in the slice and one in the top. Those in the slice
+(bit 3 of the response FIFO's read count, the error term of the update push,
+and a second lookup for an entry already in timeout) show no difference at
+the ports that the tests could find. The top's holds its up level to the
+slices high. The top and the slices leave reset through alike
+synchronizers, and the two-state bench does not produce the one-cycle skew
+between them that the up level covers.
 
 ## Tools
 
