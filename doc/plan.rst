@@ -641,12 +641,12 @@ the pins 513 ps after the port) and then delayed the top's register tree by
      - the slice view's ``max_clock_tree_path`` (clock-tree database)
    * - slice registers, mean
      - 410 to 510 ps
-     - 694 ps
-     -
+     - 694 ps (736 ps in run 20)
+     - run 20: the routed slice's view, 341 ps
    * - top registers, mean, after the delay chain
      - balanced
-     - 700 ps
-     - 17 BUFx2 ahead of a BUFx16f at the register tree's root
+     - 700 ps (741 ps in run 20)
+     - 17 BUFx2 (21 in run 20) ahead of a BUFx16f at the register tree's root
    * - limit
      - 600 ps
      - missed
@@ -658,6 +658,12 @@ costs about 50 ps per 100 um on M5 (19 ohm per um) with a BUFx16f every
 Routing the spine on M6 and M7 with double width, which halves its wire
 resistance, and a slice tree of fewer levels are the remedies, and both are
 open.
+
+Leaf nets at both levels are routed on M2 and M3: the global router keeps
+the clock layer range only for clock nets without register pins, and a leaf
+net is a signal to it. On the routed slice one such leaf had 4.3 kohm of
+wire and gave 117.6 ps of clock-pin slew at TT, and the top's worst leaf
+gave 115.2 ps, against 60.
 
 Skew stays under 100 ps outside scheduled groups. The port registers of the
 request, response and register ports are in the balanced tree, within 30 ps of
