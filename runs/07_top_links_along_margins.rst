@@ -125,3 +125,34 @@ round's database::
 
 The round added 194 hold buffers and 11 repair buffers and rerouted 1,164
 nets with no violation left.
+
+Flat timing on a renamed copy of run 20
+=======================================
+
+Run 20's final netlist declares 944 names twice (each anchor's inverter
+``link_anchor_N_slice`` and its new net of the same name), so the project's
+flat timing, clock-tree and scan-shift scripts and several sign-off checks
+could not read it. As a diagnostic outside make, a copy of run 20's database
+had those 944 nets renamed (names only), was extracted again by
+``flow/extract.tcl``, and was timed flat with the slices' final netlist and
+SPEF (``scripts/flat_timing.tcl``, ``scripts/clock_tree.tcl``)::
+
+  acu func SS setup CORE_CLK wns_ps -69.4 tns_ps -6690.7 violations 267
+  acu func SS setup MEM_CLK wns_ps -114.5 tns_ps -3286.6 violations 72
+  acu func SS hold CORE_CLK wns_ps 27.3 tns_ps 0.0 violations 0
+  acu func FF setup CORE_CLK wns_ps 185.3 tns_ps 0.0 violations 0
+  acu func FF hold CORE_CLK wns_ps -1.6 tns_ps -1.6 violations 1
+  acu shift SS setup ... PASS, hold wns_ps 27.3; shift FF hold wns_ps 5.8
+  acu SS CORE_CLK insertion sinks 41225 (61 SRAM) min_ps 618.9 mean_ps 659.3 max_ps 756.2
+  acu SS CORE_CLK unscheduled sinks 41225 min_ps 618.9 mean_ps 659.3 max_ps 756.2 skew_ps 137.3
+
+Flat, the slices' registers arrive about 90 ps after the top's collector
+registers (666 ps against 576 ps on the worst path), because the tree was
+balanced on placement estimates with M5 clock wires and the slice's view;
+the response links from the slices lose that much. The memory inputs miss
+by up to 114.5 ps: the top's hold repair, which saw them arrive at the ideal
+edge, put three to four hold buffers on each, and the slice's own input
+path follows. Both point to the same fix, a memory budget that counts from
+the slice's ``mem_clk`` pin at both levels, and a top tree balanced on
+routed parasitics. These figures come from a hand-renamed copy and are not
+the flow's; the top must be rebuilt with the renamed anchors.

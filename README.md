@@ -34,8 +34,8 @@ netlist, and the top has not yet been rebuilt on it.
 | target (specification) | measured | where |
 |---|---|---|
 | CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: setup -3.1 ps on 2 of 11,453 endpoints, hold +10.1 ps; top: every internal path met in both modes, memory-channel outputs -83.7 ps, hold +5.8 ps at FF (flow) | `signoff`, runs 15 and 20 |
-| CORE_CLK insertion under 600 ps from the corner | slice tree 279 ps (sign-off's latency); top registers 741 ps, slice registers about 736 ps at SS, missed | run 15; run 20 |
-| skew under 100 ps, offsets within 15 ps | slice 37 ps, port skew 26.7 ps; top not measured (see Open); no scheduled offsets | runs 15 and 20 |
+| CORE_CLK insertion under 600 ps from the corner | slice tree 279 ps (sign-off's latency); top: 619 to 756 ps (mean 659) flat at SS on a renamed copy of run 20, missed | run 15; run 20 |
+| skew under 100 ps, offsets within 15 ps | slice 37 ps, port skew 26.7 ps; top 137 ps flat on the renamed copy, missed; no scheduled offsets | runs 15 and 20 |
 | clock-pin slew at most 60 ps at TT | slice 117.6 ps on 78 memory-side flops; top 115.2 ps on 42 of 4,246 pins (run 19), missed | runs 15 and 20 |
 | hold buffers under 10% of cell area | slice 3.43%; top 5.49% | `scripts/hold_buffers.tcl` |
 | SLVT at most 32% of cells | slice 2.89%; top 3.31% | `scripts/vt_share.py` |
@@ -87,9 +87,16 @@ Open:
   the slice's counts from its own mean MEM_CLK arrival, about 100 ps later;
   the slice's memory budget must count from its `mem_clk` pin. Clock-pin
   slew and 6 pins over the slew limit have the same causes as in the slice.
-- CORE_CLK insertion at the top is about 740 ps against 600: the spine runs
-  on single-width M5 at about 50 ps per 100 um, and the routed slice's view
-  states 341 ps inside the slice.
+  Timed flat on a copy of run 20 with those nets renamed by hand (outside
+  make, record *Top links along the margins*), the top misses setup by
+  69.4 ps at SS on the response links, whose slice registers arrive about
+  90 ps after the top's (the tree was balanced on placement estimates), and
+  by 114.5 ps on the memory inputs, which carry the top's hold buffers; hold
+  misses by 1.6 ps at FF on one path.
+- CORE_CLK insertion at the top reaches 756 ps against 600 (mean 659 ps,
+  skew 137 ps, flat on the renamed copy): the spine runs on single-width M5
+  at about 50 ps per 100 um, and the routed slice's view states 341 ps inside
+  the slice.
 - Throughput 997 against 1000: one request issues per cycle, so a backlog
   left by a slice that waits for a way drains only when `req_ready` falls.
 
