@@ -146,6 +146,9 @@ SPEF (``scripts/flat_timing.tcl``, ``scripts/clock_tree.tcl``)::
   acu SS CORE_CLK insertion sinks 41225 (61 SRAM) min_ps 618.9 mean_ps 659.3 max_ps 756.2
   acu SS CORE_CLK unscheduled sinks 41225 min_ps 618.9 mean_ps 659.3 max_ps 756.2 skew_ps 137.3
 
+``scripts/scan_shift`` on the same copy shifted through all 27 chains
+(47,950 flops, 2,412 shift cycles in 22 minutes of Icarus).
+
 Flat, the slices' registers arrive about 90 ps after the top's collector
 registers (666 ps against 576 ps on the worst path), because the tree was
 balanced on placement estimates with M5 clock wires and the slice's view;

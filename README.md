@@ -36,7 +36,7 @@ netlist, and the top has not yet been rebuilt on it.
 | CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: setup -3.1 ps on 2 of 11,453 endpoints, hold +10.1 ps; top: every internal path met in both modes, memory-channel outputs -83.7 ps, hold +5.8 ps at FF (flow) | `signoff`, runs 15 and 20 |
 | CORE_CLK insertion under 600 ps from the corner | slice tree 279 ps (sign-off's latency); top: 619 to 756 ps (mean 659) flat at SS on a renamed copy of run 20, missed | run 15; run 20 |
 | skew under 100 ps, offsets within 15 ps | slice 37 ps, port skew 26.7 ps; top 137 ps flat on the renamed copy, missed; no scheduled offsets | runs 15 and 20 |
-| clock-pin slew at most 60 ps at TT | slice 117.6 ps on 78 memory-side flops; top 115.2 ps on 42 of 4,246 pins (run 19), missed | runs 15 and 20 |
+| clock-pin slew at most 60 ps at TT | slice 117.6 ps on 78 memory-side flops; top 110.6 ps on 44 of 4,246 pins, missed | runs 15 and 20 |
 | hold buffers under 10% of cell area | slice 3.43%; top 5.49% | `scripts/hold_buffers.tcl` |
 | SLVT at most 32% of cells | slice 2.89%; top 3.31% | `scripts/vt_share.py` |
 | static IR drop 3% (1% slice, 2% top) | slice 0.93% (6.5 mV); top not judged (see Open) | runs 15 and 20 |
@@ -44,7 +44,7 @@ netlist, and the top has not yet been rebuilt on it.
 | ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency` |
 | throughput 1000 requests per 1000 cycles | 997 | workload run |
 | no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck` |
-| scan shift through every chain | slice 3 chains, 5,463 flops pass; top not run (see Open) | `scripts/scan_shift` |
+| scan shift through every chain | slice 3 chains, 5,463 flops pass; top 27 chains, 47,950 flops pass on the renamed copy of run 20 | `scripts/scan_shift` |
 | coverage 90% of lines and branches | slice 100% and 99.5%; top 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught (26 of 30, 14 of 20 in control) | slice 28 of 30 and 19 of 20; top 29 of 30, 27 of 30 by the main bench alone | `signoff run --only mutants` |
 | cells: slice about 26,000, top about 16,000 | slice 38,774 in the final layout; top 33,142 standard cells in the final layout | runs 15 and 20 |
