@@ -159,3 +159,21 @@ path follows. Both point to the same fix, a memory budget that counts from
 the slice's ``mem_clk`` pin at both levels, and a top tree balanced on
 routed parasitics. These figures come from a hand-renamed copy and are not
 the flow's; the top must be rebuilt with the renamed anchors.
+
+Sign-off of run 20
+==================
+
+The whole ``signoff run`` of run 20 took 43 minutes on ten cores. The
+layout checks passed: placement, macros, grid, routing, antenna, DRC (463
+of 2,312 windows; 156,173 markers in 15 rules that stock blocks break too),
+LVS, corners, the SDC, constraints and exceptions. Every check that reads
+the final netlist stopped on the names that it declares twice::
+
+  error run: yosys exited with 1: .../layout/final.v:138793: ERROR: Failed to detect width for identifier \link_anchor_1_slice!
+
+and the extraction left those 944 nets without parasitics, so the slack
+check timed them with no wire: setup +3.0 ps at SS on the response links
+and hold +5.8 ps at FF, with the memory outputs at -83.7 ps. The flat timing
+of the renamed copy above reads the response links at -69.4 ps, and that is
+the figure to trust. Clock-pin slew was 110.6 ps at TT on 44 of 4,246 pins,
+and 6 pins were over the slew limit at SS.

@@ -207,6 +207,6 @@ router's own count, and sign-off's where the line says so.
      - -83.7 (signoff)
      - -3.66
      - not timed
-     - +5.8 (flow, FF)
-     - 0 router violations, sign-off DRC in run 19 passes
+     - +5.8 (signoff)
+     - 0 router violations, sign-off DRC passes
      - anchors keep the top's nets (9c4d0fa), one ECO round (d0eb0d0), slice views of run 15 (record *Top links along the margins*)

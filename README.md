@@ -33,14 +33,14 @@ netlist, and the top has not yet been rebuilt on it.
 
 | target (specification) | measured | where |
 |---|---|---|
-| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: setup -3.1 ps on 2 of 11,453 endpoints, hold +10.1 ps; top: every internal path met in both modes, memory-channel outputs -83.7 ps, hold +5.8 ps at FF (flow) | `signoff`, runs 15 and 20 |
+| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: setup -3.1 ps on 2 of 11,453 endpoints, hold +10.1 ps; top: memory-channel outputs -83.7 ps at SS, every other path met in both modes (+3.0 ps setup at SS, +5.8 ps hold at FF), though 944 anchor nets had no parasitics (see Open) | `signoff`, runs 15 and 20 |
 | CORE_CLK insertion under 600 ps from the corner | slice tree 279 ps (sign-off's latency); top: 619 to 756 ps (mean 659) flat at SS on a renamed copy of run 20, missed | run 15; run 20 |
 | skew under 100 ps, offsets within 15 ps | slice 37 ps, port skew 26.7 ps; top 137 ps flat on the renamed copy, missed; no scheduled offsets | runs 15 and 20 |
 | clock-pin slew at most 60 ps at TT | slice 117.6 ps on 78 memory-side flops; top 110.6 ps on 44 of 4,246 pins, missed | runs 15 and 20 |
 | hold buffers under 10% of cell area | slice 3.43%; top 5.49% | `scripts/hold_buffers.tcl` |
 | SLVT at most 32% of cells | slice 2.89%; top 3.31% | `scripts/vt_share.py` |
 | static IR drop 3% (1% slice, 2% top) | slice 0.93% (6.5 mV); top not judged (see Open) | runs 15 and 20 |
-| DRC and LVS | slice: no marker beyond the rules that stock blocks break (36 of 168 windows); top (run 19): no marker beyond the rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | runs 15 and 20 |
+| DRC and LVS | slice: no marker beyond the rules that stock blocks break (36 of 168 windows); top: no marker beyond the rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | runs 15 and 20 |
 | ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency` |
 | throughput 1000 requests per 1000 cycles | 997 | workload run |
 | no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck` |
@@ -56,8 +56,9 @@ levels (frozen), the testbench with its twelve runs and two further benches,
 constraints for both modes at both levels, coverage at both levels in CI, the
 flow from RTL to GDS with an ECO stage on the routed database, the slice's
 layout, which passes every sign-off check but the three below, and the top's
-layout, which in run 19 passed placement, macros, grid, routing, antenna,
-DRC, LVS, crossings, corners, parasitics, the SDC checks and exceptions.
+layout, which in run 20 passed placement, macros, grid, routing, antenna,
+DRC, LVS, corners, the SDC checks, constraints and exceptions (crossings and
+parasitics passed in run 19).
 
 RTL freeze: the RTL is frozen at commit 9dc1b53. The last changes were
 called for by the top's timing after its clock tree: each slice's up level
