@@ -25,7 +25,7 @@ in run 20, on the views of that slice. Every miss stands as a row in
 
 Figures below come from the runs named in the run table in `runs/`. The
 slice's come from its final layout (run 15, flow of commit c6fe5eb) and its
-whole `signoff run`, repeated at commit d0eb0d0. The top's come from its
+whole `signoff run`, repeated at commit 9c4d0fa. The top's come from its
 final layout (run 20, commits 9c4d0fa and d0eb0d0), its whole `signoff run`
 and the project's own scripts. Commit 53749a9 then renamed the nets of the
 top's link anchors, whose names clashed with their inverters' in the final
