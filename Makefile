@@ -31,6 +31,9 @@ acu_slice_block_lefs :=
 acu_block_lefs := $(BUILD)/acu_slice/acu_slice.lef
 acu_slice_block_layouts :=
 acu_block_layouts := $(BUILD)/acu_slice/acu_slice.lef $(BUILD)/acu_slice/6_final.gds
+# scripts that only one level's clock tree stage reads
+acu_slice_cts_scripts :=
+acu_cts_scripts := flow/clock_spine.tcl
 period_ps := 1176
 
 .PHONY: all test signoff model clean FORCE
@@ -64,14 +67,14 @@ $$($(2)_dir)/pdn.stamp: $$($(2)_dir)/2_floorplan.odb flow/pdn_$(1).tcl flow/$(1)
 $$($(2)_dir)/3_pdn.odb: $$($(2)_dir)/pdn.stamp
 	$$(call openroad_stage,pdn,flow/pdn_$(1).tcl,$(1))
 
-$$($(2)_dir)/place.stamp: $$($(2)_dir)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/$(1)_settings.tcl \
+$$($(2)_dir)/place.stamp: $$($(2)_dir)/3_pdn.odb flow/place.tcl flow/groups.tcl flow/scan.tcl flow/$(1)_settings.tcl \
     constraints/$(1)_func.sdc constraints/$(1).sdc $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES)
 $$($(2)_dir)/4_place.odb: $$($(2)_dir)/place.stamp
 	$$(call openroad_stage,place,flow/place.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
 
-$$($(2)_dir)/cts.stamp: $$($(2)_dir)/4_place.odb flow/cts.tcl flow/clock_report.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
-    $$($(1)_block_views) FORCE
+$$($(2)_dir)/cts.stamp: $$($(2)_dir)/4_place.odb flow/cts.tcl flow/groups.tcl flow/clock_report.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
+    $$($(1)_cts_scripts) $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_dir)/5_cts.odb: $$($(2)_dir)/cts.stamp
 	$$(call openroad_stage,cts,flow/cts.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
@@ -90,7 +93,7 @@ $$($(2)_dir)/reports/timing.txt: $$($(2)_dir)/timing.stamp
 	cat $$($(2)_dir)/reports/timing_func.summary $$($(2)_dir)/reports/timing_shift.summary > $$@
 	cat $$@
 
-$$($(2)_dir)/grt.stamp: $$($(2)_dir)/5_cts.odb flow/global_route.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
+$$($(2)_dir)/grt.stamp: $$($(2)_dir)/5_cts.odb flow/global_route.tcl flow/groups.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
     $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES)
 $$($(2)_dir)/5_global_route.odb: $$($(2)_dir)/grt.stamp
@@ -105,7 +108,7 @@ $$($(2)_dir)/6_route.odb: $$($(2)_dir)/route.stamp
 # repairs on the routed database, from its extracted parasitics
 # Each round repairs from the extraction of the last one, because the rerouted
 # nets of the first round were repaired on estimated wires.
-$$($(2)_dir)/eco.stamp: $$($(2)_dir)/6_route.odb flow/extract.tcl flow/eco.tcl flow/$(1)_settings.tcl \
+$$($(2)_dir)/eco.stamp: $$($(2)_dir)/6_route.odb flow/extract.tcl flow/eco.tcl flow/groups.tcl flow/split_loads.tcl flow/$(1)_settings.tcl \
     constraints/$(1)_func.sdc constraints/$(1).sdc $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES) $$($(1)_eco_rounds)
 $$($(2)_dir)/6_eco.odb: $$($(2)_dir)/eco.stamp

@@ -12,6 +12,8 @@ set edge_margin 25.0
 # density of its own and not spread over the whole die
 set placement_density_margin 0.10
 set placement_density 0.55
+# the top's regions are inclusive, so no group takes in new buffers (flow/groups.tcl)
+set fence_groups {}
 
 # scan, by location after global placement; the slices' chains pass straight through
 set scan_chains {{24 core_clk} {25 core_clk} {26 reg_clk}}

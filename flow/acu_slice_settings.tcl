@@ -9,6 +9,8 @@ set tap_distance 25.0
 
 # placement
 set placement_density_margin 0.10
+# the exclusive region of the memory side, which new buffers join (flow/groups.tcl)
+set fence_groups {memory_side}
 
 # scan, by location after global placement
 set scan_chains {{0 core_clk} {1 core_clk} {2 mem_clk}}

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/groups.tcl
 source flow/scan.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
@@ -52,13 +53,14 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s moved to %.1f %.1f um for %d sinks" [$inst getName] \
     [expr {$x / [llength $sinks] / $dbu}] [expr {$y / [llength $sinks] / $dbu}] [llength $sinks]]
 }
+join_fence_groups $fence_groups
 detailed_placement
 
 # SRAM clock pins off the tree builder's macro tree
 # At the top the builder would put the SRAMs on one tree with the slices,
 # whose pins it starts about 300 ps early for the slices' own insertion. The
-# SRAM clock pins are therefore taken off before the tree is built and hung
-# on the nearest leaf of the register tree afterwards.
+# SRAM clock pins are therefore taken off before the tree is built and given
+# leaves of their own on the register tree afterwards.
 set detached {}
 if {$sram_clocks_on_register_tree} {
   foreach inst [$block getInsts] {
@@ -93,29 +95,51 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_macro_cluster_size \
   -macro_clustering_max_diameter $clock_macro_cluster_diameter \
   -dont_use_dummy_load
+# Each SRAM then gets a leaf buffer of its own beside its clock pins, of the
+# nearest register leaf's master and on that leaf's input net, so that it
+# stands at the leaves' depth. Hung on the register leaf itself, SRAMs 26 to
+# 37 um away left that leaf's M2/M3 wire with 131 to 151 ps of clock slew at
+# TT, against 60 (top run 20); the new leaf's input net is not a leaf net,
+# so its router keeps it on the clock layers.
+set sram_leaves [dict create]
 foreach {iterm root_net} $detached {
+  set sram [[$iterm getInst] getName]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 1e18
-  foreach inst [$block getInsts] {
-    if {![regexp "^clkbuf_leaf_\[0-9\]+_${root_net}(_regs)?\$" [$inst getName]]} {
-      continue
+  if {![dict exists $sram_leaves $sram]} {
+    set nearest ""
+    set best 1e18
+    foreach inst [$block getInsts] {
+      if {![regexp "^clkbuf_leaf_\[0-9\]+_${root_net}(_regs)?\$" [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
     }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $inst
+    if {$nearest eq ""} {
+      error "cts: no register leaf of $root_net for $sram"
     }
+    set index [dict size $sram_leaves]
+    set leaf [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_${index}_$root_net]
+    # beside the pin, outside the SRAM's halo; legalization finds the site
+    set sram_box [[$iterm getInst] getBBox]
+    set leaf_x [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? [$sram_box xMin] - int(4 * $dbu) : [$sram_box xMax] + int(2 * $dbu)}]
+    $leaf setLocation $leaf_x $pin_y
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_sram_${index}_$root_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    dict set sram_leaves $sram $leaf_net
+    puts [format "cts: %s has leaf %s beside it, fed as %s %.1f um away" $sram [$leaf getName] \
+      [$nearest getName] [expr {$best / $dbu}]]
   }
-  if {$nearest eq ""} {
-    error "cts: no register leaf of $root_net for [[$iterm getInst] getName]"
-  }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$nearest getName] [expr {$best / $dbu}]]
+  $iterm connect [dict get $sram_leaves $sram]
 }
 set_propagated_clock [all_clocks]
 if {[info exists slice_clock_spine] && $slice_clock_spine} {
@@ -128,6 +152,7 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 estimate_parasitics -placement
+join_fence_groups $fence_groups
 detailed_placement
 
 # scan_en is left free, so that the scan paths of shift get hold repair too.
@@ -144,6 +169,7 @@ repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES)
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
+join_fence_groups $fence_groups
 detailed_placement
 check_placement
 

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/groups.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
 set results $::env(RESULTS)
@@ -44,6 +45,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
+join_fence_groups $fence_groups
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -54,6 +56,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   puts "hold repair stopped: $message"
 }
 global_route -start_incremental
+join_fence_groups $fence_groups
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_final.rpt
 check_placement

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/groups.tcl
 source flow/scan.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
@@ -66,6 +67,7 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES)
 
+join_fence_groups $fence_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose
