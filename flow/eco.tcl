@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/groups.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
 set results $::env(RESULTS)
@@ -57,6 +58,12 @@ foreach inst [$block getInsts] {
 # repairs on extracted parasitics, then legalization
 remove_fillers
 global_route -start_incremental
+# repair_design has no wire estimate for the routed nets that it does not
+# change (EST-0027), so the nets whose extracted wires break the slew limit
+# first have the farther half of their loads split off behind a buffer.
+source flow/split_loads.tcl
+set split [eco_split_slow_nets $reports/eco_slew_$::env(ECO_ROUND).txt BUFx4_ASAP7_75t_R eco$::env(ECO_ROUND)_split]
+puts "eco: $split nets split for slew"
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $::env(REPAIR_PASSES)
 # A repair that reaches the buffer limit (RSZ-0060) keeps what it inserted,
@@ -64,6 +71,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_passes $::env(REPAIR_P
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
+join_fence_groups $fence_groups
 detailed_placement
 check_placement
 
