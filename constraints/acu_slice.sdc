@@ -32,8 +32,14 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # memory channel, MEM_CLK
 # the top's budget is 500 ps outside its memory pins. Its own share, a port
 # buffer and about 30 um of wire between the slice's north edge and the die
-# edge, is taken as 30 ps, so the slice is held to 530 ps outside.
-set memory_outside [at_mean_arrival MEM_CLK]
+# edge, is taken as 30 ps, so the slice is held to 530 ps outside. The slice
+# has the channel's only MEM_CLK registers, and the top times it through its
+# timing view, whose arcs start at the mem_clk pin and carry the slice's own
+# MEM_CLK insertion (about 100 ps at SS). Counted from the mean arrival, the
+# same budget missed by that much at the top (84 ps on the memory outputs),
+# so the slice's share counts from its mem_clk pin: its tree's insertion
+# comes out of the 470 ps inside, and its inputs get hold repair for it.
+set memory_outside [list -clock [get_clocks MEM_CLK]]
 set memory_inputs [get_ports {mem_req_credit mem_rsp_valid mem_rsp_data[*] mem_rsp_up}]
 set memory_outputs [get_ports {mem_req_valid mem_req_data[*] mem_rsp_credit mem_req_up}]
 set_input_delay {*}$memory_outside -max 530 $memory_inputs

@@ -14,7 +14,8 @@ sdc = ["constraints/acu_slice_func.sdc", "constraints/acu_slice.sdc"]
 name = "shift"
 sdc = ["constraints/acu_slice_shift.sdc", "constraints/acu_slice.sdc"]
 
-# port budgets, split from the top's as written in the constraints
+# port budgets, split from the top's as written in the constraints; the memory
+# channel's count from the mem_clk pin, as the top times them through the view
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -80,12 +81,14 @@ name = "mem_req_*"
 modes = ["shift"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.53]
+against = "pin"
 
 [[timing.port]]
 name = "mem_rsp_*"
 modes = ["shift"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.53]
+against = "pin"
 
 [[timing.port]]
 name = "scan_*"
@@ -97,12 +100,14 @@ name = "mem_req_*"
 modes = ["func"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.53]
+against = "pin"
 
 [[timing.port]]
 name = "mem_rsp_*"
 modes = ["func"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.53]
+against = "pin"
 
 # The top's M7 straps, 10.8 um apart, land on every M6 strap of the slice,
 # so the slice is fed at those crossings.
