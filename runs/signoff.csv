@@ -15,16 +15,16 @@ acu,timed_endpoints,23856
 acu,wire_length_um,740530
 acu_slice,bench_cycles,6898
 acu_slice,bench_throughput_permille,997
-acu_slice,cell_area_um2,5035.25
+acu_slice,cell_area_um2,5003.8
 acu_slice,core_area_um2,15402.1
 acu_slice,die_area_um2,15553.9
 acu_slice,excepted_endpoints,944
 acu_slice,exceptions,22
-acu_slice,hold_slack_ns,0.010087
+acu_slice,hold_slack_ns,0.010026
 acu_slice,max_delays_ns,2.8
 acu_slice,period_ns,1.176
-acu_slice,power_mw,43.9508
-acu_slice,setup_slack_ns,-0.003138
+acu_slice,power_mw,43.8184
+acu_slice,setup_slack_ns,0.019641
 acu_slice,synth_cells,36456
 acu_slice,timed_endpoints,23384
-acu_slice,wire_length_um,285774
+acu_slice,wire_length_um,253547
