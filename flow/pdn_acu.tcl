@@ -25,7 +25,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # slices: the top's M7 straps land on the slices' M6 supply pins
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells acu_slice -halo [lrepeat 4 $sram_halo]
+# The core grid's straps stop at this halo, and pdngen leaves out a via whose
+# enclosure would cross it. At the placement halo itself (2 um) the VSS rail
+# along the halo's edge lost its via to the M5 straps, so in the centre
+# channel it was fed only from the channel's ends, 90 um apart, and its cells
+# dropped 33 mV of VSS (4.7% against 2%, run 21). The grid's halo is
+# therefore 0.1 um narrower than the rows' halo, which leaves room for that
+# via's enclosure.
+set slice_grid_halo [expr {$sram_halo - 0.1}]
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells acu_slice -halo [lrepeat 4 $slice_grid_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: the core's M5 straps cross their M4 supply pins
