@@ -210,3 +210,30 @@ router's own count, and sign-off's where the line says so.
      - +5.8 (signoff)
      - 0 router violations, sign-off DRC passes
      - anchors keep the top's nets (9c4d0fa), one ECO round (d0eb0d0), slice views of run 15 (record *Top links along the margins*)
+   * - 21
+     - top
+     - GDS, sign-off
+     - -83.7 (signoff)
+     - -4.18
+     - +347.2 (signoff)
+     - +5.8 (signoff)
+     - 0 router violations, sign-off DRC passes
+     - anchor nets named apart (53749a9), slice views of run 15: netlist checks pass; response link -56.7 ps, VSS drop 4.7% (record *Slice fence and memory-port budget*)
+   * - 22
+     - slice
+     - GDS, sign-off
+     - +19.6 (signoff)
+     - 0
+     - +701.4 (signoff)
+     - +10.0 (signoff)
+     - 0 router violations, sign-off DRC passes
+     - fence membership for new buffers, memory ports from the pin, ECO load split (5e76808 to 39f9d83): SIGNOFF PASS (record *Slice fence and memory-port budget*)
+   * - 23
+     - top
+     - detailed route (stopped)
+     - +4.6 (global route)
+     - 0
+     - not timed
+     - +10.0 (global route)
+     - no overflow
+     - slice views of run 22, SRAM leaves; the router was killed for memory while two sign-off runs ran beside it
