@@ -755,9 +755,13 @@ integration.
      - top 700 ps, slice 1176 - 700 - 35 = 441 ps
    * - memory ports at the slice
      - the top's own share is a port buffer and about 30 um of wire from the
-       slice's north edge to the die edge
-     - top 30 ps, so the slice is held to 530 ps outside and has
-       1000 - 530 - 30 = 440 ps inside
+       slice's north edge to the die edge. The top times the channel through
+       the slice's timing view, whose arcs start at the ``mem_clk`` pin and
+       carry the slice's MEM_CLK insertion, so the slice's share counts from
+       that pin, not from its mean arrival: its own insertion (about 100 ps)
+       comes out of its share, and its inputs get hold repair for it
+     - top 30 ps, so the slice is held to 530 ps outside its ``mem_clk``
+       pin and has 1000 - 530 - 30 = 440 ps inside, its insertion included
    * - request port
      - 470 ps outside
      - 1176 - 470 - 35 = 671 ps to the ingress flops

@@ -1,6 +1,6 @@
-=================================
+==================================
 Slice fence and memory-port budget
-=================================
+==================================
 
 The slice's first layout (run 15) failed sign-off on setup (-3.1 ps at two
 memory-port inputs), clock-pin slew (117.6 ps at TT on 78 MEM_CLK flops)
@@ -113,3 +113,84 @@ the lock compared.
 Every slack is positive, so every TNS is zero. The project's own scripts on
 run 22: hold buffers 3.17% of cell area (2,178 buffers), SLVT 2.83% of
 cells, scan shift through 3 chains and 5,463 flops passes.
+
+Top results (runs 21, 23 and 24)
+================================
+
+Run 21 rebuilt the top at commit a9f9fff, whose floorplan names the link
+anchors' nets apart from their inverters, on the slice views of run 15. Its
+whole ``signoff run`` then judged the netlist checks for the first time since
+the anchors came in: gate-level simulation, equivalence, RTL, structure,
+crossings, power and parasitics pass. It still missed the memory outputs
+(-83.7 ps), a response link (-56.7 ps at SS, now with parasitics on every
+net), clock-pin slew (110.6 ps on 44 pins) and slew (7 pins), and read a VSS
+drop of 4.7% (33 mV) against 2% on one rail.
+
+That rail runs along the top edge of the centre channel, at the edge of the
+slices' 2 um halo. Read from the grid of run 21, the channel's VSS M5 straps
+ended at 171.743 um and the rail lies at 172.26 um: pdngen had left out the
+via whose enclosure crossed the halo, so the rail was fed only from the
+channel's ends. With the slices' grid halo at 1.9 um (commit of run 24) the
+channel's VSS straps run from 164.137 to 172.283 um and reach both edge
+rails, and pdngen no longer reports the 105 M6-M7 vias that it had left out
+(``PDN-0110``).
+
+Run 23 (slice views of run 22) reached global routing with +4.6 ps of setup
+and no overflow; its detailed router was killed for memory (24 GB) while two
+whole sign-off runs ran beside it, and the run was not resumed, since the
+grid change came next.
+
+Run 24 rebuilt the top with the grid change and the slice views of run 22.
+Global route: +2.9 ps setup, +10.0 ps hold, no overflow. After detailed
+routing: -63.5 ps setup (TNS -4.27 ns) and -31.1 ps hold at FF (slice input
+pins, for the slice's new input hold arcs); the ECO round split 16 nets for
+slew, added 279 hold buffers and repaired setup to +5.7 ps on its own
+estimate, but the final extraction read -112.9 ps on the response link of
+slice 7, rerouted in that round.
+
+Whole ``signoff run`` of run 24, against run 21:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Run 21
+     - Run 24
+   * - setup at SS, func
+     - -56.7 ps, 17 endpoints (response link of slice 7)
+     - -112.9 ps, 106 endpoints, TNS -9.04 ns (the same link)
+   * - memory outputs at SS
+     - -83.7 ps, 127 endpoints
+     - met
+   * - hold at FF
+     - +5.8 ps
+     - -1.6 ps, 2 endpoints (``dist_data[93]`` into slice 0)
+   * - shift setup at SS
+     - +347.2 ps
+     - +372.3 ps
+   * - clock-pin slew at TT
+     - 110.6 ps, 44 pins over
+     - passes
+   * - slew over the limit at SS
+     - 7 pins, worst 362.9 ps
+     - 5 pins, worst 586.7 ps (inputs of ECO split buffers)
+   * - static IR drop
+     - 4.7% (VSS)
+     - 0.91% (VDD), 0.87% (VSS)
+   * - DRC
+     - no judged marker, 463 of 2,312 windows
+     - no judged marker, 463 of 2,312 windows (152,548 markers in rules that stock blocks break)
+   * - level check
+     - open (slice run 15 open)
+     - passes (slice run 22 signed off)
+
+The project's own scripts on run 24 (slice of run 22): flat timing misses
+setup by 111.9 ps at SS on the same link, and hold by 9.2 ps at FF on 26
+output ports and by 7.2 ps in shift; CORE_CLK insertion 597 to 722.5 ps at
+SS (mean 660) with 125.7 ps of skew (187.5 ps at FF); scan shift through 27
+chains and 47,950 flops passes; hold buffers 3.05% of the top's cell area;
+SLVT 2.36% of its cells.
+
+The whole run at commit 5d00bb4 ends in SIGNOFF OPEN: 26 checks pass, and
+slack, electrical and the throughput goal stay open with their rows.

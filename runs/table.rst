@@ -237,3 +237,12 @@ router's own count, and sign-off's where the line says so.
      - +10.0 (global route)
      - no overflow
      - slice views of run 22, SRAM leaves; the router was killed for memory while two sign-off runs ran beside it
+   * - 24
+     - top
+     - GDS, sign-off
+     - -112.9 (signoff)
+     - -9.04
+     - +372.3 (signoff)
+     - -1.6 (signoff)
+     - 0 router violations, sign-off DRC passes
+     - slices' grid halo 1.9 um (847aec8), slice views of run 22: SIGNOFF OPEN on slack, electrical and the throughput goal; IR 0.91% (record *Slice fence and memory-port budget*)
