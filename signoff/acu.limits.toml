@@ -85,3 +85,8 @@ output_ns = [0.0, 2.75]
 [[goal]]
 figure = "bench_throughput_permille"
 min = 1000
+
+# outline at RTL freeze: a 2:1 die around eight slice outlines in two rows of four with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 226400

@@ -34,3 +34,8 @@ name = "MEM_CLK"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: core 113.184 x 136.080 um from 52% utilization of the first synthesis, 1.2 times taller than wide
+[[goal]]
+figure = "die_area_um2"
+max = 15560
