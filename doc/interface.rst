@@ -609,11 +609,14 @@ Where requests meet
      - A request that matches no open entry takes a free way of its set. Which
        free way is taken is free, and the entry field of the update names
        it. With no free way, the oldest open way of the set (by opening time)
-       is closed at once and sends its update, and the request waits in its
-       slice until a way of the set frees, then takes it. While it waits, the
-       requests behind it for the same slice wait too, and the other slices
-       continue. With no open way (all four waiting for memory) the request
-       waits without closing anything.
+       is closed and sends its update, at once or as soon as the slice has
+       room for the update. The request waits in its slice until a way of the
+       set frees, then takes it. While it waits, the later requests of
+       the same set wait behind it in arrival order, and requests of other
+       sets of the slice and of other slices continue. A waiting request
+       closes one victim at most, and requests of different sets that wait
+       at the same time each close their own. With no open way (all four
+       waiting for memory) the request waits without closing anything.
    * - Opcode mismatch
      - A request whose address matches an open entry with another opcode
        closes that entry, which sends its update, and opens a new entry for
@@ -654,8 +657,9 @@ Where requests meet
      - A request held in the top's queue for a slice that has a credit has
        priority over arriving requests for other slices, and the queue heads
        issue round-robin. Such a request leaves the top within 16 cycles,
-       whatever the traffic to other slices. A slice that waits for a way
-       holds back only the requests for itself.
+       whatever the traffic to other slices. A request that waits for a way
+       holds back at the top only the requests for its own slice, and only
+       once that slice's input slots are all taken.
    * - Responses of different slices
      - The slices' responses are taken round-robin, one per cycle, so a
        slice with a response waiting is served within 8 cycles while the
@@ -749,60 +753,77 @@ time to expiry (TIMEOUT, plus 1.5P on average from the age steps). A slice
 then holds L / 8 entries on average, 13 at TIMEOUT 32 and 43 at 255, against
 its 128, so the slice as a whole never binds. The set binds first. A set holds
 m = L / 256 entries on average, and a request that finds all four ways of its
-set busy waits in its slice until one of them frees. The port loses cycles
-when such a wait outlasts what the slice's five free input credits cover, 40
-cycles at 1/8 request per cycle, which a victim's full R of 68 cycles does.
-Taking the number of busy ways as Poisson distributed:
+set busy waits in its slice, for at most R, until one of them frees. It holds
+its input slot and the later requests of its set, while the rest of the
+slice's traffic goes on. The port loses cycles only when the waiting
+requests of a slice, those held behind them and those in transit take all
+the slots of its input queue (*Crevasse-ACU plan*, section Sizes and
+margins). In transit a slice has about 5 / 8 request on average and five at
+the peak of a burst. With a share w of requests waiting for a way, a slice
+holds about w * 68 / 8 waiting requests on average, and each holds back
+68 / 256 further requests of its set. Taking the number of busy ways as
+Poisson distributed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 36
+   :widths: 14 14 14 14 22 22
 
    * - TIMEOUT
      - E (cycles)
      - L (cycles)
      - m (ways)
      - requests that wait for a way
+     - waiting requests per slice
    * - 1
      - 1
      - 69
      - 0.27
      - 0.02%
+     - 0.002
    * - 16
      - 19.5
      - 87.5
      - 0.34
      - 0.04%
+     - 0.003
    * - 32
      - 38.5
      - 106.5
      - 0.42
      - 0.09%
+     - 0.008
    * - 48
      - 54.5
      - 122.5
      - 0.48
      - 0.15%
+     - 0.013
    * - 64
      - 76.5
      - 144.5
      - 0.56
      - 0.27%
+     - 0.023
    * - 128
      - 152.5
      - 220.5
      - 0.86
      - 1.2%
+     - 0.10
    * - 255
      - 272.5
      - 340.5
      - 1.33
      - 4.6%
+     - 0.39
 
-With at most one request in 1000 waiting for a way, one request per cycle
-holds, to within about one cycle in 1000, for TIMEOUT from 1 to about 35
-cycles under traffic that never merges. Traffic that merges holds fewer
-entries and widens the range. At the low end every request may send its own
+The waiting requests of a slice are Poisson distributed too, and even at
+TIMEOUT 255 five of them wait at once in about 6 cycles in 100,000. One
+request per cycle therefore holds over the whole TIMEOUT range of 1 to 255
+under evenly spread traffic that never merges, by this estimate. Traffic on
+a few hot addresses holds more requests behind each wait, about 2 for an
+address that takes 1/32 of all requests, and the depth of the input queue is
+measured under such traffic. At the low end every request may send its own
 update. A channel with 8 credits and a credit loop of about 67 MEM_CLK cycles
 carries 8 / 67 = 0.119 updates per ns, against 1/8 request per CORE_CLK
 cycle, or 0.106 per ns, for each slice. The channels keep up with evenly

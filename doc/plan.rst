@@ -122,7 +122,7 @@ Slice ports
      - out
      - 1
      - south
-     - one pulse per free input queue slot, 6 in all
+     - one pulse per free input queue slot, D in all
    * - ``in_up``
      - in
      - 1
@@ -202,8 +202,8 @@ Top datapath
    way holds back only its own traffic. ``req_ready`` falls only when the
    queue of the request in the ingress register cannot take it.
 #. The distribution register drives one 158-bit bus with a one-hot valid east
-   along the center channel, shared by all eight slices. The top holds 6
-   credits for each slice.
+   along the center channel, shared by all eight slices. The top holds D
+   credits for each slice, one for each slot of the slice's input queue.
 #. The response collector ends each slice's response link in a two-entry
    skid buffer. A round-robin arbiter moves one response per cycle into a
    collector register and from there into the response FIFO (128 rows of 104
@@ -236,7 +236,7 @@ the other's level before its credit logic reads it (the slice ``in_up``, the
 top each slice's ``out_up``), because the level crosses up to 500 um of the
 die; a slice's first credit pulse leaves its flop one cycle after the slice
 sees both levels high, when the top's copy is high too. The slice input queue
-grants 6 credits and the top's skid buffer 2. Because a credit is counted only
+grants D credits and the top's skid buffer 2. Because a credit is counted only
 while both levels are high, no request or response reaches logic that is in
 reset, and the order in which top and slices leave reset is free.
 
@@ -260,7 +260,7 @@ Latency is counted in CORE_CLK edges. Edge 0 is the edge at which
      - distribution register
      - hash, queue bypass, credit check
    * - 2
-     - slice input register (6-entry queue, ungated clock)
+     - slice input register (D-slot queue, ungated clock)
      - 600 um of buffered bus
    * - 3
      - tag SRAMs latch the set
@@ -296,9 +296,9 @@ likewise forwards the value being written to a request of the same entry in
 the next cycle.
 
 A miss takes a FREE way. If no way is FREE, the oldest OPEN way of the set is
-closed as victim and the request waits at the head of the input queue until a
-way is freed. A request whose address matches an OPEN entry with another
-opcode closes that entry and opens a new one. An entry that holds
+closed as victim, and the request is sent back to wait for a way (section
+Closes). A request whose address matches an OPEN entry with another opcode
+closes that entry and opens a new one. An entry that holds
 ``COMBINE_DEGREE`` records is never matched. The ages and the entry states
 (FREE, OPEN, WAIT) of all 128 entries are also kept in flops, for the
 timeouts, the victim choice and the channel-down sweep, with the opening order
@@ -312,6 +312,32 @@ and the entry expires when the epoch reaches it. It thus expires between
 same cycle for P = 1. A flag, cleared at the opening, keeps the entry expired
 after the epoch has moved past its deadline.
 
+Requests enter the lookup from the input queue, whose D slots (section Sizes
+and margins) free out of order, each when the lookup of its request
+succeeds, with one credit returned to the top for each freed slot. At each
+edge the queue issues the oldest request that is neither in the lookup stage
+nor blocked. A set is blocked from the send-back of one of its requests until
+that request's lookup succeeds. The request that was sent back holds its set,
+and the later requests of the set wait behind it and issue after it in
+arrival order. Requests of other sets keep issuing, in arrival order among
+themselves. Requests of one address, and of one set, thus reach a successful
+lookup in arrival order, and the order between sets is free, as it already is
+at the response port. A request that issues at the edge at which a request of
+its set is sent back is squashed and keeps its slot. A request of another set
+issued at that edge goes on.
+
+Each slot keeps a blocked flag, computed a cycle ahead from the send-back,
+the success and the arriving request's set against the sets of the waiting
+slots, so that the choice of the next slot and its set address into the tag
+SRAMs at edge 3 start from flops. A slot's flag is set at the edge at which a
+request of its set is sent back, and cleared at the edge at which the request
+holding its set succeeds. A request written into a slot takes the same rule
+in the same cycle. It is blocked if its set has a send-back in that cycle, or
+if its set is held by a request that does not succeed in that cycle. A flag
+taken from the slots alone, before that cycle's send-back or success, lets a
+request of the word overtake the one sent back, or leaves the new request
+blocked with nothing to release it.
+
 Closes
 ------
 
@@ -320,17 +346,38 @@ expires, when it is chosen as victim, when a request with another opcode
 matches it, or at once when ``cfg_combine_enable`` is 0. Every close passes
 down the lookup pipeline as an operation of its own. A close for a full entry
 travels with the request that fills it. A victim or mismatch close is made in
-the lookup slot of the request that causes it, and that request is sent back
-to the head of the input queue to look up again. A pending timeout close takes
-the next lookup slot ahead of any request, so a slice that receives a request
-in every cycle still closes the entry, at the cost of one slot for each
-timed-out entry. The next timeout is picked only once the previous timeout
-close has left the decision register, so at most one is in flight. The close
-takes the entry out of OPEN at its lookup, so that no later request merges
-into it, and it reads the combined operand in the operand stage with
-same-entry forwarding, so that it carries every earlier merge. It then pushes
-the update into the update FIFO, or, while ``chan_down`` is high, marks the
-entry to complete with error responses.
+the lookup slot of the request that causes it, and that request is sent back.
+A pending timeout close takes the next lookup slot ahead of any request, so a
+slice that receives a request in every cycle still closes the entry, at the
+cost of one slot for each timed-out entry. The next timeout is picked only
+once the previous timeout close has left the decision register, so at most
+one is in flight. The close takes the entry out of OPEN at its lookup, so
+that no later request merges into it, and it reads the combined operand in
+the operand stage with same-entry forwarding, so that it carries every
+earlier merge. It then pushes the update into the update FIFO, or, while
+``chan_down`` is high, marks the entry to complete with error responses.
+
+A request is also sent back when its set has neither a FREE nor an OPEN way,
+and when the update FIFO has no room for a close that its lookup needs. A
+request that is sent back keeps its input queue slot and its credit, holds
+its set, and looks up again once it is woken. It is woken by its set getting
+a FREE way. The entry flops give one bit per set that is high while any way
+of the set is FREE, and that bit, registered a cycle ahead, makes the request
+holding the set eligible again. A request sent back with nothing closed
+because the update FIFO had no room is woken instead when the update FIFO has
+room again. Entries that complete with error responses while the channel is
+down free their ways and wake waiting requests in the same way.
+
+A request is never issued again merely because it was sent back, since each
+such issue would take a lookup slot from another set while the way it needs
+is still in use. A bit still high for a way that has just been opened costs
+the waiting request one more send-back and nothing else.
+
+Each slot keeps its own victim flag, set at a send-back that closed a victim
+and cleared when the lookup of its request succeeds. A request whose flag is
+set closes no further victim and waits for the way its victim frees. A
+request of another set that finds no FREE way still closes its own victim, so
+that its wait is one close-to-free time and not an expiry as well.
 
 Storage
 -------
@@ -835,12 +882,30 @@ Sizes and margins
 
 Input queue
   The top spends a slice credit when the distribution register loads (edge
-  1). The request reaches the slice input register at edge 2 and can leave
-  the queue at edge 3, when the slot frees and the credit pulse is registered.
-  The pulse reaches the top's credit counter at edge 4, and the top can issue
-  on it for edge 5. The loop is four cycles, five or six with a waiting
-  request or a registered credit path. Six slots sustain one request per
-  cycle into one slice over a loop of up to six cycles.
+  1) for a request that bypasses its queue, and a cycle earlier, at the
+  queue read, for a queued one. The request is written into a slot at edge 2
+  and issues at edge 3 at the earliest. Its slot frees at edge 4, when its
+  lookup succeeds and the credit pulse is registered, and the pulse is
+  counted again at the top at edge 5. A credit is thus out for four or five
+  cycles while its slot is held for two, and at one request per cycle into
+  one slice four or five credits are out with two slots taken. A request that
+  is sent back holds its slot and credit until its lookup succeeds, up to
+  R = 68 cycles after a victim close, and the later requests of its set are
+  held behind it. Slot occupancy leaves out the credits in transit, so the
+  depth is sized from the credits.
+
+  The sustained workload at seeds 1 to 6 and the random runs are run with a
+  queue and credit counter deep enough never to run out, and the lowest value
+  that the top's credit counter of any slice reaches is read. The deep
+  queue's depth less that value is the most credits that one slice held at
+  once. D is that number plus a margin of 2 slots, for traffic that the runs
+  did not reach, and no less than 6, which one request per cycle into one
+  slice needs over a credit loop of up to six cycles. The fixed outline of
+  the slice bounds D at about 10 slots, since each slot added takes about
+  0.5 points of placed utilization (an estimate).
+
+  The input queue depth D is 10, and the top's credit counter for each slice
+  holds D.
 
 Top skid buffer
   A response sent at edge n is in the top's skid buffer at n+1, leaves it at
@@ -851,16 +916,20 @@ Top skid buffer
 
 Top queues
   128 rows is the depth of one 128x64 SRAM, and three side by side hold a
-  158-bit request. Eight queues of 16 rows hold back a slice that waits for a
-  way without holding the others. Such a wait lasts about R = 68 CORE_CLK
+  158-bit request. Eight queues of 16 rows hold back a slice whose credits
+  have run out without holding the others. A request that waits for a way
+  holds back only the later requests of its set, for up to R = 68 CORE_CLK
   cycles (the close-to-free time derived in *Crevasse-ACU at its ports*,
-  section Throughput), in which spread traffic brings 68 / 8, about 9
-  requests to the slice. Its 6 input slots and 16 queue rows take 22, so a
-  single wait does not stop the port. Note that one request issues per cycle,
-  so under an offered load of one request every cycle the backlog that a wait
-  leaves in the queues never drains. It drains only in cycles in which no
-  request arrives, and at a sustained full load those are the cycles in which
-  ``req_ready`` is low.
+  section Throughput). In that time spread traffic brings 68 / 256, about 0.3
+  further requests to the set, and one hot address that takes 1/32 of all
+  requests, as in the sustained workload, brings about 2. They wait in the
+  slice's slots while the rest of the slice's traffic goes on, so the slice's
+  credits run out only when its waiting, held and in-transit requests take
+  all D slots. Note that one request issues per cycle, so under an offered
+  load of one request every cycle the backlog that a slice leaves in the
+  queues never drains. It drains only in cycles in which no request arrives,
+  and at a sustained full load those are the cycles in which ``req_ready`` is
+  low.
 
 Response FIFO
   128 rows is again one SRAM depth, and two side by side hold the 104-bit
@@ -931,8 +1000,9 @@ Throughput
   entry lifetime, and the timeout range in which one request per cycle holds
   are derived in *Crevasse-ACU at its ports*, section Throughput. They give
   about 0.22 request per cycle for one address at ``COMBINE_DEGREE`` 4 and a
-  64 MEM_CLK round trip, and ``cfg_timeout`` from 1 to about 35 cycles under
-  traffic that never merges.
+  64 MEM_CLK round trip, and the whole ``cfg_timeout`` range of 1 to 255
+  cycles under evenly spread traffic that never merges, since a request that
+  waits for a way holds back only its own set.
 
 Verification
 ============
@@ -1147,9 +1217,9 @@ The following were decided for the models and hold for the design.
   opcode, record count) needs one stage of set forwarding, from the decision
   register.
 * A request that is sent back keeps its input queue slot, and its credit,
-  until its lookup succeeds. No other request issues in the edge of a
-  send-back, and after it the head issues only once a way of its set is
-  FREE.
+  until its lookup succeeds. A request of its set issued in the edge of the
+  send-back is squashed, and the request itself issues again only once it is
+  woken by a FREE way of its set or by room in the update FIFO.
 * A timeout stays pending from the age expiry until its close issues or the
   entry closes for another reason. A close that finds its entry no longer
   OPEN at its lookup does nothing.
