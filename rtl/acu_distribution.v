@@ -1,4 +1,6 @@
-module acu_distribution (
+module acu_distribution #(
+    parameter SLICE_CREDITS = 10
+) (
     input  wire         clk,
     input  wire         reset,
     input  wire         link_in_up,
@@ -34,6 +36,10 @@ module acu_distribution (
     wire         target_blocked;
     wire [7:0]   spend;
     reg          read_pending;
+
+    // the counter holds every credit of a slice input queue
+    localparam integer CREDIT_WIDTH = $clog2(SLICE_CREDITS + 1);
+    localparam [CREDIT_WIDTH-1:0] CREDIT_ONE = 1;
     reg  [7:0]   read_select;
 
     // hash and route
@@ -50,21 +56,21 @@ module acu_distribution (
     genvar k;
     generate
         for (k = 0; k < 8; k = k + 1) begin : link
-            reg [2:0] credit;
+            reg [CREDIT_WIDTH-1:0] credit;
 
             always @(posedge clk) begin
                 if (reset) begin
-                    credit <= 3'd0;
+                    credit <= {CREDIT_WIDTH{1'b0}};
                 end else if (~link_up[k]) begin
-                    credit <= 3'd0;
+                    credit <= {CREDIT_WIDTH{1'b0}};
                 end else if (slice_in_credit[k] & ~spend[k]) begin
-                    credit <= credit + 3'd1;
+                    credit <= credit + CREDIT_ONE;
                 end else if (spend[k] & ~slice_in_credit[k]) begin
-                    credit <= credit - 3'd1;
+                    credit <= credit - CREDIT_ONE;
                 end
             end
 
-            assign credit_ok[k] = link_up[k] & (credit != 3'd0);
+            assign credit_ok[k] = link_up[k] & (credit != {CREDIT_WIDTH{1'b0}});
         end
     endgenerate
 

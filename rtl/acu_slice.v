@@ -1,5 +1,6 @@
 module acu_slice #(
-    parameter COMBINE_DEGREE = 4
+    parameter COMBINE_DEGREE = 4,
+    parameter QUEUE_DEPTH = 10
 ) (
     input  wire         core_clk,
     input  wire         mem_clk,
@@ -66,11 +67,16 @@ module acu_slice #(
     wire         core_pending;
 
     // input queue
-    wire         head_issued;
+    wire         issue_taken;
     wire         accept;
+    wire         reject;
+    wire         reject_room;
+    wire         reject_victim;
+    wire         update_room;
     wire         issue_available;
     wire [4:0]   issue_set;
-    wire [144:0] head_request;
+    wire [144:0] lookup_request;
+    wire         lookup_victim;
     wire         queue_busy;
 
     // entry table
@@ -88,6 +94,7 @@ module acu_slice #(
     wire [127:0] expired;
     wire [127:0] waiting;
     wire [127:0] failed;
+    wire [31:0]  set_free;
     wire         any_waiting;
     wire         entries_busy;
 
@@ -174,18 +181,26 @@ module acu_slice #(
 
     assign link_up = in_up_seen & out_up;
 
-    acu_slice_input u_input (
+    acu_slice_input #(
+        .QUEUE_DEPTH(QUEUE_DEPTH)
+    ) u_input (
         .clk(core_clk),
         .reset(core_reset),
         .link_up(link_up),
         .in_valid(in_valid),
         .in_data(in_data),
         .in_credit(in_credit),
-        .head_issued(head_issued),
+        .issue_taken(issue_taken),
         .accept(accept),
+        .reject(reject),
+        .reject_room(reject_room),
+        .reject_victim(reject_victim),
+        .update_room(update_room),
+        .set_free(set_free),
         .issue_available(issue_available),
         .issue_set(issue_set),
-        .head_request(head_request),
+        .lookup_request(lookup_request),
+        .lookup_victim(lookup_victim),
         .queue_busy(queue_busy)
     );
 
@@ -200,9 +215,14 @@ module acu_slice #(
         .later_closes(later_closes),
         .issue_available(issue_available),
         .issue_set(issue_set),
-        .head_request(head_request),
-        .head_issued(head_issued),
+        .lookup_request(lookup_request),
+        .lookup_victim(lookup_victim),
+        .issue_taken(issue_taken),
         .accept(accept),
+        .reject(reject),
+        .reject_room(reject_room),
+        .reject_victim(reject_victim),
+        .update_room(update_room),
         .lookup_set(lookup_set),
         .way_state(way_state),
         .way_count(way_count),
@@ -255,6 +275,7 @@ module acu_slice #(
         .expired(expired),
         .waiting(waiting),
         .failed(failed),
+        .set_free(set_free),
         .any_waiting(any_waiting),
         .entries_busy(entries_busy)
     );

@@ -28,6 +28,7 @@ module acu_slice_entries (
     output wire [127:0] expired,
     output wire [127:0] waiting,
     output wire [127:0] failed,
+    output wire [31:0]  set_free,
     output wire         any_waiting,
     output reg          entries_busy
 );
@@ -42,6 +43,7 @@ module acu_slice_entries (
     wire [191:0] order_vector;
     wire [31:0]  set_select;
     wire [31:0]  free_set_select;
+    wire [127:0] unused;
     wire [3:0]   free_way_select;
     wire [1:0]   written_state;
     wire [4:0]   shift_mask;
@@ -166,6 +168,7 @@ module acu_slice_entries (
             assign expired[e] = (state == OPEN) & (elapsed | reached);
             assign waiting[e] = state == WAIT;
             assign failed[e] = state == FAIL;
+            assign unused[e] = state == FREE;
         end
     endgenerate
 
@@ -193,6 +196,9 @@ module acu_slice_entries (
             assign way_count[2 * w +: 2] = count_vector[64 * w + 2 * lookup_set +: 2];
         end
     endgenerate
+
+    // a FREE way in each set, which wakes a request waiting in the input queue
+    assign set_free = unused[31:0] | unused[63:32] | unused[95:64] | unused[127:96];
 
     assign way_order = order_vector[6 * lookup_set +: 6];
     assign read_count = count_vector[2 * read_entry +: 2];

@@ -1,4 +1,6 @@
-module acu_slice_input (
+module acu_slice_input #(
+    parameter QUEUE_DEPTH = 10
+) (
     input  wire         clk,
     input  wire         reset,
     input  wire         link_up,
@@ -7,66 +9,214 @@ module acu_slice_input (
     input  wire [157:0] in_data,
     output reg          in_credit,
 
-    input  wire         head_issued,
+    input  wire         issue_taken,
     input  wire         accept,
+    input  wire         reject,
+    input  wire         reject_room,
+    input  wire         reject_victim,
+    input  wire         update_room,
+    input  wire [31:0]  set_free,
     output wire         issue_available,
-    output wire [4:0]   issue_set,
-    output wire [144:0] head_request,
+    output reg  [4:0]   issue_set,
+    output reg  [144:0] lookup_request,
+    output wire         lookup_victim,
     output wire         queue_busy
 );
 
-    localparam [2:0] DEPTH = 3'd6;
+    localparam integer SLOTS = QUEUE_DEPTH;
+    localparam integer COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+    localparam [COUNT_WIDTH-1:0] DEPTH = QUEUE_DEPTH;
 
-    // one-hot slot pointers
-    reg  [5:0]   head;
-    reg  [5:0]   tail;
-    reg  [2:0]   count;
-    reg  [2:0]   granted;
-    wire [5:0]   issue_slot;
-    wire [3:0]   claimed;
-    wire         grant;
-    wire [149:0] slot_data [0:5];
-    reg  [144:0] head_select;
-    reg  [4:0]   issue_select;
+    // slot flags
+    // held: sent back, and its lookup has not yet succeeded
+    // blocked: an older request of its set is held or blocked
+    reg  [SLOTS-1:0]         valid;
+    reg  [SLOTS-1:0]         held;
+    reg  [SLOTS-1:0]         blocked;
+    reg  [SLOTS-1:0]         woken;
+    reg  [SLOTS-1:0]         room_wait;
+    reg  [SLOTS-1:0]         victim;
+    reg  [SLOTS-1:0]         in_lookup;
+
+    // order and set relations, bit k * SLOTS + j for slots k and j
+    wire [SLOTS*SLOTS-1:0]   older;
+    wire [SLOTS*SLOTS-1:0]   same_set;
+
+    wire [149:0]             slot_data [0:SLOTS-1];
+    wire [4:0]               slot_set [0:SLOTS-1];
+    wire [4:0]               in_set;
+    wire [SLOTS-1:0]         holding;
+    wire [SLOTS-1:0]         eligible;
+    reg  [SLOTS-1:0]         pick;
+    reg  [SLOTS-1:0]         free_slot;
+    wire [SLOTS-1:0]         arrive;
+    wire [SLOTS-1:0]         match;
+    wire [SLOTS-1:0]         send_back;
+    wire [SLOTS-1:0]         leave;
+    reg  [SLOTS-1:0]         behind_holding;
+    reg  [SLOTS-1:0]         behind_lookup;
+    reg  [SLOTS-1:0]         slot_free;
+    wire                     arrival_blocked;
+
+    reg  [COUNT_WIDTH-1:0]   count;
+    reg  [COUNT_WIDTH-1:0]   granted;
+    wire [COUNT_WIDTH:0]     claimed;
+    wire                     grant;
 
     genvar i;
+    genvar j;
     integer k;
+    integer m;
+
+    assign in_set = in_data[157:153];
 
     // request slots
     // the low address byte is not kept, since an update rebuilds it from the tag
     generate
-        for (i = 0; i < 6; i = i + 1) begin : slot
+        for (i = 0; i < SLOTS; i = i + 1) begin : slot
             reg [149:0] request;
+
             always @(posedge clk) begin
-                if (in_valid & tail[i]) begin
+                if (arrive[i]) begin
                     request <= {in_data[157:72], in_data[63:0]};
                 end
             end
+
             assign slot_data[i] = request;
+            assign slot_set[i] = request[149:145];
+            assign match[i] = valid[i] & (request[149:145] == in_set);
         end
     endgenerate
 
-    // the request after the one in the lookup stage is the next to issue
-    assign issue_slot = head_issued ? {head[4:0], head[5]} : head;
+    // arrival order and set of every pair of slots, written when either arrives
+    generate
+        for (i = 0; i < SLOTS; i = i + 1) begin : row
+            assign older[i * SLOTS + i] = 1'b0;
+            assign same_set[i * SLOTS + i] = 1'b0;
+
+            for (j = i + 1; j < SLOTS; j = j + 1) begin : pair
+                reg earlier;
+                reg same;
+
+                always @(posedge clk) begin
+                    if (arrive[i]) begin
+                        earlier <= 1'b0;
+                        same <= match[j];
+                    end else if (arrive[j]) begin
+                        earlier <= 1'b1;
+                        same <= match[i];
+                    end
+                end
+
+                assign older[i * SLOTS + j] = earlier;
+                assign older[j * SLOTS + i] = ~earlier;
+                assign same_set[i * SLOTS + j] = same;
+                assign same_set[j * SLOTS + i] = same;
+            end
+        end
+    endgenerate
+
+    // issue: the oldest slot that is neither in the lookup nor waiting
+    assign holding = valid & (held | blocked) & ~in_lookup;
+    assign eligible = valid & ~blocked & (~held | woken) & ~in_lookup;
 
     always @* begin
-        head_select = 145'd0;
-        issue_select = 5'd0;
-        for (k = 0; k < 6; k = k + 1) begin
-            head_select = head_select | ({145{head[k]}} & slot_data[k][144:0]);
-            issue_select = issue_select | ({5{issue_slot[k]}} & slot_data[k][149:145]);
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            pick[k] = eligible[k];
+            for (m = 0; m < SLOTS; m = m + 1) begin
+                if (eligible[m] & older[m * SLOTS + k]) begin
+                    pick[k] = 1'b0;
+                end
+            end
+        end
+    end
+
+    always @* begin
+        issue_set = 5'd0;
+        lookup_request = 145'd0;
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            issue_set = issue_set | ({5{pick[k]}} & slot_set[k]);
+            lookup_request = lookup_request | ({145{in_lookup[k]}} & slot_data[k][144:0]);
+        end
+    end
+
+    assign issue_available = |eligible;
+    assign lookup_victim = |(in_lookup & victim);
+
+    // blocked flags for the next cycle
+    // A slot is blocked behind an older slot of its set that holds the set
+    // and is not in the lookup, or that is in the lookup and sent back now.
+    // An arrival takes the same rule, with every valid slot older than it.
+    always @* begin
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            behind_holding[k] = 1'b0;
+            behind_lookup[k] = 1'b0;
+            for (m = 0; m < SLOTS; m = m + 1) begin
+                if (older[m * SLOTS + k] & same_set[m * SLOTS + k]) begin
+                    behind_holding[k] = behind_holding[k] | holding[m];
+                    behind_lookup[k] = behind_lookup[k] | in_lookup[m];
+                end
+            end
+        end
+    end
+
+    assign arrival_blocked = (|(match & holding)) | ((|(match & in_lookup)) & reject);
+
+    // arrivals take the lowest free slot
+    always @* begin
+        free_slot = {SLOTS{1'b0}};
+        for (k = SLOTS - 1; k >= 0; k = k - 1) begin
+            if (~valid[k]) begin
+                free_slot = {SLOTS{1'b0}};
+                free_slot[k] = 1'b1;
+            end
+        end
+    end
+
+    assign arrive = {SLOTS{in_valid}} & free_slot;
+    assign send_back = in_lookup & {SLOTS{reject}};
+    assign leave = in_lookup & {SLOTS{accept}};
+
+    // wake-up: a FREE way of the set, or update FIFO room for a request that
+    // closed nothing for lack of it, read from a cycle when the slot was held
+    // and not in the lookup, so never in the cycle after a send-back
+    always @* begin
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            slot_free[k] = set_free[slot_set[k]];
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            head <= 6'd1;
-            tail <= 6'd1;
-            count <= 3'd0;
+            valid <= {SLOTS{1'b0}};
+            held <= {SLOTS{1'b0}};
+            blocked <= {SLOTS{1'b0}};
+            woken <= {SLOTS{1'b0}};
+            in_lookup <= {SLOTS{1'b0}};
         end else begin
-            head <= accept ? {head[4:0], head[5]} : head;
-            tail <= in_valid ? {tail[4:0], tail[5]} : tail;
-            count <= count + {2'd0, in_valid} - {2'd0, accept};
+            valid <= (valid & ~leave) | arrive;
+            held <= (held | send_back) & ~leave & ~arrive;
+            blocked <= (arrive & {SLOTS{arrival_blocked}}) | (~arrive & (behind_holding | (behind_lookup & {SLOTS{reject}})));
+            woken <= held & ~in_lookup & ((room_wait & {SLOTS{update_room}}) | (~room_wait & slot_free));
+            in_lookup <= pick & {SLOTS{issue_taken}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            room_wait <= {SLOTS{1'b0}};
+            victim <= {SLOTS{1'b0}};
+        end else begin
+            room_wait <= (room_wait & ~send_back) | (send_back & {SLOTS{reject_room}});
+            victim <= (victim | (send_back & {SLOTS{reject_victim}})) & ~arrive;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            count <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            count <= count + {{(COUNT_WIDTH-1){1'b0}}, in_valid} - {{(COUNT_WIDTH-1){1'b0}}, accept};
         end
     end
 
@@ -85,15 +235,12 @@ module acu_slice_input (
 
     always @(posedge clk) begin
         if (reset | ~link_up) begin
-            granted <= 3'd0;
+            granted <= {COUNT_WIDTH{1'b0}};
         end else begin
-            granted <= granted + {2'd0, grant} - {2'd0, in_valid & (granted != 3'd0)};
+            granted <= granted + {{(COUNT_WIDTH-1){1'b0}}, grant} - {{(COUNT_WIDTH-1){1'b0}}, in_valid & (granted != {COUNT_WIDTH{1'b0}})};
         end
     end
 
-    assign issue_available = count > {2'd0, head_issued};
-    assign issue_set = issue_select;
-    assign head_request = head_select;
-    assign queue_busy = count != 3'd0;
+    assign queue_busy = |valid;
 
 endmodule

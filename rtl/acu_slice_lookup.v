@@ -10,9 +10,14 @@ module acu_slice_lookup #(
 
     input  wire         issue_available,
     input  wire [4:0]   issue_set,
-    input  wire [144:0] head_request,
-    output wire         head_issued,
+    input  wire [144:0] lookup_request,
+    input  wire         lookup_victim,
+    output wire         issue_taken,
     output wire         accept,
+    output wire         reject,
+    output wire         reject_room,
+    output wire         reject_victim,
+    output wire         update_room,
 
     output reg  [4:0]   lookup_set,
     input  wire [7:0]   way_state,
@@ -52,7 +57,6 @@ module acu_slice_lookup #(
     reg          lookup_valid;
     reg          lookup_timeout;
     reg  [1:0]   lookup_way;
-    reg          victim_closed;
 
     // timeout pick
     reg          pick_valid;
@@ -67,6 +71,7 @@ module acu_slice_lookup #(
     wire         issue_timeout;
     wire         issue_request;
     wire         issue;
+    wire         squash;
     wire [4:0]   read_set;
 
     // tag rows and forwarding
@@ -120,7 +125,7 @@ module acu_slice_lookup #(
     wire         open_closes;
     wire         do_merge;
     wire         do_open;
-    wire         reject;
+    wire         needs_way;
     wire         close_conflict;
     wire         close_victim;
     wire         close_timeout;
@@ -136,24 +141,28 @@ module acu_slice_lookup #(
     integer k;
     integer g;
 
-    assign request_opcode = head_request[144:143];
-    assign request_address_tag = head_request[103:64];
+    assign request_opcode = lookup_request[144:143];
+    assign request_address_tag = lookup_request[103:64];
 
     // issue into the lookup stage
     // a pending timeout close takes the next slot ahead of a request, so that
     // a request every cycle cannot hold it off
-    assign head_issued = lookup_valid & ~lookup_timeout;
     assign timeout_in_lookup = lookup_valid & lookup_timeout;
     assign issue_timeout = pick_valid & ~timeout_in_lookup;
     assign issue_request = issue_available & ~issue_timeout;
     assign issue = issue_timeout | issue_request;
     assign read_set = issue_timeout ? pick_entry[4:0] : issue_set;
 
+    // an issue of the set of a request sent back now is dropped, since it
+    // must wait behind that request, and an issue of another set goes on
+    assign squash = reject & (read_set == lookup_set);
+    assign issue_taken = issue_request & ~squash;
+
     always @(posedge clk) begin
         if (reset) begin
             lookup_valid <= 1'b0;
         end else begin
-            lookup_valid <= issue & ~reject;
+            lookup_valid <= issue & ~squash;
         end
     end
 
@@ -161,16 +170,6 @@ module acu_slice_lookup #(
         lookup_timeout <= issue_timeout;
         lookup_set <= read_set;
         lookup_way <= pick_entry[6:5];
-    end
-
-    always @(posedge clk) begin
-        if (reset) begin
-            victim_closed <= 1'b0;
-        end else if (accept) begin
-            victim_closed <= 1'b0;
-        end else if (reject) begin
-            victim_closed <= victim_closed | close_victim;
-        end
     end
 
     // timeout pick, lowest expired entry
@@ -342,11 +341,19 @@ module acu_slice_lookup #(
     assign accept = do_merge | do_open;
     assign reject = request & ~accept;
     assign close_conflict = request & ~hit & conflict & space_ok;
-    assign close_victim = request & ~hit & ~conflict & ~any_free & any_open & ~victim_closed & space_ok;
+    assign close_victim = request & ~hit & ~conflict & ~any_free & any_open & ~lookup_victim & space_ok;
     assign close_timeout = timeout & |(timeout_way & open_way) & space_ok;
     assign close_only = close_conflict | close_victim | close_timeout;
     assign op_close = (do_merge & merge_closes) | (do_open & open_closes) | close_only;
     assign op_valid = accept | close_only;
+
+    // A request sent back for lack of update FIFO room waits for room,
+    // unless it would still find no way to take or close, and then it waits
+    // for a FREE way as any other.
+    assign needs_way = ~hit & ~conflict & ~any_free & (~any_open | lookup_victim);
+    assign reject_room = ~space_ok & ~needs_way;
+    assign reject_victim = close_victim;
+    assign update_room = space_ok;
 
     assign op_way = ({4{do_merge}} & hit_way) | ({4{do_open}} & first_free) | ({4{close_conflict}} & conflict_way) | ({4{close_victim}} & oldest_open) | ({4{close_timeout}} & timeout_way);
     assign op_way_number = {op_way[3] | op_way[2], op_way[3] | op_way[1]};
@@ -386,9 +393,9 @@ module acu_slice_lookup #(
         stage_error <= chan_down;
         stage_opcode <= accept ? request_opcode : close_row[41:40];
         stage_address_tag <= accept ? request_address_tag : close_row[39:0];
-        stage_operand <= head_request[63:0];
-        stage_source <= head_request[142:119];
-        stage_tag <= head_request[118:104];
+        stage_operand <= lookup_request[63:0];
+        stage_source <= lookup_request[142:119];
+        stage_tag <= lookup_request[118:104];
     end
 
     assign event_open = do_open;
