@@ -32,7 +32,7 @@ acu_block_lefs := $(BUILD)/acu_slice/acu_slice.lef
 acu_slice_block_layouts :=
 acu_block_layouts := $(BUILD)/acu_slice/acu_slice.lef $(BUILD)/acu_slice/6_final.gds
 # scripts that only one level's clock tree and ECO stages read
-acu_slice_cts_scripts :=
+acu_slice_cts_scripts := flow/slice_clock_tree.tcl flow/slice_clock_balance.tcl flow/clock_balance.tcl
 acu_cts_scripts := flow/clock_spine.tcl flow/clock_balance.tcl
 period_ps := 1176
 
@@ -93,7 +93,7 @@ $$($(2)_dir)/reports/timing.txt: $$($(2)_dir)/timing.stamp
 	cat $$($(2)_dir)/reports/timing_func.summary $$($(2)_dir)/reports/timing_shift.summary > $$@
 	cat $$@
 
-$$($(2)_dir)/grt.stamp: $$($(2)_dir)/5_cts.odb flow/global_route.tcl flow/groups.tcl flow/routing.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
+$$($(2)_dir)/grt.stamp: $$($(2)_dir)/5_cts.odb flow/global_route.tcl flow/groups.tcl flow/routing.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc $$($(1)_cts_scripts) \
     $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES)
 $$($(2)_dir)/5_global_route.odb: $$($(2)_dir)/grt.stamp
@@ -183,6 +183,8 @@ $(acu_slice_views) &: $(slice_dir)/views.stamp
 	  $(OPENROAD) flow/abstract.tcl > $(slice_dir)/views_$$corner.log 2>&1 || { tail -20 $(slice_dir)/views_$$corner.log; exit 1; }; \
 	done
 
+include flow/handoff.mk
+
 # checks
 .PHONY: design-bench slice-bench top-bench slice-check slice-early top-early pytest
 design-bench: slice-bench top-bench
@@ -220,7 +222,7 @@ own_checks := $(flat_checks) $(own)/clock_tree_SS.txt $(own)/clock_tree_FF.txt \
   $(own)/hold_buffers_acu_slice.txt $(own)/hold_buffers_acu.txt $(own)/vt_share_acu_slice.txt $(own)/vt_share_acu.txt
 
 .PHONY: slice-signoff top-signoff own-scripts
-signoff: slice-signoff top-signoff own-scripts
+signoff: slice-signoff top-signoff own-scripts handoff
 slice-signoff: $(slice_dir)/6_final.gds
 	$(SIGNOFF) run signoff/acu_slice.toml --record
 top-signoff: $(top_dir)/6_final.gds slice-signoff

@@ -41,6 +41,25 @@ set clock_macro_cluster_size 2
 set clock_macro_cluster_diameter 20
 set sram_clocks_on_register_tree 0
 
+# CORE_CLK by script, MEM_CLK by the tree builder (flow/slice_clock_tree.tcl)
+set own_clock_tree 1
+set clock_tree_prefix ctree
+set clock_gate_instance u_clock_gate.u_cell
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_gate_buffer BUFx24_ASAP7_75t_SL
+set clock_tree_root_buffer BUFx24_ASAP7_75t_SL
+set clock_branch_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_size 32
+set clock_leaf_diameter 30.0
+set clock_gated_depths {2 4}
+set clock_branch_fanout 12
+set clock_branch_diameter 50.0
+set clock_root_offset 1.0
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_branch_tolerance 5.0
+set clock_delay_limit 12
+
 # hold repair at the fast corner, in ps; the margin covers the flat timing of the top
 set hold_margin 10
 set hold_buffer_percent 8

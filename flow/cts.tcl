@@ -89,12 +89,18 @@ if {[info exists slice_clock_spine] && $slice_clock_spine} {
   }
 }
 
+# the builder makes the trees of the clocks that no own script builds
 # no dummy loads: the tree builder stopped on a dummy inverter that it could not find in the LEFs (CTS-0118)
+set built_nets {}
+if {[info exists own_clock_tree] && $own_clock_tree} {
+  source flow/slice_clock_tree.tcl
+  set built_nets [list [[[$block findBTerm mem_clk] getNet] getName]]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_macro_cluster_size \
   -macro_clustering_max_diameter $clock_macro_cluster_diameter \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}[expr {[llength $built_nets] > 0 ? [list -clk_nets $built_nets] : {}}]
 # Each SRAM then gets a leaf buffer of its own beside its clock pins, of the
 # nearest register leaf's master and on that leaf's input net, so that it
 # stands at the leaves' depth. Hung on the register leaf itself, SRAMs 26 to
