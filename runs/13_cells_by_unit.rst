@@ -1,0 +1,252 @@
+==============
+Cells by unit
+==============
+
+The plan estimated 26,000 cells per slice and 16,000 for the top's own
+logic. The first synthesis was already 26% above the slice's estimate, and
+the final layouts hold 38,485 cells in the slice (run 22) and 31,241 in the
+top (run 26). ``scripts/unit_cells.py`` splits both counts by RTL unit, the
+instances of each level's top module, at synthesis and in the final
+database.
+
+Method
+======
+
+Synthesis runs ``flow/synth.tcl`` with two steps taken out: the flattening
+before mapping and the one after it. Every module is then mapped by ABC with
+the flow's script and delay target, and ``acu_slice_alu`` with its own
+tighter target, as in the flow. A unit's count is every standard cell of its
+module and the modules below it. Kept apart, the units lose the optimizations
+across their boundaries, so the totals are 0.6% (slice) and 1.8% (top) above
+the flow's flat netlists of the same RTL (36,463 and 22,293 cells).
+
+In the final database only registers, SRAM tie cells and a few others carry
+their unit's name. ABC names the combinational cells of the flat netlist
+``_N_``, which the layout keeps. Of the slice's 38,485 cells 5,774 carry a
+unit name, and of the top's 31,241, 4,648. Each unnamed cell takes the unit
+of its nearest named drivers, corrected over ten rounds by the majority of
+the cells that share a net with it. Cells that the flow adds (clock tree,
+hold, port and repair buffers, link anchors) are counted by their names
+apart from the units.
+
+The rule was tried on the hierarchical netlist with the names of its
+unnamed cells hidden:
+
+.. code-block:: text
+
+   acu_slice: rule loads puts 8571 of 31201 unnamed synthesized cells (27.5%) in another unit
+   acu_slice: rule drivers puts 4333 of 31201 unnamed synthesized cells (13.9%) in another unit
+   acu_slice: rule neighbours puts 3073 of 31201 unnamed synthesized cells (9.8%) in another unit
+   acu: rule neighbours puts 838 of 18439 unnamed synthesized cells (4.5%) in another unit
+
+For the large units, the rule's counts on the synthesized slice lie within
+11% of the true ones, except ``u_combine`` (4,208 against 3,041). On the top
+they lie within 10%, except the response FIFO (22% low), the distribution
+(18% low) and the ingress (18% high). The slice's core reset synchronizer
+gets 64 cells against its 5. The layout figures below are estimates to
+that extent.
+
+Results
+=======
+
+Synthesis of the RTL at freeze (commit 1d57189, the RTL of runs 22 and 26),
+the layouts of runs 22 and 26, and synthesis at commit 5c5dbaf, which adds
+the input queue change:
+
+.. list-table:: Slice, per copy
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Synthesis, freeze
+     - Layout, run 22 (estimate)
+     - Synthesis, 5c5dbaf
+     - SRAMs
+   * - ``u_entries``
+     - 9,220
+     - 8,524
+     - 9,231
+     -
+   * - ``u_mem``
+     - 8,675
+     - 8,059
+     - 8,686
+     -
+   * - ``u_scan``
+     - 6,320
+     - 5,448
+     - 6,318
+     - 2
+   * - ``u_input``
+     - 4,612
+     - 4,400
+     - 8,599
+     -
+   * - ``u_combine``
+     - 3,041
+     - 3,052
+     - 3,040
+     - 1
+   * - ``u_output``
+     - 2,537
+     - 2,483
+     - 2,540
+     -
+   * - ``u_lookup``
+     - 2,193
+     - 1,886
+     - 2,157
+     - 4
+   * - reset synchronizers, clock gate, slice top
+     - 67
+     - 156
+     - 67
+     -
+   * - clock tree buffers
+     -
+     - 234
+     -
+     -
+   * - hold buffers
+     -
+     - 2,178
+     -
+     -
+   * - port buffers
+     -
+     - 483
+     -
+     -
+   * - repair buffers
+     -
+     - 1,582
+     -
+     -
+   * - total (estimate 26,000)
+     - 36,665 (+41%)
+     - 38,485 (+48%)
+     - 40,638 (+56%)
+     - 7
+
+.. list-table:: Top, own logic
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Synthesis, freeze
+     - Layout, run 26 (estimate)
+     - Synthesis, 5c5dbaf
+     - SRAMs
+   * - ``u_response_collector``
+     - 8,528
+     - 8,215
+     - 8,528
+     -
+   * - ``u_counters``
+     - 8,186
+     - 7,827
+     - 8,186
+     -
+   * - ``u_response_fifo``
+     - 2,061
+     - 1,579
+     - 2,061
+     - 2
+   * - ``u_distribution``
+     - 1,297
+     - 973
+     - 1,382
+     -
+   * - ``u_ingress``
+     - 1,152
+     - 1,178
+     - 1,152
+     -
+   * - ``u_request_queues``
+     - 801
+     - 975
+     - 801
+     - 3
+   * - ``u_csr_registers``
+     - 322
+     - 264
+     - 322
+     -
+   * - ``u_csr_port``
+     - 240
+     - 244
+     - 240
+     -
+   * - reset synchronizers, top
+     - 98
+     - 203
+     - 98
+     -
+   * - clock tree buffers
+     -
+     - 214
+     -
+     -
+   * - hold buffers
+     -
+     - 1,188
+     -
+     -
+   * - link anchors
+     -
+     - 1,888
+     -
+     -
+   * - port buffers
+     -
+     - 1,944
+     -
+     -
+   * - repair buffers
+     -
+     - 4,549
+     -
+     -
+   * - total (estimate 16,000)
+     - 22,685 (+42%)
+     - 31,241 (+95%)
+     - 22,770 (+42%)
+     - 5
+
+The slice's excess over its estimate is in registers and the logic around
+them: the entry table keeps state, count, deadline and elapsed flops for
+128 entries, and the memory side keeps two 8-deep FIFOs of 121 and 72 bits in
+flops. The top's lies in the response collector (eight two-entry skid
+buffers of 104 bits) and the counters (40 counters of 32 bits with their
+read selection). In the layout the slice holds 2,455 cells of logic fewer
+than the flow's flat netlist and gains 4,477 flow buffers. The top holds 835
+fewer and gains 9,783, of which the link anchors, the port buffers and the
+repair buffers are 8,381. The
+input queue change adds 3,987 cells to ``u_input`` at synthesis.
+
+Commands
+========
+
+.. code-block:: text
+
+   python3 scripts/unit_cells.py --build BUILD/units --layout BUILD
+
+``--layout`` names the build folder holding ``acu_slice/6_final.odb`` and
+``acu/6_final.odb`` (and the slice's LEF for the top's synthesized netlist).
+The synthesis of each column ran on a ``git archive`` of its commit, the
+layouts of runs 22 and 26 being the same in both. The run ends with:
+
+.. code-block:: text
+
+   unit_cells PASS: acu_slice 10 units, synthesis 36665, layout 38485; acu 10 units, synthesis 22685, layout 31241
+
+Given the top's database in place of the slice's, the script stopped on the
+units that it could not find:
+
+.. code-block:: text
+
+   unit_cells FAIL: acu_slice u_entries has no cell in the layout; acu_slice u_mem has no cell in the layout; ...
+
+Not checked: the layout counts of each unit rest on the attribution rule,
+whose error is measured only on the synthesized netlist. No layout of the
+input queue change exists yet, so its column is synthesis only.
