@@ -37,8 +37,11 @@ module acu_slice_input #(
     reg  [SLOTS-1:0]         room_wait;
     reg  [SLOTS-1:0]         victim;
     reg  [SLOTS-1:0]         in_lookup;
+    reg  [SLOTS-1:0]         arrived;
+    reg                      arrived_blocked;
+    wire [SLOTS-1:0]         blocked_now;
 
-    // order and set relations, bit k * SLOTS + j for slots k and j
+    // bit k * SLOTS + j: slot k arrived before slot j, and slots k and j hold one set
     wire [SLOTS*SLOTS-1:0]   older;
     wire [SLOTS*SLOTS-1:0]   same_set;
 
@@ -84,7 +87,7 @@ module acu_slice_input #(
 
             assign slot_data[i] = request;
             assign slot_set[i] = request[149:145];
-            assign match[i] = valid[i] & (request[149:145] == in_set);
+            assign match[i] = request[149:145] == in_set;
         end
     endgenerate
 
@@ -116,9 +119,13 @@ module acu_slice_input #(
         end
     endgenerate
 
+    // The flag of a slot written at the last edge is kept in a flop of its
+    // own, so that the arrival's compare drives one flop and not every slot.
+    assign blocked_now = (blocked & ~arrived) | (arrived & {SLOTS{arrived_blocked}});
+
     // issue: the oldest slot that is neither in the lookup nor waiting
-    assign holding = valid & (held | blocked) & ~in_lookup;
-    assign eligible = valid & ~blocked & (~held | woken) & ~in_lookup;
+    assign holding = valid & (held | blocked_now) & ~in_lookup;
+    assign eligible = valid & ~blocked_now & (~held | woken) & ~in_lookup;
 
     always @* begin
         for (k = 0; k < SLOTS; k = k + 1) begin
@@ -191,12 +198,16 @@ module acu_slice_input #(
             valid <= {SLOTS{1'b0}};
             held <= {SLOTS{1'b0}};
             blocked <= {SLOTS{1'b0}};
+            arrived <= {SLOTS{1'b0}};
+            arrived_blocked <= 1'b0;
             woken <= {SLOTS{1'b0}};
             in_lookup <= {SLOTS{1'b0}};
         end else begin
             valid <= (valid & ~leave) | arrive;
             held <= (held | send_back) & ~leave & ~arrive;
-            blocked <= (arrive & {SLOTS{arrival_blocked}}) | (~arrive & (behind_holding | (behind_lookup & {SLOTS{reject}})));
+            blocked <= behind_holding | (behind_lookup & {SLOTS{reject}});
+            arrived <= arrive;
+            arrived_blocked <= arrival_blocked;
             woken <= held & ~in_lookup & ((room_wait & {SLOTS{update_room}}) | (~room_wait & slot_free));
             in_lookup <= pick & {SLOTS{issue_taken}};
         end
