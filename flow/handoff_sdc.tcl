@@ -91,7 +91,7 @@ foreach line $lines {
 set notes {}
 dict for {clock pins} $arrivals {
   dict for {pin sides} $pins {
-    set times [lmap side [lsort [dict keys $sides]] {format "%.1f ps %s" [dict get $sides $side] [string map {min early max late} $side]}]
+    set times [lmap side [lsort -decreasing [dict keys $sides]] {format "%.1f ps %s" [dict get $sides $side] [string map {min early max late} $side]}]
     lappend notes "# The register nearest the mean $clock arrival on the final layout is $pin."
     lappend notes "# Its clock arrives [join $times { and }] at $corner, and the port delays of $clock below include that arrival."
   }
