@@ -1015,8 +1015,11 @@ Reference model
   requests (runs of consecutive requests of one address and opcode, at most
   ``COMBINE_DEGREE`` long, with the right combined operand), and gives every
   response and the final memory image by the rule of *Crevasse-ACU at its
-  ports*, section Outcome at the ports. Its own cases cover the hash, the low
-  byte, the prefixes, the stream formats, errors and groupings.
+  ports*, section Outcome at the ports. It also gives the issue order of a
+  slice's input queue, edge by edge, by the rule of section Lookup and
+  combine. Its own cases cover the hash, the low byte, the prefixes, the
+  stream formats, errors, groupings, and the issue order with a blocked set
+  and with arrivals in the edge of a send-back and of a release.
 
 Murphi models
   The entry protocol with the memory channel is model-checked before its RTL
@@ -1141,7 +1144,9 @@ Model checking results
 
 Both Murphi models pass at the sizes below, with every cover statement
 reached. Each named check was also seen to fail on a copy of its model with
-one deliberate fault. Times are for the verifier with four threads.
+one deliberate fault. Times are for the verifier with four threads, on a
+machine shared with other runs, and ``make model`` takes about 4 minutes in
+all.
 
 .. list-table::
    :header-rows: 1
@@ -1155,17 +1160,22 @@ one deliberate fault. Times are for the verifier with four threads.
    * - message model, 3 requests, 2 resets
      - 52
      - 9,736,107
-     - 147 s
+     - 133 s
      - no error, no stuck state
    * - message model liveness, 3 requests, 1 reset, 1 request credit
      - 52
      - 1,607,011
-     - 54 s
+     - 50 s
      - every request answered once resets stop
-   * - pipeline model, ``COMBINE_DEGREE`` 4
-     - 9
-     - 5,967,109
-     - 22 s
+   * - pipeline model, two sets, ``COMBINE_DEGREE`` 2, 2 input slots
+     - 17
+     - 1,545,438
+     - 23 s
+     - no error
+   * - pipeline model, one set, ``COMBINE_DEGREE`` 4, 3 input slots
+     - 17
+     - 726,381
+     - 11 s
      - no error
 
 The message model uses ``COMBINE_DEGREE`` 2, so that three requesters fill an
@@ -1173,11 +1183,18 @@ entry and spill into the next, 2 request credits and 2-slot FIFOs. It issues
 3 requests and asserts 2 resets, one at a time, from a channel that is up
 and idle. Resets asserted together, the power-up with all three asserted,
 and longer runs were not checked, because 4 requests with 1 reset did not
-finish in 6 minutes. The pipeline model has one set, so the set-address
-compare of the forwarding is always true, and it leaves out the scan, bank
-conflicts and the output queue.
+finish in 6 minutes. The pipeline model holds a set of two ways and a set
+of one way, two addresses in each, and a request may arrive with every edge,
+so that it reaches the issue rule of the input queue and the set compare of
+the forwarding. The two sets cost it ``COMBINE_DEGREE`` and depth, so one
+set is also run at ``COMBINE_DEGREE`` 4 with three slots. It leaves out the
+scan, bank conflicts, the output queue, the update FIFO's room and the
+top's credits, and the set of one way takes fetch-add only and never times
+out.
 
-The models found three rules of this plan that fail as first written.
+The models found three rules of this plan that fail as first written, and
+reproduce the four faults of the input queue change as first written that
+the design review found (its findings 11 to 13).
 
 .. list-table::
    :header-rows: 1
@@ -1209,6 +1226,26 @@ The models found three rules of this plan that fail as first written.
        stream lasts.
      - A pending timeout close takes the next lookup slot ahead of a
        request, at the cost of one slot per timed-out entry.
+   * - issue of the oldest request whose set is not blocked, without a
+       wake-up
+     - A request that closes an entry of its address with another opcode is
+       sent back and holds its set while another way is FREE. Nothing in
+       the queue sees the way, so the request never issues again and its
+       set stays blocked.
+     - The registered FREE-way bit of the set wakes the request that holds
+       it.
+   * - arrival's blocked flag taken from the slots before the edge
+     - A request to word Z is sent back with its way waiting for memory,
+       and a request to Z that arrives in that edge enters unblocked,
+       issues first and opens the entry ahead of it. In the mirror case a
+       request arrives in the edge in which its set is released and stays
+       blocked with nothing to release it.
+     - The arrival takes the next-state rule of the slots of its set.
+   * - one victim flag for the slice
+     - A request of set 0 closes a victim and sets the flag. A request of
+       set 1 behind it finds no FREE way, closes nothing because the flag is
+       set, and waits for an expiry.
+     - A victim flag per slot.
 
 The following were decided for the models and hold for the design.
 

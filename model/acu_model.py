@@ -299,3 +299,83 @@ def run(requests, updates, outcomes, memory=None, degree=COMBINE_DEGREE):
         for index, answer in zip(records[k], answers):
             responses[index] = answer
     return responses, memory
+
+
+# slice input queue
+
+@dataclass(eq=False)
+class Slot:
+    request: Request
+    set: int
+    blocked: bool = False
+    holding: bool = False
+    victim: bool = False
+    room: bool = False
+
+
+@dataclass(frozen=True)
+class SendBack:
+    victim: bool = False
+    room: bool = False
+
+
+class InputQueue:
+    """Issue order of one slice's input queue, one call of edge() per CORE_CLK edge."""
+
+    def __init__(self, depth):
+        self.depth = depth
+        self.slots = []
+        self.lookup = None
+
+    @property
+    def credits(self):
+        return self.depth - len(self.slots)
+
+    def eligible(self, slot, free_sets, room):
+        if slot is self.lookup:
+            return False
+        if not slot.blocked:
+            return True
+        if slot.holding:
+            return room if slot.room else slot.set in free_sets
+        return False
+
+    def edge(self, arrival=None, outcome=None, free_sets=(), room=True, close=False):
+        """Advance one edge and return the slot that enters the lookup stage.
+
+        outcome is the decision on the request in the lookup stage: None for
+        a lookup that succeeds, a SendBack otherwise. free_sets and room are
+        the registered wake-up bits as seen before the edge. close gives the
+        edge's lookup slot to a timeout close.
+        """
+        choice = None
+        if not close:
+            choice = next((s for s in self.slots if self.eligible(s, free_sets, room)), None)
+
+        # an arrival takes the next-state rule of the slots of its set
+        if arrival is not None:
+            if len(self.slots) == self.depth:
+                raise OverflowError("a request arrives with every slot taken")
+            set_index = set_of(arrival.address)
+            held = any(s.blocked and s.set == set_index for s in self.slots)
+            self.slots.append(Slot(arrival, set_index, blocked=held))
+
+        done, self.lookup = self.lookup, None
+        if done is not None and outcome is None:
+            self.slots.remove(done)
+            if done.holding:
+                for slot in self.slots:
+                    if slot.set == done.set:
+                        slot.blocked = False
+        elif done is not None:
+            for slot in self.slots:
+                if slot.set == done.set:
+                    slot.blocked = True
+            done.holding = True
+            done.victim = done.victim or outcome.victim
+            done.room = outcome.room
+            if choice is not None and choice.set == done.set:
+                choice = None
+
+        self.lookup = choice
+        return choice

@@ -200,3 +200,101 @@ def test_run_rejects_illegal_grouping():
     updates = [model.Update(2, model.FETCH_ADD, 0x10, 5)]
     with pytest.raises(model.GroupingError):
         model.run(requests, updates, [model.Outcome.APPLIED])
+
+
+# slice input queue
+
+HELD_SET = 9
+
+
+def queued(set_index, number, tag=0):
+    # the tag byte cancels in the hash, so every word here is in slice 0
+    address = tag << 8 | ((set_index << 3) ^ tag)
+    return model.Request(model.FETCH_ADD, 1, number, address, 1)
+
+
+def stream(first, last, skip=()):
+    """One request per edge to sets other than the held one, numbered from 100."""
+    sets = [s for s in range(32) if s != HELD_SET]
+    return {edge: queued(sets[edge % len(sets)], 100 + edge)
+            for edge in range(first, last + 1) if edge not in skip}
+
+
+def drive(arrivals, busy_until, edges=80, depth=10):
+    """Issue and success edges of each request, and its victim closes.
+
+    A set in busy_until has no FREE way at a lookup decided up to that edge,
+    and its registered FREE-way bit rises one edge later.
+    """
+    queue = model.InputQueue(depth)
+    issues = {}
+    successes = {}
+    victims = {}
+    for edge in range(edges):
+        free = {s for s in range(32) if edge > busy_until.get(s, -1) + 1}
+        outcome = None
+        looking = queue.lookup
+        if looking is not None and edge <= busy_until.get(looking.set, -1):
+            number = looking.request.tag
+            victims[number] = victims.get(number, 0) + (not looking.victim)
+            outcome = model.SendBack(victim=not looking.victim)
+        elif looking is not None:
+            successes[looking.request.tag] = edge
+        issued = queue.edge(arrivals.get(edge), outcome, free)
+        if issued is not None:
+            issues.setdefault(issued.request.tag, []).append(edge)
+    return issues, successes, victims
+
+
+def assert_stream_flows(arrivals, issues, successes):
+    for edge, request in arrivals.items():
+        if request.tag >= 100:
+            assert len(issues[request.tag]) == 1
+            assert successes[request.tag] - edge <= 3
+
+
+def test_blocked_set_holds_back_only_itself():
+    first = queued(HELD_SET, 0)
+    arrivals = {2: first, **stream(3, 30)}
+    issues, successes, victims = drive(arrivals, {HELD_SET: 40})
+
+    assert_stream_flows(arrivals, issues, successes)
+    assert issues[0] == [3, 42]
+    assert successes[0] == 43
+    assert victims[0] == 1
+
+
+def test_word_keeps_its_order_across_a_send_back():
+    first = queued(HELD_SET, 0, tag=0x11)
+    later = queued(HELD_SET, 1, tag=0x11)
+    arrivals = {2: first, **stream(3, 20, skip={8}), 8: later}
+    issues, successes, victims = drive(arrivals, {HELD_SET: 30})
+
+    assert_stream_flows(arrivals, issues, successes)
+    assert successes[0] < successes[1]
+    assert min(issues[1]) > successes[0]
+    assert victims == {0: 1}
+
+
+def test_arrival_in_the_cycle_of_a_send_back():
+    first = queued(HELD_SET, 0, tag=0x11)
+    later = queued(HELD_SET, 1, tag=0x11)
+    arrivals = {2: first, 3: queued(0, 100), 4: later, **stream(5, 20)}
+    issues, successes, victims = drive(arrivals, {HELD_SET: 30})
+
+    assert issues[0][0] == 3
+    assert_stream_flows(arrivals, issues, successes)
+    assert successes[0] < successes[1]
+    assert min(issues[1]) > successes[0]
+
+
+def test_arrival_in_the_cycle_of_a_success():
+    first = queued(HELD_SET, 0, tag=0x11)
+    later = queued(HELD_SET, 1, tag=0x22)
+    arrivals = {2: first, **stream(3, 30, skip={23}), 23: later}
+    issues, successes, victims = drive(arrivals, {HELD_SET: 20})
+
+    assert successes[0] == 23
+    assert_stream_flows(arrivals, issues, successes)
+    assert len(issues[1]) == 1
+    assert successes[1] - 23 <= 3
