@@ -199,3 +199,96 @@ specification.
        stream to slices 1 to 7. Each queued request must issue within 16
        cycles of the later of its own issue time without the stream and its
        predecessor's issue, since round-robin delays add up down the queue.
+
+Input queue change
+==================
+
+The change of the slice input queue, in which a waiting request holds back
+only its own set, was reviewed after RTL freeze in the same way, from the
+requirements, the change and the specification as built. Five faults were
+shown, and each fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11. Set 9 has no FREE way. A (set 9) closes a victim and is sent
+       back. By the new issue rule alone nothing in the queue sees a way of
+       set 9 free up, so A never issues again and set 9 stays blocked. By
+       the rule as built, A is issued again in the cycle after every
+       send-back and squashes another set's issue every other cycle, for up
+       to 68 cycles.
+     - high, hang or no gain
+     - One FREE-way bit per set from the entry flops, registered a cycle
+       ahead, wakes the request that holds the set. A request is never
+       issued again merely because it was sent back.
+     - ``+test=blocked_set``: one set full of OPEN entries and traffic to
+       other sets behind it. The other sets merge at one per cycle and the
+       waiting request completes. The pipeline model with two sets, and its
+       first draft without the wake-up bit.
+   * - 12. A (word H, fetch-add) is sent back in cycle n, and C (word H,
+       fetch-add) enters a slot at edge n with its flag taken before A's was
+       set. C issues first and opens the entry, and A then receives a value
+       that includes C's operand although it was accepted first. In the
+       mirror case E (set 9) enters blocked at the edge at which A succeeds,
+       nothing clears its flag, and the set's requests fill the slots for
+       good.
+     - high, wrong fetched value, hang
+     - An arriving request takes the same next-state rule as a waiting slot.
+     - ``+test=arrival_race``: a same-word arrival in the cycle of a
+       send-back and in the cycle of a success, with the fetched values
+       checked against the serial order. The pipeline model and its two
+       first drafts of the arrival's flag, and the reference model's cases
+       of the issue order.
+   * - 13. Sets 20 and 9 each hold four OPEN entries. B (set 20) closes its
+       victim and is sent back, which sets the slice's single victim flag,
+       so A (set 9) is sent back next with nothing closed. Its set frees a
+       way only after an expiry and a round trip, about 108 cycles at
+       TIMEOUT 32 and 387 at 255. A send-back for want of update FIFO room
+       behaves the same way.
+     - medium, throughput and a late update
+     - A victim flag per slot, set at a send-back that closed a victim and
+       cleared when the lookup succeeds. A request sent back with nothing
+       closed for want of room is woken when the update FIFO has room.
+     - ``+test=two_victims``: two full sets in one slice at TIMEOUT 255,
+       with each victim's update leaving within the round trip. The
+       pipeline model and its first draft with one victim flag.
+   * - 14. A credit leaves the top's counter at edge 0 or 1, and its slot is
+       written at edge 2, freed at edge 4 and counted again at edge 5, so at
+       a hot slice's peak two or three credits are out beyond the occupied
+       slots. With the queue sized by occupancy and a margin under three,
+       the counter reaches zero and the request goes to the top's queue,
+       whose backlog never drains at one request per cycle.
+     - medium, throughput target
+     - The depth is sized from the lowest value of the top's credit
+       counter, measured with a deep queue, plus a margin (*Crevasse-ACU
+       plan*, section Sizes and margins), within the slice's fixed outline.
+     - The measurement in the run record *Input queue depth*, and the
+       throughput figure of ``+test=workload`` at seeds 1 to 6.
+   * - 15. The pipeline model had one set and the message model one set of
+       two ways, so the oldest request whose set is not blocked was the old
+       rule there, and faults 11 to 13 need two sets. The ports
+       specification's row for one set with different addresses still said
+       that the later requests of the slice wait, so a bench written from it
+       would check the old rule.
+     - medium, rule unchecked
+     - A second set of one way in the pipeline model, with an arrival at
+       every edge, cut elsewhere to keep ``make model`` under five minutes,
+       and that row amended.
+     - ``make model`` (about 4 minutes in all) and ``make -C model
+       first_drafts``, whose four first drafts of the change each give
+       their counterexample (*Crevasse-ACU models*, section
+       Counterexamples).
+
+On reading, the review held the tag row, entry state and operand forwarding
+across a request of another set, the squash of a request of the same set
+issued at a send-back, the timeout close's priority slot, credit return with
+slots freed out of order, the clock gate and busy level with only blocked
+requests queued, the wake-up by error completions while the channel is down,
+a core reset in mid-wait, combining disabled while requests wait, every slot
+blocked (a stall, not a deadlock), the scan, and the slot selection's timing
+into the tag SRAM address (an estimate).
