@@ -197,6 +197,7 @@ module acu_slice #(
         .reject_victim(reject_victim),
         .update_room(update_room),
         .set_free(set_free),
+        .lookup_set(lookup_set),
         .issue_available(issue_available),
         .issue_set(issue_set),
         .lookup_request(lookup_request),

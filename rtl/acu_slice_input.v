@@ -16,6 +16,7 @@ module acu_slice_input #(
     input  wire         reject_victim,
     input  wire         update_room,
     input  wire [31:0]  set_free,
+    input  wire [4:0]   lookup_set,
     output wire         issue_available,
     output reg  [4:0]   issue_set,
     output reg  [144:0] lookup_request,
@@ -40,6 +41,10 @@ module acu_slice_input #(
     reg  [SLOTS-1:0]         arrived;
     reg                      arrived_blocked;
     wire [SLOTS-1:0]         blocked_now;
+    reg  [31:0]              set_blocked;
+    wire [31:0]              set_decode;
+    wire                     lookup_held;
+    wire                     lookup_match;
 
     // bit k * SLOTS + j: slot k arrived before slot j, and slots k and j hold one set
     wire [SLOTS*SLOTS-1:0]   older;
@@ -74,13 +79,15 @@ module acu_slice_input #(
     assign in_set = in_data[157:153];
 
     // request slots
-    // the low address byte is not kept, since an update rebuilds it from the tag
+    // The low address byte is not kept, since an update rebuilds it from the
+    // tag. The lowest free slot and its relations are written in every cycle,
+    // with or without a request, so that in_valid does not reach their enables.
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : slot
             reg [149:0] request;
 
             always @(posedge clk) begin
-                if (arrive[i]) begin
+                if (free_slot[i]) begin
                     request <= {in_data[157:72], in_data[63:0]};
                 end
             end
@@ -102,10 +109,10 @@ module acu_slice_input #(
                 reg same;
 
                 always @(posedge clk) begin
-                    if (arrive[i]) begin
+                    if (free_slot[i]) begin
                         earlier <= 1'b0;
                         same <= match[j];
-                    end else if (arrive[j]) begin
+                    end else if (free_slot[j]) begin
                         earlier <= 1'b1;
                         same <= match[i];
                     end
@@ -153,7 +160,6 @@ module acu_slice_input #(
     // blocked flags for the next cycle
     // A slot is blocked behind an older slot of its set that holds the set
     // and is not in the lookup, or that is in the lookup and sent back now.
-    // An arrival takes the same rule, with every valid slot older than it.
     always @* begin
         for (k = 0; k < SLOTS; k = k + 1) begin
             behind_holding[k] = 1'b0;
@@ -167,7 +173,29 @@ module acu_slice_input #(
         end
     end
 
-    assign arrival_blocked = (|(match & holding)) | ((|(match & in_lookup)) & reject);
+    // blocked sets, for arrivals
+    // A set is blocked from a send-back until the lookup of that request
+    // succeeds, and that request is the only one of a blocked set to issue, so
+    // an arrival takes the same rule as a waiting slot from one flop per set.
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : set_select
+            assign set_decode[i] = lookup_set == i;
+        end
+    endgenerate
+
+    assign lookup_held = |(in_lookup & held);
+    assign lookup_match = (|in_lookup) & (lookup_set == in_set);
+    assign arrival_blocked = lookup_match ? reject : set_blocked[in_set];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            set_blocked <= 32'd0;
+        end else if (reject) begin
+            set_blocked <= set_blocked | set_decode;
+        end else if (accept & lookup_held) begin
+            set_blocked <= set_blocked & ~set_decode;
+        end
+    end
 
     // arrivals take the lowest free slot
     always @* begin
@@ -204,9 +232,9 @@ module acu_slice_input #(
             in_lookup <= {SLOTS{1'b0}};
         end else begin
             valid <= (valid & ~leave) | arrive;
-            held <= (held | send_back) & ~leave & ~arrive;
+            held <= (held | send_back) & ~leave & ~free_slot;
             blocked <= behind_holding | (behind_lookup & {SLOTS{reject}});
-            arrived <= arrive;
+            arrived <= free_slot;
             arrived_blocked <= arrival_blocked;
             woken <= held & ~in_lookup & ((room_wait & {SLOTS{update_room}}) | (~room_wait & slot_free));
             in_lookup <= pick & {SLOTS{issue_taken}};
@@ -219,7 +247,7 @@ module acu_slice_input #(
             victim <= {SLOTS{1'b0}};
         end else begin
             room_wait <= (room_wait & ~send_back) | (send_back & {SLOTS{reject_room}});
-            victim <= (victim | (send_back & {SLOTS{reject_victim}})) & ~arrive;
+            victim <= (victim | (send_back & {SLOTS{reject_victim}})) & ~free_slot;
         end
     end
 
