@@ -614,45 +614,94 @@ slice's timing views.
 Slice tree
 ----------
 
-The slice's tree is built behind its clock gate by the stock tree builder,
-with SLVT BUFx4 to BUFx16f buffers and clock wires estimated on M5. The clock gate is moved to the mean
-position of its 3,687 sinks before the tree is built, because the placer
-leaves it beside its enable logic at the north end of the slice. The ungated
-sinks (the input queue, link credits and busy logic) and the MEM_CLK sinks
-have trees of their own. Each SRAM's two clock pins get a buffer of their
-own, and clusters are held to 30 flops within 40 um.
+The slice's CORE_CLK tree is built by ``flow/slice_clock_tree.tcl`` from its
+sinks, and the stock tree builder builds only the MEM_CLK tree. A BUFx24
+root beside the clock pin drives the clock gate and the free branch. The
+clock gate is moved to the centre of its sinks and sized to an SLVT ICGx4,
+with a BUFx24 beside it. The gated registers are split by median cuts of the
+longer extent. A branch buffer stands at the centre of each quarter and of
+each sixteenth of them, and a leaf buffer drives each group of at most 32
+sinks within 30 um. The free registers (the input queue, the link credits and
+the busy logic) lie in a band along the south edge with a few outliers, so
+their leaves are formed first and a branch buffer then takes at most 12
+nearby leaves within 50 um. Each SRAM has a leaf beside its clock pins, fed
+by an SRAM branch buffer at the gate. Every tree buffer is SLVT.
 
-.. list-table:: Slice insertion after the clock tree (run 15), placement parasitics, 5% derates
+.. list-table:: Slice CORE_CLK levels from the pin
    :header-rows: 1
-   :widths: 30 14 14 14 14
+   :widths: 22 26 26 26
 
-   * - Clock, corner
-     - Sinks
+   * - Level
+     - Gated registers
+     - Free registers
+     - SRAMs
+   * - 1
+     - root (BUFx24)
+     - root (BUFx24)
+     - root (BUFx24)
+   * - 2
+     - clock gate (ICGx4)
+     - delay buffers (BUFx2)
+     - clock gate (ICGx4)
+   * - 3
+     - gate buffer (BUFx24)
+     - branch (BUFx16f)
+     - delay buffers, SRAM branch (BUFx16f)
+   * - 4
+     - quarter branch (BUFx16f)
+     - leaf (BUFx16f)
+     - SRAM leaf (BUFx16f)
+   * - 5
+     - sixteenth branch (BUFx16f)
+     -
+     -
+   * - 6
+     - leaf (BUFx16f)
+     -
+     -
+
+The free and SRAM branches are held to the gated registers' mean arrival by
+BUFx2 delay buffers at their roots. The count is set on placement parasitics
+when the tree is built and set again from the global routes
+(``flow/slice_clock_balance.tcl``). A single branch level of eight buffers,
+each over 18 leaves and about 230 um of wire, was tried first. The global
+routes made that stage 114 ps long against 51 ps on placement parasitics, so
+the gated registers came out 43 ps after the free ones (run record *Slice
+CORE_CLK tree from its sinks*).
+
+The clock pin stays at the west end of the south edge. At the middle of the
+edge it would shorten the slice's root wire by about 55 um and lengthen the
+top's spine trunk by as much.
+
+.. list-table:: Slice insertion from its pin at SS, late with the 5% derate
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tree
      - Least
      - Mean
      - Most
-   * - CORE_CLK, SS
-     - 4,630
+   * - stock tree builder, placement parasitics (run 22)
      - 292 ps
      - 331 ps
      - 358 ps
-   * - CORE_CLK, FF
-     - 4,630
-     - 165 ps
-     - 176 ps
-     - 210 ps
-   * - MEM_CLK, SS
-     - 840
-     - 96 ps
-     - 100 ps
-     - 103 ps
+   * - own tree, placement parasitics (run 27)
+     - 214 ps
+     - 224 ps
+     - 242 ps
+   * - stock tree builder, slice view (run 22)
+     - 211 ps
+     -
+     - 304 ps
+   * - own tree, slice view (run 27)
+     - 186 ps
+     -
+     - 223 ps
 
-These figures count from the slice's ``core_clk`` pin with the port's
-driving cell of the constraints (about 60 ps at SS), which the slice's timing
-views leave out. On the routed slice, sign-off reads 279 ps of mean latency
-and 37 ps of skew, and the slice's view states 341 ps of insertion at SS.
-The first tree (LVT buffers, clusters of 24 within 40 um) measured 338 to
-431 ps at SS.
+The tree figures count from the slice's ``core_clk`` pin with the port's
+driving cell of the constraints, which the slice's timing views leave out.
+The views' figures are the least and most clock tree paths of the routed
+slice, written by ``write_timing_model``.
 
 Top tree
 --------

@@ -23,6 +23,9 @@ set top_routing_layer M6
 set routing_adjustments {M2-M3 0.5 M4-M6 0.25}
 set supply_pin_layer M6
 
+# power grid
+set core_strap_pitch 2.7
+
 # hardened blocks
 set blocks {}
 

@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M1 and M2 follow the rows, M5 and M6 straps carry the supply, and the M6
-# straps are the block's supply pins for the top's M7 straps.
+# straps are the block's supply pins for the top's M7 straps. Most of the
+# drop is in the 18 nm rails between M5 straps, so the M5 pitch was halved to
+# 2.7 um when the input queue's flops took the drop to 0.97% (run 27).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

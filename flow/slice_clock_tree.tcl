@@ -178,8 +178,10 @@ set free_root [spine_buffer $block ${clock_tree_prefix}_free [[ord::get_db] find
 set free_leaves [build_from_leaves $block ${clock_tree_prefix}_free $free_items $free_root]
 
 set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+# a few microns from the gate, which with its buffer was the slice's worst
+# point of static drop (run 27)
 set sram_branch [spine_buffer $block ${clock_tree_prefix}_sram [[ord::get_db] findMaster $clock_branch_buffer] \
-  [expr {$gate_x + 2.0}] [expr {$gate_y + 1.0}] $gated_net]
+  [expr {$gate_x - 6.0}] $gate_y $gated_net]
 set sram_index 0
 foreach item $sram_items {
   set sram [[lindex $item 0] getInst]
