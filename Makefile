@@ -219,7 +219,8 @@ flat_inputs := $(top_dir)/6_final.odb $(slice_dir)/6_final.odb scripts/flat_timi
 flat_checks := $(foreach mode,func shift,$(foreach corner,SS FF,$(own)/flat_timing_$(mode)_$(corner).txt))
 own_checks := $(flat_checks) $(own)/clock_tree_SS.txt $(own)/clock_tree_FF.txt \
   $(own)/scan_shift_acu_slice.txt $(own)/scan_shift_acu.txt $(own)/xcheck.txt $(own)/latency.txt \
-  $(own)/hold_buffers_acu_slice.txt $(own)/hold_buffers_acu.txt $(own)/vt_share_acu_slice.txt $(own)/vt_share_acu.txt
+  $(own)/hold_buffers_acu_slice.txt $(own)/hold_buffers_acu.txt $(own)/vt_share_acu_slice.txt $(own)/vt_share_acu.txt \
+  $(foreach corner,SS FF,$(own)/schedule_paths_acu_slice_$(corner).txt $(own)/schedule_paths_acu_$(corner).txt)
 
 .PHONY: slice-signoff top-signoff own-scripts
 signoff: slice-signoff top-signoff own-scripts handoff
@@ -253,6 +254,14 @@ $(own)/xcheck.txt: $(acu_rtl) scripts/xcheck
 $(own)/latency.txt: $(acu_rtl) scripts/latency
 	mkdir -p $(@D)
 	scripts/latency --build $(own)/latency > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
+$(own)/schedule_paths_acu_slice_%.txt: $(slice_dir)/6_final.odb scripts/schedule_paths.tcl constraints/acu_slice_func.sdc constraints/acu_slice.sdc
+	mkdir -p $(@D)
+	CORNER=$* NETLIST=$(slice_dir)/6_final.v SPEF=$(slice_dir)/6_final.spef sta -no_splash -exit scripts/schedule_paths.tcl > $@.log 2>&1; \
+	  status=$$?; cp $@.log $@; tail -1 $@; exit $$status
+$(own)/schedule_paths_acu_%.txt: $(top_dir)/6_final.odb $(acu_slice_views) scripts/schedule_paths.tcl constraints/acu_func.sdc constraints/acu.sdc
+	mkdir -p $(@D)
+	CORNER=$* TOP=acu NETLIST=$(top_dir)/6_final.v SPEF=$(top_dir)/6_final.spef BLOCK_LIBERTY=$(slice_dir)/acu_slice_$*.lib \
+	  sta -no_splash -exit scripts/schedule_paths.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
 $(own)/hold_buffers_%.txt: $(BUILD)/%/6_final.odb scripts/hold_buffers.tcl
 	mkdir -p $(@D)
 	ODB=$< $(OPENROAD) scripts/hold_buffers.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
