@@ -120,6 +120,41 @@ Liberty for each corner. A stage is redone when the content of its inputs
 changes. `make model` runs the Murphi models, outside CI. `build/` is a
 scratch folder.
 
+## Hand-off views
+
+`make handoff` writes the views of both levels from their final databases
+into `build/handoff/acu_slice/` and `build/handoff/acu/`, and reads each back
+once in the tool that takes it in. `make signoff` ends with it. The views are
+generated and never committed. Each read-back leaves its verdict in
+`build/handoff/work/LEVEL_readback.txt`, and `make handoff` fails on any
+error.
+
+| view | file | command |
+|---|---|---|
+| layout with fill and decaps | `LEVEL.gds` | copy of `6_final.gds` from `flow/gds.sh` |
+| abstract with pins and obstructions | `LEVEL.lef` | `write_abstract_lef` in `flow/abstract.tcl` (slice) and `flow/handoff_abstract.tcl` (top) |
+| timing model, one corner per session | `LEVEL_SS.lib`, `LEVEL_FF.lib`, and `acu_slice_TT.lib` | `write_timing_model` in the same scripts |
+| netlist | `LEVEL.v` | `write_verilog` in `flow/handoff_netlist.tcl` |
+| netlist with fill, decap and tap cells and supply pins | `LEVEL_physical.v` | the same |
+| parasitics | `LEVEL.spef` | `flow/extract.tcl` |
+| constraints by mode and corner | `LEVEL_MODE_CORNER.sdc` | `write_sdc` in `flow/handoff_sdc.tcl` |
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The
+committed constraints measure their port budgets from the mean clock arrival
+of the built tree. The hand-off SDC writes each such delay as the number it
+comes to at its corner, and a comment names the register and its arrival, so
+the SDC needs no other file.
+
+The read-back opens the GDS in KLayout and checks for one top cell, the
+abstract's outline and every placed cell. OpenROAD reads the LEF and each
+Liberty file, which must carry the pins of the netlist, and links the
+physical netlist on the cells' LEF. OpenSTA reads each SDC on the netlist and
+SPEF. Its worst setup and hold slack, overall, by path group and at every
+port, must lie within 2 ps of the committed constraints applied with one
+corner loaded. OpenSTA leaves the slice's clock-gated registers untimed
+while `scan_en` is held at 1, so the slice's shift SDC read alone gives more
+setup slack at SS than sign-off does (747.8 ps against 701.4 ps on run 22).
+
 ## Layout
 
 | folder | content |
