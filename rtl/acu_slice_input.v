@@ -58,6 +58,7 @@ module acu_slice_input #(
     reg  [SLOTS-1:0]         pick;
     reg  [SLOTS-1:0]         free_slot;
     wire [SLOTS-1:0]         arrive;
+    reg  [4:0]               arrived_set;
     wire [SLOTS-1:0]         match;
     wire [SLOTS-1:0]         send_back;
     wire [SLOTS-1:0]         leave;
@@ -94,11 +95,13 @@ module acu_slice_input #(
 
             assign slot_data[i] = request;
             assign slot_set[i] = request[149:145];
-            assign match[i] = request[149:145] == in_set;
+            assign match[i] = request[149:145] == arrived_set;
         end
     endgenerate
 
-    // arrival order and set of every pair of slots, written when either arrives
+    // Arrival order of every pair of slots is written when either arrives.
+    // Their set relation is taken from the slots' own sets in the cycle after,
+    // and written then, which keeps in_data to the set compare and relations.
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : row
             assign older[i * SLOTS + i] = 1'b0;
@@ -111,17 +114,23 @@ module acu_slice_input #(
                 always @(posedge clk) begin
                     if (free_slot[i]) begin
                         earlier <= 1'b0;
-                        same <= match[j];
                     end else if (free_slot[j]) begin
                         earlier <= 1'b1;
+                    end
+                end
+
+                always @(posedge clk) begin
+                    if (arrived[i]) begin
+                        same <= match[j];
+                    end else if (arrived[j]) begin
                         same <= match[i];
                     end
                 end
 
                 assign older[i * SLOTS + j] = earlier;
                 assign older[j * SLOTS + i] = ~earlier;
-                assign same_set[i * SLOTS + j] = same;
-                assign same_set[j * SLOTS + i] = same;
+                assign same_set[i * SLOTS + j] = arrived[i] ? match[j] : (arrived[j] ? match[i] : same);
+                assign same_set[j * SLOTS + i] = same_set[i * SLOTS + j];
             end
         end
     endgenerate
@@ -147,9 +156,11 @@ module acu_slice_input #(
 
     always @* begin
         issue_set = 5'd0;
+        arrived_set = 5'd0;
         lookup_request = 145'd0;
         for (k = 0; k < SLOTS; k = k + 1) begin
             issue_set = issue_set | ({5{pick[k]}} & slot_set[k]);
+            arrived_set = arrived_set | ({5{arrived[k]}} & slot_set[k]);
             lookup_request = lookup_request | ({145{in_lookup[k]}} & slot_data[k][144:0]);
         end
     end
