@@ -113,7 +113,7 @@ reason = "access and read data held stable from before the level that announces 
 [[extra_bench]]
 top = "acu_extra_tb"
 files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv", "tb/acu_extra_tb.sv"]
-plusargs = ["+test=ages", "+test=ways", "+test=busy"]
+plusargs = ["+test=ages", "+test=ways", "+test=busy", "+test=timeout_slots"]
 
 # the fourth random seed, since the design's own list holds twelve runs and the counter run took its place
 [[extra_bench]]

@@ -279,4 +279,4 @@ files = ["rtl/acu.v", "rtl/acu_counters.v", "rtl/acu_csr_port.v", "rtl/acu_csr_r
          "rtl/acu_ingress.v", "rtl/acu_request_queues.v", "rtl/acu_response_collector.v", "rtl/acu_response_fifo.v",
          "rtl/acu_response_skid.v", "rtl/acu_round_robin.v", "tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv",
          "tb/acu_extra_tb.sv"]
-plusargs = ["+test=ages", "+test=ways", "+test=busy"]
+plusargs = ["+test=ages", "+test=ways", "+test=busy", "+test=timeout_slots"]

@@ -911,6 +911,115 @@ module acu_extra_tb;
     require("response values checked", total_values, 200);
   endtask
 
+  // sets taken in this run, so that no set with leftover open entries is used twice
+  bit set_taken[8][32];
+
+  function automatic int fresh_set(int slice);
+    int set;
+    int free_sets[$];
+    for (int s = 0; s < 32; s++)
+      if (!set_taken[slice][s])
+        free_sets.push_back(s);
+    if (free_sets.size() == 0) begin
+      fail("bench", $sformatf("no untouched set left in slice %0d", slice));
+      return 0;
+    end
+    set = free_sets[$urandom_range(free_sets.size() - 1, 0)];
+    set_taken[slice][set] = 1;
+    return set;
+  endfunction
+
+  // Acceptance of the last request of a full group of four to its update, on
+  // an idle slice, the smallest of three tries for each slice.
+  realtime group_base[8];
+
+  task automatic calibrate_groups();
+    int ids[4];
+    longint unsigned word;
+    realtime latency;
+    for (int k = 0; k < 8; k++)
+      group_base[k] = 1.0e9;
+    for (int round = 0; round < 3; round++)
+      for (int k = 0; k < 8; k++) begin
+        word = random_address(k, $urandom_range(31, 0));
+        for (int n = 0; n < 4; n++)
+          ids[n] = queue_request(word, OP_ADD);
+        wait_grouped(ids[3], 500.0, "group_calibration");
+        latency = update_time(ids[3]) - requests[ids[3]].accept_time;
+        if (requests[ids[3]].state == RQ_GROUPED && latency < group_base[k])
+          group_base[k] = latency;
+        wait_core(20);
+      end
+    for (int k = 0; k < 8; k++)
+      $display("  slice %0d: last request of a full group to its update %0.3f ns", k, group_base[k]);
+    wait_drained(2000.0, "group calibration");
+  endtask
+
+  // timeout closes against a stream of requests
+
+  // Full groups of four requests to fresh sets of one slice, back to back,
+  // with the given number of lone entries opened just ahead at TIMEOUT 8, so
+  // that they expire while the stream runs. Returns how much later than on
+  // an idle slice the last group sent its update.
+  task automatic stream_phase(int slice, int lone, int groups, output realtime extra, output bit during);
+    int lone_ids[$];
+    int last[$];
+    longint unsigned word;
+    realtime first_update;
+    realtime last_update;
+    for (int i = 0; i < lone; i++)
+      lone_ids.push_back(queue_request(random_address(slice, fresh_set(slice)), OP_ADD));
+    for (int g = 0; g < groups; g++) begin
+      word = random_address(slice, fresh_set(slice));
+      for (int n = 0; n < 4; n++)
+        void'(queue_request(word, OP_OR));
+      last.push_back(request_next - 1);
+    end
+    wait_offered();
+    foreach (last[g])
+      wait_grouped(last[g], 1000.0, "stream_update");
+    foreach (lone_ids[i])
+      wait_grouped(lone_ids[i], 1000.0, "stream_timeout_update");
+    extra = update_time(last[groups - 1]) - requests[last[groups - 1]].accept_time - group_base[slice];
+    first_update = update_time(last[0]);
+    last_update = update_time(last[groups - 1]);
+    during = 1;
+    foreach (lone_ids[i])
+      if (update_time(lone_ids[i]) <= first_update || update_time(lone_ids[i]) >= last_update)
+        during = 0;
+    wait_drained(2000.0, "stream");
+  endtask
+
+  // Each entry closed by its age takes one lookup slot of its slice, so a
+  // stream of one request per cycle falls behind by one cycle for each.
+  task automatic run_timeout_slots();
+    realtime alone;
+    realtime contended;
+    bit during;
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = 16;
+    set_timeout(8);
+    calibrate_groups();
+    for (int r = 0; r < 4; r++) begin
+      int slice;
+      slice = (2 * r + 1) % 8;
+      stream_phase(slice, 0, 10, alone, during);
+      stream_phase(slice, 6, 10, contended, during);
+      $display("  slice %0d: last group %0.3f ns behind an idle slice alone, %0.3f ns with six entries expiring", slice, alone, contended);
+      expect_true(during, "timeout_in_stream",
+                  $sformatf("slice %0d: an entry at TIMEOUT 8 sent its update outside the stream", slice));
+      expect_true(contended <= alone + 7 * core_period + 1.0, "timeout_one_slot",
+                  $sformatf("slice %0d: six timeout closes set a stream back by %0.3f ns, %0.3f ns for one slot each",
+                            slice, contended - alone, 6 * core_period));
+    end
+    set_timeout(32);
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = 64;
+    wait_idle(3000.0, "timeout slots");
+    check_all_counters();
+    require("streams with entries expiring in them", checks["timeout_one_slot"], 4);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "ages";
@@ -926,6 +1035,7 @@ module acu_extra_tb;
       "ages": run_ages();
       "ways": run_ways();
       "busy": run_busy();
+      "timeout_slots": run_timeout_slots();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
     finish_run();

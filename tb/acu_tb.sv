@@ -1204,6 +1204,399 @@ module acu_tb;
     require("error responses from the memory reset", total_errors - errors, 1);
   endtask
 
+  // sets taken in this run, so that no set with leftover open entries is used twice
+  bit set_taken[8][32];
+
+  function automatic int fresh_set(int slice);
+    int set;
+    int free_sets[$];
+    for (int s = 0; s < 32; s++)
+      if (!set_taken[slice][s])
+        free_sets.push_back(s);
+    if (free_sets.size() == 0) begin
+      fail("bench", $sformatf("no untouched set left in slice %0d", slice));
+      return 0;
+    end
+    set = free_sets[$urandom_range(free_sets.size() - 1, 0)];
+    set_taken[slice][set] = 1;
+    return set;
+  endfunction
+
+  function automatic void clear_sets();
+    foreach (set_taken[k, s])
+      set_taken[k][s] = 0;
+  endfunction
+
+  function automatic void take_set(int slice, int set);
+    if (set_taken[slice][set])
+      fail("bench", $sformatf("set %0d of slice %0d used twice", set, slice));
+    set_taken[slice][set] = 1;
+  endfunction
+
+  // four words of one set, each opening its own way, in way order
+  task automatic open_set(longint unsigned base, output int opens[4]);
+    for (int w = 0; w < 4; w++) begin
+      opens[w] = queue_request(base ^ (64'h0101 * w), OP_ADD);
+      queue_gap(2);
+    end
+  endtask
+
+  task automatic wait_memory_answer(int id, realtime limit, string check);
+    realtime start;
+    start = $realtime;
+    wait_grouped(id, limit, check);
+    if (requests[id].state != RQ_GROUPED)
+      return;
+    while (updates[requests[id].update].state == UP_SENT) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail(check, $sformatf("update of word %h unanswered by the fabric after %0.0f ns", requests[id].address, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic realtime answer_time(int id);
+    if (requests[id].state != RQ_GROUPED || updates[requests[id].update].state == UP_SENT)
+      return 1.0e9;
+    return updates[requests[id].update].done_time;
+  endfunction
+
+  // one set waiting for a way
+
+  // Acceptance of the last request of a full group of four to its update, on
+  // an idle slice, the smallest of three tries for each slice.
+  realtime group_base[8];
+
+  task automatic calibrate_groups();
+    int ids[4];
+    longint unsigned word;
+    realtime latency;
+    for (int k = 0; k < 8; k++)
+      group_base[k] = 1.0e9;
+    for (int round = 0; round < 3; round++)
+      for (int k = 0; k < 8; k++) begin
+        word = random_address(k, $urandom_range(31, 0));
+        for (int n = 0; n < 4; n++)
+          ids[n] = queue_request(word, OP_ADD);
+        wait_grouped(ids[3], 500.0, "group_calibration");
+        latency = update_time(ids[3]) - requests[ids[3]].accept_time;
+        if (requests[ids[3]].state == RQ_GROUPED && latency < group_base[k])
+          group_base[k] = latency;
+        wait_core(20);
+      end
+    for (int k = 0; k < 8; k++)
+      $display("  slice %0d: last request of a full group to its update %0.3f ns", k, group_base[k]);
+    wait_drained(2000.0, "group calibration");
+  endtask
+
+  // A fifth word of a set with four open entries closes the oldest and
+  // waits. Six full groups of four requests to other sets of the slice
+  // follow it back to back, with three more requests to the fifth word among
+  // them. Every group must reach its update as fast as on an idle slice, and
+  // well before the waiting word has its way, and the requests to the
+  // waiting word must not close a second way of its set.
+  task automatic blocked_phase(int slice);
+    int set;
+    longint unsigned base;
+    longint unsigned waiting_word;
+    longint unsigned word;
+    int opens[4];
+    int waiter;
+    int followers[3];
+    int groups[6][4];
+    int group_sets[6];
+    realtime freed;
+    realtime latency;
+    realtime worst;
+    set = fresh_set(slice);
+    base = random_address(slice, set);
+    waiting_word = base ^ 64'h0404;
+    for (int g = 0; g < 6; g++)
+      group_sets[g] = fresh_set(slice);
+    open_set(base, opens);
+    wait_offered();
+    wait_core(10);
+
+    waiter = queue_request(waiting_word, OP_ADD);
+    for (int g = 0; g < 6; g++) begin
+      word = random_address(slice, group_sets[g]);
+      for (int n = 0; n < 4; n++)
+        groups[g][n] = queue_request(word, g % 4);
+      if (g == 1)
+        followers[0] = queue_request(waiting_word, OP_ADD);
+    end
+    followers[1] = queue_request(waiting_word, OP_ADD);
+    followers[2] = queue_request(waiting_word, OP_ADD);
+    wait_offered();
+
+    wait_memory_answer(opens[0], 1000.0, "blocked_victim");
+    freed = answer_time(opens[0]);
+    worst = 0;
+    for (int g = 0; g < 6; g++) begin
+      wait_grouped(groups[g][3], 1000.0, "blocked_group_update");
+      if (requests[groups[g][3]].state != RQ_GROUPED)
+        continue;
+      latency = update_time(groups[g][3]) - requests[groups[g][3]].accept_time;
+      if (latency > worst)
+        worst = latency;
+      expect_true(latency <= group_base[slice] + 2 * core_period + 1.0, "blocked_group_rate",
+                  $sformatf("slice %0d set %0d: group %0d of another set sent its update %0.3f ns after its last request, %0.3f ns on an idle slice",
+                            slice, set, g, latency, group_base[slice]));
+      expect_true(update_time(groups[g][3]) < freed, "blocked_group_ahead",
+                  $sformatf("slice %0d set %0d: group %0d of set %0d sent its update %0.3f ns after the waiting word's way was answered",
+                            slice, set, g, group_sets[g], update_time(groups[g][3]) - freed));
+    end
+
+    wait_grouped(waiter, 2000.0, "blocked_waiter_update");
+    if (requests[waiter].state == RQ_GROUPED) begin
+      $display("  slice %0d set %0d: groups of other sets at most %0.3f ns from last request to update (idle %0.3f), waiting word sent its update %0.3f ns after its way was answered",
+               slice, set, worst, group_base[slice], update_time(waiter) - freed);
+      expect_true(update_time(waiter) > freed && update_time(waiter) <= freed + 30 * core_period, "blocked_waiter_wake",
+                  $sformatf("slice %0d set %0d: the waiting word sent its update %0.3f ns after its set's way was answered",
+                            slice, set, update_time(waiter) - freed));
+      for (int w = 1; w < 4; w++)
+        expect_true(requests[opens[w]].state != RQ_GROUPED || update_time(opens[w]) > update_time(waiter), "blocked_one_victim",
+                    $sformatf("slice %0d set %0d: way of word %h closed before the waiting word had its way",
+                              slice, set, requests[opens[w]].address));
+    end
+  endtask
+
+  task automatic review_blocked_set();
+    clear_sets();
+    set_timeout(255);
+    calibrate_groups();
+    for (int k = 0; k < 8; k++)
+      blocked_phase((k + 3) % 8);
+    set_timeout(32);
+    wait_drained(4000.0, "blocked set");
+    require("groups measured behind a waiting word", checks["blocked_group_rate"], 48);
+    require("groups ahead of the waiting word's way", checks["blocked_group_ahead"], 48);
+    require("waiting words woken by their way", checks["blocked_waiter_wake"], 8);
+  endtask
+
+  task automatic run_blocked_set();
+    review_blocked_set();
+    wait_idle(3000.0, "blocked set");
+    check_all_counters();
+    require("response values checked", total_values, 300);
+  endtask
+
+  // arrivals around a send-back and a success
+
+  // A word with an open AND entry gets a fetch-add, which closes that entry
+  // and is sent back, and a second fetch-add to the word follows it after
+  // the gap. Both must join one entry in acceptance order.
+  task automatic race_conflict(int slice, int gap, output int second);
+    longint unsigned word;
+    word = random_address(slice, fresh_set(slice));
+    void'(queue_request(word, OP_AND));
+    queue_gap(6);
+    void'(queue_request(word, OP_ADD));
+    queue_gap(gap);
+    second = queue_request(word, OP_ADD);
+  endtask
+
+  // The same with a fifth word of a full set, which closes a victim and
+  // waits for it.
+  task automatic race_victim(int slice, int gap);
+    longint unsigned base;
+    int opens[4];
+    base = random_address(slice, fresh_set(slice));
+    open_set(base, opens);
+    queue_gap(6);
+    void'(queue_request(base ^ 64'h0404, OP_ADD));
+    queue_gap(gap);
+    void'(queue_request(base ^ 64'h0404, OP_ADD));
+  endtask
+
+  // A fifth word of a full set waits for its victim, and a second request to
+  // it arrives the given number of cycles after the fabric answered the
+  // victim, around the cycle in which the waiting word takes the freed way.
+  task automatic race_success(int slice, int delay);
+    longint unsigned base;
+    int opens[4];
+    base = random_address(slice, fresh_set(slice));
+    open_set(base, opens);
+    queue_gap(6);
+    void'(queue_request(base ^ 64'h0404, OP_ADD));
+    wait_offered();
+    wait_memory_answer(opens[0], 1000.0, "race_victim_answer");
+    wait_core(delay);
+    void'(queue_request(base ^ 64'h0404, OP_ADD));
+    wait_offered();
+  endtask
+
+  task automatic review_arrival_race();
+    int second;
+    int unsigned values;
+    clear_sets();
+    values = total_values;
+    set_timeout(255);
+    for (int gap = 0; gap < 8; gap++)
+      for (int r = 0; r < 2; r++) begin
+        race_conflict((gap + 3 * r) % 8, gap, second);
+        wait_offered();
+        wait_answered(second, 1000.0, "race_conflict_answer");
+      end
+    for (int gap = 0; gap < 8; gap++) begin
+      race_victim(gap, gap);
+      wait_offered();
+      wait_core(12);
+    end
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = 16;
+    for (int delay = 0; delay < 24; delay++)
+      race_success(delay % 8, delay);
+    set_timeout(32);
+    wait_drained(4000.0, "arrival race");
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = 64;
+    require("race requests answered with a value", total_values - values, 16 * 3 + 8 * 6 + 24 * 6);
+  endtask
+
+  task automatic run_arrival_race();
+    review_arrival_race();
+    wait_idle(3000.0, "arrival race");
+    check_all_counters();
+  endtask
+
+  // two sets of one slice waiting for victims
+
+  // Sets of one slice each hold four open entries at TIMEOUT 255, and a
+  // fifth word of each arrives. Each must close its own victim at once, so
+  // its update leaves within one fabric round trip of the request, before
+  // any way of the other set could have been answered.
+  task automatic victims_phase(int slice, int first_set, int second_set, int gap);
+    longint unsigned bases[2];
+    int opens[2][4];
+    int fifth[2];
+    int sets[2];
+    realtime bound;
+    realtime latency;
+    sets = '{first_set, second_set};
+    for (int i = 0; i < 2; i++) begin
+      take_set(slice, sets[i]);
+      bases[i] = random_address(slice, sets[i]);
+    end
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 2; i++) begin
+        opens[i][w] = queue_request(bases[i] ^ (64'h0101 * w), OP_ADD);
+        queue_gap(1);
+      end
+    wait_offered();
+    wait_core(10);
+    fifth[0] = queue_request(bases[0] ^ 64'h0404, OP_ADD);
+    queue_gap(gap);
+    fifth[1] = queue_request(bases[1] ^ 64'h0404, OP_ADD);
+    wait_offered();
+    bound = round_trip[slice] * 1.0;
+    for (int i = 0; i < 2; i++) begin
+      wait_grouped(opens[i][0], 1000.0, "victims_update");
+      if (requests[opens[i][0]].state != RQ_GROUPED)
+        continue;
+      latency = update_time(opens[i][0]) - requests[fifth[i]].accept_time;
+      $display("  slice %0d set %0d: victim update %0.3f ns after the fifth word", slice, sets[i], latency);
+      expect_true(latency <= bound, "victims_in_round_trip",
+                  $sformatf("slice %0d set %0d: victim update %0.3f ns after the fifth word, one round trip is %0.3f ns",
+                            slice, sets[i], latency, bound));
+    end
+    for (int i = 0; i < 2; i++)
+      wait_grouped(fifth[i], 2000.0, "victims_fifth_update");
+  endtask
+
+  // The same with the slice's update FIFO full, the fabric holding its
+  // answers to the eight updates it has taken. Neither fifth word can close
+  // its victim then. Once the fabric answers, room returns within a few
+  // cycles, and both victims must leave within 64 ns, one round trip at the
+  // usual setting, where waiting for an expiry would take 255 cycles.
+  task automatic victims_room(int slice);
+    longint unsigned bases[2];
+    longint unsigned word;
+    int opens[2][4];
+    int fifth[2];
+    int sets[2];
+    int unsigned first;
+    realtime start;
+    realtime resumed;
+    realtime latency;
+    for (int i = 0; i < 2; i++) begin
+      sets[i] = fresh_set(slice);
+      bases[i] = random_address(slice, sets[i]);
+    end
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 2; i++) begin
+        opens[i][w] = queue_request(bases[i] ^ (64'h0101 * w), OP_ADD);
+        queue_gap(1);
+      end
+    wait_offered();
+    wait_core(10);
+
+    // a short round trip, so that the victims do not wait for credits behind
+    // the updates that the full FIFO sends once the fabric answers
+    round_trip[slice] = 8;
+    fabric_hold[slice] = 1;
+    first = fabric_updates[slice];
+    for (int g = 0; g < 16; g++) begin
+      word = random_address(slice, fresh_set(slice));
+      for (int n = 0; n < 4; n++)
+        void'(queue_request(word, OP_OR));
+    end
+    wait_offered();
+    start = $realtime;
+    while (fabric_updates[slice] - first < 8 && $realtime - start < 1000.0)
+      @(posedge core_clk);
+    wait_core(30);
+    fifth[0] = queue_request(bases[0] ^ 64'h0404, OP_ADD);
+    fifth[1] = queue_request(bases[1] ^ 64'h0404, OP_ADD);
+    wait_offered();
+    wait_core(40);
+    expect_true(fabric_updates[slice] - first == 8 && requests[opens[0][0]].state != RQ_GROUPED &&
+                requests[opens[1][0]].state != RQ_GROUPED, "victims_room_held",
+                $sformatf("slice %0d: %0d updates taken on eight credits with no answer", slice, fabric_updates[slice] - first));
+
+    resumed = $realtime;
+    fabric_hold[slice] = 0;
+    for (int i = 0; i < 2; i++) begin
+      wait_grouped(opens[i][0], 1000.0, "victims_update");
+      if (requests[opens[i][0]].state != RQ_GROUPED)
+        continue;
+      latency = update_time(opens[i][0]) - resumed;
+      $display("  slice %0d set %0d: victim update %0.3f ns after the fabric answered again", slice, sets[i], latency);
+      expect_true(latency <= 64.0, "victims_after_room",
+                  $sformatf("slice %0d set %0d: victim update %0.3f ns after the fabric answered again, 64.000 ns at most",
+                            slice, sets[i], latency));
+    end
+    for (int i = 0; i < 2; i++)
+      wait_grouped(fifth[i], 2000.0, "victims_fifth_update");
+    round_trip[slice] = 64;
+  endtask
+
+  task automatic review_two_victims();
+    int sets[2];
+    clear_sets();
+    set_timeout(255);
+    victims_phase(0, 20, 9, 0);
+    for (int k = 1; k < 8; k++) begin
+      sets[0] = $urandom_range(31, 0);
+      sets[1] = (sets[0] + $urandom_range(31, 1)) % 32;
+      victims_phase(k, sets[0], sets[1], k % 3);
+    end
+    wait_core(20);
+    victims_room(2);
+    victims_room(5);
+    set_timeout(32);
+    wait_drained(4000.0, "two victims");
+    require("victims within a round trip of their request", checks["victims_in_round_trip"], 16);
+    require("victims within a round trip of room", checks["victims_after_room"], 4);
+  endtask
+
+  task automatic run_two_victims();
+    review_two_victims();
+    wait_idle(3000.0, "two victims");
+    check_all_counters();
+  endtask
+
   task automatic run_review();
     $display("finding 1: timeouts 1, 2, 3 and a victim close against merges");
     review_timeouts();
@@ -1221,6 +1614,12 @@ module acu_tb;
     review_reset_gated();
     $display("finding 8: memory reset with a hot address in traffic");
     review_hot_reset();
+    $display("finding 11: other sets behind a word waiting for its way");
+    review_blocked_set();
+    $display("finding 12: arrivals around a send-back and a success");
+    review_arrival_race();
+    $display("finding 13: two sets waiting for victims");
+    review_two_victims();
     wait_idle(3000.0, "review");
     require("response values checked", total_values, 500);
     require("updates matched to their requests", checks["update_group"], 300);
@@ -1890,6 +2289,9 @@ module acu_tb;
       "csr": run_csr();
       "random": run_random();
       "counters": run_counters();
+      "blocked_set": run_blocked_set();
+      "arrival_race": run_arrival_race();
+      "two_victims": run_two_victims();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
     finish_run();
