@@ -76,6 +76,7 @@ module acu_slice #(
     wire         issue_available;
     wire [4:0]   issue_set;
     wire [144:0] lookup_request;
+    wire [41:0]  lookup_key;
     wire         lookup_victim;
     wire         queue_busy;
 
@@ -201,6 +202,7 @@ module acu_slice #(
         .issue_available(issue_available),
         .issue_set(issue_set),
         .lookup_request(lookup_request),
+        .lookup_key(lookup_key),
         .lookup_victim(lookup_victim),
         .queue_busy(queue_busy)
     );
@@ -217,6 +219,7 @@ module acu_slice #(
         .issue_available(issue_available),
         .issue_set(issue_set),
         .lookup_request(lookup_request),
+        .lookup_key(lookup_key),
         .lookup_victim(lookup_victim),
         .issue_taken(issue_taken),
         .accept(accept),

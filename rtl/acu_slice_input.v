@@ -20,6 +20,7 @@ module acu_slice_input #(
     output wire         issue_available,
     output reg  [4:0]   issue_set,
     output reg  [144:0] lookup_request,
+    output reg  [41:0]  lookup_key,
     output wire         lookup_victim,
     output wire         queue_busy
 );
@@ -43,7 +44,6 @@ module acu_slice_input #(
     wire [SLOTS-1:0]         blocked_now;
     reg  [31:0]              set_blocked;
     wire [31:0]              set_decode;
-    wire                     lookup_held;
     wire                     lookup_match;
 
     // bit k * SLOTS + j: slot k arrived before slot j, and slots k and j hold one set
@@ -59,6 +59,7 @@ module acu_slice_input #(
     reg  [SLOTS-1:0]         free_slot;
     wire [SLOTS-1:0]         arrive;
     reg  [4:0]               arrived_set;
+    reg  [41:0]              picked_key;
     wire [SLOTS-1:0]         match;
     wire [SLOTS-1:0]         send_back;
     wire [SLOTS-1:0]         leave;
@@ -156,12 +157,22 @@ module acu_slice_input #(
 
     always @* begin
         issue_set = 5'd0;
+        picked_key = 42'd0;
         arrived_set = 5'd0;
         lookup_request = 145'd0;
         for (k = 0; k < SLOTS; k = k + 1) begin
             issue_set = issue_set | ({5{pick[k]}} & slot_set[k]);
+            picked_key = picked_key | ({42{pick[k]}} & {slot_data[k][144:143], slot_data[k][103:64]});
             arrived_set = arrived_set | ({5{arrived[k]}} & slot_set[k]);
             lookup_request = lookup_request | ({145{in_lookup[k]}} & slot_data[k][144:0]);
+        end
+    end
+
+    // Opcode and address tag of the issued request are registered for the
+    // lookup's compares, which would otherwise wait on the slot mux.
+    always @(posedge clk) begin
+        if (issue_available) begin
+            lookup_key <= picked_key;
         end
     end
 
@@ -186,25 +197,23 @@ module acu_slice_input #(
 
     // blocked sets, for arrivals
     // A set is blocked from a send-back until the lookup of that request
-    // succeeds, and that request is the only one of a blocked set to issue, so
-    // an arrival takes the same rule as a waiting slot from one flop per set.
+    // succeeds, and that request is the only one of a blocked set to issue.
+    // Every lookup of a request thus writes its set's flag with its send-back,
+    // and an arrival takes the same rule as a waiting slot from that flag.
     generate
         for (i = 0; i < 32; i = i + 1) begin : set_select
             assign set_decode[i] = lookup_set == i;
         end
     endgenerate
 
-    assign lookup_held = |(in_lookup & held);
     assign lookup_match = (|in_lookup) & (lookup_set == in_set);
     assign arrival_blocked = lookup_match ? reject : set_blocked[in_set];
 
     always @(posedge clk) begin
         if (reset) begin
             set_blocked <= 32'd0;
-        end else if (reject) begin
-            set_blocked <= set_blocked | set_decode;
-        end else if (accept & lookup_held) begin
-            set_blocked <= set_blocked & ~set_decode;
+        end else if (|in_lookup) begin
+            set_blocked <= (set_blocked & ~set_decode) | (set_decode & {32{reject}});
         end
     end
 

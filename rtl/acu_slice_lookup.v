@@ -11,6 +11,7 @@ module acu_slice_lookup #(
     input  wire         issue_available,
     input  wire [4:0]   issue_set,
     input  wire [144:0] lookup_request,
+    input  wire [41:0]  lookup_key,
     input  wire         lookup_victim,
     output wire         issue_taken,
     output wire         accept,
@@ -141,8 +142,8 @@ module acu_slice_lookup #(
     integer k;
     integer g;
 
-    assign request_opcode = lookup_request[144:143];
-    assign request_address_tag = lookup_request[103:64];
+    assign request_opcode = lookup_key[41:40];
+    assign request_address_tag = lookup_key[39:0];
 
     // issue into the lookup stage
     // a pending timeout close takes the next slot ahead of a request, so that
