@@ -264,11 +264,15 @@ shown, and each fix is part of the specification.
        the counter reaches zero and the request goes to the top's queue,
        whose backlog never drains at one request per cycle.
      - medium, throughput target
-     - The depth is sized from the lowest value of the top's credit
-       counter, measured with a deep queue, plus a margin (*Crevasse-ACU
-       plan*, section Sizes and margins), within the slice's fixed outline.
-     - The measurement in the run record *Input queue depth*, and the
-       throughput figure of ``+test=workload`` at seeds 1 to 6.
+     - The need is measured from the lowest value of the top's credit
+       counter with a deep queue (12 credits under the workload). The
+       slice's fixed outline bounds the depth at 10, below that need, so
+       the margin is taken on the throughput: depth 8 already meets the
+       goal (*Crevasse-ACU plan*, section Sizes and margins).
+     - The measurement in the run record *Slice input queue depth*, and the
+       throughput figure of ``+test=workload`` at seeds 1 to 6. Partly
+       fixed: a hot slice's counter still reaches zero for up to 82
+       slice-cycles in a workload run.
    * - 15. The pipeline model had one set and the message model one set of
        two ways, so the oldest request whose set is not blocked was the old
        rule there, and faults 11 to 13 need two sets. The ports

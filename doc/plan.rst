@@ -943,18 +943,27 @@ Input queue
   held behind it. Slot occupancy leaves out the credits in transit, so the
   depth is sized from the credits.
 
-  The sustained workload at seeds 1 to 6 and the random runs are run with a
-  queue and credit counter deep enough never to run out, and the lowest value
-  that the top's credit counter of any slice reaches is read. The deep
-  queue's depth less that value is the most credits that one slice held at
-  once. D is that number plus a margin of 2 slots, for traffic that the runs
-  did not reach, and no less than 6, which one request per cycle into one
-  slice needs over a credit loop of up to six cycles. The fixed outline of
-  the slice bounds D at about 10 slots, since each slot added takes about
-  0.5 points of placed utilization (an estimate).
+  The sustained workload at seeds 1 to 6 and the random runs were run with a
+  queue and credit counter of 16, and the lowest value that the top's credit
+  counter of each slice reached was read. The deep queue's depth less that
+  value is the most credits that one slice held at once. Under the workload
+  it was 9 to 12 (12 at seeds 3 and 6, where one slice had two sets blocked
+  at once, one of them holding 8 slots). Two of the random runs stall the
+  response port and drive one slice's counter to zero at every depth, so
+  they set no depth. A depth of that need plus a margin of 2 slots, 14,
+  would take about 4 more points of placed utilization, at the measured
+  cost of about 1 point for each slot, which the fixed outline does not
+  leave.
 
-  The input queue depth D is 10, and the top's credit counter for each slice
-  holds D.
+  The input queue depth D is 10, the bound of the fixed outline, and the
+  top's credit counter for each slice holds D. It is below the deepest need
+  of the workload, so a hot slice's counter still reaches zero for up to 82
+  slice-cycles in a run, and those requests wait in the top's queues. The
+  margin is taken on the throughput instead: depth 8 already gives 1000 at
+  seeds 1 to 6 with ``req_ready`` never low after the first acceptance, and
+  depth 10 gives the same with 2 slots more (run record *Slice input queue
+  depth*). D is no less than 6, which one request per cycle into one slice
+  needs over a credit loop of up to six cycles.
 
 Top skid buffer
   A response sent at edge n is in the top's skid buffer at n+1, leaves it at
