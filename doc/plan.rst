@@ -32,17 +32,19 @@ Levels and parameters
    * - slice, hardened
      - ``acu_slice``
      - ``u_slice0`` .. ``u_slice7``
-     - 26,000 each
+     - 26,000 each (40,600 synthesized)
      - 7
      - M6
    * - top
      - ``acu``
      - 1
-     - 16,000 own
+     - 16,000 own (22,800 synthesized)
      - 5
      - M7
 
-The cell counts are estimates until the first synthesis. The eight slice
+The planned cells are the statement of work's estimates, with the
+synthesized counts of the current RTL beside them (section Sizes and
+margins, Cells). The eight slice
 instances are written out one by one in the top, without a generate loop, so
 that their physical names stay plain. One hardened layout serves all eight.
 
@@ -1023,6 +1025,117 @@ Update rate
   with about 3 cycles of credit return one channel carries 8 / 67 = 0.119
   update per ns. A slice at 1/8 request per CORE_CLK cycle receives 0.106
   request per ns, so even with no combining the channels run at about 89%.
+
+Cells
+  The statement of work estimates 26,000 cells for each slice and 16,000 for
+  the top's own logic. Synthesis gives about 1.4 times both, and
+  ``COMBINE_DEGREE`` does not move it (36,339 to 36,421 cells at 2 to 4).
+  In the slice, the entries with their timeout and victim logic, the memory
+  channel with its two FIFOs, and the scan hold 59% of the cells, and the
+  input queue change doubles the input queue. At the top, the response
+  collector and the event counters are about 70% of its own logic, and the
+  flow adds about 9,800 cells of link anchors, port, repair and hold
+  buffers. Counts by unit are from ``scripts/unit_cells.py``, at
+  hierarchical synthesis and, as estimates, in the final layouts (run
+  record *Cells by unit*).
+
+  .. list-table:: Slice cells by unit
+     :header-rows: 1
+     :widths: 34 22 22 22
+
+     * - Unit
+       - Synthesis at freeze
+       - Layout, run 22 (estimate)
+       - Synthesis with the input queue change
+     * - ``u_entries``
+       - 9,220
+       - 8,524
+       - 9,231
+     * - ``u_mem``
+       - 8,675
+       - 8,059
+       - 8,686
+     * - ``u_scan``
+       - 6,320
+       - 5,448
+       - 6,318
+     * - ``u_input``
+       - 4,612
+       - 4,400
+       - 8,599
+     * - ``u_combine``
+       - 3,041
+       - 3,052
+       - 3,040
+     * - ``u_output``
+       - 2,537
+       - 2,483
+       - 2,540
+     * - ``u_lookup``
+       - 2,193
+       - 1,886
+       - 2,157
+     * - resets, clock gate, slice top
+       - 67
+       - 156
+       - 67
+     * - clock, hold, port and repair buffers
+       -
+       - 4,477
+       -
+     * - total (estimate 26,000)
+       - 36,665
+       - 38,485
+       - 40,638
+
+  .. list-table:: Top cells by unit, slices excluded
+     :header-rows: 1
+     :widths: 34 22 22 22
+
+     * - Unit
+       - Synthesis at freeze
+       - Layout, run 26 (estimate)
+       - Synthesis with the input queue change
+     * - ``u_response_collector``
+       - 8,528
+       - 8,215
+       - 8,528
+     * - ``u_counters``
+       - 8,186
+       - 7,827
+       - 8,186
+     * - ``u_response_fifo``
+       - 2,061
+       - 1,579
+       - 2,061
+     * - ``u_distribution``
+       - 1,297
+       - 973
+       - 1,382
+     * - ``u_ingress``
+       - 1,152
+       - 1,178
+       - 1,152
+     * - ``u_request_queues``
+       - 801
+       - 975
+       - 801
+     * - ``u_csr_registers`` and ``u_csr_port``
+       - 562
+       - 508
+       - 562
+     * - resets, top
+       - 98
+       - 203
+       - 98
+     * - anchors, clock, hold, port and repair buffers
+       -
+       - 9,783
+       -
+     * - total (estimate 16,000)
+       - 22,685
+       - 31,241
+       - 22,770
 
 Slice outline
   The SRAMs take 3,499 um² (four 6.08 x 16.80 um, one 8.36 x 33.60 um and two
