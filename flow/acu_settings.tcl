@@ -56,6 +56,11 @@ set spine_delay_cell BUFx2_ASAP7_75t_SL
 set spine_step 200.0
 set spine_delay_estimate 25.0
 set spine_tolerance 10.0
+# top registers after the slices' mean at SS, in ps. From run 27's routed top,
+# the chain and register tree take 0.63 of their SS delay at FF and the
+# spine with the slice trees 0.73, which over about 500 ps puts the top's
+# registers 31 ps early at FF for each 31 ps late at SS.
+set top_register_offset 30.0
 set spine_chain_limit 40
 set sram_clocks_on_register_tree 1
 # Non-leaf clock nets take double spacing on M6 and M7, which brings their

@@ -41,6 +41,12 @@ proc slice_register_arrival {insertion} {
   }
   return [mean $arrivals]
 }
+# The chain's buffers speed up more from SS to FF than the spine's wires and
+# the slices' trees do, so the top's registers are set after the slices'
+# by top_register_offset at SS and stand about as far before them at FF.
+proc register_target {insertion} {
+  return [expr {[slice_register_arrival $insertion] + $::top_register_offset}]
+}
 proc top_register_arrival {} {
   set arrivals {}
   foreach pin [get_pins -quiet [all_registers -clock [get_clocks CORE_CLK] -clock_pins]] {
@@ -120,7 +126,7 @@ proc balance_chain {block master tolerance prefix} {
     }
   }
   set insertion [slice_view_insertion]
-  set target [slice_register_arrival $insertion]
+  set target [register_target $insertion]
   set before [top_register_arrival]
   set chain [chain_buffers $block]
   set first [get_pins [[lindex $chain 0] getName]/A]
@@ -136,7 +142,7 @@ proc balance_chain {block master tolerance prefix} {
     set count 0
   }
   set after [top_register_arrival]
-  puts [format "clock balance: slice registers %.1f ps, top registers %.1f ps, chain of %d buffers of %.1f ps, %+d buffers, top registers now %.1f ps" \
+  puts [format "clock balance: target %.1f ps, top registers %.1f ps, chain of %d buffers of %.1f ps, %+d buffers, top registers now %.1f ps" \
     $target $before [llength $chain] $delay $count $after]
   return $changed
 }

@@ -110,9 +110,9 @@ set register_roots [list [[$block findInst register_clock_drive] findITerm A]]
 set chain_net $port_net
 set chain_count 0
 estimate_parasitics -placement
-set target [slice_register_arrival $slice_insertion]
+set target [register_target $slice_insertion]
 set top_arrival [top_register_arrival]
-puts [format "clock spine: slice registers %.1f ps (pin plus %.1f), top registers %.1f ps" $target $slice_insertion $top_arrival]
+puts [format "clock spine: target %.1f ps (slice pin plus %.1f, plus %.1f), top registers %.1f ps" $target $slice_insertion $top_register_offset $top_arrival]
 
 # Each round adds most of the buffers that the last measured delay per buffer
 # calls for, or takes the last one out after an overshoot, since the slice
@@ -120,7 +120,7 @@ puts [format "clock spine: slice registers %.1f ps (pin plus %.1f), top register
 set buffer_delay $spine_delay_estimate
 set chain {}
 for {set round 0} {$round < $spine_chain_limit} {incr round} {
-  set target [slice_register_arrival $slice_insertion]
+  set target [register_target $slice_insertion]
   if {abs($top_arrival - $target) <= $spine_tolerance} {
     break
   }
@@ -155,8 +155,8 @@ for {set round 0} {$round < $spine_chain_limit} {incr round} {
     set buffer_delay [expr {max(1.0, ($top_arrival - $before) / $count)}]
   }
 }
-set target [slice_register_arrival $slice_insertion]
-puts [format "clock spine: %d delay buffers, top registers %.1f ps, slice registers %.1f ps" $chain_count $top_arrival $target]
+set target [register_target $slice_insertion]
+puts [format "clock spine: %d delay buffers, top registers %.1f ps, target %.1f ps" $chain_count $top_arrival $target]
 
 # wide spacing for the non-leaf clock nets
 # Nets whose loads are all buffers get the rule: the spine, the delay chain
