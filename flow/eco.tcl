@@ -79,6 +79,15 @@ if {[info exists slice_clock_spine] && $slice_clock_spine} {
     register_clock_delay_eco$::env(ECO_ROUND)]
 }
 
+# slice: the free and SRAM branches are set again from the extracted wires,
+# since the global routes put the gated registers 16 ps later against the
+# free ones than the tree's placement estimate did (run 29)
+if {[info exists own_clock_tree] && $own_clock_tree} {
+  source flow/slice_clock_balance.tcl
+  set balanced_nets [balance_branches $block [list ${clock_tree_prefix}_free ${clock_tree_prefix}_sram] \
+    ${clock_tree_prefix}_gated [[ord::get_db] findMaster $clock_delay_cell] $clock_branch_tolerance]
+}
+
 # repair_design has no wire estimate for the routed nets that it does not
 # change (EST-0027), so the nets whose extracted wires break the slew limit
 # first have the farther half of their loads split off behind a buffer.

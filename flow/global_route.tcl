@@ -43,12 +43,6 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-if {[info exists own_clock_tree] && $own_clock_tree} {
-  # the branches balanced on placement parasitics are set again from the global routes
-  source flow/slice_clock_balance.tcl
-  balance_branches [ord::get_db_block] [list ${clock_tree_prefix}_free ${clock_tree_prefix}_sram] ${clock_tree_prefix}_gated \
-    [[ord::get_db] findMaster $clock_delay_cell] $clock_branch_tolerance
-}
 repair_design
 global_route -start_incremental
 join_fence_groups $fence_groups

@@ -273,3 +273,31 @@ router's own count, and sign-off's where the line says so.
      - +10.0 (signoff)
      - 0 router violations, sign-off DRC and routing pass
      - double spacing only on the non-leaf clock nets, SLVT delay chain, weak drivers of split nets sized (5c4e807): SIGNOFF OPEN on the throughput goal alone; flat timing passes; insertion 614.3 ps (record *Top clock spine and link layers*)
+   * - 27
+     - slice
+     - GDS, partial sign-off
+     - +20.7 (signoff)
+     - 0.0
+     - +712.0 (signoff)
+     - +1.0 (signoff)
+     - 0 router violations; DRC not run
+     - input queue change at 5c5dbaf, slice CORE_CLK tree built from its sinks (9fb5cdb): view insertion 186 to 223 ps at SS against 211 to 304; IR 0.97% VDD (record *Slice CORE_CLK tree from its sinks*)
+   * - 27
+     - top
+     - detailed route (ECO stopped, out of memory)
+     - +7.0 (global route)
+     - 0.0
+     - not read
+     - +7.6 (global route)
+     - not read
+     - on run 27's slice views: flat CORE_CLK 457.3 to 523.2 ps at SS, skew 66.0 ps at SS and 100.1 ps at FF, the top's registers 70 ps early at FF (``scripts/clock_tree.tcl`` on the routed database and the first ECO round's extraction)
+   * - 28
+     - slice
+     - GDS, sign-off of layout, timing and decks
+     - +16.3 (signoff)
+     - 0.0
+     - +601.0 (signoff)
+     - +8.0 (signoff)
+     - 0 router violations, sign-off DRC passes
+     - RTL at bb3bd44, M5 straps at 2.7 um (8933c61): IR 0.85% VDD, 0.92% VSS; view insertion 173 to 228 ps at SS; port skew 16.6 ps; clock slew 32.0 ps at TT
+
