@@ -6,7 +6,9 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # The bad slice has the west record SRAM turned to face the die edge, a tag
 # SRAM at the north edge, core_clk on the north edge, a MEM_CLK flop on a
-# CORE_CLK chain, a plain flop left out of scan and no third chain.
+# CORE_CLK chain, a plain flop left out of scan and no third chain. Its
+# utilization is low, which also passes the listed miss on the high side,
+# and a listed miss that passes must fail.
 BAD_SLICE = ROOT / "tests" / "cases" / "floorplan_bad" / "slice.def"
 
 
@@ -30,6 +32,8 @@ def test_bad_slice_fails_each_planted_fault():
         "scan/chain0/clock",
         "scan/flops",
         "scan/chain2",
+        "outline/utilization_low",
+        "outline/utilization_high",
     } <= failed
     assert "sram/record/records1" not in failed
     assert "scan/chain1" not in failed
