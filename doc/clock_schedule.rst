@@ -4,16 +4,16 @@ Crevasse-ACU clock schedule
 
 Every CORE_CLK sink of the block, the slices' flops and SRAMs included, is
 balanced to one insertion delay from the ``core_clk`` pin at the top's
-southwest corner. The schedule holds no scheduled offset:
-``constraints/clock_schedule.tcl`` lists no group, because the slice met
+southwest corner. The schedule holds no offset, and
+``constraints/clock_schedule.tcl`` lists no group, because the slice meets
 setup without one. MEM_CLK and REG_CLK have local trees of their own. The
-trees were built as described in *Crevasse-ACU plan*, section Clocks and
+trees are built as described in *Crevasse-ACU plan*, section Clocks and
 schedule.
 
-The figures below are those of the slice's layout of run 22 and the top's
-layout of run 26. The slice tree is being rebuilt, so each table names the
-command that produced it and is refreshed by running that command again on
-the new layouts. ``$BUILD`` stands for the build folder that holds both
+The slice's figures are those of run 30, a ``make -k -j4 THREADS=8 signoff``
+from a clean checkout of commit b6a5a58, in which the slice's sign-off run
+ended in SIGNOFF PASS. The top's figures are still those of run 26, since
+the top of run 30 is still in its flow, and each table names its run. ``$BUILD`` stands for the build folder that holds both
 levels' final layouts. Every arrival is a late rising arrival with the 5%
 derates of the constraints, measured in OpenSTA on the final netlist with its
 extracted parasitics. Every figure on a path that starts or ends at an SRAM
@@ -47,63 +47,115 @@ Clocks
 Trees of the slice
 ==================
 
-The slice's CORE_CLK pin feeds two trees. The gated tree passes the clock
-gate ``u_clock_gate`` and then splits into the register tree and the SRAM
-tree. The ungated tree serves the input queue, the link credits, the
-channel-down synchronizer and the busy logic, and has a delay chain at its
-root that aligns it with the gated registers. Stages are counted from the
-pin. Every buffer is an SLVT BUFx16f.
+The slice's CORE_CLK tree is built by ``flow/slice_clock_tree.tcl`` from its
+sinks. A BUFx24 root beside the clock pin drives the clock gate
+``u_clock_gate.u_cell`` (an SLVT ICGx4 at the centre of its sinks) and the
+free branch. Behind the gate, a BUFx24 drives the gated registers' tree of
+quarter branches, sixteenth branches and leaves, and a separate SRAM branch
+feeds one leaf beside each of the seven SRAMs. The free branch serves the
+input queue, the link credits, the channel-down synchronizer and the busy
+logic. Its leaves are grouped under branch buffers along the south edge.
+BUFx2 delay buffers at the roots of the free and SRAM branches hold both to
+the gated registers' mean arrival. They are set on placement parasitics when
+the tree is built and set again in each ECO round from the extracted wires
+(``flow/slice_clock_balance.tcl``). Every tree cell is SLVT. MEM_CLK has a
+tree of three levels from the stock tree builder. Stages are counted from
+the pin.
 
-Command, once for each of ``SS`` and ``FF``::
+Command, once for each of ``SS`` and ``FF`` (``make`` runs it as
+``$BUILD/own/schedule_paths_acu_slice_CORNER.txt``)::
 
   CORNER=SS NETLIST=$BUILD/acu_slice/6_final.v SPEF=$BUILD/acu_slice/6_final.spef \
     sta -no_splash -exit scripts/schedule_paths.tcl
 
 The lines ``tree CLOCK BRANCH stage N`` give the cells of each stage and
 their output arrivals, and the lines ``tree CLOCK BRANCH sinks`` the sinks.
-The branch ``u_clock_gate.u_cell`` is everything behind the gate.
+The branch ``u_clock_gate.u_cell`` is everything behind the gate, and the
+branch ``root`` everything else. The stage lines of the gated branch mix the
+SRAM delay buffers with the register branches, so the table splits them by
+cell name. That split was read in a separate OpenSTA session on copies of the
+run's slice netlist and SPEF, with the setup of
+``scripts/schedule_paths.tcl``, as the late arrival at each tree cell's
+output. It agrees with every stage line.
 
-.. list-table:: Slice trees, run 22
+.. list-table:: Slice trees, run 30
    :header-rows: 1
-   :widths: 26 12 28 17 17
+   :widths: 22 10 32 18 18
 
    * - Part
      - Stages
      - Cells
      - Output at SS
      - Output at FF
-   * - CORE_CLK to the gate
-     - 1 to 3
-     - 2 buffers, the ICGx1 gate
-     - 155.4 ps
-     - 89.9 ps
-   * - gated register tree
-     - 4 to 8
-     - 1, 1, 4, 16 and 123 leaf buffers
-     - leaves 288.4 to 310.4 ps
-     - leaves 172.8 to 195.5 ps
-   * - gated SRAM tree
-     - 4 to 8
-     - 2 delay buffers, 1, 2, and 5 SRAM leaf buffers
-     - with the leaves above
-     - with the leaves above
-   * - ungated delay chain
-     - 1 to 8
-     - 8 buffers
-     - 185.0 ps
-     - 116.0 ps
-   * - ungated register tree
-     - 9 to 12
-     - 1, 1, 4 and 32 leaf buffers
-     - leaves 285.6 to 301.4 ps
-     - leaves 185.4 to 200.8 ps
+   * - root
+     - 1
+     - 1 BUFx24 (``ctree_root``)
+     - 30.4 ps
+     - 18.4 ps
+   * - clock gate
+     - 2
+     - 1 ICGx4
+     - 90.8 ps
+     - 68.0 ps
+   * - gate buffer
+     - 3
+     - 1 BUFx24 (``ctree_gated``)
+     - 119.3 ps
+     - 85.8 ps
+   * - gated branches
+     - 4, 5
+     - 4 quarter and 16 sixteenth BUFx16f
+     - 158.1 to 172.0 ps, then 191.7 to 206.6 ps
+     - 113.3 to 127.2 ps, then 135.8 to 149.6 ps
+   * - gated leaves
+     - 6
+     - 145 BUFx16f, 3,674 registers at stage 7
+     - 221.5 to 250.9 ps
+     - 155.5 to 182.2 ps
+   * - SRAM delay buffers
+     - 3 to 5
+     - 3 BUFx2
+     - 147.6 ps
+     - 101.9 ps
+   * - SRAM branch
+     - 6
+     - 1 BUFx16f (``ctree_sram``)
+     - 173.1 ps
+     - 116.6 ps
+   * - SRAM leaves
+     - 7
+     - 7 BUFx16f, one for each SRAM
+     - 221.8 to 234.9 ps
+     - 149.7 to 165.6 ps
+   * - free delay buffers
+     - 2 to 5
+     - 4 BUFx2
+     - 122.9 ps
+     - 81.2 ps
+   * - free root
+     - 6
+     - 1 BUFx16f (``ctree_free``)
+     - 151.2 ps
+     - 97.2 ps
+   * - free branches
+     - 7
+     - 11 BUFx16f
+     - 189.0 to 207.5 ps
+     - 121.9 to 143.2 ps
+   * - free leaves
+     - 8
+     - 68 BUFx16f, 1,783 registers at stage 9
+     - 215.4 to 234.7 ps
+     - 141.6 to 162.5 ps
    * - MEM_CLK
      - 1 to 3
-     - 1, 2 and 28 leaf buffers
-     - leaves 93.3 to 99.5 ps
-     - leaves 58.0 to 65.3 ps
+     - 1, 2 and 28 leaf BUFx16f, 840 registers
+     - leaves 91.0 to 100.0 ps
+     - leaves 56.4 to 66.8 ps
 
-.. list-table:: Slice sinks from the slice's own pin, run 22
+The CORE_CLK tree thus holds 262 buffers and the gate.
+
+.. list-table:: Slice sinks from the slice's own pin, run 30
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -114,49 +166,70 @@ The branch ``u_clock_gate.u_cell`` is everything behind the gate.
      - Most
      - Spread
    * - CORE_CLK gated, SS
-     - 3,682
-     - 293.9 ps
-     - 304.2 ps
-     - 354.7 ps
-     - 60.9 ps
-   * - CORE_CLK ungated, SS
-     - 948
-     - 267.8 ps
-     - 298.5 ps
-     - 308.9 ps
-     - 41.1 ps
+     - 3,681
+     - 222.0 ps
+     - 232.1 ps
+     - 251.8 ps
+     - 29.8 ps
+   * - CORE_CLK free, SS
+     - 1,783
+     - 215.9 ps
+     - 225.5 ps
+     - 236.7 ps
+     - 20.8 ps
    * - CORE_CLK all, SS
-     - 4,630
-     - 267.8 ps
-     - 303.1 ps
-     - 354.7 ps
-     - 86.9 ps
+     - 5,464
+     - 215.9 ps
+     - 229.9 ps
+     - 251.8 ps
+     - 35.9 ps
+   * - CORE_CLK gated, FF
+     - 3,681
+     - 155.2 ps
+     - 167.1 ps
+     - 183.1 ps
+     - 27.9 ps
+   * - CORE_CLK free, FF
+     - 1,783
+     - 142.2 ps
+     - 151.2 ps
+     - 164.5 ps
+     - 22.4 ps
    * - CORE_CLK all, FF
-     - 4,630
-     - 175.8 ps
-     - 191.6 ps
-     - 250.2 ps
-     - 74.4 ps
+     - 5,464
+     - 142.2 ps
+     - 161.9 ps
+     - 183.1 ps
+     - 40.9 ps
    * - MEM_CLK, SS
      - 840
-     - 93.9 ps
-     - 99.0 ps
-     - 103.7 ps
-     - 9.7 ps
+     - 91.5 ps
+     - 98.6 ps
+     - 104.4 ps
+     - 12.9 ps
    * - MEM_CLK, FF
      - 840
-     - 58.7 ps
-     - 64.6 ps
-     - 69.9 ps
-     - 11.2 ps
+     - 56.9 ps
+     - 64.5 ps
+     - 71.5 ps
+     - 14.6 ps
 
 These arrivals count from the slice pin driven by the BUFx4 of the
-constraints. The two record SRAMs are the exception in the gated tree. They
-hang directly on a level-two net of the SRAM tree, without a leaf buffer,
-and stand against the slice's west and east edges. The clock pin of
-``u_scan.u_records0`` is the latest sink of the slice (the line ``latest``),
-44 ps after the last leaf buffer output, with 234.1 ps of slew at SS and
-227.9 ps at TT (``CORNER=TT``, the line ``slowest``).
+constraints. The gated count includes the seven SRAMs. The latest sink is
+``u_lookup.forward_row[7]`` (the line ``latest``), and the largest clock-pin
+slew at SS is 41.2 ps, at ``u_entries.entry[60].deadline[2]`` (the line
+``slowest``). Sign-off's clock check reads 38.4 ps at TT at the same pin,
+against the kit's 60 ps. The two record SRAMs, which in run 22 hung on a
+branch net without a leaf and were the latest sinks with 234.1 ps of slew,
+now have leaves of their own and take the clock at 245.7 and 243.8 ps with
+at most 33.8 ps of slew at SS. The free tree has 1,783 sinks against 948 in
+run 22, whose RTL came before the input queue change.
+
+Against run 22 the slice's mean CORE_CLK arrival at SS fell from 303.1 to
+229.9 ps, the latest from 354.7 to 251.8 ps, and the spread from 86.9 to
+35.9 ps. The slice's timing view of run 30 (``acu_slice_SS.lib``, written by
+``write_timing_model``) gives the top a clock tree path of 186.4 to 229.9 ps
+from the pin, which leaves out the port's driving cell.
 
 Trees of the top
 ================
@@ -325,7 +398,7 @@ Command, once for each of ``SS`` and ``FF``, as for the slice trees::
   CORNER=SS NETLIST=$BUILD/acu_slice/6_final.v SPEF=$BUILD/acu_slice/6_final.spef \
     sta -no_splash -exit scripts/schedule_paths.tcl
 
-.. list-table:: Named paths on the routed slice, run 22
+.. list-table:: Named paths on the routed slice, run 30
    :header-rows: 1
    :widths: 22 9 13 13 13 13 17
 
@@ -336,41 +409,49 @@ Command, once for each of ``SS`` and ``FF``, as for the slice trees::
      - Setup at FF
      - Hold at FF
      - Clock at SS, launch and capture
-   * - tag lookup loop
+   * - tag lookup loop (estimate)
      - none
-     - +201.8 ps
-     - +398.3 ps
+     - +198.5 ps
+     - +397.4 ps
+     - +525.0 ps
+     - +264.8 ps
+     - 232.8 ps, 197.4 ps
+   * - combine with forwarding (estimate)
+     - none
+     - +92.5 ps
+     - +124.4 ps
      - +525.3 ps
-     - +269.7 ps
-     - 301.8 ps, 257.0 ps
-   * - combine with forwarding
+     - +30.8 ps
+     - 241.2 ps, 202.1 ps
+   * - operand read-modify-write (estimate)
      - none
-     - +46.0 ps
-     - +143.1 ps
-     - +500.8 ps
-     - +44.9 ps
-     - 296.2 ps, 250.9 ps
-   * - operand read-modify-write
-     - none
-     - +86.2 ps
-     - +205.3 ps
-     - +407.3 ps
-     - +172.6 ps
-     - 294.2 ps, 250.9 ps
+     - +124.8 ps
+     - +207.6 ps
+     - +476.6 ps
+     - +173.7 ps
+     - 232.4 ps, 202.1 ps
    * - scan fan-out
      - none
-     - +137.5 ps
-     - +66.2 ps
-     - +584.1 ps
-     - +21.8 ps
-     - 306.7 ps, 255.5 ps
+     - +176.6 ps
+     - +62.8 ps
+     - +633.5 ps
+     - +16.2 ps
+     - 227.4 ps, 195.0 ps
 
 The launch and capture figures are those of the worst setup path: the late
 arrival at the launching clock pin and the early arrival at the capturing
-one, both from the slice pin. Every slack is positive, so no offset is
-scheduled and none costs hold buffers. One hold buffer stands in front of
-the endpoints of the tag lookup group, and none in front of the other three
-groups (``hold_buffers`` in the script's output).
+one, both from the slice pin. The first three paths start or end at an SRAM,
+so their figures are estimates. Every slack is positive at both corners, so
+no offset is scheduled and none costs hold buffers. 36 hold buffers stand in
+front of the endpoints of the tag lookup group, and none in front of the
+other three groups (``hold_buffers`` in the script's output).
+
+Against run 22, the setup slack of the combine with forwarding rose from
++46.0 to +92.5 ps and that of the operand read-modify-write from +86.2 to
++124.8 ps. The worst hold at FF is that of the scan fan-out,
++16.2 ps against +21.8 ps in run 22. The worst setup path of the whole slice
+at SS, +17.5 ps in sign-off, lies outside the four groups (from the memory
+side's response FIFO to the scan).
 
 An offset on the tag SRAMs' clock moves the launch and the capture of the
 lookup loop together, since both ends are the same SRAMs, so it leaves the
@@ -391,7 +472,7 @@ Command, for each level::
 
   ODB=$BUILD/acu_slice/6_final.odb openroad -exit -no_splash scripts/hold_buffers.tcl
 
-.. list-table:: Hold buffers, runs 22 and 26
+.. list-table:: Hold buffers
    :header-rows: 1
    :widths: 22 14 20 22 22
 
@@ -400,15 +481,18 @@ Command, for each level::
      - Area
      - Cell area
      - Share
-   * - ``acu_slice``, run 22
-     - 2,178
-     - 158.78 um²
-     - 5,003.80 um² in 38,485 cells
-     - 3.17%
+   * - ``acu_slice``, run 30
+     - 1,671
+     - 121.82 um²
+     - 5,633.71 um² in 42,117 cells
+     - 2.16%
    * - ``acu``, run 26
      - 1,188
      - 86.61 um²
      - 3,896.30 um² in 31,241 cells
      - 2.22%
 
-No part of this area is due to a scheduled offset.
+The cell area counts standard cells only, without the SRAMs and the tap,
+fill and decap cells. A hold buffer is a cell named ``hold<N>``, the name
+that the repair gives it. The slice's share fell from 3.17% (2,178 buffers)
+in run 22. No part of this area is due to a scheduled offset.

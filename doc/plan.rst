@@ -32,7 +32,7 @@ Levels and parameters
    * - slice, hardened
      - ``acu_slice``
      - ``u_slice0`` .. ``u_slice7``
-     - 26,000 each (40,600 synthesized)
+     - 26,000 each (40,624 synthesized, 42,117 placed)
      - 7
      - M6
    * - top
@@ -42,11 +42,12 @@ Levels and parameters
      - 5
      - M7
 
-The planned cells are the statement of work's estimates, with the
-synthesized counts of the current RTL beside them (section Sizes and
-margins, Cells). The eight slice
-instances are written out one by one in the top, without a generate loop, so
-that their physical names stay plain. One hardened layout serves all eight.
+The planned cells are the statement of work's estimates. Beside them stand
+the synthesized and placed counts of the slice of run 30, commit b6a5a58, and
+the synthesized count of the top (section Sizes and margins, Cells). The
+eight slice instances are written out one by one in the top, without a
+generate loop, so that their physical names stay plain. One hardened layout
+serves all eight.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -626,7 +627,8 @@ each sixteenth of them, and a leaf buffer drives each group of at most 32
 sinks within 30 um. The free registers (the input queue, the link credits and
 the busy logic) lie in a band along the south edge with a few outliers, so
 their leaves are formed first and a branch buffer then takes at most 12
-nearby leaves within 50 um. Each SRAM has a leaf beside its clock pins, fed
+nearby leaves within 50 um. A root buffer at the centre of the free
+registers drives those branch buffers. Each SRAM has a leaf beside its clock pins, fed
 by an SRAM branch buffer at the gate. Every tree buffer is SLVT.
 
 .. list-table:: Slice CORE_CLK levels from the pin
@@ -647,15 +649,15 @@ by an SRAM branch buffer at the gate. Every tree buffer is SLVT.
      - clock gate (ICGx4)
    * - 3
      - gate buffer (BUFx24)
-     - branch (BUFx16f)
+     - free root (BUFx16f)
      - delay buffers, SRAM branch (BUFx16f)
    * - 4
      - quarter branch (BUFx16f)
-     - leaf (BUFx16f)
+     - branch (BUFx16f)
      - SRAM leaf (BUFx16f)
    * - 5
      - sixteenth branch (BUFx16f)
-     -
+     - leaf (BUFx16f)
      -
    * - 6
      - leaf (BUFx16f)
@@ -664,12 +666,15 @@ by an SRAM branch buffer at the gate. Every tree buffer is SLVT.
 
 The free and SRAM branches are held to the gated registers' mean arrival by
 BUFx2 delay buffers at their roots. The count is set on placement parasitics
-when the tree is built and set again from the global routes
-(``flow/slice_clock_balance.tcl``). A single branch level of eight buffers,
-each over 18 leaves and about 230 um of wire, was tried first. The global
-routes made that stage 114 ps long against 51 ps on placement parasitics, so
-the gated registers came out 43 ps after the free ones (run record *Slice
-CORE_CLK tree from its sinks*).
+when the tree is built and set again in each ECO round from the extracted
+wires (``flow/slice_clock_balance.tcl``). The table counts each chain of
+delay buffers as one level. In run 30 the free branch has four and the SRAM
+branch three, so counted cell by cell from the pin the gated registers are at
+stage 7, the SRAMs at stage 8 and the free registers at stage 9. A single
+branch level of eight buffers, each over 18 leaves and about 230 um of wire,
+was tried first. The global routes made that stage 114 ps long against 51 ps
+on placement parasitics, so the gated registers came out 43 ps after the free
+ones (run record *Slice CORE_CLK tree from its sinks*).
 
 The clock pin stays at the west end of the south edge. At the middle of the
 edge it would shorten the slice's root wire by about 55 um and lengthen the
@@ -699,11 +704,29 @@ top's spine trunk by as much.
      - 186 ps
      -
      - 223 ps
+   * - own tree, placement parasitics (run 30)
+     - 206 ps
+     - 220 ps
+     - 246 ps
+   * - own tree, routed slice (run 30)
+     - 216 ps
+     - 230 ps
+     - 252 ps
+   * - own tree, slice view (run 30)
+     - 186 ps
+     -
+     - 230 ps
 
 The tree figures count from the slice's ``core_clk`` pin with the port's
 driving cell of the constraints, which the slice's timing views leave out.
 The views' figures are the least and most clock tree paths of the routed
-slice, written by ``write_timing_model``.
+slice, written by ``write_timing_model``. The rows of run 30 come from the
+clock tree stage's latency report (placement parasitics), from
+``scripts/schedule_paths.tcl`` on the final netlist and SPEF (routed slice),
+and from the slice's SS timing view, each in run 30, a ``make signoff`` from
+a clean checkout of commit b6a5a58 (*Crevasse-ACU clock schedule*, section
+Trees of the slice). The slice then carries the input queue change, which
+runs 22 and 27 do not.
 
 Top tree
 --------
@@ -1028,65 +1051,81 @@ Update rate
 
 Cells
   The statement of work estimates 26,000 cells for each slice and 16,000 for
-  the top's own logic. Synthesis gives about 1.4 times both, and
-  ``COMBINE_DEGREE`` does not move it (36,339 to 36,421 cells at 2 to 4).
-  In the slice, the entries with their timeout and victim logic, the memory
-  channel with its two FIFOs, and the scan hold 59% of the cells, and the
-  input queue change doubles the input queue. At the top, the response
-  collector and the event counters are about 70% of its own logic, and the
-  flow adds about 9,800 cells of link anchors, port, repair and hold
-  buffers. Counts by unit are from ``scripts/unit_cells.py``, at
-  hierarchical synthesis and, as estimates, in the final layouts (run
-  record *Cells by unit*).
+  the top's own logic. Synthesis gives about 1.4 times both at the RTL
+  freeze, and ``COMBINE_DEGREE`` does not move it (36,339 to 36,421 cells at
+  2 to 4). The input queue change doubles the input queue, and the slice of
+  run 30 (commit b6a5a58) synthesizes to 40,624 cells and holds 42,117 after
+  layout, 62% above the estimate, of which 4,066 are clock tree, hold, port
+  and repair buffers. In the slice, the entries with their timeout and victim
+  logic, the memory channel with its two FIFOs, the scan and the input queue
+  hold 73% of the cells after layout. At the top, the response collector and the
+  event counters are about 70% of its own logic, and the flow adds about
+  9,800 cells of link anchors, port, repair and hold buffers. Counts by unit
+  are from ``scripts/unit_cells.py``, at hierarchical synthesis and, as
+  estimates, in the final layouts (run record *Cells by unit*).
 
   .. list-table:: Slice cells by unit
      :header-rows: 1
-     :widths: 34 22 22 22
+     :widths: 28 18 18 18 18
 
      * - Unit
        - Synthesis at freeze
        - Layout, run 22 (estimate)
-       - Synthesis with the input queue change
+       - Synthesis at b6a5a58
+       - Layout, run 30 (estimate)
      * - ``u_entries``
        - 9,220
        - 8,524
-       - 9,231
+       - 9,264
+       - 8,968
      * - ``u_mem``
        - 8,675
        - 8,059
        - 8,686
+       - 7,868
      * - ``u_scan``
        - 6,320
        - 5,448
-       - 6,318
+       - 6,322
+       - 5,409
      * - ``u_input``
        - 4,612
        - 4,400
-       - 8,599
+       - 9,450
+       - 8,404
      * - ``u_combine``
        - 3,041
        - 3,052
-       - 3,040
+       - 3,042
+       - 3,278
      * - ``u_output``
        - 2,537
        - 2,483
        - 2,540
+       - 2,562
      * - ``u_lookup``
        - 2,193
        - 1,886
        - 2,157
+       - 1,355
      * - resets, clock gate, slice top
        - 67
        - 156
        - 67
+       - 207
      * - clock, hold, port and repair buffers
        -
        - 4,477
        -
+       - 4,066
      * - total (estimate 26,000)
        - 36,665
        - 38,485
-       - 40,638
+       - 41,528
+       - 42,117
+
+  The synthesis columns keep the hierarchy, so they lie a little above the
+  flow's flat netlist (40,624 cells at b6a5a58).
 
   .. list-table:: Top cells by unit, slices excluded
      :header-rows: 1

@@ -224,6 +224,117 @@ fewer and gains 9,783, of which the link anchors, the port buffers and the
 repair buffers are 8,381. The
 input queue change adds 3,987 cells to ``u_input`` at synthesis.
 
+Slice of run 30
+===============
+
+Run 30 is a ``make signoff`` from a clean checkout of commit b6a5a58, the RTL
+with the input queue change. Its slice signed off with 42,117 cells after
+layout, and the flow's flat synthesis gave 40,624. The script was run on a
+``git archive`` of b6a5a58, with a copy of the run's final slice database
+(the same SHA-256 as in the slice's sign-off report), so its synthesis
+column is a hierarchical synthesis of the same RTL and its layout column is
+run 30's layout.
+
+.. code-block:: text
+
+   acu_slice: rule loads puts 8966 of 35230 unnamed synthesized cells (25.4%) in another unit
+   acu_slice: rule drivers puts 4674 of 35230 unnamed synthesized cells (13.3%) in another unit
+   acu_slice: rule neighbours puts 3181 of 35230 unnamed synthesized cells (9.0%) in another unit
+   acu_slice: 14 unnamed layout cells reach no named cell through their nets
+   unit_cells PASS: acu_slice 10 units, synthesis 41528, layout 42117
+
+Of the 42,117 cells, 6,870 carry a unit name or a name of the slice top and
+31,443 are attributed by the rule. The script's list of the cells that the
+flow adds has no pattern for the names of the slice's own CORE_CLK tree
+(``ctree_*``), so it counts those 262 buffers as named cells of the slice top
+and its line ``clock tree`` (31 cells) holds only the MEM_CLK tree of the
+stock tree builder. The table below puts the 262 buffers with the clock tree.
+
+.. list-table:: Slice, per copy, commit b6a5a58
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Synthesis, b6a5a58
+     - Rule on the synthesis
+     - Layout, run 30 (estimate)
+     - SRAMs
+   * - ``u_entries``
+     - 9,264
+     - 9,741
+     - 8,968
+     -
+   * - ``u_mem``
+     - 8,686
+     - 7,744
+     - 7,868
+     -
+   * - ``u_scan``
+     - 6,322
+     - 6,065
+     - 5,409
+     - 2
+   * - ``u_input``
+     - 9,450
+     - 9,773
+     - 8,404
+     -
+   * - ``u_combine``
+     - 3,042
+     - 4,214
+     - 3,278
+     - 1
+   * - ``u_output``
+     - 2,540
+     - 2,341
+     - 2,562
+     -
+   * - ``u_lookup``
+     - 2,157
+     - 1,462
+     - 1,355
+     - 4
+   * - reset synchronizers, clock gate, slice top
+     - 67
+     - 188
+     - 207
+     -
+   * - clock tree buffers
+     -
+     -
+     - 293 (262 CORE_CLK, 31 MEM_CLK)
+     -
+   * - hold buffers
+     -
+     -
+     - 1,671
+     -
+   * - port buffers
+     -
+     -
+     - 339
+     -
+   * - repair buffers
+     -
+     -
+     - 1,763
+     -
+   * - total (estimate 26,000)
+     - 41,528 (+60%)
+     - 41,528
+     - 42,117 (+62%)
+     - 7
+
+The column "rule on the synthesis" shows the attribution rule's error on a
+netlist whose true units are known. It puts 1,172 cells too many in
+``u_combine`` and 695 too few in ``u_lookup``, and the layout column leans
+the same way, so the layout's ``u_lookup`` (1,355) stands well below its
+synthesized 2,157. The hierarchical synthesis lies 2.2% above the flow's flat
+netlist of the same RTL (41,528 against 40,624), against 0.6% at the RTL
+freeze. Against run 22, the layout holds 3,632 more cells. ``u_input`` gains
+4,004, the flow's buffers fall by 411 (507 fewer hold buffers), and the
+other units move by 39 to 531 cells each.
+
 Commands
 ========
 
@@ -240,6 +351,13 @@ layouts of runs 22 and 26 being the same in both. The run ends with:
 
    unit_cells PASS: acu_slice 10 units, synthesis 36665, layout 38485; acu 10 units, synthesis 22685, layout 31241
 
+For run 30 the slice alone was counted, with ``--level acu_slice`` and
+``--layout`` naming a folder that holds the copy of its database:
+
+.. code-block:: text
+
+   python3 scripts/unit_cells.py --build BUILD/units --layout LAYOUT --level acu_slice
+
 Given the top's database in place of the slice's, the script stopped on the
 units that it could not find:
 
@@ -248,5 +366,6 @@ units that it could not find:
    unit_cells FAIL: acu_slice u_entries has no cell in the layout; acu_slice u_mem has no cell in the layout; ...
 
 Not checked: the layout counts of each unit rest on the attribution rule,
-whose error is measured only on the synthesized netlist. No layout of the
-input queue change exists yet, so its column is synthesis only.
+whose error is measured only on the synthesized netlist. The column
+"Synthesis, 5c5dbaf" has no layout beside it. The top of run 30 is not yet
+counted.
