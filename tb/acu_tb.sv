@@ -1597,6 +1597,119 @@ module acu_tb;
     check_all_counters();
   endtask
 
+  // a waiting word in each input slot
+
+  // The fifth word of a second set waits for its way behind the given number
+  // of requests, which are the fifth word of a first set and its followers,
+  // all waiting for the first set's way in the lower slots. The second set's
+  // victim goes on a 200-cycle round trip, so once the first set has its way
+  // and its requests have left, the word holds its slot alone while four full
+  // groups of other sets run back to back. The groups must flow as on an idle
+  // slice, and the word must take its way once its victim is answered.
+  task automatic slot_phase(int slice, int ahead);
+    longint unsigned first_base;
+    longint unsigned second_base;
+    longint unsigned word;
+    longint unsigned ahead_words[3];
+    int first_opens[4];
+    int second_opens[4];
+    int waiter;
+    int followers[3];
+    int groups[4][4];
+    realtime freed;
+    realtime latency;
+    realtime worst;
+    first_base = random_address(slice, fresh_set(slice));
+    second_base = random_address(slice, fresh_set(slice));
+    ahead_words = '{first_base ^ 64'h0404, first_base ^ 64'h0101, first_base ^ 64'h0202};
+    if (ahead > 0)
+      open_set(first_base, first_opens);
+    open_set(second_base, second_opens);
+    wait_offered();
+    wait_core(10);
+
+    // three followers fill the fifth word's entry, three more the second
+    // word's and the rest join the third word's, so that no request ahead
+    // needs another way
+    if (ahead > 0) begin
+      void'(queue_request(ahead_words[0], OP_ADD));
+      for (int n = 1; n < ahead; n++)
+        void'(queue_request(ahead_words[(n - 1) / 3], OP_ADD));
+      wait_offered();
+      wait_grouped(first_opens[0], 1000.0, "slot_first_victim");
+    end
+    round_trip[slice] = 200;
+    waiter = queue_request(second_base ^ 64'h0404, OP_ADD);
+    wait_offered();
+    wait_grouped(second_opens[0], 1000.0, "slot_second_victim");
+    round_trip[slice] = 64;
+    if (ahead > 0) begin
+      wait_memory_answer(first_opens[0], 1000.0, "slot_first_victim");
+      wait_core(40);
+    end else begin
+      wait_core(10);
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      word = random_address(slice, fresh_set(slice));
+      for (int n = 0; n < 4; n++)
+        groups[g][n] = queue_request(word, g);
+    end
+    for (int n = 0; n < 3; n++)
+      followers[n] = queue_request(second_base ^ 64'h0404, OP_ADD);
+    wait_offered();
+
+    wait_memory_answer(second_opens[0], 2000.0, "slot_second_victim");
+    freed = answer_time(second_opens[0]);
+    worst = 0;
+    for (int g = 0; g < 4; g++) begin
+      wait_grouped(groups[g][3], 1000.0, "slot_group_update");
+      if (requests[groups[g][3]].state != RQ_GROUPED)
+        continue;
+      latency = update_time(groups[g][3]) - requests[groups[g][3]].accept_time;
+      if (latency > worst)
+        worst = latency;
+      expect_true(latency <= group_base[slice] + 2 * core_period + 1.0, "slot_group_rate",
+                  $sformatf("slice %0d, word waiting behind %0d requests: group %0d sent its update %0.3f ns after its last request, %0.3f ns on an idle slice",
+                            slice, ahead, g, latency, group_base[slice]));
+      expect_true(update_time(groups[g][3]) < freed, "slot_group_ahead",
+                  $sformatf("slice %0d, word waiting behind %0d requests: group %0d sent its update %0.3f ns after the word's way was answered",
+                            slice, ahead, g, update_time(groups[g][3]) - freed));
+    end
+
+    wait_grouped(followers[2], 1000.0, "slot_waiter_update");
+    if (requests[waiter].state == RQ_GROUPED) begin
+      $display("  slice %0d, word waiting behind %0d requests: groups at most %0.3f ns from last request to update (idle %0.3f), word sent its update %0.3f ns after its way was answered",
+               slice, ahead, worst, group_base[slice], update_time(waiter) - freed);
+      expect_true(update_time(waiter) > freed && update_time(waiter) <= freed + 30 * core_period, "slot_waiter_wake",
+                  $sformatf("slice %0d, word waiting behind %0d requests: its update left %0.3f ns after its way was answered",
+                            slice, ahead, update_time(waiter) - freed));
+    end
+  endtask
+
+  task automatic review_waiting_slots();
+    clear_sets();
+    set_timeout(255);
+    calibrate_groups();
+    for (int ahead = 0; ahead < 10; ahead++) begin
+      slot_phase(0, ahead);
+      set_timeout(8);
+      wait_drained(4000.0, "waiting slots");
+      clear_sets();
+      set_timeout(255);
+    end
+    set_timeout(32);
+    require("groups measured behind a word in each slot", checks["slot_group_rate"], 40);
+    require("groups ahead of the word's way", checks["slot_group_ahead"], 40);
+    require("words woken by their way in each slot", checks["slot_waiter_wake"], 10);
+  endtask
+
+  task automatic run_waiting_slots();
+    review_waiting_slots();
+    wait_idle(3000.0, "waiting slots");
+    check_all_counters();
+  endtask
+
   task automatic run_review();
     $display("finding 1: timeouts 1, 2, 3 and a victim close against merges");
     review_timeouts();
@@ -1620,6 +1733,8 @@ module acu_tb;
     review_arrival_race();
     $display("finding 13: two sets waiting for victims");
     review_two_victims();
+    $display("finding 11: a word waiting in each input slot");
+    review_waiting_slots();
     wait_idle(3000.0, "review");
     require("response values checked", total_values, 500);
     require("updates matched to their requests", checks["update_group"], 300);
@@ -2292,6 +2407,7 @@ module acu_tb;
       "blocked_set": run_blocked_set();
       "arrival_race": run_arrival_race();
       "two_victims": run_two_victims();
+      "waiting_slots": run_waiting_slots();
       default: fail("test", $sformatf("no test named %s", test_name));
     endcase
     finish_run();
