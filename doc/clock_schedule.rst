@@ -10,10 +10,10 @@ setup without one. MEM_CLK and REG_CLK have local trees of their own. The
 trees are built as described in *Crevasse-ACU plan*, section Clocks and
 schedule.
 
-The slice's figures are those of run 30, a ``make -k -j4 THREADS=8 signoff``
-from a clean checkout of commit b6a5a58, in which the slice's sign-off run
-ended in SIGNOFF PASS. The top's figures are still those of run 26, since
-the top of run 30 is still in its flow, and each table names its run. ``$BUILD`` stands for the build folder that holds both
+The figures are those of run 30, a ``make -k -j4 THREADS=8 signoff`` from a
+clean checkout of commit b6a5a58, in which the slice's sign-off run ended in
+SIGNOFF PASS and every project script on the clocks passed at both levels.
+Older figures are named by their run. ``$BUILD`` stands for the build folder that holds both
 levels' final layouts. Every arrival is a late rising arrival with the 5%
 derates of the constraints, measured in OpenSTA on the final netlist with its
 extracted parasitics. Every figure on a path that starts or ends at an SRAM
@@ -236,18 +236,20 @@ Trees of the top
 
 The top's CORE_CLK pin drives the spine to the slices and a delay chain to
 the top's register tree. The spine is ten BUFx16f along the west edge and
-the centre channel, and reaches the eight slice pins at stage 7. The chain is
-22 SLVT BUFx2, set in the ECO round so that the top's registers arrive with
-the slices' registers. It ends in a BUFx16f beside the register tree's root,
-and the register tree has five levels of SLVT BUFx16f. MEM_CLK has no buffer
-at the top, since each ``memK_clk`` pin runs straight to its slice.
+the centre channel, and reaches the eight slice pins at stage 7. The chain
+is 18 SLVT BUFx2, set again in the ECO round from the extracted wires, so
+that the top's registers arrive 30 ps after the slices' registers at SS
+(``top_register_offset``). It ends in a BUFx16f beside the register tree's
+root, and the register tree has five levels of SLVT BUFx16f. MEM_CLK has no
+buffer at the top, since each ``memK_clk`` pin runs straight to its slice.
 
-Command, once for each corner, with the slice's timing view of that corner::
+Command, once for each corner, with the slice's timing view of that corner
+(``make`` runs it as ``$BUILD/own/schedule_paths_acu_CORNER.txt``)::
 
   CORNER=SS TOP=acu NETLIST=$BUILD/acu/6_final.v SPEF=$BUILD/acu/6_final.spef \
     BLOCK_LIBERTY=$BUILD/acu_slice/acu_slice_SS.lib sta -no_splash -exit scripts/schedule_paths.tcl
 
-.. list-table:: Top trees, run 26
+.. list-table:: Top trees, run 30
    :header-rows: 1
    :widths: 26 12 28 17 17
 
@@ -258,48 +260,62 @@ Command, once for each corner, with the slice's timing view of that corner::
      - Output at FF
    * - spine
      - 1 to 6
-     - 1, 1, 1, 1, 2 and 4 buffers
-     - slice pins 287.4 to 294.1 ps
-     - slice pins 213.1 to 219.3 ps
+     - 1, 1, 1, 1, 2 and 4 BUFx16f
+     - slice pins 281.6 to 285.5 ps
+     - slice pins 211.7 to 215.4 ps
    * - delay chain
-     - 1 to 22
-     - 22 BUFx2
-     - 397.3 ps
-     - 229.3 ps
+     - 1 to 18
+     - 18 BUFx2
+     - 333.8 ps
+     - 190.7 ps
    * - chain drive
-     - 23
+     - 19
      - 1 BUFx16f
-     - 455.6 ps
-     - 275.0 ps
+     - 394.5 ps
+     - 238.6 ps
    * - register tree
-     - 24 to 28
-     - 1, 2, 8, 16 and 145 leaf buffers
-     - leaves 580.3 to 603.8 ps
-     - leaves 356.1 to 377.6 ps
+     - 20 to 24
+     - 1, 2, 8, 16 and 145 leaf BUFx16f
+     - leaves 519.6 to 541.4 ps
+     - leaves 319.4 to 343.9 ps
    * - top registers and SRAMs
-     - 29
-     - 4,185 sinks
-     - 581.4 to 609.3 ps, mean 592.4 ps
-     - 358.5 to 384.3 ps, mean 368.2 ps
+     - 25
+     - 4,193 sinks
+     - 521.1 to 549.6 ps, mean 531.9 ps
+     - 321.0 to 352.7 ps, mean 332.7 ps
+   * - MEM_CLK
+     - none
+     - 8 slice pins
+     - 16.3 to 17.5 ps
+     - 8.5 to 9.1 ps
    * - REG_CLK
      - 1 to 2
-     - 1 and 8 leaf buffers, 66 sinks
-     - sinks 56.0 to 58.2 ps
-     - sinks 35.0 to 37.0 ps
+     - 1 and 8 leaf BUFx16f, 66 sinks
+     - sinks 57.2 to 59.7 ps
+     - sinks 35.7 to 38.0 ps
+
+The ECO round found the top's registers at 515.5 ps against a target of
+542.1 ps (the slices' registers, taken as each slice pin's arrival plus the
+229.9 ps that the slice's view states, and 30 ps) and added one delay
+buffer, which put them at 529.0 ps on its own estimate. The latest sink of
+the top is ``u_response_collector.link[1].u_skid.head_data[16]`` at
+549.6 ps, and the largest clock-pin slew is 47.0 ps at SS, at the clock pin
+of ``u_response_fifo.u_ram0``. Against run 26 the spine reaches the slice
+pins 6 to 9 ps earlier, and the chain has 18 buffers against 22.
 
 Insertion and skew
 ==================
 
 Insertion and skew are judged flat, with the top and all eight slice copies
-linked and each copy's parasitics read by path. The SS figures come from the
-command below on the layouts of runs 22 and 26. The FF figures are those of
-``make own-scripts`` in run 26 (``build/own/clock_tree_FF.txt``).
+linked and each copy's parasitics read by path. The figures are those of
+``make own-scripts`` in run 30 (``$BUILD/own/clock_tree_SS.txt`` and
+``clock_tree_FF.txt``).
 
 Command::
 
   make BUILD=$BUILD $BUILD/own/clock_tree_SS.txt $BUILD/own/clock_tree_FF.txt
 
-.. list-table:: Flat insertion from the corner pin, runs 22 and 26
+.. list-table:: Flat insertion from the corner pin, run 30
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -311,56 +327,58 @@ Command::
      - Skew
      - Limit
    * - CORE_CLK, SS
-     - 41,225
-     - 519.3 ps
-     - 562.8 ps
-     - 614.3 ps
-     - 95.0 ps
+     - 47,905
+     - 490.4 ps
+     - 508.9 ps
+     - 549.6 ps
+     - 59.2 ps
      - insertion 600 ps, skew 100 ps
    * - CORE_CLK, FF
-     - 41,225
-     - 358.5 ps
-     - 392.6 ps
-     - 456.5 ps
-     - 98.0 ps
+     - 47,905
+     - 321.0 ps
+     - 369.1 ps
+     - 395.6 ps
+     - 74.6 ps
      - skew 100 ps
    * - MEM_CLK, SS
      - 6,720
-     - 104.6 ps
-     - 110.7 ps
-     - 116.1 ps
-     - 11.5 ps
+     - 102.7 ps
+     - 110.5 ps
+     - 117.1 ps
+     - 14.5 ps
      - skew 100 ps
    * - MEM_CLK, FF
      - 6,720
-     - 64.4 ps
-     - 70.7 ps
-     - 76.4 ps
-     - 11.9 ps
+     - 62.8 ps
+     - 70.8 ps
+     - 78.2 ps
+     - 15.4 ps
      - skew 100 ps
    * - REG_CLK, SS
      - 66
-     - 56.0 ps
-     - 57.3 ps
+     - 57.2 ps
      - 58.2 ps
-     - 2.2 ps
+     - 59.7 ps
+     - 2.6 ps
      - skew 100 ps
    * - REG_CLK, FF
      - 66
-     - 35.0 ps
-     - 36.2 ps
-     - 37.0 ps
-     - 2.0 ps
+     - 35.7 ps
+     - 36.7 ps
+     - 38.0 ps
+     - 2.3 ps
      - skew 100 ps
 
-CORE_CLK insertion misses the specification's 600 ps by 14.3 ps at SS. The
-latest sinks lie inside the slices, at the spine's arrival at a slice pin
-plus the slice's own latest arrival, which is that of ``u_records0``. The
-top's own registers reach 609.3 ps, but the delay chain is set to the slices'
-mean arrival, so they follow any change of the slice tree. Skew is under
-100 ps at both corners. The
-MEM_CLK figures count from each slice's own ``memK_clk`` pin, since the
-eight pins carry the clock in phase.
+The CORE_CLK sinks include the 61 SRAMs, seven in each slice and five at the
+top. CORE_CLK insertion meets the specification's 600 ps with 50.4 ps to
+spare at SS, where run 26 missed it by 14.3 ps (614.3 ps), and skew is under
+100 ps at both corners. The latest sink at SS is a register of the top's
+response collector at 549.6 ps, since the top's registers are set 30 ps
+after the slices' (section Trees of the top). At FF the top's registers
+(mean 332.7 ps) stand before the slices' registers, and the skew is wider
+there. Both scripts judge no scheduled group. The MEM_CLK figures count
+from each channel's own ``memK_clk`` pin, since the eight pins carry the
+clock in phase.
 
 Named paths
 ===========
@@ -486,13 +504,15 @@ Command, for each level::
      - 121.82 um²
      - 5,633.71 um² in 42,117 cells
      - 2.16%
-   * - ``acu``, run 26
-     - 1,188
-     - 86.61 um²
-     - 3,896.30 um² in 31,241 cells
-     - 2.22%
+   * - ``acu``, run 30
+     - 1,195
+     - 87.12 um²
+     - 3,967.09 um² in 31,824 cells
+     - 2.20%
 
 The cell area counts standard cells only, without the SRAMs and the tap,
 fill and decap cells. A hold buffer is a cell named ``hold<N>``, the name
-that the repair gives it. The slice's share fell from 3.17% (2,178 buffers)
-in run 22. No part of this area is due to a scheduled offset.
+that the repair gives it. The top's cell area leaves out the slices. The
+slice's share fell from 3.17% (2,178 buffers) in run 22, and the top's was
+2.22% (1,188 buffers) in run 26. No part of this area is due to a scheduled
+offset.
