@@ -5,11 +5,12 @@ MAKEFLAGS += --no-builtin-rules
 
 THREADS ?= 4
 REPAIR_PASSES ?= 10
-# ECO rounds on the routed database, by level. The top's second round stopped
-# in its setup repair on a net whose global route it could not rebuild
-# (RSZ-0074, run 20), so the top keeps one.
+# ECO rounds on the routed database, by level. A split buffer of the top's
+# first round can land in a channel far from its loads and then sees the
+# slew limit broken on its own input wire (run 30), so the top takes a second
+# round, as the slice does.
 acu_slice_eco_rounds ?= 1 2
-acu_eco_rounds ?= 1
+acu_eco_rounds ?= 1 2
 BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
