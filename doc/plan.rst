@@ -742,9 +742,12 @@ on to each of the four slice columns, where one buffer drives the north and
 the south slice's clock pin, 13 um apart across the channel. Every column is
 the same wire length from the channel's midpoint. Finally a chain of BUFx2
 buffers, ahead of a BUFx16f that stands beside the register tree's root,
-delays the top's flops until their
-mean arrival is within 10 ps of the slices' registers, taken as each slice
-pin's arrival plus the insertion that the slice's view states.
+delays the top's flops until their mean arrival at SS is 30 ps after the
+slices' registers, within 10 ps, the slices' registers being taken as each
+slice pin's arrival plus the insertion that the slice's view states. The
+chain and the register tree take 0.63 of their SS delay at FF, and the spine
+with the slice trees 0.73, so the offset puts the top's registers about as
+far before the slices' at FF as after them at SS.
 
 Every clock net whose loads are all buffers (the spine, the chain and the
 inner levels of the register trees) has a non-default rule of double
@@ -762,7 +765,7 @@ its 218 um wire to the tree's root were estimated with twice their
 extracted capacitance). The ECO round therefore sets the chain again from
 the extracted wires (``flow/clock_balance.tcl``): it adds or takes out
 buffers at the chain's port end, where every net is a few microns long,
-until the two means are within 10 ps. The chain is SLVT, like the trees
+until the top's mean is within 10 ps of its target. The chain is SLVT, like the trees
 that it is balanced to. An LVT chain matched at SS left the top's registers
 70 ps ahead of the slices' at FF (run 25).
 
@@ -773,55 +776,64 @@ the pins 513 ps after the port) and then delayed the top's register tree by
 
 .. list-table:: CORE_CLK insertion at SS, plan and built trees
    :header-rows: 1
-   :widths: 28 14 16 14 14 14
+   :widths: 24 11 11 11 11 11 21
 
    * - Segment
      - Plan
      - First tree
      - Run 24
      - Run 26
+     - Run 30
      - Basis of the measure
    * - corner to the slice pins, about 700 um of route
      - 230 ps
      - 401 ps
      - 395 ps
      - 294 ps
-     - first tree on placement parasitics (clock wires taken on M5), runs 24 and 26 extracted
+     - 286 ps
+     - first tree on placement parasitics (clock wires taken on M5), runs 24, 26 and 30 extracted
    * - slice tree from its pin
      - 180 to 280 ps
      - 293 ps
      - 304 ps
      - 304 ps
-     - the slice view's ``max_clock_tree_path``, clock-tree database for the first tree, routed slice (run 22) after
+     - 230 ps
+     - the slice view's ``max_clock_tree_path``, clock-tree database for the first tree, routed slice after (run 22 for runs 24 and 26)
    * - slice registers, mean
      - 410 to 510 ps
      - 694 ps
      - 699 ps
      - 598 ps
+     - 512 ps
      - pin plus the view's insertion
    * - top registers, mean, after the delay chain
      - balanced
      - 700 ps
      - 611 ps
      - 592 ps
-     - runs 24 and 26 extracted, without derates
+     - 529 ps
+     - runs 24, 26 and 30 extracted, without derates (run 30 aimed at 542 ps)
    * - every CORE_CLK sink, flat, most
      - under 600 ps
      - not built
      - 722.5 ps
      - 614.3 ps
+     - 549.6 ps
      - ``scripts/clock_tree.tcl``, 5% late derate
 
 The first tree and run 24 routed the spine on M4 and M5 at minimum width,
-at about 50 ps per 100 um with a BUFx16f every 100 um. In run 26 it runs on
-M6 and M7 (165 um of M7 up the west edge, M6 along the centre channel) with
-a BUFx16f every 200 um, at about 40 ps per 100 um extracted, against the
-plan's 30 ps: the plan took half the wire resistance, which the extraction
-does not give. The slice tree is 304 ps from its pin, and in flat timing
-the earliest and the latest sinks inside one slice arrive 95 ps apart,
-so the latest sinks miss the insertion limit by 14.3 ps and one slice's
-spread takes most of the skew budget. A slice tree of fewer levels is the remedy, and it
-is open.
+at about 50 ps per 100 um with a BUFx16f every 100 um. From run 26 on it runs
+on M6 and M7 (165 um of M7 up the west edge, M6 along the centre channel)
+with a BUFx16f every 200 um, at about 40 ps per 100 um extracted, against
+the plan's 30 ps. The plan took half the wire resistance, which the
+extraction does not give. In run 26 the stock slice tree took 304 ps from
+its pin, and in flat timing the earliest and the latest sinks inside one
+slice arrived 95 ps apart, so the latest sinks missed the insertion limit by
+14.3 ps. The slice's own tree (section Slice tree) takes 230 ps, so in run 30
+the flat insertion is 490.4 to 549.6 ps at SS, with 59.2 ps of skew at SS and
+74.6 ps at FF. The latest sinks are now the top's registers, which stand
+30 ps after the slices' by design (*Crevasse-ACU clock schedule*, section
+Insertion and skew).
 
 Leaf nets at both levels are routed on M2 and M3: the global router keeps
 the clock layer range only for clock nets without register pins, and a leaf
@@ -831,9 +843,10 @@ gave 115.2 ps, against 60.
 
 Skew stays under 100 ps outside scheduled groups. The port registers of the
 request, response and register ports are in the balanced tree, within 30 ps of
-the mean arrival. The slice met setup after its tree without scheduled
-offsets (worst slack +0.2 ps at SS on placement parasitics, -3.1 ps at
-sign-off on two memory-port inputs), so the clock schedule (``constraints/clock_schedule.tcl``) is empty. Offsets for the tag
+the mean arrival. The slice meets setup after its tree without scheduled
+offsets (in run 30, +2.5 ps at SS on placement parasitics after the tree and
++17.5 ps at sign-off), so the clock schedule
+(``constraints/clock_schedule.tcl``) is empty. Offsets for the tag
 SRAM clocks, the operand SRAM clock and the scan's prefix stage remain the
 planned remedy if the routed timing of those paths fails. A late offset adds
 to the far slices' insertion, so the schedule uses early offsets where it can.
@@ -1058,10 +1071,11 @@ Cells
   layout, 62% above the estimate, of which 4,066 are clock tree, hold, port
   and repair buffers. In the slice, the entries with their timeout and victim
   logic, the memory channel with its two FIFOs, the scan and the input queue
-  hold 73% of the cells after layout. At the top, the response collector and the
-  event counters are about 70% of its own logic, and the flow adds about
-  9,800 cells of link anchors, port, repair and hold buffers. Counts by unit
-  are from ``scripts/unit_cells.py``, at hierarchical synthesis and, as
+  hold 73% of the cells after layout. At the top, the response collector and
+  the event counters are about three quarters of its own logic, and the flow
+  adds 10,117 cells of link anchors, clock, port, repair and hold buffers in
+  run 30, where the top holds 31,824 cells after layout. Counts by unit are
+  from ``scripts/unit_cells.py``, at hierarchical synthesis and, as
   estimates, in the final layouts (run record *Cells by unit*).
 
   .. list-table:: Slice cells by unit
@@ -1129,52 +1143,63 @@ Cells
 
   .. list-table:: Top cells by unit, slices excluded
      :header-rows: 1
-     :widths: 34 22 22 22
+     :widths: 28 18 18 18 18
 
      * - Unit
        - Synthesis at freeze
        - Layout, run 26 (estimate)
-       - Synthesis with the input queue change
+       - Synthesis at b6a5a58
+       - Layout, run 30 (estimate)
      * - ``u_response_collector``
        - 8,528
        - 8,215
        - 8,528
+       - 8,367
      * - ``u_counters``
        - 8,186
        - 7,827
        - 8,186
+       - 7,850
      * - ``u_response_fifo``
        - 2,061
        - 1,579
        - 2,061
+       - 1,585
      * - ``u_distribution``
        - 1,297
        - 973
        - 1,382
+       - 1,094
      * - ``u_ingress``
        - 1,152
        - 1,178
        - 1,152
+       - 1,183
      * - ``u_request_queues``
        - 801
        - 975
        - 801
+       - 941
      * - ``u_csr_registers`` and ``u_csr_port``
        - 562
        - 508
        - 562
+       - 507
      * - resets, top
        - 98
        - 203
        - 98
+       - 180
      * - anchors, clock, hold, port and repair buffers
        -
        - 9,783
        -
+       - 10,117
      * - total (estimate 16,000)
        - 22,685
        - 31,241
        - 22,770
+       - 31,824
 
 Slice outline
   The SRAMs take 3,499 um² (four 6.08 x 16.80 um, one 8.36 x 33.60 um and two
@@ -1200,8 +1225,8 @@ Die
   632 um. The slices and their three 12 um channels take 4 x 106 + 3 x 12 =
   460 um and the east margin 25 um, which leaves 147 um for the west region.
   The top floorplan stage computes the outline by this rule from the slice's
-  own outline, which gives a die of 670.68 x 335.34 um for the slice as
-  built. The west region holds the top's 16,000 cells (about 2,200 um²,
+  own outline. The slice of run 30 is 113.40 x 137.16 um, which gives a die
+  of 672.84 x 336.42 um. The west region holds the top's 16,000 cells (about 2,200 um²,
   an estimate) and its five SRAMs (1,404 um²), so its width is set by the
   slices and the aspect, not by its contents.
 

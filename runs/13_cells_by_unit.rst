@@ -224,16 +224,17 @@ fewer and gains 9,783, of which the link anchors, the port buffers and the
 repair buffers are 8,381. The
 input queue change adds 3,987 cells to ``u_input`` at synthesis.
 
-Slice of run 30
-===============
+Run 30
+======
 
 Run 30 is a ``make signoff`` from a clean checkout of commit b6a5a58, the RTL
 with the input queue change. Its slice signed off with 42,117 cells after
-layout, and the flow's flat synthesis gave 40,624. The script was run on a
-``git archive`` of b6a5a58, with a copy of the run's final slice database
-(the same SHA-256 as in the slice's sign-off report), so its synthesis
-column is a hierarchical synthesis of the same RTL and its layout column is
-run 30's layout.
+layout, and the flow's flat synthesis gave 40,624. Its top holds 31,824
+cells of its own after layout. The script was run on a ``git archive`` of
+b6a5a58, once for each level, with copies of the run's final databases (the
+slice's with the same SHA-256 as in the slice's sign-off report), so its
+synthesis column is a hierarchical synthesis of the same RTL and its layout
+column is run 30's layout.
 
 .. code-block:: text
 
@@ -335,6 +336,110 @@ freeze. Against run 22, the layout holds 3,632 more cells. ``u_input`` gains
 4,004, the flow's buffers fall by 411 (507 fewer hold buffers), and the
 other units move by 39 to 531 cells each.
 
+The top's run gave:
+
+.. code-block:: text
+
+   acu: rule loads puts 1908 of 18516 unnamed synthesized cells (10.3%) in another unit
+   acu: rule drivers puts 1389 of 18516 unnamed synthesized cells (7.5%) in another unit
+   acu: rule neighbours puts 820 of 18516 unnamed synthesized cells (4.4%) in another unit
+   acu: 112 unnamed layout cells reach no named cell through their nets
+   unit_cells PASS: acu 10 units, synthesis 22770, layout 31824
+
+At the top the script knows the names of every tree buffer (spine, delay
+chain and the stock register tree), so its counts stand as printed.
+
+.. list-table:: Top, own logic, commit b6a5a58
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Synthesis, b6a5a58
+     - Rule on the synthesis
+     - Layout, run 30 (estimate)
+     - SRAMs
+   * - ``u_response_collector``
+     - 8,528
+     - 8,976
+     - 8,367
+     -
+   * - ``u_counters``
+     - 8,186
+     - 8,114
+     - 7,850
+     -
+   * - ``u_response_fifo``
+     - 2,061
+     - 1,601
+     - 1,585
+     - 2
+   * - ``u_distribution``
+     - 1,382
+     - 1,174
+     - 1,094
+     -
+   * - ``u_ingress``
+     - 1,152
+     - 1,356
+     - 1,183
+     -
+   * - ``u_request_queues``
+     - 801
+     - 781
+     - 941
+     - 3
+   * - ``u_csr_registers``
+     - 322
+     - 328
+     - 272
+     -
+   * - ``u_csr_port``
+     - 240
+     - 262
+     - 235
+     -
+   * - reset synchronizers, top
+     - 98
+     - 178
+     - 180
+     -
+   * - clock tree buffers
+     -
+     -
+     - 210
+     -
+   * - hold buffers
+     -
+     -
+     - 1,195
+     -
+   * - link anchors
+     -
+     -
+     - 1,888
+     -
+   * - port buffers
+     -
+     -
+     - 1,944
+     -
+   * - repair buffers
+     -
+     -
+     - 4,880
+     -
+   * - total (estimate 16,000)
+     - 22,770 (+42%)
+     - 22,770
+     - 31,824 (+99%)
+     - 5
+
+The top's RTL is the same at 5c5dbaf and b6a5a58, and so are its synthesized
+counts. Against run 26 the layout holds 583
+more cells, of which 331 are repair buffers (4,549 to 4,880). The rule's
+error on the synthesized top shows again in the response FIFO (460 cells too
+few) and the distribution (208 too few).
+
 Commands
 ========
 
@@ -351,12 +456,13 @@ layouts of runs 22 and 26 being the same in both. The run ends with:
 
    unit_cells PASS: acu_slice 10 units, synthesis 36665, layout 38485; acu 10 units, synthesis 22685, layout 31241
 
-For run 30 the slice alone was counted, with ``--level acu_slice`` and
-``--layout`` naming a folder that holds the copy of its database:
+For run 30 each level was counted alone, with ``--layout`` naming a folder
+that holds the copies of the databases (and the slice's LEF):
 
 .. code-block:: text
 
    python3 scripts/unit_cells.py --build BUILD/units --layout LAYOUT --level acu_slice
+   python3 scripts/unit_cells.py --build BUILD/units --layout LAYOUT --level acu
 
 Given the top's database in place of the slice's, the script stopped on the
 units that it could not find:
@@ -367,5 +473,4 @@ units that it could not find:
 
 Not checked: the layout counts of each unit rest on the attribution rule,
 whose error is measured only on the synthesized netlist. The column
-"Synthesis, 5c5dbaf" has no layout beside it. The top of run 30 is not yet
-counted.
+"Synthesis, 5c5dbaf" has no layout beside it.
