@@ -11,9 +11,12 @@ trees are built as described in *Crevasse-ACU plan*, section Clocks and
 schedule.
 
 The figures are those of run 30, a ``make -k -j4 THREADS=8 signoff`` from a
-clean checkout of commit b6a5a58, in which the slice's sign-off run ended in
-SIGNOFF PASS and every project script on the clocks passed at both levels.
-Older figures are named by their run. ``$BUILD`` stands for the build folder that holds both
+clean checkout of commit b6a5a58. In that run the slice's sign-off run ended
+in SIGNOFF PASS, and every project script on the clocks passed at both
+levels. The top's sign-off run failed its electrical check on two data pins
+and was stopped before its end, so the block is not signed off
+(*Crevasse-ACU integration*, section Known limits). Older figures are named
+by their run. ``$BUILD`` stands for the build folder that holds both
 levels' final layouts. Every arrival is a late rising arrival with the 5%
 derates of the constraints, measured in OpenSTA on the final netlist with its
 extracted parasitics. Every figure on a path that starts or ends at an SRAM

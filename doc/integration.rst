@@ -9,10 +9,10 @@ its structure, floorplan and clocking in *Crevasse-ACU plan*, and its clock
 trees in *Crevasse-ACU clock schedule*. These notes give what chip
 integration needs to place and time the block.
 
-Figures are those of the latest layouts, the slice of run 22 and the top of
-run 26 (see the run table in ``runs/``), and are replaced when the final
-layouts are signed off. The top of run 26 is not signed off (see Known
-limits).
+Figures are those of run 30, a ``make -k -j4 THREADS=8 signoff`` from a
+clean checkout of commit b6a5a58, unless a table names another run. The
+slice's sign-off run of run 30 ended in SIGNOFF PASS, and the top's did not
+(see Known limits).
 
 Outline and pins
 ================
@@ -21,9 +21,9 @@ The block is 672.84 um wide and 336.42 um tall, with its origin at the
 southwest corner. It is routed on M1 to M7, and the chip may route over it
 only above M7. Signal pins are on M4 along the west edge and on M5 along the
 north and south edges. The table gives the pins of each interface as they
-stand in the top's final database of run 26.
+stand in the top's final database of run 30.
 
-.. list-table:: Pins of the top, run 26
+.. list-table:: Pins of the top, run 30
    :header-rows: 1
    :widths: 34 10 10 10 36
 
@@ -73,14 +73,18 @@ stand in the top's final database of run 26.
      - M5
      - x 205.1 to 224.9, 330.5 to 350.3, 455.9 to 475.6 and 581.3 to 601.1
    * - ``VDD``, ``VSS``
-     - 190, 189 straps
+     - 63 straps each, and one shorter ``VDD`` strap
      - whole die
      - M7
      - 0.544 um wide, 10.8 um pitch
 
 Each memory channel's pins stand beside its slice, with ``memK_clk`` at the
-channel's west end. The pins were read from the database with OpenROAD
-(``$block getBTerms``, the boxes of each pin).
+channel's west end. The pins were read from a copy of the final database in a
+short OpenROAD session (``$block getBTerms``, the boxes of each pin), and
+each interface's pin count, side, layer and span are those of run 26. Each
+supply net also has a small pin box where each full strap meets the north and
+south edges. The shorter ``VDD`` strap, at x 277.4 um, runs from y 17.5 to
+314.8 um.
 
 Hand-off views
 ==============
@@ -132,6 +136,112 @@ followed by ``constraints/LEVEL.sdc``) measure the mean clock arrival at the
 port registers when they are read, so the hand-off SDC of each corner holds
 those arrivals as numbers.
 
+The views of run 30, as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
+``$BUILD/handoff/acu_slice``:
+
+.. list-table:: Hand-off files of run 30, sizes in bytes
+   :header-rows: 1
+   :widths: 22 26 14 26 12
+
+   * - View
+     - Top
+     - Size
+     - Slice
+     - Size
+   * - GDS
+     - ``acu.gds``
+     - 139,048,976
+     - ``acu_slice.gds``
+     - 57,547,950
+   * - LEF
+     - ``acu.lef``
+     - 350,894
+     - ``acu_slice.lef``
+     - 85,712
+   * - Liberty, SS
+     - ``acu_SS.lib``
+     - 10,887,071
+     - ``acu_slice_SS.lib``
+     - 407,648
+   * - Liberty, TT
+     -
+     -
+     - ``acu_slice_TT.lib``
+     - 406,806
+   * - Liberty, FF
+     - ``acu_FF.lib``
+     - 10,842,272
+     - ``acu_slice_FF.lib``
+     - 406,258
+   * - netlist
+     - ``acu.v``
+     - 3,794,432
+     - ``acu_slice.v``
+     - 4,827,981
+   * - physical netlist
+     - ``acu_physical.v``
+     - 26,494,281
+     - ``acu_slice_physical.v``
+     - 9,549,456
+   * - SPEF
+     - ``acu.spef``
+     - 60,286,020
+     - ``acu_slice.spef``
+     - 66,985,748
+   * - SDC, ``func``
+     - ``acu_func_SS.sdc``, ``acu_func_FF.sdc``
+     - 623,514 and 623,477
+     - ``acu_slice_func_SS.sdc``, ``_TT``, ``_FF``
+     - 379,100 to 379,113
+   * - SDC, ``shift``
+     - ``acu_shift_SS.sdc``, ``acu_shift_FF.sdc``
+     - 623,534 and 623,479
+     - ``acu_slice_shift_SS.sdc``, ``_TT``, ``_FF``
+     - 379,096 to 379,111
+
+Every read-back of run 30 passed (``$BUILD/handoff/work/LEVEL_readback.txt``).
+Each SDC is read in OpenSTA on the hand-off netlist and SPEF, the top with
+the slice's Liberty views, and its slack overall, by group and at every port
+is compared with that of the applied constraints in the session that wrote
+it.
+
+.. list-table:: Read-back, run 30
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - ``acu``
+     - ``acu_slice``
+   * - GDS in KLayout
+     - one top cell, 672.84 by 336.42 um as in the abstract, 358,742 placed
+       cells as in the database
+     - one top cell, 113.40 by 137.16 um, 95,060 placed cells
+   * - LEF and Liberty in OpenROAD
+     - 2,067 signal pins and 13 obstructions, the same pins as in
+       ``acu.v``, 2 timing views
+     - 502 signal pins and 12 obstructions, 3 timing views
+   * - physical netlist on the cells' LEF
+     - 358,742 instances, 326,905 of them physical, as in the database
+     - 95,060 instances, 52,936 of them physical
+   * - SDC, ``func``, setup and hold WNS
+     - SS +4.915 and +31.806 ps, FF +229.187 and +9.906 ps
+     - SS +17.469 and +19.875 ps, TT +157.119 and +14.014 ps, FF +222.165
+       and +3.267 ps
+   * - SDC, ``shift``, setup and hold WNS
+     - SS +362.338 and +31.806 ps, FF +543.468 and +9.906 ps
+     - SS +746.678 and +18.702 ps, TT +826.842 and +9.757 ps, FF +873.411
+       and -0.091 ps
+   * - SDC, figures compared
+     - 4,143 at each mode and corner, differences at most 0.001 ps
+     - 1,011 at each mode and corner, differences at most 0.001 ps
+
+The slice's hold of -0.091 ps in ``shift`` at FF is read on the hand-off's
+own extraction, at the input port ``cfg_timeout[5]`` (``in_data[33]`` reads
+-0.056 ps). The check compares the read-back with the writing session, so
+it passes, while the slice's sign-off reads +3.3 ps of hold in ``shift`` at
+FF on its own extraction. At the top these ports are inner pins, and the
+flat timing of the whole block reads +9.9 ps of hold in ``shift`` at FF.
+
 Clocks
 ======
 
@@ -160,7 +270,7 @@ The three clocks are asynchronous to one another, and every crossing inside
 the block is synchronized. In the ``shift`` mode all three run at 10 ns with
 ``scan_en`` at 1.
 
-.. list-table:: Insertion from the clock pins, flat, runs 22 and 26
+.. list-table:: Insertion from the clock pins, flat, run 30
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -172,40 +282,46 @@ the block is synchronized. In the ``shift`` mode all three run at 10 ns with
      - Skew
    * - CORE_CLK
      - SS
-     - 519.3 ps
-     - 562.8 ps
-     - 614.3 ps
-     - 95.0 ps
+     - 490.4 ps
+     - 508.9 ps
+     - 549.6 ps
+     - 59.2 ps
    * - CORE_CLK
      - FF
-     - 358.5 ps
-     - 392.6 ps
-     - 456.5 ps
-     - 98.0 ps
+     - 321.0 ps
+     - 369.1 ps
+     - 395.6 ps
+     - 74.6 ps
    * - MEM_CLK
      - SS
-     - 104.6 ps
-     - 110.7 ps
-     - 116.1 ps
-     - 11.5 ps
+     - 102.7 ps
+     - 110.5 ps
+     - 117.1 ps
+     - 14.5 ps
    * - MEM_CLK
      - FF
-     - 64.4 ps
-     - 70.7 ps
-     - 76.4 ps
-     - 11.9 ps
+     - 62.8 ps
+     - 70.8 ps
+     - 78.2 ps
+     - 15.4 ps
    * - REG_CLK
      - SS
-     - 56.0 ps
-     - 57.3 ps
+     - 57.2 ps
      - 58.2 ps
-     - 2.2 ps
+     - 59.7 ps
+     - 2.6 ps
    * - REG_CLK
      - FF
-     - 35.0 ps
-     - 36.2 ps
-     - 37.0 ps
-     - 2.0 ps
+     - 35.7 ps
+     - 36.7 ps
+     - 38.0 ps
+     - 2.3 ps
+
+These figures come from ``scripts/clock_tree.tcl`` (``make own-scripts``)
+on the final layouts of run 30, with the top and all eight slice copies
+linked. CORE_CLK insertion is under the specification's 600 ps at SS, and
+skew under 100 ps at both corners (*Crevasse-ACU clock schedule*, section
+Insertion and skew).
 
 The port budgets count from the mean arrival of each port's clock at the
 block's port registers, since the NIC's clock spine is balanced to the
@@ -308,8 +424,8 @@ The supply nets are ``VDD`` and ``VSS``. The top's grid has M1 and M2 rails
 along the rows, M5 straps 5.4 um apart in the west region and the channels,
 M6 straps 5.4 um apart, and M7 straps 10.8 um apart across the whole die,
 which are the block's supply pins. Inside each slice the grid has M1 and M2
-rails, M5 and M6 straps 5.4 um apart and M5 straps 1.08 um apart over the
-SRAMs, and the slice's M6 straps join the top's M7 straps. The chip's grid
+rails, M5 straps 2.7 um apart, M6 straps 5.4 um apart and M5 straps 1.08 um
+apart over the SRAMs, and the slice's M6 straps join the top's M7 straps. The chip's grid
 must deliver the supply at the M7 straps.
 
 The specification's 3% static IR drop per rail is shared out as 1% inside
@@ -317,7 +433,7 @@ the slice and 2% at the top, since the drops of the two levels add. The SRAMs
 are taken at 2.4 mW per 256x128, 1.6 mW per 128x64 and 0.8 mW per 32x46, and
 the cells at the activity of the testbench's sustained workload.
 
-.. list-table:: Static IR drop, sign-off analysis at a 0.70 V supply
+.. list-table:: Static IR drop, sign-off analysis at a 0.70 V supply, run 30
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -325,18 +441,25 @@ the cells at the activity of the testbench's sustained workload.
      - VDD
      - VSS
      - Limit
-   * - ``acu_slice``, run 22
-     - 5.99 mV (0.86%)
-     - 6.50 mV (0.93%)
+   * - ``acu_slice``
+     - 5.95 mV (0.85%)
+     - 6.47 mV (0.92%)
      - 1%
-   * - ``acu``, run 26
-     - 6.34 mV (0.91%)
+   * - ``acu``
+     - 6.35 mV (0.91%)
      - 6.05 mV (0.86%)
      - 2%
 
-Sign-off puts the block's power at 394.4 mW at the sustained workload (run
-26), an estimate, since the SRAMs' power rests on their typical views and
-the figures above.
+Both drops are estimates, since the SRAMs' power rests on the figures above.
+The slice's worst points on both rails lie at the tag SRAM
+``u_lookup.u_tag0``. The slice's figures are those of its sign-off report.
+The top's were read from the logs of the sign-off run's IR analysis
+(``ir/VDD.log`` and ``ir/VSS.log``), since that run was stopped before it
+wrote its report (see Known limits). That analysis took 0.407 W for the
+whole block. The slice's sign-off puts one slice at 45.35 mW at the
+sustained workload, of which 32.74 mW is the SRAMs'. No sign-off power
+figure of the whole block was recorded in run 30, and the last one,
+394.4 mW, is that of run 26.
 
 Memory fabric
 =============
@@ -377,44 +500,86 @@ Scan
      - top, REG_CLK chain
 
 The 27 chains are shifted at 100 MHz with ``scan_en`` at 1. They are
-stitched by location after placement, and run 26 shifts 47,950 flops through
-them. The clock gates pass the clock while ``scan_en`` is 1.
+stitched by location after placement. In run 30 the project's shift
+simulation (``scripts/scan_shift`` on the final netlists) passed 54,630 flops
+through them, 6,297 in each slice and 4,254 at the top. The clock gates pass the clock while ``scan_en`` is 1.
 
 Known limits
 ============
+
+Sign-off. In run 30 the slice's sign-off run ended in SIGNOFF PASS. The
+block is not signed off. The top's sign-off run failed its electrical check
+and was stopped during its DRC check, before it wrote a report:
+
+.. list-table:: Sign-off of the top, run 30
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Result
+   * - electrical
+     - failed on two data pins. The input of ``eco1_split_2117579``
+       has 0.39 ns of slew at SS (0.370 ns at TT, 0.361 ns at FF) against
+       the limit of 0.32 ns, and the output of ``place12532`` 0.3227 ns at
+       SS, in both modes.
+   * - drc
+     - not finished. 380 of its 463 windows had run when it was stopped.
+   * - levels, goals, faults, record
+     - not run
+   * - every other check
+     - passed: size, structure, design, rtl, equiv, parasitics, corners,
+       slack, placement, crossings, bench, grid, coverage, macros, gatesim,
+       power, clocks, exceptions, constrained, sdc, mutants, lvs, routing
+       and ir
+
+The flow now runs a second ECO round at the top, as at the slice, to
+remove this miss. No run has yet signed that off.
+
+The project's own scripts passed on the layouts of run 30: flat timing in
+both modes at SS and FF (worst setup +2.6 ps in ``func`` at SS, worst hold
++9.9 ps at FF), insertion and skew, the clock schedule, hold buffers (2.16%
+in the slice, 2.20% at the top), SLVT share (3.32% and 2.45%), the scan
+shift of the slice and of the top, the four-state check and the latency
+(6 cycles from a running and from an idle slice). The top's scan shift
+finished with ``scan_shift PASS: chains 27 flops 54630`` in its log after
+the run was stopped, so ``make`` wrote no verdict file for it.
 
 Estimates. Every figure that rests on the SRAMs' timing and power views is
 an estimate, since those views exist at the typical corner only and are
 derated by 10% at the others. That covers every path into or out of an SRAM,
 the named loops of *Crevasse-ACU clock schedule*, the IR drop and the power.
 
-Open items. ``signoff/pending`` holds three rows on run 26:
+Open items. ``signoff/pending`` still holds the three rows written on run 26.
+Their figures in run 30 are these, but the check that judges them (goals)
+did not run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 26 37 37
 
    * - Item
-     - Figure
+     - Row in ``signoff/pending``
+     - Run 30
    * - throughput goal
      - 997 requests per 1000 cycles in the workload run against 1000
+     - 1000 in the workload run of both levels' benches
    * - CORE_CLK insertion
      - 614.3 ps flat at SS against 600 ps, skew passes
+     - 549.6 ps flat at SS, skew 59.2 ps at SS and 74.6 ps at FF
    * - clock schedule
      - no offset is scheduled, so the check judges no group
+     - unchanged, and the named paths all meet setup and hold at SS and FF
 
 Not checked.
 
-* The top of run 26 was built from its floorplan in a build folder of its
-  own and the slice from its clock tree in another, not by one ``make
-  signoff`` from a clean checkout.
-* No hand-off set has yet been written from the layouts of runs 22 and 26.
+* The top's DRC and the checks that follow it in the sign-off run.
+* A sign-off power figure of the whole block for run 30.
+* The slice's hand-off SDC of ``shift`` at FF reads -0.091 ps of hold at
+  ``cfg_timeout[5]`` on the hand-off's own extraction (section Hand-off
+  views). The slice's sign-off reads +3.3 ps there, and at the top, where
+  these ports are inner pins, flat timing reads +9.9 ps.
 * The SPEF is extracted once, with the kit's single set of rules, and every
   corner is timed on it.
-* The clock pin of each slice's ``u_scan.u_records0`` SRAM has 227.9 ps of
-  slew at TT in the project's own measurement (*Crevasse-ACU clock
-  schedule*, section Trees of the slice). Sign-off's clock check passes with
-  41.4 ps.
 * The single-address throughput bound and the entry timeout range in which
   one request per cycle holds are derived figures. The testbench measures
   one request per cycle only at the reset timeout of 32 cycles.

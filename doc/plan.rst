@@ -38,16 +38,17 @@ Levels and parameters
    * - top
      - ``acu``
      - 1
-     - 16,000 own (22,800 synthesized)
+     - 16,000 own (22,547 synthesized, 31,824 placed)
      - 5
      - M7
 
 The planned cells are the statement of work's estimates. Beside them stand
-the synthesized and placed counts of the slice of run 30, commit b6a5a58, and
-the synthesized count of the top (section Sizes and margins, Cells). The
-eight slice instances are written out one by one in the top, without a
-generate loop, so that their physical names stay plain. One hardened layout
-serves all eight.
+the synthesized and placed counts of run 30, commit b6a5a58 (section Sizes
+and margins, Cells). The slice's are those of its sign-off report. The top's
+sign-off run of run 30 wrote no report, so its counts are those of the flow's
+synthesis report and of the final database. The eight slice instances are
+written out one by one in the top, without a generate loop, so that their
+physical names stay plain. One hardened layout serves all eight.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -858,7 +859,8 @@ pin beside its channel, and REG_CLK a local tree in the west region.
 Power
 =====
 
-The slice grid has M1 and M2 rails and M5 and M6 straps 5.4 um apart. No SRAM
+The slice grid has M1 and M2 rails, M5 straps 2.7 um apart and M6 straps
+5.4 um apart. No SRAM
 has a ring: M5 straps 1.08 um apart cross the M4 supply pins of every SRAM
 and join the M6 straps above, because the record SRAMs stand flush with the
 slice edges and because the tag SRAMs dropped 22 mV (3.2%) when only the
