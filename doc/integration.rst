@@ -499,10 +499,11 @@ Scan
      - REG_CLK
      - top, REG_CLK chain
 
-The 27 chains are shifted at 100 MHz with ``scan_en`` at 1. They are
-stitched by location after placement. In run 30 the project's shift
-simulation (``scripts/scan_shift`` on the final netlists) passed 54,630 flops
-through them, 6,297 in each slice and 4,254 at the top. The clock gates pass the clock while ``scan_en`` is 1.
+The 27 chains are shifted at 100 MHz with ``scan_en`` at 1. They are stitched
+by location after placement. In run 30 the project's shift simulation
+(``scripts/scan_shift`` on the final netlists) passed 54,630 flops through
+them, 6,297 in each slice and 4,254 at the top. The clock gates pass the
+clock while ``scan_en`` is 1.
 
 Known limits
 ============
