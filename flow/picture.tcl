@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     puts $file [box_line macro [$inst getBBox]]
   } elseif {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
-  } elseif {[string match "clkbuf*" [$inst getName]] || [string match "ICG*" [$master getName]]} {
+  } elseif {[string match "clkbuf*" [$inst getName]] || [string match "ctree*" [$inst getName]] || [string match "ICG*" [$master getName]]} {
     puts $file [box_line clock [$inst getBBox]]
   } else {
     puts $file [box_line cell [$inst getBBox]]
