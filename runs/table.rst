@@ -301,3 +301,30 @@ router's own count, and sign-off's where the line says so.
      - 0 router violations, sign-off DRC passes
      - RTL at bb3bd44, M5 straps at 2.7 um (8933c61): IR 0.85% VDD, 0.92% VSS; view insertion 173 to 228 ps at SS; port skew 16.6 ps; clock slew 32.0 ps at TT
 
+   * - 29
+     - slice
+     - stopped in global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - RTL at 964fed8 with the ECO-stage branch balance of a5c69e2; stopped when its machine was restarted, and taken up by run 30
+   * - 30
+     - slice
+     - GDS, whole sign-off
+     - +17.5 (signoff)
+     - 0.0
+     - +687.6 (signoff)
+     - +3.3 (signoff, ``scan_in[0]`` port path)
+     - 0 router violations, sign-off DRC passes
+     - clean ``make signoff`` from a fresh clone of b6a5a58, RTL at 964fed8: SIGNOFF PASS; global route +0.1 ps, after routing +13.0, after the ECO +17.5; view insertion 213 ps mean at SS; IR 0.92%; 42,117 cells (record *Clean sign-off run*)
+   * - 30
+     - top
+     - GDS, sign-off stopped in DRC
+     - +4.9 (flow, final)
+     - 0.0
+     - +362.3 (hand-off read-back)
+     - +9.3 (flow, final)
+     - 0 router violations; sign-off electrical fails on 2 slew pins
+     - one ECO round: a split buffer legalized 259 um from its driver left 0.39 ns of slew at its input; flat CORE_CLK 490.4 to 549.6 ps at SS, skew 59.2 ps at SS and 74.6 ps at FF; flat timing passes (record *Clean sign-off run*)
