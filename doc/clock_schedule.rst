@@ -10,17 +10,21 @@ setup without one. MEM_CLK and REG_CLK have local trees of their own. The
 trees are built as described in *Crevasse-ACU plan*, section Clocks and
 schedule.
 
-The figures are those of run 30, a ``make -k -j4 THREADS=8 signoff`` from a
-clean checkout of commit b6a5a58. In that run the slice's sign-off run ended
-in SIGNOFF PASS, and every project script on the clocks passed at both
-levels. The top's sign-off run failed its electrical check on two data pins
-and was stopped before its end, so the block is not signed off
-(*Crevasse-ACU integration*, section Known limits). Older figures are named
-by their run. ``$BUILD`` stands for the build folder that holds both
-levels' final layouts. Every arrival is a late rising arrival with the 5%
-derates of the constraints, measured in OpenSTA on the final netlist with its
-extracted parasitics. Every figure on a path that starts or ends at an SRAM
-rests on the SRAMs' typical-only timing views and is an estimate.
+The slice's figures are those of run 30, a ``make -k -j4 THREADS=8 signoff``
+from a clean checkout of commit b6a5a58, whose slice sign-off ended in
+SIGNOFF PASS. The top's figures are those of run 31, which is the same build
+folder brought to commit 941056e and run again with the same command. That
+commit's only change to the flow is a second ECO round at the top. Run 31 is
+not a fresh clone. Every stage whose inputs were unchanged was kept, so its
+slice is run 30's layout and its top was rebuilt from the ECO stage. Every
+project script on the clocks passed, on the slice alone in run 30 and on the
+top and the flat block in run 31. The sign-off of both levels is stated in
+*Crevasse-ACU integration*, section Known limits. Older figures are named by
+their run. ``$BUILD`` stands for the build folder that holds both levels'
+final layouts. Every arrival is a late rising arrival with the 5% derates of
+the constraints, measured in OpenSTA on the final netlist with its extracted
+parasitics. Every figure on a path that starts or ends at an SRAM rests on
+the SRAMs' typical-only timing views and is an estimate.
 
 Clocks
 ======
@@ -240,7 +244,7 @@ Trees of the top
 The top's CORE_CLK pin drives the spine to the slices and a delay chain to
 the top's register tree. The spine is ten BUFx16f along the west edge and
 the centre channel, and reaches the eight slice pins at stage 7. The chain
-is 18 SLVT BUFx2, set again in the ECO round from the extracted wires, so
+is 19 SLVT BUFx2, set again in each ECO round from the extracted wires, so
 that the top's registers arrive 30 ps after the slices' registers at SS
 (``top_register_offset``). It ends in a BUFx16f beside the register tree's
 root, and the register tree has five levels of SLVT BUFx16f. MEM_CLK has no
@@ -252,7 +256,7 @@ Command, once for each corner, with the slice's timing view of that corner
   CORNER=SS TOP=acu NETLIST=$BUILD/acu/6_final.v SPEF=$BUILD/acu/6_final.spef \
     BLOCK_LIBERTY=$BUILD/acu_slice/acu_slice_SS.lib sta -no_splash -exit scripts/schedule_paths.tcl
 
-.. list-table:: Top trees, run 30
+.. list-table:: Top trees, run 31
    :header-rows: 1
    :widths: 26 12 28 17 17
 
@@ -264,28 +268,28 @@ Command, once for each corner, with the slice's timing view of that corner
    * - spine
      - 1 to 6
      - 1, 1, 1, 1, 2 and 4 BUFx16f
-     - slice pins 281.6 to 285.5 ps
-     - slice pins 211.7 to 215.4 ps
+     - slice pins 282.6 to 286.6 ps
+     - slice pins 212.5 to 216.2 ps
    * - delay chain
-     - 1 to 18
-     - 18 BUFx2
-     - 333.8 ps
-     - 190.7 ps
+     - 1 to 19
+     - 19 BUFx2
+     - 349.9 ps
+     - 200.4 ps
    * - chain drive
-     - 19
+     - 20
      - 1 BUFx16f
-     - 394.5 ps
-     - 238.6 ps
+     - 410.7 ps
+     - 248.2 ps
    * - register tree
-     - 20 to 24
+     - 21 to 25
      - 1, 2, 8, 16 and 145 leaf BUFx16f
-     - leaves 519.6 to 541.4 ps
-     - leaves 319.4 to 343.9 ps
+     - leaves 535.7 to 557.5 ps
+     - leaves 329.1 to 353.5 ps
    * - top registers and SRAMs
-     - 25
+     - 26
      - 4,193 sinks
-     - 521.1 to 549.6 ps, mean 531.9 ps
-     - 321.0 to 352.7 ps, mean 332.7 ps
+     - 537.2 to 565.7 ps, mean 548.0 ps
+     - 330.7 to 362.4 ps, mean 342.3 ps
    * - MEM_CLK
      - none
      - 8 slice pins
@@ -294,31 +298,57 @@ Command, once for each corner, with the slice's timing view of that corner
    * - REG_CLK
      - 1 to 2
      - 1 and 8 leaf BUFx16f, 66 sinks
-     - sinks 57.2 to 59.7 ps
-     - sinks 35.7 to 38.0 ps
+     - sinks 57.3 to 59.8 ps
+     - sinks 35.8 to 38.0 ps
 
-The ECO round found the top's registers at 515.5 ps against a target of
-542.1 ps (the slices' registers, taken as each slice pin's arrival plus the
-229.9 ps that the slice's view states, and 30 ps) and added one delay
-buffer, which put them at 529.0 ps on its own estimate. The latest sink of
-the top is ``u_response_collector.link[1].u_skid.head_data[16]`` at
-549.6 ps, and the largest clock-pin slew is 47.0 ps at SS, at the clock pin
-of ``u_response_fifo.u_ram0``. Against run 26 the spine reaches the slice
-pins 6 to 9 ps earlier, and the chain has 18 buffers against 22.
+The chain is set against a target of the slices' registers, taken as each
+slice pin's arrival plus the 229.9 ps that the slice's view states, and
+30 ps. Each ECO round measures the top's registers on the extracted wires,
+without derates, and when they stand more than 10 ps from that target it
+adds or takes out as many delay buffers as the difference holds, rounded.
+
+.. list-table:: Chain balance in the ECO rounds of run 31
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Round
+     - Target
+     - Top registers found
+     - Chain
+     - Top registers after, estimate
+   * - 1
+     - 542.1 ps
+     - 515.5 ps
+     - 17 buffers, one added
+     - 529.0 ps
+   * - 2
+     - 543.7 ps
+     - 531.8 ps
+     - 18 buffers, one added
+     - 545.2 ps
+
+The first round is the single ECO round of run 30, which made the same
+choice, so the top of run 30 had 18 chain buffers. In run 31 the second
+round's buffer moves the top's registers 16.1 ps later at SS (mean 548.0
+against 531.9 ps in run 30, with the 5% derate). The latest sink of the top
+is ``u_response_collector.link[1].u_skid.head_data[16]`` at 565.7 ps, and
+the largest clock-pin slew is 47.0 ps at SS, at the clock pin of
+``u_response_fifo.u_ram0``. Against run 26 the spine reaches the slice pins
+5 to 8 ps earlier, and the chain has 19 buffers against 22.
 
 Insertion and skew
 ==================
 
 Insertion and skew are judged flat, with the top and all eight slice copies
 linked and each copy's parasitics read by path. The figures are those of
-``make own-scripts`` in run 30 (``$BUILD/own/clock_tree_SS.txt`` and
-``clock_tree_FF.txt``).
+``make own-scripts`` in run 31 (``$BUILD/own/clock_tree_SS.txt`` and
+``clock_tree_FF.txt``), with the top of run 31 and the slice of run 30.
 
 Command::
 
   make BUILD=$BUILD $BUILD/own/clock_tree_SS.txt $BUILD/own/clock_tree_FF.txt
 
-.. list-table:: Flat insertion from the corner pin, run 30
+.. list-table:: Flat insertion from the corner pin, run 31
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -331,17 +361,17 @@ Command::
      - Limit
    * - CORE_CLK, SS
      - 47,905
-     - 490.4 ps
-     - 508.9 ps
-     - 549.6 ps
-     - 59.2 ps
+     - 491.5 ps
+     - 511.3 ps
+     - 565.7 ps
+     - 74.2 ps
      - insertion 600 ps, skew 100 ps
    * - CORE_CLK, FF
      - 47,905
-     - 321.0 ps
-     - 369.1 ps
-     - 395.6 ps
-     - 74.6 ps
+     - 330.7 ps
+     - 370.7 ps
+     - 396.4 ps
+     - 65.7 ps
      - skew 100 ps
    * - MEM_CLK, SS
      - 6,720
@@ -359,27 +389,33 @@ Command::
      - skew 100 ps
    * - REG_CLK, SS
      - 66
-     - 57.2 ps
-     - 58.2 ps
-     - 59.7 ps
-     - 2.6 ps
+     - 57.3 ps
+     - 58.3 ps
+     - 59.8 ps
+     - 2.5 ps
      - skew 100 ps
    * - REG_CLK, FF
      - 66
-     - 35.7 ps
+     - 35.8 ps
      - 36.7 ps
      - 38.0 ps
      - 2.3 ps
      - skew 100 ps
 
 The CORE_CLK sinks include the 61 SRAMs, seven in each slice and five at the
-top. CORE_CLK insertion meets the specification's 600 ps with 50.4 ps to
+top. CORE_CLK insertion meets the specification's 600 ps with 34.3 ps to
 spare at SS, where run 26 missed it by 14.3 ps (614.3 ps), and skew is under
 100 ps at both corners. The latest sink at SS is a register of the top's
-response collector at 549.6 ps, since the top's registers are set 30 ps
+response collector at 565.7 ps, since the top's registers are set 30 ps
 after the slices' (section Trees of the top). At FF the top's registers
-(mean 332.7 ps) stand before the slices' registers, and the skew is wider
-there. Both scripts judge no scheduled group. The MEM_CLK figures count
+(mean 342.3 ps) stand before the slices' registers, and the earliest sink is
+one of them.
+
+The second ECO round's chain buffer moved the top's registers later at both
+corners. Against run 30, whose top had one ECO round, the most CORE_CLK
+insertion at SS rose from 549.6 to 565.7 ps and the skew at SS from 59.2 to
+74.2 ps, while the skew at FF fell from 74.6 to 65.7 ps. Both scripts judge
+no scheduled group. The MEM_CLK figures count
 from each channel's own ``memK_clk`` pin, since the eight pins carry the
 clock in phase.
 
@@ -507,15 +543,17 @@ Command, for each level::
      - 121.82 um²
      - 5,633.71 um² in 42,117 cells
      - 2.16%
-   * - ``acu``, run 30
-     - 1,195
-     - 87.12 um²
-     - 3,967.09 um² in 31,824 cells
+   * - ``acu``, run 31
+     - 1,200
+     - 87.48 um²
+     - 3,967.87 um² in 31,832 cells
      - 2.20%
 
 The cell area counts standard cells only, without the SRAMs and the tap,
 fill and decap cells. A hold buffer is a cell named ``hold<N>``, the name
 that the repair gives it. The top's cell area leaves out the slices. The
-slice's share fell from 3.17% (2,178 buffers) in run 22, and the top's was
-2.22% (1,188 buffers) in run 26. No part of this area is due to a scheduled
+slice's share fell from 3.17% (2,178 buffers) in run 22. The top's was
+2.22% (1,188 buffers) in run 26, and 2.20% (1,195 buffers) in run 30. Of the
+top's buffers in run 31, 122 were added by the first ECO round and 5 by the
+second. No part of this area is due to a scheduled
 offset.

@@ -9,10 +9,15 @@ its structure, floorplan and clocking in *Crevasse-ACU plan*, and its clock
 trees in *Crevasse-ACU clock schedule*. These notes give what chip
 integration needs to place and time the block.
 
-Figures are those of run 30, a ``make -k -j4 THREADS=8 signoff`` from a
-clean checkout of commit b6a5a58, unless a table names another run. The
-slice's sign-off run of run 30 ended in SIGNOFF PASS, and the top's did not
-(see Known limits).
+The slice's figures are those of run 30, a ``make -k -j4 THREADS=8 signoff``
+from a clean checkout of commit b6a5a58, in which the slice's sign-off run
+ended in SIGNOFF PASS. The top's figures, and those of the whole block, are
+those of run 31, unless a table names another run. Run 31 is the same build
+folder brought to commit 941056e, whose only change to the flow is a second
+ECO round at the top, and run again with the same command. It is not a
+fresh clone. Every stage whose inputs were unchanged was kept, so the
+slice's layout and views are run 30's, and the top was rebuilt from its ECO
+stage. The sign-off of both levels is stated in Known limits.
 
 Outline and pins
 ================
@@ -21,9 +26,11 @@ The block is 672.84 um wide and 336.42 um tall, with its origin at the
 southwest corner. It is routed on M1 to M7, and the chip may route over it
 only above M7. Signal pins are on M4 along the west edge and on M5 along the
 north and south edges. The table gives the pins of each interface as they
-stand in the top's final database of run 30.
+stand in the top's final database of run 30. The pins section of the top's
+final DEF of run 31 is the same as run 30's, line for line, since the ECO
+rounds do not move pins.
 
-.. list-table:: Pins of the top, run 30
+.. list-table:: Pins of the top, runs 30 and 31
    :header-rows: 1
    :widths: 34 10 10 10 36
 
@@ -240,7 +247,8 @@ own extraction, at the input port ``cfg_timeout[5]`` (``in_data[33]`` reads
 -0.056 ps). The check compares the read-back with the writing session, so
 it passes, while the slice's sign-off reads +3.3 ps of hold in ``shift`` at
 FF on its own extraction. At the top these ports are inner pins, and the
-flat timing of the whole block reads +9.9 ps of hold in ``shift`` at FF.
+flat timing of the whole block reads a worst hold of +10.0 ps in ``shift``
+at FF in run 31 (+9.9 ps in run 30).
 
 Clocks
 ======
@@ -270,7 +278,7 @@ The three clocks are asynchronous to one another, and every crossing inside
 the block is synchronized. In the ``shift`` mode all three run at 10 ns with
 ``scan_en`` at 1.
 
-.. list-table:: Insertion from the clock pins, flat, run 30
+.. list-table:: Insertion from the clock pins, flat, run 31
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -282,16 +290,16 @@ the block is synchronized. In the ``shift`` mode all three run at 10 ns with
      - Skew
    * - CORE_CLK
      - SS
-     - 490.4 ps
-     - 508.9 ps
-     - 549.6 ps
-     - 59.2 ps
+     - 491.5 ps
+     - 511.3 ps
+     - 565.7 ps
+     - 74.2 ps
    * - CORE_CLK
      - FF
-     - 321.0 ps
-     - 369.1 ps
-     - 395.6 ps
-     - 74.6 ps
+     - 330.7 ps
+     - 370.7 ps
+     - 396.4 ps
+     - 65.7 ps
    * - MEM_CLK
      - SS
      - 102.7 ps
@@ -306,19 +314,19 @@ the block is synchronized. In the ``shift`` mode all three run at 10 ns with
      - 15.4 ps
    * - REG_CLK
      - SS
-     - 57.2 ps
-     - 58.2 ps
-     - 59.7 ps
-     - 2.6 ps
+     - 57.3 ps
+     - 58.3 ps
+     - 59.8 ps
+     - 2.5 ps
    * - REG_CLK
      - FF
-     - 35.7 ps
+     - 35.8 ps
      - 36.7 ps
      - 38.0 ps
      - 2.3 ps
 
 These figures come from ``scripts/clock_tree.tcl`` (``make own-scripts``)
-on the final layouts of run 30, with the top and all eight slice copies
+on the final layouts of run 31, with the top and all eight slice copies
 linked. CORE_CLK insertion is under the specification's 600 ps at SS, and
 skew under 100 ps at both corners (*Crevasse-ACU clock schedule*, section
 Insertion and skew).
@@ -536,40 +544,74 @@ and was stopped during its DRC check, before it wrote a report:
 The flow now runs a second ECO round at the top, as at the slice, to
 remove this miss. No run has yet signed that off.
 
-The project's own scripts passed on the layouts of run 30: flat timing in
-both modes at SS and FF (worst setup +2.6 ps in ``func`` at SS, worst hold
-+9.9 ps at FF), insertion and skew, the clock schedule, hold buffers (2.16%
-in the slice, 2.20% at the top), SLVT share (3.32% and 2.45%), the scan
-shift of the slice and of the top, the four-state check and the latency
-(6 cycles from a running and from an idle slice). The top's scan shift
-finished with ``scan_shift PASS: chains 27 flops 54630`` in its log after
-the run was stopped, so ``make`` wrote no verdict file for it.
+The project's own scripts passed. Run 31 ran again those whose inputs had
+changed, which are the top's and the flat ones, and kept the slice's of
+run 30.
+
+.. list-table:: Project scripts
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Script
+     - Run
+     - Result
+   * - flat timing, both modes, SS and FF
+     - 31
+     - worst setup +7.7 ps (``func`` at SS), worst hold +10.0 ps (FF)
+   * - insertion and skew, clock schedule
+     - 31
+     - CORE_CLK at most 565.7 ps at SS, skew 74.2 ps at SS and 65.7 ps at
+       FF, no scheduled group
+   * - hold buffers
+     - 30 and 31
+     - 2.16% in the slice (run 30), 2.20% at the top (run 31)
+   * - SLVT share
+     - 30 and 31
+     - 3.32% in the slice (run 30), 2.45% at the top (run 31)
+   * - top's clock trees
+     - 31
+     - pass (``schedule_paths``, SS and FF)
+   * - slice's clock trees and named paths
+     - 30
+     - pass at SS and FF
+   * - scan shift of the slice
+     - 30
+     - 3 chains, 6,297 flops
+   * - four-state check, latency
+     - 30
+     - no unknown control output, 6 cycles from a running and from an idle
+       slice
+
+The top's scan shift of run 31 runs for about 37 minutes and had not ended
+when these notes were written. In run 30 it passed 27 chains and 54,630
+flops, but only in its log, since that run was stopped before ``make``
+wrote its verdict file.
 
 Estimates. Every figure that rests on the SRAMs' timing and power views is
 an estimate, since those views exist at the typical corner only and are
 derated by 10% at the others. That covers every path into or out of an SRAM,
 the named loops of *Crevasse-ACU clock schedule*, the IR drop and the power.
 
-Open items. ``signoff/pending`` still holds the three rows written on run 26.
-Their figures in run 30 are these, but the check that judges them (goals)
-did not run:
+Open items. ``signoff/pending`` is empty. The three rows written on run 26
+were taken out on the figures of run 30, and run 31 gives these:
 
 .. list-table::
    :header-rows: 1
    :widths: 26 37 37
 
    * - Item
-     - Row in ``signoff/pending``
-     - Run 30
+     - Row taken out of ``signoff/pending``
+     - Run 31
    * - throughput goal
      - 997 requests per 1000 cycles in the workload run against 1000
-     - 1000 in the workload run of both levels' benches
+     - 1000 in the workload run of the slice's bench
    * - CORE_CLK insertion
      - 614.3 ps flat at SS against 600 ps, skew passes
-     - 549.6 ps flat at SS, skew 59.2 ps at SS and 74.6 ps at FF
+     - 565.7 ps flat at SS, skew 74.2 ps at SS and 65.7 ps at FF
    * - clock schedule
      - no offset is scheduled, so the check judges no group
-     - unchanged, and the named paths all meet setup and hold at SS and FF
+     - unchanged, and the named paths of run 30's slice all meet setup and
+       hold at SS and FF
 
 Not checked.
 
@@ -577,8 +619,9 @@ Not checked.
 * A sign-off power figure of the whole block for run 30.
 * The slice's hand-off SDC of ``shift`` at FF reads -0.091 ps of hold at
   ``cfg_timeout[5]`` on the hand-off's own extraction (section Hand-off
-  views). The slice's sign-off reads +3.3 ps there, and at the top, where
-  these ports are inner pins, flat timing reads +9.9 ps.
+  views). The slice's sign-off reads a worst hold of +3.3 ps in ``shift``
+  at FF, and at the top, where these ports are inner pins, flat timing
+  reads a worst hold of +10.0 ps in run 31.
 * The SPEF is extracted once, with the kit's single set of rules, and every
   corner is timed on it.
 * The single-address throughput bound and the entry timeout range in which

@@ -38,17 +38,19 @@ Levels and parameters
    * - top
      - ``acu``
      - 1
-     - 16,000 own (22,547 synthesized, 31,824 placed)
+     - 16,000 own (22,547 synthesized, 31,832 placed)
      - 5
      - M7
 
-The planned cells are the statement of work's estimates. Beside them stand
-the synthesized and placed counts of run 30, commit b6a5a58 (section Sizes
-and margins, Cells). The slice's are those of its sign-off report. The top's
-sign-off run of run 30 wrote no report, so its counts are those of the flow's
-synthesis report and of the final database. The eight slice instances are
-written out one by one in the top, without a generate loop, so that their
-physical names stay plain. One hardened layout serves all eight.
+The planned cells are the statement of work's estimates. Beside them stand the
+synthesized and placed counts of the clean sign-off runs (section Sizes and
+margins, Cells). The slice's are those of its sign-off report of run 30,
+commit b6a5a58. The top's are those of run 31, which took run 30's build
+folder to commit 941056e and redid the top from its ECO stage with a second
+round, and come from the flow's synthesis report and the final database. The
+eight slice instances are written out one by one in the top, without a
+generate loop, so that their physical names stay plain. One hardened layout
+serves all eight.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -763,7 +765,7 @@ the minimum width's resistance (12.8 ohm per um on the spine's M6).
 The chain is set on placement parasitics, which put the top's registers
 91 ps later than the routed tree did in run 24 (the chain's 2 um nets and
 its 218 um wire to the tree's root were estimated with twice their
-extracted capacitance). The ECO round therefore sets the chain again from
+extracted capacitance). Each ECO round therefore sets the chain again from
 the extracted wires (``flow/clock_balance.tcl``): it adds or takes out
 buffers at the chain's port end, where every net is a few microns long,
 until the top's mean is within 10 ps of its target. The chain is SLVT, like the trees
@@ -784,42 +786,42 @@ the pins 513 ps after the port) and then delayed the top's register tree by
      - First tree
      - Run 24
      - Run 26
-     - Run 30
+     - Run 31
      - Basis of the measure
    * - corner to the slice pins, about 700 um of route
      - 230 ps
      - 401 ps
      - 395 ps
      - 294 ps
-     - 286 ps
-     - first tree on placement parasitics (clock wires taken on M5), runs 24, 26 and 30 extracted
+     - 287 ps
+     - first tree on placement parasitics (clock wires taken on M5), runs 24, 26 and 31 extracted
    * - slice tree from its pin
      - 180 to 280 ps
      - 293 ps
      - 304 ps
      - 304 ps
      - 230 ps
-     - the slice view's ``max_clock_tree_path``, clock-tree database for the first tree, routed slice after (run 22 for runs 24 and 26)
+     - the slice view's ``max_clock_tree_path``, clock-tree database for the first tree, routed slice after (run 22 for runs 24 and 26, run 30 for run 31)
    * - slice registers, mean
      - 410 to 510 ps
      - 694 ps
      - 699 ps
      - 598 ps
-     - 512 ps
+     - 514 ps
      - pin plus the view's insertion
    * - top registers, mean, after the delay chain
      - balanced
      - 700 ps
      - 611 ps
      - 592 ps
-     - 529 ps
-     - runs 24, 26 and 30 extracted, without derates (run 30 aimed at 542 ps)
+     - 545 ps
+     - runs 24, 26 and 31 extracted, without derates (run 31 aimed at 544 ps in its second ECO round)
    * - every CORE_CLK sink, flat, most
      - under 600 ps
      - not built
      - 722.5 ps
      - 614.3 ps
-     - 549.6 ps
+     - 565.7 ps
      - ``scripts/clock_tree.tcl``, 5% late derate
 
 The first tree and run 24 routed the spine on M4 and M5 at minimum width,
@@ -830,11 +832,13 @@ the plan's 30 ps. The plan took half the wire resistance, which the
 extraction does not give. In run 26 the stock slice tree took 304 ps from
 its pin, and in flat timing the earliest and the latest sinks inside one
 slice arrived 95 ps apart, so the latest sinks missed the insertion limit by
-14.3 ps. The slice's own tree (section Slice tree) takes 230 ps, so in run 30
-the flat insertion is 490.4 to 549.6 ps at SS, with 59.2 ps of skew at SS and
-74.6 ps at FF. The latest sinks are now the top's registers, which stand
+14.3 ps. The slice's own tree (section Slice tree) takes 230 ps, so in run 31
+the flat insertion is 491.5 to 565.7 ps at SS, with 74.2 ps of skew at SS and
+65.7 ps at FF. The latest sinks are now the top's registers, which stand
 30 ps after the slices' by design (*Crevasse-ACU clock schedule*, section
-Insertion and skew).
+Insertion and skew). In run 30, whose top had one ECO round and a chain of
+18 buffers, the most was 549.6 ps. The second round's chain buffer of run 31
+moved the top's registers 16 ps later.
 
 Leaf nets at both levels are routed on M2 and M3: the global router keeps
 the clock layer range only for clock nets without register pins, and a leaf
@@ -1075,8 +1079,9 @@ Cells
   logic, the memory channel with its two FIFOs, the scan and the input queue
   hold 73% of the cells after layout. At the top, the response collector and
   the event counters are about three quarters of its own logic, and the flow
-  adds 10,117 cells of link anchors, clock, port, repair and hold buffers in
-  run 30, where the top holds 31,824 cells after layout. Counts by unit are
+  adds 10,125 cells of link anchors, clock, port, repair and hold buffers in
+  run 31, where the top holds 31,832 cells after layout (31,824 in run 30,
+  before the second ECO round). Counts by unit are
   from ``scripts/unit_cells.py``, at hierarchical synthesis and, as
   estimates, in the final layouts (run record *Cells by unit*).
 
@@ -1151,7 +1156,7 @@ Cells
        - Synthesis at freeze
        - Layout, run 26 (estimate)
        - Synthesis at b6a5a58
-       - Layout, run 30 (estimate)
+       - Layout, run 31 (estimate)
      * - ``u_response_collector``
        - 8,528
        - 8,215
@@ -1196,12 +1201,12 @@ Cells
        -
        - 9,783
        -
-       - 10,117
+       - 10,125
      * - total (estimate 16,000)
        - 22,685
        - 31,241
        - 22,770
-       - 31,824
+       - 31,832
 
 Slice outline
   The SRAMs take 3,499 um² (four 6.08 x 16.80 um, one 8.36 x 33.60 um and two

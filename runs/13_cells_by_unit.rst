@@ -224,13 +224,16 @@ fewer and gains 9,783, of which the link anchors, the port buffers and the
 repair buffers are 8,381. The
 input queue change adds 3,987 cells to ``u_input`` at synthesis.
 
-Run 30
-======
+Runs 30 and 31
+==============
 
 Run 30 is a ``make signoff`` from a clean checkout of commit b6a5a58, the RTL
 with the input queue change. Its slice signed off with 42,117 cells after
 layout, and the flow's flat synthesis gave 40,624. Its top holds 31,824
-cells of its own after layout. The script was run on a ``git archive`` of
+cells of its own after layout. Run 31 took the same build folder to commit
+941056e, with the same RTL, and rebuilt only the top from its ECO stage with
+a second round. Its top holds 31,832 cells, and its slice is run 30's. The
+script was run on a ``git archive`` of
 b6a5a58, once for each level, with copies of the run's final databases (the
 slice's with the same SHA-256 as in the slice's sign-off report), so its
 synthesis column is a hierarchical synthesis of the same RTL and its layout
@@ -349,6 +352,21 @@ The top's run gave:
 At the top the script knows the names of every tree buffer (spine, delay
 chain and the stock register tree), so its counts stand as printed.
 
+For run 31 the top was counted again in the same way, on a copy of run 31's
+final database, with a new synthesis of the same archive. The rule's lines on
+the synthesis are those above, and the run ended with:
+
+.. code-block:: text
+
+   acu: 112 unnamed layout cells reach no named cell through their nets
+   acu: estimate 16000, synthesis 22770 (+42%), layout 31832 (+99%)
+   unit_cells PASS: acu 10 units, synthesis 22770, layout 31832
+
+Every unit holds the same count as in run 30. The second ECO round added one
+delay buffer to the clock tree (210 to 211), 5 hold buffers (1,195 to 1,200)
+and 2 repair buffers (4,880 to 4,882), the two split buffers of the round.
+The table gives run 31.
+
 .. list-table:: Top, own logic, commit b6a5a58
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -356,7 +374,7 @@ chain and the stock register tree), so its counts stand as printed.
    * - Unit
      - Synthesis, b6a5a58
      - Rule on the synthesis
-     - Layout, run 30 (estimate)
+     - Layout, run 31 (estimate)
      - SRAMs
    * - ``u_response_collector``
      - 8,528
@@ -406,12 +424,12 @@ chain and the stock register tree), so its counts stand as printed.
    * - clock tree buffers
      -
      -
-     - 210
+     - 211
      -
    * - hold buffers
      -
      -
-     - 1,195
+     - 1,200
      -
    * - link anchors
      -
@@ -426,17 +444,17 @@ chain and the stock register tree), so its counts stand as printed.
    * - repair buffers
      -
      -
-     - 4,880
+     - 4,882
      -
    * - total (estimate 16,000)
      - 22,770 (+42%)
      - 22,770
-     - 31,824 (+99%)
+     - 31,832 (+99%)
      - 5
 
 The top's RTL is the same at 5c5dbaf and b6a5a58, and so are its synthesized
-counts. Against run 26 the layout holds 583
-more cells, of which 331 are repair buffers (4,549 to 4,880). The rule's
+counts. Against run 26 the layout of run 31 holds 591 more cells, of which
+333 are repair buffers (4,549 to 4,882). The rule's
 error on the synthesized top shows again in the response FIFO (460 cells too
 few) and the distribution (208 too few).
 
@@ -456,8 +474,8 @@ layouts of runs 22 and 26 being the same in both. The run ends with:
 
    unit_cells PASS: acu_slice 10 units, synthesis 36665, layout 38485; acu 10 units, synthesis 22685, layout 31241
 
-For run 30 each level was counted alone, with ``--layout`` naming a folder
-that holds the copies of the databases (and the slice's LEF):
+For runs 30 and 31 each level was counted alone, with ``--layout`` naming a
+folder that holds the copies of the databases (and the slice's LEF):
 
 .. code-block:: text
 
