@@ -143,10 +143,12 @@ followed by ``constraints/LEVEL.sdc``) measure the mean clock arrival at the
 port registers when they are read, so the hand-off SDC of each corner holds
 those arrivals as numbers.
 
-The views of run 30, as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
-``$BUILD/handoff/acu_slice``:
+The views as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
+``$BUILD/handoff/acu_slice`` after run 31 are these. The top's were written
+in run 31. The slice's were written in run 30 and kept by run 31, since the
+slice's final database had not changed.
 
-.. list-table:: Hand-off files of run 30, sizes in bytes
+.. list-table:: Hand-off files, top of run 31 and slice of run 30, sizes in bytes
    :header-rows: 1
    :widths: 22 26 14 26 12
 
@@ -157,7 +159,7 @@ The views of run 30, as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
      - Size
    * - GDS
      - ``acu.gds``
-     - 139,048,976
+     - 139,164,970
      - ``acu_slice.gds``
      - 57,547,950
    * - LEF
@@ -177,42 +179,44 @@ The views of run 30, as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
      - 406,806
    * - Liberty, FF
      - ``acu_FF.lib``
-     - 10,842,272
+     - 10,842,292
      - ``acu_slice_FF.lib``
      - 406,258
    * - netlist
      - ``acu.v``
-     - 3,794,432
+     - 3,795,275
      - ``acu_slice.v``
      - 4,827,981
    * - physical netlist
      - ``acu_physical.v``
-     - 26,494,281
+     - 26,496,235
      - ``acu_slice_physical.v``
      - 9,549,456
    * - SPEF
      - ``acu.spef``
-     - 60,286,020
+     - 60,491,836
      - ``acu_slice.spef``
      - 66,985,748
    * - SDC, ``func``
      - ``acu_func_SS.sdc``, ``acu_func_FF.sdc``
-     - 623,514 and 623,477
+     - 623,626 and 623,469
      - ``acu_slice_func_SS.sdc``, ``_TT``, ``_FF``
      - 379,100 to 379,113
    * - SDC, ``shift``
      - ``acu_shift_SS.sdc``, ``acu_shift_FF.sdc``
-     - 623,534 and 623,479
+     - 623,646 and 623,471
      - ``acu_slice_shift_SS.sdc``, ``_TT``, ``_FF``
      - 379,096 to 379,111
 
-Every read-back of run 30 passed (``$BUILD/handoff/work/LEVEL_readback.txt``).
+Every read-back passed (``$BUILD/handoff/work/LEVEL_readback.txt``), the
+top's in run 31 and the slice's in run 30. Run 31 kept the slice's record
+and its reference files, since their inputs had not changed.
 Each SDC is read in OpenSTA on the hand-off netlist and SPEF, the top with
 the slice's Liberty views, and its slack overall, by group and at every port
 is compared with that of the applied constraints in the session that wrote
 it.
 
-.. list-table:: Read-back, run 30
+.. list-table:: Read-back, top of run 31 and slice of run 30
    :header-rows: 1
    :widths: 24 38 38
 
@@ -220,7 +224,7 @@ it.
      - ``acu``
      - ``acu_slice``
    * - GDS in KLayout
-     - one top cell, 672.84 by 336.42 um as in the abstract, 358,742 placed
+     - one top cell, 672.84 by 336.42 um as in the abstract, 358,763 placed
        cells as in the database
      - one top cell, 113.40 by 137.16 um, 95,060 placed cells
    * - LEF and Liberty in OpenROAD
@@ -228,23 +232,24 @@ it.
        ``acu.v``, 2 timing views
      - 502 signal pins and 12 obstructions, 3 timing views
    * - physical netlist on the cells' LEF
-     - 358,742 instances, 326,905 of them physical, as in the database
+     - 358,763 instances, 326,918 of them physical, as in the database
      - 95,060 instances, 52,936 of them physical
    * - SDC, ``func``, setup and hold WNS
-     - SS +4.915 and +31.806 ps, FF +229.187 and +9.906 ps
+     - SS +11.446 and +31.799 ps, FF +229.187 and +10.031 ps
      - SS +17.469 and +19.875 ps, TT +157.119 and +14.014 ps, FF +222.165
        and +3.267 ps
    * - SDC, ``shift``, setup and hold WNS
-     - SS +362.338 and +31.806 ps, FF +543.468 and +9.906 ps
+     - SS +362.300 and +31.799 ps, FF +543.446 and +10.031 ps
      - SS +746.678 and +18.702 ps, TT +826.842 and +9.757 ps, FF +873.411
        and -0.091 ps
    * - SDC, figures compared
-     - 4,143 at each mode and corner, differences at most 0.001 ps
+     - 4,143 at each mode and corner, differences at most 0.002 ps
      - 1,011 at each mode and corner, differences at most 0.001 ps
 
 The slice's hold of -0.091 ps in ``shift`` at FF is read on the hand-off's
 own extraction, at the input port ``cfg_timeout[5]`` (``in_data[33]`` reads
--0.056 ps). The check compares the read-back with the writing session, so
+-0.056 ps). The reference file of that session, which run 31 kept, still
+holds both figures. The check compares the read-back with the writing session, so
 it passes, while the slice's sign-off reads +3.3 ps of hold in ``shift`` at
 FF on its own extraction. At the top these ports are inner pins, and the
 flat timing of the whole block reads a worst hold of +10.0 ps in ``shift``
