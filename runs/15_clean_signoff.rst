@@ -101,3 +101,99 @@ the top (below) keeps 9.9 ps of hold at FF with the slices inside.
    * - mutants caught
      - run 30: 27 of 30 with both benches, 26 by the main bench alone;
        run 31: 28 of 30 and 27; control logic 20 of 20 and 19
+
+Top, run 31
+===========
+
+The second ECO round split two more nets and set the register tree's delay
+chain one buffer longer (from ``reports/eco_slack.txt`` and the ECO log)::
+
+  acu before round 1 setup wns_ps -39.8 tns_ps -828.1
+  clock balance: target 542.1 ps, top registers 515.5 ps, chain of 17 buffers of 18.2 ps, +1 buffers, top registers now 529.0 ps
+  eco: 28 nets split for slew
+  acu before round 2 setup wns_ps 4.9 tns_ps 0.0
+  clock balance: target 543.7 ps, top registers 531.8 ps, chain of 18 buffers of 18.1 ps, +1 buffers, top registers now 545.2 ps
+  eco: 2 nets split for slew
+
+Before round 1 the routed top missed setup by 39.8 ps, with its own
+registers 27 ps short of their target, 30 ps after the slices' mean. After
+the chain buffer, the splits and repair_design of that round, the setup
+repair found no violation (RSZ-0098). Which of the three closed the miss
+was not separated.
+
+.. list-table:: Top, flat across the hierarchy with the eight slices inside
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 30 (one ECO round)
+     - Run 31 (two rounds)
+   * - CORE_CLK insertion at SS, least to most
+     - 490.4 to 549.6 ps
+     - 491.5 to 565.7 ps
+   * - skew at SS, at FF
+     - 59.2 ps, 74.6 ps
+     - 74.2 ps, 65.7 ps
+   * - func setup at SS, hold at FF
+     - +2.6 ps, +9.9 ps
+     - +7.7 ps, +10.0 ps
+   * - shift setup at SS, hold at FF
+     - +280.9 ps, +9.9 ps
+     - +280.9 ps, +10.0 ps
+   * - hold buffers, SLVT
+     - 2.20%, 2.45%
+     - 2.20%, 2.45%
+   * - sign-off electrical
+     - 2 slew pins over at SS
+     - passes (13 of 13 items)
+
+The longer chain moved the top's own registers 13 ps later, which set the
+most insertion at SS and raised the skew at SS. Both stay inside the aims of
+570 ps and 80 ps.
+
+Top sign-off, run 31
+====================
+
+The top's whole ``signoff run --record`` ended in SIGNOFF PASS with 28
+checks passed::
+
+  PASS  electrical   13 of 13 items passed, 155 s
+  PASS  drc          3 of 3 items passed, 2276 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS acu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off slack, run 31 (every TNS zero)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mode
+     - SS (setup, hold)
+     - TT (setup, hold)
+     - FF (setup, hold)
+   * - func
+     - +11.4 ps, +31.8 ps
+     - +154.1 ps, +17.7 ps
+     - +229.2 ps, +10.0 ps
+   * - shift
+     - +362.3 ps, +31.8 ps
+     - +472.5 ps, +17.7 ps
+     - +543.4 ps, +10.0 ps
+
+The top's IR drop is 0.91% on VDD and 0.86% on VSS, at the request-queue
+SRAMs. Its port registers lie within 8.7 ps of their mean at SS, and its
+clock-pin slew is 34.2 ps at TT. The DRC deck ran on 463 of 2,312 windows
+and left no marker beyond the 15 rules that stock blocks break. ``make``
+ended with rc 0 after 108 minutes, with every project script and hand-off
+read-back passing. The top's scan shift moved 54,630 flops through 27
+chains.
+
+Not run
+=======
+
+* A clean ``make signoff`` of the current commit from an empty build folder.
+  Run 31 reused run 30's build folder, and its top was rebuilt from the ECO
+  stage only.
+* ``signoff run --release`` at the top. At the slice it ended in SIGNOFF
+  PASS at 941056e, after the slice's sign-off record was committed.
+* The DRC deck covers a share of the windows at each level (36 of 168 at the
+  slice, 463 of 2,312 at the top). Other windows were not drawn.

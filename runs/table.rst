@@ -328,3 +328,12 @@ router's own count, and sign-off's where the line says so.
      - +9.3 (flow, final)
      - 0 router violations; sign-off electrical fails on 2 slew pins
      - one ECO round: a split buffer legalized 259 um from its driver left 0.39 ns of slew at its input; flat CORE_CLK 490.4 to 549.6 ps at SS, skew 59.2 ps at SS and 74.6 ps at FF; flat timing passes (record *Clean sign-off run*)
+   * - 31
+     - top
+     - GDS, whole sign-off
+     - +11.4 (signoff)
+     - 0.0
+     - +362.3 (signoff)
+     - +10.0 (signoff)
+     - 0 router violations, sign-off DRC passes
+     - run 30's build folder at 941056e, top redone from its ECO stage with a second round: SIGNOFF PASS at both levels, every own script passes; flat CORE_CLK 491.5 to 565.7 ps at SS, skew 74.2 ps at SS and 65.7 ps at FF; IR 0.91%; 31,832 cells (record *Clean sign-off run*)

@@ -12,83 +12,92 @@ slice (`acu_slice`) is hardened once and placed eight times in the top
 
 ![Routed top: eight slices at the east, the top's logic and SRAMs in the west region](doc/images/acu.png)
 
-The picture is the routed top of run 26, drawn by `flow/picture.tcl` and
+The picture is the routed top of run 31, drawn by `flow/picture.tcl` and
 `flow/picture.py` as `make top-picture` does (`doc/images/acu_slice.png` is
-the routed slice of run 22, by `make slice-picture`).
+the routed slice of run 30, by `make slice-picture`).
 
 ## Status
 
-The slice is signed off: its whole `signoff run` on the layout of run 22
-ends in SIGNOFF PASS. The top is not: its whole `signoff run` on run 26
-ends in SIGNOFF OPEN, with 28 checks passed and only the throughput goal
-open. The project's own scripts pass but for CORE_CLK insertion, which
-misses 600 ps by 14.3 ps. Every miss stands as a row in `signoff/pending`.
-RTL freeze is declared (see below).
+Both levels are signed off: in run 31 the whole `signoff run --record` ends
+in SIGNOFF PASS at `acu_slice` and at `acu`, `make signoff` ends with rc 0,
+and every project script on the final layouts passes, as does every
+hand-off read-back. Release 1.0 is not yet named, because the top's
+`signoff run --release` has not been run. `signoff/pending` is empty.
 
-Figures below come from the runs named in the run table in `runs/`: the
-slice's from its final layout (run 22) and its whole `signoff run` at commit
-08a4179, the top's from its final layout (run 26, commit 5c4e807, on the
-views of run 22), its whole `signoff run` at 8bc1bef and the project's own
-scripts. The slice was rebuilt from its clock tree with the scripts of
-5c4e807, and its databases, netlist, DEF, LEF and Liberty views came out
-byte for byte equal to run 22's.
+Figures below come from two runs in the run table in `runs/` (record
+*Clean sign-off run*). Run 30 was `make -k -j4 THREADS=8 signoff` in a fresh
+clone of b6a5a58 with an empty build folder. It gave the slice's final
+layout and views, whose whole `signoff run --record` ended in SIGNOFF PASS,
+but its top failed sign-off on two slew pins. Run 31 is the same build
+folder brought to 941056e, where the top takes a second ECO round. make kept
+every stage whose inputs had not changed, so the slice is run 30's layout
+and the top was redone from its ECO stage. Run 31 is not a fresh clone, and
+a clean run of the current commit from an empty build folder is still to be
+made. `signoff run --release` on the slice at 941056e ends in SIGNOFF PASS.
 
 | target (specification) | measured | where |
 |---|---|---|
-| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: setup +19.6 ps (SS), hold +10.0 ps (FF), shift setup +701.4 ps, every TNS zero; top: setup +5.2 ps at SS, hold +10.0 ps at FF, shift setup +353.7 ps at SS, every TNS zero | `signoff`, runs 22 and 26 |
-| CORE_CLK insertion under 600 ps from the corner | slice tree: mean 279 ps at its port registers; top: 519.3 to 614.3 ps flat at SS (spine 294 ps to the slice pins), missed by 14.3 ps | run 22; run 26, `scripts/clock_tree.tcl` |
-| skew under 100 ps, offsets within 15 ps | slice 38.8 ps, port skew 28.7 ps; top 95.0 ps flat at SS and 98.0 ps at FF; no scheduled offsets | runs 22 and 26 |
-| clock-pin slew at most 60 ps at TT | slice 41.4 ps; top 30.4 ps | runs 22 and 26 |
-| hold buffers under 10% of cell area | slice 3.17%; top 2.22% | `scripts/hold_buffers.tcl`, runs 22 and 26 |
-| SLVT at most 32% of cells | slice 2.83%; top 2.40% | `scripts/vt_share.py`, runs 22 and 26 |
-| static IR drop 3% (1% slice, 2% top) | slice 0.93% (6.5 mV); top 0.91% (VDD) and 0.87% (VSS) | runs 22 and 26 |
-| DRC and LVS | slice: no marker beyond the rules that stock blocks break (36 of 168 windows); top: no marker beyond the rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | runs 22 and 26 |
-| ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency` |
-| throughput 1000 requests per 1000 cycles | 997 | workload run |
-| no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck` |
-| scan shift through every chain | slice 3 chains, 5,463 flops pass; top 27 chains, 47,950 flops pass | `scripts/scan_shift`, runs 22 and 26 |
-| flat timing across the hierarchy | passes: func setup +5.2 ps at SS, hold +10.0 ps at FF; shift setup +227.5 ps at SS, hold +10.0 ps at FF | `scripts/flat_timing.tcl`, run 26 |
-| coverage 90% of lines and branches | slice 100% and 99.5%; top 100% and 99.7% | `signoff run --only coverage` |
-| mutants caught (26 of 30, 14 of 20 in control) | slice 28 of 30 and 19 of 20; top 29 of 30, 27 of 30 by the main bench alone | `signoff run --only mutants` |
-| cells: slice about 26,000, top about 16,000 | slice 38,485 in the final layout; top 31,241 standard cells in the final layout | runs 22 and 26 |
-| slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), 55.7% in the final layout | run 22 |
-| top die 2:1 | 672.84 x 336.42 um | run 26 |
+| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: func setup +17.5 ps (SS), hold +3.3 ps (FF, a scan-in port path), shift setup +687.6 ps (SS), every TNS zero; top: func setup +11.4 ps (SS), hold +10.0 ps (FF), shift setup +362.3 ps (SS), every TNS zero | `signoff`, runs 30 and 31 |
+| CORE_CLK insertion under 600 ps from the corner (aim 570) | top: CORE_CLK 491.5 to 565.7 ps flat at SS (mean 511.3 ps), 330.7 to 396.4 ps at FF; slice tree 216 to 252 ps from its pin at SS | `scripts/clock_tree.tcl`, run 31 |
+| skew under 100 ps outside scheduled groups (aim 80), offsets within 15 ps | top 74.2 ps flat at SS and 65.7 ps at FF; port registers within 19.8 ps (slice) and 8.7 ps (top) of their mean at SS; no scheduled offsets, and the four named paths meet timing without one | `scripts/clock_tree.tcl`, `scripts/schedule_paths.tcl`, runs 30 and 31 |
+| clock-pin slew at most 60 ps at TT | slice 38.4 ps; top 34.2 ps | `signoff`, runs 30 and 31 |
+| hold buffers under 10% of cell area | slice 2.16%; top 2.20% | `scripts/hold_buffers.tcl`, runs 30 and 31 |
+| SLVT at most 32% of cells | slice 3.32%; top 2.45% | `scripts/vt_share.py`, runs 30 and 31 |
+| static IR drop 3% (1% slice, 2% top) | slice 0.85% (VDD) and 0.92% (VSS, 6.5 mV); top 0.91% (VDD) and 0.86% (VSS) | `signoff`, runs 30 and 31 |
+| DRC and LVS | slice: no marker beyond the 14 rules that stock blocks break (36 of 168 windows); top: no marker beyond the 15 rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | `signoff`, runs 30 and 31 |
+| ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency`, run 31 |
+| throughput 1000 requests per 1000 cycles | 1000 (workload run, seeds 1 to 6 in the input-queue record) | `signoff` bench, runs 30 and 31 |
+| no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck`, run 31 |
+| scan shift through every chain | slice 3 chains, 6,297 flops pass; top 27 chains, 54,630 flops pass | `scripts/scan_shift`, runs 30 and 31 |
+| flat timing across the hierarchy | passes: func setup +7.7 ps at SS, hold +10.0 ps at FF; shift setup +280.9 ps at SS, hold +10.0 ps at FF; every TNS zero | `scripts/flat_timing.tcl`, run 31 |
+| coverage 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.7% | `signoff run --only coverage` |
+| mutants caught (26 of 30, 14 of 20 in control) | slice 28 of 30 and 20 of 20 (27 and 19 by the main bench alone); top 29 of 30 and 20 of 20 (26 and 18 by the main bench alone) | `signoff`, run 31 |
+| cells: slice about 26,000, top about 16,000 | slice 40,624 synthesized, 42,117 in the final layout; top 22,534 synthesized, 31,832 standard cells in the final layout | runs 30 and 31 |
+| slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), sized at 52% from the first synthesis; the current netlist fills 58.4% of it at the floorplan and 59.8% in the final layout | run 30 |
+| top die 2:1 | 672.84 x 336.42 um | run 31 |
 
-Closed: the specification, the reference and protocol models, the RTL of both
-levels (frozen), the testbench with its twelve runs and two further benches,
-constraints for both modes at both levels, coverage at both levels in CI, the
-flow from RTL to GDS with an ECO stage on the routed database, the slice's
-signed-off layout, and the top's layout of run 26, which passes every
-sign-off check but the throughput goal, and flat timing across the
-hierarchy in both modes at SS and FF.
+Closed: the specification with the input queue change, the reference and
+protocol models, the RTL of both levels (frozen), the testbench and the
+second bench, constraints for both modes at both levels, coverage and
+mutants at both levels in CI, the flow from RTL to GDS with ECO rounds on
+the routed database, the slice's own CORE_CLK tree, the slice's signed-off
+layout and its release run, CORE_CLK insertion and skew at the top, flat
+timing across the hierarchy in both modes at SS and FF, and the hand-off
+views of both levels with their read-back.
 
-RTL freeze: the RTL is frozen at commit 9dc1b53. The last changes were
-called for by the top's timing after its clock tree: each slice's up level
-and its event pulses are registered at the top before the credit logic and
-the counters. Later RTL changes need a reason from a report, a review or a
-failing test; none has been made since.
+RTL freeze: the RTL is frozen again at commit 964fed8. The change since the
+first freeze (9dc1b53) is the slice input queue, which issues the oldest
+request whose set is not blocked and holds ten requests, for the throughput
+goal (record *Slice input queue depth*). Later RTL changes need a reason
+from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- CORE_CLK insertion: the latest sinks, inside the slices, reach 614.3 ps
-  flat at SS against 600 (run 26). The spine reaches the slice pins at
-  294 ps, at about 40 ps per 100 um on M6 and M7, and the slice's tree
-  takes up to 320 ps from its pin. The kit's extraction rules hold one
-  width per layer, so a wider spine wire is extracted no faster. A slice
-  tree of fewer levels is the remedy left.
-- Skew passes with little room (95.0 ps at SS, 98.0 ps at FF against 100),
-  because the sinks inside one slice spread over 95 ps in flat timing. The
-  schedule has no offsets.
-- Throughput 997 against 1000: one request issues per cycle, so a backlog
-  left by a slice that waits for a way drains only when `req_ready` falls.
+- The top's `signoff run --release`, and with it release 1.0.
+- A clean `make signoff` of the current commit from an empty build folder
+  (run 31 reused run 30's build folder).
+- The input queue holds ten requests, the most that the fixed slice outline
+  takes. The deepest need measured with a deep queue was 12, so the depth
+  keeps no margin on the measured occupancy. The workload gives 1000 at
+  every seed with it.
+- The floorplan check lists one miss: the slice placed at 58.4% of its core
+  against the check's 58% bound. The outline is held at the size that the
+  first synthesis gave at 52%, and the die-area limit holds it there.
+- The locked size figures (52,000 cells for the slice, 32,000 for the top)
+  are twice the statement of work's estimates of 26,000 and 16,000, and
+  both levels' netlists lie above the estimates (record *Cells by unit*).
+- The slice's hand-off SDC of `shift` at FF reads -0.091 ps of hold at
+  `cfg_timeout[5]` in OpenSTA, where sign-off reads +3.3 ps at that corner.
+  In shift the gated registers are untimed in OpenSTA, so the mean arrival
+  that the port budgets count from is taken over other registers.
 
-Three mutants survive in the slice and one in the top. Those in the slice
-(bit 3 of the response FIFO's read count, the error term of the update push,
-and a second lookup for an entry already in timeout) show no difference at
-the ports that the tests could find. The top's holds its up level to the
-slices high. The top and the slices leave reset through alike
-synchronizers, and the two-state bench does not produce the one-cycle skew
-between them that the up level covers.
+Two mutants survive in the slice and one in the top, and `tb/EXTRA.rst`
+gives for each why no port can tell it from the design: bit 3 of the
+response FIFO's read count (the clock-gate enable is held high by other
+terms whenever it would matter), the error term of the update push (the
+update FIFO is empty and has room in the one cycle where it counts), and
+the top's up level held high (the top and the slices leave reset through
+alike synchronizers on one pin, which the two-state bench does not skew).
 
 ## Tools
 
