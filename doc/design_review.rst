@@ -109,7 +109,8 @@ Findings on the plan
        latency measured by a clock tree run on the placed slice before the
        top is built, and early offsets in preference to late ones.
      - The slice clock tree run in the trial netlist, and the insertion
-       script at every level after the tree.
+       script at every level after the tree. With the slice tree built from
+       its sinks, run 31 reads 491.5 to 565.7 ps flat at SS.
    * - 10. The record SRAMs stand flush with the west, east and north edges,
        so a 2 um ring and the tap halo fall outside the slice, into the top's
        M6 margin.
