@@ -162,7 +162,7 @@ SPEF. Its worst setup and hold slack, overall, by path group and at every
 port, must lie within 2 ps of the committed constraints applied with one
 corner loaded. OpenSTA leaves the slice's clock-gated registers untimed
 while `scan_en` is held at 1, so the slice's shift SDC read alone gives more
-setup slack at SS than sign-off does (747.8 ps against 701.4 ps on run 22).
+setup slack at SS than sign-off does (746.7 ps against 687.6 ps on run 30).
 
 ## Layout
 
