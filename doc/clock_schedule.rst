@@ -11,20 +11,22 @@ trees are built as described in *Crevasse-ACU plan*, section Clocks and
 schedule.
 
 The slice's figures are those of run 30, a ``make -k -j4 THREADS=8 signoff``
-from a clean checkout of commit b6a5a58, whose slice sign-off ended in
-SIGNOFF PASS. The top's figures are those of run 31, which is the same build
-folder brought to commit 941056e and run again with the same command. That
-commit's only change to the flow is a second ECO round at the top. Run 31 is
-not a fresh clone. Every stage whose inputs were unchanged was kept, so its
-slice is run 30's layout and its top was rebuilt from the ECO stage. Every
-project script on the clocks passed, on the slice alone in run 30 and on the
-top and the flat block in run 31. The sign-off of both levels is stated in
-*Crevasse-ACU integration*, section Known limits. Older figures are named by
-their run. ``$BUILD`` stands for the build folder that holds both levels'
-final layouts. Every arrival is a late rising arrival with the 5% derates of
-the constraints, measured in OpenSTA on the final netlist with its extracted
-parasitics. Every figure on a path that starts or ends at an SRAM rests on
-the SRAMs' typical-only timing views and is an estimate.
+from a clean checkout of commit b6a5a58, whose slice sign-off ended in SIGNOFF
+PASS. The top's figures are those of run 31, which is the same build folder
+brought to commit 941056e and run again with the same command. That commit's
+only change to the flow is a second ECO round at the top. Run 31 is not a
+fresh clone. Every stage whose inputs were unchanged was kept, so its slice is
+run 30's layout and its top was rebuilt from the ECO stage. Every project
+script on the clocks passed, on the slice alone in run 30 and on the top and
+the flat block in run 31. In run 31 the sign-off runs of both levels ended in
+SIGNOFF PASS (*Crevasse-ACU integration*, section Known limits).
+
+Older figures are named by their run. ``$BUILD`` stands for the build folder
+that holds both levels' final layouts. Every arrival is a late rising arrival
+with the 5% derates of the constraints, measured in OpenSTA on the final
+netlist with its extracted parasitics. Every figure on a path that starts or
+ends at an SRAM rests on the SRAMs' typical-only timing views and is an
+estimate.
 
 Clocks
 ======

@@ -17,7 +17,8 @@ folder brought to commit 941056e, whose only change to the flow is a second
 ECO round at the top, and run again with the same command. It is not a
 fresh clone. Every stage whose inputs were unchanged was kept, so the
 slice's layout and views are run 30's, and the top was rebuilt from its ECO
-stage. The sign-off of both levels is stated in Known limits.
+stage. In run 31 the sign-off runs of both levels ended in SIGNOFF PASS and
+every project script passed (see Known limits).
 
 Outline and pins
 ================
@@ -446,7 +447,7 @@ the slice and 2% at the top, since the drops of the two levels add. The SRAMs
 are taken at 2.4 mW per 256x128, 1.6 mW per 128x64 and 0.8 mW per 32x46, and
 the cells at the activity of the testbench's sustained workload.
 
-.. list-table:: Static IR drop, sign-off analysis at a 0.70 V supply, run 30
+.. list-table:: Static IR drop, sign-off analysis at a 0.70 V supply
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -454,25 +455,23 @@ the cells at the activity of the testbench's sustained workload.
      - VDD
      - VSS
      - Limit
-   * - ``acu_slice``
+   * - ``acu_slice``, run 30
      - 5.95 mV (0.85%)
      - 6.47 mV (0.92%)
      - 1%
-   * - ``acu``
+   * - ``acu``, run 31
      - 6.35 mV (0.91%)
-     - 6.05 mV (0.86%)
+     - 6.04 mV (0.86%)
      - 2%
 
 Both drops are estimates, since the SRAMs' power rests on the figures above.
-The slice's worst points on both rails lie at the tag SRAM
-``u_lookup.u_tag0``. The slice's figures are those of its sign-off report.
-The top's were read from the logs of the sign-off run's IR analysis
-(``ir/VDD.log`` and ``ir/VSS.log``), since that run was stopped before it
-wrote its report (see Known limits). That analysis took 0.407 W for the
-whole block. The slice's sign-off puts one slice at 45.35 mW at the
-sustained workload, of which 32.74 mW is the SRAMs'. No sign-off power
-figure of the whole block was recorded in run 30, and the last one,
-394.4 mW, is that of run 26.
+Each level's figures are those of its sign-off report. The slice's worst
+points on both rails lie at the tag SRAM ``u_lookup.u_tag0``, and the top's
+at the request buffer SRAMs (``u_request_queues.u_ram2`` on VDD,
+``u_request_queues.u_ram0`` on VSS). The slice's sign-off puts one slice at
+45.35 mW at the sustained workload, of which 32.74 mW is the SRAMs'. The
+top's sign-off of run 31 puts the whole block at 407.1 mW at the sustained
+workload at TT, with each slice counted at the 45.35 mW of its own run.
 
 Memory fabric
 =============
@@ -513,7 +512,7 @@ Scan
      - top, REG_CLK chain
 
 The 27 chains are shifted at 100 MHz with ``scan_en`` at 1. They are stitched
-by location after placement. In run 30 the project's shift simulation
+by location after placement. In run 31 the project's shift simulation
 (``scripts/scan_shift`` on the final netlists) passed 54,630 flops through
 them, 6,297 in each slice and 4,254 at the top. The clock gates pass the
 clock while ``scan_en`` is 1.
@@ -521,33 +520,55 @@ clock while ``scan_en`` is 1.
 Known limits
 ============
 
-Sign-off. In run 30 the slice's sign-off run ended in SIGNOFF PASS. The
-block is not signed off. The top's sign-off run failed its electrical check
-and was stopped during its DRC check, before it wrote a report:
+Sign-off. Both levels' sign-off runs ended in SIGNOFF PASS, the slice's in
+run 30 and again in run 31 on the same layout, and the top's in run 31. The
+log of run 31 ends with these lines:
 
-.. list-table:: Sign-off of the top, run 30
+.. code-block:: text
+
+   SIGNOFF PASS acu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   RC=0
+
+.. list-table:: Sign-off of the top, run 31
    :header-rows: 1
    :widths: 26 74
 
    * - Check
      - Result
+   * - slack
+     - setup +11.4 ps (``func`` at SS), hold +10.0 ps (FF), every TNS zero
    * - electrical
-     - failed on two data pins. The input of ``eco1_split_2117579``
-       has 0.39 ns of slew at SS (0.370 ns at TT, 0.361 ns at FF) against
-       the limit of 0.32 ns, and the output of ``place12532`` 0.3227 ns at
-       SS, in both modes.
+     - no pin over the slew limit of 0.32 ns. The worst is
+       ``place12542/Y`` at 0.3171 ns at SS.
+   * - ir
+     - 0.91% on VDD and 0.86% on VSS, against 2%
    * - drc
-     - not finished. 380 of its 463 windows had run when it was stopped.
-   * - levels, goals, faults, record
-     - not run
+     - no marker beyond the 15 rules that stock blocks break (185,565
+       markers in those), on 463 of the die's 2,312 windows
+   * - levels
+     - the slice's sign-off report says PASS
+   * - goals
+     - throughput 1000 requests per 1000 cycles (at least 1000), die area
+       226,357 um² (at most 226,400)
    * - every other check
      - passed: size, structure, design, rtl, equiv, parasitics, corners,
-       slack, placement, crossings, bench, grid, coverage, macros, gatesim,
-       power, clocks, exceptions, constrained, sdc, mutants, lvs, routing
-       and ir
+       placement, crossings, bench, grid, coverage, macros, gatesim, power,
+       clocks, exceptions, constrained, sdc, mutants, lvs and routing
 
-The flow now runs a second ECO round at the top, as at the slice, to
-remove this miss. No run has yet signed that off.
+In run 30 the top's single ECO round had left two pins over the slew limit
+(``eco1_split_2117579/A`` at 0.39 ns and ``place12532/Y`` at 0.3227 ns at
+SS), and that sign-off run was stopped during its DRC check. The first ECO
+round of run 31 left the same two pins at the same slews. Its second round
+split the net that feeds the first pin again, sized ``place12532`` up from
+BUFx3 to BUFx6f and split its net, and added one delay buffer to the clock
+chain and 5 hold buffers.
+
+Run 31 is not a clean rebuild. It reused run 30's build folder, so the slice
+was not rebuilt, and the top was rebuilt from its ECO stage. The slice's
+layout comes from run 30, a clean checkout of b6a5a58, and the stages that
+run 31 kept had the same inputs at 941056e. A ``make signoff`` from a fresh
+clone of 941056e has not been run.
 
 The project's own scripts passed. Run 31 ran again those whose inputs had
 changed, which are the top's and the flat ones, and kept the slice's of
@@ -582,15 +603,13 @@ run 30.
    * - scan shift of the slice
      - 30
      - 3 chains, 6,297 flops
+   * - scan shift of the top, through the slices
+     - 31
+     - 27 chains, 54,630 flops
    * - four-state check, latency
      - 30
      - no unknown control output, 6 cycles from a running and from an idle
        slice
-
-The top's scan shift of run 31 runs for about 37 minutes and had not ended
-when these notes were written. In run 30 it passed 27 chains and 54,630
-flops, but only in its log, since that run was stopped before ``make``
-wrote its verdict file.
 
 Estimates. Every figure that rests on the SRAMs' timing and power views is
 an estimate, since those views exist at the typical corner only and are
@@ -609,7 +628,7 @@ were taken out on the figures of run 30, and run 31 gives these:
      - Run 31
    * - throughput goal
      - 997 requests per 1000 cycles in the workload run against 1000
-     - 1000 in the workload run of the slice's bench
+     - 1000, which the goals check of the top's sign-off passes
    * - CORE_CLK insertion
      - 614.3 ps flat at SS against 600 ps, skew passes
      - 565.7 ps flat at SS, skew 74.2 ps at SS and 65.7 ps at FF
@@ -620,8 +639,11 @@ were taken out on the figures of run 30, and run 31 gives these:
 
 Not checked.
 
-* The top's DRC and the checks that follow it in the sign-off run.
-* A sign-off power figure of the whole block for run 30.
+* No ``make signoff`` from a fresh clone of 941056e has been run (see
+  Sign-off above).
+* The DRC deck ran on 463 of the top's 2,312 windows and on 36 of the
+  slice's 168. Markers in the rules that stock blocks also break are not
+  judged.
 * The slice's hand-off SDC of ``shift`` at FF reads -0.091 ps of hold at
   ``cfg_timeout[5]`` on the hand-off's own extraction (section Hand-off
   views). The slice's sign-off reads a worst hold of +3.3 ps in ``shift``

@@ -38,19 +38,18 @@ Levels and parameters
    * - top
      - ``acu``
      - 1
-     - 16,000 own (22,547 synthesized, 31,832 placed)
+     - 16,000 own (22,534 synthesized, 31,832 placed)
      - 5
      - M7
 
 The planned cells are the statement of work's estimates. Beside them stand the
-synthesized and placed counts of the clean sign-off runs (section Sizes and
-margins, Cells). The slice's are those of its sign-off report of run 30,
-commit b6a5a58. The top's are those of run 31, which took run 30's build
-folder to commit 941056e and redid the top from its ECO stage with a second
-round, and come from the flow's synthesis report and the final database. The
-eight slice instances are written out one by one in the top, without a
-generate loop, so that their physical names stay plain. One hardened layout
-serves all eight.
+synthesized and placed standard cells from each level's last sign-off report
+(section Sizes and margins, Cells). The slice's are those of run 30, a clean
+checkout of commit b6a5a58. The top's are those of run 31, which took run 30's
+build folder to commit 941056e and redid the top from its ECO stage with a
+second round. Both levels signed off in run 31. The eight slice instances are
+written out one by one in the top, without a generate loop, so that their
+physical names stay plain. One hardened layout serves all eight.
 
 .. list-table:: Clocks
    :header-rows: 1
