@@ -45,9 +45,9 @@ made. `signoff run --release` on the slice at 941056e ends in SIGNOFF PASS.
 | SLVT at most 32% of cells | slice 3.32%; top 2.45% | `scripts/vt_share.py`, runs 30 and 31 |
 | static IR drop 3% (1% slice, 2% top) | slice 0.85% (VDD) and 0.92% (VSS, 6.5 mV); top 0.91% (VDD) and 0.86% (VSS) | `signoff`, runs 30 and 31 |
 | DRC and LVS | slice: no marker beyond the 14 rules that stock blocks break (36 of 168 windows); top: no marker beyond the 15 rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | `signoff`, runs 30 and 31 |
-| ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency`, run 31 |
+| ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency`, run 30 |
 | throughput 1000 requests per 1000 cycles | 1000 (workload run, seeds 1 to 6 in the input-queue record) | `signoff` bench, runs 30 and 31 |
-| no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck`, run 31 |
+| no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck`, run 30 |
 | scan shift through every chain | slice 3 chains, 6,297 flops pass; top 27 chains, 54,630 flops pass | `scripts/scan_shift`, runs 30 and 31 |
 | flat timing across the hierarchy | passes: func setup +7.7 ps at SS, hold +10.0 ps at FF; shift setup +280.9 ps at SS, hold +10.0 ps at FF; every TNS zero | `scripts/flat_timing.tcl`, run 31 |
 | coverage 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.7% | `signoff run --only coverage` |
