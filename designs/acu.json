@@ -111,14 +111,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge",
+      "+test=merge +then=ways",
       "+test=review",
       "+test=resets",
       "+test=sweep",
       "+test=channel",
-      "+test=starve",
-      "+test=csr",
-      "+test=random +seed=1",
+      "+test=starve +then=busy",
+      "+test=csr +then=timeout_slots",
+      "+test=random +seed=1 +then=ages",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=counters"

@@ -110,13 +110,10 @@ scheme = "qualified"
 from = ["u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.cross_wdata*", "u_csr_registers.cross_rdata*"]
 reason = "access and read data held stable from before the level that announces them until after its answer"
 
-[[extra_bench]]
-top = "acu_extra_tb"
-files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv", "tb/acu_extra_tb.sv"]
-plusargs = ["+test=ages", "+test=ways", "+test=busy", "+test=timeout_slots"]
-
-# the fourth random seed, since the design's own list holds twelve runs and the counter run took its place
+# the fourth random seed, which the design's twelve runs leave out, and the
+# tests that follow another there, each alone from reset at another seed
 [[extra_bench]]
 top = "acu_tb"
 files = ["tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv"]
-plusargs = ["+test=random +seed=4"]
+plusargs = ["+test=random +seed=4", "+test=ages +seed=2", "+test=ways +seed=2", "+test=busy +seed=2",
+            "+test=timeout_slots +seed=2"]

@@ -273,10 +273,11 @@ scheme = "qualified"
 from = ["u_mem.u_update_fifo.storage*", "u_mem.u_response_fifo.storage*"]
 reason = "FIFO words, read only after their Gray pointer has passed its synchronizer"
 
+# the tests that follow another in the design's runs, each alone from reset
+# at another seed
 [[extra_bench]]
-top = "acu_extra_tb"
+top = "acu_tb"
 files = ["rtl/acu.v", "rtl/acu_counters.v", "rtl/acu_csr_port.v", "rtl/acu_csr_registers.v", "rtl/acu_distribution.v",
          "rtl/acu_ingress.v", "rtl/acu_request_queues.v", "rtl/acu_response_collector.v", "rtl/acu_response_fifo.v",
-         "rtl/acu_response_skid.v", "rtl/acu_round_robin.v", "tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv",
-         "tb/acu_extra_tb.sv"]
-plusargs = ["+test=ages", "+test=ways", "+test=busy", "+test=timeout_slots"]
+         "rtl/acu_response_skid.v", "rtl/acu_round_robin.v", "tb/acu_tb_pkg.sv", "tb/acu_tb_fabric.sv", "tb/acu_tb.sv"]
+plusargs = ["+test=ages +seed=2", "+test=ways +seed=2", "+test=busy +seed=2", "+test=timeout_slots +seed=2"]

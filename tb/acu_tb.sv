@@ -632,6 +632,22 @@ module acu_tb;
     end
   endtask
 
+  // Checks passed before the current test began. A test that may follow
+  // another counts its minimums from here.
+  int unsigned checks_at_start[string];
+  int unsigned values_at_start = 0;
+
+  function automatic int unsigned own_checks(string name);
+    int unsigned earlier;
+    earlier = checks_at_start.exists(name) ? checks_at_start[name] : 0;
+    return checks.exists(name) ? checks[name] - earlier : 0;
+  endfunction
+
+  function automatic void mark_test_start();
+    checks_at_start = checks;
+    values_at_start = total_values;
+  endfunction
+
   // traffic profiles
 
   task automatic traffic_off();
@@ -2378,22 +2394,408 @@ module acu_tb;
     require("response values checked", total_values, 12000);
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    reset_state(seed);
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": watchdog_ns = 30000;
-      "random": watchdog_ns = 40000;
-      default: watchdog_ns = 60000;
+  // entry ages
+
+  // Acceptance to update of a lone entry, less its age. At TIMEOUT 5 the age
+  // step is one cycle, so the age is between 5 and 7 cycles and the smallest
+  // value seen is at most two cycles above the path's own delay.
+  realtime age_base = 1.0e9;
+
+  task automatic calibrate_ages();
+    int ids[$];
+    realtime latency;
+    set_timeout(5);
+    for (int round = 0; round < 3; round++) begin
+      ids.delete();
+      for (int k = 0; k < 8; k++) begin
+        ids.push_back(queue_request(random_address(k, $urandom_range(31, 0)), OP_ADD));
+        queue_gap($urandom_range(4, 1));
+      end
+      wait_offered();
+      foreach (ids[i]) begin
+        wait_grouped(ids[i], 500.0, "age_calibration");
+        if (requests[ids[i]].state == RQ_GROUPED) begin
+          latency = update_time(ids[i]) - requests[ids[i]].accept_time - 5 * core_period;
+          if (latency < age_base)
+            age_base = latency;
+        end
+      end
+      wait_core(20);
+    end
+    $display("  acceptance to update less the age: %0.3f ns", age_base);
+  endtask
+
+  // An entry closed by its age sends its update between TIMEOUT and
+  // TIMEOUT + 2P cycles after it opened, later only by the lookup slots of
+  // entries that expire together with it.
+  task automatic check_age(int id, int timeout, int together);
+    realtime latency;
+    realtime low;
+    realtime high;
+    wait_grouped(id, 3000.0, "age_update");
+    if (requests[id].state != RQ_GROUPED)
+      return;
+    latency = update_time(id) - requests[id].accept_time;
+    low = timeout * core_period + age_base - 2 * core_period - 0.5;
+    high = (timeout + 2 * age_step(timeout) + 3 + 2 * together) * core_period + age_base + 1.0;
+    expect_true(latency >= low, "age_not_early",
+                $sformatf("word %h (slice %0d set %0d) sent its update %0.3f ns after acceptance with TIMEOUT %0d, %0.3f ns at least",
+                          requests[id].address, requests[id].slice, set_of(requests[id].address), latency, timeout, low));
+    expect_true(latency <= high, "age_not_late",
+                $sformatf("word %h (slice %0d set %0d) sent its update %0.3f ns after acceptance with TIMEOUT %0d, %0.3f ns at most",
+                          requests[id].address, requests[id].slice, set_of(requests[id].address), latency, timeout, high));
+  endtask
+
+  // lone opens in other sets of random slices while the listed sets fill
+  bit scatter_on = 0;
+  int scatter_sets[$];
+
+  // A lone request is queued only behind an empty queue. Queued behind the
+  // fill, they would leave it as one burst whose entries expire together
+  // with the last ways of the fill, more than check_age allows for.
+  task automatic scatter_loop();
+    int set;
+    while (scatter_on) begin
+      if (offer.size() == 0) begin
+        do
+          set = $urandom_range(31, 0);
+        while (set inside {scatter_sets});
+        void'(queue_request(random_address($urandom_range(7, 0), set), OP_ADD));
+      end
+      wait_core(3);
+    end
+  endtask
+
+  // Every way of each listed set of every slice, opened in way order, the
+  // ways of one set eight requests apart.
+  task automatic fill_round(int timeout, int sets[$]);
+    int ids[$];
+    longint unsigned base;
+    longint unsigned words[8][$];
+    set_timeout(timeout);
+    for (int k = 0; k < 8; k++)
+      foreach (sets[i]) begin
+        base = random_address(k, sets[i]);
+        for (int w = 0; w < 4; w++)
+          words[k].push_back(base ^ (64'h0101 * w));
+      end
+    scatter_sets = sets;
+    scatter_on = 1;
+    fork
+      scatter_loop();
+    join_none
+    for (int n = 0; n < 4 * sets.size(); n++)
+      for (int k = 0; k < 8; k++)
+        ids.push_back(queue_request(words[k][n], OP_ADD));
+    wait_offered();
+    wait_core(timeout + 2 * age_step(timeout) + 40);
+    scatter_on = 0;
+    foreach (ids[i])
+      check_age(ids[i], timeout, 3);
+    wait_drained(5000.0, $sformatf("set fill at TIMEOUT %0d", timeout));
+  endtask
+
+  // lone entries at random phases of the age step
+  task automatic lone_round(int timeout);
+    int ids[$];
+    int slots[$];
+    set_timeout(timeout);
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < 3; i++)
+        slots.push_back(k);
+    slots.shuffle();
+    foreach (slots[i]) begin
+      ids.push_back(queue_request(random_address(slots[i], $urandom_range(31, 0)), OP_ADD));
+      queue_gap($urandom_range(7, 1));
+    end
+    wait_offered();
+    foreach (ids[i])
+      check_age(ids[i], timeout, 2);
+    wait_drained(5000.0, $sformatf("lone entries at TIMEOUT %0d", timeout));
+  endtask
+
+  task automatic run_ages();
+    int sets[$];
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = 16;
+    calibrate_ages();
+    sets = '{27, 3, 31, 11};
+    for (int r = 0; r < 3; r++)
+      fill_round(12, sets);
+    fill_round(40, sets);
+    // at TIMEOUT 225 the target is exactly 7 steps, at 226 it is 8 steps
+    // for 225 cycles, so one step fewer or more leaves the bounds
+    for (int r = 0; r < 3; r++) begin
+      lone_round(225);
+      lone_round(226);
+    end
+    set_timeout(32);
+    wait_idle(3000.0, "ages");
+    check_all_counters();
+    require("updates checked against the early bound", own_checks("age_not_early"), 656);
+    require("updates checked against the late bound", own_checks("age_not_late"), 656);
+  endtask
+
+  // victim choice
+
+  // The first update of the set on the channel after the request's acceptance
+  // must be the one of the oldest open way.
+  task automatic check_victim(int id, longint unsigned expected, int first);
+    int slice;
+    int set;
+    realtime start;
+    bit found;
+    slice = requests[id].slice;
+    set = set_of(requests[id].address);
+    start = $realtime;
+    found = 0;
+    while (!found && $realtime - start < 1000.0) begin
+      for (int u = first; u < update_next && !found; u++)
+        if (updates[u].channel == slice && set_of(updates[u].address) == set && updates[u].sent_time >= requests[id].accept_time) begin
+          found = 1;
+          expect_true(updates[u].address == expected, "victim_oldest",
+                      $sformatf("slice %0d set %0d: word %h closed for a fifth word, the oldest open word is %h",
+                                slice, set, updates[u].address, expected));
+        end
+      if (!found)
+        @(posedge core_clk);
+    end
+    if (!found)
+      fail("victim_oldest", $sformatf("slice %0d set %0d: no way closed for a fifth word", slice, set));
+  endtask
+
+  task automatic oldest_way_phase(int set);
+    longint unsigned base;
+    longint unsigned words[8][6];
+    int opens[8][6];
+    int first;
+    set_timeout(255);
+    for (int k = 0; k < 8; k++) begin
+      round_trip[k] = 16;
+      base = random_address(k, set);
+      for (int w = 0; w < 6; w++)
+        words[k][w] = base ^ (64'h0101 * w);
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int k = 0; k < 8; k++)
+        opens[k][w] = queue_request(words[k][w], OP_ADD);
+      queue_gap(2);
+    end
+    wait_offered();
+    wait_core(10);
+    for (int k = 0; k < 8; k++)
+      void'(queue_request(random_address(k, (set + 1) % 32), OP_OR));
+    wait_offered();
+    wait_core(10);
+
+    // The fifth word closes way 0 and takes it, and the sixth then closes way 1.
+    // Both must close before the first four words reach their age of 255.
+    for (int n = 4; n < 6; n++) begin
+      first = update_next;
+      for (int k = 0; k < 8; k++)
+        opens[k][n] = queue_request(words[k][n], OP_ADD);
+      wait_offered();
+      for (int k = 0; k < 8; k++)
+        check_victim(opens[k][n], words[k][n - 4], first);
+      for (int k = 0; k < 8; k++)
+        wait_answered(opens[k][n - 4], 1000.0, "victim_answer");
+      wait_core(20);
+    end
+    $display("  set %0d: second victim answered %0.1f cycles after the first word was accepted", set,
+             ($realtime - requests[opens[0][0]].accept_time) / core_period);
+    set_timeout(32);
+    wait_drained(3000.0, $sformatf("victims in set %0d", set));
+  endtask
+
+  // queue bypass
+
+  // A lone request to an idle slice whose queue is empty goes straight to the
+  // distribution register, so every slice has the same uncontended path from
+  // acceptance to its update, six cycles of it to the merge against the
+  // specification's limit of seven.
+  task automatic bypass_phase();
+    realtime best[8];
+    realtime fastest;
+    realtime latency;
+    int id;
+    set_combine(0);
+    wait_idle(3000.0, "before the bypass");
+    fastest = 1.0e9;
+    for (int k = 0; k < 8; k++)
+      best[k] = 1.0e9;
+    for (int trial = 0; trial < 10; trial++)
+      for (int k = 0; k < 8; k++) begin
+        id = queue_request(random_address(k, $urandom_range(31, 0)), OP_ADD);
+        wait_grouped(id, 500.0, "bypass_update");
+        latency = update_time(id) - requests[id].accept_time;
+        if (requests[id].state == RQ_GROUPED && latency < best[k])
+          best[k] = latency;
+        wait_core(25 + $urandom_range(3, 0));
+      end
+    for (int k = 0; k < 8; k++)
+      if (best[k] < fastest)
+        fastest = best[k];
+    for (int k = 0; k < 8; k++) begin
+      $display("  slice %0d: acceptance to update %0.3f ns", k, best[k]);
+      expect_true(best[k] <= fastest + core_period + 0.6, "bypass_latency",
+                  $sformatf("slice %0d takes %0.3f ns from acceptance to its update, the fastest slice %0.3f ns", k, best[k], fastest));
+    end
+    set_combine(1);
+    wait_drained(2000.0, "bypass");
+  endtask
+
+  task automatic run_ways();
+    oldest_way_phase(20);
+    oldest_way_phase($urandom_range(19, 0));
+    bypass_phase();
+    wait_idle(3000.0, "ways");
+    check_all_counters();
+    require("victims checked", own_checks("victim_oldest"), 32);
+    require("slices checked for the bypass", own_checks("bypass_latency"), 8);
+  endtask
+
+  // busy status
+
+  task automatic busy_open();
+    logic [31:0] busy;
+    set_timeout(255);
+    wait_idle(3000.0, "before the open entries");
+    for (int k = 0; k < 8; k++)
+      void'(queue_request(random_address(k, $urandom_range(31, 0)), OP_MIN));
+    wait_offered();
+    wait_core(20);
+    csr_read(REG_BUSY, busy);
+    expect_true(busy == 32'hff, "busy_set", $sformatf("BUSY reads %h with an open entry in every slice", busy));
+    set_timeout(32);
+    wait_idle(3000.0, "open entries");
+  endtask
+
+  // The fabric holds back its answers to the first eight updates of slice 0
+  // and then sends them back to back, while the response port is stalled for
+  // long enough that the top's response FIFO, the slice's output path and
+  // its response FIFO all fill.
+  task automatic busy_backlog();
+    logic [31:0] busy;
+    int unsigned first;
+    int unsigned first_answer;
+    int unsigned answered;
+    realtime start;
+    set_combine(0);
+    round_trip[0] = 16;
+    rsp_stall_permille = 1000;
+    fabric_hold[0] = 1;
+    first = fabric_updates[0];
+    first_answer = fabric_responses[0];
+    for (int i = 0; i < 192; i++)
+      void'(queue_request(random_address(0, i % 32), pick_opcode(4'hf)));
+    start = $realtime;
+    while (fabric_updates[0] - first < 8 && $realtime - start < 2000.0)
+      @(posedge core_clk);
+    wait_core(50);
+    expect_true(fabric_updates[0] - first == 8, "backlog_updates",
+                $sformatf("%0d updates of slice 0 sent on 8 credits with no answer", fabric_updates[0] - first));
+    fabric_hold[0] = 0;
+    wait_core(1500);
+    answered = fabric_responses[0];
+    wait_core(100);
+    expect_true(fabric_responses[0] == answered && answered - first_answer < 192, "backlog_full",
+                $sformatf("channel 0 still answering (%0d, then %0d responses) with the response port stalled",
+                          answered - first_answer, fabric_responses[0] - first_answer));
+    csr_read(REG_BUSY, busy);
+    expect_true(busy[0] == 1, "busy_set", $sformatf("BUSY reads %h with the responses of slice 0 held", busy));
+    rsp_stall_permille = 0;
+    wait_drained(8000.0, "backlog");
+    round_trip[0] = 64;
+    set_combine(1);
+    wait_idle(3000.0, "backlog");
+  endtask
+
+  task automatic run_busy();
+    busy_open();
+    busy_backlog();
+    check_all_counters();
+    require("BUSY reads with work held", own_checks("busy_set"), 2);
+    require("BUSY reads clear once idle", own_checks("busy_clear"), 2);
+    require("response values checked", total_values - values_at_start, 200);
+  endtask
+
+  // timeout closes against a stream of requests
+
+  // Full groups of four requests to fresh sets of one slice, back to back,
+  // with the given number of lone entries opened just ahead at TIMEOUT 8, so
+  // that they expire while the stream runs. Returns how much later than on
+  // an idle slice the last group sent its update.
+  task automatic stream_phase(int slice, int lone, int groups, output realtime extra, output bit during);
+    int lone_ids[$];
+    int last[$];
+    longint unsigned word;
+    realtime first_update;
+    realtime last_update;
+    for (int i = 0; i < lone; i++)
+      lone_ids.push_back(queue_request(random_address(slice, fresh_set(slice)), OP_ADD));
+    for (int g = 0; g < groups; g++) begin
+      word = random_address(slice, fresh_set(slice));
+      for (int n = 0; n < 4; n++)
+        void'(queue_request(word, OP_OR));
+      last.push_back(request_next - 1);
+    end
+    wait_offered();
+    foreach (last[g])
+      wait_grouped(last[g], 1000.0, "stream_update");
+    foreach (lone_ids[i])
+      wait_grouped(lone_ids[i], 1000.0, "stream_timeout_update");
+    extra = update_time(last[groups - 1]) - requests[last[groups - 1]].accept_time - group_base[slice];
+    first_update = update_time(last[0]);
+    last_update = update_time(last[groups - 1]);
+    during = 1;
+    foreach (lone_ids[i])
+      if (update_time(lone_ids[i]) <= first_update || update_time(lone_ids[i]) >= last_update)
+        during = 0;
+    wait_drained(2000.0, "stream");
+  endtask
+
+  // Each entry closed by its age takes one lookup slot of its slice, so a
+  // stream of one request per cycle falls behind by one cycle for each.
+  task automatic run_timeout_slots();
+    realtime alone;
+    realtime contended;
+    bit during;
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = 16;
+    set_timeout(8);
+    calibrate_groups();
+    for (int r = 0; r < 4; r++) begin
+      int slice;
+      slice = (2 * r + 1) % 8;
+      stream_phase(slice, 0, 10, alone, during);
+      stream_phase(slice, 6, 10, contended, during);
+      $display("  slice %0d: last group %0.3f ns behind an idle slice alone, %0.3f ns with six entries expiring", slice, alone, contended);
+      expect_true(during, "timeout_in_stream",
+                  $sformatf("slice %0d: an entry at TIMEOUT 8 sent its update outside the stream", slice));
+      expect_true(contended <= alone + 7 * core_period + 1.0, "timeout_one_slot",
+                  $sformatf("slice %0d: six timeout closes set a stream back by %0.3f ns, %0.3f ns for one slot each",
+                            slice, contended - alone, 6 * core_period));
+    end
+    set_timeout(32);
+    for (int k = 0; k < 8; k++)
+      round_trip[k] = 64;
+    wait_idle(3000.0, "timeout slots");
+    check_all_counters();
+    require("streams with entries expiring in them", own_checks("timeout_one_slot"), 4);
+  endtask
+
+  // tests in sequence
+
+  function automatic realtime test_budget(string name);
+    case (name)
+      "workload": return 30000;
+      "random": return 40000;
+      default: return 60000;
     endcase
-    watchdog_armed = 1;
-    startup();
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "merge": run_merge();
       "review": run_review();
@@ -2408,8 +2810,78 @@ module acu_tb;
       "arrival_race": run_arrival_race();
       "two_victims": run_two_victims();
       "waiting_slots": run_waiting_slots();
-      default: fail("test", $sformatf("no test named %s", test_name));
+      "ages": run_ages();
+      "ways": run_ways();
+      "busy": run_busy();
+      "timeout_slots": run_timeout_slots();
+      default: fail("test", $sformatf("no test named %s", name));
     endcase
+  endtask
+
+  // The block is brought back to idle with the settings and fabric of a
+  // fresh run, without a reset. Only tests that count their own minimums
+  // may follow another.
+  task automatic run_following(string name);
+    case (name)
+      "ages", "ways", "busy", "timeout_slots": ;
+      default: begin
+        fail("test", $sformatf("%s cannot follow another test", name));
+        return;
+      end
+    endcase
+    $display("then test %s", name);
+    traffic_off();
+    background_off();
+    rsp_stall_permille = 0;
+    withdraw_permille = 0;
+    for (int k = 0; k < 8; k++) begin
+      round_trip[k] = 64;
+      response_lag[k] = 0;
+      error_permille[k] = 0;
+      fabric_hold[k] = 0;
+      fabric_up[k] = 1;
+    end
+    wait_channels_up(500.0);
+    set_timeout(32);
+    set_combine(1);
+    wait_idle(5000.0, $sformatf("before %s", name));
+    clear_sets();
+    mark_test_start();
+    run_test(name);
+  endtask
+
+  function automatic void split_names(string text, ref string names[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > first)
+          names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  initial begin
+    string then_text;
+    string following[$];
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("then=%s", then_text))
+      split_names(then_text, following);
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    reset_state(seed);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    watchdog_ns = test_budget(test_name);
+    foreach (following[i])
+      watchdog_ns += test_budget(following[i]);
+    watchdog_armed = 1;
+    startup();
+    mark_test_start();
+    run_test(test_name);
+    foreach (following[i])
+      run_following(following[i]);
     finish_run();
   end
 
