@@ -21,6 +21,12 @@ script on the clocks passed, on the slice alone in run 30 and on the top and
 the flat block in run 31. In run 31 the sign-off runs of both levels ended in
 SIGNOFF PASS (*Crevasse-ACU integration*, section Known limits).
 
+Run 32 was the same command in a fresh clone of commit 93a1cfb with an
+empty build folder. Its netlists and DEF files of both levels are byte for
+byte those of runs 30 and 31, so every figure on this page holds for run 32,
+whose sign-off runs of both levels ended in SIGNOFF PASS with the locked
+limits compared.
+
 Older figures are named by their run. ``$BUILD`` stands for the build folder
 that holds both levels' final layouts. Every arrival is a late rising arrival
 with the 5% derates of the constraints, measured in OpenSTA on the final

@@ -18,7 +18,10 @@ ECO round at the top, and run again with the same command. It is not a
 fresh clone. Every stage whose inputs were unchanged was kept, so the
 slice's layout and views are run 30's, and the top was rebuilt from its ECO
 stage. In run 31 the sign-off runs of both levels ended in SIGNOFF PASS and
-every project script passed (see Known limits).
+every project script passed (see Known limits). Run 32 was the same command
+in a fresh clone of commit 93a1cfb with an empty build folder. Its netlists
+and DEF files of both levels are byte for byte those of runs 30 and 31, so
+every figure here holds for run 32 as well.
 
 Outline and pins
 ================
@@ -565,10 +568,13 @@ BUFx3 to BUFx6f and split its net, and added one delay buffer to the clock
 chain and 5 hold buffers.
 
 Run 31 is not a clean rebuild. It reused run 30's build folder, so the slice
-was not rebuilt, and the top was rebuilt from its ECO stage. The slice's
-layout comes from run 30, a clean checkout of b6a5a58, and the stages that
-run 31 kept had the same inputs at 941056e. A ``make signoff`` from a fresh
-clone of 941056e has not been run.
+was not rebuilt, and the top was rebuilt from its ECO stage. Run 32 is the
+clean rebuild: ``make -k -j4 THREADS=8 signoff`` in a fresh clone of
+93a1cfb with an empty build folder, which ended in SIGNOFF PASS at both
+levels with the same netlists and DEF files as runs 30 and 31. Its top's
+second ECO round was killed by the kernel for lack of memory while a slice
+release run shared the machine, and ``make`` was started again in the same
+folder at the same commit, which redid the top from its ECO stage.
 
 The project's own scripts passed. Run 31 ran again those whose inputs had
 changed, which are the top's and the flat ones, and kept the slice's of

@@ -187,13 +187,88 @@ ended with rc 0 after 108 minutes, with every project script and hand-off
 read-back passing. The top's scan shift moved 54,630 flops through 27
 chains.
 
+Run 32
+======
+
+Run 32 was ``make -k -j4 THREADS=8 signoff`` in a fresh clone of 93a1cfb
+with an empty build folder, in a checkout beside the locked limits, so that
+sign-off compared them (``PASS lock`` at both levels). The slice reached its
+sign-off in 65 minutes and passed. The top's second ECO round was killed by
+the kernel for lack of memory (29 GB resident) while a slice release run
+shared the machine::
+
+  Out of memory: Killed process 27558 (openroad.bin) total-vm:29401920kB, anon-rss:28443464kB
+  make: *** [Makefile:174: build/acu/6_eco.odb] Error 1
+
+``make`` was started again in the same folder at the same commit. Every
+stage before the top's ECO stage was kept, and the top was redone from its
+routed database. The slice's sign-off ran again and passed again.
+
+The second ``make`` ended after two hours with no error in its log, and its
+sign-off runs ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 2882 s
+  SIGNOFF PASS acu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS acu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off records that both runs wrote to ``runs/signoff.csv`` are the
+committed ones, figure for figure. Every project script passed with the
+same figures as in runs 30 and 31, and so did every hand-off read-back,
+with views of the same sizes.
+
+The final netlists and DEF files of both levels are the same as those of
+runs 30 and 31, byte for byte, and so are the slice's synthesized netlist
+and the top's routed and first-round ECO databases. The GDS files differ
+only in their time stamps. Every figure of the sections above therefore
+holds for run 32.
+
+Release runs
+============
+
+``signoff run --release`` on the slice ran at 93a1cfb on run 32's layout,
+from the same checkout, and ended in SIGNOFF PASS with 29 checks passed,
+the locked limits compared and the record matched::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 526 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run needs about 20 GB beside the sign-off run of ``make``,
+and a release run started at 93a1cfb next to run 32's top sign-off was
+stopped when the machine had 5.4 GB left. The top's release therefore rests
+on the run made earlier the same day at c334300, whose sources differ from
+93a1cfb only in documents, on run 31's layout, which run 32 reproduced byte
+for byte. Its checkout had no locked limits beside it, so that run compared
+none::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  drc          3 of 3 items passed, 3415 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS acu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+At a release only the main testbench counts for the mutant check. It
+catches 26 of 30 drawn mutants and 18 of 20 in control logic at the top,
+the bar for the first figure, and 27 of 30 and 19 of 20 at the slice. The
+top's survivors are a slice entry's state on its way to FREE, the queue
+bypass of slice 1, the BUSY bit of slice 0, the top's up level (argued in
+the testbench notes), one set's way order and one entry's deadline. The
+extra benches (the second bench and a fourth random seed) catch all of them
+but the up level.
+
+Since c207498 the main testbench runs the ages, ways, BUSY and timeout-slot
+tests after its merge, starve, csr and first random runs. With the extra
+benches left out of the configuration, ``signoff run --only mutants`` on
+that commit gives 29 of 30 and 20 of 20 at the top (survivor: the up level)
+and 28 of 30 and 20 of 20 at the slice (survivors: the two argued in the
+testbench notes). The workload run's figures are unchanged (1000 and 6,847
+cycles). No release run was made at that commit.
+
 Not run
 =======
 
-* A clean ``make signoff`` of the current commit from an empty build folder.
-  Run 31 reused run 30's build folder, and its top was rebuilt from the ECO
-  stage only.
-* ``signoff run --release`` at the top. At the slice it ended in SIGNOFF
-  PASS at 941056e, after the slice's sign-off record was committed.
+* A top release run at 93a1cfb on run 32's own files, for lack of memory
+  beside the record run and of time after it.
 * The DRC deck covers a share of the windows at each level (36 of 168 at the
   slice, 463 of 2,312 at the top). Other windows were not drawn.

@@ -337,3 +337,21 @@ router's own count, and sign-off's where the line says so.
      - +10.0 (signoff)
      - 0 router violations, sign-off DRC passes
      - run 30's build folder at 941056e, top redone from its ECO stage with a second round: SIGNOFF PASS at both levels, every own script passes; flat CORE_CLK 491.5 to 565.7 ps at SS, skew 74.2 ps at SS and 65.7 ps at FF; IR 0.91%; 31,832 cells (record *Clean sign-off run*)
+   * - 32
+     - slice
+     - GDS, whole sign-off, release
+     - +17.5 (signoff)
+     - 0.0
+     - +687.6 (signoff)
+     - +3.3 (signoff, ``scan_in[0]`` port path)
+     - 0 router violations, sign-off DRC passes
+     - clean ``make signoff`` from a fresh clone of 93a1cfb with the locked limits compared: SIGNOFF PASS; netlist and DEF the same as run 30's, byte for byte; ``signoff run --release`` SIGNOFF PASS (record *Clean sign-off run*)
+   * - 32
+     - top
+     - GDS, whole sign-off
+     - +11.4 (signoff)
+     - 0.0
+     - +362.3 (signoff)
+     - +10.0 (signoff)
+     - 0 router violations, sign-off DRC passes
+     - same run; the second ECO round was killed for lack of memory and ``make`` started again in the same folder, redoing the top from its ECO stage: SIGNOFF PASS, every own script and read-back passes; netlist and DEF the same as run 31's, byte for byte (record *Clean sign-off run*)

@@ -12,56 +12,55 @@ slice (`acu_slice`) is hardened once and placed eight times in the top
 
 ![Routed top: eight slices at the east, the top's logic and SRAMs in the west region](doc/images/acu.png)
 
-The picture is the routed top of run 31, drawn by `flow/picture.tcl` and
+The picture is the routed top of run 31 (the same layout as run 32's), drawn by `flow/picture.tcl` and
 `flow/picture.py` as `make top-picture` does (`doc/images/acu_slice.png` is
-the routed slice of run 30, by `make slice-picture`).
+the routed slice of run 30, the same as run 32's, by `make slice-picture`).
 
 ## Status
 
-Both levels are signed off: in run 31 the whole `signoff run --record` ends
-in SIGNOFF PASS at `acu_slice` and at `acu`, `make signoff` ends with rc 0,
-and every project script on the final layouts passes, as does every
-hand-off read-back. Release 1.0 is not yet named, because the top's
-`signoff run --release` has not been run. `signoff/pending` is empty.
+Both levels are signed off, and release 1.0 is commit 93a1cfb. Run 32 was
+`make -k -j4 THREADS=8 signoff` in a fresh clone of 93a1cfb with an empty
+build folder. Its whole `signoff run --record` ends in SIGNOFF PASS at
+`acu_slice` and at `acu` with the locked limits compared, and every project
+script on the final layouts passes, as does every hand-off read-back. The
+top's second ECO round was killed by the kernel for lack of memory while a
+slice release run shared the machine, and `make` was started again in the
+same folder at the same commit, which redid the top from its ECO stage.
+`signoff run --release` ends in SIGNOFF PASS at both levels, at the top on
+run 31's identical layout (see Open). `signoff/pending` is empty.
 
-Figures below come from two runs in the run table in `runs/` (record
-*Clean sign-off run*). Run 30 was `make -k -j4 THREADS=8 signoff` in a fresh
-clone of b6a5a58 with an empty build folder. It gave the slice's final
-layout and views, whose whole `signoff run --record` ended in SIGNOFF PASS,
-but its top failed sign-off on two slew pins. Run 31 is the same build
-folder brought to 941056e, where the top takes a second ECO round. make kept
-every stage whose inputs had not changed, so the slice is run 30's layout
-and the top was redone from its ECO stage. Run 31 is not a fresh clone, and
-a clean run of the current commit from an empty build folder is still to be
-made. `signoff run --release` on the slice at 941056e ends in SIGNOFF PASS.
+The netlists and DEF files of run 32 are byte for byte those of runs 30 and
+31 (record *Clean sign-off run* in `runs/`), and every figure below,
+read in run 32's reports, equals theirs.
 
 | target (specification) | measured | where |
 |---|---|---|
-| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: func setup +17.5 ps (SS), hold +3.3 ps (FF, a scan-in port path), shift setup +687.6 ps (SS), every TNS zero; top: func setup +11.4 ps (SS), hold +10.0 ps (FF), shift setup +362.3 ps (SS), every TNS zero | `signoff`, runs 30 and 31 |
-| CORE_CLK insertion under 600 ps from the corner (aim 570) | top: CORE_CLK 491.5 to 565.7 ps flat at SS (mean 511.3 ps), 330.7 to 396.4 ps at FF; slice tree 216 to 252 ps from its pin at SS | `scripts/clock_tree.tcl`, run 31 |
-| skew under 100 ps outside scheduled groups (aim 80), offsets within 15 ps | top 74.2 ps flat at SS and 65.7 ps at FF; port registers within 19.8 ps (slice) and 8.7 ps (top) of their mean at SS; no scheduled offsets, and the four named paths meet timing without one | `scripts/clock_tree.tcl`, `scripts/schedule_paths.tcl`, runs 30 and 31 |
-| clock-pin slew at most 60 ps at TT | slice 38.4 ps; top 34.2 ps | `signoff`, runs 30 and 31 |
-| hold buffers under 10% of cell area | slice 2.16%; top 2.20% | `scripts/hold_buffers.tcl`, runs 30 and 31 |
-| SLVT at most 32% of cells | slice 3.32%; top 2.45% | `scripts/vt_share.py`, runs 30 and 31 |
-| static IR drop 3% (1% slice, 2% top) | slice 0.85% (VDD) and 0.92% (VSS, 6.5 mV); top 0.91% (VDD) and 0.86% (VSS) | `signoff`, runs 30 and 31 |
-| DRC and LVS | slice: no marker beyond the 14 rules that stock blocks break (36 of 168 windows); top: no marker beyond the 15 rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | `signoff`, runs 30 and 31 |
-| ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency`, run 30 |
-| throughput 1000 requests per 1000 cycles | 1000 (workload run, seeds 1 to 6 in the input-queue record) | `signoff` bench, runs 30 and 31 |
-| no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck`, run 30 |
-| scan shift through every chain | slice 3 chains, 6,297 flops pass; top 27 chains, 54,630 flops pass | `scripts/scan_shift`, runs 30 and 31 |
-| flat timing across the hierarchy | passes: func setup +7.7 ps at SS, hold +10.0 ps at FF; shift setup +280.9 ps at SS, hold +10.0 ps at FF; every TNS zero | `scripts/flat_timing.tcl`, run 31 |
+| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: func setup +17.5 ps (SS), hold +3.3 ps (FF, a scan-in port path), shift setup +687.6 ps (SS), every TNS zero; top: func setup +11.4 ps (SS), hold +10.0 ps (FF), shift setup +362.3 ps (SS), every TNS zero | `signoff`, run 32 |
+| CORE_CLK insertion under 600 ps from the corner (aim 570) | top: CORE_CLK 491.5 to 565.7 ps flat at SS (mean 511.3 ps), 330.7 to 396.4 ps at FF; slice tree 216 to 252 ps from its pin at SS | `scripts/clock_tree.tcl`, run 32 |
+| skew under 100 ps outside scheduled groups (aim 80), offsets within 15 ps | top 74.2 ps flat at SS and 65.7 ps at FF; port registers within 19.8 ps (slice) and 8.7 ps (top) of their mean at SS; no scheduled offsets, and the four named paths meet timing without one | `scripts/clock_tree.tcl`, `scripts/schedule_paths.tcl`, run 32 |
+| clock-pin slew at most 60 ps at TT | slice 38.4 ps; top 34.2 ps | `signoff`, run 32 |
+| hold buffers under 10% of cell area | slice 2.16%; top 2.20% | `scripts/hold_buffers.tcl`, run 32 |
+| SLVT at most 32% of cells | slice 3.32%; top 2.45% | `scripts/vt_share.py`, run 32 |
+| static IR drop 3% (1% slice, 2% top) | slice 0.85% (VDD) and 0.92% (VSS, 6.5 mV); top 0.91% (VDD) and 0.86% (VSS) | `signoff`, run 32 |
+| DRC and LVS | slice: no marker beyond the 14 rules that stock blocks break (36 of 168 windows); top: no marker beyond the 15 rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | `signoff`, run 32 |
+| ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency`, run 32 |
+| throughput 1000 requests per 1000 cycles | 1000 (workload run, seeds 1 to 6 in the input-queue record) | `signoff` bench, run 32 |
+| no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck`, run 32 |
+| scan shift through every chain | slice 3 chains, 6,297 flops pass; top 27 chains, 54,630 flops pass | `scripts/scan_shift`, run 32 |
+| flat timing across the hierarchy | passes: func setup +7.7 ps at SS, hold +10.0 ps at FF; shift setup +280.9 ps at SS, hold +10.0 ps at FF; every TNS zero | `scripts/flat_timing.tcl`, run 32 |
 | coverage 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.7% | `signoff run --only coverage` |
-| mutants caught (26 of 30, 14 of 20 in control) | slice 28 of 30 and 20 of 20 (27 and 19 by the main bench alone); top 29 of 30 and 20 of 20 (26 and 18 by the main bench alone) | `signoff`, run 31 |
-| cells: slice about 26,000, top about 16,000 | slice 40,624 synthesized, 42,117 in the final layout; top 22,534 synthesized, 31,832 standard cells in the final layout | runs 30 and 31 |
-| slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), sized at 52% from the first synthesis; the current netlist fills 58.4% of it at the floorplan and 59.8% in the final layout | run 30 |
-| top die 2:1 | 672.84 x 336.42 um | run 31 |
+| mutants caught (26 of 30, 14 of 20 in control) | run 32 (93a1cfb): slice 28 of 30 and 20 of 20 (27 and 19 by the main bench alone), top 29 of 30 and 20 of 20 (26 and 18 by the main bench alone); since c207498 the main bench alone catches slice 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | `signoff`, run 32; `signoff run --only mutants` without the extra benches at c207498 |
+| cells: slice about 26,000, top about 16,000 | slice 40,624 synthesized, 42,117 in the final layout; top 22,534 synthesized, 31,832 standard cells in the final layout | run 32 |
+| slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), sized at 52% from the first synthesis; the current netlist fills 58.4% of it at the floorplan and 59.8% in the final layout | run 32 |
+| top die 2:1 | 672.84 x 336.42 um | run 32 |
 
 Closed: the specification with the input queue change, the reference and
-protocol models, the RTL of both levels (frozen), the testbench and the
-second bench, constraints for both modes at both levels, coverage and
+protocol models, the RTL of both levels (frozen), the testbench with its
+extra runs, constraints for both modes at both levels, coverage and
 mutants at both levels in CI, the flow from RTL to GDS with ECO rounds on
 the routed database, the slice's own CORE_CLK tree, the slice's signed-off
-layout and its release run, CORE_CLK insertion and skew at the top, flat
+layout, the release runs of both levels and release 1.0, a clean `make
+signoff` from a fresh clone (run 32), CORE_CLK insertion and skew at the top, flat
 timing across the hierarchy in both modes at SS and FF, and the hand-off
 views of both levels with their read-back.
 
@@ -73,9 +72,22 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The top's `signoff run --release`, and with it release 1.0.
-- A clean `make signoff` of the current commit from an empty build folder
-  (run 31 reused run 30's build folder).
+- At the release runs of 93a1cfb, where only the main testbench counts, the
+  top's mutant check caught 26 of 30 and 18 of 20 in control logic, the bar
+  for the first figure. Since c207498 the main testbench runs the ages,
+  ways, BUSY and timeout-slot tests after four of its runs, and alone it
+  catches 29 of 30 and 20 of 20 at the top and 28 of 30 and 20 of 20 at the
+  slice (`signoff run --only mutants` without the extra benches). No
+  release run has been made with it.
+- The top's release run was made at c334300, whose sources differ from the
+  release commit only in documents, on run 31's layout, which run 32
+  reproduced byte for byte. That run compared no locked limits, since its
+  checkout had none beside it. A release run on run 32's own files was
+  stopped for lack of memory beside the record run.
+- Thin margins on the final layouts: the top's worst slew is 0.3171 ns
+  against 0.32 ns, the latest CORE_CLK sink is 565.7 ps against the aim of
+  570 ps, and the slice keeps 3.3 ps of hold at FF on its `scan_in[0]` port
+  path.
 - The input queue holds ten requests, the most that the fixed slice outline
   takes. The deepest need measured with a deep queue was 12, so the depth
   keeps no margin on the measured occupancy. The workload gives 1000 at
@@ -170,7 +182,7 @@ setup slack at SS than sign-off does (746.7 ps against 687.6 ps on run 30).
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file |
 | `sim/` | behavioural models of the SRAM macros and the clock gate cell |
-| `tb/` | top-level testbench and the second bench |
+| `tb/` | top-level testbench and its notes |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC by level and mode, and the clock schedule |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
