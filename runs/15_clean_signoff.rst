@@ -241,9 +241,8 @@ stopped when the machine had 5.4 GB left. The top's release therefore rests
 on the run made earlier the same day at c334300, whose sources differ from
 93a1cfb only in documents, on run 31's layout, which run 32 reproduced byte
 for byte. Its checkout had no locked limits beside it, so that run compared
-none::
+none (its lock check read N/A)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  drc          3 of 3 items passed, 3415 s
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS acu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
