@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/handoff_libraries.tcl
 source flow/handoff_slack.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/handoff_libraries.tcl
 source flow/handoff_slack.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
@@ -102,6 +103,19 @@ set body [linsert $body $first {*}$notes]
 set output [open $views/${level}_${mode}_$corner.sdc w]
 puts $output "# $level in $mode mode at $corner, the constraints as applied to the final layout"
 puts $output "# times in ps, capacitances in fF"
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+  }
+}
+if {$gates} {
+  puts $output "# The block has $gates clock gates (ICG cells). The kit's Liberty gives their CLK to GCLK"
+  puts $output "# falling arc a condition, (ENA) + (!ENA * SE), under which OpenSTA passes no rising edge"
+  puts $output "# once SE is held at 1, as scan_en holds it in shift, and the registers behind the gates"
+  puts $output "# go untimed. The slacks of this view were read with that condition (and its sdf_cond)"
+  puts $output "# taken off the arc, which leaves the delays as they are: read it the same way."
+}
 puts $output "current_design $level"
 puts $output [join $body \n]
 close $output
