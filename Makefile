@@ -47,7 +47,10 @@ all: slice-place top-synth
 define level_stages
 $(2)_dir := $(BUILD)/$(1)
 
-$$($(2)_dir)/synth.stamp: $$($(1)_rtl) flow/synth.tcl flow/libraries.tcl flow/abc_delay.script designs/$(1).json FORCE
+# The design's description lists the RTL that synthesis reads, and its bench
+# too: the stamp takes the RTL files (their names and order included), so
+# that a change to the bench alone redoes no stage.
+$$($(2)_dir)/synth.stamp: $$($(1)_rtl) flow/synth.tcl flow/libraries.tcl flow/abc_delay.script FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$($(1)_blocks) $(period_ps)
 $$($(2)_dir)/1_synth.v: $$($(2)_dir)/synth.stamp
 	mkdir -p $$(@D)/reports
