@@ -110,10 +110,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {$gates} {
-  puts $output "# The block has $gates clock gates (ICG cells). The kit's Liberty gives their CLK to GCLK"
-  puts $output "# falling arc a condition, (ENA) + (!ENA * SE), under which OpenSTA passes no rising edge"
-  puts $output "# once SE is held at 1, as scan_en holds it in shift, and the registers behind the gates"
-  puts $output "# go untimed. The slacks of this view were read with that condition (and its sdf_cond)"
+  set count [expr {$gates == 1 ? "one clock gate (an ICG cell)" : "$gates clock gates (ICG cells)"}]
+  puts $output "# The block has $count. The kit's Liberty gives the CLK to GCLK falling arc"
+  puts $output "# a condition, (ENA) + (!ENA * SE), under which OpenSTA passes no rising edge once SE"
+  puts $output "# is held at 1, as scan_en holds it in shift, and the registers behind a gate go"
+  puts $output "# untimed. The slacks of this view were read with that condition (and its sdf_cond)"
   puts $output "# taken off the arc, which leaves the delays as they are: read it the same way."
 }
 puts $output "current_design $level"
