@@ -21,7 +21,9 @@ stage. In run 31 the sign-off runs of both levels ended in SIGNOFF PASS and
 every project script passed (see Known limits). Run 32 was the same command
 in a fresh clone of commit 93a1cfb with an empty build folder. Its netlists
 and DEF files of both levels are byte for byte those of runs 30 and 31, so
-every figure here holds for run 32 as well.
+every figure here holds for run 32 as well. Run 33 wrote the hand-off views
+again from run 32's final databases at commit fd4839f, and ran the release
+sign-off of both levels on them (see Hand-off views and Known limits).
 
 Outline and pins
 ================
@@ -148,11 +150,13 @@ port registers when they are read, so the hand-off SDC of each corner holds
 those arrivals as numbers.
 
 The views as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
-``$BUILD/handoff/acu_slice`` after run 31 are these. The top's were written
-in run 31. The slice's were written in run 30 and kept by run 31, since the
-slice's final database had not changed.
+``$BUILD/handoff/acu_slice`` after run 33 are these. Run 33 wrote every view
+of both levels again from run 32's final databases at commit fd4839f, whose
+hand-off reads the clock gates' Liberty as the section below says. Every file
+but the slice's SDC has the size it had in runs 30 to 32; the slice's SDC
+grew by a comment of five lines on the clock gate.
 
-.. list-table:: Hand-off files, top of run 31 and slice of run 30, sizes in bytes
+.. list-table:: Hand-off files of run 33 (run 32's layouts), sizes in bytes
    :header-rows: 1
    :widths: 22 26 14 26 12
 
@@ -205,22 +209,20 @@ slice's final database had not changed.
      - ``acu_func_SS.sdc``, ``acu_func_FF.sdc``
      - 623,626 and 623,469
      - ``acu_slice_func_SS.sdc``, ``_TT``, ``_FF``
-     - 379,100 to 379,113
+     - 379,529 to 379,542
    * - SDC, ``shift``
      - ``acu_shift_SS.sdc``, ``acu_shift_FF.sdc``
      - 623,646 and 623,471
      - ``acu_slice_shift_SS.sdc``, ``_TT``, ``_FF``
-     - 379,096 to 379,111
+     - 379,530 to 379,543
 
-Every read-back passed (``$BUILD/handoff/work/LEVEL_readback.txt``), the
-top's in run 31 and the slice's in run 30. Run 31 kept the slice's record
-and its reference files, since their inputs had not changed.
+Every read-back of run 33 passed (``$BUILD/handoff/work/LEVEL_readback.txt``).
 Each SDC is read in OpenSTA on the hand-off netlist and SPEF, the top with
 the slice's Liberty views, and its slack overall, by group and at every port
 is compared with that of the applied constraints in the session that wrote
 it.
 
-.. list-table:: Read-back, top of run 31 and slice of run 30
+.. list-table:: Read-back, run 33
    :header-rows: 1
    :widths: 24 38 38
 
@@ -244,20 +246,31 @@ it.
        and +3.267 ps
    * - SDC, ``shift``, setup and hold WNS
      - SS +362.300 and +31.799 ps, FF +543.446 and +10.031 ps
-     - SS +746.678 and +18.702 ps, TT +826.842 and +9.757 ps, FF +873.411
-       and -0.091 ps
+     - SS +687.554 and +19.875 ps, TT +793.629 and +14.014 ps, FF +849.831
+       and +3.267 ps
    * - SDC, figures compared
      - 4,143 at each mode and corner, differences at most 0.002 ps
      - 1,011 at each mode and corner, differences at most 0.001 ps
 
-The slice's hold of -0.091 ps in ``shift`` at FF is read on the hand-off's
-own extraction, at the input port ``cfg_timeout[5]`` (``in_data[33]`` reads
--0.056 ps). The reference file of that session, which run 31 kept, still
-holds both figures. The check compares the read-back with the writing session, so
-it passes, while the slice's sign-off reads +3.3 ps of hold in ``shift`` at
-FF on its own extraction. At the top these ports are inner pins, and the
-flat timing of the whole block reads a worst hold of +10.0 ps in ``shift``
-at FF in run 31 (+9.9 ps in run 30).
+Every figure in the two SDC rows is the worst slack that the sign-off of
+the level reads at that mode and corner (run 32), within 0.001 ps, the step
+that both print.
+
+The kit's Liberty gives the clock gate's falling CLK to GCLK arc the
+condition ``(ENA) + (!ENA * SE)``. Once ``scan_en`` holds SE at 1, as in
+``shift``, OpenSTA takes that arc in place of the unconditioned one and
+passes no rising edge, so the registers behind the slice's clock gate go
+untimed. Read that way in run 32, the slice's shift SDC gave +746.678 ps of
+setup at SS and -0.091 ps of hold at FF (at ``cfg_timeout[5]``), against
+sign-off's +687.554 and +3.267 ps, because the mean clock arrival that the
+port budgets count from was taken over the other registers only. The
+hand-off's timing now reads copies of the kit's sequential Liberty, written
+at run time by ``flow/icg_liberty.py``, with that one condition (and its
+``sdf_cond``) taken off the arc and every delay untouched. An integrator
+who reads the slice's SDC in ``shift`` on its netlist needs the same change
+to the kit's view; each SDC of the slice says so in a comment. At the top
+the slices are timed through their Liberty models, which were written in
+``func``, so the top's figures did not move.
 
 Clocks
 ======
@@ -576,6 +589,16 @@ second ECO round was killed by the kernel for lack of memory while a slice
 release run shared the machine, and ``make`` was started again in the same
 folder at the same commit, which redid the top from its ECO stage.
 
+Release. In run 33, ``signoff run --release`` on run 32's layouts, with the
+locked limits compared and only the main testbench counting for the mutant
+check, ended in SIGNOFF PASS at both levels (the top's once the slice's own
+report stood where the top's levels check reads it):
+
+.. code-block:: text
+
+   SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The project's own scripts passed. Run 31 ran again those whose inputs had
 changed, which are the top's and the flat ones, and kept the slice's of
 run 30.
@@ -645,16 +668,12 @@ were taken out on the figures of run 30, and run 31 gives these:
 
 Not checked.
 
-* No ``make signoff`` from a fresh clone of 941056e has been run (see
-  Sign-off above).
 * The DRC deck ran on 463 of the top's 2,312 windows and on 36 of the
   slice's 168. Markers in the rules that stock blocks also break are not
   judged.
-* The slice's hand-off SDC of ``shift`` at FF reads -0.091 ps of hold at
-  ``cfg_timeout[5]`` on the hand-off's own extraction (section Hand-off
-  views). The slice's sign-off reads a worst hold of +3.3 ps in ``shift``
-  at FF, and at the top, where these ports are inner pins, flat timing
-  reads a worst hold of +10.0 ps in run 31.
+* The slice's hand-off SDC gives sign-off's slack in ``shift`` only on the
+  changed view of the clock gate (section Hand-off views). On the kit's own
+  view OpenSTA leaves the gated registers untimed in ``shift``.
 * The SPEF is extracted once, with the kit's single set of rules, and every
   corner is timed on it.
 * The single-address throughput bound and the entry timeout range in which

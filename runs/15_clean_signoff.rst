@@ -262,12 +262,96 @@ benches left out of the configuration, ``signoff run --only mutants`` on
 that commit gives 29 of 30 and 20 of 20 at the top (survivor: the up level)
 and 28 of 30 and 20 of 20 at the slice (survivors: the two argued in the
 testbench notes). The workload run's figures are unchanged (1000 and 6,847
-cycles). No release run was made at that commit.
+cycles). No release run was made at that commit; run 33 below made both
+at a later one.
+
+Run 33: hand-off views and release runs on run 32's layouts
+===========================================================
+
+Run 33 is a fresh clone, made at 23f13ae and brought to fd4839f, whose
+build folder holds run 32's results: the level folders as hard links to run
+32's files, and copies of its hand-off and project-script folders. The
+hand-off below ran at 32fae7f and again at fd4839f, whose views are the
+final ones; the figures of both are the same. From 93a1cfb to fd4839f the
+sources changed in the testbench (c207498), the hand-off (23f13ae, fd4839f)
+and the synthesis stamp (32fae7f); no RTL, constraint or flow stage changed.
+The synthesis stamp no longer takes the whole design description, whose
+bench section c207498 had changed, so ``make`` was told with ``-o`` to take
+both levels' final databases and the slice's views as they were::
+
+  make -k -o build/acu_slice/6_final.odb -o build/acu_slice/6_final.gds \
+    -o build/acu/6_final.odb -o build/acu/6_final.gds \
+    -o build/acu_slice/acu_slice.lef -o build/acu_slice/acu_slice_SS.lib \
+    -o build/acu_slice/acu_slice_TT.lib -o build/acu_slice/acu_slice_FF.lib \
+    THREADS=4 handoff
+
+Each time it wrote every view of both levels again and read each back,
+and every read-back passed.
+The slice's shift SDC, read in OpenSTA on the kit's sequential Liberty,
+had given 746.678, 826.842 and 873.411 ps of setup and 18.702, 9.757 and
+-0.091 ps of hold at SS, TT and FF (run 32), since the kit's view of the
+clock gate passes no rising edge once ``scan_en`` holds its SE pin at 1 and
+the gated registers then go untimed. Read on the run-time copies that
+``flow/icg_liberty.py`` writes, with the gate's open condition taken off
+its falling CLK to GCLK arc, it gives sign-off's figures::
+
+  handoff PASS: acu_slice shift SS setup wns_ps 687.554 (applied 687.554), hold wns_ps 19.875 (applied 19.875), 1011 figures, largest difference 0.001 ps
+  handoff PASS: acu_slice shift TT setup wns_ps 793.629 (applied 793.629), hold wns_ps 14.014 (applied 14.014), 1011 figures, largest difference 0.001 ps
+  handoff PASS: acu_slice shift FF setup wns_ps 849.831 (applied 849.831), hold wns_ps 3.267 (applied 3.267), 1011 figures, largest difference 0.001 ps
+
+Sign-off of run 32 reads 0.687554, 0.793629 and 0.849831 ns of setup and
+0.019875, 0.014014 and 0.003267 ns of hold in ``shift``. The slice's
+``func`` figures and all of the top's are the same as in run 32, since
+``func`` holds no clock gate open and the top has none of its own.
+
+``signoff run --release`` ran at both levels from that checkout, with the
+locked limits compared. Both runs were started at 32fae7f, and the checkout
+was brought to fd4839f while they ran; that commit changes only a comment
+that the hand-off SDC writes, and no file that sign-off reads (its report
+lists the RTL, testbench, SRAM models, constraints, design descriptions
+and layouts as inputs). The slice's
+ended in SIGNOFF PASS::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 2306 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its main testbench alone caught 28 of 30 drawn mutants and 20 of 20 in
+control logic. The survivors are the two that the testbench notes argue:
+bit 3 of the response FIFO's read count and the error term of the update
+push.
+
+The top's first release run in that checkout ended in SIGNOFF FAIL on two
+checks that read the slice's own sign-off report under
+``build/signoff/acu_slice``, which the checkout did not have, since the
+slice's release run had written its report elsewhere::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail acu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  record       16 of 17 items passed, 0 s
+          fail power_mw: 44.36, recorded as 407.14 (within 8.14)
+
+The top counts each slice copy with its own run's power, and 44.36 mW is
+the top's own share: with eight copies at the slice's 45.347 mW it comes to
+the recorded 407.14 mW. With the slice's release
+report copied to ``build/signoff/acu_slice``, the top's release run ended
+in SIGNOFF PASS::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 2284 s
+  PASS  drc          3 of 3 items passed, 3884 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS acu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its main testbench alone caught 29 of 30 drawn mutants and 20 of 20 in
+control logic; the survivor is the top's up level held high, which the
+testbench notes argue. Its figures, power 407.14 mW included, are the
+recorded ones.
 
 Not run
 =======
 
-* A top release run at 93a1cfb on run 32's own files, for lack of memory
-  beside the record run and of time after it.
 * The DRC deck covers a share of the windows at each level (36 of 168 at the
   slice, 463 of 2,312 at the top). Other windows were not drawn.

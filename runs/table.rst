@@ -355,3 +355,21 @@ router's own count, and sign-off's where the line says so.
      - +10.0 (signoff)
      - 0 router violations, sign-off DRC passes
      - same run; the second ECO round was killed for lack of memory and ``make`` started again in the same folder, redoing the top from its ECO stage: SIGNOFF PASS, every own script and read-back passes; netlist and DEF the same as run 31's, byte for byte (record *Clean sign-off run*)
+   * - 33
+     - slice
+     - hand-off views, release
+     - +17.5 (signoff)
+     - 0.0
+     - +687.6 (signoff)
+     - +3.3 (signoff, ``scan_in[0]`` port path)
+     - sign-off DRC passes
+     - run 32's layout at fd4839f: ``make handoff`` with the clock gate's mended Liberty, whose ``shift`` SDC now reads sign-off's slack at SS, TT and FF (was +873.4 ps setup and -0.091 ps hold at FF); ``signoff run --release`` with the locked limits compared: SIGNOFF PASS, mutants 28 of 30 and 20 of 20 by the main testbench (record *Clean sign-off run*)
+   * - 33
+     - top
+     - hand-off views, release
+     - +11.4 (signoff)
+     - 0.0
+     - +362.3 (signoff)
+     - +10.0 (signoff)
+     - sign-off DRC passes
+     - run 32's layout at fd4839f: ``make handoff`` with every read-back passing and the same figures as run 32; ``signoff run --release`` with the locked limits compared: SIGNOFF FAIL on levels and record (power 44.36 mW against 407.14) while the slice's report was not under ``build/signoff``, then SIGNOFF PASS with it there, mutants 29 of 30 and 20 of 20 by the main testbench (record *Clean sign-off run*)

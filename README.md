@@ -18,7 +18,7 @@ the routed slice of run 30, the same as run 32's, by `make slice-picture`).
 
 ## Status
 
-Both levels are signed off, and release 1.0 is commit 93a1cfb. Run 32 was
+Both levels are signed off, and release 1.0 is commit fd4839f. Run 32 was
 `make -k -j4 THREADS=8 signoff` in a fresh clone of 93a1cfb with an empty
 build folder. Its whole `signoff run --record` ends in SIGNOFF PASS at
 `acu_slice` and at `acu` with the locked limits compared, and every project
@@ -26,8 +26,13 @@ script on the final layouts passes, as does every hand-off read-back. The
 top's second ECO round was killed by the kernel for lack of memory while a
 slice release run shared the machine, and `make` was started again in the
 same folder at the same commit, which redid the top from its ECO stage.
-`signoff run --release` ends in SIGNOFF PASS at both levels, at the top on
-run 31's identical layout (see Open). `signoff/pending` is empty.
+Run 33 took run 32's layouts to fd4839f: `make handoff` wrote every view
+again, now with the slice's `shift` SDC giving sign-off's slack, and
+`signoff run --release` ended in SIGNOFF PASS at both levels with the locked
+limits compared, the top's at its second run, once the slice's release
+report stood under `build/signoff/acu_slice`, where the top's levels and
+power checks read it (record *Clean sign-off run*). From 93a1cfb to fd4839f
+no RTL, constraint or flow stage changed. `signoff/pending` is empty.
 
 The netlists and DEF files of run 32 are byte for byte those of runs 30 and
 31 (record *Clean sign-off run* in `runs/`), and every figure below,
@@ -49,7 +54,7 @@ read in run 32's reports, equals theirs.
 | scan shift through every chain | slice 3 chains, 6,297 flops pass; top 27 chains, 54,630 flops pass | `scripts/scan_shift`, run 32 |
 | flat timing across the hierarchy | passes: func setup +7.7 ps at SS, hold +10.0 ps at FF; shift setup +280.9 ps at SS, hold +10.0 ps at FF; every TNS zero | `scripts/flat_timing.tcl`, run 32 |
 | coverage 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.7% | `signoff run --only coverage` |
-| mutants caught (26 of 30, 14 of 20 in control) | run 32 (93a1cfb): slice 28 of 30 and 20 of 20 (27 and 19 by the main bench alone), top 29 of 30 and 20 of 20 (26 and 18 by the main bench alone); since c207498 the main bench alone catches slice 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | `signoff`, run 32; `signoff run --only mutants` without the extra benches at c207498 |
+| mutants caught (26 of 30, 14 of 20 in control) | by the main testbench alone, as a release counts them: slice 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; the survivors are argued in `tb/EXTRA.rst` | `signoff run --release`, run 33 |
 | cells: slice about 26,000, top about 16,000 | slice 40,624 synthesized, 42,117 in the final layout; top 22,534 synthesized, 31,832 standard cells in the final layout | run 32 |
 | slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), sized at 52% from the first synthesis; the current netlist fills 58.4% of it at the floorplan and 59.8% in the final layout | run 32 |
 | top die 2:1 | 672.84 x 336.42 um | run 32 |
@@ -62,7 +67,8 @@ the routed database, the slice's own CORE_CLK tree, the slice's signed-off
 layout, the release runs of both levels and release 1.0, a clean `make
 signoff` from a fresh clone (run 32), CORE_CLK insertion and skew at the top, flat
 timing across the hierarchy in both modes at SS and FF, and the hand-off
-views of both levels with their read-back.
+views of both levels with their read-back, whose SDC gives sign-off's slack
+at every mode and corner (run 33).
 
 RTL freeze: the RTL is frozen again at commit 964fed8. The change since the
 first freeze (9dc1b53) is the slice input queue, which issues the oldest
@@ -72,18 +78,6 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- At the release runs of 93a1cfb, where only the main testbench counts, the
-  top's mutant check caught 26 of 30 and 18 of 20 in control logic, the bar
-  for the first figure. Since c207498 the main testbench runs the ages,
-  ways, BUSY and timeout-slot tests after four of its runs, and alone it
-  catches 29 of 30 and 20 of 20 at the top and 28 of 30 and 20 of 20 at the
-  slice (`signoff run --only mutants` without the extra benches). No
-  release run has been made with it.
-- The top's release run was made at c334300, whose sources differ from the
-  release commit only in documents, on run 31's layout, which run 32
-  reproduced byte for byte. That run compared no locked limits, since its
-  checkout had none beside it. A release run on run 32's own files was
-  stopped for lack of memory beside the record run.
 - Thin margins on the final layouts: the top's worst slew is 0.3171 ns
   against 0.32 ns, the latest CORE_CLK sink is 565.7 ps against the aim of
   570 ps, and the slice keeps 3.3 ps of hold at FF on its `scan_in[0]` port
@@ -98,10 +92,11 @@ Open:
 - The locked size figures (52,000 cells for the slice, 32,000 for the top)
   are twice the statement of work's estimates of 26,000 and 16,000, and
   both levels' netlists lie above the estimates (record *Cells by unit*).
-- The slice's hand-off SDC of `shift` at FF reads -0.091 ps of hold at
-  `cfg_timeout[5]` in OpenSTA, where sign-off reads +3.3 ps at that corner.
-  In shift the gated registers are untimed in OpenSTA, so the mean arrival
-  that the port budgets count from is taken over other registers.
+- Sign-off's DRC deck runs on a sample of windows: 36 of the slice's 168 and
+  463 of the top's 2,312. The other windows were not drawn.
+- The slice's hand-off SDC of `shift` gives sign-off's slack only on the
+  changed view of the kit's clock gate (section Hand-off views); on the
+  kit's own view OpenSTA leaves the gated registers untimed in `shift`.
 
 Two mutants survive in the slice and one in the top, and `tb/EXTRA.rst`
 gives for each why no port can tell it from the design: bit 3 of the
@@ -172,9 +167,20 @@ Liberty file, which must carry the pins of the netlist, and links the
 physical netlist on the cells' LEF. OpenSTA reads each SDC on the netlist and
 SPEF. Its worst setup and hold slack, overall, by path group and at every
 port, must lie within 2 ps of the committed constraints applied with one
-corner loaded. OpenSTA leaves the slice's clock-gated registers untimed
-while `scan_en` is held at 1, so the slice's shift SDC read alone gives more
-setup slack at SS than sign-off does (746.7 ps against 687.6 ps on run 30).
+corner loaded.
+
+The kit's Liberty gives each clock gate's falling CLK to GCLK arc the
+condition `(ENA) + (!ENA * SE)`. With `scan_en` held at 1, as in `shift`,
+OpenSTA then passes no rising edge through the gate, and the registers behind
+it go untimed: read that way, the slice's shift SDC gave 746.7 ps of setup
+at SS and -0.091 ps of hold at FF (run 32), where sign-off reads 687.6 ps and
++3.3 ps. `flow/icg_liberty.py` writes copies of the kit's sequential Liberty
+with that one condition taken off (the delays are untouched) into
+`build/handoff/work/liberty/`, and the hand-off's timing reads them. The
+slice's SDC then gives sign-off's worst setup and hold slack at every mode
+and corner, within the 0.001 ps step that both print (run 33), and the SDC says in a
+comment how it was read. An integrator who times the slice flat in `shift` needs the same
+change to the kit's view.
 
 ## Layout
 
