@@ -71,13 +71,13 @@ $$($(2)_dir)/pdn.stamp: $$($(2)_dir)/2_floorplan.odb flow/pdn_$(1).tcl flow/$(1)
 $$($(2)_dir)/3_pdn.odb: $$($(2)_dir)/pdn.stamp
 	$$(call openroad_stage,pdn,flow/pdn_$(1).tcl,$(1))
 
-$$($(2)_dir)/place.stamp: $$($(2)_dir)/3_pdn.odb flow/place.tcl flow/groups.tcl flow/scan.tcl flow/$(1)_settings.tcl \
+$$($(2)_dir)/place.stamp: $$($(2)_dir)/3_pdn.odb flow/place.tcl flow/groups.tcl flow/scan.tcl flow/spares.tcl flow/$(1)_settings.tcl \
     constraints/$(1)_func.sdc constraints/$(1).sdc $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(REPAIR_PASSES)
 $$($(2)_dir)/4_place.odb: $$($(2)_dir)/place.stamp
 	$$(call openroad_stage,place,flow/place.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
 
-$$($(2)_dir)/cts.stamp: $$($(2)_dir)/4_place.odb flow/cts.tcl flow/groups.tcl flow/clock_report.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
+$$($(2)_dir)/cts.stamp: $$($(2)_dir)/4_place.odb flow/cts.tcl flow/groups.tcl flow/spares.tcl flow/clock_report.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1).sdc \
     $$($(1)_cts_scripts) $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_dir)/5_cts.odb: $$($(2)_dir)/cts.stamp

@@ -19,6 +19,15 @@ set fence_groups {}
 set scan_chains {{24 core_clk} {25 core_clk} {26 reg_clk}}
 set scan_band_um 10.8
 
+# spare cells over the west region's logic, with flops, and gates only along
+# the links at each column of slices, whose wires register only at their ends
+set spare_pitch 14.0
+set spare_min_fill 0.2
+set spare_keep_out 3.0
+set spare_clock core_clk
+set spare_fence_clocks {}
+set spare_links top
+
 # routing
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
@@ -73,7 +82,9 @@ set clock_ndr {M6 0.064 M7 0.064}
 set clock_wire_rc {-resistance 1.22e-02 -capacitance 1.0e-01}
 
 # hold repair at the fast corner, in ps
-set hold_margin 10
+# The aim is 10 at sign-off, and a repair on one extraction lost up to 0.7 ps
+# on the next (top, run 32), so the flow repairs to 12.
+set hold_margin 12
 set hold_buffer_percent 8
 
 # fill, decaps first, in each flavour because every implant row needs its own
@@ -87,5 +98,9 @@ foreach flavour {L R SL} {
 # repairs on the routed database
 # setup margin in ps, and the buffer that takes the far loads of a net whose
 # extracted wire breaks the slew limit
-set eco_setup_margin 5
+# The aim at sign-off is 10, which the top met by 1.4 ps with a margin of 5
+# (run 32), so the routed repairs take 12.
+set eco_setup_margin 12
+# slew aim of the load split, in ps, under the kit's limit of 320
+set eco_split_slew 290
 set eco_split_buffer BUFx6f_ASAP7_75t_L

@@ -16,6 +16,14 @@ set fence_groups {memory_side}
 set scan_chains {{0 core_clk} {1 core_clk} {2 mem_clk}}
 set scan_band_um 5.4
 
+# spare cells, one cluster for each 13.5 um square of logic, whose flops join
+# the gated CORE_CLK tree as most registers do, and MEM_CLK in the memory fence
+set spare_pitch 13.5
+set spare_min_fill 0.2
+set spare_keep_out 3.0
+set spare_clock u_clock_gate.u_cell
+set spare_fence_clocks {memory_side mem_clk}
+
 # routing
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
@@ -63,8 +71,10 @@ set clock_delay_cell BUFx2_ASAP7_75t_SL
 set clock_branch_tolerance 5.0
 set clock_delay_limit 12
 
-# hold repair at the fast corner, in ps; the margin covers the flat timing of the top
-set hold_margin 10
+# hold repair at the fast corner, in ps
+# The aim is 10 at sign-off, and a repair on one extraction lost up to 0.7 ps
+# on the next (top, run 32), so the flow repairs to 12.
+set hold_margin 12
 set hold_buffer_percent 8
 
 # fill, decaps first, in each flavour because every implant row needs its own
@@ -76,4 +86,8 @@ foreach flavour {L R SL} {
 }
 
 # setup margin of the repairs on the routed database, in ps
-set eco_setup_margin 5
+# The aim at sign-off is 10, which the top met by 1.4 ps with a margin of 5
+# (run 32), so the routed repairs take 12.
+set eco_setup_margin 12
+# slew aim of the load split, in ps, under the kit's limit of 320
+set eco_split_slew 290

@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 source flow/groups.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
 set results $::env(RESULTS)
@@ -152,12 +153,19 @@ if {[info exists slice_clock_spine] && $slice_clock_spine} {
   source flow/clock_spine.tcl
 }
 
-# port budgets count from the built tree, so the constraints are read again
+# the spare flops are sinks like any other, and kept from the repairs now
+# that the tree is built
+foreach inst [spare_flops $block] {
+  $inst setDoNotTouch 1
+}
+
+# port budgets count from the built tree, so the constraints are read again,
+# on estimated wires, from which they take their reference registers
+estimate_parasitics -placement
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
-estimate_parasitics -placement
 join_fence_groups $fence_groups
 detailed_placement
 

@@ -15,6 +15,15 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $library
   }
 }
+
+# parasitics of the routed wires, extracted in a session of their own
+# They are read ahead of the constraints, whose port budgets take the register
+# nearest the mean arrival as their reference. Picked on unextracted wires,
+# that register stood 11.4 ps late at FF, so the flow saw 14.7 ps of hold on
+# the slice's scan_in[0] path where sign-off saw 3.3 (run 32).
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
@@ -34,10 +43,6 @@ if {[info exists clock_wire_rc]} {
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use_cells
 
-# parasitics of the routed wires, extracted in a session of their own
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 proc slack_lines {stage} {
   set lines {}
@@ -92,6 +97,9 @@ if {[info exists own_clock_tree] && $own_clock_tree} {
 # change (EST-0027), so the nets whose extracted wires break the slew limit
 # first have the farther half of their loads split off behind a buffer.
 source flow/split_loads.tcl
+# The split takes nets over the session's slew limit, so it is lowered to the
+# project's aim here and the committed constraints keep the specification's.
+set_max_transition $eco_split_slew [current_design]
 # The slice's rounds closed with a BUFx4 and its drivers as they were, so the
 # stronger split buffer and the sizing of weak drivers are the top's.
 if {[info exists eco_split_buffer]} {

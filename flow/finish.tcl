@@ -25,14 +25,14 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $library
   }
 }
+foreach corner {SS FF} {
+  read_spef -corner $corner $results/6_final.spef
+}
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-foreach corner {SS FF} {
-  read_spef -corner $corner $results/6_final.spef
-}
 set slack_file [open $reports/final_slack.txt w]
 foreach {kind side} {setup max hold min} {
   set line [format "%s final func %s wns_ps %.1f tns_ps %.1f" $level $kind \

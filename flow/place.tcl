@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 source flow/groups.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
 set results $::env(RESULTS)
@@ -54,6 +55,12 @@ global_placement -timing_driven -density $density
 # scan chains by location
 stitch_scan_chains $block $scan_chains $scan_band_um
 
+# spare cells, after the chains so that no spare flop joins one
+if {[info exists spare_links] && $spare_links eq "top"} {
+  lassign [top_spare_places $block $spare_keep_out] spare_logic_window spare_links
+}
+set spares [place_spares $block]
+
 # port buffers and electrical repair
 # case analysis holds scan_en in each mode, which would leave its net and port
 # unbuffered, so it is freed for this step.
@@ -72,17 +79,24 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# no later stage moves a spare
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
+
 # supplies reach every placed cell
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # cell counts, with the SLVT share that the specification bounds
-set counts [dict create cells 0 flops 0 slvt 0 srams 0 taps 0]
+set counts [dict create cells 0 flops 0 slvt 0 srams 0 taps 0 spares 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+  } elseif {[$master isBlock]} {
     dict incr counts srams
   } elseif {[string match TAPCELL* $name]} {
     dict incr counts taps
@@ -96,9 +110,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set summary [format "%s placed: %d cells, %d flops, %d SRAMs or blocks, %d taps, SLVT %.1f%%" $level \
+set summary [format "%s placed: %d cells, %d flops, %d SRAMs or blocks, %d taps, SLVT %.1f%%; %d spare cells of %.1f um2 apart" $level \
   [dict get $counts cells] [dict get $counts flops] [dict get $counts srams] [dict get $counts taps] \
-  [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+  [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}] [dict get $counts spares] [spare_area $block $spares]]
 puts $summary
 file mkdir $reports
 set file [open $reports/place_cells.txt w]
