@@ -297,3 +297,94 @@ requests queued, the wake-up by error completions while the channel is down,
 a core reset in mid-wait, combining disabled while requests wait, every slot
 blocked (a stall, not a deadlock), the scan, and the slot selection's timing
 into the tag SRAM address (an estimate).
+
+Spare cells and the metal-only change stage
+===========================================
+
+Release 1.1 gives both levels spare cells, a stage for metal-only changes
+and margins on the sign-off figures. That work was reviewed in the same way,
+from the requirements, the plan, release 1.0 as built and the rules of the
+sign-off command. Five faults were shown. Each fix is part of release 1.1,
+and each row stays open until the run or test that covers it has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 26 26
+
+   * - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 16. A spare flop on CORE_CLK that carries ``dont_touch`` before the
+       clock tree is built stops the slice's own tree stage, which reconnects
+       every sink, and the top's tree builder as well (ODB-0370). A spare
+       flop left without a clock fails sign-off's constrained check, in the
+       early run of CI too, and scan stitching stops on a flop that has no
+       clock.
+     - high, the flow stops
+     - open
+     - The spares are created after global placement and scan stitching,
+       with their inputs tied. Only the spare gates get ``dont_touch``. The
+       spare flops are clocked as ordinary sinks of the tree, and their
+       places are held by their placement status.
+     - The clock tree stage of both levels, and ``signoff run --early`` on
+       both levels in CI.
+   * - 17. A bench run that forces the top's core-reset synchronizer to
+       release late cannot count at sign-off. The sign-off bench may not
+       reach inside the design, the design description of each level already
+       lists twelve runs, the most that sign-off takes, an extra bench does
+       not count at a release, and the gate-level run has no synchronizer
+       name to force.
+     - medium, the design check fails at both levels
+     - open
+     - The late release of the top's core-reset synchronizer is a project
+       test outside the sign-off bench, and the testbench notes cite it as
+       the evidence for the ``link_in_up`` mutant. A new run that uses only
+       the ports is chained onto an existing run.
+     - The late core-reset project test in ``tests/``, which the testbench
+       notes (*Appended tests and surviving mutants*) cite, run in CI and
+       seen to fail with the mutant applied.
+   * - 18. The GDS does not rebuild byte for byte, because the stream step
+       writes a time stamp. The GDS files of runs 30 to 32 differ in their
+       time stamps alone (record *Clean sign-off run*). A GDS checksum kept
+       with the release fails on every rebuild, and the metal-only change
+       would then take its base database for lost.
+     - medium, false alarm on the base of the metal-only change
+     - open
+     - Checksums of the final netlists, DEF files and databases are
+       recorded with the exact ``make`` command. The GDS is compared by a
+       layout XOR, or streamed without time stamps before the release
+       build.
+     - The clean release run, whose final netlists, DEF files and databases
+       are compared with the recorded checksums and whose GDS is compared by
+       a layout XOR.
+   * - 19. On the routed database slew is repaired only by the ECO's load
+       split, which picks nets over the Liberty limit of 0.32 ns, so a net
+       at 0.30 ns is never picked and an aim under the limit is missed
+       without a cause. The top's worst pin stayed at 0.3171 ns in run 32.
+       An aim written into the committed SDC would turn an allowed miss into
+       a sign-off failure. Release 1.0 repaired the slice's hold with a
+       10 ps margin, and sign-off still read +3.3 ps at FF on the
+       ``scan_in[0]`` port path.
+     - medium, margin aims missed with no cause named
+     - open
+     - The ECO session splits nets over 0.29 ns, and the committed SDC keeps
+       the specification's limits. The hold margin is set from the measured
+       gap between the flow's hold repair and sign-off on that port path.
+     - Sign-off's electrical and hold figures of the clean run, with the
+       ECO's split threshold at 0.29 ns.
+   * - 20. An incremental route of the changed nets moves other wires too.
+       The router also moves neighbouring nets and clock trunks, marking
+       wires FIXED does not stop it, and an ECO route can stop on nets that
+       were not touched (DRT-1231). A ``[frozen]`` table that keeps the base
+       layers, pins and outline compares cells and fill, not wires, so a
+       change of one net could move other wires unseen.
+     - medium, a change claimed as one net
+     - open
+     - In a scratch session read from the DEF, the other nets are held as
+       special wires, the changed nets are routed, their wiring is spliced
+       back, and the nets that the router names are rerouted. The trial
+       change's ``[frozen]`` table names the layers that must stay.
+     - The trial change's sign-off run, with its count of rerouted nets in a
+       run record.

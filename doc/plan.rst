@@ -32,22 +32,21 @@ Levels and parameters
    * - slice, hardened
      - ``acu_slice``
      - ``u_slice0`` .. ``u_slice7``
-     - 26,000 each (40,624 synthesized, 42,117 placed)
+     - 40,624 each (42,117 in the final layout)
      - 7
      - M6
    * - top
      - ``acu``
      - 1
-     - 16,000 own (22,534 synthesized, 31,832 placed)
+     - 22,534 own (31,832 in the final layout)
      - 5
      - M7
 
-The planned cells are the statement of work's estimates. Beside them stand the
-synthesized and placed standard cells from each level's last sign-off report
-(section Sizes and margins, Cells). The slice's are those of run 30, a clean
-checkout of commit b6a5a58. The top's are those of run 31, which took run 30's
-build folder to commit 941056e and redid the top from its ECO stage with a
-second round. Both levels signed off in run 31. The eight slice instances are
+The planned cells are each level's synthesized standard cells at
+``COMBINE_DEGREE`` 4, SRAMs and slices not counted, as sign-off reports them
+for run 32. Beside them stand the standard cells of run 32's final layouts,
+which add the flow's buffers and, at the top, the link anchors. The size is
+derived in section Sizes and margins, Cells. The eight slice instances are
 written out one by one in the top, without a generate loop, so that their
 physical names stay plain. One hardened layout serves all eight.
 
@@ -504,13 +503,13 @@ down.
 Scan and clock gating
 =====================
 
-The design has full scan with synchronous reset. Flops map to scan flops in
-synthesis, and chains are stitched by location after placement. A chain never
-mixes clocks. Each slice has two CORE_CLK chains and one MEM_CLK chain, and the
-top has two CORE_CLK chains and one REG_CLK chain and passes every slice chain
-straight to its own pins, which gives 27 chains. The clock gates are ICGx1
-cells behind the ``acu_clock_gate`` wrapper, with their test enable tied to
-``scan_en``.
+The design has full scan with synchronous reset. The floorplan stage replaces
+every flop of the synthesized netlist by its scan flop, and chains are
+stitched by location after placement. A chain never mixes clocks. Each slice
+has two CORE_CLK chains and one MEM_CLK chain, and the top has two CORE_CLK
+chains and one REG_CLK chain and passes every slice chain straight to its own
+pins, which gives 27 chains. The clock gates are ICGx1 cells behind the
+``acu_clock_gate`` wrapper, with their test enable tied to ``scan_en``.
 
 The MEM_CLK logic is ungated. The slice's CORE_CLK logic sits behind one clock
 gate at the slice's clock root, except the input queue, the link credit
@@ -1068,21 +1067,47 @@ Update rate
   request per ns, so even with no combining the channels run at about 89%.
 
 Cells
-  The statement of work estimates 26,000 cells for each slice and 16,000 for
-  the top's own logic. Synthesis gives about 1.4 times both at the RTL
-  freeze, and ``COMBINE_DEGREE`` does not move it (36,339 to 36,421 cells at
-  2 to 4). The input queue change doubles the input queue, and the slice of
-  run 30 (commit b6a5a58) synthesizes to 40,624 cells and holds 42,117 after
-  layout, 62% above the estimate, of which 4,066 are clock tree, hold, port
-  and repair buffers. In the slice, the entries with their timeout and victim
-  logic, the memory channel with its two FIFOs, the scan and the input queue
-  hold 73% of the cells after layout. At the top, the response collector and
-  the event counters are about three quarters of its own logic, and the flow
-  adds 10,125 cells of link anchors, clock, port, repair and hold buffers in
-  run 31, where the top holds 31,832 cells after layout (31,824 in run 30,
-  before the second ECO round). Counts by unit are
-  from ``scripts/unit_cells.py``, at hierarchical synthesis and, as
-  estimates, in the final layouts (run record *Cells by unit*).
+  The planned size is the synthesized netlist at ``COMBINE_DEGREE`` 4:
+  40,624 standard cells for each slice and 22,534 for the top's own logic,
+  SRAMs and slices not counted, as sign-off reports them for run 32. The
+  final layouts of run 32, whose netlists and DEF files are those of runs 30
+  and 31, hold 42,117 and 31,832. The spare cells that release 1.1 adds after
+  synthesis are not part of the planned size. The statement of work
+  estimated 26,000 cells for each slice and 16,000 for the top before the RTL
+  was written, and the measured size of the full design has replaced that
+  estimate. The degree does not move the count. The records lie in SRAM, and
+  in the RTL the degree sets only the two-bit constant against which the
+  lookup compares a way's record count. Synthesis of the RTL before freeze
+  gave 36,339, 36,304 and 36,421 cells at 2, 3 and 4 (run record *First
+  synthesis and slice outline*).
+
+  Most of the cells beyond the estimate hold state in flops or serve it. Run
+  32's synthesized slice holds 6,297 flops. The memory side has 1,854 of
+  them, since its two 8-deep FIFOs of 121 and 72 bits are built of flops, the
+  input queue of ten requests has 1,754, and the entry table has 1,354 for
+  the state, record count, deadline and elapsed flag of all 128 entries. The
+  top holds 4,254 flops, of which 1,818 are in the response collector with
+  its eight two-entry skid buffers of 104 bits and 1,320 in the register
+  file's 40 counters of 32 bits. The kit's flop has only an inverted output,
+  and the two synthesized netlists hold 4,855 and 3,306 inverters. The input
+  queue change, which issues the oldest request whose set is not blocked,
+  took ``u_input`` from 4,612 cells at the RTL freeze to 9,450 at b6a5a58,
+  nearly all of the slice's growth from 36,665 to 41,528 cells in the
+  hierarchical synthesis below.
+
+  Scan and clock gating add almost no cells. The floorplan stage replaces
+  each flop by its scan twin in place (6,297 SDFHx1 in run 32's final slice
+  netlist), which raises the cell area but not the count, and the slice's one
+  clock gate sits with its reset synchronizers and the slice top's own logic
+  in 67 cells. The layout then adds the flow's cells: 4,066 clock tree, hold,
+  port and repair buffers in the slice, and 10,125 link anchors and clock,
+  port, repair and hold buffers at the top. In the slice, the entries with
+  their timeout and victim logic, the memory channel with its two FIFOs, the
+  scan and the input queue hold 73% of the cells after layout. At the top,
+  the response collector and the counters are about three quarters of its
+  own logic. Counts by unit are from ``scripts/unit_cells.py``, at
+  hierarchical synthesis and, as estimates, in the final layouts (run record
+  *Cells by unit*).
 
   .. list-table:: Slice cells by unit
      :header-rows: 1
@@ -1138,14 +1163,15 @@ Cells
        - 4,477
        -
        - 4,066
-     * - total (estimate 26,000)
+     * - total
        - 36,665
        - 38,485
        - 41,528
        - 42,117
 
   The synthesis columns keep the hierarchy, so they lie a little above the
-  flow's flat netlist (40,624 cells at b6a5a58).
+  flow's flat netlists (40,624 cells for the slice and 22,534 for the top at
+  b6a5a58).
 
   .. list-table:: Top cells by unit, slices excluded
      :header-rows: 1
@@ -1201,7 +1227,7 @@ Cells
        - 9,783
        -
        - 10,125
-     * - total (estimate 16,000)
+     * - total
        - 22,685
        - 31,241
        - 22,770
@@ -1209,11 +1235,16 @@ Cells
 
 Slice outline
   The SRAMs take 3,499 um² (four 6.08 x 16.80 um, one 8.36 x 33.60 um and two
-  16.72 x 84.00 um, from their LEF outlines). 26,000 cells at about
-  0.135 um² each, scan flops and taps counted, add about 3,500 um² (an
-  estimate). At 52% utilization the area is 7,000 / 0.52 = 13,460 um², and at
-  1.2 times taller than wide the outline is sqrt(13,460 / 1.2) = 106 um wide
-  and 127 um tall. The record SRAMs, 84 um tall, fit flush with the north
+  16.72 x 84.00 um, from their LEF outlines). The first outline came from the
+  statement of work's estimate, whose 26,000 cells at about 0.135 um² each,
+  scan flops and taps counted, added about 3,500 um². At 52% utilization the
+  area is 7,000 / 0.52 = 13,460 um², and at 1.2 times taller than wide the
+  outline is sqrt(13,460 / 1.2) = 106 um wide and 127 um tall. The floorplan
+  stage applies the same rule to the synthesized netlist with its scan flops.
+  The first synthesis fixed the core at 113.184 x 136.080 um (section
+  Floorplan). The planned netlist of run 32, with 5,392.3 um² of cells and
+  105.9 um² of taps, would need 120.096 x 144.180 um at 52%, so it fills the
+  fixed core to 58.4%. The record SRAMs, 84 um tall, fit flush with the north
   edge, and the two take 33 um of the width.
 
 Floorplan channels
@@ -1232,9 +1263,10 @@ Die
   460 um and the east margin 25 um, which leaves 147 um for the west region.
   The top floorplan stage computes the outline by this rule from the slice's
   own outline. The slice of run 30 is 113.40 x 137.16 um, which gives a die
-  of 672.84 x 336.42 um. The west region holds the top's 16,000 cells (about 2,200 um²,
-  an estimate) and its five SRAMs (1,404 um²), so its width is set by the
-  slices and the aspect, not by its contents.
+  of 672.84 x 336.42 um. The west region holds the top's own 22,534
+  synthesized cells (2,790 um² in run 32's synthesis) and its five SRAMs
+  (1,404 um²), so its width is set by the slices and the aspect, not by its
+  contents.
 
 Throughput
   The single-address bound, four ways times ``COMBINE_DEGREE`` records per
