@@ -137,7 +137,7 @@ $$($(2)_dir)/6_final.odb: $$($(2)_dir)/finish.stamp
 	$$(call openroad_stage,finish,flow/finish.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
 	cat $$($(2)_dir)/reports/route_summary.txt $$($(2)_dir)/reports/final_slack.txt
 
-$$($(2)_dir)/gds.stamp: $$($(2)_dir)/6_final.odb flow/gds.sh $$($(1)_block_layouts) FORCE
+$$($(2)_dir)/gds.stamp: $$($(2)_dir)/6_final.odb flow/gds.sh flow/gds_untimed.py $$($(1)_block_layouts) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_dir)/6_final.gds: $$($(2)_dir)/gds.stamp
 	flow/gds.sh $(1) $$(@D) $$($(1)_block_layouts) > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }

@@ -530,6 +530,124 @@ The registered enable is the slice's ``stat_busy``. An entry is freed only
 when its last response is in the output queue, so the gate cannot close
 before that response is written.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a late functional fix can be made in
+the metal layers alone. They are placed in clusters after global placement
+and scan stitching (``flow/spares.tcl``), with every input tied low and no
+net on any output, so they change no function and join no scan chain. One
+cluster is a single row of LVT cells, the flavour of the design's flops and
+of most of its logic, because a metal fix cannot change a cell's threshold
+voltage and should see the delays of the logic that it replaces.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - ``inv``
+     - INVx2
+     - 2
+     - inversion, or a pair as a hold delay
+   * - ``inv_strong``
+     - INVx4
+     - 1
+     - a stronger inversion or a load split
+   * - ``buf``
+     - BUFx4
+     - 1
+     - buffering a moved load
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - gating a term, or any function from several
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 1 each
+     - adding a qualifier or a term to an enable
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - a polarity or parity change
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+     - a two-way select
+   * - ``flop``
+     - SDFHx1
+     - 2
+     - a new register stage
+   * - ``tie_low``
+     - TIELOx1
+     - 1
+     - ties every input of the cluster
+   * - ``tie_high``
+     - TIEHIx1
+     - 1
+     - a constant 1 for a fix, no net
+
+A cluster is 7.776 um of one row, 2.10 um² (1.37 um² without its flops).
+Instances are named ``spare_<cluster>_<kind>_<n>``, the tie cells
+``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``, and the tie-low
+net ``spare_<cluster>_low``. The gates and tie cells are ``dont_touch`` from
+the start, the flops once the clock tree is built, and every spare is FIRM
+after its first legalization, so that no later stage moves, sizes or buffers
+it.
+
+Placement
+  Cluster centres lie on a square grid over each level's logic. A grid square
+  gets a cluster when placed cells fill at least 20% of it and its centre is
+  at least 3 um from any SRAM or slice. The slice's pitch is 13.5 um over its
+  whole core, and the top's is 14 um over the west region, where its logic
+  lies. The top also has a gates-only cluster at the centre of each column of
+  slices on the north margin, the channel between the two rows and the south
+  margin, where the links to the slices run. The links register only at
+  their ends, so these clusters have no flops, which would stretch the top's
+  register tree to the east end of the die.
+
+Size
+  The spares take about 2% of each level's standard-cell area, inside the 1.5
+  to 2.5% that is usual for a block of this size. At one cluster for each
+  13.5 to 14 um square of logic, every cell has a full mix within about 10 um,
+  so that a fix adds only short M2 and M3 wires. A larger share would not
+  fit the slice's fixed outline, whose design cells already fill 58.4% of the
+  core at placement. The figures of each release are in the README.
+
+Ties and outputs
+  Every input of a spare gate, and the D, SI and SE inputs of a spare flop,
+  are on the cluster's tie-low net. A fix takes the input that it uses off
+  that net, and leaves the unused inputs on it. Outputs have no net until a
+  fix gives them one.
+
+Spare flops
+  A spare flop is clocked as an ordinary sink of its level's tree, so that a
+  fix finds it already balanced with its neighbours. In the slice, flops
+  outside the memory-side fence are on the gated CORE_CLK, as are most of the
+  slice's registers, and flops inside the fence are on MEM_CLK. At the top
+  they are on CORE_CLK. A spare flop has no reset, because the kit's scan flop
+  has none and the design resets synchronously through the D logic. It is on
+  no scan chain, since it is placed after stitching with SE and SI tied low.
+
+A metal fix that uses spares must also:
+
+* use a spare flop only for logic of its clock. A register of the slice's
+  ungated CORE_CLK logic (input queue, link credit counters, busy logic)
+  needs the flop's CLK moved to a free-branch leaf net, and that branch's
+  balance then checked again.
+* give a new register a synchronous reset from a spare AND or NOR gate on
+  its D input where the logic that it replaces has one.
+* leave the scan chains as they are, or restitch one through the new flop's
+  SI and QN in metal. A flop left off the chains is not tested by the scan
+  patterns, and a restitched chain changes its length and inversion count,
+  which the scan shift check and the test program must then be given.
+* be timed again from extracted parasitics at every mode and corner, and pass
+  sign-off with a frozen comparison against the release database. A hold miss
+  can be mended only with spare inverter pairs and buffers, since no cell is
+  added.
+
 Floorplan
 =========
 
@@ -1072,7 +1190,7 @@ Cells
   SRAMs and slices not counted, as sign-off reports them for run 32. The
   final layouts of run 32, whose netlists and DEF files are those of runs 30
   and 31, hold 42,117 and 31,832. The spare cells that release 1.1 adds after
-  synthesis are not part of the planned size. The statement of work
+  synthesis are not part of the planned size (section Spare cells). The statement of work
   estimated 26,000 cells for each slice and 16,000 for the top before the RTL
   was written, and the measured size of the full design has replaced that
   estimate. The degree does not move the count. The records lie in SRAM, and

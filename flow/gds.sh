@@ -33,3 +33,4 @@ ${PYTHON_EXE:-python3} "$FLOW_HOME/util/generate_klayout_tech.py" --template "$p
 GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name="$level" -rd in_def="$stream/6_final.def" \
   -rd in_files="${gds[*]}" -rd seal_file="" -rd out_file="$results/6_final.gds" \
   -rd tech_file="$stream/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
+${PYTHON_EXE:-python3} flow/gds_untimed.py "$results/6_final.gds"
