@@ -47,12 +47,13 @@ set_input_delay {*}$memory_outside -min 0 $memory_inputs
 set_output_delay {*}$memory_outside -max 530 $memory_outputs
 set_output_delay {*}$memory_outside -min 0 $memory_outputs
 
-# scan data
+# scan data and enable
 # Scan data is used only in shift, so each chain's ports get 5% of their
 # clock's period outside: 500 ps at the 10 ns shift clocks, and in func a
-# small budget that only keeps the ports constrained.
+# small budget that only keeps the ports constrained. In shift scan_en is
+# timed only into the clock gate's SE, and takes the CORE_CLK budget.
 set scan_share 0.05
-foreach {clock inputs outputs} {CORE_CLK {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} MEM_CLK scan_in[2] scan_out[2]} {
+foreach {clock inputs outputs} {CORE_CLK {scan_en scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} MEM_CLK scan_in[2] scan_out[2]} {
   set outside [at_mean_arrival $clock]
   set budget [expr {$scan_share * [get_property [get_clocks $clock] period]}]
   set_input_delay {*}$outside -max $budget [get_ports $inputs]

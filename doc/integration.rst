@@ -151,10 +151,13 @@ those arrivals as numbers.
 
 The views as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
 ``$BUILD/handoff/acu_slice`` after run 33 are these. Run 33 wrote every view
-of both levels again from run 32's final databases at commit fd4839f, whose
-hand-off reads the clock gates' Liberty as the section below says. Every file
-but the slice's SDC has the size it had in runs 30 to 32; the slice's SDC
-grew by a comment of five lines on the clock gate.
+of both levels again from run 32's final databases at commit fd4839f. Every
+file but the slice's SDC has the size it had in runs 30 to 32, and the
+slice's SDC grew by a comment of five lines on the clock gate. The slice's
+``shift`` constraints now hold the SE pin of each scan flop, one line a pin
+in the hand-off SDC (see below). Written from them on run 32's final
+database, the slice's ``shift`` SDC takes 856,415 to 856,428 bytes and its
+``func`` SDC 379,288 to 379,301.
 
 .. list-table:: Hand-off files of run 33 (run 32's layouts), sizes in bytes
    :header-rows: 1
@@ -220,7 +223,11 @@ Every read-back of run 33 passed (``$BUILD/handoff/work/LEVEL_readback.txt``).
 Each SDC is read in OpenSTA on the hand-off netlist and SPEF, the top with
 the slice's Liberty views, and its slack overall, by group and at every port
 is compared with that of the applied constraints in the session that wrote
-it.
+it. The read-back also fails where a data pin of a register, held by no case
+analysis, has no setup check, because the comparison cannot see a register
+that both sessions leave untimed. That check came after run 33. The
+read-backs of run 32's layouts with the current constraints pass it at both
+levels, in every mode and at every corner, and give the figures below.
 
 .. list-table:: Read-back, run 33
    :header-rows: 1
@@ -257,20 +264,32 @@ the level reads at that mode and corner (run 32), within 0.001 ps, the step
 that both print.
 
 The kit's Liberty gives the clock gate's falling CLK to GCLK arc the
-condition ``(ENA) + (!ENA * SE)``. Once ``scan_en`` holds SE at 1, as in
-``shift``, OpenSTA takes that arc in place of the unconditioned one and
-passes no rising edge, so the registers behind the slice's clock gate go
-untimed. Read that way in run 32, the slice's shift SDC gave +746.678 ps of
-setup at SS and -0.091 ps of hold at FF (at ``cfg_timeout[5]``), against
-sign-off's +687.554 and +3.267 ps, because the mean clock arrival that the
-port budgets count from was taken over the other registers only. The
-hand-off's timing now reads copies of the kit's sequential Liberty, written
-at run time by ``flow/icg_liberty.py``, with that one condition (and its
-``sdf_cond``) taken off the arc and every delay untouched. An integrator
-who reads the slice's SDC in ``shift`` on its netlist needs the same change
-to the kit's view; each SDC of the slice says so in a comment. At the top
-the slices are timed through their Liberty models, which were written in
-``func``, so the top's figures did not move.
+condition ``(ENA) + (!ENA * SE)``. Once SE is held at 1, OpenSTA takes that
+arc in place of the unconditioned one and passes no rising edge, so the
+registers behind the gate go untimed. The slice's ``shift`` constraints
+therefore hold the SE pin of every scan flop at 1, rather than ``scan_en``,
+and leave the gate's SE free. ``scan_en`` is then timed into the gate's SE
+with the CORE_CLK scan budget, 5% of the period outside the mean clock
+arrival. Read this way on the kit's own views, the slice's hand-off SDC
+gives sign-off's worst slack at every mode and corner (table above).
+Sign-off times the same endpoints at the same slack as in run 32, and the
+gate's SE in addition (26,721 timed endpoints against 26,720). The ``shift``
+SDC names the 6,297 SE pins and says why in a comment. An integrator must
+keep those lines, because a case analysis on ``scan_en`` in their place
+leaves the gated registers untimed again. With that form, up to run 32, the
+slice's ``shift`` SDC read on the kit's views gave +746.678 ps of setup at
+SS and -0.091 ps of hold at FF (at ``cfg_timeout[5]``), since the mean clock
+arrival that the port budgets count from was taken over the ungated
+registers only. Run 33 read it through a copy of the kit's Liberty with that
+condition taken off, which the current form no longer needs.
+
+The top has no clock gate of its own. Its ``scan_en`` reaches the top's
+4,254 scan flops and the eight slices' ``scan_en`` pins, which have no arc in
+the slice's Liberty models (written in ``func``), so the top's ``shift``
+constraints hold ``scan_en`` at the port and every register of the top is
+timed. A flat timing of the top in ``shift`` through the slice netlists
+meets the slices' clock gates, and must leave ``scan_en`` free, as
+``scripts/flat_timing.tcl`` does.
 
 Clocks
 ======
@@ -671,9 +690,6 @@ Not checked.
 * The DRC deck ran on 463 of the top's 2,312 windows and on 36 of the
   slice's 168. Markers in the rules that stock blocks also break are not
   judged.
-* The slice's hand-off SDC gives sign-off's slack in ``shift`` only on the
-  changed view of the clock gate (section Hand-off views). On the kit's own
-  view OpenSTA leaves the gated registers untimed in ``shift``.
 * The SPEF is extracted once, with the kit's single set of rules, and every
   corner is timed on it.
 * The single-address throughput bound and the entry timeout range in which

@@ -9,22 +9,6 @@ acu_handoff_corners := SS FF
 handoff_tolerance_ps := 2
 STA := sta -no_splash -exit
 
-# the kit's sequential Liberty with the clock gates' open condition taken off
-# their falling clock arc (flow/icg_liberty.py says why), for the hand-off's timing
-handoff_liberty := $(handoff_work)/liberty
-handoff_seq_sources := $(foreach flavour,LVT RVT SLVT,$(foreach corner,$(corners),\
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
-$(handoff_work)/liberty.stamp: flow/icg_liberty.py $(handoff_seq_sources) FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(handoff_work)/liberty.txt: $(handoff_work)/liberty.stamp
-	rm -rf $(handoff_liberty) $@
-	mkdir -p $(handoff_liberty)
-	for source in $(handoff_seq_sources); do \
-	  $${PYTHON_EXE:-python3} flow/icg_liberty.py $$source $(handoff_liberty)/$$(basename $$source) >> $@.partial; \
-	done
-	mv $@.partial $@
-
 define newline
 
 
@@ -47,8 +31,8 @@ $(1)_handoff_views := $$($(1)_handoff)/$(1).gds $$($(1)_handoff)/$(1).lef $$($(1
   $$($(1)_handoff)/$(1)_physical.v $$($(1)_handoff)/$(1).spef $$($(1)_handoff_sdcs)
 
 $(handoff_work)/$(1)_views.stamp: $(2)/6_final.odb $(2)/6_final.gds flow/extract.tcl flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
-    flow/handoff_slack.tcl flow/libraries.tcl flow/handoff_libraries.tcl $(handoff_work)/liberty.txt flow/$(1)_settings.tcl \
-    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc $$($(1)_handoff_inputs) FORCE
+    flow/handoff_slack.tcl flow/libraries.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+    constraints/$(1).sdc $$($(1)_handoff_inputs) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$($(1)_handoff_corners)
 $$($(1)_handoff_views) &: $(handoff_work)/$(1)_views.stamp
 	rm -rf $$($(1)_handoff)
@@ -59,14 +43,13 @@ $$($(1)_handoff_views) &: $(handoff_work)/$(1)_views.stamp
 	$$($(1)_handoff_abstract)
 	$$(foreach mode,$(handoff_modes),$$(foreach corner,$$($(1)_handoff_corners),$$(call handoff_run,$(1)_sdc_$$(mode)_$$(corner),\
 	  LEVEL=$(1) MODE=$$(mode) CORNER=$$(corner) ODB=$(2)/6_final.odb VIEWS=$$($(1)_handoff) WORK=$(handoff_work) SLICE_VIEWS=$(handoff_dir)/acu_slice \
-	  REFERENCE=$(handoff_work)/$(1)_$$(mode)_$$(corner).reference SDC_FILES="constraints/$(1)_$$(mode).sdc constraints/$(1).sdc" \
-	  MENDED_LIBERTY=$(handoff_liberty),\
+	  REFERENCE=$(handoff_work)/$(1)_$$(mode)_$$(corner).reference SDC_FILES="constraints/$(1)_$$(mode).sdc constraints/$(1).sdc",\
 	  $(OPENROAD) flow/handoff_sdc.tcl)$$(newline)))
 
 # read-back: GDS in KLayout, LEF and Liberty in OpenROAD, the physical
 # netlist on the cells' LEF, and each SDC in OpenSTA on the netlist and SPEF
 $(handoff_work)/$(1)_readback.stamp: $$($(1)_handoff_views) flow/handoff_gds.py flow/handoff_check_abstract.tcl \
-    flow/handoff_check_netlist.tcl flow/handoff_readback.tcl flow/handoff_slack.tcl flow/handoff_libraries.tcl $(handoff_work)/liberty.txt FORCE
+    flow/handoff_check_netlist.tcl flow/handoff_readback.tcl flow/handoff_slack.tcl FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(handoff_tolerance_ps)
 $(handoff_work)/$(1)_readback.txt: $(handoff_work)/$(1)_readback.stamp
 	rm -f $$@ $$@.partial
@@ -77,7 +60,7 @@ $(handoff_work)/$(1)_readback.txt: $(handoff_work)/$(1)_readback.stamp
 	  COUNTS=$(handoff_work)/$(1)_netlist.counts,$(OPENROAD) flow/handoff_check_netlist.tcl)
 	$$(foreach mode,$(handoff_modes),$$(foreach corner,$$($(1)_handoff_corners),$$(call handoff_check,$(1)_read_$$(mode)_$$(corner),\
 	  LEVEL=$(1) MODE=$$(mode) CORNER=$$(corner) VIEWS=$$($(1)_handoff) SLICE_VIEWS=$(handoff_dir)/acu_slice TOLERANCE_PS=$(handoff_tolerance_ps) \
-	  REFERENCE=$(handoff_work)/$(1)_$$(mode)_$$(corner).reference MENDED_LIBERTY=$(handoff_liberty),$(STA) flow/handoff_readback.tcl)$$(newline)))
+	  REFERENCE=$(handoff_work)/$(1)_$$(mode)_$$(corner).reference,$(STA) flow/handoff_readback.tcl)$$(newline)))
 	mv $$@.partial $$@
 endef
 

@@ -1,5 +1,4 @@
 source flow/libraries.tcl
-source flow/handoff_libraries.tcl
 source flow/handoff_slack.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
@@ -64,6 +63,14 @@ if {$status} {
 }
 if {[regexp -line {^.*(Warning|Error|not found|no valid objects).*$} $sdc_messages line]} {
   fail "$sdc: $line"
+}
+
+# every register timed
+# The slack comparison below cannot see a register that both sessions leave
+# untimed, as the kit's clock gate does once its SE is held at 1.
+set untimed [untimed_register_pins]
+if {[llength $untimed]} {
+  fail [format "%d register data pins untimed, first %s" [llength $untimed] [join [lrange $untimed 0 4] {, }]]
 }
 
 # slack against the applied constraints

@@ -1,5 +1,4 @@
 source flow/libraries.tcl
-source flow/handoff_libraries.tcl
 source flow/handoff_slack.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
@@ -109,13 +108,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr gates
   }
 }
-if {$gates} {
+if {$gates && $mode eq "shift"} {
   set count [expr {$gates == 1 ? "one clock gate (an ICG cell)" : "$gates clock gates (ICG cells)"}]
-  puts $output "# The block has $count. The kit's Liberty gives the CLK to GCLK falling arc"
-  puts $output "# a condition, (ENA) + (!ENA * SE), under which OpenSTA passes no rising edge once SE"
-  puts $output "# is held at 1, as scan_en holds it in shift, and the registers behind a gate go"
-  puts $output "# untimed. The slacks of this view were read with that condition (and its sdf_cond)"
-  puts $output "# taken off the arc, which leaves the delays as they are: read it the same way."
+  set free [expr {$gates == 1 ? "the gate's SE stays" : "the gates' SE pins stay"}]
+  puts $output "# The block has $count. Below, the scan flops' SE pins are held at 1"
+  puts $output "# rather than scan_en, so that $free free. The kit's Liberty passes no"
+  puts $output "# rising edge through a gate whose SE is held at 1, and its registers would go untimed."
 }
 puts $output "current_design $level"
 puts $output [join $body \n]

@@ -25,3 +25,18 @@ proc slack_figures {} {
   }
   return $figures
 }
+
+# register data pins that no case analysis holds and no setup check reaches
+proc untimed_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) >= 1e20} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}

@@ -17,10 +17,11 @@ foreach sdc $::env(SDC_FILES) {
 set sdc_messages [sta::redirect_string_end]
 puts $sdc_messages
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-# so the flow times shift with scan_en free, which also covers capture
+# the flow times shift with scan_en and every scan flop's SE free, so that
+# scan_en's paths to the flops, which capture needs, are reported too
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
   set_input_delay 0 -clock [get_clocks [lindex $scan_enable_clock 0]] [get_ports scan_en]
 }
 source $platform_dir/setRC.tcl
