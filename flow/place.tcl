@@ -55,12 +55,6 @@ global_placement -timing_driven -density $density
 # scan chains by location
 stitch_scan_chains $block $scan_chains $scan_band_um
 
-# spare cells, after the chains so that no spare flop joins one
-if {[info exists spare_links] && $spare_links eq "top"} {
-  lassign [top_spare_places $block $spare_keep_out] spare_logic_window spare_links
-}
-set spares [place_spares $block]
-
 # port buffers and electrical repair
 # case analysis holds scan_en in each mode, which would leave its net and port
 # unbuffered, so it is freed for this step.
@@ -77,12 +71,17 @@ repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES)
 join_fence_groups $fence_groups
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 
-# no later stage moves a spare
+# spare cells in the free sites, after the chains so that no spare flop joins
+# one; no later stage moves them
+if {[info exists spare_links] && $spare_links eq "top"} {
+  lassign [top_spare_places $block $spare_keep_out] spare_logic_window spare_links
+}
+set spares [place_spares $block]
 foreach inst $spares {
   $inst setPlacementStatus FIRM
 }
+check_placement -verbose
 
 # supplies reach every placed cell
 global_connect

@@ -1,5 +1,5 @@
 # Spare cells for metal-only fixes
-# Each cluster is one row of LVT cells with a tie-low cell that ties every
+# Each cluster is a group of LVT cells with a tie-low cell that ties every
 # spare input. Outputs are left without a net. The flops are clocked as
 # ordinary sinks of the tree, so they are placed before it and left free of
 # dont_touch until it is built: a dont_touch sink stops the tree builder.
@@ -18,6 +18,23 @@ set spare_mix {
   flop SDFHx1 2
 }
 set spare_flavour _ASAP7_75t_L
+
+# area of one cluster with its flops, in um2
+proc spare_cluster_area {block} {
+  global spare_mix spare_flavour tie_low tie_high
+  set db [ord::get_db]
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach {kind cell count} $spare_mix {
+    set master [$db findMaster $cell$spare_flavour]
+    set area [expr {$area + $count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  foreach tie [list $tie_low $tie_high] {
+    set master [$db findMaster [lindex $tie 0]]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
 
 proc spare_area {block insts} {
   set dbu [$block getDefUnits]
@@ -47,6 +64,110 @@ proc spare_flops {block} {
     }
   }
   return $found
+}
+
+# free sites of the legalized rows, as {y orient {x0 x1 ...}} by row
+# Spares go into the gaps that legalization left, nearest their cluster's
+# centre, so that no design cell moves. Inserted ahead of legalization, six
+# clusters in the slice's memory-side fence moved 3,266 of its cells by up
+# to 27 um and overflowed the global route.
+proc spare_free_rows {block} {
+  global spare_rows spare_site_width
+  set rows [$block getRows]
+  set spare_site_width [[[lindex $rows 0] getSite] getWidth]
+  set base [[[lindex $rows 0] getBBox] yMin]
+  set pitch [[[lindex $rows 0] getBBox] dy]
+  foreach row $rows {
+    set base [expr {min($base, [[$row getBBox] yMin])}]
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  array set taken {}
+  foreach box $boxes {
+    set first [expr {int(floor(double([$box yMin] - $base) / $pitch))}]
+    set last [expr {int(ceil(double([$box yMax] - $base) / $pitch)) - 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+      lappend taken($index) [list [$box xMin] [$box xMax]]
+    }
+  }
+  set spare_rows {}
+  foreach row $rows {
+    set box [$row getBBox]
+    set index [expr {([$box yMin] - $base) / $pitch}]
+    set gaps {}
+    set cursor [$box xMin]
+    if {[info exists taken($index)]} {
+      foreach interval [lsort -integer -index 0 $taken($index)] {
+        lassign $interval start end
+        if {$start > $cursor} {
+          lappend gaps $cursor [expr {min($start, [$box xMax])}]
+        }
+        set cursor [expr {max($cursor, $end)}]
+      }
+    }
+    if {$cursor < [$box xMax]} {
+      lappend gaps $cursor [$box xMax]
+    }
+    lappend spare_rows [list [$box yMin] [$row getOrient] [$box xMin] $gaps]
+  }
+}
+
+# the free site nearest x y for a master, taken out of the map
+proc spare_site {block master x y region} {
+  global spare_rows spare_site_width
+  set width [$master getWidth]
+  set best {}
+  set best_distance 1e18
+  set index 0
+  foreach row $spare_rows {
+    lassign $row row_y orient origin gaps
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy < $best_distance} {
+      foreach {start end} $gaps {
+        set first [expr {$origin + int(ceil(double($start - $origin) / $spare_site_width)) * $spare_site_width}]
+        if {$first + $width > $end} {
+          continue
+        }
+        set wanted [expr {$origin + int(round(double($x - $width / 2 - $origin) / $spare_site_width)) * $spare_site_width}]
+        set last [expr {$origin + int(floor(double($end - $width - $origin) / $spare_site_width)) * $spare_site_width}]
+        set site_x [expr {min(max($wanted, $first), $last)}]
+        set distance [expr {abs($site_x + $width / 2 - $x) + $dy}]
+        if {$distance < $best_distance && [spare_fence_at $block $site_x $row_y] eq $region
+            && [spare_fence_at $block [expr {$site_x + $width}] [expr {$row_y + [$master getHeight]}]] eq $region} {
+          set best [list $index $site_x $row_y $orient]
+          set best_distance $distance
+        }
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "spares: no free site for [$master getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+  }
+  lassign $best index site_x row_y orient
+  set row [lindex $spare_rows $index]
+  set gaps {}
+  foreach {start end} [lindex $row 3] {
+    if {$site_x >= $start && $site_x + $width <= $end} {
+      if {$site_x > $start} {
+        lappend gaps $start $site_x
+      }
+      if {$end > $site_x + $width} {
+        lappend gaps [expr {$site_x + $width}] $end
+      }
+    } else {
+      lappend gaps $start $end
+    }
+  }
+  lset spare_rows $index 3 $gaps
+  return [list $site_x $row_y $orient]
 }
 
 # the exclusive region that holds a point, or NULL
@@ -142,19 +263,15 @@ proc spare_cluster {block index x y clock_net with_flops} {
   lappend cells [list spare_${index}_tie_low [$db findMaster [lindex $tie_low 0]] tie_low]
   lappend cells [list spare_${index}_tie_high [$db findMaster [lindex $tie_high 0]] tie_high]
 
-  set width 0
-  foreach cell $cells {
-    incr width [[lindex $cell 1] getWidth]
-  }
-  set left [expr {int($x * $dbu) - $width / 2}]
   set low [odb::dbNet_create $block spare_${index}_low]
   set made {}
   foreach cell $cells {
     lassign $cell name master kind
     set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $left [expr {int($y * $dbu)}]
+    lassign [spare_site $block $master [expr {int($x * $dbu)}] [expr {int($y * $dbu)}] $region] site_x site_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
     $inst setPlacementStatus PLACED
-    incr left [$master getWidth]
     if {$group ne "NULL"} {
       $group addInst $inst
     }
@@ -194,6 +311,7 @@ proc place_spares {block} {
     lassign $::spare_logic_window x0 y0 x1 y1
   }
   set points [spare_grid $block $x0 $y0 $x1 $y1 $spare_pitch $spare_min_fill $spare_keep_out]
+  spare_free_rows $block
   set index 0
   set clusters 0
   foreach point $points {
