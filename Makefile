@@ -188,6 +188,7 @@ $(acu_slice_views) &: $(slice_dir)/views.stamp
 	done
 
 include flow/handoff.mk
+include flow/metal_change.mk
 
 # checks
 .PHONY: design-bench slice-bench top-bench slice-check slice-early top-early pytest

@@ -1,0 +1,95 @@
+# metal-only change of a level's final database from a change file in eco/
+# (make slice-metal-change). The changed layout goes to its own folder, and
+# the level's own results are only read.
+acu_slice_change ?= eco/acu_slice_trial.change
+acu_change ?=
+metal_change_rounds := 3
+
+# metal_change LEVEL, SHORT NAME
+define metal_change
+$(2)_change_dir ?= $(BUILD)/$(1)_change
+$(2)_change_work = $$($(2)_change_dir)/work
+$(2)_change_reports = $$($(2)_change_dir)/reports
+
+ifeq ($$($(1)_change),)
+.PHONY: $(2)-metal-change
+$(2)-metal-change:
+	@echo "metal_change: no change file for $(1) (make $(2)-metal-change $(1)_change=eco/NAME.change)"; exit 1
+else
+# connections made and broken in the final database
+# The DEF is written beside the database by the finish stage, so the
+# database stands for both.
+$$($(2)_change_dir)/edit.stamp: $(BUILD)/$(1)/6_final.odb $$($(1)_change) flow/metal_change.py \
+    flow/metal_change_edit.tcl flow/libraries.tcl flow/$(1)_settings.tcl FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_change_work)/patched.odb: $$($(2)_change_dir)/edit.stamp
+	mkdir -p $$($(2)_change_work) $$($(2)_change_reports)
+	python3 flow/metal_change.py check $$($(1)_change) $$($(2)_change_work)/edits.txt
+	LEVEL=$(1) BASE_ODB=$(BUILD)/$(1)/6_final.odb WORK=$$($(2)_change_work) REPORTS=$$($(2)_change_reports) THREADS=$(THREADS) \
+	/usr/bin/time -f 'edit %e s %M KB' -o $$($(2)_change_reports)/edit.time $(OPENROAD) flow/metal_change_edit.tcl \
+	  > $$($(2)_change_dir)/edit.log 2>&1 || { tail -20 $$($(2)_change_dir)/edit.log; exit 1; }
+	grep "^metal_change:" $$($(2)_change_dir)/edit.log
+
+# the changed nets routed with every other net held as special wiring, and
+# spliced into the patched DEF; nets that the router names are freed and the
+# route repeated
+$$($(2)_change_dir)/route.stamp: $$($(2)_change_work)/patched.odb flow/metal_change.py flow/metal_change_route.tcl \
+    flow/libraries.tcl flow/$(1)_settings.tcl $$($(1)_block_lefs) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(metal_change_rounds)
+$$($(2)_change_work)/wires.txt: $$($(2)_change_dir)/route.stamp
+	rm -f $$($(2)_change_reports)/route.time
+	LEVEL=$(1) WORK=$$($(2)_change_work) REPORTS=$$($(2)_change_reports) THREADS=$(THREADS) SLICE_VIEWS=$(BUILD)/acu_slice \
+	python3 flow/metal_change.py route --patched $$($(2)_change_work)/patched.def --changed $$($(2)_change_work)/changed.txt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --work $$($(2)_change_work) \
+	  --routed $$($(2)_change_work)/routed.def --drc $$($(2)_change_reports)/route_drc.rpt --rounds $(metal_change_rounds) \
+	  -- /usr/bin/time -f 'route %e s %M KB' -a -o $$($(2)_change_reports)/route.time $(OPENROAD) flow/metal_change_route.tcl
+
+# the spliced wiring written into the patched database, then compared net by
+# net with the level's DEF
+$$($(2)_change_dir)/final.stamp: $$($(2)_change_work)/wires.txt $$($(2)_change_work)/patched.odb flow/metal_change.py \
+    flow/metal_change_final.tcl flow/libraries.tcl flow/$(1)_settings.tcl FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_change_dir)/6_final.odb: $$($(2)_change_dir)/final.stamp
+	LEVEL=$(1) WORK=$$($(2)_change_work) RESULTS=$$($(2)_change_dir) THREADS=$(THREADS) \
+	/usr/bin/time -f 'final %e s %M KB' -o $$($(2)_change_reports)/final.time $(OPENROAD) flow/metal_change_final.tcl \
+	  > $$($(2)_change_dir)/final.log 2>&1 || { tail -20 $$($(2)_change_dir)/final.log; exit 1; }
+	python3 flow/metal_change.py compare $(BUILD)/$(1)/6_final.def $$($(2)_change_dir)/6_final.def \
+	  --spliced $$($(2)_change_work)/spliced.def --reroute $$($(2)_change_work)/changed.txt $$($(2)_change_work)/released.txt \
+	  --out $$($(2)_change_reports)/compare.txt
+
+# slack before and after, each mode in a session of its own
+$$($(2)_change_dir)/timing.stamp: $$($(2)_change_dir)/6_final.odb $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+    flow/metal_change_timing.tcl flow/libraries.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+    constraints/$(1).sdc $$($(1)_block_views) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_change_reports)/timing.txt: $$($(2)_change_dir)/timing.stamp
+	for mode in func shift; do \
+	  for name in base change; do \
+	    folder=$$$$([ $$$$name = base ] && echo $(BUILD)/$(1) || echo $$($(2)_change_dir)); \
+	    LEVEL=$(1) MODE=$$$$mode NAME=$$$$name ODB=$$$$folder/6_final.odb SPEF=$$$$folder/6_final.spef THREADS=$(THREADS) \
+	    SDC_FILES="constraints/$(1)_$$$$mode.sdc constraints/$(1).sdc" SLICE_VIEWS=$(BUILD)/acu_slice \
+	    NETS=$$($(2)_change_work)/changed.txt OUT=$$($(2)_change_reports)/timing_$$$${mode}_$$$$name.txt \
+	    /usr/bin/time -f "timing $$$$mode $$$$name %e s %M KB" -o $$($(2)_change_reports)/timing_$$$${mode}_$$$$name.time \
+	    $(OPENROAD) flow/metal_change_timing.tcl > $$($(2)_change_dir)/timing_$$$${mode}_$$$$name.log 2>&1 \
+	      || { tail -20 $$($(2)_change_dir)/timing_$$$${mode}_$$$$name.log; exit 1; }; \
+	  done; \
+	done
+	cat $$($(2)_change_reports)/timing_*_*.txt > $$@
+
+$$($(2)_change_dir)/gds.stamp: $$($(2)_change_dir)/6_final.odb flow/gds.sh $$($(1)_block_layouts) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$$($(2)_change_dir)/6_final.gds: $$($(2)_change_dir)/gds.stamp
+	flow/gds.sh $(1) $$(@D) $$($(1)_block_layouts) > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+	! grep ERROR $$(@D)/gds.log
+
+$$($(2)_change_reports)/eco_report.txt: $$($(2)_change_reports)/timing.txt $$($(2)_change_dir)/6_final.gds
+	python3 flow/metal_change.py report --level $(1) --change $$($(1)_change) --work $$($(2)_change_work) \
+	  --reports $$($(2)_change_reports) --out $$@
+
+.PHONY: $(2)-metal-change
+$(2)-metal-change: $$($(2)_change_reports)/eco_report.txt
+endif
+endef
+
+$(eval $(call metal_change,acu_slice,slice))
+$(eval $(call metal_change,acu,top))

@@ -1,0 +1,567 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ACCESS_ERROR = re.compile(r"DRT-1231\]\s+Pin (\S+) does not have access point")
+WIRE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+class ChangeError(Exception):
+    pass
+
+
+# change file
+
+def parse_change(text):
+    """Edits and route layers of a change file, in file order."""
+    edits = []
+    layers = None
+    declared = set()
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        keyword = words[0]
+        if keyword == "new_net" and len(words) == 2:
+            if words[1] in declared:
+                raise ChangeError(f"line {number}: net {words[1]} declared twice")
+            declared.add(words[1])
+            edits.append(("new_net", words[1]))
+        elif keyword == "disconnect" and len(words) == 2:
+            edits.append(("disconnect", *split_pin(words[1], number)))
+        elif keyword == "connect" and len(words) == 3:
+            edits.append(("connect", *split_pin(words[1], number), words[2]))
+        elif keyword == "layers" and len(words) == 2:
+            if layers is not None:
+                raise ChangeError(f"line {number}: layers given twice")
+            layers = words[1].split("-")
+            if len(layers) != 2 or not all(re.fullmatch(r"M\d+", layer) for layer in layers) \
+                    or int(layers[0][1:]) > int(layers[1][1:]):
+                raise ChangeError(f"line {number}: layers takes a range such as M2-M3, not {words[1]}")
+        else:
+            raise ChangeError(f"line {number}: not a change: {line}")
+    if not any(edit[0] in ("connect", "disconnect") for edit in edits):
+        raise ChangeError("no connection to make or break")
+    pins = [edit[1:3] for edit in edits if edit[0] == "connect"]
+    for pin in set(pins):
+        if pins.count(pin) > 1:
+            raise ChangeError(f"{pin[0]}/{pin[1]} is connected twice")
+    return edits, layers
+
+
+def split_pin(text, number):
+    instance, slash, pin = text.rpartition("/")
+    if not slash or not instance or not pin:
+        raise ChangeError(f"line {number}: {text} is not INSTANCE/PIN")
+    return instance, pin
+
+
+# DEF nets
+
+class Def:
+    """A DEF file as lines, with its nets by name."""
+
+    def __init__(self, text):
+        self.lines = text.splitlines(keepends=True)
+        self.sections = {}
+        self.special = self.section("SPECIALNETS")
+        self.regular = self.section("NETS")
+        self.nets = {}
+        for name, start, end in self.entries(*self.regular):
+            self.nets[name] = (start, end)
+
+    @classmethod
+    def read(cls, path):
+        return cls(Path(path).read_text())
+
+    def section(self, keyword):
+        start = next((index for index, line in enumerate(self.lines) if line.split()[:1] == [keyword]), None)
+        if start is None:
+            raise ChangeError(f"no {keyword} section")
+        end = next((index for index in range(start, len(self.lines)) if self.lines[index].split()[:2] == ["END", keyword]),
+                   None)
+        if end is None:
+            raise ChangeError(f"{keyword} section has no end")
+        self.sections[keyword] = (start, end)
+        return start, end
+
+    def entries(self, start, end):
+        index = start + 1
+        while index < end:
+            words = self.lines[index].split()
+            if words[:1] != ["-"]:
+                raise ChangeError(f"line {index + 1}: no entry starts here")
+            first = index
+            while self.lines[index].split()[-1:] != [";"]:
+                index += 1
+                if index >= end:
+                    raise ChangeError(f"line {first + 1}: entry {words[1]} has no end")
+            yield words[1], first, index + 1
+            index += 1
+
+    def text(self, name):
+        start, end = self.nets[name]
+        return "".join(self.lines[start:end])
+
+    def outside_nets(self):
+        """Every line but the nets' own, with the net count left out."""
+        start, end = self.regular
+        return self.lines[:start] + self.lines[end + 1:]
+
+
+def tokens(text):
+    return text.replace("(", " ( ").replace(")", " ) ").split()
+
+
+def parse_net(text):
+    """Name, connections, options and wiring statements of one net."""
+    words = tokens(text)
+    if words[0] != "-" or words[-1] != ";":
+        raise ChangeError(f"not a net: {text[:60]}")
+    name = words[1]
+    index = 2
+    connections = []
+    while words[index] == "(":
+        close = words.index(")", index)
+        connections.append(tuple(words[index + 1:index + 3]))
+        index = close + 1
+    options = []
+    wiring = []
+    while words[index] != ";":
+        if words[index] != "+":
+            raise ChangeError(f"net {name}: unexpected {words[index]}")
+        keyword = words[index + 1]
+        stop = index + 2
+        while words[stop] not in ("+", ";"):
+            stop += 1
+        if keyword in WIRE_STATUS:
+            wiring.append((keyword, words[index + 2:stop]))
+        else:
+            options.append((keyword, words[index + 2:stop]))
+        index = stop
+    return name, connections, options, wiring
+
+
+def paths(name, wiring):
+    """Each path of a net's wiring as (status, layer, taper, elements)."""
+    for status, words in wiring:
+        pieces = [[]]
+        for word in words:
+            if word == "NEW":
+                pieces.append([])
+            else:
+                pieces[-1].append(word)
+        for piece in pieces:
+            if not piece:
+                raise ChangeError(f"net {name}: empty path")
+            layer, rest = piece[0], piece[1:]
+            taper = bool(rest) and rest[0] == "TAPER"
+            if taper:
+                rest = rest[1:]
+            yield status, layer, taper, path_elements(name, rest)
+
+
+def path_elements(name, words):
+    """Points (x, y, ext or None), vias and patches of one path, with * resolved."""
+    elements = []
+    x = y = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            if len(values) not in (2, 3):
+                raise ChangeError(f"net {name}: point {' '.join(values)}")
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            if x is None or y is None:
+                raise ChangeError(f"net {name}: * with no point before it")
+            elements.append(("point", x, y, int(values[2]) if len(values) == 3 else None))
+            index = close + 1
+        elif word == "RECT":
+            if words[index + 1] != "(" or words[index + 6] != ")":
+                raise ChangeError(f"net {name}: patch {' '.join(words[index:index + 7])}")
+            elements.append(("rect", *(int(value) for value in words[index + 2:index + 6])))
+            index += 7
+        elif word in ("MASK", "VIRTUAL", "STYLE", "TAPERRULE"):
+            raise ChangeError(f"net {name}: {word} in wiring is not handled")
+        else:
+            if not elements or elements[-1][0] != "point":
+                raise ChangeError(f"net {name}: via {word} with no point")
+            if index + 1 < len(words) and re.fullmatch(r"F?[NSEW]", words[index + 1]):
+                raise ChangeError(f"net {name}: rotated via {word}")
+            elements.append(("via", word))
+            index += 1
+    return elements
+
+
+# shapes of regular wiring, for the held copy
+
+def routing_widths(lef_path, units):
+    widths = {}
+    layer = None
+    routing = False
+    for line in Path(lef_path).read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        if words[:1] == ["LAYER"] and len(words) == 2 and layer is None:
+            layer, routing = words[1], False
+        elif layer and words[:2] == ["END", layer]:
+            layer = None
+        elif layer and words[:2] == ["TYPE", "ROUTING"]:
+            routing = True
+        elif layer and routing and words[:1] == ["WIDTH"] and len(words) == 3 and layer not in widths:
+            widths[layer] = round(float(words[1]) * units)
+    return widths
+
+
+def rule_widths(design):
+    rules = {}
+    if not any(line.startswith("NONDEFAULTRULES") for line in design.lines):
+        return rules
+    start, end = design.section("NONDEFAULTRULES")
+    name = None
+    for line in design.lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["-"]:
+            name = words[1]
+            rules[name] = {}
+        elif words[:2] == ["+", "LAYER"] and "WIDTH" in words:
+            rules[name][words[2]] = int(words[words.index("WIDTH") + 1])
+    return rules
+
+
+def net_shapes(name, options, wiring, widths, rules):
+    """Rectangles and vias of a net's regular wiring, as the database draws them."""
+    rule = next((values[0] for keyword, values in options if keyword == "NONDEFAULTRULE"), None)
+    rects = []
+    vias = []
+    for _status, layer, taper, elements in paths(name, wiring):
+        width = rules[rule][layer] if rule and not taper else widths[layer]
+        half = width // 2
+        previous = None
+        for element in elements:
+            kind = element[0]
+            if previous is None and kind != "point":
+                raise ChangeError(f"net {name}: {kind} with no point before it on {layer}")
+            if kind == "point":
+                if previous is not None:
+                    rects.append((layer, *segment(name, previous, element[1:], half)))
+                previous = element[1:]
+            elif kind == "rect":
+                x, y = previous[:2]
+                rects.append((layer, x + element[1], y + element[2], x + element[3], y + element[4]))
+            elif element is not elements[-1]:
+                raise ChangeError(f"net {name}: wiring after the via {element[1]} is not handled")
+            else:
+                vias.append((layer, previous[0], previous[1], element[1]))
+    return rects, vias
+
+
+def segment(name, start, end, half):
+    (x1, y1, ext1), (x2, y2, ext2) = start, end
+    ext1 = half if ext1 is None else ext1
+    ext2 = half if ext2 is None else ext2
+    if y1 == y2 and x1 != x2:
+        (low, low_ext), (high, high_ext) = sorted(((x1, ext1), (x2, ext2)))
+        return low - low_ext, y1 - half, high + high_ext, y1 + half
+    if x1 == x2 and y1 != y2:
+        (low, low_ext), (high, high_ext) = sorted(((y1, ext1), (y2, ext2)))
+        return x1 - half, low - low_ext, x1 + half, high + high_ext
+    raise ChangeError(f"net {name}: segment ({x1} {y1}) ({x2} {y2}) is neither horizontal nor vertical")
+
+
+def special_entry(name, connections, options, rects, vias):
+    lines = ["    - " + name + "".join(f" ( {instance} {pin} )" for instance, pin in connections)]
+    use = next((values for keyword, values in options if keyword == "USE"), None)
+    lines[-1] += (" + USE " + use[0]) if use else ""
+    for layer, x1, y1, x2, y2 in rects:
+        lines.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+    for index, (layer, x, y, via) in enumerate(vias):
+        lines.append(f"      {'+ ROUTED' if index == 0 else 'NEW'} {layer} 0 ( {x} {y} ) {via}")
+    return "\n".join(lines) + " ;\n"
+
+
+def hold(patched, lef, reroute):
+    """The patched DEF with every net outside the reroute set made special, its wires as special shapes."""
+    design = Def(patched) if isinstance(patched, str) else patched
+    units = int(next(line.split()[3] for line in design.lines if line.startswith("UNITS DISTANCE MICRONS")))
+    widths = routing_widths(lef, units)
+    rules = rule_widths(design)
+    missing = sorted(set(reroute) - set(design.nets))
+    if missing:
+        raise ChangeError(f"no such net in the patched DEF: {' '.join(missing)}")
+    held = []
+    kept = []
+    for name in design.nets:
+        net_name, connections, options, wiring = parse_net(design.text(name))
+        if name in reroute:
+            kept.append(unrouted(design.text(name), net_name, connections, options))
+        else:
+            rects, vias = net_shapes(name, options, wiring, widths, rules)
+            held.append(special_entry(name, connections, options, rects, vias))
+    special_start, special_end = design.special
+    regular_start, regular_end = design.regular
+    special_count = int(design.lines[special_start].split()[1])
+    output = design.lines[:special_start]
+    output.append(f"SPECIALNETS {special_count + len(held)} ;\n")
+    output += design.lines[special_start + 1:special_end]
+    output += held
+    output += design.lines[special_end:regular_start]
+    output.append(f"NETS {len(kept)} ;\n")
+    output += kept
+    output += design.lines[regular_end:]
+    return "".join(output), len(held)
+
+
+def unrouted(text, name, connections, options):
+    if not any(keyword in WIRE_STATUS for keyword in tokens(text)):
+        return text
+    line = "    - " + name + "".join(f" ( {instance} {pin} )" for instance, pin in connections)
+    for keyword, values in options:
+        line += f" + {keyword} {' '.join(values)}".rstrip()
+    return line + " ;\n"
+
+
+# splice and database wires
+
+def splice(patched, routed, reroute):
+    """The patched DEF with the rerouted nets' entries taken from the router's DEF."""
+    lines = list(patched.lines)
+    for name in sorted(reroute, key=lambda net: patched.nets[net][0], reverse=True):
+        if name not in routed.nets:
+            raise ChangeError(f"net {name} is not in the routed DEF")
+        start, end = patched.nets[name]
+        lines[start:end] = [routed.text(name)]
+    return "".join(lines)
+
+
+def encoder_lines(design, names):
+    """The rerouted nets' wiring as steps of the database's wire encoder."""
+    output = []
+    for name in names:
+        _net, _connections, _options, wiring = parse_net(design.text(name))
+        output.append(f"net\t{name}")
+        for status, layer, taper, elements in paths(name, wiring):
+            output.append(f"path\t{layer}\t{status}\t{int(taper)}")
+            for element in elements:
+                output.append("\t".join(str(value) for value in element if value is not None))
+        output.append("end")
+    return "\n".join(output) + "\n"
+
+
+# comparison
+
+def compare(base, final, reroute):
+    """Differences between two DEFs outside the rerouted nets, one line each."""
+    problems = []
+    if base.outside_nets() != final.outside_nets():
+        before = base.outside_nets()
+        after = final.outside_nets()
+        line = next((index for index, pair in enumerate(zip(before, after)) if pair[0] != pair[1]), min(len(before), len(after)))
+        problems.append(f"outside the nets the DEFs differ from line {line + 1} of that part: "
+                        f"{(before[line] if line < len(before) else '(end)').strip()[:80]}")
+    for name in sorted(set(base.nets) - set(final.nets) - set(reroute)):
+        problems.append(f"net {name} is gone")
+    for name in sorted(set(final.nets) - set(base.nets) - set(reroute)):
+        problems.append(f"net {name} is new and not in the change")
+    changed = []
+    for name in base.nets:
+        if name in reroute or name not in final.nets:
+            continue
+        if base.text(name) != final.text(name):
+            before = parse_net(base.text(name))
+            after = parse_net(final.text(name))
+            what = "connections" if sorted(before[1]) != sorted(after[1]) else \
+                "wiring" if before[3] != after[3] else "options"
+            changed.append(f"net {name}: {what} changed")
+    return problems + changed
+
+
+def wiring_layers(design, names):
+    layers = set()
+    for name in names:
+        _net, _connections, _options, wiring = parse_net(design.text(name))
+        for _status, layer, _taper, elements in paths(name, wiring):
+            layers.add(layer)
+            layers.update(f"via:{element[1]}" for element in elements if element[0] == "via")
+    return layers
+
+
+# route rounds
+
+def route(arguments):
+    work = Path(arguments.work)
+    patched = Def.read(arguments.patched)
+    changed = read_names(arguments.changed)
+    released = {}
+    for round_number in range(1, arguments.rounds + 1):
+        reroute = set(changed) | set(released)
+        held, count = hold(patched, arguments.lef, reroute)
+        (work / "held.def").write_text(held)
+        (work / "reroute.txt").write_text("".join(f"{name}\n" for name in sorted(reroute)))
+        log = work / f"route_{round_number}.log"
+        print(f"metal_change: round {round_number}, {len(reroute)} nets to route, {count} held")
+        with open(log, "w") as output:
+            status = subprocess.run(arguments.tool, stdout=output, stderr=subprocess.STDOUT).returncode
+        if status == 0:
+            break
+        pins = ACCESS_ERROR.findall(log.read_text())
+        if not pins:
+            raise ChangeError(f"the router stopped in round {round_number} ({log}), not on DRT-1231")
+        fresh = {}
+        for pin in pins:
+            net = pin_net(patched, pin)
+            if net is None or net in changed:
+                raise ChangeError(f"DRT-1231 names pin {pin} of {net or 'no net'}, which rerouting cannot free")
+            if net not in released:
+                fresh[net] = f"DRT-1231, pin {pin} without access point in round {round_number}"
+        if not fresh:
+            raise ChangeError(f"DRT-1231 again on released nets in round {round_number}")
+        released.update(fresh)
+    else:
+        raise ChangeError(f"the router did not finish in {arguments.rounds} rounds")
+    violations = drc_count(arguments.drc)
+    if violations:
+        raise ChangeError(f"the router left {violations} violations ({arguments.drc})")
+    (work / "released.txt").write_text("".join(f"{name}\t{why}\n" for name, why in sorted(released.items())))
+    routed = Def.read(arguments.routed)
+    reroute = sorted(set(changed) | set(released), key=lambda net: patched.nets[net][0])
+    (work / "spliced.def").write_text(splice(patched, routed, reroute))
+    (work / "wires.txt").write_text(encoder_lines(routed, reroute))
+    print(f"metal_change: {len(changed)} changed nets and {len(released)} released nets spliced")
+
+
+def drc_count(path):
+    return sum(line.startswith("violation type:") for line in Path(path).read_text().splitlines())
+
+
+def pin_net(design, pin):
+    """The net on INSTANCE/PIN; the router may print the name without the DEF's escapes."""
+    wanted = pin.replace("\\", "")
+    for net in design.nets:
+        for instance, name in parse_net(design.text(net))[1]:
+            if f"{instance}/{name}".replace("\\", "") == wanted:
+                return net
+    return None
+
+
+def read_names(path):
+    return [line.split("\t")[0].strip() for line in Path(path).read_text().splitlines() if line.strip()]
+
+
+# commands
+
+def main():
+    parser = argparse.ArgumentParser(prog="metal_change.py")
+    commands = parser.add_subparsers(dest="action", required=True)
+    check = commands.add_parser("check", help="read a change file and write its edits for the edit session")
+    check.add_argument("change")
+    check.add_argument("edits")
+    routing = commands.add_parser("route", help="route the changed nets with every other net held, then splice")
+    routing.add_argument("--patched", required=True)
+    routing.add_argument("--changed", required=True)
+    routing.add_argument("--lef", required=True)
+    routing.add_argument("--work", required=True)
+    routing.add_argument("--routed", required=True)
+    routing.add_argument("--drc", required=True)
+    routing.add_argument("--rounds", type=int, default=3)
+    routing.add_argument("tool", nargs=argparse.REMAINDER, help="the router session, after --")
+    comparison = commands.add_parser("compare", help="compare the final DEF with the base and the splice")
+    comparison.add_argument("base")
+    comparison.add_argument("final")
+    comparison.add_argument("--spliced", required=True)
+    comparison.add_argument("--reroute", required=True, nargs="+")
+    comparison.add_argument("--out", required=True)
+    reporting = commands.add_parser("report", help="write the change's report from the stage's outputs")
+    reporting.add_argument("--level", required=True)
+    reporting.add_argument("--change", required=True)
+    reporting.add_argument("--work", required=True)
+    reporting.add_argument("--reports", required=True)
+    reporting.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        if arguments.action == "check":
+            edits, layers = parse_change(Path(arguments.change).read_text())
+            lines = ["\t".join(edit) for edit in edits]
+            if layers:
+                lines.append("layers\t" + "\t".join(layers))
+            Path(arguments.edits).write_text("\n".join(lines) + "\n")
+            print(f"metal_change: {len(edits)} edits in {arguments.change}")
+        elif arguments.action == "route":
+            arguments.tool = [word for word in arguments.tool if word != "--"]
+            route(arguments)
+        elif arguments.action == "compare":
+            compare_command(arguments)
+        else:
+            report(arguments)
+    except ChangeError as error:
+        print(f"metal_change FAIL: {error}")
+        sys.exit(1)
+
+
+def compare_command(arguments):
+    base = Def.read(arguments.base)
+    final = Def.read(arguments.final)
+    spliced = Def.read(arguments.spliced)
+    reroute = set()
+    for path in arguments.reroute:
+        reroute.update(read_names(path))
+    problems = compare(base, final, reroute)
+    if spliced.lines != final.lines:
+        line = next((index for index, pair in enumerate(zip(spliced.lines, final.lines)) if pair[0] != pair[1]),
+                    min(len(spliced.lines), len(final.lines)))
+        problems.append(f"the database's DEF differs from the splice at line {line + 1}")
+    layers = wiring_layers(final, sorted(reroute & set(final.nets)))
+    removed = wiring_layers(base, sorted(reroute & set(base.nets)))
+    with open(arguments.out, "w") as output:
+        output.write(f"nets compared {len(set(base.nets) - reroute)}\n")
+        output.write(f"nets rerouted {len(reroute)}\n")
+        output.write(f"layers of the new wiring {' '.join(sorted(layers)) or 'none'}\n")
+        output.write(f"layers of the removed wiring {' '.join(sorted(removed)) or 'none'}\n")
+        for problem in problems:
+            output.write(f"difference {problem}\n")
+    print(Path(arguments.out).read_text(), end="")
+    if problems:
+        print(f"metal_change FAIL: {len(problems)} differences outside the change")
+        sys.exit(1)
+    print("metal_change PASS: every other net, cell, pin and special net is unchanged")
+
+
+def report(arguments):
+    work = Path(arguments.work)
+    reports = Path(arguments.reports)
+    changed = read_names(work / "changed.txt")
+    released = [line.split("\t", 1) for line in (work / "released.txt").read_text().splitlines() if line]
+    timing = {}
+    for path in sorted(reports.glob("timing_*.txt")):
+        for line in path.read_text().splitlines():
+            words = line.split()
+            key = " ".join(words[1:3] + words[3:5] if words[3] == "net" else words[1:3])
+            timing.setdefault(key, {})[words[0]] = words[-1] if words[3] == "net" else words[4]
+    if not any("change" in values for values in timing.values()):
+        raise ChangeError(f"no timing of the change under {reports}")
+    lines = [f"metal-only change of {arguments.level} from {arguments.change}", "", "connections"]
+    lines += ["  " + line for line in (reports / "connections.txt").read_text().splitlines()]
+    lines += ["", f"nets changed and rerouted {len(changed)}"]
+    lines += ["  " + name for name in changed]
+    lines += ["", f"untouched nets rerouted {len(released)}"]
+    lines += [f"  {name}: {why}" for name, why in released]
+    lines += ["", f"router violations {drc_count(reports / 'route_drc.rpt')}", "", "comparison with the base DEF"]
+    lines += ["  " + line for line in (reports / "compare.txt").read_text().splitlines()]
+    lines += ["", "slack in ps, setup at SS and hold at FF", "  mode check base change"]
+    for key, values in timing.items():
+        lines.append(f"  {key} {values.get('base', '-')} {values.get('change', '-')}")
+    lines += ["", "run time and peak memory"]
+    for path in sorted(reports.glob("*.time")):
+        lines += ["  " + line for line in path.read_text().splitlines() if line.strip()]
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(Path(arguments.out).read_text(), end="")
+
+
+if __name__ == "__main__":
+    main()

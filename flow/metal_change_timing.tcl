@@ -1,0 +1,67 @@
+source flow/libraries.tcl
+set level $::env(LEVEL)
+source flow/${level}_settings.tcl
+set mode $::env(MODE)
+set_thread_count $::env(THREADS)
+
+read_db $::env(ODB)
+source $platform_dir/liberty_suppressions.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach library [concat $cell_libraries($corner) $sram_libraries [block_libraries $corner]] {
+    read_liberty -corner $corner $library
+  }
+}
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# so shift is timed with scan_en free and its own paths left out, as in the
+# flow's repairs on the routed database
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock [get_clocks [lindex $scan_enable_clock 0]] [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+# late at SS and early at FF, overall and through each changed net
+set output [open $::env(OUT) w]
+foreach {kind side} {setup max hold min} {
+  puts $output [format "%s %s %s wns_ps %.1f tns_ps %.1f" $::env(NAME) $mode $kind \
+    [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
+set block [ord::get_db_block]
+foreach name [split [string trim [read [open $::env(NETS)]]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  foreach {kind property} {setup slack_max hold slack_min} {
+    set worst ""
+    foreach pin [concat {*}$loads] {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack] && ![string match -nocase *inf* $slack]
+          && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne ""} {
+      puts $output [format "%s %s %s net %s loads %d slack_ps %.1f" $::env(NAME) $mode $kind $name [llength $loads] $worst]
+    }
+  }
+}
+close $output
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
