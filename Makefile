@@ -36,6 +36,9 @@ acu_block_layouts := $(BUILD)/acu_slice/acu_slice.lef $(BUILD)/acu_slice/6_final
 acu_slice_cts_scripts := flow/slice_clock_tree.tcl flow/slice_clock_balance.tcl flow/clock_balance.tcl
 acu_cts_scripts := flow/clock_spine.tcl flow/clock_balance.tcl
 period_ps := 1176
+# pictures as NAME:ARGUMENTS of flow/picture.py, @ for a space
+acu_slice_pictures := acu_slice:--height@1000
+acu_pictures := acu:2000 acu_west:--height@1000@--window@0@0@160@336.42
 
 .PHONY: all test signoff model clean FORCE
 all: slice-place top-synth
@@ -143,11 +146,11 @@ $$($(2)_dir)/6_final.gds: $$($(2)_dir)/gds.stamp
 	flow/gds.sh $(1) $$(@D) $$($(1)_block_layouts) > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
 	! grep ERROR $$(@D)/gds.log
 
-# layout picture of the latest database of the level
+# layout picture of the latest database of the level, spares in black
 $(2)-picture: $$($(2)_dir)/4_place.odb flow/picture.tcl flow/picture.py
 	for stage in 6_final 5_cts 4_place; do ODB=$$($(2)_dir)/$$$$stage.odb; [ -f $$$$ODB ] && break; done; \
 	ODB=$$$$ODB BOXES=$$($(2)_dir)/picture.boxes $(OPENROAD) flow/picture.tcl > $$($(2)_dir)/picture.log 2>&1
-	$$$${PYTHON_EXE:-python3} flow/picture.py $$($(2)_dir)/picture.boxes $$($(2)_dir)/$(1).png 420
+	$$(foreach view,$$($(1)_pictures),$$$${PYTHON_EXE:-python3} flow/picture.py $$($(2)_dir)/picture.boxes $$($(2)_dir)/$$(firstword $$(subst :, ,$$(view))).png $$(subst @, ,$$(lastword $$(subst :, ,$$(view))));)
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-finish $(2)-gds $(2)-picture
 $(2)-cts: $$($(2)_dir)/5_cts.odb
@@ -245,11 +248,11 @@ $(own)/clock_tree_%.txt: $(flat_inputs)
 	mkdir -p $(@D)
 	CORNER=$* NETLISTS="$(final_netlists)" SPEF=$(top_dir)/6_final.spef BLOCK_SPEF=$(slice_dir)/6_final.spef \
 	  sta -no_splash -exit scripts/clock_tree.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/scan_shift_acu_slice.txt: $(slice_dir)/6_final.odb scripts/scan_shift
+$(own)/scan_shift_acu_slice.txt: $(slice_dir)/6_final.odb scripts/scan_shift scripts/spare_cells.py
 	mkdir -p $(@D)
 	scripts/scan_shift acu_slice $(slice_dir)/6_final.v --build $(own)/scan_shift_slice > $@.log 2>&1; \
 	  status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/scan_shift_acu.txt: $(top_dir)/6_final.odb $(slice_dir)/6_final.odb scripts/scan_shift
+$(own)/scan_shift_acu.txt: $(top_dir)/6_final.odb $(slice_dir)/6_final.odb scripts/scan_shift scripts/spare_cells.py
 	mkdir -p $(@D)
 	scripts/scan_shift acu $(top_dir)/6_final.v --slice $(slice_dir)/6_final.v --build $(own)/scan_shift_top > $@.log 2>&1; \
 	  status=$$?; cp $@.log $@; tail -1 $@; exit $$status
@@ -267,10 +270,10 @@ $(own)/schedule_paths_acu_%.txt: $(top_dir)/6_final.odb $(acu_slice_views) scrip
 	mkdir -p $(@D)
 	CORNER=$* TOP=acu NETLIST=$(top_dir)/6_final.v SPEF=$(top_dir)/6_final.spef BLOCK_LIBERTY=$(slice_dir)/acu_slice_$*.lib \
 	  sta -no_splash -exit scripts/schedule_paths.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/hold_buffers_%.txt: $(BUILD)/%/6_final.odb scripts/hold_buffers.tcl
+$(own)/hold_buffers_%.txt: $(BUILD)/%/6_final.odb scripts/hold_buffers.tcl scripts/spare_cells.tcl
 	mkdir -p $(@D)
 	ODB=$< $(OPENROAD) scripts/hold_buffers.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/vt_share_%.txt: $(BUILD)/%/6_final.odb scripts/vt_share.py
+$(own)/vt_share_%.txt: $(BUILD)/%/6_final.odb scripts/vt_share.py scripts/spare_cells.py
 	mkdir -p $(@D)
 	python3 scripts/vt_share.py $< > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
 

@@ -1,9 +1,24 @@
-import sys
+import argparse
 
 import klayout.db as db
 import klayout.lay as lay
 
-boxes_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+parser = argparse.ArgumentParser(description="layout picture from the boxes that flow/picture.tcl writes")
+parser.add_argument("boxes")
+parser.add_argument("png")
+parser.add_argument("width", nargs="?", type=int, help="picture width in pixels")
+parser.add_argument("--height", type=int, help="picture height in pixels, in place of the width")
+parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="region to draw, in um (default: everything)")
+arguments = parser.parse_args()
+if (arguments.width is None) == (arguments.height is None):
+    parser.error("give the picture's width or its height, not both")
+if (arguments.width if arguments.width is not None else arguments.height) < 1:
+    parser.error("the picture needs at least one pixel")
+if arguments.window:
+    x0, y0, x1, y1 = arguments.window
+    if x1 <= x0 or y1 <= y0:
+        parser.error("the window runs from its lower left corner to its upper right one")
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -17,6 +32,7 @@ kinds = [
     ("strap_M6", 0xe09090, 0, 0),
     ("strap_M7", 0xc0a0d0, 0, 0),
     ("clock", 0x109010, 0, 0),
+    ("spare", 0x000000, 0, 1),
     ("macro", 0x283c80, 0, 1),
     ("pin", 0xd00000, 0, 1),
 ]
@@ -24,7 +40,7 @@ layers = {}
 for number, (kind, colour, dither, frame) in enumerate(kinds):
     layers[kind] = layout.layer(number, 0, kind)
 
-with open(boxes_file) as handle:
+with open(arguments.boxes) as handle:
     for line in handle:
         kind, x0, y0, x1, y1 = line.split()
         if kind not in layers:
@@ -56,9 +72,18 @@ for kind, colour, dither, frame in kinds:
     props.width = frame
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
-view.zoom_fit()
 
 box = top.dbbox()
-height = max(100, int(width * box.height() / max(box.width(), 1e-9)))
-view.save_image(png_file, width, height)
-print(f"picture: {png_file} {width}x{height}")
+if arguments.window:
+    box = db.DBox(*arguments.window)
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
+if arguments.width is not None:
+    width = arguments.width
+    height = max(100, int(width * box.height() / max(box.width(), 1e-9)))
+else:
+    height = arguments.height
+    width = max(100, int(height * box.width() / max(box.height(), 1e-9)))
+view.save_image(arguments.png, width, height)
+print(f"picture: {arguments.png} {width}x{height}")

@@ -12,13 +12,15 @@ proc box_line {kind box} {
 
 puts $file [box_line die [$block getDieArea]]
 
-# macros and hardened blocks apart from standard cells, clock cells apart again
+# macros and hardened blocks apart from standard cells, spare and clock cells apart again
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $file [box_line macro [$inst getBBox]]
   } elseif {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
+  } elseif {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    puts $file [box_line spare [$inst getBBox]]
   } elseif {[string match "clkbuf*" [$inst getName]] || [string match "ctree*" [$inst getName]] || [string match "ICG*" [$master getName]]} {
     puts $file [box_line clock [$inst getBBox]]
   } else {

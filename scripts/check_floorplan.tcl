@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/acu_slice_settings.tcl
+source scripts/spare_cells.tcl
 
 set input $::env(ODB)
 if {[file extension $input] eq ".def"} {
@@ -80,7 +81,13 @@ set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
+set census [spare_census $block]
+set spares [dict create]
+foreach inst [dict get $census spares] {
+  dict set spares [$inst getName] 1
+}
 set used 0.0
+set spare_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -90,13 +97,21 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_SPACER}} {
     continue
   }
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[dict exists $spares [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set used [expr {$used + $area}]
+  }
 }
 set placed_utilization [expr {$used / $core_area}]
 check outline/aspect [near [expr {$core_height / $core_width}] $target_aspect 0.01] \
   [format "core %.2f x %.2f um" $core_width $core_height]
 # repair and port buffers may add up to six points after the floorplan
-set placed_percent [format "%.1f%% of the core" [expr {100 * $placed_utilization}]]
+# The bound is held on the design's cells. The spares for metal-only fixes
+# come on top of it and are given apart.
+set placed_percent [format "%.1f%% of the core in design cells, and %.2f%% in spares (%.1f um2)" \
+  [expr {100 * $placed_utilization}] [expr {100 * $spare_area / $core_area}] $spare_area]
 check outline/utilization_low [expr {$placed_utilization >= $target_utilization - 0.01}] $placed_percent
 check outline/utilization_high [expr {$placed_utilization <= $target_utilization + 0.06}] $placed_percent
 
@@ -277,20 +292,37 @@ foreach net [$block getNets] {
 }
 check layers [expr {[llength $high] == 0}] "[llength [lsort -unique $high]] pins or straps above $target_top_layer [lrange [lsort -unique $high] 0 3]"
 
-# scan chains
+# spares for metal-only fixes
 set domains [clock_domains $block $clock_ports]
+set spare_clocks [dict create]
+foreach inst [dict get $census flops] {
+  set name [$inst getName]
+  dict incr spare_clocks [expr {[dict exists $domains $name] ? [dict get $domains $name] : "none"}]
+}
+# no metal fix has been made at placement, so a spare in use is wired wrongly
+set faults [concat [lmap inst [dict get $census used] {format "%s (in use)" [$inst getName]}] [dict get $census faults]]
+check spares [expr {[llength $faults] == 0 && ![dict exists $spare_clocks none]}] \
+  [format "%d spare cells in %d clusters, %.1f um2, flops by clock: %s; %d in use or misnamed %s" \
+    [dict size $spares] [dict get $census clusters] $spare_area [expr {[dict size $spare_clocks] ? $spare_clocks : "none"}] \
+    [llength $faults] [join [lrange $faults 0 2] ", "]]
+
+# scan chains
 set plain_flops {}
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[dict exists $spares [$inst getName]]} {
+    continue
+  }
   if {[string match {DFF*} $master]} {
     lappend plain_flops [$inst getName]
   } elseif {[string match {SDF*} $master]} {
     dict set scan_flops [$inst getName] 0
   }
 }
+set spare_flops [llength [dict get $census flops]]
 check scan/flops [expr {[llength $plain_flops] == 0 && [dict size $scan_flops] > 0}] \
-  "[dict size $scan_flops] scan flops, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
+  "[dict size $scan_flops] scan flops and $spare_flops spare flops apart, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
 
 # the next scan flop on a net, through buffers
 proc next_in_chain {net} {
@@ -375,24 +407,31 @@ foreach chain $scan_chains {
   dict incr chain_clocks $clock
 }
 set unchained [lmap name [dict keys $scan_flops] {expr {[dict get $scan_flops $name] ? [continue] : $name}}]
-check scan/coverage [expr {[llength $unchained] == 0}] "[llength $unchained] scan flops on no chain [lrange $unchained 0 2]"
+check scan/coverage [expr {[llength $unchained] == 0}] \
+  "[llength $unchained] scan flops on no chain, spare flops apart ($spare_flops, on none by design) [lrange $unchained 0 2]"
 
 # memory side at the north edge
 set north_band [expr {[$core yMax] - 0.25 * [$core dy]}]
 set memory_flops 0
 set north_flops 0
+set memory_spares 0
+set north_spares 0
 dict for {name clock} $domains {
   set inst [$block findInst $name]
   if {$clock ne "mem_clk" || [[$inst getMaster] isBlock]} {
     continue
   }
-  incr memory_flops
-  if {[centre_y [$inst getBBox]] >= $north_band} {
-    incr north_flops
+  set north [expr {[centre_y [$inst getBBox]] >= $north_band}]
+  if {[dict exists $spares $name]} {
+    incr memory_spares
+    incr north_spares $north
+  } else {
+    incr memory_flops
+    incr north_flops $north
   }
 }
 check memory_side [expr {$memory_flops > 0 && $north_flops >= 0.9 * $memory_flops}] \
-  "$north_flops of $memory_flops MEM_CLK flops in the north quarter"
+  "$north_flops of $memory_flops MEM_CLK flops in the north quarter, and $north_spares of $memory_spares spare MEM_CLK flops apart"
 
 if {$failures > 0} {
   puts "check_floorplan: $failures failed"

@@ -38,6 +38,27 @@ if {$block == "NULL"} {
 }
 set dbu [$block getDefUnits]
 
+# spare cells, counted apart
+source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
+set census [spare_census $block]
+set faults [dict get $census faults]
+if {[llength $faults]} {
+  fail "$design: [llength $faults] cells named like spares are not spares, first [join [lrange $faults 0 2] {, }]"
+}
+set spare_names [dict create]
+foreach inst [dict get $census spares] {
+  dict set spare_names [$inst getName] 1
+}
+set spare_area 0.0
+
+# A metal fix mends hold with spare inverters and buffers, whose names do
+# not tell that use from any other, so every one in use counts as a hold buffer.
+set used_names [dict create]
+foreach inst [dict get $census used] {
+  dict set used_names [$inst getName] [lindex [spare_name [$inst getName]] 1]
+}
+set used_hold 0
+
 # OpenROAD's repair_timing names every buffer that it inserts for hold
 # hold<N> (hold1, hold2, ...), under the parent's path in a hierarchical
 # database, so the rule is the last path element matching hold<N>.
@@ -65,12 +86,20 @@ foreach inst [$block getInsts] {
     fail "$design: instance [$inst getName] has a master of class $type"
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[dict exists $spare_names [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
   if {[regexp $hold_pattern [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters $master_name
+  } elseif {[dict exists $used_names [$inst getName]] && [dict get $used_names [$inst getName]] in {inv inv_strong buf}} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+    incr used_hold
   }
 }
 if {$cell_count == 0} {
@@ -85,8 +114,10 @@ foreach {master_name count} $hold_masters {
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
-set summary [format "%s hold_buffer_pct %.2f (%d hold buffers, %.2f of %.2f um2 in %d standard cells; %d macros and %d tap, fill and decap cells left out; rule: instance named hold<N>; limit under %g%%)" \
-  [$block getName] $share $hold_count $hold_area $cell_area $cell_count $macro_count $physical_count $limit_pct]
+set summary [format "%s hold_buffer_pct %.2f (%d hold buffers, %.2f of %.2f um2 in %d standard cells, unused spares not included; %d unused spare cells of %.2f um2, %d macros and %d tap, fill and decap cells left out; %d spares in use counted as design cells, %d of them as hold buffers; rule: instance named hold<N>, or a spare inverter or buffer in use; limit under %g%%)" \
+  [$block getName] $share $hold_count $hold_area $cell_area $cell_count \
+  [dict size $spare_names] $spare_area $macro_count $physical_count \
+  [dict size $used_names] $used_hold $limit_pct]
 if {$share >= $limit_pct} {
   fail $summary
 }

@@ -50,6 +50,17 @@ foreach inst [$block getInsts] {
     puts $out "P\\t[$iterm getIoType]\\t[$net getName]"
   }
 }
+source scripts/spare_cells.tcl
+set census [spare_census $block]
+foreach inst [dict get $census spares] {
+  puts $out "S\\t[$inst getName]"
+}
+foreach inst [dict get $census used] {
+  puts $out "U\\t[$inst getName]"
+}
+foreach fault [dict get $census faults] {
+  puts $out "F\\t$fault"
+}
 close $out
 """
 
@@ -167,19 +178,41 @@ def read_cells(folder, name, **source):
     if status or not dump.is_file():
         fail(f"cannot read {' '.join(source.values())}, see {folder / (name + '.log')}")
     cells = []
+    spares = {}
+    faults = []
     for line in dump.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "I":
             cells.append({"name": fields[1].replace("/", "."), "master": fields[2], "type": fields[3],
-                          "block": fields[4] == "1", "inputs": [], "outputs": []})
+                          "block": fields[4] == "1", "inputs": [], "outputs": [], "spare": None})
         elif fields[0] == "P" and cells:
             side = "outputs" if fields[1] == "OUTPUT" else "inputs"
             cells[-1][side].append(fields[2])
+        elif fields[0] in ("S", "U") and len(fields) == 2:
+            spares[fields[1].replace("/", ".")] = "unused" if fields[0] == "S" else "used"
+        elif fields[0] == "F" and len(fields) == 2:
+            faults.append(fields[1])
         else:
             fail(f"unparsed line in {dump}: {line}")
+    if faults:
+        fail(f"{len(faults)} cells named like spares are not spares, first {', '.join(faults[:3])}")
+    for cell in cells:
+        cell["spare"] = spares.get(cell["name"])
     return [cell for cell in cells
             if not cell["block"] and not cell["master"].startswith("fake")
             and cell["type"] not in PHYSICAL_TYPES and not PHYSICAL_CELL.match(cell["master"])]
+
+
+# Unused spares for metal-only fixes stand apart from the units and take no
+# part in the attribution. A spare that a fix has wired in is counted with
+# the flow's cells under its own label.
+def layout_cells(folder, odb):
+    cells = read_cells(folder, "layout", UNIT_ODB=str(odb))
+    spares = [cell for cell in cells if cell["spare"] == "unused"]
+    design = [cell for cell in cells if cell["spare"] != "unused"]
+    if not design:
+        fail(f"{odb} holds no standard cell")
+    return design, spares
 
 
 def nearest_units(cells, owner, direction):
@@ -275,7 +308,10 @@ def classify(level, cells, units):
         name = cell["name"]
         head = name.split(".")[0]
         flow = next((label for label, pattern in FLOW_CELLS if pattern.match(name)), None)
-        if flow:
+        if cell.get("spare") == "used":
+            kinds.append("spares in use")
+            owner.append(None)
+        elif flow:
             kinds.append(flow)
             owner.append(None)
         elif ANONYMOUS.match(name.split(".")[-1]):
@@ -357,9 +393,7 @@ def main():
             print(f"{level}: rule {rule} puts {wrong} of {unnamed} unnamed synthesized cells "
                   f"({100.0 * wrong / max(unnamed, 1):.1f}%) in another unit")
 
-        cells = read_cells(folder, "layout", UNIT_ODB=str(odb))
-        if not cells:
-            fail(f"{odb} holds no standard cell")
+        cells, spares = layout_cells(folder, odb)
         named, attributed, added, unreached = layout_counts(level, cells, synthesis, arguments.rule)
         estimated = trials[arguments.rule][2]
 
@@ -378,14 +412,16 @@ def main():
         for label, count in sorted(added.items()):
             print(f"{label:<24} {'':>10} {'':>8} {'':>6} {'':>8} {'':>8} {count:>8}")
         synthesized = own + sum(standard for standard, srams in synthesis.values())
-        print(f"{'total':<24} {synthesized:>10} {sum(estimated.values()):>8} "
+        print(f"{'total but unused spares':<24} {synthesized:>10} {sum(estimated.values()):>8} "
               f"{sum(srams for standard, srams in synthesis.values()):>6} "
               f"{sum(named.values()):>8} {sum(attributed.values()):>8} {len(cells):>8}")
+        print(f"{'unused spares':<24} {'':>10} {'':>8} {'':>6} {'':>8} {'':>8} {len(spares):>8}")
         print(f"{level}: {unreached} unnamed layout cells reach no named cell through their nets")
         print(f"{level}: estimate {ESTIMATES[level]}, synthesis {synthesized} "
               f"({100.0 * synthesized / ESTIMATES[level] - 100:+.0f}%), layout {len(cells)} "
-              f"({100.0 * len(cells) / ESTIMATES[level] - 100:+.0f}%)")
-        summary.append(f"{level} {len(synthesis)} units, synthesis {synthesized}, layout {len(cells)}")
+              f"({100.0 * len(cells) / ESTIMATES[level] - 100:+.0f}%) and {len(spares)} unused spares apart")
+        summary.append(f"{level} {len(synthesis)} units, synthesis {synthesized}, layout {len(cells)} "
+                       f"and {len(spares)} unused spares")
     if problems:
         fail("; ".join(problems))
     print(f"unit_cells PASS: {'; '.join(summary)}")

@@ -27,7 +27,7 @@ def test_good_slice_shifts_every_chain(tmp_path):
     assert chains == {0: ("core_clk", "3", "inverted", "PASS"),
                       1: ("core_clk", "4", "inverted", "PASS"),
                       2: ("mem_clk", "2", "true", "PASS")}
-    assert lines[-1] == "scan_shift PASS: chains 3 flops 9"
+    assert lines[-1] == "scan_shift PASS: chains 3 flops 9, and 0 spare flops on no chain"
 
 
 def test_good_top_shifts_through_every_slice(tmp_path):
@@ -37,7 +37,7 @@ def test_good_top_shifts_through_every_slice(tmp_path):
     assert chains[5] == ("mem1_clk", "2", "true", "PASS")
     assert chains[25] == ("core_clk", "1", "true", "PASS")
     assert chains[26] == ("reg_clk", "3", "inverted", "PASS")
-    assert lines[-1] == "scan_shift PASS: chains 27 flops 78"
+    assert lines[-1] == "scan_shift PASS: chains 27 flops 78, and 0 spare flops on no chain"
 
 
 @pytest.mark.parametrize("case, failing", [
@@ -78,3 +78,45 @@ def test_top_without_the_slice_netlist_fails(tmp_path):
     status, lines, _ = scan_shift(tmp_path, "acu", CASES / "scan_shift_top" / "acu.v")
     assert status == 1
     assert lines[-1].startswith("scan_shift FAIL: acu needs the slice's netlist")
+
+
+# the good slice with two spare clusters, one behind the clock gate and one on mem_clk
+def test_spare_flops_stay_off_the_chains(tmp_path):
+    status, lines, chains = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_spares" / "acu_slice.v")
+    assert status == 0, lines
+    assert all(fields[-1] == "PASS" for fields in chains.values())
+    assert "coverage acu_slice: 9 of 9 flops on chains, 0 on none; 4 spare flops, 0 in use, 4 on no chain" in lines
+    assert lines[-1] == "scan_shift PASS: chains 3 flops 9, and 4 spare flops on no chain"
+
+
+def test_top_counts_the_spare_flops_of_every_copy(tmp_path):
+    status, lines, chains = scan_shift(tmp_path, "acu", CASES / "scan_shift_top_spares" / "acu.v",
+                                       "--slice", CASES / "scan_shift_spares" / "acu_slice.v")
+    assert status == 0, lines
+    assert "coverage acu: 6 of 6 flops on chains, 0 on none; 2 spare flops, 0 in use, 2 on no chain" in lines
+    assert lines[-1] == "scan_shift PASS: chains 27 flops 78, and 34 spare flops on no chain"
+
+
+# a spare flop taken into use and stitched into chain 1 through SI and QN
+def test_spare_flop_restitched_into_a_chain(tmp_path):
+    status, lines, chains = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_spare_restitched" / "acu_slice.v")
+    assert status == 0, lines
+    assert chains[1] == ("core_clk", "5", "true", "PASS")
+    assert "coverage acu_slice: 9 of 9 flops on chains, 0 on none; 4 spare flops, 1 in use, 3 on no chain" in lines
+    assert lines[-1] == "scan_shift PASS: chains 3 flops 10, and 3 spare flops on no chain"
+
+
+def test_unchained_flop_fails_beside_the_spares(tmp_path):
+    status, lines, chains = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_unchained" / "acu_slice.v")
+    assert status == 1
+    assert all(fields[-1] == "PASS" for fields in chains.values())
+    assert "coverage acu_slice: 9 of 10 flops on chains, 1 on none; 4 spare flops, 0 in use, 4 on no chain" in lines
+    assert lines[-1] == "scan_shift FAIL: 1 flops on no traced chain, spares apart, first \\u_core.lost$_DFF_P_"
+
+
+# the same unchained flop under the name of a spare buffer
+def test_flop_named_like_a_spare_gate_fails(tmp_path):
+    status, lines, _ = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_spare_misnamed" / "acu_slice.v")
+    assert status == 1
+    assert lines[-1] == ("scan_shift FAIL: 1 cells of acu_slice named like spares are not spares, "
+                         "first spare_0_buf_1 (buf on SDFHx1_ASAP7_75t_L)")
