@@ -147,7 +147,32 @@ foreach net [dict values $touched] {
 }
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt {*}[global_route_options]
-detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repairs did not touch, as it did beside the slice's spare cells
+# (run 34). That net's wires are taken off too, and the route is repeated.
+set freed {}
+while {1} {
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1]} message]} {
+    break
+  }
+  if {[llength $freed] >= 20 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[lsearch -exact $freed [$net getName]] >= 0} {
+    error "eco: $inst_name/$pin_name still has no access point once its net [$net getName] was freed"
+  }
+  lappend freed [$net getName]
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion {*}[global_route_options]
+  puts "eco: [$net getName] freed for the access of $inst_name/$pin_name"
+}
+puts "eco: [llength $freed] untouched nets freed for pin access"
 filler_placement $fill_cells
 check_placement
 global_connect
