@@ -149,8 +149,9 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerou
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt {*}[global_route_options]
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repairs did not touch, as it did beside the slice's spare cells
-# (run 34). That net's wires are taken off too, and the route is repeated.
+# that the repairs did not touch, as it did on a D pin of the slice's input
+# queue with no spare cell near it (run 34). That net's wires are taken off
+# too, and the route is repeated.
 set freed {}
 while {1} {
   set route_log ""
