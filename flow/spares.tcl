@@ -1,8 +1,10 @@
 # Spare cells for metal-only fixes
 # Each cluster is a group of LVT cells with a tie-low cell that ties every
-# spare input. Outputs are left without a net. The flops are clocked as
-# ordinary sinks of the tree, so they are placed before it and left free of
-# dont_touch until it is built: a dont_touch sink stops the tree builder.
+# spare input. Outputs are left without a net. The supply pins are joined
+# here, since global_connect passes over a dont_touch cell. The flops are
+# clocked as ordinary sinks of the tree, so they are placed before it and left
+# free of dont_touch until it is built: a dont_touch sink stops the tree
+# builder.
 
 set spare_mix {
   inv INVx2 2
@@ -277,11 +279,12 @@ proc spare_cluster {block index x y clock_net with_flops} {
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
       set pin [$mterm getName]
-      if {$kind eq "tie_low" && $pin eq [lindex $tie_low 1]} {
+      if {[$mterm getSigType] eq "POWER"} {
+        $iterm connect [$block findNet VDD]
+      } elseif {[$mterm getSigType] eq "GROUND"} {
+        $iterm connect [$block findNet VSS]
+      } elseif {$kind eq "tie_low" && $pin eq [lindex $tie_low 1]} {
         $iterm connect $low
       } elseif {$kind eq "flop" && $pin eq "CLK"} {
         $iterm connect $clock_net
