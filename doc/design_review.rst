@@ -323,7 +323,8 @@ and each row stays open until the run or test that covers it has been made.
        early run of CI too, and scan stitching stops on a flop that has no
        clock.
      - high, the flow stops
-     - open
+     - open: the slice's tree stage and its early run in CI pass with
+       spares (run 34); the top's tree stage has not run with them
      - The spares are created after global placement and scan stitching,
        with their inputs tied. Only the spare gates get ``dont_touch``. The
        spare flops are clocked as ordinary sinks of the tree, and their
@@ -337,7 +338,7 @@ and each row stays open until the run or test that covers it has been made.
        not count at a release, and the gate-level run has no synchronizer
        name to force.
      - medium, the design check fails at both levels
-     - open
+     - closed at 72fb1d4
      - The late release of the top's core-reset synchronizer is a project
        test outside the sign-off bench, and the testbench notes cite it as
        the evidence for the ``link_in_up`` mutant. A new run that uses only

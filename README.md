@@ -12,31 +12,30 @@ slice (`acu_slice`) is hardened once and placed eight times in the top
 
 ![Routed top: eight slices at the east, the top's logic and SRAMs in the west region](doc/images/acu.png)
 
-The picture is the routed top of run 31 (the same layout as run 32's), drawn by `flow/picture.tcl` and
-`flow/picture.py` as `make top-picture` does (`doc/images/acu_slice.png` is
-the routed slice of run 30, the same as run 32's, by `make slice-picture`).
+The picture is the routed top of run 32, without spare cells, drawn 2,000
+pixels wide by `flow/picture.tcl` and `flow/picture.py` as `make
+top-picture` does, which also draws its west region
+(`doc/images/acu_west.png`). `doc/images/acu_slice.png` is the routed slice
+of run 34 with its spare cells in black, by `make slice-picture`.
 
 ## Status
 
-Both levels are signed off, and release 1.0 is commit fd4839f. Run 32 was
-`make -k -j4 THREADS=8 signoff` in a fresh clone of 93a1cfb with an empty
-build folder. Its whole `signoff run --record` ends in SIGNOFF PASS at
-`acu_slice` and at `acu` with the locked limits compared, and every project
-script on the final layouts passes, as does every hand-off read-back. The
-top's second ECO round was killed by the kernel for lack of memory while a
-slice release run shared the machine, and `make` was started again in the
-same folder at the same commit, which redid the top from its ECO stage.
-Run 33 took run 32's layouts to fd4839f: `make handoff` wrote every view
-again, now with the slice's `shift` SDC giving sign-off's slack, and
-`signoff run --release` ended in SIGNOFF PASS at both levels with the locked
-limits compared, the top's at its second run, once the slice's release
-report stood under `build/signoff/acu_slice`, where the top's levels and
-power checks read it (record *Clean sign-off run*). From 93a1cfb to fd4839f
-no RTL, constraint or flow stage changed. `signoff/pending` is empty.
+Release 1.0 (fd4839f) is signed off at both levels. Release 1.1, which adds
+spare cells for metal-only fixes, the metal-only change stage and margins
+kept at sign-off, is in progress and not yet released: its flow, scripts and
+tests are committed, and the clean `make signoff` and the release runs that
+would sign it off have not been made. The figures in the table below are
+release 1.0's, from run 32 (`make -k -j4 THREADS=8 signoff` in a fresh clone
+of 93a1cfb with an empty build folder, SIGNOFF PASS at both levels with the
+locked limits compared) and run 33 (`signoff run --release` at fd4839f,
+SIGNOFF PASS at both levels). From 93a1cfb to fd4839f no RTL, constraint or
+flow stage changed, and the netlists and DEF files of run 32 are byte for
+byte those of runs 30 and 31 (record *Clean sign-off run*).
 
-The netlists and DEF files of run 32 are byte for byte those of runs 30 and
-31 (record *Clean sign-off run* in `runs/`), and every figure below,
-read in run 32's reports, equals theirs.
+Run 34 is release 1.1's first layout of the slice, made in a clone from
+run 32's synthesis and floorplan (record *Spare cells and sign-off margins*).
+Its figures are in section Release 1.1, first slice layout. The top of run 34 had not
+reached GDS when these figures were written.
 
 | target (specification) | measured | where |
 |---|---|---|
@@ -59,6 +58,46 @@ read in run 32's reports, equals theirs.
 | slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), sized at 52% from the first synthesis; the current netlist fills 58.4% of it at the floorplan and 59.8% in the final layout | run 32 |
 | top die 2:1 | 672.84 x 336.42 um | run 32 |
 
+## Release 1.1, first slice layout
+
+Run 34's slice, signed off with `signoff run --record` in its clone at
+c208d7e, passed every check but the supply grid, whose check found the spare
+gates' 1,680 supply pins on no net: `global_connect` passes over a
+`dont_touch` cell. `flow/spares.tcl` now joins them when it makes the spares
+(901154d), and the slice is being built again from placement. The figures
+are sign-off's and the project scripts' on run 34's layout.
+
+| aim of release 1.1 | slice, run 34 |
+|---|---|
+| setup at least +10 ps at SS | func +29.3 ps at SS (+215.3 ps at FF), shift +641.6 ps at SS |
+| hold at least +10 ps at FF, port paths included | +11.9 ps at FF (+20.7 ps at SS), worst on `in_data[138]`; `scan_in[0]` no longer the worst |
+| worst slew at most 0.29 ns at SS | 0.2807 ns at SS (0.2848 ns at FF) |
+| hold buffers, SLVT and IR drop inside their limits | hold buffers 2.73% of the design's cell area; SLVT 3.12% of all cells with the spares (3.19% without) |
+| spare cells 1.5 to 2.5% of the standard-cell area | 952 cells in 56 clusters, 117.6 um², 2.07% of the design's 5,666.9 um² |
+
+The four named paths meet timing at SS and FF (`scripts/schedule_paths.tcl`),
+every flop but the 112 spare flops is on a scan chain and shifts
+(`scripts/scan_shift`), and the cells are 40,624 synthesized and 42,571 in
+the layout, with the 952 spares apart. The trial metal-only change on a copy
+of this layout (`eco/acu_slice_trial.change`, a pair of spare inverters put
+in front of one load of `_00163_`) rerouted 4 nets and no untouched net,
+with no router violation, and its sign-off's frozen comparison with
+`base_layers`, `pins`, `outline` and the layers V3 to M6 passed (record
+*Spare cells and sign-off margins*).
+
+## Releases
+
+| release | commit | what changed |
+|---|---|---|
+| 1.0 | fd4839f | both levels signed off (runs 32 and 33) |
+| 1.1 | not yet released | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins below, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test |
+
+Each release builds from its own commit: check out the commit and run
+`make -k -j4 THREADS=8 signoff` with an empty build folder. The final
+netlists, DEF files, databases and GDS of a release are checked against its
+recorded checksums with `scripts/checksums check FILE`. The GDS is written
+without time stamps from release 1.1 on, so that its checksum holds too.
+
 Closed: the specification with the input queue change, the reference and
 protocol models, the RTL of both levels (frozen), the testbench with its
 extra runs, constraints for both modes at both levels, coverage and
@@ -78,10 +117,20 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- Thin margins on the final layouts: the top's worst slew is 0.3171 ns
-  against 0.32 ns, the latest CORE_CLK sink is 565.7 ps against the aim of
-  570 ps, and the slice keeps 3.3 ps of hold at FF on its `scan_in[0]` port
-  path.
+- Release 1.1 is not released. Still to be made: the slice built again
+  with its spares' supply pins joined, the top with its spares (its run 34
+  layout had not reached GDS), a clean `make signoff` from a fresh clone at
+  one commit, `signoff run --release` at both levels, the checksums of that
+  run's results, and the trial metal-only change on a copy of the release
+  database with its own sign-off.
+- Release 1.0's thin margins stand until then at the top: its worst slew is
+  0.3171 ns against the aim of 0.29 ns, its setup +11.4 ps against +10, and
+  its latest CORE_CLK sink 565.7 ps against 570 ps. The slice of run 34
+  keeps every aim (section Release 1.1, first slice layout).
+- The slice's spare flops are on the gated CORE_CLK and the MEM_CLK. A fix in
+  the ungated CORE_CLK logic (input queue, link credits, busy logic) that
+  needs a register must move a spare flop's clock to a free-branch leaf in
+  metal (specification, section Spare cells).
 - The input queue holds ten requests, the most that the fixed slice outline
   takes. The deepest need measured with a deep queue was 12, so the depth
   keeps no margin on the measured occupancy. The workload gives 1000 at
@@ -90,21 +139,23 @@ Open:
   against the check's 58% bound. The outline is held at the size that the
   first synthesis gave at 52%, and the die-area limit holds it there.
 - The locked size figures (52,000 cells for the slice, 32,000 for the top)
-  are twice the statement of work's estimates of 26,000 and 16,000, and
-  both levels' netlists lie above the estimates (record *Cells by unit*).
+  are twice the statement of work's estimates of 26,000 and 16,000. The
+  specification now plans the measured size (40,624 and 22,534 at
+  `COMBINE_DEGREE` 4) and keeps the estimates as history. No pending row
+  was added for the locked figures.
 - Sign-off's DRC deck runs on a sample of windows: 36 of the slice's 168 and
   463 of the top's 2,312. The other windows were not drawn.
-- The slice's hand-off SDC of `shift` gives sign-off's slack only on the
-  changed view of the kit's clock gate (section Hand-off views); on the
-  kit's own view OpenSTA leaves the gated registers untimed in `shift`.
 
-Two mutants survive in the slice and one in the top, and `tb/EXTRA.rst`
-gives for each why no port can tell it from the design: bit 3 of the
-response FIFO's read count (the clock-gate enable is held high by other
-terms whenever it would matter), the error term of the update push (the
-update FIFO is empty and has room in the one cycle where it counts), and
-the top's up level held high (the top and the slices leave reset through
-alike synchronizers on one pin, which the two-state bench does not skew).
+Two mutants survive in the slice and one in the top at release 1.0.
+`tb/EXTRA.rst` gives for the slice's two why no port can tell them from the
+design: bit 3 of the response FIFO's read count (the clock-gate enable is
+held high by other terms whenever it would matter) and the error term of the
+update push (the update FIFO is empty and has room in the one cycle where it
+counts). The top's up level held high survives the sign-off bench, which
+cannot skew the top's and the slices' resets. The project test
+`tests/test_late_reset.py` releases the top's core reset 2 to 12 cycles after
+the slices' and fails with that mutant applied (234 and 210 requests taken
+against 242 at 2 and 5 cycles), and `tb/EXTRA.rst` cites it as the evidence.
 
 ## Tools
 
@@ -135,6 +186,15 @@ eco, finish, gds), and `make slice-views` writes the slice's LEF and its
 Liberty for each corner. A stage is redone when the content of its inputs
 changes. `make model` runs the Murphi models, outside CI. `build/` is a
 scratch folder.
+
+`make slice-metal-change` makes the metal-only change that
+`eco/acu_slice_trial.change` lists on the slice's final database, in
+`build/acu_slice_change/`, and `make top-metal-change
+acu_change=eco/NAME.change` does so at the top (`eco/README.rst` gives the
+format). `signoff/acu_slice_trial.toml` signs the trial off with a frozen
+comparison against the slice's final database. `scripts/checksums write
+FILE` and `scripts/checksums check FILE` record and compare the checksums of
+both levels' final results.
 
 ## Hand-off views
 
@@ -170,17 +230,15 @@ port, must lie within 2 ps of the committed constraints applied with one
 corner loaded.
 
 The kit's Liberty gives each clock gate's falling CLK to GCLK arc the
-condition `(ENA) + (!ENA * SE)`. With `scan_en` held at 1, as in `shift`,
-OpenSTA then passes no rising edge through the gate, and the registers behind
-it go untimed: read that way, the slice's shift SDC gave 746.7 ps of setup
-at SS and -0.091 ps of hold at FF (run 32), where sign-off reads 687.6 ps and
-+3.3 ps. `flow/icg_liberty.py` writes copies of the kit's sequential Liberty
-with that one condition taken off (the delays are untouched) into
-`build/handoff/work/liberty/`, and the hand-off's timing reads them. The
-slice's SDC then gives sign-off's worst setup and hold slack at every mode
-and corner, within the 0.001 ps step that both print (run 33), and the SDC says in a
-comment how it was read. An integrator who times the slice flat in `shift` needs the same
-change to the kit's view.
+condition `(ENA) + (!ENA * SE)`. With SE held at 1, OpenSTA passes no rising
+edge through the gate, and the registers behind it go untimed. The slice's
+`shift` constraints therefore hold the SE pin of every scan flop at 1 rather
+than `scan_en`, which leaves the gate's SE free, and time `scan_en` into the
+gate with the CORE_CLK scan budget. On the kit's own views the slice's SDC
+then gives sign-off's worst setup and hold slack at every mode and corner,
+within the 0.001 ps step that both print (run 32's layouts, timed again at
+36a95a0). The read-back also fails on a register data pin that no case
+analysis holds and no setup check reaches.
 
 ## Layout
 
