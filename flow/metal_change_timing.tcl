@@ -12,23 +12,17 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $library
   }
 }
+
+# parasitics ahead of the constraints, whose port budgets take their
+# reference registers from the extracted arrivals, as sign-off does
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(SPEF)
+}
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-# so shift is timed with scan_en free and its own paths left out, as in the
-# flow's repairs on the routed database
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock [get_clocks [lindex $scan_enable_clock 0]] [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF)
-}
 
 # late at SS and early at FF, overall and through each changed net
 set output [open $::env(OUT) w]
