@@ -373,3 +373,30 @@ router's own count, and sign-off's where the line says so.
      - +10.0 (signoff)
      - sign-off DRC passes
      - run 32's layout at fd4839f: ``make handoff`` with every read-back passing and the same figures as run 32; ``signoff run --release`` with the locked limits compared: SIGNOFF FAIL on levels and record (power 44.36 mW against 407.14) while the slice's report was not under ``build/signoff``, then SIGNOFF PASS with it there, mutants 29 of 30 and 20 of 20 by the main testbench (record *Clean sign-off run*)
+   * - 34
+     - slice
+     - global route
+     - +2.3 (global route)
+     - 0.0
+     - not timed
+     - +10.7 (global route)
+     - 1,435 overflows, 415,915 um
+     - spares set ahead of legalization: legalized HPWL +22% (+7% without spares), the memory-side fence's cells moved by up to 27 um; stopped (record *Spare cells and sign-off margins*)
+   * - 34
+     - slice
+     - GDS, whole sign-off
+     - +29.3 (signoff)
+     - 0.0
+     - +641.6 (signoff)
+     - +11.9 (signoff, ``in_data[138]`` port path)
+     - no overflow; 0 router violations
+     - spares in the free sites after legalization, 952 cells, 2.07% of the design's cell area; worst slew 0.2807 ns at SS; the first ECO round stopped on DRT-1231 and was run again with the net freed; sign-off failed its grid check on the spare gates' 1,680 supply pins (record *Spare cells and sign-off margins*)
+   * - 34
+     - slice
+     - trial metal-only change
+     - +29.3
+     - 0.0
+     - +641.6
+     - +12.0
+     - 0 router violations
+     - a spare inverter pair in front of one load of ``_00163_``: 4 nets rerouted, 0 untouched nets, every other net unchanged; sign-off's frozen check passed with V3 to M6 kept (record *Spare cells and sign-off margins*)
