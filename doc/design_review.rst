@@ -369,7 +369,8 @@ and each row stays open until the run or test that covers it has been made.
        10 ps margin, and sign-off still read +3.3 ps at FF on the
        ``scan_in[0]`` port path.
      - medium, margin aims missed with no cause named
-     - open
+     - open: run 34's slice reads 0.2807 ns and +11.9 ps at FF; the top
+       and the clean run have not been measured
      - The ECO session splits nets over 0.29 ns, and the committed SDC keeps
        the specification's limits. The hold margin is set from the measured
        gap between the flow's hold repair and sign-off on that port path.
@@ -382,7 +383,9 @@ and each row stays open until the run or test that covers it has been made.
        layers, pins and outline compares cells and fill, not wires, so a
        change of one net could move other wires unseen.
      - medium, a change claimed as one net
-     - open
+     - open: the trial on run 34's slice rerouted 4 nets and no untouched
+       net, and its frozen check passed; the trial on release 1.1's
+       database has not been made
      - In a scratch session read from the DEF, the other nets are held as
        special wires, the changed nets are routed, their wiring is spliced
        back, and the nets that the router names are rerouted. The trial
