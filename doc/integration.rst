@@ -552,6 +552,20 @@ by location after placement. In run 31 the project's shift simulation
 them, 6,297 in each slice and 4,254 at the top. The clock gates pass the
 clock while ``scan_en`` is 1.
 
+Spare cells
+===========
+
+From release 1.1 both levels carry spare cells for metal-only fixes
+(specification, section Spare cells). Release 1.0's views have none. The
+spares are instances named ``spare_<cluster>_<kind>_<n>``, with every input on
+the cluster's tie-low net ``spare_<cluster>_low`` and no net on any output,
+so they have no function and appear in the netlists and the GDS as unused
+cells. Each slice has 952 of them in 56 clusters (run 34), 112 of which are
+scan flops on no chain, clocked as sinks of the gated CORE_CLK tree (100) and
+of the MEM_CLK tree (12). An integrator's test tools must take those flops as
+non-scan flops whose D, SI and SE are tied low. They add their clock pins'
+load to the trees, which the slice's views already include.
+
 Known limits
 ============
 
