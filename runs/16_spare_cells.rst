@@ -116,10 +116,14 @@ pin then stayed under 0.29 ns. The four named paths meet timing at SS and
 FF, the scan shift passes with the 112 spare flops on no chain, and the
 mutants are those of release 1.0 (28 of 30 and 20 of 20 by the main bench).
 
-Sign-off failed its grid check::
+Sign-off passed 26 checks, DRC among them (36 of 168 windows, no marker
+beyond the 14 rules that stock blocks break), and failed its grid and IR
+checks::
 
   FAIL  grid         6 of 7 items passed, 36 s
         fail pins: 1680 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_43_inv_strong_0/VDD, ...
+  ERROR ir           0 of 1 items passed, 1772 s
+        error run: the current of spare_43_inv_strong_0, spare_40_oai22_0, spare_40_buf_0 and 837 more cannot be counted, since their supply pins are on no supply net
 
 The 1,680 pins are those of the 840 spare gates and tie cells, which are
 ``dont_touch`` from the moment they are made, and ``global_connect`` passes

@@ -61,9 +61,10 @@ reached GDS when these figures were written.
 ## Release 1.1, first slice layout
 
 Run 34's slice, signed off with `signoff run --record` in its clone at
-c208d7e, passed every check but the supply grid, whose check found the spare
-gates' 1,680 supply pins on no net: `global_connect` passes over a
-`dont_touch` cell. `flow/spares.tcl` now joins them when it makes the spares
+c208d7e, passed 26 checks, DRC among them (36 of 168 windows), and failed
+two: the supply grid, whose check found the spare gates' 1,680 supply pins
+on no net, and the IR drop, which could not count those 840 cells' current.
+`global_connect` passes over a `dont_touch` cell. `flow/spares.tcl` now joins them when it makes the spares
 (901154d), and the slice is being built again from placement. The figures
 are sign-off's and the project scripts' on run 34's layout.
 
