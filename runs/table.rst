@@ -390,7 +390,7 @@ router's own count, and sign-off's where the line says so.
      - +641.6 (signoff)
      - +11.9 (signoff, ``in_data[138]`` port path)
      - no overflow; 0 router violations
-     - spares in the free sites after legalization, 952 cells, 2.07% of the design's cell area; worst slew 0.2807 ns at SS; the first ECO round stopped on DRT-1231 and was run again with the net freed; sign-off failed its grid check on the spare gates' 1,680 supply pins (record *Spare cells and sign-off margins*)
+     - spares in the free sites after legalization, 952 cells, 2.07% of the design's cell area; worst slew 0.2807 ns at SS; the first ECO round stopped on DRT-1231 and was run again with the net freed; sign-off passed 26 checks, DRC among them, and failed its grid and IR checks on the spare gates' 1,680 supply pins (record *Spare cells and sign-off margins*)
    * - 34
      - slice
      - trial metal-only change
