@@ -108,7 +108,12 @@ layout, the release runs of both levels and release 1.0, a clean `make
 signoff` from a fresh clone (run 32), CORE_CLK insertion and skew at the top, flat
 timing across the hierarchy in both modes at SS and FF, and the hand-off
 views of both levels with their read-back, whose SDC gives sign-off's slack
-at every mode and corner (run 33).
+at every mode and corner (run 33). Since release 1.0: the slice's `shift`
+constraints give sign-off's slack on the kit's own clock-gate view, the late
+core-reset test that catches the `link_in_up` mutant, the planned size set to
+the measured one, and the flow, scripts and tests of release 1.1 (spare
+cells, the metal-only change stage tried on run 34's slice, the checksums
+of a release's results).
 
 RTL freeze: the RTL is frozen again at commit 964fed8. The change since the
 first freeze (9dc1b53) is the slice input queue, which issues the oldest
