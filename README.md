@@ -34,8 +34,9 @@ byte those of runs 30 and 31 (record *Clean sign-off run*).
 
 Run 34 is release 1.1's first layout of the slice, made in a clone from
 run 32's synthesis and floorplan (record *Spare cells and sign-off margins*).
-Its figures are in section Release 1.1, first slice layout. The top of run 34 had not
-reached GDS when these figures were written.
+Its figures, from the clone at c208d7e, are in section Release 1.1, first
+slice layout. The top of run 34 was stopped in placement once the spares'
+supply fault was found, and the top has not yet been built with spares.
 
 | target (specification) | measured | where |
 |---|---|---|
