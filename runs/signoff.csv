@@ -16,16 +16,16 @@ acu,timed_endpoints,23888
 acu,wire_length_um,744900
 acu_slice,bench_cycles,6847
 acu_slice,bench_throughput_permille,1000
-acu_slice,cell_area_um2,5633.71
+acu_slice,cell_area_um2,5784.56
 acu_slice,core_area_um2,15402.1
 acu_slice,die_area_um2,15553.9
 acu_slice,excepted_endpoints,944
 acu_slice,exceptions,22
-acu_slice,hold_slack_ns,0.003267
+acu_slice,hold_slack_ns,0.011918
 acu_slice,max_delays_ns,2.8
 acu_slice,period_ns,1.176
-acu_slice,power_mw,45.347
-acu_slice,setup_slack_ns,0.017469
+acu_slice,power_mw,45.4666
+acu_slice,setup_slack_ns,0.029342
 acu_slice,synth_cells,40624
-acu_slice,timed_endpoints,26720
-acu_slice,wire_length_um,279097
+acu_slice,timed_endpoints,26721
+acu_slice,wire_length_um,280110
