@@ -324,7 +324,8 @@ and each row stays open until the run or test that covers it has been made.
        clock.
      - high, the flow stops
      - open: the slice's tree stage and its early run in CI pass with
-       spares (run 34); the top's tree stage has not run with them
+       spares (runs 34 and 35), and the top's tree stage ran with its 690
+       spares in run 35; the top's sign-off with them has not run
      - The spares are created after global placement and scan stitching,
        with their inputs tied. Only the spare gates get ``dont_touch``. The
        spare flops are clocked as ordinary sinks of the tree, and their
@@ -369,8 +370,8 @@ and each row stays open until the run or test that covers it has been made.
        10 ps margin, and sign-off still read +3.3 ps at FF on the
        ``scan_in[0]`` port path.
      - medium, margin aims missed with no cause named
-     - open: run 34's slice reads 0.2807 ns and +11.9 ps at FF; the top
-       and the clean run have not been measured
+     - open: the clean run's slice (run 35) reads 0.2807 ns and +11.9 ps
+       at FF in sign-off; the top's sign-off has not been made
      - The ECO session splits nets over 0.29 ns, and the committed SDC keeps
        the specification's limits. The hold margin is set from the measured
        gap between the flow's hold repair and sign-off on that port path.
@@ -383,9 +384,10 @@ and each row stays open until the run or test that covers it has been made.
        layers, pins and outline compares cells and fill, not wires, so a
        change of one net could move other wires unseen.
      - medium, a change claimed as one net
-     - open: the trial on run 34's slice rerouted 4 nets and no untouched
-       net, and its frozen check passed; the trial on release 1.1's
-       database has not been made
+     - open: the trials on run 34's slice and on run 35's, the candidate
+       for release 1.1, each rerouted 4 nets and no untouched net, and
+       their frozen checks passed (record *Release 1.1*); the row closes
+       with the release
      - In a scratch session read from the DEF, the other nets are held as
        special wires, the changed nets are routed, their wiring is spliced
        back, and the nets that the router names are rerouted. The trial

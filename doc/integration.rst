@@ -560,7 +560,7 @@ From release 1.1 both levels carry spare cells for metal-only fixes
 spares are instances named ``spare_<cluster>_<kind>_<n>``, with every input on
 the cluster's tie-low net ``spare_<cluster>_low`` and no net on any output,
 so they have no function and appear in the netlists and the GDS as unused
-cells. Each slice has 952 of them in 56 clusters (run 34), 112 of which are
+cells. Each slice has 952 of them in 56 clusters (runs 34 and 35), 112 of which are
 scan flops on no chain, clocked as sinks of the gated CORE_CLK tree (100) and
 of the MEM_CLK tree (12). An integrator's test tools must take those flops as
 non-scan flops whose D, SI and SE are tied low. They add their clock pins'

@@ -400,3 +400,21 @@ router's own count, and sign-off's where the line says so.
      - +12.0
      - 0 router violations
      - a spare inverter pair in front of one load of ``_00163_``: 4 nets rerouted, 0 untouched nets, every other net unchanged; sign-off's frozen check passed with V3 to M6 kept (record *Spare cells and sign-off margins*)
+   * - 35
+     - slice
+     - GDS, whole sign-off, release
+     - +29.3 (signoff)
+     - 0.0
+     - +641.6 (signoff)
+     - +11.9 (signoff, ``in_data[138]`` port path)
+     - no overflow; 0 router violations; sign-off DRC passes
+     - clean ``make -k -j4 THREADS=8 signoff`` of 1f40a78 in a fresh clone with an empty build folder, locked limits compared: SIGNOFF PASS; 42,572 cells and 952 spares; worst slew 0.2807 ns at SS; IR 0.92%; the first ECO round stopped on DRT-1231 and routed again with the net freed; ``signoff run --release`` SIGNOFF PASS, mutants 28 of 30 and 20 of 20 (record *Release 1.1*)
+   * - 35
+     - slice
+     - trial metal-only change
+     - +29.3
+     - 0.0
+     - +641.6
+     - +12.0
+     - 0 router violations
+     - on a copy of run 35's final slice: a spare inverter pair in front of one load of ``_00163_``, 4 nets rerouted, 0 untouched nets; sign-off's frozen check passed with V3 to M6 kept (record *Release 1.1*)

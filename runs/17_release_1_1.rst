@@ -1,0 +1,148 @@
+===========
+Release 1.1
+===========
+
+Run 35 is the clean sign-off run of release 1.1: ``make -k -j4 THREADS=8
+signoff`` in a fresh clone of 1f40a78 whose build folder was empty, so that
+every result came from the committed files. It started at 05:37 UTC. The
+locked limits lay beside the clone, so every sign-off run compared them
+(``PASS lock``).
+
+Slice
+=====
+
+The slice went from the RTL to GDS in two hours: synthesis 42 s, placement
+392 s, clock tree 163 s, global route 472 s, detailed route 2,056 s, two
+ECO rounds on the routed database (06:29 to 07:35) and the final report. As
+in run 34, the first ECO round's detailed route stopped on a pin without
+access on a net that the round had not touched, and the stage freed that
+net and routed again::
+
+  [ERROR DRT-1231] Pin u_input.slot\[2\].request\[20\]$_DFFE_PP_/D does not have access point
+  eco: _06651_ freed for the access of u_input.slot\[2\].request\[20\]$_DFFE_PP_/D
+  eco: 1 untouched nets freed for pin access
+
+The second round freed none, and the router ended with no violation. Each
+round split two nets for slew at the ECO session's 290 ps threshold.
+
+``signoff run signoff/acu_slice.toml --record``, as ``make`` runs it, ended
+in SIGNOFF PASS::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  grid         7 of 7 items passed
+  PASS  drc          3 of 3 items passed, 931 s
+  PASS  ir           2 of 2 items passed, 1581 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS acu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, and those of the project's scripts on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 32 (release 1.0)
+     - run 35 (release 1.1)
+   * - func setup at SS / at FF
+     - +17.5 ps / not quoted
+     - +29.3 ps / +215.3 ps
+   * - func hold at SS / at FF
+     - not quoted / +3.3 ps (``scan_in[0]``)
+     - +20.4 ps / +11.9 ps
+   * - shift setup at SS / at FF
+     - +687.6 ps / not quoted
+     - +641.6 ps / +833.0 ps
+   * - shift hold at SS / at FF
+     - not quoted
+     - +20.4 ps / +11.9 ps
+   * - worst slew
+     - 0.3177 ns at SS
+     - 0.2807 ns at SS (``_48496_/A``), 0.2848 ns at FF
+   * - CORE_CLK arrival at SS (mean), skew, port skew
+     - not quoted
+     - 212.3 ps, 37.7 ps, 18.0 ps
+   * - clock-pin slew
+     - 38.4 ps
+     - 34.5 ps
+   * - IR drop, VDD / VSS
+     - 0.85% / 0.92%
+     - 0.85% / 0.92% (6.47 mV)
+   * - power
+     - 45.347 mW
+     - 45.467 mW
+   * - hold buffers (``scripts/hold_buffers.tcl``)
+     - 2.16%
+     - 2.73% (2,120 buffers, 154.55 of 5,666.98 um², spares apart)
+   * - SLVT (``scripts/vt_share.py``)
+     - 3.32%
+     - 3.12% of 43,524 cells with the spares, 3.19% of 42,572 without
+   * - cells
+     - 40,624 synthesized, 42,117 in the layout
+     - 40,624 synthesized, 42,572 in the layout and 952 spares
+   * - spare cells
+     - none
+     - 56 clusters, 952 cells, 117.57 um², 2.07% of the design's 5,666.98 um²
+   * - DRC
+     - 36 of 168 windows, no marker outside the 14 stock rules
+     - the same
+   * - scan shift (``scripts/scan_shift``)
+     - 3 chains, 6,297 flops
+     - 3 chains, 6,297 flops; 112 spare flops on no chain
+
+Run 34's slice, built from run 32's synthesis and floorplan before the
+spares' supply fix, read the same setup at every corner and the same hold
+at FF and TT. Its hold at SS was +20.7 ps, and it placed one cell fewer
+(43,523 against 43,524) with 0.4 um more wire, so the two layouts are not
+the same.
+
+The four named paths meet timing (``scripts/schedule_paths.tcl``); the
+tightest is ``combine_forward`` with +72.7 ps of setup at SS, and
+``scan_fanout`` holds +25.8 ps at FF.
+
+Slice release run
+-----------------
+
+``signoff run signoff/acu_slice.toml --release -j 7 --out
+build/release/acu_slice`` ran in the same clone once the recorded figures
+were in ``runs/signoff.csv``, beside the top's flow, and ended in SIGNOFF
+PASS::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1877 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its main testbench caught 28 of 30 drawn mutants and 20 of 20 in control
+logic. The survivors are the two that the testbench notes argue::
+
+  note: survivor 6 (all): rtl/acu_async_fifo.v:137: u_mem.u_response_fifo.read_count[3] stuck at 0 (Yosys's $mux, pin Y, bit 3 of 4)
+  note: survivor 29 (all): rtl/acu_slice_lookup.v:331: '~stage_error' stuck at 1, in the logic of u_lookup.stage_push
+
+Trial metal-only change
+=======================
+
+The trial ran in a clone of its own at 1f40a78, on copies of run 35's final
+slice (``1_synth.v`` and ``6_final`` netlist, DEF, database, SPEF and GDS),
+with ``make -o build/acu_slice/6_final.odb THREADS=4 slice-metal-change``
+and ``eco/acu_slice_trial.change``: the spare inverters of cluster 22 put in
+front of the A pin of ``_45017_`` on net ``_00163_``. The spares and that
+load stand where they stood in run 34. From the stage's report::
+
+  nets changed and rerouted 4
+    spare_22_low
+    _00163_
+    eco_trial_0
+    eco_trial_1
+  untouched nets rerouted 0
+  router violations 0
+  nets compared 43388
+  layers of the new wiring M1 M2 M3 via:VIA12 via:VIA23
+
+  mode check base change
+  func setup 29.3 29.3
+  func hold 12.0 12.0
+  func setup net _00163_ 343.4 334.7
+  func hold net _00163_ 23.0 25.6
+
+The route took 50 s with a peak of 2.0 GB, and the whole stage under six
+minutes at four threads. The result is scratch and not part of the release.
