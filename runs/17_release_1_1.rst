@@ -146,3 +146,109 @@ load stand where they stood in run 34. From the stage's report::
 
 The route took 50 s with a peak of 2.0 GB, and the whole stage under six
 minutes at four threads. The result is scratch and not part of the release.
+
+The trial's sign-off, ``signoff run signoff/acu_slice_trial.toml`` in that
+clone, whose ``[frozen]`` table starts from the copy of run 35's final
+database, passed 29 checks and failed one: its record check, since
+``runs/signoff.csv`` has no row for the new name ``acu_slice_trial``. With
+``--record``, which writes that row in the trial's clone only, it ended in
+SIGNOFF PASS::
+
+  PASS  frozen       9 of 9 items passed, 146 s
+  SIGNOFF PASS acu_slice_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen items were ``base_layers``, ``pins``, ``outline`` and the layers
+V3, M4, V4, M5, V5 and M6, each with 0 changes; its figures were 0 cells
+added, removed, resized or moved and 4 nets rerouted. The grid check, which
+failed on run 34's base, passed. The first try of this sign-off was killed
+by the kernel for lack of memory in its routing check (``openroad exited
+with -9``) while the top's detailed route held 25 GB; it had been started
+with a raised OOM score so that the kernel would take it before the clean
+run, and it was started again once the top's route had ended.
+
+Top
+===
+
+The top placed its 690 spare cells (30 clusters over the west region's
+logic and 12 gates-only clusters along the links, 79.4 um²) and went
+through its clock tree, global route (07:59 to 08:29) and detailed route
+(to 09:25), with no router violation. Its two ECO rounds ran from 09:25 to
+10:48. The first split 207 nets at the 290 ps threshold and changed 1,185
+cells; the second split 12 and changed 258. Neither round met a pin without
+access. The flow's final report::
+
+  acu before round 1 hold wns_ps -3.0 tns_ps -4.1
+  acu final func setup wns_ps 23.5 tns_ps 0.0
+  acu final func hold wns_ps 10.6 tns_ps 0.0
+
+The GDS was written at 10:59 and the top's sign-off started after it. That
+sign-off, the top's hand-off and the top's release run had not ended when
+this record was written; they are the next steps in the same build folder.
+
+The project's scripts on the top's final layout, as ``make signoff`` ran
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 32 (release 1.0)
+     - run 35
+     - aim of release 1.1
+   * - CORE_CLK insertion, flat at SS (``scripts/clock_tree.tcl``)
+     - 491.5 to 565.7 ps
+     - 491.6 to 575.6 ps (mean 512.0)
+     - at most 570 ps: missed by 5.6 ps
+   * - CORE_CLK skew, flat, SS / FF
+     - 74.2 / 65.7 ps
+     - 83.9 / 69.2 ps
+     - at most 80 ps: missed at SS by 3.9 ps
+   * - CORE_CLK insertion, flat at FF
+     - 330.7 to 396.4 ps
+     - 330.2 to 399.5 ps
+     -
+   * - flat func setup at SS / hold at FF (``scripts/flat_timing.tcl``)
+     - +7.7 / +10.0 ps
+     - +2.5 / +10.6 ps
+     - the sign-off aims are per level
+   * - flat shift setup at SS / hold at FF
+     - +280.9 / +10.0 ps
+     - +340.4 / +10.6 ps
+     -
+   * - hold buffers (``scripts/hold_buffers.tcl``)
+     - 2.20%
+     - 2.91% (1,610 buffers, 117.37 of 4,027.27 um², spares apart)
+     - under 10%
+   * - SLVT (``scripts/vt_share.py``)
+     - 2.45%
+     - 2.38% of 33,136 cells with the spares, 2.43% of 32,446 without
+     - at most 32%
+   * - spare cells
+     - none
+     - 42 clusters, 690 cells, 79.43 um², 1.97% of 4,027.27 um²
+     - 1.5 to 2.5%
+
+The flat setup figure of +2.5 ps is in MEM_CLK, on the memory channel's
+input ``mem7_rsp_valid`` through the top's input buffer to
+``u_slice7/u_mem.response_data_in[29]``, whose slice part fans out through a
+94-load BUFx24 net; the same path of slice 3 follows it. The slice's
+CORE_CLK paths read +29.3 ps flat, as in the slice's own sign-off. Which
+sinks set the latest CORE_CLK arrival and the skew at SS has not been read
+yet.
+
+Slew at the top, read once outside the flow in an OpenROAD session on the
+final database and SPEF at SS with the func constraints (a scratch script,
+not committed): no pin over the limit of 0.32 ns, and three over 0.29 ns,
+the worst ``eco1_split_14517999/A`` at 313.1 ps, then ``u_slice0/scan_en``
+at 298.7 ps and ``eco1_split_4317897/A`` at 290.8 ps. The first is the input
+of a buffer that the first round's split put in; the second round's list
+before its split had 20 pins over 290 ps and split 12 nets. Sign-off's own
+slew figure for the top is still to come.
+
+Checksums
+=========
+
+``scripts/checksums write runs/run35.sha256`` recorded the eight final
+results of run 35 (both levels' ``6_final`` netlist, DEF, database and GDS)
+with the make command, and ``scripts/checksums check`` on the same build
+folder read 8 of 8 the same. The GDS is streamed without time stamps.
