@@ -12,31 +12,36 @@ slice (`acu_slice`) is hardened once and placed eight times in the top
 
 ![Routed top: eight slices at the east, the top's logic and SRAMs in the west region](doc/images/acu.png)
 
-The picture is the routed top of run 32, without spare cells, drawn 2,000
-pixels wide by `flow/picture.tcl` and `flow/picture.py` as `make
-top-picture` does, which also draws its west region
-(`doc/images/acu_west.png`). `doc/images/acu_slice.png` is the routed slice
-of run 34 with its spare cells in black, by `make slice-picture`.
+The picture is the routed top of run 35 with its spare cells in black,
+drawn 2,000 pixels wide by `flow/picture.tcl` and `flow/picture.py` as
+`make top-picture` does, which also draws its west region
+(`doc/images/acu_west.png`, 1,000 pixels tall). `doc/images/acu_slice.png`
+is the routed slice of run 35, drawn 1,000 pixels tall by the same scripts,
+as `make slice-picture` draws it.
 
 ## Status
 
 Release 1.0 (fd4839f) is signed off at both levels. Release 1.1, which adds
 spare cells for metal-only fixes, the metal-only change stage and margins
-kept at sign-off, is in progress and not yet released: its flow, scripts and
-tests are committed, and the clean `make signoff` and the release runs that
-would sign it off have not been made. The figures in the table below are
-release 1.0's, from run 32 (`make -k -j4 THREADS=8 signoff` in a fresh clone
-of 93a1cfb with an empty build folder, SIGNOFF PASS at both levels with the
-locked limits compared) and run 33 (`signoff run --release` at fd4839f,
-SIGNOFF PASS at both levels). From 93a1cfb to fd4839f no RTL, constraint or
-flow stage changed, and the netlists and DEF files of run 32 are byte for
-byte those of runs 30 and 31 (record *Clean sign-off run*).
+kept at sign-off, is not yet released.
 
-Run 34 is release 1.1's first layout of the slice, made in a clone from
-run 32's synthesis and floorplan (record *Spare cells and sign-off margins*).
-Its figures, from the clone at c208d7e, are in section Release 1.1, first
-slice layout. The top of run 34 was stopped in placement once the spares'
-supply fault was found, and the top has not yet been built with spares.
+Run 35 is release 1.1's clean run: `make -k -j4 THREADS=8 signoff` in a
+fresh clone of 1f40a78 with an empty build folder, the locked limits
+compared (record *Release 1.1*). Its slice ended in SIGNOFF PASS, and
+`signoff run --release` on that slice ended in SIGNOFF PASS too. The trial
+metal-only change on a copy of run 35's slice passed its frozen comparison.
+The top of run 35 had not reached its sign-off when these figures were
+written: its state is in section Release 1.1, run 35, and its sign-off, its
+release run, the checksums of the final results and the top's picture with
+spares are still to be made.
+
+The table below is release 1.0's, from run 32 (`make -k -j4 THREADS=8
+signoff` in a fresh clone of 93a1cfb with an empty build folder, SIGNOFF
+PASS at both levels with the locked limits compared) and run 33 (`signoff
+run --release` at fd4839f, SIGNOFF PASS at both levels). From 93a1cfb to
+fd4839f no RTL, constraint or flow stage changed, and the netlists and DEF
+files of run 32 are byte for byte those of runs 30 and 31 (record *Clean
+sign-off run*).
 
 | target (specification) | measured | where |
 |---|---|---|
@@ -59,40 +64,62 @@ supply fault was found, and the top has not yet been built with spares.
 | slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), sized at 52% from the first synthesis; the current netlist fills 58.4% of it at the floorplan and 59.8% in the final layout | run 32 |
 | top die 2:1 | 672.84 x 336.42 um | run 32 |
 
-## Release 1.1, first slice layout
+## Release 1.1, run 35
 
-Run 34's slice, signed off with `signoff run --record` in its clone at
-c208d7e, passed 26 checks, DRC among them (36 of 168 windows), and failed
-two: the supply grid, whose check found the spare gates' 1,680 supply pins
-on no net, and the IR drop, which could not count those 840 cells' current.
-`global_connect` passes over a `dont_touch` cell. `flow/spares.tcl` now joins them when it makes the spares
-(901154d), and the slice is being built again from placement. The figures
-are sign-off's and the project scripts' on run 34's layout.
+Slice: `signoff run signoff/acu_slice.toml --record`, as `make signoff`
+runs it, ended in SIGNOFF PASS with 28 checks passed (lock, grid, IR and DRC
+on 36 of 168 windows among them), and the release run at the same layout in
+SIGNOFF PASS with 29 passed and the record matched. Every aim of release 1.1
+that the slice alone can show is kept; the CORE_CLK insertion and skew aims
+are flat figures of the whole chip, which need the top.
 
-| aim of release 1.1 | slice, run 34 |
+| aim of release 1.1 | slice, run 35 (sign-off and project scripts) |
 |---|---|
-| setup at least +10 ps at SS | func +29.3 ps at SS (+215.3 ps at FF), shift +641.6 ps at SS |
-| hold at least +10 ps at FF, port paths included | +11.9 ps at FF (+20.7 ps at SS), worst on `in_data[138]`; `scan_in[0]` no longer the worst |
-| worst slew at most 0.29 ns at SS | 0.2807 ns at SS (0.2848 ns at FF) |
-| hold buffers, SLVT and IR drop inside their limits | hold buffers 2.73% of the design's cell area; SLVT 3.12% of all cells with the spares (3.19% without) |
-| spare cells 1.5 to 2.5% of the standard-cell area | 952 cells in 56 clusters, 117.6 um², 2.07% of the design's 5,666.9 um² |
+| setup at least +10 ps at SS | func +29.3 ps at SS (+215.3 ps at FF); shift +641.6 ps at SS (+833.0 ps at FF) |
+| hold at least +10 ps at FF, port paths included | func and shift +11.9 ps at FF (+20.4 ps at SS), worst on the `in_data[138]` port path |
+| worst slew at most 0.29 ns at SS | 0.2807 ns at SS (0.2848 ns at FF), against the limit of 0.32 ns |
+| CORE_CLK insertion and skew (flat, at the top) | the slice's own tree: mean arrival 212.3 ps at SS from its pin, skew 37.7 ps, port skew 18.0 ps (sign-off) |
+| hold buffers, SLVT and IR drop inside their limits | hold buffers 2.73% (limit 10%); SLVT 3.12% with the spares, 3.19% without (limit 32%); IR 0.85% VDD and 0.92% VSS (limit 1%) |
+| spare cells 1.5 to 2.5% of the standard-cell area | 952 cells in 56 clusters, 117.57 um², 2.07% of the design's 5,666.98 um² |
 
-The four named paths meet timing at SS and FF (`scripts/schedule_paths.tcl`),
-every flop but the 112 spare flops is on a scan chain and shifts
-(`scripts/scan_shift`), and the cells are 40,624 synthesized and 42,571 in
-the layout, with the 952 spares apart. The trial metal-only change on a copy
-of this layout (`eco/acu_slice_trial.change`, a pair of spare inverters put
-in front of one load of `_00163_`) rerouted 4 nets and no untouched net,
-with no router violation, and its sign-off's frozen comparison with
-`base_layers`, `pins`, `outline` and the layers V3 to M6 passed (record
-*Spare cells and sign-off margins*).
+The cells are 40,624 synthesized and 42,572 in the layout, with the 952
+spares apart. The four named paths meet timing at SS and FF
+(`scripts/schedule_paths.tcl`), every flop but the 112 spare flops is on a
+scan chain and shifts (`scripts/scan_shift`), and the release run's main
+testbench caught 28 of 30 drawn mutants and 20 of 20 in control logic, the
+two survivors being those argued in `tb/EXTRA.rst`.
+
+Trial metal-only change: `make slice-metal-change` on a copy of run 35's
+final slice, with `eco/acu_slice_trial.change` (a pair of spare inverters
+of cluster 22 put in front of one load of `_00163_`), rerouted 4 nets and no
+untouched net, with no router violation. Its sign-off
+(`signoff/acu_slice_trial.toml`, whose `[frozen]` table starts from the copy
+of the copy of run 35's database) passed frozen (9 of 9: `base_layers`,
+`pins`, `outline` and V3 to M6 unchanged, no cell added, moved or resized),
+grid, routing, equivalence and slack. Its first run failed only its record
+check, as `runs/signoff.csv` has no row for the new name; run with
+`--record` in the trial's clone, it ended in SIGNOFF PASS with 29 checks
+passed.
+
+Top: the top of run 35 placed 690 spare cells in 42 clusters (79.43 um², 1.97%
+of its 4,027.27 um² of design cells) and reached GDS with no router
+violation; its flow's final report reads +23.5 ps of setup at SS and +10.6
+ps of hold at FF. Its sign-off had started and not ended when this was
+written. The project scripts on its final layout: flat CORE_CLK insertion
+491.6 to 575.6 ps at SS and skew 83.9 ps (330.2 to 399.5 ps and 69.2 ps at
+FF), which misses the aims of 570 and 80 ps at SS; flat timing func setup
++2.5 ps at SS (MEM_CLK, the memory response input of slices 7 and 3) and
+hold +10.6 ps at FF; hold buffers 2.91%; SLVT 2.38% with the spares (2.43%
+without). A reading of slew outside the flow found no pin over 0.32 ns and
+three over 0.29 ns, the worst at 313.1 ps (record *Release 1.1*). The
+checksums of both levels' final results are in `runs/run35.sha256`.
 
 ## Releases
 
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | fd4839f | both levels signed off (runs 32 and 33) |
-| 1.1 | not yet released | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins below, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test |
+| 1.1 | not yet released; clean run 35 at 1f40a78, slice signed off | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins below, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test |
 
 Each release builds from its own commit: check out the commit and run
 `make -k -j4 THREADS=8 signoff` with an empty build folder. The final
@@ -114,7 +141,9 @@ constraints give sign-off's slack on the kit's own clock-gate view, the late
 core-reset test that catches the `link_in_up` mutant, the planned size set to
 the measured one, and the flow, scripts and tests of release 1.1 (spare
 cells, the metal-only change stage tried on run 34's slice, the checksums
-of a release's results).
+of a release's results). In release 1.1's clean run (run 35): the slice's
+layout with spares, its sign-off and its release run, and the trial
+metal-only change on a copy of that slice.
 
 RTL freeze: the RTL is frozen again at commit 964fed8. The change since the
 first freeze (9dc1b53) is the slice input queue, which issues the oldest
@@ -124,16 +153,31 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- Release 1.1 is not released. Still to be made: the slice built again
-  with its spares' supply pins joined, the top with its spares (its run 34
-  layout had not reached GDS), a clean `make signoff` from a fresh clone at
-  one commit, `signoff run --release` at both levels, the checksums of that
-  run's results, and the trial metal-only change on a copy of the release
-  database with its own sign-off.
-- Release 1.0's thin margins stand until then at the top: its worst slew is
-  0.3171 ns against the aim of 0.29 ns, its setup +11.4 ps against +10, and
-  its latest CORE_CLK sink 565.7 ps against 570 ps. The slice of run 34
-  keeps every aim (section Release 1.1, first slice layout).
+- Release 1.1 is not released. Still to be made in run 35's build folder:
+  the top's sign-off and hand-off (`make -k -j4 THREADS=8 signoff` again,
+  which keeps every built stage), `signoff run --release` on the top with
+  the slice's report under `build/signoff/acu_slice`, the commit of both
+  levels' recorded figures, and the README's targets table from run 35.
+  If that build folder is lost, a new clean run must give the checksums of
+  `runs/run35.sha256`.
+- The top of run 35 misses three aims of release 1.1 by the project's
+  scripts: flat CORE_CLK insertion 575.6 ps against 570 and skew 83.9 ps
+  against 80 at SS, and a worst slew of 313.1 ps against 290 (a reading
+  outside the flow, on a buffer that the ECO's split added). The latest
+  sinks and the cause of the slew have not been read. The specification's
+  limits (600 ps, 100 ps, 0.32 ns) hold.
+- Flat timing of run 35 reads +2.5 ps of setup at SS on the memory response
+  input (`mem7_rsp_valid` to `u_slice7/u_mem.response_data_in[29]`),
+  against +7.7 ps in run 32; the slice's CORE_CLK paths read +29.3 ps.
+- Until the top's sign-off of run 35, release 1.0's thin margins stand at
+  the top: its worst slew is 0.3171 ns against the aim of 0.29 ns, its
+  setup +11.4 ps against +10, and its latest CORE_CLK sink 565.7 ps against
+  570 ps. The slice of run 35 keeps every aim that it can show alone
+  (section Release 1.1, run 35).
+- The slice's ECO round stops once in every build on a pin without access
+  (DRT-1231 on `u_input.slot[2].request[20]`, net `_06651_`), which the
+  round had not touched. The stage frees the net and routes again, which
+  costs a full detailed route of about 25 minutes.
 - The slice's spare flops are on the gated CORE_CLK and the MEM_CLK. A fix in
   the ungated CORE_CLK logic (input queue, link credits, busy logic) that
   needs a register must move a spare flop's clock to a free-branch leaf in
