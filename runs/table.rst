@@ -418,3 +418,12 @@ router's own count, and sign-off's where the line says so.
      - +12.0
      - 0 router violations
      - on a copy of run 35's final slice: a spare inverter pair in front of one load of ``_00163_``, 4 nets rerouted, 0 untouched nets; sign-off's frozen check passed with V3 to M6 kept (record *Release 1.1*)
+   * - 35
+     - top
+     - GDS; sign-off started
+     - +23.5 (flow's final report)
+     - 0.0
+     - +340.4 (flat timing)
+     - +10.6 (flow's final report)
+     - no overflow; 0 router violations
+     - 690 spares in 42 clusters, 1.97% of the design's cell area; ECO rounds split 207 and 12 nets at 290 ps; flat CORE_CLK 491.6 to 575.6 ps and skew 83.9 ps at SS (aims 570 and 80 missed); flat func setup +2.5 ps on the memory response input; sign-off and release run not ended at the time of the record (record *Release 1.1*)
