@@ -184,6 +184,12 @@ access. The flow's final report::
 The GDS was written at 10:59 and the top's sign-off started after it. That
 sign-off, the top's hand-off and the top's release run had not ended when
 this record was written; they are the next steps in the same build folder.
+By then the sign-off's log had passed lock, size, structure, design,
+equiv, crossings, rtl, placement, parasitics, electrical (13 of 13), slack
+(36 of 36) and corners. Its slack check's own tables read func setup
++23.4 ps at SS (the ``mem7_req_data[117]`` output; +25.1 ps inside) and
+hold +10.6 ps at FF (``u_request_queues.u_ram0.u_ram/waddr_in[2]``), the
+same in shift. These are not a verdict: the run had not ended.
 
 The project's scripts on the top's final layout, as ``make signoff`` ran
 them:

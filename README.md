@@ -105,7 +105,8 @@ Top: the top of run 35 placed 690 spare cells in 42 clusters (79.43 um², 1.97%
 of its 4,027.27 um² of design cells) and reached GDS with no router
 violation; its flow's final report reads +23.5 ps of setup at SS and +10.6
 ps of hold at FF. Its sign-off had started and not ended when this was
-written. The project scripts on its final layout: flat CORE_CLK insertion
+written; by then its electrical, slack and corners checks had passed, its
+slack tables reading +23.4 ps of setup at SS and +10.6 ps of hold at FF. The project scripts on its final layout: flat CORE_CLK insertion
 491.6 to 575.6 ps at SS and skew 83.9 ps (330.2 to 399.5 ps and 69.2 ps at
 FF), which misses the aims of 570 and 80 ps at SS; flat timing func setup
 +2.5 ps at SS (MEM_CLK, the memory response input of slices 7 and 3) and
