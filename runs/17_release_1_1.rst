@@ -188,8 +188,9 @@ By then the sign-off's log had passed lock, size, structure, design,
 equiv, crossings, rtl, placement, parasitics, electrical (13 of 13), slack
 (36 of 36) and corners. Its slack check's own tables read func setup
 +23.4 ps at SS (the ``mem7_req_data[117]`` output; +25.1 ps inside) and
-hold +10.6 ps at FF (``u_request_queues.u_ram0.u_ram/waddr_in[2]``), the
-same in shift. These are not a verdict: the run had not ended.
+hold +10.6 ps at FF (``u_request_queues.u_ram0.u_ram/waddr_in[2]``), and
+in shift +412.9 ps of setup at SS and the same hold. These are not a
+verdict: the run had not ended.
 
 The project's scripts on the top's final layout, as ``make signoff`` ran
 them:
