@@ -99,6 +99,12 @@ The four named paths meet timing (``scripts/schedule_paths.tcl``); the
 tightest is ``combine_forward`` with +72.7 ps of setup at SS, and
 ``scan_fanout`` holds +25.8 ps at FF.
 
+The slice's hand-off (``make handoff``'s slice part) read back all nine
+views: the GDS with one top cell and 96,138 placed cells, the abstract with
+502 signal pins, the physical netlist, and the SDC of each mode and corner,
+whose worst setup and hold lay within 0.001 ps of the committed constraints
+(func SS setup 29.342 ps, shift FF hold 11.918 ps).
+
 Slice release run
 -----------------
 
