@@ -245,9 +245,98 @@ The flat setup figure of +2.5 ps is in MEM_CLK, on the memory channel's
 input ``mem7_rsp_valid`` through the top's input buffer to
 ``u_slice7/u_mem.response_data_in[29]``, whose slice part fans out through a
 94-load BUFx24 net; the same path of slice 3 follows it. The slice's
-CORE_CLK paths read +29.3 ps flat, as in the slice's own sign-off. Which
-sinks set the latest CORE_CLK arrival and the skew at SS has not been read
-yet.
+CORE_CLK paths read +29.3 ps flat, as in the slice's own sign-off.
+
+The flat figure counts the memory inputs from a different clock edge than
+the top's sign-off does. The top's constraints give the memory channels'
+budgets from the mean MEM_CLK arrival at the registers
+(``at_mean_arrival MEM_CLK``). In the flat session those registers are the
+slices' port registers, and the launch edge stands at their mean of 103.0 ps
+at SS. In the top's sign-off every MEM_CLK register lies inside a slice's
+timing view, so the top's constraints find none and count from the
+``memK_clk`` pin (0 ps, as sign-off's effective constraints show: ``-clock
+MEM_CLK`` with no reference pin). On this path the capture register's early
+arrival is 86.7 ps, so flat timing reads the inputs about 100 ps tighter than
+sign-off, and the outputs about 100 ps looser. Sign-off's worst MEM_CLK path
+is the output ``mem7_req_data[117]``, at +23.5 ps in its path report. Read
+flat, its required time would count from the 103.0 ps mean as well, so it
+should be looser by about that much. That flat output path was not read. Inside the slice, the path runs through a hold buffer
+(``hold4397``, 40.2 ps) and the 94-load ``rsp_valid`` fan-out (BUFx24,
+142.4 ps to the NOR2 behind it).
+
+Causes of the top's missed aims
+-------------------------------
+
+Read afterwards from run 35's final top, outside ``make``, in scratch
+sessions that were not committed: the flat session of
+``scripts/clock_tree.tcl`` with every CORE_CLK sink listed by arrival, and
+an OpenSTA session of the top with the slice's SS view that traced the
+clock path to each top SRAM.
+
+*CORE_CLK insertion and skew.* Only three sinks of 48,765 arrive after
+570 ps at SS, and all three are clock pins of top SRAMs: 575.6 ps
+(``u_response_fifo.u_ram0``), 571.3 ps (``u_response_fifo.u_ram1``) and
+570.7 ps (``u_request_queues.u_ram1``). The fourth is
+``u_request_queues.u_ram0`` at 565.9 ps. The latest flop is at 562.3 ps (the
+response collector's skid registers and ``u_distribution.dist_data``). The
+earliest sink is at 491.6 ps, in slice 3's input slots. Each group's
+arrivals at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - earliest
+     - mean
+     - latest
+   * - top flops
+     - 4,248
+     - 536.3 ps
+     - 549.4 ps
+     - 562.3 ps
+   * - top SRAMs
+     - 5
+     - 560.9 ps
+     - 568.9 ps
+     - 575.6 ps
+   * - slice flops, each copy
+     - 5,557
+     - 491.6 to 497.9 ps
+     - 505.1 to 511.5 ps
+     - 526.5 to 532.8 ps
+
+The top's registers are held about 30 ps after the slices on purpose (the
+clock schedule's register tree), and the flops alone would give a skew of
+70.7 ps. Each top SRAM's two clock pins hang on a buffer of their own
+(``clkbuf_sram_N_core_clk``, BUFx16f) that carries 50 to 52 fF. Those
+buffers are driven from the tree's fourth level: ``clkbuf_4_2_0_core_clk``
+drives 13 loads and 44.8 fF and takes 34.4 ps, and the SRAM buffer adds
+39 to 47 ps more. On ``u_response_fifo.u_ram0`` the wire to the pin, which
+lies on the SRAM's west edge, adds 17.6 ps on top. Nothing in the flow
+balances these buffers against the register leaves, so the SRAMs come
+4 to 13 ps after the latest flop. That sets both the insertion miss
+(+5.6 ps) and the skew miss (+3.9 ps at SS). A fix belongs in the stage
+that hangs the SRAMs on the register tree: drive them from a level above,
+or balance their buffers to the flops' leaves. Run 35 does not have that
+fix, and it would need a new clean run.
+
+*Slew.* Sign-off's worst pin is the one that the scratch reading found:
+``eco1_split_14517999/A`` at 0.3131 ns at SS. That is the input of the split
+buffer that the first ECO round put on ``net12497``, the request
+distribution's ``in_data[6]``, whose driver ``place12498`` goes to slices 2
+and 6 directly and to slices 3 and 7 through the split. The extracted load
+of that net was 27.1 fF before round 1 (``eco_1.spef``, four slice pins,
+BUFx3 driver). It was 44.1 fF after round 1's split and reroute
+(``eco_2.spef``, BUFx6f driver), which left the pin under 290 ps in round
+2's session, so round 2 did not list it. Round 2's reroute left it at
+55.0 fF in the final extraction, and no later round read that extraction.
+The next pin, ``u_slice0/scan_en`` at 298.7 ps, lies behind the split buffer
+that round 2 put on ``eco1_split_net_917859``. That round's split of the far half
+of the loads was also never read again. Both misses come from the last ECO
+round's reroute, which nothing checks against the 290 ps threshold: a
+slew-only round after the last one, or a split that repeats until its own
+estimate is under the threshold, would catch them. Run 35 has neither.
 
 Slew at the top, read once outside the flow in an OpenROAD session on the
 final database and SPEF at SS with the func constraints (a scratch script,
