@@ -1,19 +1,19 @@
 name,figure,value
 acu,bench_cycles,6847
 acu,bench_throughput_permille,1000
-acu,cell_area_um2,3967.87
+acu,cell_area_um2,4106.7
 acu,core_area_um2,225558
 acu,die_area_um2,226357
 acu,excepted_endpoints,308
 acu,exceptions,10
-acu,hold_slack_ns,0.010031
+acu,hold_slack_ns,0.010618
 acu,max_delays_ns,1
 acu,period_ns,1.176
-acu,power_mw,407.136
-acu,setup_slack_ns,0.011446
+acu,power_mw,408.323
+acu,setup_slack_ns,0.02345
 acu,synth_cells,22534
 acu,timed_endpoints,23888
-acu,wire_length_um,744900
+acu,wire_length_um,752568
 acu_slice,bench_cycles,6847
 acu_slice,bench_throughput_permille,1000
 acu_slice,cell_area_um2,5784.56
