@@ -323,9 +323,10 @@ and each row stays open until the run or test that covers it has been made.
        early run of CI too, and scan stitching stops on a flop that has no
        clock.
      - high, the flow stops
-     - open: the slice's tree stage and its early run in CI pass with
-       spares (runs 34 and 35), and the top's tree stage ran with its 690
-       spares in run 35; the top's sign-off with them has not run
+     - closed with release 1.1: the tree stages of both levels ran with
+       their spares in run 35 (952 in the slice, 690 in the top), and both
+       levels' sign-off ended in SIGNOFF PASS with them, the constrained
+       check included (record *Release 1.1*)
      - The spares are created after global placement and scan stitching,
        with their inputs tied. Only the spare gates get ``dont_touch``. The
        spare flops are clocked as ordinary sinks of the tree, and their
@@ -353,7 +354,11 @@ and each row stays open until the run or test that covers it has been made.
        with the release fails on every rebuild, and the metal-only change
        would then take its base database for lost.
      - medium, false alarm on the base of the metal-only change
-     - open
+     - closed at the slice, open at the top: the GDS is streamed without
+       time stamps, and run 36 rebuilt the slice from 1f40a78 in an empty
+       folder with its netlist, DEF, database and GDS the same as run 35's
+       recorded checksums (record *Release 1.1*). The top has not been
+       built a second time
      - Checksums of the final netlists, DEF files and databases are
        recorded with the exact ``make`` command. The GDS is compared by a
        layout XOR, or streamed without time stamps before the release
@@ -370,8 +375,12 @@ and each row stays open until the run or test that covers it has been made.
        10 ps margin, and sign-off still read +3.3 ps at FF on the
        ``scan_in[0]`` port path.
      - medium, margin aims missed with no cause named
-     - open: the clean run's slice (run 35) reads 0.2807 ns and +11.9 ps
-       at FF in sign-off; the top's sign-off has not been made
+     - closed at the slice, open at the top: in run 35 the slice reads
+       0.2807 ns and +11.9 ps at FF, and the top +10.6 ps at FF but
+       0.3131 ns of slew. The top's miss now has a named cause: the last ECO
+       round's reroute lengthened a net that the round had judged at its
+       earlier extraction (record *Release 1.1*, section Causes of the top's
+       missed aims). A round that reads the last extraction is not made
      - The ECO session splits nets over 0.29 ns, and the committed SDC keeps
        the specification's limits. The hold margin is set from the measured
        gap between the flow's hold repair and sign-off on that port path.
@@ -384,10 +393,9 @@ and each row stays open until the run or test that covers it has been made.
        layers, pins and outline compares cells and fill, not wires, so a
        change of one net could move other wires unseen.
      - medium, a change claimed as one net
-     - open: the trials on run 34's slice and on run 35's, the candidate
-       for release 1.1, each rerouted 4 nets and no untouched net, and
-       their frozen checks passed (record *Release 1.1*); the row closes
-       with the release
+     - closed with release 1.1: the trials on run 34's slice and on run
+       35's, release 1.1's slice, each rerouted 4 nets and no untouched net,
+       and their frozen checks passed (record *Release 1.1*)
      - In a scratch session read from the DEF, the other nets are held as
        special wires, the changed nets are routed, their wiring is spliced
        back, and the nets that the router names are rerouted. The trial

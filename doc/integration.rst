@@ -9,21 +9,14 @@ its structure, floorplan and clocking in *Crevasse-ACU plan*, and its clock
 trees in *Crevasse-ACU clock schedule*. These notes give what chip
 integration needs to place and time the block.
 
-The slice's figures are those of run 30, a ``make -k -j4 THREADS=8 signoff``
-from a clean checkout of commit b6a5a58, in which the slice's sign-off run
-ended in SIGNOFF PASS. The top's figures, and those of the whole block, are
-those of run 31, unless a table names another run. Run 31 is the same build
-folder brought to commit 941056e, whose only change to the flow is a second
-ECO round at the top, and run again with the same command. It is not a
-fresh clone. Every stage whose inputs were unchanged was kept, so the
-slice's layout and views are run 30's, and the top was rebuilt from its ECO
-stage. In run 31 the sign-off runs of both levels ended in SIGNOFF PASS and
-every project script passed (see Known limits). Run 32 was the same command
-in a fresh clone of commit 93a1cfb with an empty build folder. Its netlists
-and DEF files of both levels are byte for byte those of runs 30 and 31, so
-every figure here holds for run 32 as well. Run 33 wrote the hand-off views
-again from run 32's final databases at commit fd4839f, and ran the release
-sign-off of both levels on them (see Hand-off views and Known limits).
+The figures are those of release 1.1 and its clean run, run 35, unless a
+table names another run. Run 35 was ``make -k -j4 THREADS=8 signoff`` in a
+fresh clone of commit 1f40a78 with an empty build folder. After a stop it
+ran again in the same folder at the same commit, which redid no flow stage.
+Both levels' sign-off runs ended in SIGNOFF PASS, and every project script
+and every hand-off read-back passed. The release runs (``signoff run
+--release``) were made on the same layouts (see Known limits). Release 1.0's
+figures came from runs 30 to 33 and are kept in the run records.
 
 Outline and pins
 ================
@@ -32,11 +25,12 @@ The block is 672.84 um wide and 336.42 um tall, with its origin at the
 southwest corner. It is routed on M1 to M7, and the chip may route over it
 only above M7. Signal pins are on M4 along the west edge and on M5 along the
 north and south edges. The table gives the pins of each interface as they
-stand in the top's final database of run 30. The pins section of the top's
-final DEF of run 31 is the same as run 30's, line for line, since the ECO
-rounds do not move pins.
+stand in the top's final database of run 30. Run 35's final DEF gives the
+same count, side, layer and span for every interface, read from its PINS
+section by a short script outside the flow. The ECO rounds and the spare
+cells do not move pins.
 
-.. list-table:: Pins of the top, runs 30 and 31
+.. list-table:: Pins of the top, runs 30 and 35
    :header-rows: 1
    :widths: 34 10 10 10 36
 
@@ -150,16 +144,12 @@ port registers when they are read, so the hand-off SDC of each corner holds
 those arrivals as numbers.
 
 The views as listed by ``ls -l`` in ``$BUILD/handoff/acu`` and
-``$BUILD/handoff/acu_slice`` after run 33 are these. Run 33 wrote every view
-of both levels again from run 32's final databases at commit fd4839f. Every
-file but the slice's SDC has the size it had in runs 30 to 32, and the
-slice's SDC grew by a comment of five lines on the clock gate. The slice's
-``shift`` constraints now hold the SE pin of each scan flop, one line a pin
-in the hand-off SDC (see below). Written from them on run 32's final
-database, the slice's ``shift`` SDC takes 856,415 to 856,428 bytes and its
-``func`` SDC 379,288 to 379,301.
+``$BUILD/handoff/acu_slice`` after run 35 are these. Against release 1.0
+(run 33), the netlists, GDS and SPEF are larger by the spare cells and their
+wiring. The abstracts have the same size and pins. The slice's ``shift`` SDC
+holds the SE pin of each scan flop, one line a pin (see below).
 
-.. list-table:: Hand-off files of run 33 (run 32's layouts), sizes in bytes
+.. list-table:: Hand-off files of run 35, sizes in bytes
    :header-rows: 1
    :widths: 22 26 14 26 12
 
@@ -170,9 +160,9 @@ database, the slice's ``shift`` SDC takes 856,415 to 856,428 bytes and its
      - Size
    * - GDS
      - ``acu.gds``
-     - 139,164,970
+     - 141,665,948
      - ``acu_slice.gds``
-     - 57,547,950
+     - 58,270,972
    * - LEF
      - ``acu.lef``
      - 350,894
@@ -180,56 +170,54 @@ database, the slice's ``shift`` SDC takes 856,415 to 856,428 bytes and its
      - 85,712
    * - Liberty, SS
      - ``acu_SS.lib``
-     - 10,887,071
+     - 10,886,989
      - ``acu_slice_SS.lib``
-     - 407,648
+     - 407,565
    * - Liberty, TT
      -
      -
      - ``acu_slice_TT.lib``
-     - 406,806
+     - 406,740
    * - Liberty, FF
      - ``acu_FF.lib``
-     - 10,842,292
+     - 10,842,247
      - ``acu_slice_FF.lib``
-     - 406,258
+     - 406,208
    * - netlist
      - ``acu.v``
-     - 3,795,275
+     - 3,912,949
      - ``acu_slice.v``
-     - 4,827,981
+     - 4,942,166
    * - physical netlist
      - ``acu_physical.v``
-     - 26,496,235
+     - 26,629,456
      - ``acu_slice_physical.v``
-     - 9,549,456
+     - 9,683,985
    * - SPEF
      - ``acu.spef``
-     - 60,491,836
+     - 62,545,430
      - ``acu_slice.spef``
-     - 66,985,748
+     - 68,074,512
    * - SDC, ``func``
      - ``acu_func_SS.sdc``, ``acu_func_FF.sdc``
-     - 623,626 and 623,469
+     - 623,631 and 623,461
      - ``acu_slice_func_SS.sdc``, ``_TT``, ``_FF``
-     - 379,529 to 379,542
+     - 379,289 to 379,300
    * - SDC, ``shift``
      - ``acu_shift_SS.sdc``, ``acu_shift_FF.sdc``
-     - 623,646 and 623,471
+     - 623,651 and 623,463
      - ``acu_slice_shift_SS.sdc``, ``_TT``, ``_FF``
-     - 379,530 to 379,543
+     - 862,220 to 862,232
 
-Every read-back of run 33 passed (``$BUILD/handoff/work/LEVEL_readback.txt``).
+Every read-back of run 35 passed (``$BUILD/handoff/work/LEVEL_readback.txt``).
 Each SDC is read in OpenSTA on the hand-off netlist and SPEF, the top with
 the slice's Liberty views, and its slack overall, by group and at every port
 is compared with that of the applied constraints in the session that wrote
 it. The read-back also fails where a data pin of a register, held by no case
 analysis, has no setup check, because the comparison cannot see a register
-that both sessions leave untimed. That check came after run 33. The
-read-backs of run 32's layouts with the current constraints pass it at both
-levels, in every mode and at every corner, and give the figures below.
+that both sessions leave untimed.
 
-.. list-table:: Read-back, run 33
+.. list-table:: Read-back, run 35
    :header-rows: 1
    :widths: 24 38 38
 
@@ -237,30 +225,30 @@ levels, in every mode and at every corner, and give the figures below.
      - ``acu``
      - ``acu_slice``
    * - GDS in KLayout
-     - one top cell, 672.84 by 336.42 um as in the abstract, 358,763 placed
+     - one top cell, 672.84 by 336.42 um as in the abstract, 359,711 placed
        cells as in the database
-     - one top cell, 113.40 by 137.16 um, 95,060 placed cells
+     - one top cell, 113.40 by 137.16 um, 96,138 placed cells
    * - LEF and Liberty in OpenROAD
      - 2,067 signal pins and 13 obstructions, the same pins as in
        ``acu.v``, 2 timing views
      - 502 signal pins and 12 obstructions, 3 timing views
    * - physical netlist on the cells' LEF
-     - 358,763 instances, 326,918 of them physical, as in the database
-     - 95,060 instances, 52,936 of them physical
+     - 359,711 instances, 326,562 of them physical, as in the database
+     - 96,138 instances, 52,607 of them physical
    * - SDC, ``func``, setup and hold WNS
-     - SS +11.446 and +31.799 ps, FF +229.187 and +10.031 ps
-     - SS +17.469 and +19.875 ps, TT +157.119 and +14.014 ps, FF +222.165
-       and +3.267 ps
+     - SS +23.450 and +34.939 ps, FF +236.537 and +10.618 ps
+     - SS +29.342 and +20.381 ps, TT +150.860 and +14.971 ps, FF +215.263
+       and +11.918 ps
    * - SDC, ``shift``, setup and hold WNS
-     - SS +362.300 and +31.799 ps, FF +543.446 and +10.031 ps
-     - SS +687.554 and +19.875 ps, TT +793.629 and +14.014 ps, FF +849.831
-       and +3.267 ps
+     - SS +412.931 and +34.939 ps, FF +591.018 and +10.618 ps
+     - SS +641.600 and +20.381 ps, TT +764.934 and +14.971 ps, FF +833.023
+       and +11.918 ps
    * - SDC, figures compared
-     - 4,143 at each mode and corner, differences at most 0.002 ps
+     - 4,143 at each mode and corner, differences at most 0.001 ps
      - 1,011 at each mode and corner, differences at most 0.001 ps
 
 Every figure in the two SDC rows is the worst slack that the sign-off of
-the level reads at that mode and corner (run 32), within 0.001 ps, the step
+the level reads at that mode and corner (run 35), within 0.001 ps, the step
 that both print.
 
 The kit's Liberty gives the clock gate's falling CLK to GCLK arc the
@@ -319,7 +307,7 @@ The three clocks are asynchronous to one another, and every crossing inside
 the block is synchronized. In the ``shift`` mode all three run at 10 ns with
 ``scan_en`` at 1.
 
-.. list-table:: Insertion from the clock pins, flat, run 31
+.. list-table:: Insertion from the clock pins, flat, run 35
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -331,46 +319,51 @@ the block is synchronized. In the ``shift`` mode all three run at 10 ns with
      - Skew
    * - CORE_CLK
      - SS
-     - 491.5 ps
-     - 511.3 ps
-     - 565.7 ps
-     - 74.2 ps
+     - 491.6 ps
+     - 512.0 ps
+     - 575.6 ps
+     - 83.9 ps
    * - CORE_CLK
      - FF
-     - 330.7 ps
-     - 370.7 ps
-     - 396.4 ps
-     - 65.7 ps
+     - 330.2 ps
+     - 372.1 ps
+     - 399.5 ps
+     - 69.2 ps
    * - MEM_CLK
      - SS
-     - 102.7 ps
-     - 110.5 ps
-     - 117.1 ps
-     - 14.5 ps
+     - 97.9 ps
+     - 103.0 ps
+     - 108.1 ps
+     - 10.3 ps
    * - MEM_CLK
      - FF
-     - 62.8 ps
-     - 70.8 ps
-     - 78.2 ps
-     - 15.4 ps
+     - 61.1 ps
+     - 65.9 ps
+     - 70.7 ps
+     - 9.5 ps
    * - REG_CLK
      - SS
-     - 57.3 ps
-     - 58.3 ps
-     - 59.8 ps
-     - 2.5 ps
+     - 57.7 ps
+     - 58.7 ps
+     - 60.0 ps
+     - 2.3 ps
    * - REG_CLK
      - FF
-     - 35.8 ps
-     - 36.7 ps
-     - 38.0 ps
+     - 36.1 ps
+     - 37.1 ps
+     - 38.4 ps
      - 2.3 ps
 
 These figures come from ``scripts/clock_tree.tcl`` (``make own-scripts``)
-on the final layouts of run 31, with the top and all eight slice copies
+on the final layouts of run 35, with the top and all eight slice copies
 linked. CORE_CLK insertion is under the specification's 600 ps at SS, and
 skew under 100 ps at both corners (*Crevasse-ACU clock schedule*, section
-Insertion and skew).
+Insertion and skew). Release 1.1 aimed at 570 ps and 80 ps, and the top
+misses both at SS. The three latest sinks are clock pins of top SRAMs
+(``u_response_fifo.u_ram0`` at 575.6 ps, ``u_response_fifo.u_ram1`` and
+``u_request_queues.u_ram1``). The latest flop is at 562.3 ps, and the
+earliest sink at 491.6 ps is in slice 3. The arrival figures are late
+arrivals with the constraints' 5% late derate.
 
 The port budgets count from the mean arrival of each port's clock at the
 block's port registers, since the NIC's clock spine is balanced to the
@@ -490,11 +483,11 @@ the cells at the activity of the testbench's sustained workload.
      - VDD
      - VSS
      - Limit
-   * - ``acu_slice``, run 30
-     - 5.95 mV (0.85%)
+   * - ``acu_slice``, run 35
+     - 5.96 mV (0.85%)
      - 6.47 mV (0.92%)
      - 1%
-   * - ``acu``, run 31
+   * - ``acu``, run 35
      - 6.35 mV (0.91%)
      - 6.04 mV (0.86%)
      - 2%
@@ -503,10 +496,10 @@ Both drops are estimates, since the SRAMs' power rests on the figures above.
 Each level's figures are those of its sign-off report. The slice's worst
 points on both rails lie at the tag SRAM ``u_lookup.u_tag0``, and the top's
 at the request buffer SRAMs (``u_request_queues.u_ram2`` on VDD,
-``u_request_queues.u_ram0`` on VSS). The slice's sign-off puts one slice at
-45.35 mW at the sustained workload, of which 32.74 mW is the SRAMs'. The
-top's sign-off of run 31 puts the whole block at 407.1 mW at the sustained
-workload at TT, with each slice counted at the 45.35 mW of its own run.
+``u_request_queues.u_ram0`` on VSS). The slice's sign-off of run 35 puts one slice at
+45.47 mW at the sustained workload, of which 32.74 mW is the SRAMs'. The
+top's sign-off of run 35 puts the whole block at 408.3 mW at the sustained
+workload at TT, with each slice counted at the 45.47 mW of its own run.
 
 Memory fabric
 =============
@@ -547,9 +540,10 @@ Scan
      - top, REG_CLK chain
 
 The 27 chains are shifted at 100 MHz with ``scan_en`` at 1. They are stitched
-by location after placement. In run 31 the project's shift simulation
+by location after placement. In run 35 the project's shift simulation
 (``scripts/scan_shift`` on the final netlists) passed 54,630 flops through
-them, 6,297 in each slice and 4,254 at the top. The clock gates pass the
+them, 6,297 in each slice and 4,254 at the top. The 956 spare flops (112 in
+each slice, 60 at the top) are on no chain. The clock gates pass the
 clock while ``scan_en`` is 1.
 
 Spare cells
@@ -564,36 +558,41 @@ cells. Each slice has 952 of them in 56 clusters (runs 34 and 35), 112 of which 
 scan flops on no chain, clocked as sinks of the gated CORE_CLK tree (100) and
 of the MEM_CLK tree (12). An integrator's test tools must take those flops as
 non-scan flops whose D, SI and SE are tied low. They add their clock pins'
-load to the trees, which the slice's views already include.
+load to the trees, which the slice's views already include. The top has 690
+spares in 42 clusters (run 35): 30 clusters over the west region's logic,
+with 60 spare flops on the top's CORE_CLK register tree, and 12 clusters of
+gates only along the links to the slices. Together they take 1.97% of the
+top's cell area, against 2.07% in the slice.
 
 Known limits
 ============
 
-Sign-off. Both levels' sign-off runs ended in SIGNOFF PASS, the slice's in
-run 30 and again in run 31 on the same layout, and the top's in run 31. The
-log of run 31 ends with these lines:
+Sign-off. In run 35 both levels' sign-off runs (``--record``, as ``make
+signoff`` runs them) ended in SIGNOFF PASS with the locked limits compared:
 
 .. code-block:: text
 
-   SIGNOFF PASS acu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS acu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-   RC=0
+   SIGNOFF PASS acu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-.. list-table:: Sign-off of the top, run 31
+.. list-table:: Sign-off of the top, run 35
    :header-rows: 1
    :widths: 26 74
 
    * - Check
      - Result
    * - slack
-     - setup +11.4 ps (``func`` at SS), hold +10.0 ps (FF), every TNS zero
+     - setup +23.5 ps (``func`` at SS, the ``mem7_req_data[117]`` output),
+       hold +10.6 ps (FF, the write address of ``u_request_queues.u_ram0``),
+       every TNS zero
    * - electrical
      - no pin over the slew limit of 0.32 ns. The worst is
-       ``place12542/Y`` at 0.3171 ns at SS.
+       ``eco1_split_14517999/A`` at 0.3131 ns at SS, over release 1.1's aim
+       of 0.29 ns (see Open items).
    * - ir
      - 0.91% on VDD and 0.86% on VSS, against 2%
    * - drc
-     - no marker beyond the 15 rules that stock blocks break (185,565
+     - no marker beyond the 15 rules that stock blocks break (191,197
        markers in those), on 463 of the die's 2,312 windows
    * - levels
      - the slice's sign-off report says PASS
@@ -601,75 +600,52 @@ log of run 31 ends with these lines:
      - throughput 1000 requests per 1000 cycles (at least 1000), die area
        226,357 um² (at most 226,400)
    * - every other check
-     - passed: size, structure, design, rtl, equiv, parasitics, corners,
-       placement, crossings, bench, grid, coverage, macros, gatesim, power,
-       clocks, exceptions, constrained, sdc, mutants, lvs and routing
+     - passed: lock, size, structure, design, rtl, equiv, parasitics,
+       corners, placement, crossings, bench, grid, coverage, macros,
+       gatesim, power, clocks, exceptions, constrained, sdc, mutants, lvs and
+       routing
 
-In run 30 the top's single ECO round had left two pins over the slew limit
-(``eco1_split_2117579/A`` at 0.39 ns and ``place12532/Y`` at 0.3227 ns at
-SS), and that sign-off run was stopped during its DRC check. The first ECO
-round of run 31 left the same two pins at the same slews. Its second round
-split the net that feeds the first pin again, sized ``place12532`` up from
-BUFx3 to BUFx6f and split its net, and added one delay buffer to the clock
-chain and 5 hold buffers.
-
-Run 31 is not a clean rebuild. It reused run 30's build folder, so the slice
-was not rebuilt, and the top was rebuilt from its ECO stage. Run 32 is the
-clean rebuild: ``make -k -j4 THREADS=8 signoff`` in a fresh clone of
-93a1cfb with an empty build folder, which ended in SIGNOFF PASS at both
-levels with the same netlists and DEF files as runs 30 and 31. Its top's
-second ECO round was killed by the kernel for lack of memory while a slice
-release run shared the machine, and ``make`` was started again in the same
-folder at the same commit, which redid the top from its ECO stage.
-
-Release. In run 33, ``signoff run --release`` on run 32's layouts, with the
-locked limits compared and only the main testbench counting for the mutant
-check, ended in SIGNOFF PASS at both levels (the top's once the slice's own
-report stood where the top's levels check reads it):
+Release. ``signoff run --release`` on run 35's layouts, in the same clone,
+ended in SIGNOFF PASS at both levels. The locked limits were compared, the
+record matched the figures in ``runs/signoff.csv``, and only the main
+testbench counted for the mutant check:
 
 .. code-block:: text
 
    SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS acu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The project's own scripts passed. Run 31 ran again those whose inputs had
-changed, which are the top's and the flat ones, and kept the slice's of
-run 30.
+The top's mutant check caught 29 of 30 drawn mutants and 20 of 20 in
+control logic. Its survivor, ``link_in_up`` stuck at 1, is caught by the
+project's late core-reset test (*Appended tests and surviving mutants*).
 
-.. list-table:: Project scripts
+The project's own scripts passed on run 35's final layouts:
+
+.. list-table:: Project scripts, run 35
    :header-rows: 1
-   :widths: 28 16 56
+   :widths: 34 66
 
    * - Script
-     - Run
      - Result
    * - flat timing, both modes, SS and FF
-     - 31
-     - worst setup +7.7 ps (``func`` at SS), worst hold +10.0 ps (FF)
+     - worst setup +2.5 ps (``func`` at SS, the memory response input of
+       slice 7; see Open items), worst hold +10.6 ps (FF)
    * - insertion and skew, clock schedule
-     - 31
-     - CORE_CLK at most 565.7 ps at SS, skew 74.2 ps at SS and 65.7 ps at
+     - CORE_CLK at most 575.6 ps at SS, skew 83.9 ps at SS and 69.2 ps at
        FF, no scheduled group
    * - hold buffers
-     - 30 and 31
-     - 2.16% in the slice (run 30), 2.20% at the top (run 31)
+     - 2.73% in the slice, 2.91% at the top, unused spares apart
    * - SLVT share
-     - 30 and 31
-     - 3.32% in the slice (run 30), 2.45% at the top (run 31)
+     - 3.12% in the slice and 2.38% at the top, with the spares
    * - top's clock trees
-     - 31
      - pass (``schedule_paths``, SS and FF)
    * - slice's clock trees and named paths
-     - 30
      - pass at SS and FF
    * - scan shift of the slice
-     - 30
      - 3 chains, 6,297 flops
    * - scan shift of the top, through the slices
-     - 31
      - 27 chains, 54,630 flops
    * - four-state check, latency
-     - 30
      - no unknown control output, 6 cycles from a running and from an idle
        slice
 
@@ -678,26 +654,21 @@ an estimate, since those views exist at the typical corner only and are
 derated by 10% at the others. That covers every path into or out of an SRAM,
 the named loops of *Crevasse-ACU clock schedule*, the IR drop and the power.
 
-Open items. ``signoff/pending`` is empty. The three rows written on run 26
-were taken out on the figures of run 30, and run 31 gives these:
+Open items. ``signoff/pending`` is empty, and every figure of the
+specification is met. Release 1.1 set tighter aims of its own. The top
+misses three of them, and the README lists them with their causes:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 37 37
-
-   * - Item
-     - Row taken out of ``signoff/pending``
-     - Run 31
-   * - throughput goal
-     - 997 requests per 1000 cycles in the workload run against 1000
-     - 1000, which the goals check of the top's sign-off passes
-   * - CORE_CLK insertion
-     - 614.3 ps flat at SS against 600 ps, skew passes
-     - 565.7 ps flat at SS, skew 74.2 ps at SS and 65.7 ps at FF
-   * - clock schedule
-     - no offset is scheduled, so the check judges no group
-     - unchanged, and the named paths of run 30's slice all meet setup and
-       hold at SS and FF
+* CORE_CLK insertion 575.6 ps flat at SS against 570 ps, and skew 83.9 ps
+  against 80 ps at SS. Three top SRAMs' clock pins arrive after every flop.
+* Worst slew 0.3131 ns at SS against 0.29 ns. The last ECO round's
+  reroute lengthened a net that the round had judged on its earlier
+  extraction.
+* Flat setup on the memory response inputs is +2.5 ps at SS, where the
+  top's sign-off reads the same constraints at +23.5 ps. The two count the
+  memory budgets from different edges. The flat session counts from the
+  slices' port registers (the mean arrival, as section Clocks gives it), and
+  sign-off counts from the ``memK_clk`` pins, since their registers lie
+  inside the slices' timing views.
 
 Not checked.
 

@@ -187,16 +187,99 @@ access. The flow's final report::
   acu final func setup wns_ps 23.5 tns_ps 0.0
   acu final func hold wns_ps 10.6 tns_ps 0.0
 
-The GDS was written at 10:59 and the top's sign-off started after it. That
-sign-off, the top's hand-off and the top's release run had not ended when
-this record was written; they are the next steps in the same build folder.
-By then the sign-off's log had passed lock, size, structure, design,
-equiv, crossings, rtl, placement, parasitics, electrical (13 of 13), slack
-(36 of 36) and corners. Its slack check's own tables read func setup
-+23.4 ps at SS (the ``mem7_req_data[117]`` output; +25.1 ps inside) and
-hold +10.6 ps at FF (``u_request_queues.u_ram0.u_ram/waddr_in[2]``), and
-in shift +412.9 ps of setup at SS and the same hold. These are not a
-verdict: the run had not ended.
+The GDS was written at 10:59 and the top's sign-off started after it. The
+stop that ended the session at about 11:06 killed that sign-off, the top's
+scan-shift script and the top's hand-off; the build folder kept every
+built stage. In the next session ``make -k -j4 THREADS=8 signoff`` ran again
+in the same clone and build folder at 11:23 UTC. The stages are
+content-stamped, so no flow stage was redone. The phony sign-off targets ran
+again in full: the slice's ``--record`` run (SIGNOFF PASS, 28 passed, the
+same 15 figures as before) and then the top's. The unfinished project
+scripts and the top's hand-off completed. The make ended at 12:50 with no
+error.
+
+``signoff run signoff/acu.toml --record``, as ``make`` runs it, ended in
+SIGNOFF PASS::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  electrical   13 of 13 items passed, 146 s
+  PASS  slack        36 of 36 items passed, 150 s
+  PASS  lvs          7 of 7 items passed, 1095 s
+  PASS  routing      5 of 5 items passed, 1685 s
+  PASS  mutants      2 of 2 items passed, 2057 s
+  PASS  ir           2 of 2 items passed, 2563 s
+  PASS  drc          3 of 3 items passed, 3705 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS acu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 32 (release 1.0)
+     - run 35 (release 1.1)
+   * - func setup at SS / at FF
+     - +11.4 ps / not quoted
+     - +23.5 ps (``u_slice7/mem_req_data[117]`` to ``mem7_req_data[117]``;
+       +25.1 ps inside, ``rsp_ready`` to ``u_response_fifo.stage_data1[56]``)
+       / +236.5 ps
+   * - func hold at SS / at FF
+     - not quoted / +10.0 ps
+     - +34.9 ps / +10.6 ps (``u_request_queues.queue[2].tail[2]`` to
+       ``u_request_queues.u_ram0.u_ram/waddr_in[2]``)
+   * - shift setup at SS / at FF
+     - +362.3 ps / not quoted
+     - +412.9 ps / +591.0 ps (``core_rst_n`` to ``u_slice7/core_rst_n``)
+   * - shift hold at SS / at FF
+     - not quoted
+     - +34.9 ps / +10.6 ps, as in func
+   * - worst slew
+     - 0.3171 ns at SS
+     - 0.3131 ns at SS (``eco1_split_14517999/A``), 0.2872 ns at TT,
+       0.2836 ns at FF (``_27128_/A2``)
+   * - CORE_CLK mean arrival at SS, skew, port skew (sign-off, the top's own
+       registers; see below)
+     - not quoted
+     - 513.4 ps, 23.5 ps, 11.8 ps
+   * - clock-pin slew at TT
+     - 34.2 ps
+     - 40.1 ps (limit 60)
+   * - IR drop, VDD / VSS
+     - 0.91% / 0.86%
+     - 0.91% / 0.86% (6.35 mV, at ``u_request_queues.u_ram2``), limit 2%
+   * - power (workload, TT)
+     - 407.1 mW
+     - 408.3 mW, of which 395.3 mW is the slices' own runs
+   * - DRC
+     - 463 of 2,312 windows, no marker outside the 15 stock rules
+     - the same windows and rules, 0 markers judged
+   * - LVS (connectivity)
+     - passes
+     - passes: 0 shorts, 0 of 35,631 nets open
+   * - coverage, lines / branches
+     - 100% / 99.7%
+     - 100% / 99.7% (371 of 372)
+   * - mutants (this run's draw)
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20; the survivor is ``link_in_up`` stuck at 1
+
+Sign-off's CORE_CLK figures count only the top's own registers, since the
+slices' registers lie inside their timing views. It puts their mean 36 ps
+earlier than the project's flat script does (513.4 against 549.4 ps at
+SS). The flat script reads each sink's late arrival, which carries the
+constraints' 5% late derate. The two figures were not reconciled further.
+
+The top's hand-off read back all seven of its views. These were the GDS with
+one top cell and 359,711 placed cells, the abstract with 2,067 signal pins
+and two timing views, the physical netlist, and the SDC of each mode at SS
+and FF. The SDC's worst setup and hold lay within 0.001 ps of the committed
+constraints (func SS setup 23.450 ps, func FF hold 10.618 ps). The top's
+scan chains shift (``scripts/scan_shift``: 27 chains, 54,630 flops, and 956
+spare flops, the slices' 8 x 112 and the top's 60, on no chain).
 
 The project's scripts on the top's final layout, as ``make signoff`` ran
 them:
@@ -345,7 +428,27 @@ the worst ``eco1_split_14517999/A`` at 313.1 ps, then ``u_slice0/scan_en``
 at 298.7 ps and ``eco1_split_4317897/A`` at 290.8 ps. The first is the input
 of a buffer that the first round's split put in; the second round's list
 before its split had 20 pins over 290 ps and split 12 nets. Sign-off's own
-slew figure for the top is still to come.
+electrical check names the same pin, at 0.3131 ns.
+
+Top release run
+---------------
+
+``signoff run signoff/acu.toml --release -j 7 --out build/release/acu`` ran
+in the same clone at 12:51, once the top's recorded figures were in
+``runs/signoff.csv`` and the slice's report of the same make stood under
+``build/signoff/acu_slice``. It ended at 14:15 in SIGNOFF PASS::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 2986 s
+  PASS  drc          3 of 3 items passed, 5001 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS acu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its main testbench caught 29 of 30 drawn mutants and 20 of 20 in control
+logic. The survivor is the one that the late core-reset test catches::
+
+  note: survivor 25 (all): rtl/acu.v:152: link_in_up stuck at 1
 
 Checksums
 =========
@@ -354,3 +457,28 @@ Checksums
 results of run 35 (both levels' ``6_final`` netlist, DEF, database and GDS)
 with the make command, and ``scripts/checksums check`` on the same build
 folder read 8 of 8 the same. The GDS is streamed without time stamps.
+
+Slice rebuild, run 36
+=====================
+
+Run 36 built the slice once more, to see whether release 1.1's results come
+back from their commit. It used a fresh clone of 1f40a78 with an empty build
+folder: ``make THREADS=8 build/acu_slice/6_final.gds``, from 11:50 to 14:30
+beside the top's sign-off and release runs. Its first ECO round stopped on
+the same pin without access and freed the same net (``_06651_``), and the
+final report read the same +29.3 ps of setup and +12.0 ps of hold.
+``scripts/checksums check runs/run35.sha256 --build`` on its folder read
+the slice's four results (netlist, DEF, database and GDS) the same as run
+35's. It read the top's four as missing, since the top was not built, so the
+check as a whole failed::
+
+  acu_slice/6_final.v: same
+  acu_slice/6_final.def: same
+  acu_slice/6_final.odb: same
+  acu_slice/6_final.gds: same
+  acu/6_final.v: missing
+  ...
+  checksums FAIL: 4 of 8 differ or are missing
+
+The slice's results therefore come back byte for byte from the release
+commit's files, the GDS included. For the top that has not been shown.

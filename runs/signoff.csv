@@ -29,3 +29,18 @@ acu_slice,setup_slack_ns,0.029342
 acu_slice,synth_cells,40624
 acu_slice,timed_endpoints,26721
 acu_slice,wire_length_um,280110
+acu_slice_trial,bench_cycles,6847
+acu_slice_trial,bench_throughput_permille,1000
+acu_slice_trial,cell_area_um2,5784.56
+acu_slice_trial,core_area_um2,15402.1
+acu_slice_trial,die_area_um2,15553.9
+acu_slice_trial,excepted_endpoints,944
+acu_slice_trial,exceptions,22
+acu_slice_trial,hold_slack_ns,0.011918
+acu_slice_trial,max_delays_ns,2.8
+acu_slice_trial,period_ns,1.176
+acu_slice_trial,power_mw,45.4666
+acu_slice_trial,setup_slack_ns,0.029342
+acu_slice_trial,synth_cells,40624
+acu_slice_trial,timed_endpoints,26721
+acu_slice_trial,wire_length_um,280120

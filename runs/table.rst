@@ -420,10 +420,19 @@ router's own count, and sign-off's where the line says so.
      - on a copy of run 35's final slice: a spare inverter pair in front of one load of ``_00163_``, 4 nets rerouted, 0 untouched nets; sign-off's frozen check passed with V3 to M6 kept (record *Release 1.1*)
    * - 35
      - top
-     - GDS; sign-off started
-     - +23.5 (flow's final report)
+     - SIGNOFF PASS (29 passed)
+     - +23.5 (sign-off, func SS)
      - 0.0
-     - +340.4 (flat timing)
-     - +10.6 (flow's final report)
+     - +412.9 (sign-off, shift SS)
+     - +10.6 (sign-off, FF)
      - no overflow; 0 router violations
-     - 690 spares in 42 clusters, 1.97% of the design's cell area; ECO rounds split 207 and 12 nets at 290 ps; flat CORE_CLK 491.6 to 575.6 ps and skew 83.9 ps at SS (aims 570 and 80 missed); flat func setup +2.5 ps on the memory response input; sign-off and release run not ended at the time of the record (record *Release 1.1*)
+     - 690 spares in 42 clusters, 1.97% of the design's cell area; ECO rounds split 207 and 12 nets at 290 ps; worst slew 0.3131 ns at SS (aim 0.29 missed); flat CORE_CLK 491.6 to 575.6 ps and skew 83.9 ps at SS (aims 570 and 80 missed, set by three top SRAMs); flat func setup +2.5 ps on the memory response input; the sign-off was resumed in the same build folder after a stop (record *Release 1.1*)
+   * - 36
+     - slice
+     - GDS
+     - +29.3
+     - 0.0
+     - not timed
+     - +12.0
+     - no overflow; 0 router violations
+     - rebuild of release 1.1's slice from 1f40a78 in an empty folder; its netlist, DEF, database and GDS match ``runs/run35.sha256`` byte for byte (record *Release 1.1*)

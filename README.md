@@ -21,130 +21,143 @@ as `make slice-picture` draws it.
 
 ## Status
 
-Release 1.0 (fd4839f) is signed off at both levels. Release 1.1, which adds
-spare cells for metal-only fixes, the metal-only change stage and margins
-kept at sign-off, is not yet released.
+Release 1.0 (fd4839f) is signed off at both levels. Release 1.1 adds spare
+cells for metal-only fixes, the metal-only change stage and margins kept at
+sign-off. Both its levels are signed off.
 
 Run 35 is release 1.1's clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
-compared (record *Release 1.1*). Its slice ended in SIGNOFF PASS, and
-`signoff run --release` on that slice ended in SIGNOFF PASS too. The trial
-metal-only change on a copy of run 35's slice passed its frozen comparison.
-The top of run 35 had not reached its sign-off when these figures were
-written: its state is in section Release 1.1, run 35, and its sign-off, its
-release run, the checksums of the final results and the top's picture with
-spares are still to be made.
+compared (record *Release 1.1*). A stop killed the top's sign-off, and the
+same command ran again in the same build folder, which redid no flow stage.
+Both levels ended in SIGNOFF PASS (slice 28 checks passed, top 29). Every
+project script passed, and the hand-off read back every view of both
+levels. `signoff run --release` on each level, at the same layouts, ended
+in SIGNOFF PASS with the lock compared and the record matched: the slice
+with 29 checks passed and the top with 30.
+The trial metal-only change on a copy of run 35's slice passed its frozen
+comparison. From 1f40a78 to the release commit, only documents, pictures,
+run records and the sign-off record changed. No RTL, constraint, flow stage
+or script changed.
 
-The table below is release 1.0's, from run 32 (`make -k -j4 THREADS=8
-signoff` in a fresh clone of 93a1cfb with an empty build folder, SIGNOFF
-PASS at both levels with the locked limits compared) and run 33 (`signoff
-run --release` at fd4839f, SIGNOFF PASS at both levels). From 93a1cfb to
-fd4839f no RTL, constraint or flow stage changed, and the netlists and DEF
-files of run 32 are byte for byte those of runs 30 and 31 (record *Clean
-sign-off run*).
+The table below gives run 35's figures at SS, 0.63 V, 100 C, unless a row
+says otherwise. Release 1.0's figures (run 32) are in record *Clean sign-off
+run*. Release 1.1's aims are kept wherever the table does not say "missed".
+The three misses are at the top, and their causes are in section Release
+1.1, run 35.
 
-| target (specification) | measured | where |
-|---|---|---|
-| CORE_CLK 1176 ps at SS, 5% OCV, both modes, SS and FF | slice: func setup +17.5 ps (SS), hold +3.3 ps (FF, a scan-in port path), shift setup +687.6 ps (SS), every TNS zero; top: func setup +11.4 ps (SS), hold +10.0 ps (FF), shift setup +362.3 ps (SS), every TNS zero | `signoff`, run 32 |
-| CORE_CLK insertion under 600 ps from the corner (aim 570) | top: CORE_CLK 491.5 to 565.7 ps flat at SS (mean 511.3 ps), 330.7 to 396.4 ps at FF; slice tree 216 to 252 ps from its pin at SS | `scripts/clock_tree.tcl`, run 32 |
-| skew under 100 ps outside scheduled groups (aim 80), offsets within 15 ps | top 74.2 ps flat at SS and 65.7 ps at FF; port registers within 19.8 ps (slice) and 8.7 ps (top) of their mean at SS; no scheduled offsets, and the four named paths meet timing without one | `scripts/clock_tree.tcl`, `scripts/schedule_paths.tcl`, run 32 |
-| clock-pin slew at most 60 ps at TT | slice 38.4 ps; top 34.2 ps | `signoff`, run 32 |
-| hold buffers under 10% of cell area | slice 2.16%; top 2.20% | `scripts/hold_buffers.tcl`, run 32 |
-| SLVT at most 32% of cells | slice 3.32%; top 2.45% | `scripts/vt_share.py`, run 32 |
-| static IR drop 3% (1% slice, 2% top) | slice 0.85% (VDD) and 0.92% (VSS, 6.5 mV); top 0.91% (VDD) and 0.86% (VSS) | `signoff`, run 32 |
-| DRC and LVS | slice: no marker beyond the 14 rules that stock blocks break (36 of 168 windows); top: no marker beyond the 15 rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes at both levels | `signoff`, run 32 |
-| ingress to merge at most 7 cycles | 6 from a running slice, 6 from an idle gated one | `scripts/latency`, run 32 |
-| throughput 1000 requests per 1000 cycles | 1000 (workload run, seeds 1 to 6 in the input-queue record) | `signoff` bench, run 32 |
-| no unknown control output after reset | 0 of 20,808 samples | `scripts/xcheck`, run 32 |
-| scan shift through every chain | slice 3 chains, 6,297 flops pass; top 27 chains, 54,630 flops pass | `scripts/scan_shift`, run 32 |
-| flat timing across the hierarchy | passes: func setup +7.7 ps at SS, hold +10.0 ps at FF; shift setup +280.9 ps at SS, hold +10.0 ps at FF; every TNS zero | `scripts/flat_timing.tcl`, run 32 |
-| coverage 90% of lines and branches | slice 100% and 99.6%; top 100% and 99.7% | `signoff run --only coverage` |
-| mutants caught (26 of 30, 14 of 20 in control) | by the main testbench alone, as a release counts them: slice 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; the survivors are argued in `tb/EXTRA.rst` | `signoff run --release`, run 33 |
-| cells synthesized: slice 40,624, top 22,534 own (the statement of work estimated 26,000 and 16,000) | slice 40,624 synthesized, 42,117 in the final layout; top 22,534 synthesized, 31,832 standard cells in the final layout | run 32 |
-| slice outline 52% at 1.2:1 | core 113.184 x 136.080 um (die 113.400 x 137.160 um), sized at 52% from the first synthesis; the current netlist fills 58.4% of it at the floorplan and 59.8% in the final layout | run 32 |
-| top die 2:1 | 672.84 x 336.42 um | run 32 |
+| target (specification; aim of release 1.1) | slice, run 35 | top, run 35 | where |
+|---|---|---|---|
+| CORE_CLK 1176 ps, 5% OCV, func setup (aim +10 ps at SS) | +29.3 ps at SS, +215.3 ps at FF | +23.5 ps at SS (`mem7_req_data[117]` output), +236.5 ps at FF | `signoff` |
+| func hold (aim +10 ps at FF, port paths included) | +11.9 ps at FF (`in_data[138]` port path), +20.4 ps at SS | +10.6 ps at FF (`u_request_queues.u_ram0` write address), +34.9 ps at SS | `signoff` |
+| shift setup and hold | setup +641.6 ps at SS, +833.0 ps at FF; hold as in func | setup +412.9 ps at SS, +591.0 ps at FF; hold as in func | `signoff` |
+| slew 0.32 ns (aim 0.29 ns at SS) | 0.2807 ns at SS, 0.2848 ns at FF | 0.3131 ns at SS (`eco1_split_14517999/A`): aim missed, limit met; 0.2836 ns at FF | `signoff` |
+| CORE_CLK insertion under 600 ps flat at SS (aim 570) | slice tree: mean 212.3 ps from its pin, skew 37.7 ps, port skew 18.0 ps (`signoff`) | 491.6 to 575.6 ps at SS (mean 512.0), aim missed by 5.6 ps; 330.2 to 399.5 ps at FF | `scripts/clock_tree.tcl` |
+| skew under 100 ps flat (aim 80 at SS and FF), offsets within 15 ps | in the top's figure | 83.9 ps at SS, aim missed by 3.9 ps; 69.2 ps at FF; no scheduled offsets; port skew 11.8 ps (`signoff`) | `scripts/clock_tree.tcl`, `scripts/schedule_paths.tcl` |
+| clock-pin slew at most 60 ps at TT | 34.5 ps | 40.1 ps | `signoff` |
+| hold buffers under 10% of cell area | 2.73% | 2.91% | `scripts/hold_buffers.tcl` |
+| SLVT at most 32% of cells | 3.12% with the spares, 3.19% without | 2.38% with the spares, 2.43% without | `scripts/vt_share.py` |
+| static IR drop (1% slice, 2% top) | 0.85% VDD, 0.92% VSS (6.47 mV) | 0.91% VDD (6.35 mV), 0.86% VSS | `signoff` |
+| spare cells 1.5 to 2.5% of the standard-cell area | 952 cells in 56 clusters, 117.57 um², 2.07% | 690 cells in 42 clusters (30 in the west region, 12 along the links), 79.43 um², 1.97% | `flow/spares.tcl` (placement log), `scripts/hold_buffers.tcl` |
+| DRC and LVS | no marker beyond the 14 rules that stock blocks break (36 of 168 windows); connectivity LVS passes | no marker beyond the 15 rules that stock blocks break (463 of 2,312 windows); connectivity LVS passes (0 shorts, 0 of 35,631 nets open) | `signoff` |
+| flat timing across the hierarchy | in the top's figure | func setup +2.5 ps at SS (MEM_CLK input, see Open), hold +10.6 ps at FF; shift setup +340.4 ps at SS, hold +10.6 ps at FF; every TNS zero | `scripts/flat_timing.tcl` |
+| scan shift through every chain | 3 chains, 6,297 flops; 112 spare flops on no chain | 27 chains, 54,630 flops; 956 spare flops on no chain | `scripts/scan_shift` |
+| named paths of the clock schedule | all met, tightest `combine_forward` setup +72.7 ps at SS, `scan_fanout` hold +25.8 ps at FF | the named paths lie in the slice | `scripts/schedule_paths.tcl` |
+| ingress to merge at most 7 cycles | | 6 from a running slice, 6 from an idle gated one (slice 0) | `scripts/latency` |
+| throughput 1000 requests per 1000 cycles | 1000 | 1000 | `signoff` bench |
+| no unknown control output after reset | | 0 of 20,808 samples | `scripts/xcheck` |
+| coverage 90% of lines and branches | 100% and 99.6% | 100% and 99.7% | `signoff` |
+| mutants caught (26 of 30, 14 of 20 in control) | release run: 28 of 30 and 20 of 20 | release run: 29 of 30 and 20 of 20 | `signoff run --release`; survivors argued in `tb/EXTRA.rst` |
+| cells (the specification plans 40,624 and 22,534 at `COMBINE_DEGREE` 4) | 40,624 synthesized; 42,572 in the layout and 952 spares | 22,534 synthesized; 32,446 standard cells in the layout and 690 spares | `signoff`, `scripts/vt_share.py` |
+| hand-off read-back | nine views pass; SDC within 0.001 ps of sign-off at every mode and corner | seven views pass; SDC within 0.001 ps at every mode, SS and FF | `make handoff` |
+| slice outline 52% at 1.2:1; top die 2:1 | core 113.184 x 136.080 um | 672.84 x 336.42 um | `signoff` |
 
 ## Release 1.1, run 35
 
+Each figure here is from run 35 and its record *Release 1.1*.
+
 Slice: `signoff run signoff/acu_slice.toml --record`, as `make signoff`
-runs it, ended in SIGNOFF PASS with 28 checks passed (lock, grid, IR and DRC
-on 36 of 168 windows among them), and the release run at the same layout in
-SIGNOFF PASS with 29 passed and the record matched. Every aim of release 1.1
-that the slice alone can show is kept; the CORE_CLK insertion and skew aims
-are flat figures of the whole chip, which need the top.
+runs it, ended in SIGNOFF PASS with 28 checks passed, and the release run
+at the same layout ended in SIGNOFF PASS with 29 passed and the record
+matched. The four named paths meet timing at SS and FF, every flop but the
+112 spare flops is on a scan chain and shifts, and the release run's main
+testbench caught 28 of 30 drawn mutants and 20 of 20 in control logic. The
+two survivors are those argued in `tb/EXTRA.rst`.
 
-| aim of release 1.1 | slice, run 35 (sign-off and project scripts) |
-|---|---|
-| setup at least +10 ps at SS | func +29.3 ps at SS (+215.3 ps at FF); shift +641.6 ps at SS (+833.0 ps at FF) |
-| hold at least +10 ps at FF, port paths included | func and shift +11.9 ps at FF (+20.4 ps at SS), worst on the `in_data[138]` port path |
-| worst slew at most 0.29 ns at SS | 0.2807 ns at SS (0.2848 ns at FF), against the limit of 0.32 ns |
-| CORE_CLK insertion and skew (flat, at the top) | the slice's own tree: mean arrival 212.3 ps at SS from its pin, skew 37.7 ps, port skew 18.0 ps (sign-off) |
-| hold buffers, SLVT and IR drop inside their limits | hold buffers 2.73% (limit 10%); SLVT 3.12% with the spares, 3.19% without (limit 32%); IR 0.85% VDD and 0.92% VSS (limit 1%) |
-| spare cells 1.5 to 2.5% of the standard-cell area | 952 cells in 56 clusters, 117.57 um², 2.07% of the design's 5,666.98 um² |
-
-The cells are 40,624 synthesized and 42,572 in the layout, with the 952
-spares apart. The four named paths meet timing at SS and FF
-(`scripts/schedule_paths.tcl`), every flop but the 112 spare flops is on a
-scan chain and shifts (`scripts/scan_shift`), and the release run's main
-testbench caught 28 of 30 drawn mutants and 20 of 20 in control logic, the
-two survivors being those argued in `tb/EXTRA.rst`.
-
-Trial metal-only change: `make slice-metal-change` on a copy of run 35's
-final slice, with `eco/acu_slice_trial.change` (a pair of spare inverters
-of cluster 22 put in front of one load of `_00163_`), rerouted 4 nets and no
-untouched net, with no router violation. Its sign-off
+Trial metal-only change: `make slice-metal-change` ran on a copy of run 35's
+final slice with `eco/acu_slice_trial.change`, which puts a pair of spare
+inverters of cluster 22 in front of one load of `_00163_`. It rerouted 4
+nets and no untouched net, with no router violation. Its sign-off
 (`signoff/acu_slice_trial.toml`, whose `[frozen]` table starts from the copy
-of the copy of run 35's database) passed frozen (9 of 9: `base_layers`,
-`pins`, `outline` and V3 to M6 unchanged, no cell added, moved or resized),
-grid, routing, equivalence and slack. Its first run failed only its record
-check, as `runs/signoff.csv` has no row for the new name; run with
-`--record` in the trial's clone, it ended in SIGNOFF PASS with 29 checks
-passed.
+of run 35's database) passed frozen with 9 of 9: `base_layers`, `pins`,
+`outline` and V3 to M6 unchanged, and no cell added, moved or resized. It
+also passed grid, routing, equivalence and slack. Its first run failed only
+its record check, as `runs/signoff.csv` had no row for the new name. Run
+with `--record` in the trial's clone, it ended in SIGNOFF PASS with 29
+checks passed. Those rows are now in `runs/signoff.csv`.
 
-Top: the top of run 35 placed 690 spare cells in 42 clusters (79.43 um², 1.97%
-of its 4,027.27 um² of design cells) and reached GDS with no router
-violation; its flow's final report reads +23.5 ps of setup at SS and +10.6
-ps of hold at FF. Its sign-off had started and not ended when this was
-written; by then its electrical, slack and corners checks had passed, its
-slack tables reading +23.4 ps of setup at SS and +10.6 ps of hold at FF. The project scripts on its final layout: flat CORE_CLK insertion
-491.6 to 575.6 ps at SS and skew 83.9 ps (330.2 to 399.5 ps and 69.2 ps at
-FF), which misses the aims of 570 and 80 ps at SS; flat timing func setup
-+2.5 ps at SS (MEM_CLK, the memory response input of slices 7 and 3) and
-hold +10.6 ps at FF; hold buffers 2.91%; SLVT 2.38% with the spares (2.43%
-without). A reading of slew outside the flow found no pin over 0.32 ns and
-three over 0.29 ns, the worst at 313.1 ps (record *Release 1.1*). The
-checksums of both levels' final results are in `runs/run35.sha256`.
+Top: `signoff run signoff/acu.toml --record` ended in SIGNOFF PASS with 29
+checks passed. The release run at the same layout ended in SIGNOFF PASS
+with 30 passed and the record matched (17 of 17). Its main testbench caught
+29 of 30 drawn mutants and 20 of 20 in control logic. The survivor,
+`link_in_up` stuck at 1, is the one that `tests/test_late_reset.py`
+catches. Three aims of release 1.1 are
+missed at the top. For each, the path and the cause, read from run 35's
+final database (record *Release 1.1*, section Causes of the top's missed
+aims):
+
+- CORE_CLK insertion 575.6 ps against 570, and skew 83.9 ps against 80 at
+  SS. The only sinks after 570 ps are the clock pins of three top SRAMs:
+  `u_response_fifo.u_ram0` at 575.6 ps, `u_response_fifo.u_ram1` at
+  571.3 ps and `u_request_queues.u_ram1` at 570.7 ps. The latest flop is at
+  562.3 ps and the earliest sink at 491.6 ps (slice 3's input slots). Each
+  SRAM's clock buffer carries about 50 fF and is driven from a fourth-level
+  buffer of the top's register tree. No stage balances these buffers against
+  the register leaves, and the register tree itself is held about 30 ps
+  after the slices by the clock schedule. Without the SRAMs the skew would
+  be 70.7 ps.
+- Worst slew 0.3131 ns against 0.29 ns, at `eco1_split_14517999/A`. That is
+  the split buffer that the first ECO round put on the distribution net
+  `net12497` (`in_data[6]` to slices 2, 3, 6 and 7). The net read under
+  290 ps in the second round's session at 44.1 fF. The second round's
+  reroute left it at 55.0 fF, and no later round read the final
+  extraction. The next pin, `u_slice0/scan_en` at 0.2987 ns, lies behind a
+  split that the second round made. It was not read again either.
+
+The specification's limits of 600 ps, 100 ps and 0.32 ns hold. Each miss
+needs a flow change and a new clean run (see Open).
 
 ## Releases
 
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | fd4839f | both levels signed off (runs 32 and 33) |
-| 1.1 | not yet released; clean run 35 at 1f40a78, slice signed off | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins below, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test |
+| 1.1 | RELEASE_COMMIT | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test; clean run 35 (from 1f40a78, whose RTL, constraints, flow and scripts the release commit keeps unchanged) and its release runs |
 
 Each release builds from its own commit: check out the commit and run
 `make -k -j4 THREADS=8 signoff` with an empty build folder. The final
 netlists, DEF files, databases and GDS of a release are checked against its
-recorded checksums with `scripts/checksums check FILE`. The GDS is written
-without time stamps from release 1.1 on, so that its checksum holds too.
+recorded checksums with `scripts/checksums check FILE`: release 1.1's are in
+`runs/run35.sha256`. The GDS is written without time stamps from release
+1.1 on, so that its checksum holds too. Release 1.1's slice was built once
+more from 1f40a78 in an empty folder (run 36, `make THREADS=8
+build/acu_slice/6_final.gds`), and its four results matched
+`runs/run35.sha256` byte for byte, the GDS included. The top was not built
+a second time.
 
-Closed: the specification with the input queue change, the reference and
-protocol models, the RTL of both levels (frozen), the testbench with its
-extra runs, constraints for both modes at both levels, coverage and
-mutants at both levels in CI, the flow from RTL to GDS with ECO rounds on
-the routed database, the slice's own CORE_CLK tree, the slice's signed-off
-layout, the release runs of both levels and release 1.0, a clean `make
-signoff` from a fresh clone (run 32), CORE_CLK insertion and skew at the top, flat
-timing across the hierarchy in both modes at SS and FF, and the hand-off
-views of both levels with their read-back, whose SDC gives sign-off's slack
-at every mode and corner (run 33). Since release 1.0: the slice's `shift`
-constraints give sign-off's slack on the kit's own clock-gate view, the late
-core-reset test that catches the `link_in_up` mutant, the planned size set to
-the measured one, and the flow, scripts and tests of release 1.1 (spare
-cells, the metal-only change stage tried on run 34's slice, the checksums
-of a release's results). In release 1.1's clean run (run 35): the slice's
-layout with spares, its sign-off and its release run, and the trial
-metal-only change on a copy of that slice.
+Closed: the specification with the input queue change and the spare cells,
+the reference and protocol models, the RTL of both levels (frozen), the
+testbench with its extra runs, constraints for both modes at both levels,
+coverage and mutants at both levels in CI, the flow from RTL to GDS with ECO
+rounds on the routed database, the slice's own CORE_CLK tree, release 1.0,
+and release 1.1. Release 1.1 comprises spare cells at both levels, the
+metal-only change stage and its trial, the clean `make signoff` of run 35
+with SIGNOFF PASS at both levels, the release runs, the hand-off views of
+both levels with their read-back, the slice's `shift` constraints on the
+kit's own clock-gate view, the late core-reset test that catches the
+`link_in_up` mutant, the planned size set to the measured one, and the
+checksums of the release's results. The margin aims of release 1.1 are kept
+at the slice in both modes, and at the top for setup, hold, hold buffers,
+SLVT and IR drop.
 
 RTL freeze: the RTL is frozen again at commit 964fed8. The change since the
 first freeze (9dc1b53) is the slice input queue, which issues the oldest
@@ -154,27 +167,26 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- Release 1.1 is not released. Still to be made in run 35's build folder:
-  the top's sign-off and hand-off (`make -k -j4 THREADS=8 signoff` again,
-  which keeps every built stage), `signoff run --release` on the top with
-  the slice's report under `build/signoff/acu_slice`, the commit of both
-  levels' recorded figures, and the README's targets table from run 35.
-  If that build folder is lost, a new clean run must give the checksums of
-  `runs/run35.sha256`.
-- The top of run 35 misses three aims of release 1.1 by the project's
-  scripts: flat CORE_CLK insertion 575.6 ps against 570 and skew 83.9 ps
-  against 80 at SS, and a worst slew of 313.1 ps against 290 (a reading
-  outside the flow, on a buffer that the ECO's split added). The latest
-  sinks and the cause of the slew have not been read. The specification's
-  limits (600 ps, 100 ps, 0.32 ns) hold.
-- Flat timing of run 35 reads +2.5 ps of setup at SS on the memory response
-  input (`mem7_rsp_valid` to `u_slice7/u_mem.response_data_in[29]`),
-  against +7.7 ps in run 32; the slice's CORE_CLK paths read +29.3 ps.
-- Until the top's sign-off of run 35, release 1.0's thin margins stand at
-  the top: its worst slew is 0.3171 ns against the aim of 0.29 ns, its
-  setup +11.4 ps against +10, and its latest CORE_CLK sink 565.7 ps against
-  570 ps. The slice of run 35 keeps every aim that it can show alone
-  (section Release 1.1, run 35).
+- Release 1.1's aims missed at the top, each with its cause in section
+  Release 1.1, run 35: flat CORE_CLK insertion 575.6 ps against 570 and
+  skew 83.9 ps against 80 at SS, set by three top SRAMs' clock buffers; and
+  a worst slew of 0.3131 ns against 0.29 ns, left by the last ECO round's
+  reroute. The fixes are flow changes that need a new clean run: the SRAMs'
+  clock buffers balanced to the register leaves, and a slew-only round that
+  reads the last round's extraction. They are not made.
+- Flat timing reads +2.5 ps of setup at SS on the memory response input
+  (`mem7_rsp_valid` to `u_slice7/u_mem.response_data_in[29]`), against
+  +7.7 ps in run 32 and +23.5 ps by sign-off. The top's constraints count
+  the memory budgets from the mean MEM_CLK arrival at the registers. In the
+  flat session those are the slices' port registers, at 103.0 ps. In the
+  top's sign-off, every MEM_CLK register lies inside a slice's timing view,
+  so the count starts at the `memK_clk` pin. Flat timing therefore reads
+  the memory inputs about 100 ps tighter than sign-off, and the outputs
+  about as much looser. *Crevasse-ACU integration*, section Clocks, counts
+  the port budgets from the mean arrival at the port registers, which is
+  the flat reading. By that reading the memory inputs keep +2.5 ps, under
+  the +10 ps that release 1.1 aims at on sign-off's figures. The path runs
+  through a 40 ps hold buffer and the slice's 94-load `rsp_valid` fan-out.
 - The slice's ECO round stops once in every build on a pin without access
   (DRT-1231 on `u_input.slot[2].request[20]`, net `_06651_`), which the
   round had not touched. The stage frees the net and routes again, which
@@ -197,8 +209,12 @@ Open:
   was added for the locked figures.
 - Sign-off's DRC deck runs on a sample of windows: 36 of the slice's 168 and
   463 of the top's 2,312. The other windows were not drawn.
+- Sign-off's CORE_CLK mean arrival at the top's own registers (513.4 ps at
+  SS) lies 36 ps before the flat script's (549.4 ps), whose late arrivals
+  carry the 5% derate. The two were not reconciled further.
 
-Two mutants survive in the slice and one in the top at release 1.0.
+Two mutants survive in the slice and one in the top, at release 1.0 and in
+run 35.
 `tb/EXTRA.rst` gives for the slice's two why no port can tell them from the
 design: bit 3 of the response FIFO's read count (the clock-gate enable is
 held high by other terms whenever it would matter) and the error term of the
