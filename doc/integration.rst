@@ -605,8 +605,9 @@ signoff`` runs them) ended in SIGNOFF PASS with the locked limits compared:
        gatesim, power, clocks, exceptions, constrained, sdc, mutants, lvs and
        routing
 
-Release. ``signoff run --release`` on run 35's layouts, in the same clone,
-ended in SIGNOFF PASS at both levels. The locked limits were compared, the
+Release. ``signoff run --release`` on run 35's layouts ended in SIGNOFF
+PASS at both levels, in run 35's clone and again with release 1.1's commit
+(8535e81) checked out over the same build folder. The locked limits were compared, the
 record matched the figures in ``runs/signoff.csv``, and only the main
 testbench counted for the mutant check:
 

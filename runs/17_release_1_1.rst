@@ -450,6 +450,22 @@ logic. The survivor is the one that the late core-reset test catches::
 
   note: survivor 25 (all): rtl/acu.v:152: link_in_up stuck at 1
 
+Release runs at the release commit
+----------------------------------
+
+Release 1.1 is commit 8535e81. It differs from 1f40a78 only in documents,
+run records and ``runs/signoff.csv``, which now holds both levels' figures
+of run 35 and the trial's. That commit was checked out in run 35's clone,
+over the same build folder. Both release runs were then made again with
+their own output folders, side by side at ``-j 7`` each, from 14:33::
+
+  SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS acu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each compared the lock and matched the record (17 of 17). The mutant counts
+and survivors were those above: slice 28 of 30 and 20 of 20, top 29 of 30
+and 20 of 20.
+
 Checksums
 =========
 

@@ -21,9 +21,10 @@ as `make slice-picture` draws it.
 
 ## Status
 
-Release 1.0 (fd4839f) is signed off at both levels. Release 1.1 adds spare
-cells for metal-only fixes, the metal-only change stage and margins kept at
-sign-off. Both its levels are signed off.
+Release 1.0 (fd4839f) and release 1.1 (8535e81) are signed off at both
+levels. Release 1.1 adds spare cells for metal-only fixes, the metal-only
+change stage and margins kept at sign-off. The figures below are release
+1.1's, from run 35.
 
 Run 35 is release 1.1's clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -33,7 +34,9 @@ Both levels ended in SIGNOFF PASS (slice 28 checks passed, top 29). Every
 project script passed, and the hand-off read back every view of both
 levels. `signoff run --release` on each level, at the same layouts, ended
 in SIGNOFF PASS with the lock compared and the record matched: the slice
-with 29 checks passed and the top with 30.
+with 29 checks passed and the top with 30. Both release runs were made
+again with the release commit, 8535e81, checked out on the same build
+folder, and both ended in SIGNOFF PASS once more, with the same counts.
 The trial metal-only change on a copy of run 35's slice passed its frozen
 comparison. From 1f40a78 to the release commit, only documents, pictures,
 run records and the sign-off record changed. No RTL, constraint, flow stage
@@ -131,7 +134,7 @@ needs a flow change and a new clean run (see Open).
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | fd4839f | both levels signed off (runs 32 and 33) |
-| 1.1 | RELEASE_COMMIT | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test; clean run 35 (from 1f40a78, whose RTL, constraints, flow and scripts the release commit keeps unchanged) and its release runs |
+| 1.1 | 8535e81 | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test; clean run 35 (from 1f40a78, whose RTL, constraints, flow and scripts the release commit keeps unchanged) and its release runs |
 
 Each release builds from its own commit: check out the commit and run
 `make -k -j4 THREADS=8 signoff` with an empty build folder. The final
