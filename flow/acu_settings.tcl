@@ -14,6 +14,13 @@ set placement_density_margin 0.10
 set placement_density 0.55
 # the top's regions are inclusive, so no group takes in new buffers (flow/groups.tcl)
 set fence_groups {}
+# OpenROAD's optimize_mirroring orders nets of equal wire length by their
+# address in memory, which changes from one run to the next. A rebuild of the
+# top from release 1.1's commit (run 37) came out with four cells flipped
+# against run 35, three of them side by side near (128, 120) um, and every
+# later stage then differed. The top skips the step, at about 0.7% of its
+# wire length. The slice, whose rebuild matched (run 36), keeps it.
+set place_mirroring 0
 
 # scan, by location after global placement; the slices' chains pass straight through
 set scan_chains {{24 core_clk} {25 core_clk} {26 reg_clk}}

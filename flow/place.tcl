@@ -70,7 +70,10 @@ repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES)
 
 join_fence_groups $fence_groups
 detailed_placement
-optimize_mirroring
+# A level whose settings turn mirroring off skips it (flow/acu_settings.tcl).
+if {![info exists place_mirroring] || $place_mirroring} {
+  optimize_mirroring
+}
 
 # spare cells in the free sites, after the chains so that no spare flop joins
 # one; no later stage moves them
