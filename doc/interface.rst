@@ -8,8 +8,8 @@ eight memory channels, and returns one response per request on a 104-bit
 response stream. Requests to one address that arrive close together are
 combined into one memory update, and each requester still receives the value
 that it would have fetched had the requests been applied one at a time in
-arrival order. A register port on its own clock sets the combining controls
-and reads status and event counters.
+arrival order. A register port on its own clock sets the combining controls,
+can stop the request port, and reads status and event counters.
 
 Everything below is seen at the ports of the top level ``acu``. The
 structure behind the ports is described in *Crevasse-ACU plan*.
@@ -254,9 +254,10 @@ Handshakes
 A request is transferred at a rising edge of ``core_clk`` at which
 ``req_valid`` and ``req_ready`` are both high. ``req_ready`` comes from a
 flop and does not depend on ``req_valid`` in the same cycle. It is low while
-the core reset is asserted and for a few cycles after it, and otherwise falls
-only when the request held in the ingress register cannot enter the queue of
-its slice because that queue is full. The block places no rule on
+the core reset is asserted and for a few cycles after it, and while the port
+is drained (section Draining the block). Otherwise it falls only when the
+request held in the ingress register cannot enter the queue of its slice
+because that queue is full. The block places no rule on
 ``req_valid``: a request may be withdrawn before it is accepted.
 
 A response is transferred at a rising edge at which ``rsp_valid`` and
@@ -492,8 +493,8 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x41435501
-     - block identifier
+     - 0x41435502
+     - block identifier, bits 7:0 the revision
    * - 0x0004
      - CONTROL
      - RW
@@ -510,7 +511,13 @@ Register map
      - BUSY
      - RO
      - 0x00000000
-     - bit K is 1 while slice K is busy, bits 31:8 read 0
+     - bit K (7 to 0) is 1 while slice K is busy, bit 8 ``top_busy``, bits
+       31:9 read 0
+   * - 0x0010
+     - DRAIN
+     - RW
+     - 0x00000000
+     - bit 0 ``drain``, other bits read 0
    * - 0x0100 + 0x20 K
      - REQUESTS_K
      - RO
@@ -541,6 +548,36 @@ The counters are 32 bits wide and wrap. Every other address reads 0 and
 ignores writes, and writes to read-only registers are ignored. The core reset
 clears the register file and the counters. The register reset does not.
 
+Reserved bits, those that the table gives as reading 0, must be written as 0.
+The block ignores their written value. Software written for release 1.1 may
+write 1 to the reserved bits of CONTROL (its testbench writes 0xFFFFFFFF there
+and expects to read 1), so CONTROL is left as it was and ``drain`` has a
+register of its own.
+
+The register map above is that of release 1.2. Releases 1.0 and 1.1 differ
+in three addresses, and software can tell the releases apart by the revision in ID.
+
+.. list-table:: Registers that differ between releases
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Address
+     - Name
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - 0x0000
+     - ID
+     - 0x41435501, revision 0x01
+     - 0x41435502, revision 0x02
+   * - 0x000C
+     - BUSY
+     - bits 7:0 slice busy, bits 31:8 read 0
+     - bits 7:0 slice busy, bit 8 ``top_busy``, bits 31:9 read 0
+   * - 0x0010
+     - DRAIN
+     - unmapped, reads 0 and ignores writes
+     - bit 0 ``drain``
+
 A counter counts one for each event: a request leaving the top's queues for
 slice K, a request that takes a free way, a request that joins an open entry,
 an entry whose update is passed to the memory side, and a close caused by the
@@ -552,12 +589,56 @@ read.
 
 BUSY bit K is 1 while slice K holds a request, an open or waiting entry or a
 response that the top has not taken, and while a reset or channel handshake of
-the slice is in progress. Once the block has answered every request and no
-reset or handshake is in progress, every BUSY bit reads 0.
+the slice is in progress. BUSY bit 8 (``top_busy``) is 1 while the top holds
+a request that it has not passed to a slice, or a response that the response
+stream has not delivered. Once the block has answered every request, the
+response stream has delivered every response and no reset or handshake is in
+progress, every BUSY bit reads 0.
 
 A change of CONTROL or TIMEOUT reaches the slices a few CORE_CLK cycles after
 the write. Which requests near that moment see the old or the new setting is
-free, and the values returned follow the rule below either way.
+free, and the values returned follow the rule below either way. A change
+that must meet no traffic is made on a drained block.
+
+Draining the block
+------------------
+
+While ``drain`` is 1, ``req_ready`` is low and the request port takes no new
+request. Every request that the block has already taken is processed and
+answered as usual. To empty the block, software sets ``drain``, waits for the
+write's ``csr_ack``, and reads BUSY until it reads 0. The block then holds no
+request and no response, and a core reset or a change of CONTROL or TIMEOUT
+meets no traffic. Writing 0 to ``drain`` opens the port again.
+
+Let edge n be the CORE_CLK edge at which ``drain`` becomes 1. ``req_ready`` is
+a register and is still high in the cycle before edge n+1, unless its normal
+rule holds it low, so a request offered then is taken at edge n+1. From edge n+1 on, ``req_ready`` is low and
+no request is taken. Edge n comes before the write's acknowledge, which
+reaches ``csr_ack`` through the synchronizers at least two REG_CLK cycles
+later, so no request is taken after ``csr_ack``. When ``drain`` returns to 0
+at edge m, ``req_ready`` follows its normal rule from edge m+1.
+
+.. list-table:: Requests taken around a drain
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Edge
+     - ``req_ready`` in the cycle before it
+     - Request offered in that cycle
+   * - up to n+1
+     - normal rule
+     - taken if ``req_ready`` is high
+   * - n+2 to m+1
+     - low
+     - not taken
+   * - m+2 on
+     - normal rule
+     - taken if ``req_ready`` is high
+
+The normal rule is the one in section Handshakes, with the core reset and a
+full queue. The core reset clears ``drain``, and the register reset
+does not, because the register file is on CORE_CLK. After a core reset the
+port therefore takes requests as soon as the reset allows.
 
 Outcome at the ports
 ====================

@@ -379,3 +379,130 @@ class InputQueue:
 
         self.lookup = choice
         return choice
+
+
+# register file
+
+ID = 0x0000
+CONTROL = 0x0004
+TIMEOUT = 0x0008
+BUSY = 0x000C
+DRAIN = 0x0010
+COUNTER_BASE = 0x0100
+COUNTERS = ("requests", "opens", "merges", "updates", "timeouts")
+
+IDENTIFIER = 0x41435502
+
+
+def counter_at(address):
+    """(slice, counter) read at a register address, or None."""
+    if address & 0x3 or address >> 8 != COUNTER_BASE >> 8:
+        return None
+    index = (address >> 2) & 0x7
+    if index >= len(COUNTERS):
+        return None
+    return (address >> 5) & 0x7, index
+
+
+class RegisterFile:
+    """Registers of release 1.2 as seen at the register port.
+
+    slice_busy, top_busy and counters are the status that the core drives,
+    and are set by the caller.
+    """
+
+    def __init__(self):
+        self.slice_busy = 0
+        self.top_busy = 0
+        self.core_reset()
+
+    def core_reset(self):
+        self.combine_enable = 1
+        self.timeout = 0x20
+        self.drain = 0
+        self.counters = [[0] * len(COUNTERS) for _ in range(SLICES)]
+
+    def register_reset(self):
+        # the register file is on CORE_CLK, so this reset clears only the
+        # REG_CLK side of the port and leaves every register as it was
+        pass
+
+    def read(self, address):
+        _check(address, 16, "register address")
+        if address == ID:
+            return IDENTIFIER
+        if address == CONTROL:
+            return self.combine_enable
+        if address == TIMEOUT:
+            return self.timeout
+        if address == BUSY:
+            return _check(self.top_busy, 1, "top busy") << 8 | _check(self.slice_busy, 8, "slice busy")
+        if address == DRAIN:
+            return self.drain
+        counter = counter_at(address)
+        if counter is not None:
+            slice_index, index = counter
+            return _check(self.counters[slice_index][index], 32, "counter")
+        return 0
+
+    def write(self, address, data):
+        _check(address, 16, "register address")
+        _check(data, 32, "write data")
+        if address == CONTROL:
+            self.combine_enable = data & 0x1
+        elif address == TIMEOUT:
+            self.timeout = data & 0xFF or 1
+        elif address == DRAIN:
+            self.drain = data & 0x1
+
+
+# request port under drain
+
+class RequestPort:
+    """req_ready edge by edge, one call of edge() per CORE_CLK edge."""
+
+    def __init__(self, registers, ready=False):
+        self.registers = registers
+        self.ready = ready
+
+    def core_reset(self):
+        self.ready = False
+        self.registers.core_reset()
+
+    def edge(self, offered, room=True, write=None):
+        """Advance one edge and return whether the offered request is taken.
+
+        offered is req_valid in the cycle before the edge. room is the rule
+        of req_ready without drain, as the register samples it at this edge.
+        write is an (address, data) pair that the register file performs at
+        this edge.
+        """
+        taken = offered and self.ready
+
+        # the register samples drain as it was before this edge's write
+        self.ready = room and not self.registers.drain
+        if write is not None:
+            self.registers.write(*write)
+        return taken
+
+
+def drained_edges(offers, drain_edge, clear_edge=None, edges=64, no_room=()):
+    """Edges of offers at which a request is taken, with drain set at drain_edge.
+
+    The port is out of reset and ready before the first edge. drain becomes 1
+    at drain_edge and, if clear_edge is given, returns to 0 there. no_room
+    lists the edges at which req_ready's own rule samples low.
+    """
+    if clear_edge is not None and clear_edge <= drain_edge:
+        raise ValueError("drain is cleared after it is set")
+    port = RequestPort(RegisterFile(), ready=True)
+    taken = []
+    for edge in range(edges):
+        write = None
+        if edge == drain_edge:
+            write = (DRAIN, 1)
+        elif edge == clear_edge:
+            write = (DRAIN, 0)
+        if port.edge(edge in offers, edge not in no_room, write):
+            taken.append(edge)
+    return taken

@@ -24,6 +24,7 @@ PREFIX = load("model_prefix.json")
 WORDS = load("model_words.json")
 GROUPING = load("model_grouping.json")
 RUNS = load("model_runs.json")
+DRAIN = load("model_drain.json")
 
 
 def request_of(case):
@@ -298,3 +299,166 @@ def test_arrival_in_the_cycle_of_a_success():
     assert_stream_flows(arrivals, issues, successes)
     assert len(issues[1]) == 1
     assert successes[1] - 23 <= 3
+
+
+# register file
+
+def drained_registers():
+    registers = model.RegisterFile()
+    registers.write(model.CONTROL, 0)
+    registers.write(model.TIMEOUT, 7)
+    registers.write(model.DRAIN, 1)
+    registers.counters[3][2] = 11
+    return registers
+
+
+def test_identifier():
+    case = DRAIN["identifier"]
+    value = model.RegisterFile().read(model.ID)
+    assert value == number(case["value"])
+    assert value >> 8 == number(case["name"])
+    assert value & 0xFF == number(case["revision"])
+
+
+@pytest.mark.parametrize("case", DRAIN["reset"], ids=lambda c: c["name"])
+def test_register_reset_value(case):
+    assert model.RegisterFile().read(number(case["address"])) == number(case["value"])
+
+
+@pytest.mark.parametrize("case", DRAIN["writes"], ids=lambda c: f"{c['address']}-{c['data']}")
+def test_register_write(case):
+    registers = model.RegisterFile()
+    registers.write(number(case["address"]), number(case["data"]))
+    assert registers.read(number(case["address"])) == number(case["value"])
+
+
+def test_drain_reads_back():
+    registers = model.RegisterFile()
+    registers.write(0x0010, 1)
+    assert registers.read(0x0010) == 1
+    assert registers.drain == 1
+    registers.write(0x0010, 0)
+    assert registers.read(0x0010) == 0
+    assert registers.drain == 0
+
+
+def test_control_keeps_its_reserved_bits_out_of_drain():
+    registers = model.RegisterFile()
+    port = model.RequestPort(registers, ready=True)
+    taken = [port.edge(True, write=(model.CONTROL, 0xFFFFFFFF) if edge == 2 else None)
+             for edge in range(8)]
+    assert all(taken)
+    assert registers.read(model.CONTROL) == 1
+    assert registers.read(model.DRAIN) == 0
+
+
+@pytest.mark.parametrize("case", DRAIN["busy"], ids=lambda c: f"{c['slices']}-{c['top']}")
+def test_busy_with_top_bit(case):
+    registers = model.RegisterFile()
+    registers.slice_busy = number(case["slices"])
+    registers.top_busy = case["top"]
+    value = registers.read(model.BUSY)
+    assert value == number(case["value"])
+    assert value >> 9 == 0
+    assert (value == 0) == (registers.slice_busy == 0 and registers.top_busy == 0)
+
+
+def test_counters():
+    registers = model.RegisterFile()
+    for k in range(model.SLICES):
+        for index in range(len(model.COUNTERS)):
+            registers.counters[k][index] = k * 16 + index + 1
+    for k in range(model.SLICES):
+        for index in range(len(model.COUNTERS)):
+            address = model.COUNTER_BASE + 0x20 * k + 4 * index
+            registers.write(address, 0)
+            assert registers.read(address) == k * 16 + index + 1
+
+
+@pytest.mark.parametrize("address", DRAIN["unmapped"])
+def test_unmapped_address(address):
+    registers = model.RegisterFile()
+    registers.counters = [[0xFFFFFFFF] * len(model.COUNTERS) for _ in range(model.SLICES)]
+    registers.write(number(address), 0xFFFFFFFF)
+    assert registers.read(number(address)) == 0
+    for case in DRAIN["reset"]:
+        assert registers.read(number(case["address"])) == number(case["value"])
+
+
+def test_drain_is_not_unmapped():
+    assert "0x0010" not in DRAIN["unmapped"]
+    registers = model.RegisterFile()
+    registers.write(model.DRAIN, 0xFFFFFFFF)
+    assert registers.read(model.DRAIN) == 1
+
+
+def test_core_reset_clears_drain():
+    registers = drained_registers()
+    registers.core_reset()
+    for case in DRAIN["reset"]:
+        assert registers.read(number(case["address"])) == number(case["value"])
+    assert registers.read(0x0168) == 0
+
+
+def test_register_reset_keeps_drain():
+    registers = drained_registers()
+    registers.register_reset()
+    assert registers.read(model.DRAIN) == 1
+    assert registers.read(model.CONTROL) == 0
+    assert registers.read(model.TIMEOUT) == 7
+    assert registers.read(0x0168) == 11
+
+
+# request port under drain
+
+EDGES = 16
+
+
+@pytest.mark.parametrize("case", DRAIN["edges"], ids=lambda c: c["name"])
+def test_drain_edges(case):
+    offers = set(range(EDGES)) if case["offers"] == "every" else set(case["offers"])
+    taken = model.drained_edges(offers, case["drain"], case["clear"], EDGES, set(case["no_room"]))
+    assert taken == case["taken"]
+
+    during = [edge for edge in taken if edge > case["drain"]
+              and (case["clear"] is None or edge <= case["clear"] + 1)]
+    assert during in ([], [case["drain"] + 1])
+
+
+@pytest.mark.parametrize("drain_edge", [0, 3, 10])
+def test_last_request_before_the_acknowledge(drain_edge):
+    clocks = DRAIN["clocks"]
+    acknowledge = drain_edge * clocks["core_period_ps"] + clocks["acknowledge_reg_cycles"] * clocks["reg_period_ps"]
+    taken = model.drained_edges(set(range(64)), drain_edge)
+    assert max(taken) == drain_edge + 1
+    assert max(taken) * clocks["core_period_ps"] < acknowledge
+
+
+def test_drain_is_cleared_by_a_core_reset():
+    registers = model.RegisterFile()
+    port = model.RequestPort(registers, ready=True)
+    assert port.edge(True, write=(model.DRAIN, 1))
+    assert port.edge(True)
+    assert not port.edge(True)
+
+    port.core_reset()
+    assert registers.read(model.DRAIN) == 0
+    assert not port.edge(True, room=False)
+    assert not port.edge(True)
+    assert port.edge(True)
+
+
+def test_drain_holds_across_a_register_reset():
+    registers = model.RegisterFile()
+    port = model.RequestPort(registers, ready=True)
+    port.edge(False, write=(model.DRAIN, 1))
+    port.edge(False)
+
+    registers.register_reset()
+    assert registers.read(model.DRAIN) == 1
+    assert not any(port.edge(True) for _ in range(8))
+
+
+def test_drain_rejects_a_clear_before_the_set():
+    with pytest.raises(ValueError):
+        model.drained_edges({1}, 5, 5)
