@@ -21,6 +21,7 @@ SIGNOFF := signoff
 STAMP := flow/stamp.sh
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
 acu_slice_rtl := $(call design_files,acu_slice)
 acu_rtl := $(call design_files,acu)
 acu_slice_blocks :=
@@ -56,12 +57,7 @@ $(2)_dir := $(BUILD)/$(1)
 $$($(2)_dir)/synth.stamp: $$($(1)_rtl) flow/synth.tcl flow/libraries.tcl flow/abc_delay.script FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$($(1)_blocks) $(period_ps)
 $$($(2)_dir)/1_synth.v: $$($(2)_dir)/synth.stamp
-	mkdir -p $$(@D)/reports
-	LEVEL=$(1) RESULTS=$$(@D) REPORTS=$$(@D)/reports PERIOD_PS=$(period_ps) \
-	RTL_FILES="$$($(1)_rtl)" HARD_BLOCKS="$$($(1)_blocks)" \
-	/usr/bin/time -f 'synth %e s' -o $$(@D)/reports/synth.time $(YOSYS) -c flow/synth.tcl > $$(@D)/synth.log 2>&1 \
-	  || { tail -20 $$(@D)/synth.log; exit 1; }
-	cat $$(@D)/reports/synth_summary.txt
+	$$(call synthesis,$(1),$$($(1)_rtl),$$($(1)_blocks))
 
 $$($(2)_dir)/floorplan.stamp: $$($(2)_dir)/1_synth.v flow/floorplan_$(1).tcl flow/scan.tcl flow/tracks.tcl flow/libraries.tcl flow/$(1)_settings.tcl \
     $$($(1)_block_lefs) FORCE
@@ -166,6 +162,15 @@ $(2)-place: $$($(2)_dir)/4_place.odb $$($(2)_dir)/reports/timing.txt
 $(2)-timing: $$($(2)_dir)/reports/timing.txt
 endef
 
+# synthesis LEVEL, RTL FILES, HARD BLOCKS
+define synthesis
+mkdir -p $(@D)/reports
+LEVEL=$(1) RESULTS=$(@D) REPORTS=$(@D)/reports PERIOD_PS=$(period_ps) RTL_FILES="$(2)" HARD_BLOCKS="$(3)" \
+/usr/bin/time -f 'synth %e s' -o $(@D)/reports/synth.time $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 \
+  || { tail -20 $(@D)/synth.log; exit 1; }
+cat $(@D)/reports/synth_summary.txt
+endef
+
 # openroad_stage NAME, SCRIPT, LEVEL, SDC FILES
 define openroad_stage
 mkdir -p $(@D)/reports
@@ -190,16 +195,53 @@ $(acu_slice_views) &: $(slice_dir)/views.stamp
 	  $(OPENROAD) flow/abstract.tcl > $(slice_dir)/views_$$corner.log 2>&1 || { tail -20 $(slice_dir)/views_$$corner.log; exit 1; }; \
 	done
 
+# release 1.2: the RTL and bench change is a patch on a copy of the frozen
+# sources, which stay as they are so that release 1.1 still rebuilds
+drain_dir := $(BUILD)/acu_drain
+drain_source := $(drain_dir)/src
+drain_patch ?= eco/acu_drain.patch
+frozen_sources := $(sort $(shell find rtl tb -type f))
+acu_drain_rtl := $(patsubst build/%,$(BUILD)/%,$(call design_files,acu_drain))
+acu_drain_bench := $(patsubst build/%,$(BUILD)/%,$(call bench_files,acu_drain))
+
+$(drain_dir)/patch.stamp: $(frozen_sources) $(drain_patch) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# The patch must fit the frozen sources exactly. patch names a hunk only when
+# it needed fuzz or an offset, or failed, so any such line stops the step.
+$(drain_dir)/patch.log $(acu_drain_rtl) $(acu_drain_bench) &: $(drain_dir)/patch.stamp
+	rm -rf $(drain_source) $(drain_dir)/patch.log
+	mkdir -p $(drain_source)
+	cp -r rtl tb $(drain_source)/
+	patch -d $(drain_source) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  -i $(abspath $(drain_patch)) > $(drain_dir)/patch.out 2>&1 || { cat $(drain_dir)/patch.out; exit 1; }
+	! grep '^Hunk ' $(drain_dir)/patch.out
+	mv $(drain_dir)/patch.out $(drain_dir)/patch.log
+	cat $(drain_dir)/patch.log
+
+$(drain_dir)/synth.stamp: $(acu_drain_rtl) flow/synth.tcl flow/libraries.tcl flow/abc_delay.script FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(acu_blocks) $(period_ps)
+$(drain_dir)/1_synth.v: $(drain_dir)/synth.stamp
+	$(call synthesis,acu,$(acu_drain_rtl),$(acu_blocks))
+
+.PHONY: drain-source drain-synth
+drain-source: $(drain_dir)/patch.log
+drain-synth: $(drain_dir)/1_synth.v
+
+acu_change ?= eco/acu_drain.change
+
 include flow/handoff.mk
 include flow/metal_change.mk
 
 # checks
-.PHONY: design-bench slice-bench top-bench slice-check slice-early top-early pytest
-design-bench: slice-bench top-bench
+.PHONY: design-bench slice-bench top-bench drain-bench slice-check slice-early top-early pytest
+design-bench: slice-bench top-bench drain-bench
 slice-bench:
 	$(SIGNOFF) run signoff/acu_slice.toml --only lock,design,bench,mutants,coverage
 top-bench:
 	$(SIGNOFF) run signoff/acu.toml --only lock,design,bench,mutants,coverage
+drain-bench: $(drain_dir)/patch.log
+	$(SIGNOFF) run signoff/acu_drain.toml --only lock,design,bench,mutants,coverage
 
 slice-check: $(slice_dir)/4_place.odb
 	ODB=$(slice_dir)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -218,11 +260,14 @@ test: design-bench slice-place slice-check slice-early top-synth top-early pytes
 model:
 	$(MAKE) -C model
 
-# sign-off of both levels, slice first, and the project's own scripts on the
-# final layouts. Each writes its verdict under build/own; make -k runs them all.
+# sign-off of the slice, the base top and release 1.2's change, and the
+# project's own scripts on release 1.2, which is the changed top on the slice.
+# Each writes its verdict under build/own; make -k runs them all.
 own := $(BUILD)/own
-final_netlists := $(top_dir)/6_final.v $(slice_dir)/6_final.v
-flat_inputs := $(top_dir)/6_final.odb $(slice_dir)/6_final.odb scripts/flat_timing.tcl scripts/clock_tree.tcl \
+final_acu_slice := $(slice_dir)
+final_acu := $(top_change_dir)
+final_netlists := $(final_acu)/6_final.v $(slice_dir)/6_final.v
+flat_inputs := $(final_acu)/6_final.odb $(slice_dir)/6_final.odb scripts/flat_timing.tcl scripts/clock_tree.tcl \
   constraints/clock_schedule.tcl constraints/acu_func.sdc constraints/acu_shift.sdc constraints/acu.sdc constraints/acu_slice.sdc
 flat_checks := $(foreach mode,func shift,$(foreach corner,SS FF,$(own)/flat_timing_$(mode)_$(corner).txt))
 own_checks := $(flat_checks) $(own)/clock_tree_SS.txt $(own)/clock_tree_FF.txt \
@@ -230,54 +275,66 @@ own_checks := $(flat_checks) $(own)/clock_tree_SS.txt $(own)/clock_tree_FF.txt \
   $(own)/hold_buffers_acu_slice.txt $(own)/hold_buffers_acu.txt $(own)/vt_share_acu_slice.txt $(own)/vt_share_acu.txt \
   $(foreach corner,SS FF,$(own)/schedule_paths_acu_slice_$(corner).txt $(own)/schedule_paths_acu_$(corner).txt)
 
-.PHONY: slice-signoff top-signoff own-scripts
-signoff: slice-signoff top-signoff own-scripts handoff
+.PHONY: layouts slice-signoff top-signoff drain-signoff own-scripts
+# every layout first, then the sign-offs
+signoff: layouts slice-signoff top-signoff drain-signoff own-scripts handoff
+layouts: $(slice_dir)/6_final.gds $(top_dir)/6_final.gds top-metal-change $(drain_dir)/1_synth.v
 slice-signoff: $(slice_dir)/6_final.gds
 	$(SIGNOFF) run signoff/acu_slice.toml --record
 top-signoff: $(top_dir)/6_final.gds slice-signoff
 	$(SIGNOFF) run signoff/acu.toml --record
+
+# The change is signed off after its base, which also keeps the two --record
+# runs from writing runs/signoff.csv at the same time.
+drain-signoff: top-metal-change $(drain_dir)/1_synth.v top-signoff
+	$(SIGNOFF) run signoff/acu_drain.toml --record
+
 own-scripts: $(own_checks)
 	tail -qn1 $^
 
 $(own)/flat_timing_%.txt: $(flat_inputs)
 	mkdir -p $(@D)
 	mode_corner=$*; MODE=$${mode_corner%_*} CORNER=$${mode_corner#*_} NETLISTS="$(final_netlists)" \
-	  SPEF=$(top_dir)/6_final.spef BLOCK_SPEF=$(slice_dir)/6_final.spef sta -no_splash -exit scripts/flat_timing.tcl > $@.log 2>&1; \
+	  SPEF=$(final_acu)/6_final.spef BLOCK_SPEF=$(slice_dir)/6_final.spef sta -no_splash -exit scripts/flat_timing.tcl > $@.log 2>&1; \
 	  status=$$?; cp $@.log $@; tail -1 $@; exit $$status
 $(own)/clock_tree_%.txt: $(flat_inputs)
 	mkdir -p $(@D)
-	CORNER=$* NETLISTS="$(final_netlists)" SPEF=$(top_dir)/6_final.spef BLOCK_SPEF=$(slice_dir)/6_final.spef \
+	CORNER=$* NETLISTS="$(final_netlists)" SPEF=$(final_acu)/6_final.spef BLOCK_SPEF=$(slice_dir)/6_final.spef \
 	  sta -no_splash -exit scripts/clock_tree.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
 $(own)/scan_shift_acu_slice.txt: $(slice_dir)/6_final.odb scripts/scan_shift scripts/spare_cells.py
 	mkdir -p $(@D)
 	scripts/scan_shift acu_slice $(slice_dir)/6_final.v --build $(own)/scan_shift_slice > $@.log 2>&1; \
 	  status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/scan_shift_acu.txt: $(top_dir)/6_final.odb $(slice_dir)/6_final.odb scripts/scan_shift scripts/spare_cells.py
+$(own)/scan_shift_acu.txt: $(final_acu)/6_final.odb $(slice_dir)/6_final.odb scripts/scan_shift scripts/spare_cells.py
 	mkdir -p $(@D)
-	scripts/scan_shift acu $(top_dir)/6_final.v --slice $(slice_dir)/6_final.v --build $(own)/scan_shift_top > $@.log 2>&1; \
+	scripts/scan_shift acu $(final_acu)/6_final.v --slice $(slice_dir)/6_final.v --build $(own)/scan_shift_top > $@.log 2>&1; \
 	  status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/xcheck.txt: $(acu_rtl) scripts/xcheck
+
+# both read rtl/, and every file of the patched copy stands in for its own
+$(own)/xcheck.txt: $(acu_drain_rtl) scripts/xcheck
 	mkdir -p $(@D)
-	scripts/xcheck --build $(own)/xcheck > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/latency.txt: $(acu_rtl) scripts/latency
+	scripts/xcheck $(addprefix --replace ,$(acu_drain_rtl)) --build $(own)/xcheck > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
+$(own)/latency.txt: $(acu_drain_rtl) scripts/latency
 	mkdir -p $(@D)
-	scripts/latency --build $(own)/latency > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
+	scripts/latency $(addprefix --replace ,$(acu_drain_rtl)) --build $(own)/latency > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
 $(own)/schedule_paths_acu_slice_%.txt: $(slice_dir)/6_final.odb scripts/schedule_paths.tcl constraints/acu_slice_func.sdc constraints/acu_slice.sdc
 	mkdir -p $(@D)
 	CORNER=$* NETLIST=$(slice_dir)/6_final.v SPEF=$(slice_dir)/6_final.spef sta -no_splash -exit scripts/schedule_paths.tcl > $@.log 2>&1; \
 	  status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/schedule_paths_acu_%.txt: $(top_dir)/6_final.odb $(acu_slice_views) scripts/schedule_paths.tcl constraints/acu_func.sdc constraints/acu.sdc
+$(own)/schedule_paths_acu_%.txt: $(final_acu)/6_final.odb $(acu_slice_views) scripts/schedule_paths.tcl constraints/acu_func.sdc constraints/acu.sdc
 	mkdir -p $(@D)
-	CORNER=$* TOP=acu NETLIST=$(top_dir)/6_final.v SPEF=$(top_dir)/6_final.spef BLOCK_LIBERTY=$(slice_dir)/acu_slice_$*.lib \
+	CORNER=$* TOP=acu NETLIST=$(final_acu)/6_final.v SPEF=$(final_acu)/6_final.spef BLOCK_LIBERTY=$(slice_dir)/acu_slice_$*.lib \
 	  sta -no_splash -exit scripts/schedule_paths.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/hold_buffers_%.txt: $(BUILD)/%/6_final.odb scripts/hold_buffers.tcl scripts/spare_cells.tcl
+
+.SECONDEXPANSION:
+$(own)/hold_buffers_%.txt: $$(final_$$*)/6_final.odb scripts/hold_buffers.tcl scripts/spare_cells.tcl
 	mkdir -p $(@D)
 	ODB=$< $(OPENROAD) scripts/hold_buffers.tcl > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
-$(own)/vt_share_%.txt: $(BUILD)/%/6_final.odb scripts/vt_share.py scripts/spare_cells.py
+$(own)/vt_share_%.txt: $$(final_$$*)/6_final.odb scripts/vt_share.py scripts/spare_cells.py
 	mkdir -p $(@D)
 	python3 scripts/vt_share.py $< > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
 
 clean:
-	rm -rf $(slice_dir) $(top_dir)
+	rm -rf $(slice_dir) $(top_dir) $(drain_dir)
 
 FORCE:
