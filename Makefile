@@ -135,6 +135,8 @@ $$($(2)_dir)/finish.stamp: $$($(2)_dir)/6_eco.odb flow/finish.tcl flow/$(1)_sett
 $$($(2)_dir)/6_final.odb: $$($(2)_dir)/finish.stamp
 	$$(call openroad_stage,finish,flow/finish.tcl,$(1),constraints/$(1)_func.sdc constraints/$(1).sdc)
 	cat $$($(2)_dir)/reports/route_summary.txt $$($(2)_dir)/reports/final_slack.txt
+# the finish stage writes the DEF, netlist and SPEF beside the database
+$$($(2)_dir)/6_final.def $$($(2)_dir)/6_final.v $$($(2)_dir)/6_final.spef: $$($(2)_dir)/6_final.odb ;
 
 $$($(2)_dir)/gds.stamp: $$($(2)_dir)/6_final.odb flow/gds.sh flow/gds_untimed.py $$($(1)_block_layouts) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -209,7 +211,7 @@ $(drain_dir)/patch.stamp: $(frozen_sources) $(drain_patch) FORCE
 
 # The patch must fit the frozen sources exactly. patch names a hunk only when
 # it needed fuzz or an offset, or failed, so any such line stops the step.
-$(drain_dir)/patch.log $(acu_drain_rtl) $(acu_drain_bench) &: $(drain_dir)/patch.stamp
+$(drain_dir)/patch.log: $(drain_dir)/patch.stamp
 	rm -rf $(drain_source) $(drain_dir)/patch.log
 	mkdir -p $(drain_source)
 	cp -r rtl tb $(drain_source)/
@@ -218,6 +220,7 @@ $(drain_dir)/patch.log $(acu_drain_rtl) $(acu_drain_bench) &: $(drain_dir)/patch
 	! grep '^Hunk ' $(drain_dir)/patch.out
 	mv $(drain_dir)/patch.out $(drain_dir)/patch.log
 	cat $(drain_dir)/patch.log
+$(acu_drain_rtl) $(acu_drain_bench): $(drain_dir)/patch.log ;
 
 $(drain_dir)/synth.stamp: $(acu_drain_rtl) flow/synth.tcl flow/libraries.tcl flow/abc_delay.script FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(acu_blocks) $(period_ps)
@@ -278,7 +281,7 @@ own_checks := $(flat_checks) $(own)/clock_tree_SS.txt $(own)/clock_tree_FF.txt \
 .PHONY: layouts slice-signoff top-signoff drain-signoff own-scripts
 # every layout first, then the sign-offs
 signoff: layouts slice-signoff top-signoff drain-signoff own-scripts handoff
-layouts: $(slice_dir)/6_final.gds $(top_dir)/6_final.gds top-metal-change $(drain_dir)/1_synth.v
+layouts: $(slice_dir)/6_final.gds $(top_dir)/6_final.gds $(drain_dir)/1_synth.v top-metal-change
 slice-signoff: $(slice_dir)/6_final.gds
 	$(SIGNOFF) run signoff/acu_slice.toml --record
 top-signoff: $(top_dir)/6_final.gds slice-signoff
