@@ -1,21 +1,20 @@
 diff --git a/rtl/acu.v b/rtl/acu.v
-index a3c15f3..58d9d59 100644
+index a3c15f3..239b22b 100644
 --- a/rtl/acu.v
 +++ b/rtl/acu.v
-@@ -134,6 +134,12 @@ module acu (
+@@ -134,6 +134,11 @@ module acu (
      wire [31:0]  counter_value;
      wire         cfg_combine_enable;
      wire [7:0]   cfg_timeout;
 +    wire         drain;
 +    wire         ingress_busy;
 +    wire         dist_busy;
-+    wire         issue_seen;
 +    wire         fifo_busy;
 +    wire         top_busy;
  
      // resets
      acu_reset_sync u_core_reset_sync (
-@@ -180,7 +186,9 @@ module acu (
+@@ -180,7 +185,9 @@ module acu (
          .req_data(req_data[152:0]),
          .ingress_valid(ingress_valid),
          .ingress_data(ingress_data),
@@ -26,7 +25,7 @@ index a3c15f3..58d9d59 100644
      );
  
      acu_distribution u_distribution (
-@@ -201,7 +209,8 @@ module acu (
+@@ -201,7 +208,8 @@ module acu (
          .queue_empty(queue_empty),
          .queue_full(queue_full),
          .dist_valid(dist_valid),
@@ -36,7 +35,7 @@ index a3c15f3..58d9d59 100644
      );
  
      acu_request_queues u_request_queues (
-@@ -239,9 +248,17 @@ module acu (
+@@ -239,9 +247,15 @@ module acu (
          .collect_room(collect_room),
          .rsp_valid(rsp_valid),
          .rsp_data(rsp_data),
@@ -45,17 +44,15 @@ index a3c15f3..58d9d59 100644
 +        .busy(fifo_busy)
      );
  
-+    // The top holds a request or a response: the ingress and skid registers,
-+    // the request queues, the distribution register and the cycle after it,
-+    // the collector's output register and the response fifo with its egress
-+    // register. A response in a collector skid buffer holds a credit of its
-+    // slice, whose own BUSY bit stays 1 until that credit is back.
-+    assign top_busy = ingress_busy | ~(&queue_empty) | dist_busy | issue_seen | collect_valid | fifo_busy;
++    // A response in a collector skid buffer holds a credit of its slice, whose
++    // own BUSY bit stays 1 until that credit is back, so top_busy leaves the
++    // skid buffers out.
++    assign top_busy = ingress_busy | ~(&queue_empty) | dist_busy | collect_valid | fifo_busy;
 +
      // registers
      acu_csr_port u_csr_port (
          .clk(reg_clk),
-@@ -270,11 +287,13 @@ module acu (
+@@ -270,11 +284,13 @@ module acu (
          .cross_acknowledge(cross_acknowledge),
          .cross_rdata(cross_rdata),
          .slice_busy(stat_busy),
@@ -70,54 +67,6 @@ index a3c15f3..58d9d59 100644
      );
  
      acu_counters u_counters (
-@@ -287,7 +306,8 @@ module acu (
-         .timeout(stat_timeout),
-         .read_slice(counter_slice),
-         .read_index(counter_index),
--        .read_value(counter_value)
-+        .read_value(counter_value),
-+        .issue_seen(issue_seen)
-     );
- 
-     // slices
-diff --git a/rtl/acu_counters.v b/rtl/acu_counters.v
-index f5764d5..eb19721 100644
---- a/rtl/acu_counters.v
-+++ b/rtl/acu_counters.v
-@@ -8,11 +8,13 @@ module acu_counters (
-     input  wire [7:0]  timeout,
-     input  wire [2:0]  read_slice,
-     input  wire [2:0]  read_index,
--    output wire [31:0] read_value
-+    output wire [31:0] read_value,
-+    output wire        issue_seen
- );
- 
-     wire [39:0]   read_select;
-     wire [1311:0] read_chain;
-+    wire [7:0]    issue_seen_slice;
- 
-     assign read_select = (read_index <= 3'd4) ? (40'd1 << (5 * read_slice + read_index)) : 40'd0;
-     assign read_chain[31:0] = 32'd0;
-@@ -26,6 +28,7 @@ module acu_counters (
-             reg  [4:0] event_seen;
- 
-             assign event_pulse = {timeout[k], update[k], merge[k], open[k], issue[k]};
-+            assign issue_seen_slice[k] = event_seen[0];
- 
-             // The slices' event pulses come from flops up to 500 um away, so
-             // they are registered here before the increment's carry chain.
-@@ -53,6 +56,10 @@ module acu_counters (
-         end
-     endgenerate
- 
-+    // A request that left the distribution register in the last cycle sits in
-+    // its slice's input queue, whose busy flag the slice registers once more.
-+    assign issue_seen = |issue_seen_slice;
-+
-     // read port, indexes 5 to 7 read 0
-     assign read_value = read_chain[1311:1280];
- 
 diff --git a/rtl/acu_csr_registers.v b/rtl/acu_csr_registers.v
 index b101a6f..124855d 100644
 --- a/rtl/acu_csr_registers.v
@@ -185,7 +134,7 @@ index b101a6f..124855d 100644
      always @(posedge clk) begin
          if (reset) begin
 diff --git a/rtl/acu_distribution.v b/rtl/acu_distribution.v
-index 8009651..e4be83c 100644
+index 8009651..5ae90f1 100644
 --- a/rtl/acu_distribution.v
 +++ b/rtl/acu_distribution.v
 @@ -18,7 +18,8 @@ module acu_distribution #(
@@ -198,17 +147,39 @@ index 8009651..e4be83c 100644
  );
  
      wire [47:0]  address;
-@@ -101,6 +102,8 @@ module acu_distribution #(
+@@ -36,6 +37,8 @@ module acu_distribution #(
+     wire         target_blocked;
+     wire [7:0]   spend;
+     reg          read_pending;
++    reg          sent;
++    reg          sent_seen;
+ 
+     // the counter holds every credit of a slice input queue
+     localparam integer CREDIT_WIDTH = $clog2(SLICE_CREDITS + 1);
+@@ -101,6 +104,21 @@ module acu_distribution #(
  
      assign spend = grant | (bypass ? target_select : 8'd0);
  
-+    assign busy = read_pending | (|dist_valid);
++    // A request leaves in the cycle after a bypass or a queue read, and its
++    // slice shows it in its BUSY bit only two cycles later, so the top stays
++    // busy for both cycles.
++    always @(posedge clk) begin
++        if (reset) begin
++            sent <= 1'b0;
++            sent_seen <= 1'b0;
++        end else begin
++            sent <= bypass | read_pending;
++            sent_seen <= sent;
++        end
++    end
++
++    assign busy = read_pending | sent | sent_seen;
 +
      // distribution register
      always @(posedge clk) begin
          if (reset) begin
 diff --git a/rtl/acu_ingress.v b/rtl/acu_ingress.v
-index 7dca38b..1d3287b 100644
+index 7dca38b..7d6ab86 100644
 --- a/rtl/acu_ingress.v
 +++ b/rtl/acu_ingress.v
 @@ -6,7 +6,9 @@ module acu_ingress (
@@ -222,15 +193,17 @@ index 7dca38b..1d3287b 100644
  );
  
      reg         skid_valid;
-@@ -18,6 +20,7 @@ module acu_ingress (
+@@ -18,6 +20,9 @@ module acu_ingress (
      assign accept = req_valid & req_ready;
      assign ingress_free = ~ingress_valid | ingress_take;
      assign skid_valid_next = (skid_valid | accept) & ~ingress_free;
-+    assign busy = ingress_valid | skid_valid;
++    // the skid register is loaded only behind a full ingress register, so the
++    // ingress register's valid covers both
++    assign busy = ingress_valid;
  
      // ingress register
      always @(posedge clk) begin
-@@ -53,7 +56,7 @@ module acu_ingress (
+@@ -53,7 +58,7 @@ module acu_ingress (
          if (reset) begin
              req_ready <= 1'b0;
          end else begin
