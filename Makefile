@@ -316,7 +316,7 @@ $(own)/scan_shift_acu.txt: $(final_acu)/6_final.odb $(slice_dir)/6_final.odb scr
 # both read rtl/, and every file of the patched copy stands in for its own
 $(own)/xcheck.txt: $(acu_drain_rtl) scripts/xcheck
 	mkdir -p $(@D)
-	scripts/xcheck $(addprefix --replace ,$(acu_drain_rtl)) --build $(own)/xcheck > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
+	scripts/xcheck $(addprefix --replace ,$(acu_drain_rtl)) --id 41435502 --build $(own)/xcheck > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status
 $(own)/latency.txt: $(acu_drain_rtl) scripts/latency
 	mkdir -p $(@D)
 	scripts/latency $(addprefix --replace ,$(acu_drain_rtl)) --build $(own)/latency > $@.log 2>&1; status=$$?; cp $@.log $@; tail -1 $@; exit $$status

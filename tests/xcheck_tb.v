@@ -1,3 +1,7 @@
+`ifndef EXPECTED_ID
+`define EXPECTED_ID 32'h41435501
+`endif
+
 `timescale 1ns/1ps
 
 module xcheck_tb;
@@ -240,7 +244,7 @@ module xcheck_tb;
 
         // registers
         csr_access(1'b0, 16'h0000, 32'd0, read_value);
-        if (read_value !== 32'h41435501) begin
+        if (read_value !== `EXPECTED_ID) begin
             csr_errors = csr_errors + 1;
             $display("XCHECK ID read %h", read_value);
         end
