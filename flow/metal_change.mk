@@ -4,6 +4,9 @@
 acu_slice_change ?= eco/acu_slice_trial.change
 acu_change ?=
 metal_change_rounds := 3
+# the record of the base databases that a change starts from
+metal_change_checksums ?= runs/run35.sha256
+metal_change_lef := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # metal_change LEVEL, SHORT NAME
 define metal_change
@@ -16,13 +19,23 @@ ifeq ($$($(1)_change),)
 $(2)-metal-change:
 	@echo "metal_change: no change file for $(1) (make $(2)-metal-change $(1)_change=eco/NAME.change)"; exit 1
 else
+# The base must be the database that the record names, so its four final
+# results are checked before every edit, whether or not the edit is redone.
+.PHONY: $(2)-metal-change-base
+$(2)-metal-change-base:
+	mkdir -p $$($(2)_change_reports)
+	scripts/checksums check $(metal_change_checksums) --build $(BUILD) --level $(1) > $$($(2)_change_reports)/base_checksums.txt \
+	  || { cat $$($(2)_change_reports)/base_checksums.txt; \
+	       echo "metal_change: $(BUILD)/$(1) is not the base that $(metal_change_checksums) records, so no change is made"; exit 1; }
+	tail -1 $$($(2)_change_reports)/base_checksums.txt
+
 # connections made and broken in the final database
 # The DEF is written beside the database by the finish stage, so the
 # database stands for both.
 $$($(2)_change_dir)/edit.stamp: $(BUILD)/$(1)/6_final.odb $$($(1)_change) flow/metal_change.py \
     flow/metal_change_edit.tcl flow/libraries.tcl flow/$(1)_settings.tcl FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
-$$($(2)_change_work)/patched.odb: $$($(2)_change_dir)/edit.stamp
+$$($(2)_change_work)/patched.odb: $$($(2)_change_dir)/edit.stamp | $(2)-metal-change-base
 	mkdir -p $$($(2)_change_work) $$($(2)_change_reports)
 	python3 flow/metal_change.py check $$($(1)_change) $$($(2)_change_work)/edits.txt
 	LEVEL=$(1) BASE_ODB=$(BUILD)/$(1)/6_final.odb WORK=$$($(2)_change_work) REPORTS=$$($(2)_change_reports) THREADS=$(THREADS) \
@@ -39,10 +52,11 @@ $$($(2)_change_dir)/route.stamp: $$($(2)_change_work)/patched.odb flow/metal_cha
 $$($(2)_change_work)/wires.txt: $$($(2)_change_dir)/route.stamp
 	rm -f $$($(2)_change_reports)/route.time
 	LEVEL=$(1) WORK=$$($(2)_change_work) REPORTS=$$($(2)_change_reports) THREADS=$(THREADS) SLICE_VIEWS=$(BUILD)/acu_slice \
+	/usr/bin/time -f 'route with held copy and splice %e s %M KB' -o $$($(2)_change_reports)/route_steps.time \
 	python3 flow/metal_change.py route --patched $$($(2)_change_work)/patched.def --changed $$($(2)_change_work)/changed.txt \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --work $$($(2)_change_work) \
+	  --lef $(metal_change_lef) --work $$($(2)_change_work) \
 	  --routed $$($(2)_change_work)/routed.def --drc $$($(2)_change_reports)/route_drc.rpt --rounds $(metal_change_rounds) \
-	  -- /usr/bin/time -f 'route %e s %M KB' -a -o $$($(2)_change_reports)/route.time $(OPENROAD) flow/metal_change_route.tcl
+	  -- /usr/bin/time -f 'router session %e s %M KB' -a -o $$($(2)_change_reports)/route.time $(OPENROAD) flow/metal_change_route.tcl
 
 # the spliced wiring written into the patched database, then compared net by
 # net with the level's DEF
@@ -53,9 +67,11 @@ $$($(2)_change_dir)/6_final.odb: $$($(2)_change_dir)/final.stamp
 	LEVEL=$(1) WORK=$$($(2)_change_work) RESULTS=$$($(2)_change_dir) THREADS=$(THREADS) \
 	/usr/bin/time -f 'final %e s %M KB' -o $$($(2)_change_reports)/final.time $(OPENROAD) flow/metal_change_final.tcl \
 	  > $$($(2)_change_dir)/final.log 2>&1 || { tail -20 $$($(2)_change_dir)/final.log; exit 1; }
+	/usr/bin/time -f 'compare and layers %e s %M KB' -o $$($(2)_change_reports)/compare.time \
 	python3 flow/metal_change.py compare $(BUILD)/$(1)/6_final.def $$($(2)_change_dir)/6_final.def \
 	  --spliced $$($(2)_change_work)/spliced.def --reroute $$($(2)_change_work)/changed.txt $$($(2)_change_work)/released.txt \
-	  --out $$($(2)_change_reports)/compare.txt
+	  --out $$($(2)_change_reports)/compare.txt --lef $(metal_change_lef) \
+	  --layers $$($(2)_change_reports)/layers.txt --kept $$($(2)_change_reports)/kept_layers.txt
 
 # slack before and after, each mode in a session of its own
 $$($(2)_change_dir)/timing.stamp: $$($(2)_change_dir)/6_final.odb $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
@@ -79,6 +95,7 @@ $$($(2)_change_reports)/timing.txt: $$($(2)_change_dir)/timing.stamp
 $$($(2)_change_dir)/gds.stamp: $$($(2)_change_dir)/6_final.odb flow/gds.sh $$($(1)_block_layouts) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_change_dir)/6_final.gds: $$($(2)_change_dir)/gds.stamp
+	/usr/bin/time -f 'gds %e s %M KB' -o $$($(2)_change_reports)/gds.time \
 	flow/gds.sh $(1) $$(@D) $$($(1)_block_layouts) > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
 	! grep ERROR $$(@D)/gds.log
 

@@ -7,6 +7,9 @@ from pathlib import Path
 
 ACCESS_ERROR = re.compile(r"DRT-1231\]\s+Pin (\S+) does not have access point")
 WIRE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+SPECIAL_WORDS = {"DO", "BY", "STEP", "N", "S", "E", "W", "FN", "FS", "FE", "FW", "RING",
+                 "PADRING", "BLOCKRING", "STRIPE", "FOLLOWPIN", "IOWIRE", "COREWIRE", "BLOCKWIRE", "BLOCKAGEWIRE",
+                 "FILLWIRE", "FILLWIREOPC", "DRCFILL"}
 
 
 class ChangeError(Exception):
@@ -382,14 +385,175 @@ def compare(base, final, reroute):
     return problems + changed
 
 
-def wiring_layers(design, names):
-    layers = set()
-    for name in names:
+# layers
+
+def stack(lef_path):
+    """Routing and cut layers of the technology LEF from the bottom up, and its vias' layers."""
+    layers = []
+    vias = {}
+    block = None
+    for line in Path(lef_path).read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if block is None:
+            if words[0] == "PROPERTYDEFINITIONS":
+                block = ("properties", "PROPERTYDEFINITIONS")
+            elif words[0] in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE") and len(words) >= 2:
+                block = (words[0], words[1])
+                if words[0] == "VIA":
+                    vias[words[1]] = []
+            continue
+        kind, name = block
+        if words[:2] == ["END", name]:
+            block = None
+        elif kind == "LAYER" and words[0] == "TYPE" and len(words) >= 2:
+            if words[1] in ("ROUTING", "CUT") and name not in (layer for layer, _ in layers):
+                layers.append((name, words[1]))
+        elif kind == "VIA" and words[0] == "LAYER" and len(words) >= 2:
+            vias[name] = sorted(set(vias[name]) | {words[1]})
+    if block is not None:
+        raise ChangeError(f"{lef_path}: {block[0]} {block[1]} has no end")
+    if not layers:
+        raise ChangeError(f"{lef_path}: no routing or cut layer")
+    return [layer for layer, _ in layers], vias
+
+
+def design_vias(design):
+    """Layers of each via that the DEF's VIAS section defines."""
+    vias = {}
+    if not any(line.startswith("VIAS ") for line in design.lines):
+        return vias
+    start, end = design.section("VIAS")
+    for name, first, last in design.entries(start, end):
+        words = tokens("".join(design.lines[first:last]))
+        found = []
+        for index, word in enumerate(words[:-1]):
+            if word in ("RECT", "POLYGON"):
+                found.append(words[index + 1])
+            elif word == "LAYERS":
+                found += words[index + 1:index + 4]
+        if not found:
+            raise ChangeError(f"via {name} of the DEF has no layer")
+        vias[name] = sorted(set(found))
+    return vias
+
+
+class Layers:
+    """The kit's stack and every via's layers, for the wiring of one design."""
+
+    def __init__(self, lef_path, design):
+        self.stack, self.vias = stack(lef_path)
+        self.vias.update(design_vias(design))
+        for via, names in self.vias.items():
+            unknown = [name for name in names if name not in self.stack]
+            if unknown:
+                raise ChangeError(f"via {via} is on {' '.join(unknown)}, which the kit's stack does not hold")
+
+    def layer(self, name, where):
+        if name not in self.stack:
+            raise ChangeError(f"{where}: layer {name} is not in the kit's stack")
+        return name
+
+    def via(self, name, where):
+        if name not in self.vias:
+            raise ChangeError(f"{where}: via {name} is defined neither in the technology LEF nor in the DEF")
+        return self.vias[name]
+
+    def ordered(self, names):
+        return [name for name in self.stack if name in names]
+
+    def net(self, design, name):
+        """Layers of one regular net's wiring: its paths, patches and the three layers of each via."""
         _net, _connections, _options, wiring = parse_net(design.text(name))
+        found = set()
         for _status, layer, _taper, elements in paths(name, wiring):
-            layers.add(layer)
-            layers.update(f"via:{element[1]}" for element in elements if element[0] == "via")
-    return layers
+            found.add(self.layer(layer, f"net {name}"))
+            for element in elements:
+                if element[0] == "via":
+                    found.update(self.via(element[1], f"net {name}"))
+        return found
+
+    def statements(self, text):
+        """The words of a DEF entry after its connections, split at each + and NEW."""
+        words = tokens(text)
+        statements = []
+        for word in words[words.index("+"):] if "+" in words else []:
+            if word in ("+", "NEW"):
+                statements.append([] if word == "+" else ["NEW"])
+            elif word != ";":
+                statements[-1].append(word)
+        return statements
+
+    def special(self, text, where):
+        """Layers of a special net's wires, patches, polygons and vias."""
+        found = set()
+        wiring = False
+        for words in self.statements(text):
+            if words[:1] in (["ROUTED"], ["FIXED"], ["COVER"], ["NEW"]):
+                found.add(self.layer(words[1], where))
+                wiring, words = True, words[2:]
+            elif words[:1] in (["SHAPE"], ["STYLE"], ["MASK"]) and wiring:
+                words = words[2:]
+            else:
+                wiring = False
+                if words[:1] in (["RECT"], ["POLYGON"]):
+                    found.add(self.layer(words[1], where))
+                elif words[:1] == ["SHIELD"]:
+                    raise ChangeError(f"{where}: shield wiring is not read")
+                continue
+            for word in words:
+                if word in self.vias:
+                    found.update(self.vias[word])
+                elif not (re.fullmatch(r"-?\d+|\*|[()]", word) or word in SPECIAL_WORDS):
+                    raise ChangeError(f"{where}: {word} in special wiring is not read")
+        return found
+
+    def pins(self, text):
+        """Layers of the pins' shapes and vias."""
+        found = set()
+        for words in self.statements(text):
+            if words[:1] in (["LAYER"], ["POLYGON"]):
+                found.add(self.layer(words[1], "pins"))
+            elif words[:1] == ["VIA"]:
+                found.update(self.via(words[1], "pins"))
+        return found
+
+    def used(self, design):
+        """Every layer that the design's own wiring, supply shapes and pins are drawn on."""
+        found = set()
+        for name in design.nets:
+            found |= self.net(design, name)
+        start, end = design.special
+        for name, first, last in design.entries(start, end):
+            found |= self.special("".join(design.lines[first:last]), f"special net {name}")
+        if any(line.startswith("PINS ") for line in design.lines):
+            start, end = design.section("PINS")
+            for name, first, last in design.entries(start, end):
+                found |= self.pins("".join(design.lines[first:last]))
+        if any(line.startswith("FILLS ") for line in design.lines):
+            raise ChangeError("the DEF holds fill shapes, which are not read")
+        return found
+
+
+def layer_table(base, final, reroute, lef):
+    """Layers of the removed and the new wiring of each rerouted net, and the layers that the change keeps."""
+    layers = Layers(lef, base)
+    used = layers.used(base)
+    rows = []
+    touched = set()
+    for name in sorted(reroute):
+        removed = layers.net(base, name) if name in base.nets else set()
+        if name not in final.nets:
+            raise ChangeError(f"rerouted net {name} is not in the final DEF")
+        new = layers.net(final, name)
+        pins = len(parse_net(final.text(name))[1])
+        if pins > 1 and not new:
+            raise ChangeError(f"rerouted net {name} has {pins} pins and no wiring in the final DEF")
+        rows.append((name, layers.ordered(removed), layers.ordered(new)))
+        touched |= removed | new
+    kept = layers.ordered(used - touched)
+    return rows, layers.ordered(used), layers.ordered(touched), kept
 
 
 # route rounds
@@ -477,6 +641,9 @@ def main():
     comparison.add_argument("--spliced", required=True)
     comparison.add_argument("--reroute", required=True, nargs="+")
     comparison.add_argument("--out", required=True)
+    comparison.add_argument("--lef", required=True, help="the technology LEF, for the layers of each via")
+    comparison.add_argument("--layers", required=True, help="layers of the removed and the new wiring, net by net")
+    comparison.add_argument("--kept", required=True, help="the layers that the change leaves as they were, one a line")
     reporting = commands.add_parser("report", help="write the change's report from the stage's outputs")
     reporting.add_argument("--level", required=True)
     reporting.add_argument("--change", required=True)
@@ -516,13 +683,9 @@ def compare_command(arguments):
         line = next((index for index, pair in enumerate(zip(spliced.lines, final.lines)) if pair[0] != pair[1]),
                     min(len(spliced.lines), len(final.lines)))
         problems.append(f"the database's DEF differs from the splice at line {line + 1}")
-    layers = wiring_layers(final, sorted(reroute & set(final.nets)))
-    removed = wiring_layers(base, sorted(reroute & set(base.nets)))
     with open(arguments.out, "w") as output:
         output.write(f"nets compared {len(set(base.nets) - reroute)}\n")
         output.write(f"nets rerouted {len(reroute)}\n")
-        output.write(f"layers of the new wiring {' '.join(sorted(layers)) or 'none'}\n")
-        output.write(f"layers of the removed wiring {' '.join(sorted(removed)) or 'none'}\n")
         for problem in problems:
             output.write(f"difference {problem}\n")
     print(Path(arguments.out).read_text(), end="")
@@ -530,6 +693,15 @@ def compare_command(arguments):
         print(f"metal_change FAIL: {len(problems)} differences outside the change")
         sys.exit(1)
     print("metal_change PASS: every other net, cell, pin and special net is unchanged")
+
+    # layers, once the comparison has shown that no other net was rewired
+    rows, used, touched, kept = layer_table(base, final, reroute, arguments.lef)
+    lines = ["net removed new"]
+    lines += [f"{name} {' '.join(removed) or '-'} {' '.join(new) or '-'}" for name, removed, new in rows]
+    lines += ["", f"in use {' '.join(used)}", f"touched {' '.join(touched)}", f"kept {' '.join(kept) or '-'}"]
+    Path(arguments.layers).write_text("\n".join(lines) + "\n")
+    Path(arguments.kept).write_text("".join(f"{layer}\n" for layer in kept))
+    print(f"metal_change: layers kept {' '.join(kept) or 'none'}")
 
 
 def report(arguments):
@@ -545,7 +717,9 @@ def report(arguments):
             timing.setdefault(key, {})[words[0]] = words[-1] if words[3] == "net" else words[4]
     if not any("change" in values for values in timing.values()):
         raise ChangeError(f"no timing of the change under {reports}")
-    lines = [f"metal-only change of {arguments.level} from {arguments.change}", "", "connections"]
+    lines = [f"metal-only change of {arguments.level} from {arguments.change}", "", "base database against its checksums"]
+    lines += ["  " + line for line in (reports / "base_checksums.txt").read_text().splitlines()]
+    lines += ["", "connections"]
     lines += ["  " + line for line in (reports / "connections.txt").read_text().splitlines()]
     lines += ["", f"nets changed and rerouted {len(changed)}"]
     lines += ["  " + name for name in changed]
@@ -553,6 +727,8 @@ def report(arguments):
     lines += [f"  {name}: {why}" for name, why in released]
     lines += ["", f"router violations {drc_count(reports / 'route_drc.rpt')}", "", "comparison with the base DEF"]
     lines += ["  " + line for line in (reports / "compare.txt").read_text().splitlines()]
+    lines += ["", "layers of the removed and the new wiring of each rerouted net"]
+    lines += ["  " + line if line else "" for line in (reports / "layers.txt").read_text().splitlines()]
     lines += ["", "slack in ps, setup at SS and hold at FF", "  mode check base change"]
     for key, values in timing.items():
         lines.append(f"  {key} {values.get('base', '-')} {values.get('change', '-')}")
