@@ -1,6 +1,9 @@
 # hand-off views of both levels from the final databases, each read back once
 # by the tool that takes it in
 handoff_dir := $(BUILD)/handoff
+# The top is handed off from its metal-only change. Release 1.1's top is
+# handed off with handoff_top_dir=$(BUILD)/acu.
+handoff_top_dir ?= $(if $(top_change_dir),$(top_change_dir),$(BUILD)/acu_change)
 handoff_work := $(handoff_dir)/work
 handoff_modes := func shift
 acu_slice_handoff_corners := SS TT FF
@@ -28,11 +31,11 @@ $(1)_handoff := $(handoff_dir)/$(1)
 $(1)_handoff_libs := $$(foreach corner,$$($(1)_handoff_corners),$$($(1)_handoff)/$(1)_$$(corner).lib)
 $(1)_handoff_sdcs := $$(foreach mode,$(handoff_modes),$$(foreach corner,$$($(1)_handoff_corners),$$($(1)_handoff)/$(1)_$$(mode)_$$(corner).sdc))
 $(1)_handoff_views := $$($(1)_handoff)/$(1).gds $$($(1)_handoff)/$(1).lef $$($(1)_handoff_libs) $$($(1)_handoff)/$(1).v \
-  $$($(1)_handoff)/$(1)_physical.v $$($(1)_handoff)/$(1).spef $$($(1)_handoff_sdcs)
+  $$($(1)_handoff)/$(1)_physical.v $$($(1)_handoff)/$(1).spef $$($(1)_handoff_sdcs) $$($(1)_handoff)/$(1)_scan.txt
 
 $(handoff_work)/$(1)_views.stamp: $(2)/6_final.odb $(2)/6_final.gds flow/extract.tcl flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
     flow/handoff_slack.tcl flow/libraries.tcl flow/$(1)_settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-    constraints/$(1).sdc $$($(1)_handoff_inputs) FORCE
+    constraints/$(1).sdc scripts/scan_shift scripts/spare_cells.py $$($(1)_handoff_inputs) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$($(1)_handoff_corners)
 $$($(1)_handoff_views) &: $(handoff_work)/$(1)_views.stamp
 	rm -rf $$($(1)_handoff)
@@ -40,6 +43,8 @@ $$($(1)_handoff_views) &: $(handoff_work)/$(1)_views.stamp
 	cp $(2)/6_final.gds $$($(1)_handoff)/$(1).gds
 	$$(call handoff_run,$(1)_extract,ODB=$(2)/6_final.odb SPEF=$$($(1)_handoff)/$(1).spef,$(OPENROAD) flow/extract.tcl)
 	$$(call handoff_run,$(1)_netlist,LEVEL=$(1) ODB=$(2)/6_final.odb VIEWS=$$($(1)_handoff) COUNTS=$(handoff_work)/$(1)_netlist.counts,$(OPENROAD) flow/handoff_netlist.tcl)
+	$$(call handoff_run,$(1)_scan,,scripts/scan_shift $(1) $$($(1)_handoff)/$(1).v $$($(1)_handoff_scan_block) \
+	  --describe $$($(1)_handoff)/$(1)_scan.txt --build $(handoff_work)/$(1)_scan)
 	$$($(1)_handoff_abstract)
 	$$(foreach mode,$(handoff_modes),$$(foreach corner,$$($(1)_handoff_corners),$$(call handoff_run,$(1)_sdc_$$(mode)_$$(corner),\
 	  LEVEL=$(1) MODE=$$(mode) CORNER=$$(corner) ODB=$(2)/6_final.odb VIEWS=$$($(1)_handoff) WORK=$(handoff_work) SLICE_VIEWS=$(handoff_dir)/acu_slice \
@@ -67,22 +72,32 @@ endef
 # The slice's LEF and Liberty are those the top was built on.
 acu_slice_handoff_inputs := $(acu_slice_views)
 acu_slice_handoff_block_lefs :=
+acu_slice_handoff_scan_block :=
 define acu_slice_handoff_abstract
 cp $(acu_slice_views) $(acu_slice_handoff)/
 endef
 
 # the top's, one session a corner, as the slice's
-acu_handoff_inputs := flow/handoff_abstract.tcl $(handoff_dir)/acu_slice/acu_slice.lef \
+acu_handoff_inputs := flow/handoff_abstract.tcl $(handoff_dir)/acu_slice/acu_slice.lef $(handoff_dir)/acu_slice/acu_slice.v \
   $(foreach corner,$(acu_handoff_corners),$(handoff_dir)/acu_slice/acu_slice_$(corner).lib)
 acu_handoff_block_lefs := $(handoff_dir)/acu_slice/acu_slice.lef
+acu_handoff_scan_block := --slice $(handoff_dir)/acu_slice/acu_slice.v
 define acu_handoff_abstract
 $(foreach corner,$(acu_handoff_corners),$(call handoff_run,acu_abstract_$(corner),\
-  LEVEL=acu CORNER=$(corner) ODB=$(top_dir)/6_final.odb VIEWS=$(acu_handoff) WORK=$(handoff_work) SLICE_VIEWS=$(handoff_dir)/acu_slice \
+  LEVEL=acu CORNER=$(corner) ODB=$(handoff_top_dir)/6_final.odb VIEWS=$(acu_handoff) WORK=$(handoff_work) SLICE_VIEWS=$(handoff_dir)/acu_slice \
   SDC_FILES="constraints/acu_func.sdc constraints/acu.sdc",$(OPENROAD) flow/handoff_abstract.tcl)$(newline))
 endef
 
 $(eval $(call handoff_level,acu_slice,$(slice_dir)))
-$(eval $(call handoff_level,acu,$(top_dir)))
+$(eval $(call handoff_level,acu,$(handoff_top_dir)))
+
+# without a change the changed top has no rule, so say what to give
+ifneq ($(handoff_top_dir),$(top_dir))
+ifeq ($(acu_change),)
+$(handoff_top_dir)/6_final.odb $(handoff_top_dir)/6_final.gds:
+	@echo "handoff: the top is handed off from $(handoff_top_dir), so give its change (acu_change=eco/NAME.change), or handoff_top_dir=$(top_dir) for the unchanged top"; exit 1
+endif
+endif
 
 .PHONY: handoff
 handoff: $(handoff_work)/acu_slice_readback.txt $(handoff_work)/acu_readback.txt

@@ -15,7 +15,7 @@ def scan_shift(tmp_path, *arguments):
     lines = [line for line in result.stdout.splitlines() if line.strip()]
     chains = {}
     for line in lines:
-        found = re.match(r"chain (\d+) (\S+) length (\S+) (\S+) (PASS|FAIL: .*)$", line)
+        found = re.match(r"chain (\d+) (\S+) length (\S+) (\S+) (PASS|traced|FAIL: .*)$", line)
         if found:
             chains[int(found.group(1))] = found.groups()[1:]
     return result.returncode, lines, chains
@@ -120,3 +120,61 @@ def test_flop_named_like_a_spare_gate_fails(tmp_path):
     assert status == 1
     assert lines[-1] == ("scan_shift FAIL: 1 cells of acu_slice named like spares are not spares, "
                          "first spare_0_buf_1 (buf on SDFHx1_ASAP7_75t_L)")
+
+
+# the same spare flop with its D taken into the logic and its scan pins still tied
+def test_spare_flop_in_use_on_no_chain_fails(tmp_path):
+    status, lines, chains = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_spare_unchained" / "acu_slice.v")
+    assert status == 1
+    assert all(fields[-1] == "PASS" for fields in chains.values())
+    assert "coverage acu_slice: 9 of 9 flops on chains, 0 on none; 4 spare flops, 1 in use, 4 on no chain" in lines
+    assert lines[-1] == "scan_shift FAIL: 1 spare flops in use on no traced chain, first spare_0_flop_0"
+
+
+# scan descriptions of the hand-off, traced without simulation
+def test_description_of_the_restitched_slice(tmp_path):
+    description = tmp_path / "acu_slice_scan.txt"
+    status, lines, chains = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_spare_restitched" / "acu_slice.v",
+                                       "--describe", description)
+    assert status == 0, lines
+    assert chains[1] == ("core_clk", "5", "true", "traced")
+    assert not (tmp_path / "scan_shift.vvp").exists()
+    assert description.read_text().splitlines() == [
+        "# scan chains of acu_slice traced from acu_slice.v",
+        "chain scan_in scan_out clock flops inversions polarity",
+        "0 scan_in[0] scan_out[0] core_clk 3 3 inverted",
+        "1 scan_in[1] scan_out[1] core_clk 5 6 true",
+        "2 scan_in[2] scan_out[2] mem_clk 2 2 true",
+    ]
+
+
+def test_description_of_the_top_counts_the_slices(tmp_path):
+    description = tmp_path / "acu_scan.txt"
+    status, lines, _ = scan_shift(tmp_path, "acu", CASES / "scan_shift_top" / "acu.v", "--slice", SLICE,
+                                  "--describe", description)
+    assert status == 0, lines
+    rows = description.read_text().splitlines()[2:]
+    assert len(rows) == 27
+    assert rows[5] == "5 scan_in[5] scan_out[5] mem1_clk 2 2 true"
+    assert rows[26] == "26 scan_in[26] scan_out[26] reg_clk 3 3 inverted"
+    assert lines[-1] == f"scan_shift PASS: chains 27 flops 78 traced, described in {description}"
+
+
+def test_description_fails_on_a_broken_chain(tmp_path):
+    description = tmp_path / "acu_slice_scan.txt"
+    description.write_text("left from an earlier run\n")
+    status, lines, chains = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_broken_link" / "acu_slice.v",
+                                       "--describe", description)
+    assert status == 1
+    assert chains[1][-1] == "FAIL: trace: broken link: net _018_ is driven by NAND2x1_ASAP7_75t_R _112_ pin Y"
+    assert lines[-1].startswith("scan_shift FAIL: 1 of 3 chains, first chain 1: trace: broken link")
+    assert not description.exists()
+
+
+def test_description_fails_on_a_spare_flop_in_use_on_no_chain(tmp_path):
+    description = tmp_path / "acu_slice_scan.txt"
+    status, lines, _ = scan_shift(tmp_path, "acu_slice", CASES / "scan_shift_spare_unchained" / "acu_slice.v",
+                                  "--describe", description)
+    assert status == 1
+    assert lines[-1] == "scan_shift FAIL: 1 spare flops in use on no traced chain, first spare_0_flop_0"
+    assert not description.exists()
