@@ -42,8 +42,12 @@ drivers or with loads and no driver, and on any line it does not read.
 Stage
 -----
 
-The stage runs these steps, each redone when the content of its inputs
-changes:
+The stage starts from the level's final database as a release recorded it.
+Before every run, whether or not the edit is redone, the level's
+``6_final.v``, ``.def``, ``.odb`` and ``.gds`` are checked against the
+checksum file that ``metal_change_checksums`` names (``runs/run35.sha256``
+by default), and a difference stops the stage before the edit. The stage then
+runs these steps, each redone when the content of its inputs changes:
 
 1. The edits are made in the final database. Every net that gains or loses a
    pin loses its wires. The patched database and its DEF are written.
@@ -63,14 +67,60 @@ changes:
    nets every net's connections and wiring, every cell, pin, special net and
    via must be the same, and the DEF written from the database must be the
    splice. Any difference fails the stage.
-5. Setup at SS and hold at FF are read in ``func`` and ``shift`` on the
+5. The layers are derived from both wirings. For each changed and released
+   net, the routing and cut layers of the wiring removed in step 1 (or 2, for
+   a released net) are read from the level's DEF, and those of the new wiring
+   from the changed DEF, a via counting for its cut layer and both metal
+   layers. Every layer that the level's own wires, supply shapes and pins use,
+   less those touched, is kept. ``reports/layers.txt`` lists both wirings net
+   by net, and ``reports/kept_layers.txt`` holds the kept layers one a line,
+   named as the ``[frozen]`` table names them. A via or layer that the kit
+   does not define, or a rerouted net with pins and no wiring, fails the
+   stage.
+6. Setup at SS and hold at FF are read in ``func`` and ``shift`` on the
    extracted parasitics, before and after the change, overall and at the
    loads of each changed net. Shift is timed with ``scan_en`` free, as the
    flow's placement timing does.
-6. The GDS is streamed by ``flow/gds.sh``, and ``reports/eco_report.txt``
-   lists the connections, the changed and released nets, the router's
-   violations, the comparison, the slack and each step's run time and peak
-   memory.
+7. The GDS is streamed by ``flow/gds.sh``, and ``reports/eco_report.txt``
+   lists the base's checksums, the connections, the changed and released
+   nets, the router's violations, the comparison, both wirings' layers, the
+   slack and each step's run time and peak memory.
+
+The stage reads the base from ``build/LEVEL``. To run it on a release build
+that must not be remade, copy the final results and the slice's views with
+their times and hold each with ``make -o FILE``.
+
+Scan
+----
+
+A spare flop that a change takes into use must be stitched into a chain of
+its clock. Its SE moves from the tie-low net to the chain's ``scan_en`` net,
+its SI to the chain, and its QN to the next SI. SDFHx1 has only QN, so the
+rest of the chain is inverted. ``scripts/scan_shift`` traces each chain's
+length and inversions from the netlist and fails on a spare flop in use on no
+chain. The hand-off writes ``LEVEL_scan.txt`` beside its netlist, traced from
+that netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``chain``
+     - chain index
+   * - ``scan_in``, ``scan_out``
+     - the port bits at its ends
+   * - ``clock``
+     - the clock of every flop on the chain
+   * - ``flops``
+     - length in flops, the slices' included
+   * - ``inversions``
+     - QN outputs and inverters from ``scan_in`` to ``scan_out``
+   * - ``polarity``
+     - ``inverted`` for an odd count, else ``true``
+
+The top's hand-off is taken from the changed top (``handoff_top_dir``,
+``build/acu_change`` by default).
 
 Each change has its own sign-off configuration with the level's locked
 limits, a ``[frozen]`` table whose start is the level's final database, and

@@ -49,3 +49,36 @@ def test_checksums_refuse_an_unread_or_short_list(tmp_path):
     (tmp_path / "sums").write_text("0" * 64 + "  acu/6_final.v\n")
     status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
     assert status == 1 and "not the 8 final results" in lines[-1], lines
+
+
+def test_a_level_is_checked_alone(tmp_path):
+    results(tmp_path / "build")
+    checksums("write", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
+    (tmp_path / "build" / "acu_slice" / "6_final.odb").unlink()
+    status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"), "--level", "acu")
+    assert status == 0 and lines == ["acu/6_final.v: same", "acu/6_final.def: same", "acu/6_final.odb: same",
+                                     "acu/6_final.gds: same", "checksums PASS: 4 of 4 same"], lines
+    (tmp_path / "build" / "acu" / "6_final.def").write_text("rebuilt\n")
+    status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"), "--level", "acu")
+    assert status == 1 and "acu/6_final.def: differs" in lines, lines
+    assert lines[-1] == f"checksums FAIL: 1 of 4 differ from {tmp_path / 'sums'} or are missing"
+
+
+# The stage is run through make on a base whose DEF is not the recorded one.
+# make -o holds the base as it is, as it would hold a release build, so that
+# nothing upstream of it is remade.
+def test_metal_change_stops_on_a_base_that_differs_from_its_record(tmp_path):
+    build = tmp_path / "build"
+    results(build)
+    checksums("write", str(tmp_path / "sums"), "--build", str(build))
+    (build / "acu" / "6_final.def").write_text("rebuilt\n")
+    result = subprocess.run(["make", "--no-print-directory", "top-metal-change", f"BUILD={build}",
+                             f"metal_change_checksums={tmp_path / 'sums'}", "acu_change=eco/acu_trial.change",
+                             "-o", str(build / "acu" / "6_final.odb")],
+                            cwd=ROOT, capture_output=True, text=True, timeout=120)
+    assert result.returncode != 0
+    assert "acu/6_final.def: differs" in result.stdout
+    assert f"metal_change: {build}/acu is not the base that {tmp_path / 'sums'} records, so no change is made" \
+        in result.stdout
+    assert not (build / "acu_change" / "edit.log").exists()
+    assert not (build / "acu_change" / "work" / "patched.odb").exists()
