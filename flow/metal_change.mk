@@ -21,8 +21,9 @@ $(2)-metal-change:
 else
 # The base must be the database that the record names, so its four final
 # results are checked before every edit, whether or not the edit is redone.
+# The finish stage writes the netlist and DEF with the database.
 .PHONY: $(2)-metal-change-base
-$(2)-metal-change-base:
+$(2)-metal-change-base: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 	mkdir -p $$($(2)_change_reports)
 	scripts/checksums check $(metal_change_checksums) --build $(BUILD) --level $(1) > $$($(2)_change_reports)/base_checksums.txt \
 	  || { cat $$($(2)_change_reports)/base_checksums.txt; \

@@ -74,7 +74,7 @@ def test_metal_change_stops_on_a_base_that_differs_from_its_record(tmp_path):
     (build / "acu" / "6_final.def").write_text("rebuilt\n")
     result = subprocess.run(["make", "--no-print-directory", "top-metal-change", f"BUILD={build}",
                              f"metal_change_checksums={tmp_path / 'sums'}", "acu_change=eco/acu_trial.change",
-                             "-o", str(build / "acu" / "6_final.odb")],
+                             "-o", str(build / "acu" / "6_final.odb"), "-o", str(build / "acu" / "6_final.gds")],
                             cwd=ROOT, capture_output=True, text=True, timeout=120)
     assert result.returncode != 0
     assert "acu/6_final.def: differs" in result.stdout
