@@ -77,9 +77,9 @@ runs these steps, each redone when the content of its inputs changes:
    named as the ``[frozen]`` table names them. A via or layer that the kit
    does not define, or a rerouted net with pins and no wiring, fails the
    stage.
-6. Setup at SS and hold at FF are read in ``func`` and ``shift`` on the
-   extracted parasitics, before and after the change, overall and at the
-   loads of each changed net. Shift is timed with ``scan_en`` free, as the
+6. Setup and hold are read in ``func`` and ``shift`` at SS and at FF, one
+   corner a session, on the extracted parasitics, before and after the
+   change, overall and at the loads of each changed net. Shift is timed with ``scan_en`` free, as the
    flow's placement timing does.
 7. The GDS is streamed by ``flow/gds.sh``, and ``reports/eco_report.txt``
    lists the base's checksums, the connections, the changed and released

@@ -80,17 +80,19 @@ $$($(2)_change_dir)/timing.stamp: $$($(2)_change_dir)/6_final.odb $(BUILD)/$(1)/
     constraints/$(1).sdc $$($(1)_block_views) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $$($(2)_change_reports)/timing.txt: $$($(2)_change_dir)/timing.stamp
-	for mode in func shift; do \
+	rm -f $$($(2)_change_reports)/timing_*
+	for mode in func shift; do for corner in SS FF; do \
 	  for name in base change; do \
 	    folder=$$$$([ $$$$name = base ] && echo $(BUILD)/$(1) || echo $$($(2)_change_dir)); \
-	    LEVEL=$(1) MODE=$$$$mode NAME=$$$$name ODB=$$$$folder/6_final.odb SPEF=$$$$folder/6_final.spef THREADS=$(THREADS) \
+	    run=$$$${mode}_$$$${corner}_$$$$name; \
+	    LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner NAME=$$$$name ODB=$$$$folder/6_final.odb SPEF=$$$$folder/6_final.spef THREADS=$(THREADS) \
 	    SDC_FILES="constraints/$(1)_$$$$mode.sdc constraints/$(1).sdc" SLICE_VIEWS=$(BUILD)/acu_slice \
-	    NETS=$$($(2)_change_work)/changed.txt OUT=$$($(2)_change_reports)/timing_$$$${mode}_$$$$name.txt \
-	    /usr/bin/time -f "timing $$$$mode $$$$name %e s %M KB" -o $$($(2)_change_reports)/timing_$$$${mode}_$$$$name.time \
-	    $(OPENROAD) flow/metal_change_timing.tcl > $$($(2)_change_dir)/timing_$$$${mode}_$$$$name.log 2>&1 \
-	      || { tail -20 $$($(2)_change_dir)/timing_$$$${mode}_$$$$name.log; exit 1; }; \
+	    NETS=$$($(2)_change_work)/changed.txt OUT=$$($(2)_change_reports)/timing_$$$$run.txt \
+	    /usr/bin/time -f "timing $$$$mode $$$$corner $$$$name %e s %M KB" -o $$($(2)_change_reports)/timing_$$$$run.time \
+	    $(OPENROAD) flow/metal_change_timing.tcl > $$($(2)_change_dir)/timing_$$$$run.log 2>&1 \
+	      || { tail -20 $$($(2)_change_dir)/timing_$$$$run.log; exit 1; }; \
 	  done; \
-	done
+	done; done
 	cat $$($(2)_change_reports)/timing_*_*.txt > $$@
 
 $$($(2)_change_dir)/gds.stamp: $$($(2)_change_dir)/6_final.odb flow/gds.sh $$($(1)_block_layouts) FORCE

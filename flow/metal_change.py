@@ -713,8 +713,10 @@ def report(arguments):
     for path in sorted(reports.glob("timing_*.txt")):
         for line in path.read_text().splitlines():
             words = line.split()
-            key = " ".join(words[1:3] + words[3:5] if words[3] == "net" else words[1:3])
-            timing.setdefault(key, {})[words[0]] = words[-1] if words[3] == "net" else words[4]
+            if len(words) < 6 or words[0] not in ("base", "change"):
+                raise ChangeError(f"{path.name}: not a timing line: {line}")
+            key = " ".join(words[1:6] if words[4] == "net" else words[1:4])
+            timing.setdefault(key, {})[words[0]] = words[-1] if words[4] == "net" else words[5]
     if not any("change" in values for values in timing.values()):
         raise ChangeError(f"no timing of the change under {reports}")
     lines = [f"metal-only change of {arguments.level} from {arguments.change}", "", "base database against its checksums"]
@@ -729,7 +731,8 @@ def report(arguments):
     lines += ["  " + line for line in (reports / "compare.txt").read_text().splitlines()]
     lines += ["", "layers of the removed and the new wiring of each rerouted net"]
     lines += ["  " + line if line else "" for line in (reports / "layers.txt").read_text().splitlines()]
-    lines += ["", "slack in ps, setup at SS and hold at FF", "  mode check base change"]
+    lines += ["", "slack in ps at each mode and corner, overall and at the loads of each changed net",
+              "  mode corner check base change"]
     for key, values in timing.items():
         lines.append(f"  {key} {values.get('base', '-')} {values.get('change', '-')}")
     lines += ["", "run time and peak memory"]

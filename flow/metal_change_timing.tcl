@@ -2,32 +2,29 @@ source flow/libraries.tcl
 set level $::env(LEVEL)
 source flow/${level}_settings.tcl
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
+# one corner a session, as sign-off times them
 read_db $::env(ODB)
 source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach library [concat $cell_libraries($corner) $sram_libraries [block_libraries $corner]] {
-    read_liberty -corner $corner $library
-  }
+foreach library [concat $cell_libraries($corner) $sram_libraries [block_libraries $corner]] {
+  read_liberty $library
 }
 
 # parasitics ahead of the constraints, whose port budgets take their
 # reference registers from the extracted arrivals, as sign-off does
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 
-# late at SS and early at FF, overall and through each changed net
+# setup and hold, overall and through each changed net
 set output [open $::env(OUT) w]
 foreach {kind side} {setup max hold min} {
-  puts $output [format "%s %s %s wns_ps %.1f tns_ps %.1f" $::env(NAME) $mode $kind \
+  puts $output [format "%s %s %s %s wns_ps %.1f tns_ps %.1f" $::env(NAME) $mode $corner $kind \
     [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
 set block [ord::get_db_block]
@@ -52,7 +49,8 @@ foreach name [split [string trim [read [open $::env(NETS)]]] "\n"] {
       }
     }
     if {$worst ne ""} {
-      puts $output [format "%s %s %s net %s loads %d slack_ps %.1f" $::env(NAME) $mode $kind $name [llength $loads] $worst]
+      puts $output [format "%s %s %s %s net %s loads %d slack_ps %.1f" $::env(NAME) $mode $corner $kind $name \
+        [llength $loads] $worst]
     }
   }
 }
