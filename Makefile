@@ -236,6 +236,13 @@ acu_change ?= eco/acu_drain.change
 include flow/handoff.mk
 include flow/metal_change.mk
 
+# the changed top's west region, the spares that the change uses apart from the others
+.PHONY: top-change-picture
+top-change-picture: $(top_change_dir)/6_final.odb flow/picture.tcl flow/picture.py
+	ODB=$< BOXES=$(top_change_dir)/picture.boxes $(OPENROAD) flow/picture.tcl > $(top_change_dir)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} flow/picture.py $(top_change_dir)/picture.boxes $(top_change_dir)/acu_drain_west.png 1400 \
+	  --window 0 115 160 205
+
 # checks
 .PHONY: design-bench slice-bench top-bench drain-bench slice-check slice-early top-early pytest
 design-bench: slice-bench top-bench drain-bench

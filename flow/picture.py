@@ -33,9 +33,11 @@ kinds = [
     ("strap_M7", 0xc0a0d0, 0, 0),
     ("clock", 0x109010, 0, 0),
     ("spare", 0x000000, 0, 1),
+    ("spare_used", 0xff3000, 0, 1),
     ("macro", 0x283c80, 0, 1),
     ("pin", 0xd00000, 0, 1),
 ]
+kinds.append(kinds.pop([kind for kind, *_ in kinds].index("spare_used")))
 layers = {}
 for number, (kind, colour, dither, frame) in enumerate(kinds):
     layers[kind] = layout.layer(number, 0, kind)
@@ -48,6 +50,9 @@ with open(arguments.boxes) as handle:
         box = db.DBox(float(x0), float(y0), float(x1), float(y1))
         if kind == "pin":
             box = box.enlarged(0.6, 0.6)
+        # a used spare is a single small cell, drawn larger so that it shows at the die's scale
+        if kind == "spare_used":
+            box = box.enlarged(0.8, 0.8)
 
         # straps as hairlines, so that the cells under them stay visible
         if kind.startswith("strap"):

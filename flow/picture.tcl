@@ -19,8 +19,17 @@ foreach inst [$block getInsts] {
     puts $file [box_line macro [$inst getBBox]]
   } elseif {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
-  } elseif {[regexp {^spare_[0-9]+_} [$inst getName]]} {
-    puts $file [box_line spare [$inst getBBox]]
+  } elseif {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    # a spare that a metal-only change has wired in, apart from those still on their tie net
+    set kind spare
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK"
+          && [$net getName] ne "spare_${cluster}_low"} {
+        set kind spare_used
+      }
+    }
+    puts $file [box_line $kind [$inst getBBox]]
   } elseif {[string match "clkbuf*" [$inst getName]] || [string match "ctree*" [$inst getName]] || [string match "ICG*" [$master getName]]} {
     puts $file [box_line clock [$inst getBBox]]
   } else {
