@@ -21,16 +21,24 @@ def test_checksums_pass_on_the_same_results(tmp_path):
     results(tmp_path / "build")
     assert checksums("write", str(tmp_path / "sums"), "--build", str(tmp_path / "build"), "--command", "make")[0] == 0
     status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
-    assert status == 0 and lines[-1] == "checksums PASS: 8 of 8 same", lines
+    assert status == 0 and lines[-1] == "checksums PASS: 6 of 6 same; databases not compared: 2", lines
     assert "# built by: make" in (tmp_path / "sums").read_text()
 
 
-def test_checksums_find_a_changed_database(tmp_path):
+def test_checksums_find_a_changed_layout(tmp_path):
     results(tmp_path / "build")
     checksums("write", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
-    (tmp_path / "build" / "acu_slice" / "6_final.odb").write_text("other\n")
+    (tmp_path / "build" / "acu_slice" / "6_final.def").write_text("other\n")
     status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
-    assert status == 1 and "acu_slice/6_final.odb: differs" in lines, lines
+    assert status == 1 and "acu_slice/6_final.def: differs" in lines, lines
+
+
+def test_checksums_leave_the_database_to_its_def(tmp_path):
+    results(tmp_path / "build")
+    checksums("write", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
+    (tmp_path / "build" / "acu" / "6_final.odb").write_text("other\n")
+    status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
+    assert status == 0 and "acu/6_final.odb: not compared, the layout is compared through its DEF" in lines, lines
 
 
 def test_checksums_find_a_missing_result(tmp_path):
@@ -54,14 +62,15 @@ def test_checksums_refuse_an_unread_or_short_list(tmp_path):
 def test_a_level_is_checked_alone(tmp_path):
     results(tmp_path / "build")
     checksums("write", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
-    (tmp_path / "build" / "acu_slice" / "6_final.odb").unlink()
+    (tmp_path / "build" / "acu_slice" / "6_final.def").unlink()
     status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"), "--level", "acu")
-    assert status == 0 and lines == ["acu/6_final.v: same", "acu/6_final.def: same", "acu/6_final.odb: same",
-                                     "acu/6_final.gds: same", "checksums PASS: 4 of 4 same"], lines
+    assert status == 0 and lines == ["acu/6_final.v: same", "acu/6_final.def: same",
+                                     "acu/6_final.odb: not compared, the layout is compared through its DEF",
+                                     "acu/6_final.gds: same", "checksums PASS: 3 of 3 same; databases not compared: 1"], lines
     (tmp_path / "build" / "acu" / "6_final.def").write_text("rebuilt\n")
     status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"), "--level", "acu")
     assert status == 1 and "acu/6_final.def: differs" in lines, lines
-    assert lines[-1] == f"checksums FAIL: 1 of 4 differ from {tmp_path / 'sums'} or are missing"
+    assert lines[-1] == f"checksums FAIL: 1 of 3 differ from {tmp_path / 'sums'} or are missing"
 
 
 # The stage is run through make on a base whose DEF is not the recorded one.
