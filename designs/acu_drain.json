@@ -111,13 +111,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge +then=ways",
+      "+test=merge +then=ways,drain",
       "+test=review",
-      "+test=resets",
+      "+test=resets +then=drain_reset",
       "+test=sweep",
-      "+test=channel",
-      "+test=starve +then=busy",
-      "+test=csr +then=timeout_slots",
+      "+test=channel +then=drain_toggle",
+      "+test=starve +then=busy,drain_stall",
+      "+test=csr +then=timeout_slots,drain_register",
       "+test=random +seed=1 +then=ages",
       "+test=random +seed=2",
       "+test=random +seed=3",
