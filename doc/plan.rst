@@ -648,6 +648,127 @@ A metal fix that uses spares must also:
   can be mended only with spare inverter pairs and buffers, since no cell is
   added.
 
+Release 1.2 on spare cells
+==========================
+
+Release 1.2 adds the DRAIN register, BUSY bit 8 ``top_busy`` and revision 2
+of the identifier (*Crevasse-ACU at its ports*, section Draining the block)
+in the metal layers of release 1.1's top. The slice is not changed. The RTL
+and testbench change is ``eco/acu_drain.patch``, which make applies to a
+copy of ``rtl/`` and ``tb/``, and the layout change is
+``eco/acu_drain.change``, which ``make top-metal-change`` applies to the base
+top's final database. ``eco/map_drain.py`` writes the change file from the
+base top's final netlist and DEF.
+
+Function
+  ``drain`` is a register of the register file on CORE_CLK, with a
+  synchronous reset from the core reset, so the register reset does not
+  reach it. Its value gates the D input of ``req_ready``, which is still the
+  register that drives the port. ``top_busy`` is the OR of the top's
+  occupancy: the ingress register, any request queue that holds a request,
+  the distribution's queue read in flight, the two registers ``sent`` and
+  ``sent_seen``, the collector's output register, and the response FIFO's
+  stored rows, row read, staging entries and egress register.
+
+Terms left out
+  The skid register of the ingress is loaded only while the ingress register
+  is full and not taken, and it empties into that register, so it holds a
+  request only while the ingress register does. A response in one of the
+  collector's skid buffers holds a credit of its slice's link, and that
+  slice's BUSY bit stays 1 until the credit is back, which is two cycles
+  after the response has moved on to the collector's output register. The
+  testbench checks the whole rule at the ports: every BUSY read of 0 during
+  a drain comes with no request outstanding and no response undelivered.
+
+Handover to a slice
+  A slice registers its BUSY bit from its clock-gate enable, which rises one
+  cycle after a request lands in its input queue. A request that leaves the
+  distribution register would otherwise be visible in no BUSY bit for two
+  cycles, so ``sent`` holds the cycle in which a request leaves (a bypass or
+  a queue read one cycle earlier), and ``sent_seen`` the cycle after it.
+
+.. list-table:: Function on spare cells
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Function
+     - Spares
+     - Existing nets used (RTL signal)
+   * - DRAIN select
+     - AND2, two NOR2, NAND2
+     - ``_18287_`` (``access_address[15:6] == 0`` and bit 3 low),
+       ``_16163_`` (bits 1:0 low), ``_15951_`` (bit 2), ``_00001_``
+       (``~access_address[4]``), ``_15944_`` (bit 5)
+   * - write enable and hold mux
+     - NOR2, NAND2, inverter, AOI22
+     - ``_00188_`` (``~access_pending``), ``_00187_`` (``~access_write``),
+       ``_18378_`` (``access_wdata[0]``)
+   * - ``drain`` register and its reset
+     - flop, NOR2, inverter
+     - ``_09148_`` (the core reset of the register file)
+   * - read-back and ID bit 0
+     - NAND2, inverter, OAI22 on the D input of ``cross_rdata[0]``
+     - ``_16160_`` (``access_pending & ~access_write``), ``_16171_`` (read
+       of ID), ``_06895_`` (release 1.1's read-data bit 0)
+   * - ID bit 1
+     - OR2 on the D input of ``cross_rdata[1]``
+     - ``_16171_``, ``_06894_`` (release 1.1's read-data bit 1)
+   * - ``req_ready`` gate
+     - AND2 on the D input of ``req_ready``
+     - ``_08343_`` (release 1.1's next ``req_ready``)
+   * - ``sent`` and ``sent_seen``
+     - two flops, three NOR2
+     - ``net10341`` (``bypass``), ``_08639_`` (the distribution's
+       ``read_pending``), ``_09148_`` (core reset)
+   * - ``top_busy``
+     - eight NOR2, five NAND2, four AND2, two flops copying
+       ``ingress_valid`` and ``rsp_valid``
+     - ``_08619_`` to ``_08632_`` (each queue not empty), ``_00073_``
+       (``~read_pending``), ``net17059`` (``~collect_valid``), ``_08584_``
+       (``stored != 0``), ``net18116`` (the FIFO's ``read_pending``),
+       ``_15589_`` and ``_00166_`` (``stage_count``), ``_08346_`` and
+       ``_08219_`` (the D nets of ``ingress_valid`` and ``rsp_valid``)
+   * - BUSY bit 8
+     - NAND2, NOR2, OR2 on the D input of ``cross_rdata[8]``
+     - ``_16160_``, ``net10835`` (``select_busy``), ``_06887_`` (release
+       1.1's read-data bit 8)
+
+The change uses 43 spares in 16 of the 30 west-region clusters: 16 NOR2, 9
+NAND2, 6 AND2, 2 OR2, 3 inverters, an AOI22, an OAI22 and 5 flops.
+
+Nets
+  Each existing net is found by simulating, with biased random values of
+  every register, the cone of the register that reads it, and matching the
+  RTL signal's function. Of several nets that carry a signal, the one wired
+  lowest is taken, and a lower copy is looked for only through buffers and
+  inverters. Every net of the outputs of ``ingress_valid`` and ``rsp_valid``
+  runs on M5 or M6, so each is copied onto a spare flop from its own D net,
+  which is wired on M4 and below.
+
+Spares
+  A gate takes the free spare of its kind nearest to the mean of its inputs'
+  drivers and its loads, which are placed in turn, so the logic lies beside
+  the registers that it reads. The spares are 0.2 to 13.9 um from that point
+  (6.7 um on average, the change file gives each).
+
+Layers
+  The change file keeps the new wiring on M2 and M3. Every net that gains or
+  loses a pin loses all its wiring, and 20 of the 101 such nets had wires on
+  M4: ten of the clusters' tie-low nets, three of the scan enable nets that
+  the restitched flops join, and seven of the tapped nets. The change therefore
+  touches M1 to M4 with V1 to V3, and leaves V4, M5, V5, M6, V6 and M7 as the
+  base has them.
+
+Scan
+  Each of the five flops in use is restitched into a CORE_CLK chain in metal:
+  SE from the tie-low net to the scan enable net of the chain's flop, SI from
+  that flop's QN, and its own QN to the SI of the flop that came next. The
+  hop is the nearest one on M1 to M3 whose flops are on the spare's own clock
+  leaf where one is near. SDFHx1 has only QN, so each inserted flop also
+  inverts the rest of its chain. The scan shift check traces each chain's
+  length and polarity, and the hand-off's scan description
+  (``acu_scan.txt``) gives them.
+
 Floorplan
 =========
 
