@@ -15,11 +15,10 @@ set placement_density 0.55
 # the top's regions are inclusive, so no group takes in new buffers (flow/groups.tcl)
 set fence_groups {}
 # OpenROAD's optimize_mirroring orders nets of equal wire length by their
-# address in memory, which changes from one run to the next. A rebuild of the
-# top from release 1.1's commit (run 37) came out with four cells flipped
-# against run 35, three of them side by side near (128, 120) um, and every
-# later stage then differed. The top skips the step, at about 0.7% of its
-# wire length. The slice, whose rebuild matched (run 36), keeps it.
+# address in memory, so the placed top came out with four cells flipped in a
+# rebuild (run 37). The clock tree stage legalizes every cell again and keeps
+# none of its choices, so the top skips the step and its placed database is
+# the same in every run. The slice keeps it.
 set place_mirroring 0
 
 # scan, by location after global placement; the slices' chains pass straight through

@@ -1,0 +1,108 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 adds the DRAIN register, BUSY bit 8 and revision 2 of the
+identifier as a metal-only change of the top on its spare cells. The slice
+keeps release 1.1's layout, configuration and views.
+
+The base top rebuilt
+====================
+
+Only release 1.1's slice had been rebuilt byte for byte (run 36). Run 37
+rebuilt the top from the release commit, 8535e81, with ``make THREADS=8
+build/acu/6_final.gds`` in run 36's build folder, where the slice had been
+built from an empty folder and the top never had been. Synthesis, the
+floorplan and the power grid matched run 35 byte for byte, but the placed
+database did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - run 35
+     - run 37
+   * - ``1_synth.v``, ``2_floorplan.odb``, ``3_pdn.odb``
+     - 4f5a3149..., a4a843f8..., b8bd4a18...
+     - the same
+   * - ``4_place.odb``
+     - f4f794ff...
+     - a11e6675...
+
+The two placement logs are the same up to the mirroring step::
+
+  run 35: [INFO DPL-0020] Mirrored 17095 instances
+          [INFO DPL-0022] HPWL after           677060.2 u
+  run 37: [INFO DPL-0020] Mirrored 17097 instances
+          [INFO DPL-0022] HPWL after           677060.3 u
+
+The DEFs of the two placed databases differ in four cells and only in their
+orientation: ``_27167_``, ``_27170_`` and ``_30626_`` side by side near
+(128, 120) um, and ``u_response_collector.link[4].u_skid.head_data[77]``
+a few um away. The OpenROAD change *dpl: make optimize_mirroring
+deterministic* gives the cause: the step sorts nets by wire length alone,
+with a sort that is not stable, over nets taken from a hash map keyed by
+their address in memory, so nets of equal length are mirrored in an order
+that changes from one run to the next. The OpenROAD on this machine (26Q2)
+shows that effect; its source was not read. Run 37 was
+stopped in its global route, on the belief that the difference would reach
+the final layout. Its clock tree database, read afterwards, equals run 35's
+(``5_cts.odb`` 868796a7... in both), because that stage legalizes every
+cell again and does not keep the mirroring step's choices.
+
+The top no longer runs the step (``place_mirroring 0`` in
+``flow/acu_settings.tcl``, which ``flow/place.tcl`` reads), so that its
+placed database is the same in every run. The change leaves the layout as it
+was, since the next stage discarded the step's work. The slice keeps the
+step, and its placement, redone with the changed script in two folders,
+matched run 36's byte for byte.
+
+Run 38 built the top again with that change, from 00238f3, in a copy of run
+36's build folder (``make THREADS=8 build/acu/6_final.gds``, 16:54 to 18:46
+UTC). A second folder placed the top once more and gave the same placed
+database byte for byte (d3cf3414...). The clock tree stage's output equals
+run 35's (``5_cts.odb`` 868796a7... in both): that stage legalizes every
+cell again, and the orientations that the mirroring step had chosen did not
+survive it in run 35 either. Every later stage read as in run 35, for
+example before the two ECO rounds::
+
+  acu before round 1 setup wns_ps 23.5 tns_ps 0.0
+  acu before round 1 hold wns_ps -3.0 tns_ps -4.1
+  acu before round 2 setup wns_ps 23.5 tns_ps 0.0
+  acu before round 2 hold wns_ps 11.3 tns_ps 0.0
+
+Against ``runs/run35.sha256``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - slice (run 36)
+     - top (run 38)
+   * - ``6_final.v``
+     - same
+     - same
+   * - ``6_final.def``
+     - same
+     - same
+   * - ``6_final.gds``
+     - same
+     - same
+   * - ``6_final.odb``
+     - same
+     - differs in 370 bytes
+
+The top's database differs in two short lists of object ids near its start
+and in a few words further on, where the ids stand in another order. The
+global route stage already writes a database that differs from run 35's in
+783 bytes from the same input, so the order comes from the route stages'
+threads. The DEF written from the database, the netlist, the GDS and the
+SPEF (but for its date line) are equal to run 35's, so run 38's top is
+release 1.1's layout. ``scripts/checksums`` therefore compares a database
+through the DEF written from it and no longer by its bytes, and the check of
+the eight results reads::
+
+  checksums PASS: 6 of 6 same; databases not compared: 2
+
+The metal-only change's gate (``metal_change_checksums``, still
+``runs/run35.sha256``) passes on run 38's top for the same reason.
