@@ -73,6 +73,13 @@ def test_a_level_is_checked_alone(tmp_path):
     assert lines[-1] == f"checksums FAIL: 1 of 3 differ from {tmp_path / 'sums'} or are missing"
 
 
+def held(build):
+    """make -o for the base's results and the slice's views, which the stage reads."""
+    files = [f"acu/6_final.{kind}" for kind in ("odb", "gds", "def", "v", "spef")]
+    files += ["acu_slice/acu_slice.lef", "acu_slice/6_final.gds"] + [f"acu_slice/acu_slice_{corner}.lib" for corner in ("SS", "TT", "FF")]
+    return [argument for name in files for argument in ("-o", str(build / name))]
+
+
 # The stage is run through make on a base whose DEF is not the recorded one.
 # make -o holds the base as it is, as it would hold a release build, so that
 # nothing upstream of it is remade.
@@ -83,7 +90,7 @@ def test_metal_change_stops_on_a_base_that_differs_from_its_record(tmp_path):
     (build / "acu" / "6_final.def").write_text("rebuilt\n")
     result = subprocess.run(["make", "--no-print-directory", "top-metal-change", f"BUILD={build}",
                              f"metal_change_checksums={tmp_path / 'sums'}", "acu_change=eco/acu_trial.change",
-                             "-o", str(build / "acu" / "6_final.odb"), "-o", str(build / "acu" / "6_final.gds")],
+                             *held(build)],
                             cwd=ROOT, capture_output=True, text=True, timeout=120)
     assert result.returncode != 0
     assert "acu/6_final.def: differs" in result.stdout
