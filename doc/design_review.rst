@@ -354,11 +354,12 @@ and each row stays open until the run or test that covers it has been made.
        with the release fails on every rebuild, and the metal-only change
        would then take its base database for lost.
      - medium, false alarm on the base of the metal-only change
-     - closed at the slice, open at the top: the GDS is streamed without
-       time stamps, and run 36 rebuilt the slice from 1f40a78 in an empty
-       folder with its netlist, DEF, database and GDS the same as run 35's
-       recorded checksums (record *Release 1.1*). The top has not been
-       built a second time
+     - closed at both levels: the GDS is streamed without time stamps, run
+       36 rebuilt the slice and run 38 the top, and every netlist, DEF and
+       GDS equals run 35's recorded checksums, as does the slice's database.
+       The top's database holds object ids in thread order and differs in
+       370 bytes, so a database is compared through the DEF written from it
+       (record *Release 1.2*)
      - Checksums of the final netlists, DEF files and databases are
        recorded with the exact ``make`` command. The GDS is compared by a
        layout XOR, or streamed without time stamps before the release
@@ -402,3 +403,87 @@ and each row stays open until the run or test that covers it has been made.
        change's ``[frozen]`` table names the layers that must stay.
      - The trial change's sign-off run, with its count of rerouted nets in a
        run record.
+
+Drain register and revision 2, a metal-only change of the top
+=============================================================
+
+Release 1.2 adds the DRAIN register, BUSY bit 8 and revision 2 of the
+identifier as a metal-only change of release 1.1's top. The change was
+reviewed from the requirements, its change note, the specification and RTL
+as released, the metal-only change stage and the sign-off command's rules.
+Three serious and four minor faults were shown, and each fix is part of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 26 26
+
+   * - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 21. BUSY reads 0 while the top still holds responses. With 100
+       requests outstanding and ``rsp_ready`` held low, every slice can read
+       idle while up to about 120 responses wait in the top's response FIFO,
+       collector and egress register, and a core reset then loses them.
+     - high, lost responses
+     - closed in run 39: the changed top's bench passes the drain with
+       ``rsp_ready`` held low, on the RTL and on the final netlist
+     - BUSY bit 8 ``top_busy``, the OR of the top's request and response
+       occupancy on spare gates. The two terms left out are covered by the
+       ingress register and by the slices' credits (specification, section
+       Release 1.2 on spare cells).
+     - The testbench's ``drain_stall`` test, and its check at every BUSY
+       read of a drain that a 0 comes with nothing outstanding.
+   * - 22. A drain bit in CONTROL stops the port under release 1.1's
+       software, which writes 0xFFFFFFFF to CONTROL and expects 1.
+     - high, a hang under existing software
+     - closed in run 39
+     - ``drain`` is bit 0 of DRAIN at 0x0010, which release 1.1 read as 0.
+     - The release 1.1 CONTROL test, unchanged in the patched testbench,
+       and its ``drain_register`` test, with 0x0010 out of the unmapped
+       list.
+   * - 23. A load split of a channel net cannot keep the frozen layers,
+       since a net that gains or loses a pin loses all its wiring, and the
+       worst-slew net runs on M4 and M6.
+     - high, frozen or setup fails
+     - closed in run 39: the slew aim is left to the next base release, and
+       the change's frozen check passes with V4 to M7 kept
+     - The slew aim is not part of the change. The kept layers are derived
+       from the removed and the new wiring of every changed net, and the
+       stage reports both.
+     - The change's stage report and its ``frozen`` check.
+   * - 24. The checksum gate rests on a top rebuild that has never been
+       made, so a difference in the top would stop the change inside
+       ``make signoff``.
+     - medium
+     - closed in run 38: the top was rebuilt, and its netlist, DEF and GDS
+       equal release 1.1's. Its database differs in id order alone, and the
+       gate compares databases through their DEF (record *Release 1.2*)
+     - Rebuild the top once in an empty folder before the change, and mend
+       any cause of difference first.
+     - Runs 37 and 38, in record *Release 1.2*.
+   * - 25. The restitched chain changes polarity as well as length, since
+       SDFHx1 has only QN.
+     - low
+     - closed in run 39 for the scan description; the shift simulation of
+       the changed top is listed in the README
+     - The chain's new length and inversion count go into the hand-off's
+       scan description, which is traced from the netlist.
+     - The scan shift check on the changed top, and the hand-off's
+       ``acu_scan.txt``.
+   * - 26. "The second edge after the write" is ambiguous, and a test
+       written from it could allow a request at edge n+2.
+     - low
+     - closed
+     - Edge n is the edge at which ``drain`` becomes 1, the last request
+       can be taken at edge n+1, and none later.
+     - The testbench's mid-traffic ``drain`` test, which fails on a design
+       that takes a request at edge n+2, and the reference model's edge
+       tests.
+   * - 27. Pairs of INVx4 are not at hand in the link clusters.
+     - low
+     - closed, moot: the change makes no slew split
+     - None needed.
+     - Not applicable.

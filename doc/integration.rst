@@ -18,6 +18,13 @@ and every hand-off read-back passed. The release runs (``signoff run
 --release``) were made on the same layouts (see Known limits). Release 1.0's
 figures came from runs 30 to 33 and are kept in the run records.
 
+Release 1.2 changes only the top, in its metal layers, and only the
+register map, the BUSY bit 8 and the request port's drain (*Crevasse-ACU at
+its ports*, section Draining the block). Its top keeps every cell, pin and
+timing figure of release 1.1 that these notes give, except the scan chains
+24 and 25 and the spare cells in use, which are given below from run 39.
+Release 1.2 has no clean run yet.
+
 Outline and pins
 ================
 
@@ -374,6 +381,20 @@ for each corner, from the block's netlist and SPEF with the slice's netlist
 and SPEF in every copy. The MEM_CLK figures count from each channel's own ``memK_clk``, so
 the fabric must deliver the eight pins in phase. No clock offset is
 scheduled inside the block.
+
+The memory ports are the exception in the top's own constraints. The top
+has no MEM_CLK register of its own, and at sign-off every slice is a timing
+view, so the constraints find no MEM_CLK register to take the mean arrival
+from and count the memory budgets from the MEM_CLK edge at the ``memK_clk``
+pin. The hand-off SDC of both corners holds them so, as 500 ps and 0 ps
+against MEM_CLK with no latency. The slice's mean MEM_CLK arrival at its
+registers is 103.0 ps at SS and 65.9 ps at FF (table above). Flat timing
+links the slices' netlists and counts from that mean arrival, which is the
+reading that the paragraph above gives, and reads +2.5 ps of setup at SS on
+the memory response inputs, where sign-off reads +23.5 ps. The memory
+inputs' margin is therefore +2.5 ps. A constraint that counts the top's
+memory budgets from the slices' mean arrival belongs to the next base
+release.
 
 Resets
 ======

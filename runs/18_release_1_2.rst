@@ -106,3 +106,95 @@ the eight results reads::
 
 The metal-only change's gate (``metal_change_checksums``, still
 ``runs/run35.sha256``) passes on run 38's top for the same reason.
+
+Sign-off of the rebuilt base
+============================
+
+``signoff run signoff/acu.toml --record`` on run 38's top passed 28 checks
+and failed one::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail acu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+No sign-off of the slice had been run in that build folder, and without the
+slice's report the top's power was that of the top alone (44.59 mW against
+408.32 mW in run 35). ``signoff run signoff/acu_slice.toml --record`` then
+ran there and ended in SIGNOFF PASS with 28 checks passed and every
+recorded figure as in run 35. The top's sign-off was not run again in this
+session.
+
+The change, run 39
+==================
+
+Run 39 is ``make THREADS=8 drain-synth top-metal-change`` on run 38's build
+folder, at c966bad with the patch and design description of 7c98f1b, from
+18:52 to 19:10 UTC. The patched RTL synthesizes to 22,489 cells and 4,257
+flops: release 1.1's 4,254, ``drain``, ``sent`` and ``sent_seen``.
+``eco/map_drain.py`` wrote the change file from run 38's final netlist and
+DEF in 11 s.
+
+The stage's gate::
+
+  acu/6_final.v: same
+  acu/6_final.def: same
+  acu/6_final.odb: not compared, the layout is compared through its DEF
+  acu/6_final.gds: same
+  checksums PASS: 3 of 3 same; databases not compared: 1
+
+and its route and comparison::
+
+  metal_change: 288 edits, 101 nets changed
+  metal_change: round 1, 101 nets to route, 35573 held
+  [INFO DRT-0199]   Number of violations = 0.
+  metal_change PASS: every other net, cell, pin and special net is unchanged
+  metal_change: layers kept V4 M5 V5 M6 V6 M7
+
+.. list-table:: Step times and peak memory
+   :header-rows: 1
+
+   * - step
+     - time
+     - peak memory
+   * - edit
+     - 4 s
+     - 0.39 GB
+   * - route with the held copy and the splice
+     - 565 s
+     - 11.7 GB
+   * - database and DEF written
+     - 21 s
+     - 0.48 GB
+   * - comparison and layers
+     - 12 s
+     - 0.71 GB
+   * - timing, each of eight sessions
+     - 48 to 62 s
+     - 1.05 GB
+   * - GDS
+     - 22 s
+     - 0.94 GB
+
+The change's overall slack equals the base's at every mode and corner (func
+setup +23.5 ps at SS and +236.5 ps at FF, hold +34.9 ps at SS and +10.6 ps
+at FF; shift setup +412.9 to +413.0 ps at SS and +591.0 ps at FF). At the
+loads of the changed nets the worst setup is +50.0 ps at SS on ``bypass``
+(+75.2 ps before) and the worst hold +13.7 ps at FF on a scan hop, so no
+hold repair was needed.
+
+A first trial of the mapping on a copy of run 35's top failed sign-off's
+``equiv``: the register file's reset had been taken from a net that random
+simulation could not tell from the core reset, ``_20177_``, which is the
+reset ORed with a carry term of a counter. The DRAIN register then had no
+partner in the synthesized netlist. The generator now takes copies of a
+net only through buffers and inverters, and with that change ``equiv``,
+``rtl`` and ``frozen`` passed on run 39 (``--only equiv,rtl,frozen``)::
+
+  PASS  equiv        6 of 6 items passed, 117 s
+  PASS  rtl          6 of 6 items passed, 122 s
+  PASS  frozen       9 of 9 items passed, 134 s
+
+Three full sign-off runs of ``signoff/acu_drain.toml`` were lost before
+they ended: the first two when the machine ran out of memory with other
+runs beside them, the third when this session's runs were stopped. The third had
+passed every check up to and including ``gatesim``, the bench on the
+changed top's netlist.

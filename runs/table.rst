@@ -436,3 +436,30 @@ router's own count, and sign-off's where the line says so.
      - +12.0
      - no overflow; 0 router violations
      - rebuild of release 1.1's slice from 1f40a78 in an empty folder; its netlist, DEF, database and GDS match ``runs/run35.sha256`` byte for byte (record *Release 1.1*)
+   * - 37
+     - top
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - rebuild of release 1.1's top from 8535e81 on run 36's slice: placed database differs from run 35's in four cells' orientation (mirroring step); its clock tree database equals run 35's; stopped in global route (record *Release 1.2*)
+   * - 38
+     - top
+     - GDS; sign-off 28 passed, ``levels`` failed
+     - +23.5 (sign-off, func SS)
+     - 0.0
+     - +412.9 (sign-off, shift SS)
+     - +10.6 (sign-off, FF)
+     - no overflow; 0 router violations
+     - rebuild with the top's mirroring step skipped, from 00238f3: netlist, DEF and GDS equal ``runs/run35.sha256``, the database differs in 370 bytes of id order; ``levels`` failed for want of the slice's report in the folder; the slice's sign-off there: SIGNOFF PASS, 28 passed (record *Release 1.2*)
+   * - 39
+     - top
+     - metal-only change
+     - +23.5 (stage, func SS)
+     - 0.0
+     - +413.0 (stage, shift SS)
+     - +10.6 (stage, FF)
+     - 0 router violations
+     - release 1.2's change on run 38's top: 43 spares in 16 clusters, 101 nets rerouted, 0 untouched; V4 to M7 kept; equiv, rtl and frozen passed (record *Release 1.2*)
