@@ -467,8 +467,10 @@ release 1.2.
    * - 25. The restitched chain changes polarity as well as length, since
        SDFHx1 has only QN.
      - low
-     - closed in run 39 for the scan description; the shift simulation of
-       the changed top is listed in the README
+     - open: the hand-off of run 39 wrote the scan description (chain 24
+       at 2,098 flops, output true; chain 25 at 2,095, inverted), but its
+       read-back and the shift simulation of the changed top were stopped
+       before they ended
      - The chain's new length and inversion count go into the hand-off's
        scan description, which is traced from the netlist.
      - The scan shift check on the changed top, and the hand-off's
