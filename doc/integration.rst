@@ -567,6 +567,13 @@ them, 6,297 in each slice and 4,254 at the top. The 956 spare flops (112 in
 each slice, 60 at the top) are on no chain. The clock gates pass the
 clock while ``scan_en`` is 1.
 
+Release 1.2 uses five of the top's spare flops and restitches each into a
+CORE_CLK chain of the top in metal. Chain 24 then holds 2,098 flops and
+ends true, and chain 25 holds 2,095 and ends inverted, as the hand-off's
+scan description (``acu_scan.txt``) gives them from run 39's netlist. The
+top's other 55 spare flops stay on no chain. The shift simulation of
+release 1.2's top has not yet been run to its end.
+
 Spare cells
 ===========
 
