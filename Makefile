@@ -250,7 +250,8 @@ slice-bench:
 	$(SIGNOFF) run signoff/acu_slice.toml --only lock,design,bench,mutants,coverage
 top-bench:
 	$(SIGNOFF) run signoff/acu.toml --only lock,design,bench,mutants,coverage
-drain-bench: $(drain_dir)/patch.log
+# after the top's own checks, so that a parallel make builds two benches' mutants at a time, not three
+drain-bench: $(drain_dir)/patch.log | top-bench
 	$(SIGNOFF) run signoff/acu_drain.toml --only lock,design,bench,mutants,coverage
 
 slice-check: $(slice_dir)/4_place.odb
