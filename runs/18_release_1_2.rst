@@ -198,3 +198,20 @@ they ended: the first two when the machine ran out of memory with other
 runs beside them, the third when this session's runs were stopped. The third had
 passed every check up to and including ``gatesim``, the bench on the
 changed top's netlist.
+
+The fourth sign-off run of ``signoff/acu_drain.toml``, started at 21:10 UTC
+with no other large run beside it, failed one check::
+
+  FAIL  routing      4 of 6 items passed, 1937 s
+          fail rules/Corner_Spacing/M2: 6 in .../routing/violations.txt: _16160_ and net14160 at 9.498 153.729 um, ...
+          fail rules/Corner_Spacing/M3: 15 in .../routing/violations.txt: _08346_ and net10189 at 58.815 176.333 um, ...
+
+Each marker lies between a net that the change rerouted and a neighbour
+that the stage's route session held as special wiring. That session's
+router ended with no violation, so it does not judge corner spacing
+against special shapes, and the stage's own comparison checks connections
+and wiring but not spacing. The slice trial, with four nets, met none. The
+miss stands in ``signoff/pending``. A fix is not yet made. Every other
+check that ended passed, among them ``frozen``, ``equiv``, ``rtl``,
+``slack``, ``electrical``, ``lvs``, ``ir``, ``bench``, ``gatesim``,
+``coverage`` and ``mutants``. Its DRC check had not ended when this record was written.

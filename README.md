@@ -19,28 +19,35 @@ drawn 2,000 pixels wide by `flow/picture.tcl` and `flow/picture.py` as
 is the routed slice of run 35, drawn 1,000 pixels tall by the same scripts,
 as `make slice-picture` draws it.
 
+![Release 1.2's change in the top's west region: the 43 spares in use in red, the unused ones in black](doc/images/acu_drain_west.png)
+
+The picture is the logic of the top's west region after the metal-only
+change of run 39 (x 0 to 160 um, y 115 to 205 um), drawn by `make
+top-change-picture`. The spares that the change wires in are drawn in red
+and enlarged by 0.8 um so that they show, and the unused spares in black.
+
 ## Status
 
 Release 1.0 (fd4839f) and release 1.1 (8535e81) are signed off at both
 levels. Release 1.1 adds spare cells for metal-only fixes, the metal-only
-change stage and margins kept at sign-off. The figures below are release
-1.1's, from run 35.
+change stage and margins kept at sign-off. Release 1.2 is in progress. It
+adds the DRAIN register, BUSY bit 8 `top_busy` and revision 2 of the
+identifier (*Crevasse-ACU at its ports*, section Draining the block) as a
+metal-only change of release 1.1's top on 43 of its spare cells
+(specification, section Release 1.2 on spare cells). The slice is not
+changed. The change has been made on a rebuilt base top (runs 38 and 39,
+section Release 1.2 below). Its sign-off fails one check, routing, with 21
+corner-spacing markers that the change's router left (see Open). The clean run of release 1.2
+(`make signoff` from a fresh clone with an empty build folder), its release
+runs and its checksums are not yet made, so release 1.2 has no commit yet.
 
-Run 35 is release 1.1's clean run: `make -k -j4 THREADS=8 signoff` in a
+Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
-compared (record *Release 1.1*). A stop killed the top's sign-off, and the
-same command ran again in the same build folder, which redid no flow stage.
-Both levels ended in SIGNOFF PASS (slice 28 checks passed, top 29). Every
-project script passed, and the hand-off read back every view of both
-levels. `signoff run --release` on each level, at the same layouts, ended
-in SIGNOFF PASS with the lock compared and the record matched: the slice
-with 29 checks passed and the top with 30. Both release runs were made
-again with the release commit, 8535e81, checked out on the same build
-folder, and both ended in SIGNOFF PASS once more, with the same counts.
-The trial metal-only change on a copy of run 35's slice passed its frozen
-comparison. From 1f40a78 to the release commit, only documents, pictures,
-run records and the sign-off record changed. No RTL, constraint, flow stage
-or script changed.
+compared (record *Release 1.1*). Both levels ended in SIGNOFF PASS (slice 28
+checks passed, top 29), every project script passed, and the hand-off read
+back every view of both levels. `signoff run --release` on each level ended
+in SIGNOFF PASS with the lock compared and the record matched, at run 35's
+clone and again with the release commit checked out.
 
 The table below gives run 35's figures at SS, 0.63 V, 100 C, unless a row
 says otherwise. Release 1.0's figures (run 32) are in record *Clean sign-off
@@ -73,6 +80,79 @@ The three misses are at the top, and their causes are in section Release
 | cells (the specification plans 40,624 and 22,534 at `COMBINE_DEGREE` 4) | 40,624 synthesized; 42,572 in the layout and 952 spares | 22,534 synthesized; 32,446 standard cells in the layout and 690 spares | `signoff`, `scripts/vt_share.py` |
 | hand-off read-back | nine views pass; SDC within 0.001 ps of sign-off at every mode and corner | seven views pass; SDC within 0.001 ps at every mode, SS and FF | `make handoff` |
 | slice outline 52% at 1.2:1; top die 2:1 | core 113.184 x 136.080 um | 672.84 x 336.42 um | `signoff` |
+
+## Release 1.2, runs 37 to 39
+
+Each figure here is from the named run and record *Release 1.2*.
+
+Base top. Run 37 rebuilt the top from release 1.1's commit on run 36's
+slice. Its placed database differed from run 35's in four cells'
+orientation, which OpenROAD's mirroring step chooses in an order that
+depends on memory addresses. The clock tree stage legalizes every cell again
+and kept none of those choices, so its database equals run 35's. The top now
+skips the step (`place_mirroring 0`), and run 38 rebuilt it with that
+change. Run 38's final netlist, DEF and GDS equal release 1.1's recorded
+checksums byte for byte, so its layout is release 1.1's. Its database
+differs in 370 bytes of object ids, which the route stages' threads order
+differently in each run, and `scripts/checksums` now compares a database
+through its DEF. `signoff run signoff/acu.toml --record` on run 38's top
+passed 28 checks and failed `levels` alone, since no sign-off of the slice
+had yet been run in that build folder. The slice's own sign-off there then
+ended in SIGNOFF PASS (28 passed), with every recorded figure as in run 35.
+The top's sign-off was not run a second time in this session.
+
+Change. Run 39 is `make top-metal-change` with `eco/acu_drain.change` on
+run 38's top, at c966bad with the patch and design description of 7c98f1b
+(18:52 to 19:10 UTC, THREADS=8). The gate found the top's netlist, DEF and
+GDS equal to `runs/run35.sha256`. It used 43 spares in 16 clusters of the
+west region, 0.2 to 13.9 um from their inputs and loads (6.7 um on average),
+and rerouted 101 nets, 0 of them untouched ones, with 0 router violations.
+Every other net, cell, pin and special net is unchanged. The new wiring lies
+on M1 to M3. The removed wiring reached M4 on 20 nets, so the change keeps
+V4, M5, V5, M6, V6 and M7. The route session took 565 s and 11.7 GB, the
+edit 4 s, the database write 21 s, and each of the eight timing sessions
+about 55 s.
+
+| slack from the stage's extraction (ps) | base | change |
+|---|---|---|
+| func setup at SS / at FF | +23.5 / +236.5 | +23.5 / +236.5 |
+| func hold at SS / at FF | +34.9 / +10.6 | +34.9 / +10.6 |
+| shift setup at SS / at FF | +412.9 / +591.0 | +413.0 / +591.0 |
+| shift hold at SS / at FF | +34.9 / +10.6 | +34.9 / +10.6 |
+| worst at a changed net's loads | setup +75.2 at SS, hold +13.4 at FF | setup +50.0 at SS (`bypass`), hold +13.7 at FF (a scan hop) |
+
+Sign-off of the change (`signoff run signoff/acu_drain.toml --record`, the
+top's locked limits with a `[frozen]` table from run 38's database) is not
+passed. It failed `routing` with 21 corner-spacing markers, 6 on M2 and 15
+on M3, each between a rerouted net and a neighbour that the stage held (for
+example `_16160_` and `net14160` at 9.498, 153.729 um). The stage routes the
+changed nets with every other net held as special wiring, and its router
+reported no violation, so it does not judge corner spacing against those
+shapes. The miss stands in `signoff/pending`. Every other check that ended
+passed: `frozen` (no cell added, removed, resized or moved; base layers,
+pins, outline and V4 to M7 unchanged), `equiv` against the patched RTL's
+netlist, `rtl`, `slack` and `electrical` at every mode and corner,
+`structure`, `crossings`, `grid`, `lvs`, `power`, the bench on the RTL and,
+in `gatesim`, on the changed top's netlist, `coverage`, and `mutants` (the
+drawn set caught in full by the design's own bench). Its DRC check had not ended
+when this was written, and the run cannot pass, since routing failed.
+
+The project's scripts on the changed top (run 39): flat timing func setup
++2.5 ps at SS (the memory response input, as in release 1.1) and hold
++10.6 ps at FF, shift setup +340.4 ps at SS; flat CORE_CLK 491.6 to
+575.6 ps and skew 83.9 ps at SS, 330.2 to 399.5 ps and 69.2 ps at FF, as
+in release 1.1; hold buffers 2.92% (the three spare inverters of the change
+are counted as hold buffers by the script's rule); SLVT 2.38% with the
+spares; no unknown control after reset on the patched RTL; latency 6 and 6
+edges. The scan chains traced from the changed netlist are 2,098 flops
+(chain 24) and 2,095 (chain 25), against 2,094 each in release 1.1. The
+scan shift simulation of the changed top was stopped twice, once by the
+machine running out of memory and once by a stop of this session's runs,
+and has not passed yet. The hand-off wrote every view of the changed top,
+among them its scan description (`acu_scan.txt`), which gives chain 24 at
+2,098 flops with its output true and chain 25 at 2,095 with its output
+inverted (both 2,094 and true in release 1.1). Its read-back was stopped
+before it ended.
 
 ## Release 1.1, run 35
 
@@ -135,17 +215,28 @@ needs a flow change and a new clean run (see Open).
 |---|---|---|
 | 1.0 | fd4839f | both levels signed off (runs 32 and 33) |
 | 1.1 | 8535e81 | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test; clean run 35 (from 1f40a78, whose RTL, constraints, flow and scripts the release commit keeps unchanged) and its release runs |
+| 1.2 | not yet made | DRAIN register at 0x0010, BUSY bit 8 `top_busy` and identifier revision 2 as a metal-only change of release 1.1's top on 43 spare cells (`eco/acu_drain.patch`, `eco/acu_drain.change`); the top's placement no longer mirrors cells; checksums compare databases through their DEF; the change's timing at both corners in both modes |
 
 Each release builds from its own commit: check out the commit and run
 `make -k -j4 THREADS=8 signoff` with an empty build folder. The final
-netlists, DEF files, databases and GDS of a release are checked against its
-recorded checksums with `scripts/checksums check FILE`: release 1.1's are in
-`runs/run35.sha256`. The GDS is written without time stamps from release
-1.1 on, so that its checksum holds too. Release 1.1's slice was built once
-more from 1f40a78 in an empty folder (run 36, `make THREADS=8
-build/acu_slice/6_final.gds`), and its four results matched
-`runs/run35.sha256` byte for byte, the GDS included. The top was not built
-a second time.
+netlists, DEF files, databases and GDS of a release are recorded with
+`scripts/checksums write FILE`, and `scripts/checksums check FILE` compares
+the netlists, DEF files and GDS with the record. A database is compared
+through the DEF written from it, because the top's database holds object
+ids in the order that the route stages' threads made them, which changes
+from run to run while the layout does not (record *Release 1.2*). Release
+1.1's results are in `runs/run35.sha256`. Its slice was built again in an
+empty folder (run 36) and its top again on that slice (run 38, with the
+top's placement no longer mirroring cells). All six netlists, DEF files and
+GDS matched `runs/run35.sha256` byte for byte, and so did the slice's
+database. The top's database differs in 370 bytes of id order. The
+metal-only change checks its base against `runs/run35.sha256` before it
+edits.
+
+Release 1.2 is not yet made. It will be built by the same command from its
+own commit: the slice and the base top as release 1.1 has them, the change
+from `eco/acu_drain.change`, and three sign-off runs (slice, base top and
+the changed top, `signoff/acu_drain.toml`).
 
 Closed: the specification with the input queue change and the spare cells,
 the reference and protocol models, the RTL of both levels (frozen), the
@@ -162,6 +253,21 @@ checksums of the release's results. The margin aims of release 1.1 are kept
 at the slice in both modes, and at the top for setup, hold, hold buffers,
 SLVT and IR drop.
 
+Closed for release 1.2: the register changes in the interface document and
+the reference model with its tests, the specification's section on the
+change, the RTL and testbench change as `eco/acu_drain.patch` (applied by
+make to a copy, so that `rtl/` and `tb/` still build release 1.1), the
+patched RTL's synthesis by the same script, the change file and its
+generator, the checksum gate, the layers derived from both wirings, the
+change's timing at both corners in both modes, its sign-off configuration
+with the change's own goals, CI's checks of the patched copy, the rebuild
+of the base top (runs 37 and 38) and the change on it (run 39), the scan
+description in the hand-off, and the picture of the changed west region
+(`doc/images/acu_drain_west.png`).
+
+RTL changes after the freeze are made only as patches in `eco/`; `rtl/` is
+still release 1.1's.
+
 RTL freeze: the RTL is frozen again at commit 964fed8. The change since the
 first freeze (9dc1b53) is the slice input queue, which issues the oldest
 request whose set is not blocked and holds ten requests, for the throughput
@@ -170,26 +276,48 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- Release 1.1's aims missed at the top, each with its cause in section
-  Release 1.1, run 35: flat CORE_CLK insertion 575.6 ps against 570 and
+- The change's routing fails sign-off with 21 corner-spacing markers on M2
+  and M3 between rerouted nets and held neighbours (run 39,
+  `signoff/pending`). The stage's router sees the held nets only as special
+  wiring and reported none of them. A fix must let the router judge corner
+  spacing against the held shapes, or repair the markers after the splice,
+  and keep the held nets' wiring as it is.
+- Release 1.2 is not yet made. Still to do: its clean run (`make -k -j4
+  THREADS=8 signoff` from a fresh clone at one commit with an empty build
+  folder), `signoff run --release` on the slice and on `acu_drain` with the
+  lock compared, the checksums of its results, the hand-off of the changed
+  top with its scan description read back, the scan shift simulation of the
+  changed top, and the base top's sign-off run again with the slice's
+  report in its build folder.
+- The testbench cannot see every term of `top_busy` at the ports. Designs
+  without the FIFO's stored rows, without the ingress register or without
+  the request queues pass the five drain tests, because the slice bits or
+  the egress register covered those terms in every case that the bench
+  reached. Only the response side as a whole is caught (a design without
+  the FIFO's term fails). A design that closes the port at edge n instead of
+  n+1 also passes, and the check against a request at edge n+2 rests on the
+  tests' slow writes, which stretch CORE_CLK around the DRAIN write
+  (`tb/EXTRA.rst`, section Drain tests).
+- The drain tests run only chained behind other tests, and not alone from
+  reset as extra runs of the change's sign-off.
+- Release 1.1's aims missed at the top, which release 1.2 keeps, each with
+  its cause in section Release 1.1, run 35: flat CORE_CLK insertion 575.6 ps against 570 and
   skew 83.9 ps against 80 at SS, set by three top SRAMs' clock buffers; and
   a worst slew of 0.3131 ns against 0.29 ns, left by the last ECO round's
   reroute. The fixes are flow changes that need a new clean run: the SRAMs'
   clock buffers balanced to the register leaves, and a slew-only round that
   reads the last round's extraction. They are not made.
-- Flat timing reads +2.5 ps of setup at SS on the memory response input
-  (`mem7_rsp_valid` to `u_slice7/u_mem.response_data_in[29]`), against
-  +7.7 ps in run 32 and +23.5 ps by sign-off. The top's constraints count
-  the memory budgets from the mean MEM_CLK arrival at the registers. In the
-  flat session those are the slices' port registers, at 103.0 ps. In the
-  top's sign-off, every MEM_CLK register lies inside a slice's timing view,
-  so the count starts at the `memK_clk` pin. Flat timing therefore reads
-  the memory inputs about 100 ps tighter than sign-off, and the outputs
-  about as much looser. *Crevasse-ACU integration*, section Clocks, counts
-  the port budgets from the mean arrival at the port registers, which is
-  the flat reading. By that reading the memory inputs keep +2.5 ps, under
-  the +10 ps that release 1.1 aims at on sign-off's figures. The path runs
-  through a 40 ps hold buffer and the slice's 94-load `rsp_valid` fan-out.
+- The memory inputs' margin is +2.5 ps of setup at SS, the flat reading
+  (`mem7_rsp_valid` to `u_slice7/u_mem.response_data_in[29]`), under the
+  +10 ps that release 1.1 aims at. The committed and hand-off SDC count the
+  top's memory budgets from the MEM_CLK edge at the `memK_clk` pin, because
+  at sign-off every MEM_CLK register lies inside a slice's timing view, and
+  sign-off so reads +23.5 ps. The specification's reading counts from the
+  slices' mean MEM_CLK arrival at their registers, 103.0 ps at SS and
+  65.9 ps at FF (*Crevasse-ACU integration*, section Clocks), which is what
+  flat timing does. The path runs through a 40 ps hold buffer and the
+  slice's 94-load `rsp_valid` fan-out. A constraint that counts from the
+  slices' arrival belongs to the next base release.
 - The slice's ECO round stops once in every build on a pin without access
   (DRT-1231 on `u_input.slot[2].request[20]`, net `_06651_`), which the
   round had not touched. The stage frees the net and routes again, which
@@ -243,14 +371,19 @@ The test command, which CI runs, is:
     make -k -j3 THREADS=4 test
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the slice flow through global placement with its constraint, macro
-and supply checks, the floorplan and scan check, `signoff run --early` on
-both levels, and the project's pytest suite.
+levels and on release 1.2's patched copy (`signoff/acu_drain.toml`, after
+`make drain-source` applies `eco/acu_drain.patch`), the slice flow through
+global placement with its constraint, macro and supply checks, the
+floorplan and scan check, `signoff run --early` on both levels, and the
+project's pytest suite.
 
 `make signoff` builds both levels from the RTL to GDS (slice first, then its
-timing views and LEF, then the top), runs `signoff run --record` on each
-level and then the project's own scripts on the final layouts, each of which
-leaves its verdict in `build/own/`. It takes several hours: run it as
+timing views and LEF, then the top), synthesizes the patched copy, makes
+the metal-only change of `eco/acu_drain.change` on the top, runs `signoff
+run --record` on the slice, the base top and the changed top, and then the
+project's own scripts on the final layouts (the changed top, and xcheck and
+latency on the patched RTL), each of which leaves its verdict in
+`build/own/`. It takes several hours: run it as
 `make -k -j4 THREADS=8 signoff`. Single stages are `make slice-cts`,
 `make top-route` and so on (synth, floorplan, pdn, place, cts, grt, route,
 eco, finish, gds), and `make slice-views` writes the slice's LEF and its
@@ -260,9 +393,13 @@ scratch folder.
 
 `make slice-metal-change` makes the metal-only change that
 `eco/acu_slice_trial.change` lists on the slice's final database, in
-`build/acu_slice_change/`, and `make top-metal-change
-acu_change=eco/NAME.change` does so at the top (`eco/README.rst` gives the
-format). `signoff/acu_slice_trial.toml` signs the trial off with a frozen
+`build/acu_slice_change/`, and `make top-metal-change` makes release 1.2's
+`eco/acu_drain.change` at the top, in `build/acu_change/`, or another with
+`acu_change=eco/NAME.change` (`eco/README.rst` gives the format). Before it
+edits, the stage checks the base against `runs/run35.sha256`. `python3
+eco/map_drain.py --netlist build/acu/6_final.v --def build/acu/6_final.def
+--out eco/acu_drain.change` writes the change file again from a base top,
+and `make top-change-picture` draws the changed west region. `signoff/acu_slice_trial.toml` signs the trial off with a frozen
 comparison against the slice's final database. `scripts/checksums write
 FILE` and `scripts/checksums check FILE` record and compare the checksums of
 both levels' final results.
