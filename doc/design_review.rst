@@ -449,7 +449,9 @@ release 1.2.
        worst-slew net runs on M4 and M6.
      - high, frozen or setup fails
      - closed in run 39: the slew aim is left to the next base release, and
-       the change's frozen check passes with V4 to M7 kept
+       the change's frozen check passes with V4 to M7 kept. The change's
+       route left 21 corner-spacing markers on M2 and M3, which sign-off's
+       routing and DRC checks fail (README, Open)
      - The slew aim is not part of the change. The kept layers are derived
        from the removed and the new wiring of every changed net, and the
        stage reports both.

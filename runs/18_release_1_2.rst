@@ -214,4 +214,15 @@ and wiring but not spacing. The slice trial, with four nets, met none. The
 miss stands in ``signoff/pending``. A fix is not yet made. Every other
 check that ended passed, among them ``frozen``, ``equiv``, ``rtl``,
 ``slack``, ``electrical``, ``lvs``, ``ir``, ``bench``, ``gatesim``,
-``coverage`` and ``mutants``. Its DRC check had not ended when this record was written.
+``coverage`` and ``mutants``.
+
+The kit's DRC deck then found the same markers::
+
+  FAIL  drc          3 of 5 items passed, 3493 s
+          fail rule/M2.S.6: 6 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (7.33, 159.74) in acu, ...
+          fail rule/M3.S.6: 15 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (28.97, 154.41) in acu, ...
+  PASS  goals        10 of 10 items passed, 0 s
+  SIGNOFF FAIL acu_drain (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, faults, record
+
+The goals are the change's own targets: no cell added, removed, resized or
+moved, and at least +10 ps of setup at SS and of hold at FF in both modes.

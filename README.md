@@ -36,8 +36,9 @@ identifier (*Crevasse-ACU at its ports*, section Draining the block) as a
 metal-only change of release 1.1's top on 43 of its spare cells
 (specification, section Release 1.2 on spare cells). The slice is not
 changed. The change has been made on a rebuilt base top (runs 38 and 39,
-section Release 1.2 below). Its sign-off fails one check, routing, with 21
-corner-spacing markers that the change's router left (see Open). The clean run of release 1.2
+section Release 1.2 below). Its sign-off fails two checks, routing and
+DRC, on the same 21 corner-spacing markers that the change's router left
+(see Open). The clean run of release 1.2
 (`make signoff` from a fresh clone with an empty build folder), its release
 runs and its checksums are not yet made, so release 1.2 has no commit yet.
 
@@ -122,20 +123,24 @@ about 55 s.
 | worst at a changed net's loads | setup +75.2 at SS, hold +13.4 at FF | setup +50.0 at SS (`bypass`), hold +13.7 at FF (a scan hop) |
 
 Sign-off of the change (`signoff run signoff/acu_drain.toml --record`, the
-top's locked limits with a `[frozen]` table from run 38's database) is not
-passed. It failed `routing` with 21 corner-spacing markers, 6 on M2 and 15
-on M3, each between a rerouted net and a neighbour that the stage held (for
+top's locked limits with a `[frozen]` table from run 38's database) ended
+in SIGNOFF FAIL with 28 checks passed. It failed `routing` with 21
+corner-spacing markers, 6 on M2 and 15 on M3, each between a rerouted net and a neighbour that the stage held (for
 example `_16160_` and `net14160` at 9.498, 153.729 um). The stage routes the
 changed nets with every other net held as special wiring, and its router
 reported no violation, so it does not judge corner spacing against those
-shapes. The miss stands in `signoff/pending`. Every other check that ended
+shapes. The kit's DRC deck found the same 21 markers (M2.S.6 and M3.S.6), so
+`drc` failed too. Both misses stand in `signoff/pending`. Every other check
 passed: `frozen` (no cell added, removed, resized or moved; base layers,
 pins, outline and V4 to M7 unchanged), `equiv` against the patched RTL's
 netlist, `rtl`, `slack` and `electrical` at every mode and corner,
 `structure`, `crossings`, `grid`, `lvs`, `power`, the bench on the RTL and,
 in `gatesim`, on the changed top's netlist, `coverage`, and `mutants` (the
-drawn set caught in full by the design's own bench). Its DRC check had not ended
-when this was written, and the run cannot pass, since routing failed.
+drawn set caught in full by the design's own bench), `levels`, and the
+change's ten goals (no cell added, removed, resized or moved, and at least
++10 ps of setup at SS and of hold at FF in both modes). Its figures: setup
++23.45 ps, hold +10.62 ps, power 408.32 mW, as in release 1.1 (rows
+`acu_drain` in `runs/signoff.csv`).
 
 The project's scripts on the changed top (run 39): flat timing func setup
 +2.5 ps at SS (the memory response input, as in release 1.1) and hold
@@ -276,8 +281,8 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The change's routing fails sign-off with 21 corner-spacing markers on M2
-  and M3 between rerouted nets and held neighbours (run 39,
+- The change's routing and DRC fail sign-off on 21 corner-spacing markers
+  on M2 and M3 between rerouted nets and held neighbours (run 39,
   `signoff/pending`). The stage's router sees the held nets only as special
   wiring and reported none of them. A fix must let the router judge corner
   spacing against the held shapes, or repair the markers after the splice,
