@@ -290,7 +290,12 @@ own_checks := $(flat_checks) $(own)/clock_tree_SS.txt $(own)/clock_tree_FF.txt \
 # every layout first, then the sign-offs
 signoff: layouts slice-signoff top-signoff drain-signoff own-scripts handoff
 layouts: $(slice_dir)/6_final.gds $(top_dir)/6_final.gds $(drain_dir)/1_synth.v top-metal-change
-slice-signoff: $(slice_dir)/6_final.gds
+# Under make signoff, the slice's sign-off waits for the last layout: the top's
+# route and ECO stages reach 24 GB and a sign-off 13 GB and more, and run 35,
+# which ran the slice's sign-off beside the top's layout, came within 2 GB of
+# the machine's 47 GB.
+signoff_after_layouts := $(if $(filter signoff,$(MAKECMDGOALS)),top-metal-change)
+slice-signoff: $(slice_dir)/6_final.gds | $(signoff_after_layouts)
 	$(SIGNOFF) run signoff/acu_slice.toml --record
 top-signoff: $(top_dir)/6_final.gds slice-signoff
 	$(SIGNOFF) run signoff/acu.toml --record

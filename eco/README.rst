@@ -56,9 +56,27 @@ runs these steps, each redone when the content of its inputs changes:
    fixed and moves none of them (wires marked FIXED are moved all the same).
    Only the changed nets are routed. When the router stops on a pin without
    an access point (DRT-1231), the net on that pin is taken out of the held
-   set and the route is run again, at most three times. Such a net is
-   counted in the report as an untouched net that was rerouted. The route
-   fails on any violation that the router leaves.
+   set and the route is run again. Such a net is counted in the report as an
+   untouched net that was rerouted. The route fails on any violation that
+   the router leaves.
+
+   The router does not judge corner spacing between its own wires and the
+   held special shapes: run 39's route reported no violation, and sign-off
+   found 21 Corner Spacing markers on M2 and M3, each between a rerouted net
+   and a held one. So each round's wiring is spliced into the patched DEF and
+   a second session reads the splice, where every net is regular, and runs
+   the router's own rule check (``drt::check_drc``) in the 10 um tiles that
+   hold new wiring, grown by 1 um. A marker between a rerouted net and a held
+   one becomes a routing obstruction over the marker's box on its layer in
+   the next round's held copy, and the changed nets are routed again. A
+   marker between held nets alone is not the change's, since neither net's
+   wiring changed; such markers are counted and left (the check read from
+   the DEF finds some that sign-off's check of the base does not). A marker
+   on rerouted nets alone fails the stage. The route step ends when a check
+   finds no marker on a rerouted net, and fails after four rounds for either
+   cause. ``reports/route_check.txt`` lists each round's markers and
+   obstructions. One check of the whole changed area in a single box took
+   more than 19 GB and was stopped, so the check is tiled.
 3. The routed nets' entries replace theirs in the patched DEF, and their
    wiring is written into the patched database, which keeps what a DEF
    cannot hold (``dont_touch``, LOCKED cells, bus order). The database, its

@@ -3,7 +3,12 @@
 # the level's own results are only read.
 acu_slice_change ?= eco/acu_slice_trial.change
 acu_change ?=
-metal_change_rounds := 3
+metal_change_rounds := 4
+# The top layer that a held neighbour's wiring may reach for the route step to
+# free it when the check finds it against a rerouted net. Release 1.2's change
+# touches M4 with its removed wiring and keeps V4 and above.
+acu_free_top ?= M4
+acu_slice_free_top ?=
 # the record of the base databases that a change starts from
 metal_change_checksums ?= runs/run35.sha256
 metal_change_lef := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -46,10 +51,12 @@ $$($(2)_change_work)/patched.odb: $$($(2)_change_dir)/edit.stamp | $(2)-metal-ch
 
 # the changed nets routed with every other net held as special wiring, and
 # spliced into the patched DEF; nets that the router names are freed and the
-# route repeated
+# route repeated. Each splice is checked with the router's rules, every net
+# regular, since the router does not judge corner spacing against the held
+# shapes; a marker against a held net becomes an obstruction in the next round.
 $$($(2)_change_dir)/route.stamp: $$($(2)_change_work)/patched.odb flow/metal_change.py flow/metal_change_route.tcl \
     flow/libraries.tcl flow/$(1)_settings.tcl $$($(1)_block_lefs) FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(metal_change_rounds)
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(metal_change_rounds) $$($(1)_free_top)
 $$($(2)_change_work)/wires.txt: $$($(2)_change_dir)/route.stamp
 	rm -f $$($(2)_change_reports)/route.time
 	LEVEL=$(1) WORK=$$($(2)_change_work) REPORTS=$$($(2)_change_reports) THREADS=$(THREADS) SLICE_VIEWS=$(BUILD)/acu_slice \
@@ -57,7 +64,8 @@ $$($(2)_change_work)/wires.txt: $$($(2)_change_dir)/route.stamp
 	python3 flow/metal_change.py route --patched $$($(2)_change_work)/patched.def --changed $$($(2)_change_work)/changed.txt \
 	  --lef $(metal_change_lef) --work $$($(2)_change_work) \
 	  --routed $$($(2)_change_work)/routed.def --drc $$($(2)_change_reports)/route_drc.rpt --rounds $(metal_change_rounds) \
-	  -- /usr/bin/time -f 'router session %e s %M KB' -a -o $$($(2)_change_reports)/route.time $(OPENROAD) flow/metal_change_route.tcl
+	  $$(if $$($(1)_free_top),--free-top $$($(1)_free_top)) \
+	  -- /usr/bin/time -f 'router or check session %e s %M KB' -a -o $$($(2)_change_reports)/route.time $(OPENROAD) flow/metal_change_route.tcl
 
 # the spliced wiring written into the patched database, then compared net by
 # net with the level's DEF

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -7,6 +8,7 @@ from pathlib import Path
 
 ACCESS_ERROR = re.compile(r"DRT-1231\]\s+Pin (\S+) does not have access point")
 WIRE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[LRS]L?$")
 SPECIAL_WORDS = {"DO", "BY", "STEP", "N", "S", "E", "W", "FN", "FS", "FE", "FW", "RING",
                  "PADRING", "BLOCKRING", "STRIPE", "FOLLOWPIN", "IOWIRE", "COREWIRE", "BLOCKWIRE", "BLOCKAGEWIRE",
                  "FILLWIRE", "FILLWIREOPC", "DRCFILL"}
@@ -289,11 +291,15 @@ def special_entry(name, connections, options, rects, vias):
     return "\n".join(lines) + " ;\n"
 
 
-def hold(patched, lef, reroute):
-    """The patched DEF with every net outside the reroute set made special, its wires as special shapes."""
+def def_units(design):
+    return int(next(line.split()[3] for line in design.lines if line.startswith("UNITS DISTANCE MICRONS")))
+
+
+def hold(patched, lef, reroute, blocks=()):
+    """The patched DEF with every net outside the reroute set made special, its wires as special shapes, and the
+    given routing obstructions (layer, x1, y1, x2, y2) added to its blockages."""
     design = Def(patched) if isinstance(patched, str) else patched
-    units = int(next(line.split()[3] for line in design.lines if line.startswith("UNITS DISTANCE MICRONS")))
-    widths = routing_widths(lef, units)
+    widths = routing_widths(lef, def_units(design))
     rules = rule_widths(design)
     missing = sorted(set(reroute) - set(design.nets))
     if missing:
@@ -311,6 +317,12 @@ def hold(patched, lef, reroute):
     regular_start, regular_end = design.regular
     special_count = int(design.lines[special_start].split()[1])
     output = design.lines[:special_start]
+    if blocks:
+        if any(line.split()[:1] == ["BLOCKAGES"] for line in design.lines):
+            raise ChangeError("the patched DEF has blockages of its own, which the held copy does not merge")
+        output.append(f"BLOCKAGES {len(blocks)} ;\n")
+        output += [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n" for layer, x1, y1, x2, y2 in blocks]
+        output.append("END BLOCKAGES\n")
     output.append(f"SPECIALNETS {special_count + len(held)} ;\n")
     output += design.lines[special_start + 1:special_end]
     output += held
@@ -559,45 +571,207 @@ def layer_table(base, final, reroute, lef):
 # route rounds
 
 def route(arguments):
+    """Rounds of routing the changed nets with every other net held, each spliced into the patched DEF and checked
+    there with the other nets' wiring as regular wires.
+
+    The router judges its own wires against the held nets' special shapes, but it does not judge corner spacing
+    against them (21 Corner Spacing markers on M2 and M3 at sign-off, run 39). So each splice is checked by the
+    router's own rule check with every net regular, and each marker between a changed net and a held one becomes a
+    routing obstruction over the marker's box in the next round's held copy, which keeps the new wiring off it."""
     work = Path(arguments.work)
     patched = Def.read(arguments.patched)
     changed = read_names(arguments.changed)
     released = {}
+    blocks = []
+    rows = []
+    layers = Layers(arguments.lef, patched)
+    allowed = route_range(layers, arguments.free_top)
+    masters = cell_masters(patched)
     for round_number in range(1, arguments.rounds + 1):
         reroute = set(changed) | set(released)
-        held, count = hold(patched, arguments.lef, reroute)
+        held, count = hold(patched, arguments.lef, reroute, [block[:5] for block in blocks])
         (work / "held.def").write_text(held)
         (work / "reroute.txt").write_text("".join(f"{name}\n" for name in sorted(reroute)))
         log = work / f"route_{round_number}.log"
-        print(f"metal_change: round {round_number}, {len(reroute)} nets to route, {count} held")
-        with open(log, "w") as output:
-            status = subprocess.run(arguments.tool, stdout=output, stderr=subprocess.STDOUT).returncode
-        if status == 0:
-            break
-        pins = ACCESS_ERROR.findall(log.read_text())
-        if not pins:
-            raise ChangeError(f"the router stopped in round {round_number} ({log}), not on DRT-1231")
-        fresh = {}
-        for pin in pins:
-            net = pin_net(patched, pin)
-            if net is None or net in changed:
-                raise ChangeError(f"DRT-1231 names pin {pin} of {net or 'no net'}, which rerouting cannot free")
-            if net not in released:
-                fresh[net] = f"DRT-1231, pin {pin} without access point in round {round_number}"
+        print(f"metal_change: round {round_number}, {len(reroute)} nets to route, {count} held, "
+              f"{len(blocks)} obstructions")
+        status = session(arguments.tool, log, "route")
+        if status != 0:
+            pins = ACCESS_ERROR.findall(log.read_text())
+            if not pins:
+                raise ChangeError(f"the router stopped in round {round_number} ({log}), not on DRT-1231")
+            fresh = {}
+            for pin in pins:
+                net = pin_net(patched, pin)
+                if net is None or net in changed:
+                    raise ChangeError(f"DRT-1231 names pin {pin} of {net or 'no net'}, which rerouting cannot free")
+                if net not in released:
+                    fresh[net] = f"DRT-1231, pin {pin} without access point in round {round_number}"
+            if not fresh:
+                raise ChangeError(f"DRT-1231 again on released nets in round {round_number}")
+            released.update(fresh)
+            rows.append(f"round {round_number}: router stopped on DRT-1231, {len(fresh)} nets freed")
+            continue
+        violations = drc_count(arguments.drc)
+        if violations:
+            raise ChangeError(f"the router left {violations} violations ({arguments.drc})")
+        routed = Def.read(arguments.routed)
+        order = sorted(reroute, key=lambda net: patched.nets[net][0])
+        (work / "spliced.def").write_text(splice(patched, routed, order))
+        boxes = check_boxes(routed, order, arguments.lef)
+        (work / "check_boxes.txt").write_text("".join(" ".join(map(str, box)) + "\n" for box in boxes))
+        report = work / f"check_{round_number}.rpt"
+        report.unlink(missing_ok=True)
+        if session(arguments.tool, work / f"check_{round_number}.log", "check", CHECK_REPORT=str(report)) != 0 \
+                or not report.exists():
+            raise ChangeError(f"the check of round {round_number} did not finish ({work / f'check_{round_number}.log'})")
+        markers = sorted(set((kind, layer, tuple(nets), box) for kind, layer, nets, box in read_markers(report)))
+        fresh = obstructions(markers, reroute, def_units(patched), round_number)
+        rows.append(f"round {round_number}: {len(fresh)} markers on rerouted nets, {len(markers) - len(fresh)} "
+                    f"between held nets alone, in {len(boxes)} boxes of 10 um"
+                    + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
+                              for layer, x1, y1, _x2, _y2, _number, why in fresh))
         if not fresh:
-            raise ChangeError(f"DRT-1231 again on released nets in round {round_number}")
-        released.update(fresh)
+            break
+        # A held neighbour between standard cells whose wiring reaches no layer
+        # above --free-top is freed and routed with the changed nets, so that
+        # the router judges the pair itself; any other gets an obstruction.
+        for block in fresh:
+            neighbours = block[6].split(" and ", 1)[1].split()
+            free = [net for net in neighbours if releasable(patched, net, layers, allowed, masters)]
+            if free and len(free) == len(neighbours):
+                for net in free:
+                    released.setdefault(net, f"{block[6]} on {block[0]} in round {round_number}")
+            else:
+                blocks.append(block)
     else:
-        raise ChangeError(f"the router did not finish in {arguments.rounds} rounds")
-    violations = drc_count(arguments.drc)
-    if violations:
-        raise ChangeError(f"the router left {violations} violations ({arguments.drc})")
+        raise ChangeError(f"the route did not end clean in {arguments.rounds} rounds: " + "; ".join(
+            row.splitlines()[0] for row in rows))
+    summary = Path(arguments.drc).with_name("route_check.txt")
+    summary.write_text("\n".join(rows) + "\n" + "".join(
+        f"obstruction {layer} {x1} {y1} {x2} {y2} from round {number}: {why}\n"
+        for layer, x1, y1, x2, y2, number, why in blocks))
     (work / "released.txt").write_text("".join(f"{name}\t{why}\n" for name, why in sorted(released.items())))
-    routed = Def.read(arguments.routed)
     reroute = sorted(set(changed) | set(released), key=lambda net: patched.nets[net][0])
-    (work / "spliced.def").write_text(splice(patched, routed, reroute))
     (work / "wires.txt").write_text(encoder_lines(routed, reroute))
-    print(f"metal_change: {len(changed)} changed nets and {len(released)} released nets spliced")
+    print(f"metal_change: {len(changed)} changed nets and {len(released)} released nets spliced, "
+          f"{len(blocks)} obstructions in {round_number} rounds")
+
+
+def route_range(layers, top):
+    """The kit's layers from the bottom up to the top layer that a freed neighbour's wiring may reach, or None when
+    none is given (then no neighbour is freed)."""
+    if top is None:
+        return None
+    if top not in layers.stack:
+        raise ChangeError(f"--free-top {top} is not in the kit's stack")
+    return set(layers.stack[:layers.stack.index(top) + 1])
+
+
+def cell_masters(design):
+    """Each component's master, for the nets that may be freed."""
+    start, end = design.section("COMPONENTS")
+    masters = {}
+    for line in design.lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["-"]:
+            masters[words[1]] = words[2]
+    return masters
+
+
+def releasable(patched, net, layers, allowed, masters):
+    """A held net that may be freed: a signal net between standard cells (no port, memory or block pin, whose pins
+    lie above the route layers), whose wiring lies within the layers that a freed net may reach."""
+    if allowed is None or net not in patched.nets:
+        return False
+    _net, connections, options, _wiring = parse_net(patched.text(net))
+    use = next((values[0] for keyword, values in options if keyword == "USE"), "SIGNAL")
+    cells = all(instance != "PIN" and STANDARD_CELL.search(masters.get(instance, "")) for instance, _pin in connections)
+    return use == "SIGNAL" and cells and layers.net(patched, net) <= allowed
+
+
+def session(tool, log, step, **environment):
+    with open(log, "w") as output:
+        return subprocess.run(tool, stdout=output, stderr=subprocess.STDOUT,
+                              env={**os.environ, "STEP": step, **environment}).returncode
+
+
+def check_boxes(routed, names, lef, margin=1000, tile=10000):
+    """Tiles of a square grid that hold new wiring, each shape grown by the margin. The router's check of one large
+    box took more than 19 GB on the top (it was stopped), so the boxes are kept small."""
+    widths = routing_widths(lef, def_units(routed))
+    rules = rule_widths(routed)
+    tiles = set()
+    for name in names:
+        _net, _connections, options, wiring = parse_net(routed.text(name))
+        rects, vias = net_shapes(name, options, wiring, widths, rules)
+        for x1, y1, x2, y2 in [rect[1:] for rect in rects] + [(x, y, x, y) for _layer, x, y, _via in vias]:
+            for column in range((x1 - margin) // tile, (x2 + margin) // tile + 1):
+                for row in range((y1 - margin) // tile, (y2 + margin) // tile + 1):
+                    tiles.add((column, row))
+    return [[column * tile, row * tile, (column + 1) * tile, (row + 1) * tile] for column, row in sorted(tiles)]
+
+
+MARKER_BOX = re.compile(r"bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) on Layer (\S+)")
+
+
+def read_markers(path):
+    """Markers of a rule-check report: type, layer, the nets among the sources, and the box in microns."""
+    markers = []
+    kind = sources = total = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text:
+            continue
+        counted = re.fullmatch(r"markers counted (\d+) in (\d+) boxes", text)
+        if counted:
+            if kind is not None or total is not None:
+                raise ChangeError(f"{path}, line {number}: the count is not the report's last line")
+            total = int(counted.group(1))
+        elif total is not None:
+            raise ChangeError(f"{path}, line {number}: marker after the count")
+        elif text.startswith("violation type:"):
+            kind, sources = text.split(":", 1)[1].strip(), None
+        elif text.startswith("srcs:") and kind is not None:
+            sources = text.split(":", 1)[1].split()
+        elif text.startswith("bbox =") and kind is not None and sources is not None:
+            found = MARKER_BOX.fullmatch(text)
+            if not found:
+                raise ChangeError(f"{path}, line {number}: marker box not read: {text}")
+            nets = [source[4:] for source in sources if source.startswith("net:")]
+            markers.append((kind, found.group(5), nets, tuple(float(value) for value in found.groups()[:4])))
+            kind = sources = None
+        else:
+            raise ChangeError(f"{path}, line {number}: not read: {text}")
+    if kind is not None:
+        raise ChangeError(f"{path}: the last marker has no box")
+    if total is None:
+        raise ChangeError(f"{path}: no count of the markers")
+    if total != len(markers):
+        raise ChangeError(f"{path}: {len(markers)} markers read, {total} counted")
+    return markers
+
+
+def obstructions(markers, reroute, units, round_number):
+    """One obstruction over the box of each marker that lies between a rerouted net and a held one. A marker
+    between held nets alone lies between wiring that the change leaves as it was, so it is not the change's (the
+    check, read from the DEF, finds such markers that sign-off's check of the base does not)."""
+    blocks = []
+    for kind, layer, nets, box in markers:
+        moved = [net for net in nets if net in reroute]
+        held = [net for net in nets if net not in reroute]
+        if not moved:
+            continue
+        if not held:
+            raise ChangeError(f"{kind} on {layer} at {box[0]} {box[1]} um on rerouted nets {' '.join(nets)} alone: "
+                              "the router judges these itself")
+        x1, y1, x2, y2 = (round(value * units) for value in box)
+        if x1 == x2:
+            x1, x2 = x1 - 1, x2 + 1
+        if y1 == y2:
+            y1, y2 = y1 - 1, y2 + 1
+        blocks.append((layer, x1, y1, x2, y2, round_number, f"{kind} between {' '.join(moved)} and {' '.join(held)}"))
+    return blocks
 
 
 def drc_count(path):
@@ -634,6 +808,8 @@ def main():
     routing.add_argument("--routed", required=True)
     routing.add_argument("--drc", required=True)
     routing.add_argument("--rounds", type=int, default=3)
+    routing.add_argument("--free-top", help="top layer that a held neighbour's wiring may reach for it to be freed "
+                         "and rerouted; none are freed without it")
     routing.add_argument("tool", nargs=argparse.REMAINDER, help="the router session, after --")
     comparison = commands.add_parser("compare", help="compare the final DEF with the base and the splice")
     comparison.add_argument("base")
@@ -727,7 +903,10 @@ def report(arguments):
     lines += ["  " + name for name in changed]
     lines += ["", f"untouched nets rerouted {len(released)}"]
     lines += [f"  {name}: {why}" for name, why in released]
-    lines += ["", f"router violations {drc_count(reports / 'route_drc.rpt')}", "", "comparison with the base DEF"]
+    lines += ["", f"router violations {drc_count(reports / 'route_drc.rpt')}", "",
+              "the router's rule check of each splice, every net regular, in the tiles round the new wiring"]
+    lines += ["  " + line for line in (reports / "route_check.txt").read_text().splitlines()]
+    lines += ["", "comparison with the base DEF"]
     lines += ["  " + line for line in (reports / "compare.txt").read_text().splitlines()]
     lines += ["", "layers of the removed and the new wiring of each rerouted net"]
     lines += ["  " + line if line else "" for line in (reports / "layers.txt").read_text().splitlines()]

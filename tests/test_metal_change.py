@@ -99,3 +99,59 @@ def test_route_fails_when_the_router_names_a_changed_net(tmp_path):
                    "print('[ERROR DRT-1231] Pin spare_0_inv_0/A does not have access point'); exit(1)")
     assert result.returncode == 1
     assert "which rerouting cannot free" in result.stdout
+
+
+# the check of each splice with every net regular
+
+FAKE_ROUTER = """
+import os, shutil, sys
+work = os.environ['WORK']
+if os.environ['STEP'] == 'route':
+    shutil.copy(os.environ['BASE'], os.path.join(work, 'routed.def'))
+    open(os.environ['DRC'], 'w').close()
+    rounds = os.path.join(work, 'rounds.txt')
+    open(rounds, 'a').write('route\\n')
+elif os.environ.get('NO_REPORT') != '1':
+    routes = open(os.path.join(work, 'rounds.txt')).read().count('route')
+    markers = os.environ['MARKERS'].split('|')[min(routes, 3) - 1]
+    text = ''.join('violation type: Corner Spacing\\n\\tsrcs: net:%s net:%s\\n'
+                   '\\tbbox = (3.0810, 2.2500) - (3.0840, 2.2680) on Layer M2\\n' % tuple(pair.split(','))
+                   for pair in markers.split(';') if pair)
+    open(os.environ['CHECK_REPORT'], 'w').write(text + 'markers counted %d in 1 boxes\\n' % text.count('violation'))
+"""
+
+
+def checked_route(tmp_path, markers, **environment):
+    (tmp_path / "changed.txt").write_text("first\n")
+    return tool("route", "--patched", CASES / "base.def", "--changed", tmp_path / "changed.txt", "--lef", CASES / "tech.lef",
+                "--work", tmp_path, "--routed", tmp_path / "routed.def", "--drc", tmp_path / "drc.rpt", "--rounds", "2",
+                "--", sys.executable, "-c", FAKE_ROUTER, WORK=str(tmp_path), BASE=str(CASES / "base.def"),
+                DRC=str(tmp_path / "drc.rpt"), MARKERS=markers, **environment)
+
+
+def test_route_fails_while_the_check_finds_markers_on_a_rerouted_net(tmp_path):
+    result = checked_route(tmp_path, "first,third|first,third")
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == (
+        "metal_change FAIL: the route did not end clean in 2 rounds: round 1: 1 markers on rerouted nets, "
+        "0 between held nets alone, in 1 boxes of 10 um; round 2: 1 markers on rerouted nets, "
+        "0 between held nets alone, in 1 boxes of 10 um")
+    assert "LAYER M2 RECT ( 3081 2250 ) ( 3084 2268 )" in (tmp_path / "held.def").read_text()
+    assert not (tmp_path / "wires.txt").exists()
+
+
+def test_route_fails_when_the_check_writes_no_report(tmp_path):
+    result = checked_route(tmp_path, "", NO_REPORT="1")
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1].startswith("metal_change FAIL: the check of round 1 did not finish")
+    assert not (tmp_path / "wires.txt").exists()
+
+
+def test_route_passes_once_the_check_finds_no_marker_on_a_rerouted_net(tmp_path):
+    result = checked_route(tmp_path, "first,third|second,third")
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == (
+        "metal_change: 1 changed nets and 0 released nets spliced, 1 obstructions in 2 rounds")
+    summary = (tmp_path / "route_check.txt").read_text().splitlines()
+    assert summary[0] == "round 1: 1 markers on rerouted nets, 0 between held nets alone, in 1 boxes of 10 um"
+    assert summary[2] == "round 2: 0 markers on rerouted nets, 1 between held nets alone, in 1 boxes of 10 um"
