@@ -66,17 +66,28 @@ runs these steps, each redone when the content of its inputs changes:
    and a held one. So each round's wiring is spliced into the patched DEF and
    a second session reads the splice, where every net is regular, and runs
    the router's own rule check (``drt::check_drc``) in the 10 um tiles that
-   hold new wiring, grown by 1 um. A marker between a rerouted net and a held
-   one becomes a routing obstruction over the marker's box on its layer in
-   the next round's held copy, and the changed nets are routed again. A
-   marker between held nets alone is not the change's, since neither net's
-   wiring changed; such markers are counted and left (the check read from
-   the DEF finds some that sign-off's check of the base does not). A marker
-   on rerouted nets alone fails the stage. The route step ends when a check
-   finds no marker on a rerouted net, and fails after four rounds for either
-   cause. ``reports/route_check.txt`` lists each round's markers and
-   obstructions. One check of the whole changed area in a single box took
-   more than 19 GB and was stopped, so the check is tiled.
+   hold new wiring, grown by 1 um. For a marker between a rerouted net and
+   a held one, the held net is freed and routed with the changed nets in the
+   next round, so that the router sees both, when it is a signal net between
+   standard cells whose wiring reaches no layer above ``LEVEL_free_top``
+   (M4 for the top, whose change already touches M4 and keeps V4 and
+   above). Otherwise the marker's box becomes a routing obstruction on its
+   layer in the next round's held copy. A freed net is counted with the nets
+   that DRT-1231 frees. A marker between held nets alone is not the
+   change's, since neither net's wiring changed; such markers are counted
+   and left (the check read from the DEF finds some that sign-off's check of
+   the base does not). A marker on rerouted nets alone fails the stage. The
+   route step ends when a check finds no marker on a rerouted net, and fails
+   after four rounds for either cause. ``reports/route_check.txt`` lists
+   each round's markers, freed nets and obstructions. One check of the whole
+   changed area in a single box took more than 19 GB and was stopped, so the
+   check is tiled.
+
+   An obstruction keeps the new wiring out of the gap between a held line
+   end and the next track, which can leave a pin with no access: with all
+   21 of run 39's markers made obstructions (run 40), the second round's
+   router stayed at two shorts on M2 from its 41st iteration on, and the
+   run was stopped.
 3. The routed nets' entries replace theirs in the patched DEF, and their
    wiring is written into the patched database, which keeps what a DEF
    cannot hold (``dont_touch``, LOCKED cells, bus order). The database, its
