@@ -66,8 +66,14 @@ runs these steps, each redone when the content of its inputs changes:
    and a held one. So each round's wiring is spliced into the patched DEF and
    a second session reads the splice, where every net is regular, and runs
    the router's own rule check (``drt::check_drc``) in the 10 um tiles that
-   hold new wiring, grown by 1 um. For a marker between a rerouted net and
-   a held one, the held net is freed and routed with the changed nets in the
+   hold new wiring, grown by 1 um. Run 39's 21 markers each lay at a patch
+   that the router had added to a rerouted net's wire end, a few nm short of
+   a held line end on the next track (gaps of 0 to 3 nm against a 20 nm
+   corner spacing). So each patch that forms a marker's corner is first
+   lengthened along the marker's shorter side until it passes the held
+   corner by 1 nm, and the splice is checked again; on run 39's route this
+   left no marker on a rerouted net. For a marker that remains, the held
+   net is freed and routed with the changed nets in the
    next round, so that the router sees both, when it is a signal net between
    standard cells whose wiring reaches no layer above ``LEVEL_free_top``
    (M4 for the top, whose change already touches M4 and keeps V4 and

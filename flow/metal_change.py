@@ -633,6 +633,29 @@ def route(arguments):
                               for layer, x1, y1, _x2, _y2, _number, why in fresh))
         if not fresh:
             break
+        # The markers seen so far lie at the router's patches: a rerouted net's
+        # patch ends a few nm short of a held line end on the next track. Such a
+        # patch is lengthened past the held corner, and the splice is checked
+        # again in the same tiles.
+        repaired, repairs = lengthen_patches(routed, markers, reroute, def_units(patched))
+        rows.append(f"round {round_number}: {len(repairs)} patches lengthened" + "".join(f"\n  {row}" for row in repairs))
+        if repairs:
+            (work / "spliced.def").write_text(splice(patched, repaired, order))
+            report = work / f"check_{round_number}_lengthened.rpt"
+            report.unlink(missing_ok=True)
+            if session(arguments.tool, work / f"check_{round_number}_lengthened.log", "check",
+                       CHECK_REPORT=str(report)) != 0 or not report.exists():
+                raise ChangeError(f"the check of round {round_number}'s lengthened patches did not finish")
+            markers = sorted(set((kind, layer, tuple(nets), box) for kind, layer, nets, box in read_markers(report)))
+            fresh = obstructions(markers, reroute, def_units(patched), round_number)
+            rows.append(f"round {round_number}, patches lengthened: {len(fresh)} markers on rerouted nets, "
+                        f"{len(markers) - len(fresh)} between held nets alone"
+                        + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
+                                  for layer, x1, y1, _x2, _y2, _number, why in fresh))
+            if not fresh:
+                routed = repaired
+                break
+            (work / "spliced.def").write_text(splice(patched, routed, order))
         # A held neighbour between standard cells whose wiring reaches no layer
         # above --free-top is freed and routed with the changed nets, so that
         # the router judges the pair itself; any other gets an obstruction.
@@ -656,6 +679,45 @@ def route(arguments):
     (work / "wires.txt").write_text(encoder_lines(routed, reroute))
     print(f"metal_change: {len(changed)} changed nets and {len(released)} released nets spliced, "
           f"{len(blocks)} obstructions in {round_number} rounds")
+
+
+PATCH = re.compile(r"^(\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( )(-?\d+) (-?\d+) (-?\d+) (-?\d+)( \).*)$")
+
+
+def lengthen_patches(routed, markers, reroute, units):
+    """The routed DEF with each router patch that forms a marker's corner lengthened 1 nm past the facing corner,
+    along the marker's shorter side; the rows say what was lengthened. A marker at any other shape is left."""
+    lines = list(routed.lines)
+    rows = []
+    for kind, layer, nets, box in markers:
+        moved = [net for net in nets if net in reroute]
+        if len(moved) != 1 or len(nets) != 2:
+            continue
+        x1, y1, x2, y2 = (round(value * units) for value in box)
+        corners = {(x1, y1), (x1, y2), (x2, y1), (x2, y2)}
+        start, end = routed.nets[moved[0]]
+        for index in range(start, end):
+            found = PATCH.match(lines[index].rstrip("\n"))
+            if not found or found.group(2) != layer:
+                continue
+            x, y = int(found.group(3)), int(found.group(4))
+            offsets = [int(found.group(number)) for number in range(5, 9)]
+            rect = [x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]]
+            corner = next((point for point in [(rect[0], rect[1]), (rect[0], rect[3]), (rect[2], rect[1]),
+                                               (rect[2], rect[3])] if point in corners), None)
+            if corner is None:
+                continue
+            if x2 - x1 <= y2 - y1:
+                side, step = (2, x2 - x1 + 1) if corner[0] == rect[2] else (0, -(x2 - x1 + 1))
+            else:
+                side, step = (3, y2 - y1 + 1) if corner[1] == rect[3] else (1, -(y2 - y1 + 1))
+            offsets[side] += step
+            newline = "\n" if lines[index].endswith("\n") else ""
+            lines[index] = found.group(1) + " ".join(map(str, offsets)) + found.group(9) + newline
+            rows.append(f"{moved[0]} on {layer}: patch at ( {x} {y} ) {' '.join(found.group(number) for number in range(5, 9))}"
+                        f" to {' '.join(map(str, offsets))}, against {' '.join(net for net in nets if net not in moved)}")
+            break
+    return Def("".join(lines)), rows
 
 
 def route_range(layers, top):

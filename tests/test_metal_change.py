@@ -109,11 +109,10 @@ work = os.environ['WORK']
 if os.environ['STEP'] == 'route':
     shutil.copy(os.environ['BASE'], os.path.join(work, 'routed.def'))
     open(os.environ['DRC'], 'w').close()
-    rounds = os.path.join(work, 'rounds.txt')
-    open(rounds, 'a').write('route\\n')
 elif os.environ.get('NO_REPORT') != '1':
-    routes = open(os.path.join(work, 'rounds.txt')).read().count('route')
-    markers = os.environ['MARKERS'].split('|')[min(routes, 3) - 1]
+    checks = os.path.join(work, 'checks.txt')
+    open(checks, 'a').write('check\\n')
+    markers = os.environ['MARKERS'].split('|')[open(checks).read().count('check') - 1]
     text = ''.join('violation type: Corner Spacing\\n\\tsrcs: net:%s net:%s\\n'
                    '\\tbbox = (3.0810, 2.2500) - (3.0840, 2.2680) on Layer M2\\n' % tuple(pair.split(','))
                    for pair in markers.split(';') if pair)
@@ -130,12 +129,11 @@ def checked_route(tmp_path, markers, **environment):
 
 
 def test_route_fails_while_the_check_finds_markers_on_a_rerouted_net(tmp_path):
-    result = checked_route(tmp_path, "first,third|first,third")
+    # each round: the route's check, then the check with the patch lengthened
+    result = checked_route(tmp_path, "first,third|first,third|first,third|first,third")
     assert result.returncode == 1
-    assert result.stdout.splitlines()[-1] == (
-        "metal_change FAIL: the route did not end clean in 2 rounds: round 1: 1 markers on rerouted nets, "
-        "0 between held nets alone, in 1 boxes of 10 um; round 2: 1 markers on rerouted nets, "
-        "0 between held nets alone, in 1 boxes of 10 um")
+    assert result.stdout.splitlines()[-1].startswith("metal_change FAIL: the route did not end clean in 2 rounds: ")
+    assert "round 2, patches lengthened: 1 markers on rerouted nets" in result.stdout.splitlines()[-1]
     assert "LAYER M2 RECT ( 3081 2250 ) ( 3084 2268 )" in (tmp_path / "held.def").read_text()
     assert not (tmp_path / "wires.txt").exists()
 
@@ -147,11 +145,13 @@ def test_route_fails_when_the_check_writes_no_report(tmp_path):
     assert not (tmp_path / "wires.txt").exists()
 
 
-def test_route_passes_once_the_check_finds_no_marker_on_a_rerouted_net(tmp_path):
+def test_route_passes_once_the_lengthened_patch_leaves_no_marker_on_a_rerouted_net(tmp_path):
     result = checked_route(tmp_path, "first,third|second,third")
     assert result.returncode == 0, result.stdout
     assert result.stdout.splitlines()[-1] == (
-        "metal_change: 1 changed nets and 0 released nets spliced, 1 obstructions in 2 rounds")
+        "metal_change: 1 changed nets and 0 released nets spliced, 0 obstructions in 1 rounds")
     summary = (tmp_path / "route_check.txt").read_text().splitlines()
     assert summary[0] == "round 1: 1 markers on rerouted nets, 0 between held nets alone, in 1 boxes of 10 um"
-    assert summary[2] == "round 2: 0 markers on rerouted nets, 1 between held nets alone, in 1 boxes of 10 um"
+    assert summary[2] == "round 1: 1 patches lengthened"
+    assert summary[3] == "  first on M2: patch at ( 3081 2241 ) -23 -9 0 9 to -23 -9 4 9, against third"
+    assert "NEW M2 ( 3081 2241 ) RECT ( -23 -9 4 9 )" in (tmp_path / "spliced.def").read_text()
