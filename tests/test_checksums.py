@@ -73,6 +73,24 @@ def test_a_level_is_checked_alone(tmp_path):
     assert lines[-1] == f"checksums FAIL: 1 of 3 differ from {tmp_path / 'sums'} or are missing"
 
 
+def test_a_record_with_the_changed_top_needs_all_its_results(tmp_path):
+    results(tmp_path / "build")
+    assert checksums("write", str(tmp_path / "sums"), "--build", str(tmp_path / "build"), "--with-change")[0] == 1
+    for kind in ("v", "def", "odb", "gds"):
+        (tmp_path / "build" / "acu_change" / f"6_final.{kind}").parent.mkdir(exist_ok=True)
+        (tmp_path / "build" / "acu_change" / f"6_final.{kind}").write_text(f"changed {kind}\n")
+    assert checksums("write", str(tmp_path / "sums"), "--build", str(tmp_path / "build"), "--with-change")[0] == 0
+    status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
+    assert status == 0 and lines[-1] == "checksums PASS: 9 of 9 same; databases not compared: 3", lines
+    (tmp_path / "build" / "acu_change" / "6_final.gds").write_text("other\n")
+    status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
+    assert status == 1 and "acu_change/6_final.gds: differs" in lines, lines
+    text = (tmp_path / "sums").read_text().splitlines()
+    (tmp_path / "sums").write_text("\n".join(line for line in text if not line.endswith("acu_change/6_final.def")) + "\n")
+    status, lines = checksums("check", str(tmp_path / "sums"), "--build", str(tmp_path / "build"))
+    assert status == 1 and "not the 12 final results" in lines[-1], lines
+
+
 def held(build):
     """make -o for the base's results and the slice's views, which the stage reads."""
     files = [f"acu/6_final.{kind}" for kind in ("odb", "gds", "def", "v", "spef")]
