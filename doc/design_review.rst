@@ -449,9 +449,11 @@ release 1.2.
        worst-slew net runs on M4 and M6.
      - high, frozen or setup fails
      - closed in run 39: the slew aim is left to the next base release, and
-       the change's frozen check passes with V4 to M7 kept. The change's
-       route left 21 corner-spacing markers on M2 and M3, which sign-off's
-       routing and DRC checks fail (README, Open)
+       the change's frozen check passes with V4 to M7 kept. Run 39's route
+       left 21 corner-spacing markers on M2 and M3, which sign-off's routing
+       and DRC checks failed; the stage now checks each splice with the
+       router's rules and lengthens the router's patches that form such
+       markers (run 43, record *Release 1.2*)
      - The slew aim is not part of the change. The kept layers are derived
        from the removed and the new wiring of every changed net, and the
        stage reports both.
@@ -469,10 +471,11 @@ release 1.2.
    * - 25. The restitched chain changes polarity as well as length, since
        SDFHx1 has only QN.
      - low
-     - open: the hand-off of run 39 wrote the scan description (chain 24
-       at 2,098 flops, output true; chain 25 at 2,095, inverted), but its
-       read-back and the shift simulation of the changed top were stopped
-       before they ended
+     - closed: the shift simulation of the changed netlist passed every
+       chain, with chain 24 at 2,098 flops and its output true and chain 25
+       at 2,095 and inverted, as the hand-off's scan description of run 43
+       gives them; that hand-off read back every view (record *Release
+       1.2*)
      - The chain's new length and inversion count go into the hand-off's
        scan description, which is traced from the netlist.
      - The scan shift check on the changed top, and the hand-off's

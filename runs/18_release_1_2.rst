@@ -226,3 +226,125 @@ The kit's DRC deck then found the same markers::
 
 The goals are the change's own targets: no cell added, removed, resized or
 moved, and at least +10 ps of setup at SS and of hold at FF in both modes.
+
+The base top's sign-off with the slice's report
+===============================================
+
+``signoff run signoff/acu.toml --record`` ran again on run 38's top in its
+build folder, at 00238f3, now that the slice's sign-off report lay beside
+it (23:20 to 00:10 UTC, with no other large run beside it)::
+
+  PASS  routing      5 of 5 items passed, 1430 s
+  PASS  mutants      2 of 2 items passed, 1810 s
+  PASS  ir           2 of 2 items passed, 2183 s
+  PASS  drc          3 of 3 items passed, 2966 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS acu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 15 figures that it wrote to ``runs/signoff.csv`` equal release 1.1's
+rows, so the file did not change.
+
+Scan shift of the changed top
+=============================
+
+``scripts/scan_shift acu`` on run 39's changed netlist
+(``6_final.v``, sha256 8c7b0b4b...) with the slice's netlist, in 2,659 s
+and 3.8 GB::
+
+  chain 24 core_clk length 2098 true PASS
+  chain 25 core_clk length 2095 inverted PASS
+  chain 26 reg_clk length 66 true PASS
+  simulated 2829 shift cycles, 2658 s in all
+  coverage acu: 4254 of 4254 flops on chains, 0 on none; 60 spare flops, 5 in use, 55 on no chain
+  coverage acu_slice: 6297 of 6297 flops on chains, 0 on none; 112 spare flops, 0 in use, 112 on no chain, in each of 8 copies
+  scan_shift PASS: chains 27 flops 54635, and 951 spare flops on no chain
+
+Every other chain has its release 1.1 length and polarity. The five spare
+flops in use are on chains 24 and 25, and the 951 spare flops on no chain
+are release 1.1's 956 less those five. The change's route moves wires, not
+cells or connections, so this netlist stands for the changed top's until a
+route changes a connection.
+
+Corner spacing at the change (runs 40, 41 and 43)
+=================================================
+
+A session read run 39's splice from its DEF, every net regular, and ran
+the router's rule check (``drt::check_drc``) round the new wiring. In one
+box of 121 by 62 um the session passed 19 GB and the machine stopped it, so
+the check is tiled: the 49 tiles of 10 um that hold new wiring, grown by
+1 um, took 446 s and 2.9 GB at four threads. They found the 21 markers of
+sign-off, each between a rerouted net and a held one, and 173 more between
+held nets alone (Lef58EolKeepOut 120, Corner Spacing 9 of them, Metal
+Spacing 30, Lef58SpacingEndOfLine 12, Min Width 2), which sign-off's check
+of the base does not report and which lie between wiring that the change
+leaves as it was. The same check on the scratch session's DEF, where the
+held nets are special, found none of the 21 in six boxes round them, so
+the router's own check does not judge corner spacing between its wires and
+special shapes.
+
+Run 40 (the stage of d4a02ac in a clone of the project's main line, the
+top's settings file as at 00238f3 so that the base stages' content stamps
+held, on run 38's build folder) made each of the 21 markers' boxes a
+routing obstruction for a second round. That round's router stayed at two
+shorts on M2 from its 41st iteration on, and the run was stopped. Each
+obstruction fills the gap between a held line end and the next track, so
+it forbids the new wiring to pass the line end on that track as well as to
+end beside it.
+
+Run 41 freed the held neighbour where its wiring reached no layer above M4
+and it joined standard cells alone (14 nets, so 115 nets were routed in
+the second round), and made the other 7 markers obstructions (neighbours
+with wiring on V4 or above, or the clock net ``clknet_leaf_4_core_clk``).
+The second round's router stayed at three violations (one short on M3, two
+EOL keep-out on M2), and the run was stopped.
+
+Each of the 21 markers lies at a patch that the router had added to the
+end of a rerouted net's wire, for example ``NEW M2 ( 9477 153711 ) RECT (
+14 -9 19 9 )`` on ``_16160_``, which ends 3 nm short in x of
+``net14160``'s line end on the next track (6 on M2, 3 nm short; 15 on M3,
+0 to 3 nm short in y). Lengthening each such patch along the marker's
+shorter side until it passes the held corner by 1 nm, and checking the
+lengthened splice in the same 49 tiles (332 s, 2.9 GB, eight threads),
+left no marker on a rerouted net and the same 173 between held nets. The
+stage now does this before any freeing or obstruction (5f271dd).
+
+Run 43 is ``make top-metal-change`` with the stage of 5f271dd in the same
+clone and build folder (00:51 to 01:22 UTC, THREADS=8, beside the first
+hours of the clean run). One round sufficed::
+
+  metal_change: round 1, 101 nets to route, 35573 held, 0 obstructions
+  metal_change: 101 changed nets and 0 released nets spliced, 0 obstructions in 1 rounds
+  metal_change PASS: every other net, cell, pin and special net is unchanged
+  metal_change: layers kept V4 M5 V5 M6 V6 M7
+
+From ``reports/route_check.txt``::
+
+  round 1: 21 markers on rerouted nets, 173 between held nets alone, in 49 boxes of 10 um
+  round 1: 21 patches lengthened
+    _16160_ on M2: patch at ( 9477 153711 ) 14 -9 19 9 to 14 -9 23 9, against net14160
+    ...
+  round 1, patches lengthened: 0 markers on rerouted nets, 173 between held nets alone
+
+The route session took 521 s and 11.7 GB, the two checks 315 s and 375 s
+at 2.8 GB, and the whole route step 1,225 s. The changed netlist is run
+39's byte for byte (sha256 8c7b0b4b...), so the 43 spares, their
+connections and the scan chains are as in run 39. The slack from the
+stage's extraction is run 39's at every mode and corner, and at the
+changed nets' loads the worst setup is +50.0 ps at SS (``net10341``) and
+the worst hold +13.7 ps at FF.
+
+``make handoff`` on run 43 wrote the changed top's views and read each one
+back (01:23 to 01:34 UTC)::
+
+  handoff PASS: acu GDS: one top cell, 672.84 by 336.42 um as in the abstract, 359711 placed cells as in the database
+  handoff PASS: acu abstract: 2067 signal pins and 13 obstructions, the same pins in acu.v and 2 timing views
+  handoff PASS: acu physical netlist: instances 359711 physical 326562, as in the database
+  handoff PASS: acu func SS setup wns_ps 23.450 (applied 23.450), hold wns_ps 34.931 (applied 34.931), 4143 figures, largest difference 0.001 ps
+  handoff PASS: acu func FF setup wns_ps 236.537 (applied 236.537), hold wns_ps 10.618 (applied 10.618), 4143 figures, largest difference 0.001 ps
+  handoff PASS: acu shift SS setup wns_ps 412.965 (applied 412.965), hold wns_ps 34.931 (applied 34.931), 4143 figures, largest difference 0.000 ps
+  handoff PASS: acu shift FF setup wns_ps 591.048 (applied 591.048), hold wns_ps 10.618 (applied 10.618), 4143 figures, largest difference 0.001 ps
+
+Its scan description, ``acu_scan.txt``, gives chain 24 at 2,098 flops with
+its output true and chain 25 at 2,095 with its output inverted, as the
+shift simulation found them.
