@@ -35,12 +35,15 @@ adds the DRAIN register, BUSY bit 8 `top_busy` and revision 2 of the
 identifier (*Crevasse-ACU at its ports*, section Draining the block) as a
 metal-only change of release 1.1's top on 43 of its spare cells
 (specification, section Release 1.2 on spare cells). The slice is not
-changed. The change has been made on a rebuilt base top (runs 38 and 39,
-section Release 1.2 below). Its sign-off fails two checks, routing and
-DRC, on the same 21 corner-spacing markers that the change's router left
-(see Open). The clean run of release 1.2
-(`make signoff` from a fresh clone with an empty build folder), its release
-runs and its checksums are not yet made, so release 1.2 has no commit yet.
+changed. The change has been made on a rebuilt base top (runs 38 to 43,
+section Release 1.2 below). Run 39's change failed sign-off's routing and
+DRC checks on 21 corner-spacing markers that its router left. The stage now
+checks each route with the router's own rules, every net regular, and
+lengthens the router patches that form such markers; on the same base its
+check found none left (run 43). The change's sign-off with that fix has not
+yet run to its end. The clean run of release 1.2 (run 42, `make -k -j4
+THREADS=8 signoff` from a fresh clone of 5f271dd with an empty build
+folder) is under way and has not ended, so release 1.2 has no commit yet.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -82,7 +85,7 @@ The three misses are at the top, and their causes are in section Release
 | hand-off read-back | nine views pass; SDC within 0.001 ps of sign-off at every mode and corner | seven views pass; SDC within 0.001 ps at every mode, SS and FF | `make handoff` |
 | slice outline 52% at 1.2:1; top die 2:1 | core 113.184 x 136.080 um | 672.84 x 336.42 um | `signoff` |
 
-## Release 1.2, runs 37 to 39
+## Release 1.2, runs 37 to 43
 
 Each figure here is from the named run and record *Release 1.2*.
 
@@ -122,7 +125,7 @@ about 55 s.
 | shift hold at SS / at FF | +34.9 / +10.6 | +34.9 / +10.6 |
 | worst at a changed net's loads | setup +75.2 at SS, hold +13.4 at FF | setup +50.0 at SS (`bypass`), hold +13.7 at FF (a scan hop) |
 
-Sign-off of the change (`signoff run signoff/acu_drain.toml --record`, the
+Sign-off of run 39's change (`signoff run signoff/acu_drain.toml --record`, the
 top's locked limits with a `[frozen]` table from run 38's database) ended
 in SIGNOFF FAIL with 28 checks passed. It failed `routing` with 21
 corner-spacing markers, 6 on M2 and 15 on M3, each between a rerouted net and a neighbour that the stage held (for
@@ -130,7 +133,8 @@ example `_16160_` and `net14160` at 9.498, 153.729 um). The stage routes the
 changed nets with every other net held as special wiring, and its router
 reported no violation, so it does not judge corner spacing against those
 shapes. The kit's DRC deck found the same 21 markers (M2.S.6 and M3.S.6), so
-`drc` failed too. Both misses stand in `signoff/pending`. Every other check
+`drc` failed too. Both misses stood in `signoff/pending` until the stage's
+fix (below), and the file is now empty. Every other check
 passed: `frozen` (no cell added, removed, resized or moved; base layers,
 pins, outline and V4 to M7 unchanged), `equiv` against the patched RTL's
 netlist, `rtl`, `slack` and `electrical` at every mode and corner,
@@ -142,6 +146,39 @@ change's ten goals (no cell added, removed, resized or moved, and at least
 +23.45 ps, hold +10.62 ps, power 408.32 mW, as in release 1.1 (rows
 `acu_drain` in `runs/signoff.csv`).
 
+Corner spacing (runs 40, 41 and 43). The router's rule check
+(`drt::check_drc`), run on run 39's splice read from its DEF with every net
+regular, in the 49 tiles of 10 um that hold new wiring, found sign-off's 21
+markers and 173 between held nets alone, which sign-off's check of the base
+does not report and which the change cannot have made. The same check of
+the scratch session, where the held nets are special, found none of the 21.
+Each of the 21 lies at a patch that the router put at a rerouted wire's
+end, 0 to 3 nm short of a held line end on the next track (the rule is
+20 nm). Obstructions over the markers (run 40) and freeing 14 neighbours
+with 7 obstructions (run 41) each left the second round's router stuck at
+two or three violations, and both runs were stopped. The stage now first
+lengthens each such patch until it passes the held corner by 1 nm, and
+checks again. Run 43 (5f271dd's stage on run 38's top): one round, 21
+patches lengthened, then 0 markers on rerouted nets; the comparison passed
+with 101 nets rerouted and no other net changed; V4 to M7 kept; the changed
+netlist is run 39's byte for byte; route step 1,225 s, peak 11.7 GB; slack
+as in run 39 at every mode and corner. Its hand-off wrote and read back
+every view of the changed top (GDS, abstract with both Liberty views, both
+netlists, SDC of both modes at SS and FF, within 0.001 ps of the applied
+constraints). A sign-off run of run 43 was stopped after 12 minutes, with
+19 checks passed (among them `frozen`, `equiv`, `rtl`, `slack`,
+`electrical` and `sdc`) and `routing` and `drc` not yet reached, to give
+the machine's memory to the clean run.
+
+Base top's sign-off again. With the slice's report beside it, `signoff run
+signoff/acu.toml --record` on run 38's top ended in SIGNOFF PASS, 29
+passed, and its 15 figures equal release 1.1's.
+
+Scan shift. `scripts/scan_shift` on the changed netlist passed all 27
+chains (54,635 flops; 951 spare flops on no chain): chain 24 has 2,098
+flops and its output true, chain 25 has 2,095 and inverted, as the
+hand-off's `acu_scan.txt` gives them; 2,659 s, 3.8 GB.
+
 The project's scripts on the changed top (run 39): flat timing func setup
 +2.5 ps at SS (the memory response input, as in release 1.1) and hold
 +10.6 ps at FF, shift setup +340.4 ps at SS; flat CORE_CLK 491.6 to
@@ -150,14 +187,7 @@ in release 1.1; hold buffers 2.92% (the three spare inverters of the change
 are counted as hold buffers by the script's rule); SLVT 2.38% with the
 spares; no unknown control after reset on the patched RTL; latency 6 and 6
 edges. The scan chains traced from the changed netlist are 2,098 flops
-(chain 24) and 2,095 (chain 25), against 2,094 each in release 1.1. The
-scan shift simulation of the changed top was stopped twice, once by the
-machine running out of memory and once by a stop of this session's runs,
-and has not passed yet. The hand-off wrote every view of the changed top,
-among them its scan description (`acu_scan.txt`), which gives chain 24 at
-2,098 flops with its output true and chain 25 at 2,095 with its output
-inverted (both 2,094 and true in release 1.1). Its read-back was stopped
-before it ended.
+(chain 24) and 2,095 (chain 25), against 2,094 each in release 1.1.
 
 ## Release 1.1, run 35
 
@@ -220,7 +250,7 @@ needs a flow change and a new clean run (see Open).
 |---|---|---|
 | 1.0 | fd4839f | both levels signed off (runs 32 and 33) |
 | 1.1 | 8535e81 | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test; clean run 35 (from 1f40a78, whose RTL, constraints, flow and scripts the release commit keeps unchanged) and its release runs |
-| 1.2 | not yet made | DRAIN register at 0x0010, BUSY bit 8 `top_busy` and identifier revision 2 as a metal-only change of release 1.1's top on 43 spare cells (`eco/acu_drain.patch`, `eco/acu_drain.change`); the top's placement no longer mirrors cells; checksums compare databases through their DEF; the change's timing at both corners in both modes |
+| 1.2 | not yet made | DRAIN register at 0x0010, BUSY bit 8 `top_busy` and identifier revision 2 as a metal-only change of release 1.1's top on 43 spare cells (`eco/acu_drain.patch`, `eco/acu_drain.change`); the top's placement no longer mirrors cells; checksums compare databases through their DEF; the change's timing at both corners in both modes; each route of the change checked by the router's rules with its patches lengthened at corner-spacing markers |
 
 Each release builds from its own commit: check out the commit and run
 `make -k -j4 THREADS=8 signoff` with an empty build folder. The final
@@ -266,8 +296,11 @@ patched RTL's synthesis by the same script, the change file and its
 generator, the checksum gate, the layers derived from both wirings, the
 change's timing at both corners in both modes, its sign-off configuration
 with the change's own goals, CI's checks of the patched copy, the rebuild
-of the base top (runs 37 and 38) and the change on it (run 39), the scan
-description in the hand-off, and the picture of the changed west region
+of the base top (runs 37 and 38) and its sign-off (SIGNOFF PASS), the
+change on it (run 39) and the check of each route by the router's rules
+with the lengthening of the router's patches (run 43), the scan shift of
+the changed netlist, the changed top's hand-off with its scan description
+and read-back (run 43), and the picture of the changed west region
 (`doc/images/acu_drain_west.png`).
 
 RTL changes after the freeze are made only as patches in `eco/`; `rtl/` is
@@ -281,19 +314,32 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The change's routing and DRC fail sign-off on 21 corner-spacing markers
-  on M2 and M3 between rerouted nets and held neighbours (run 39,
-  `signoff/pending`). The stage's router sees the held nets only as special
-  wiring and reported none of them. A fix must let the router judge corner
-  spacing against the held shapes, or repair the markers after the splice,
-  and keep the held nets' wiring as it is.
-- Release 1.2 is not yet made. Still to do: its clean run (`make -k -j4
-  THREADS=8 signoff` from a fresh clone at one commit with an empty build
-  folder), `signoff run --release` on the slice and on `acu_drain` with the
-  lock compared, the checksums of its results, the hand-off of the changed
-  top with its scan description read back, the scan shift simulation of the
-  changed top, and the base top's sign-off run again with the slice's
-  report in its build folder.
+- The changed top's sign-off with the corner-spacing fix has not run to its
+  end. The stage's own check, the router's rule check in the tiles round
+  the new wiring, found no marker on a rerouted net after the fix (run 43),
+  but sign-off's `routing` and `drc` have not judged it.
+- Release 1.2 is not yet made. Its clean run (run 42: `make -k -j4
+  THREADS=8 signoff` in a fresh clone of 5f271dd with an empty build
+  folder, started at 00:51 UTC) had not ended at this commit. Its slice's
+  detailed route was killed when the machine ran out of memory at 01:31,
+  with the change's sign-off and the hand-off running beside it, and the
+  same make was run again in the same clone and folder at 01:38, where
+  content stamps redo that stage and the ones after it. Still to do after
+  it: `signoff run --release` on `acu_drain` with the lock compared (the
+  slice's release run is recorded in section Release 1.2), the checksums of
+  release 1.2's results (`scripts/checksums write FILE --with-change`), the
+  README's targets table from the clean run's changed top, and the Releases
+  row.
+- The stage's fallbacks for a marker that lengthening does not clear,
+  freeing the held neighbour or an obstruction over the marker, have not
+  ended clean on this design: runs 40 and 41 were stopped with the router
+  stuck at two and three violations. Only lengthening has been seen to
+  clear markers.
+- The router's check read from the DEF finds 173 markers between held nets
+  alone in the change's tiles (mostly EOL keep-out and metal spacing) that
+  sign-off's routing check of the base does not report. They lie between
+  wiring that the change leaves as it was, so the stage counts and leaves
+  them; why the two checks differ there has not been read.
 - The testbench cannot see every term of `top_busy` at the ports. Designs
   without the FIFO's stored rows, without the ingress register or without
   the request queues pass the five drain tests, because the slice bits or
