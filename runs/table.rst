@@ -463,3 +463,57 @@ router's own count, and sign-off's where the line says so.
      - +10.6 (stage, FF)
      - 0 router violations
      - release 1.2's change on run 38's top: 43 spares in 16 clusters, 101 nets rerouted, 0 untouched; V4 to M7 kept; equiv, rtl and frozen passed (record *Release 1.2*)
+   * - 38
+     - top
+     - sign-off again: SIGNOFF PASS, 29 passed
+     - +23.5 (sign-off, func SS)
+     - 0.0
+     - +412.9 (sign-off, shift SS)
+     - +10.6 (sign-off, FF)
+     - sign-off routing and DRC pass
+     - run 38's top signed off again with the slice's report in its folder; its 15 recorded figures equal release 1.1's (record *Release 1.2*)
+   * - 39
+     - top
+     - sign-off: SIGNOFF FAIL, 28 passed
+     - +23.45 (sign-off)
+     - 0.0
+     - not quoted
+     - +10.62 (sign-off)
+     - 21 corner-spacing markers (routing and DRC)
+     - each marker between a rerouted net and a held one, at a patch of the change's router (record *Release 1.2*)
+   * - 40
+     - top
+     - metal-only change, second round
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - round 1: 21 markers by the stage's check; round 2: 2 shorts left by the router
+     - the 21 markers made obstructions; the router stuck from its 41st iteration; stopped (record *Release 1.2*)
+   * - 41
+     - top
+     - metal-only change, second round
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - round 2: 3 router violations
+     - 14 held neighbours freed (115 nets routed), 7 obstructions; stuck; stopped (record *Release 1.2*)
+   * - 42
+     - both
+     - clean run under way
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - ``make -k -j4 THREADS=8 signoff`` in a fresh clone of 5f271dd, empty build folder, from 00:51 UTC; the slice's detailed route killed for memory at 01:31 and the make run again at 01:38 in the same clone and folder (record *Release 1.2*)
+   * - 43
+     - top
+     - metal-only change
+     - +23.5 (stage, func SS)
+     - 0.0
+     - +413.0 (stage, shift SS)
+     - +10.6 (stage, FF)
+     - 0 router violations; 0 markers on rerouted nets after 21 patches lengthened
+     - 5f271dd's stage on run 38's top: one round; netlist equal to run 39's; 101 nets rerouted, no other net changed; V4 to M7 kept; hand-off read back (record *Release 1.2*)
