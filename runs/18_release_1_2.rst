@@ -348,3 +348,28 @@ back (01:23 to 01:34 UTC)::
 Its scan description, ``acu_scan.txt``, gives chain 24 at 2,098 flops with
 its output true and chain 25 at 2,095 with its output inverted, as the
 shift simulation found them.
+
+The clean run (run 42)
+======================
+
+``make -k -j4 THREADS=8 signoff`` began twice before this run, each in a
+fresh clone with an empty build folder, and each was stopped within half an
+hour, in the slice's placement, because the commit was superseded: at
+d4a02ac, whose ``signoff/pending`` still held the change's two rows (a row
+under which nothing fails fails sign-off), and at c77a173, whose stage
+would have freed neighbours and set obstructions as run 41 did.
+
+Run 42 is the same command in a fresh clone of 5f271dd with an empty
+build folder, started at 00:51:51 UTC with the locked limits beside the
+clone. At 01:31 the machine ran out of memory while the slice's detailed
+route (14.6 GB), a sign-off run of run 43 and run 43's hand-off ran side by
+side, and it killed the route::
+
+  Out of memory: Killed process 7805 (openroad.bin) total-vm:15076148kB, anon-rss:14630296kB
+
+``make -k`` went on with what did not need the slice's route and ended at
+01:31:46. The sign-off run of run 43 was stopped, and the same make was run
+again in the same clone and folder at 01:38:33, where the content stamps
+redo the slice's detailed route and every stage after it. Under ``make
+signoff`` the slice's sign-off now waits for the last layout (5f271dd), so
+that no sign-off runs beside the top's route and ECO stages.
