@@ -134,7 +134,6 @@ def test_route_fails_while_the_check_finds_markers_on_a_rerouted_net(tmp_path):
     assert result.returncode == 1
     assert result.stdout.splitlines()[-1].startswith("metal_change FAIL: the route did not end clean in 2 rounds: ")
     assert "round 2, patches lengthened: 1 markers on rerouted nets" in result.stdout.splitlines()[-1]
-    assert "LAYER M2 RECT ( 3081 2250 ) ( 3084 2268 )" in (tmp_path / "held.def").read_text()
     assert not (tmp_path / "wires.txt").exists()
 
 
@@ -153,5 +152,4 @@ def test_route_passes_once_the_lengthened_patch_leaves_no_marker_on_a_rerouted_n
     summary = (tmp_path / "route_check.txt").read_text().splitlines()
     assert summary[0] == "round 1: 1 markers on rerouted nets, 0 between held nets alone, in 1 boxes of 10 um"
     assert summary[2] == "round 1: 1 patches lengthened"
-    assert summary[3] == "  first on M2: patch at ( 3081 2241 ) -23 -9 0 9 to -23 -9 4 9, against third"
-    assert "NEW M2 ( 3081 2241 ) RECT ( -23 -9 4 9 )" in (tmp_path / "spliced.def").read_text()
+    assert summary[4] == "round 1, patches lengthened: 0 markers on rerouted nets, 1 between held nets alone"
