@@ -373,3 +373,22 @@ again in the same clone and folder at 01:38:33, where the content stamps
 redo the slice's detailed route and every stage after it. Under ``make
 signoff`` the slice's sign-off now waits for the last layout (5f271dd), so
 that no sign-off runs beside the top's route and ECO stages.
+
+The slice's release run
+=======================
+
+``signoff run signoff/acu_slice.toml --release`` at c27ebf1, in a fresh
+clone whose build folder is run 38's, where the slice's netlist, DEF and
+GDS equal ``runs/run35.sha256`` (``scripts/checksums check --level
+acu_slice``: 3 of 3 same), from 01:39 to 02:10 UTC beside the clean run's
+slice route::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  ir           2 of 2 items passed, 1809 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice is release 1.1's in release 1.2. This run was made on a rebuilt
+copy of it rather than on the clean run's, whose slice was not yet built;
+the clean run's slice is to be compared with the same checksums.
