@@ -174,6 +174,12 @@ Base top's sign-off again. With the slice's report beside it, `signoff run
 signoff/acu.toml --record` on run 38's top ended in SIGNOFF PASS, 29
 passed, and its 15 figures equal release 1.1's.
 
+Slice's release run. `signoff run signoff/acu_slice.toml --release` at
+c27ebf1, with the lock compared, on the rebuilt slice in run 38's folder
+(its netlist, DEF and GDS equal `runs/run35.sha256`): SIGNOFF PASS, 29
+passed, record 17 of 17. The clean run's slice is still to be compared
+with the same checksums.
+
 Scan shift. `scripts/scan_shift` on the changed netlist passed all 27
 chains (54,635 flops; 951 spare flops on no chain): chain 24 has 2,098
 flops and its output true, chain 25 has 2,095 and inverted, as the
