@@ -392,3 +392,18 @@ slice route::
 The slice is release 1.1's in release 1.2. This run was made on a rebuilt
 copy of it rather than on the clean run's, whose slice was not yet built;
 the clean run's slice is to be compared with the same checksums.
+
+Sign-off's routing check of run 43
+==================================
+
+``signoff run signoff/acu_drain.toml --only routing`` with its own output
+folder, on run 43's changed top in the same clone (02:25 to 02:40 UTC,
+beside the clean run's slice ECO rounds)::
+
+  PASS  routing      5 of 5 items passed, 917 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  SIGNOFF PARTIAL acu_drain (not signed off): 1 passed; not run: lock, design, ...
+
+Run 39's change failed this check with 21 corner-spacing markers; run
+43's passes it. A partial run signs nothing off: the full sign-off of the
+change is the clean run's.
