@@ -390,8 +390,14 @@ slice route::
   SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The slice is release 1.1's in release 1.2. This run was made on a rebuilt
-copy of it rather than on the clean run's, whose slice was not yet built;
-the clean run's slice is to be compared with the same checksums.
+copy of it rather than on the clean run's, whose slice was not yet built.
+The clean run's slice, once built (03:15 UTC), matched the same record::
+
+  acu_slice/6_final.v: same
+  acu_slice/6_final.def: same
+  acu_slice/6_final.odb: not compared, the layout is compared through its DEF
+  acu_slice/6_final.gds: same
+  checksums PASS: 3 of 3 same; databases not compared: 1
 
 Sign-off's routing check of run 43
 ==================================

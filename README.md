@@ -179,8 +179,8 @@ passed, and its 15 figures equal release 1.1's.
 Slice's release run. `signoff run signoff/acu_slice.toml --release` at
 c27ebf1, with the lock compared, on the rebuilt slice in run 38's folder
 (its netlist, DEF and GDS equal `runs/run35.sha256`): SIGNOFF PASS, 29
-passed, record 17 of 17. The clean run's slice is still to be compared
-with the same checksums.
+passed, record 17 of 17. The clean run's slice matches the same
+checksums (3 of 3 same), so the run stands for it.
 
 Scan shift. `scripts/scan_shift` on the changed netlist passed all 27
 chains (54,635 flops; 951 spare flops on no chain): chain 24 has 2,098
