@@ -413,3 +413,13 @@ beside the clean run's slice ECO rounds)::
 Run 39's change failed this check with 21 corner-spacing markers; run
 43's passes it. A partial run signs nothing off: the full sign-off of the
 change is the clean run's.
+
+Then ``--only drc`` on the same layout (02:50 to 03:33 UTC)::
+
+  PASS  drc          3 of 3 items passed, 2578 s
+          note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+          note: the deck ran on 463 of the die's 2312 windows; --seed draws others
+          note: 191236 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Run 39's DRC, on the same windows, had found the 21 markers there (M2.S.6
+and M3.S.6); run 43's has none.

@@ -168,9 +168,10 @@ netlists, SDC of both modes at SS and FF, within 0.001 ps of the applied
 constraints). A sign-off run of run 43 was stopped after 12 minutes, with
 19 checks passed (among them `frozen`, `equiv`, `rtl`, `slack`,
 `electrical` and `sdc`) and `routing` and `drc` not yet reached, to give
-the machine's memory to the clean run. Sign-off's `routing` check alone
-(`--only routing`, its own output folder) then passed on run 43, 5 of 5
-items, where run 39 had failed it; a partial run signs nothing off.
+the machine's memory to the clean run. Sign-off's `routing` and `drc`
+checks, each alone (`--only`, each with its own output folder), then
+passed on run 43, 5 of 5 and 3 of 3 items, where run 39 had failed both; a
+partial run signs nothing off.
 
 Base top's sign-off again. With the slice's report beside it, `signoff run
 signoff/acu.toml --record` on run 38's top ended in SIGNOFF PASS, 29
@@ -323,9 +324,10 @@ from a report, a review or a failing test; none has been made since.
 Open:
 
 - The changed top's full sign-off with the corner-spacing fix has not run
-  to its end. After the fix, the stage's own check found no marker on a
-  rerouted net and sign-off's `routing` check alone passed (run 43), but
-  `drc` and the rest have not judged it in one run.
+  to its end in one run. After the fix, the stage's own check found no
+  marker on a rerouted net, and sign-off's `routing` and `drc` checks, run
+  alone, passed (run 43); the clean run's sign-off of the change is the one
+  that counts.
 - Release 1.2 is not yet made. Its clean run (run 42: `make -k -j4
   THREADS=8 signoff` in a fresh clone of 5f271dd with an empty build
   folder, started at 00:51 UTC) had not ended at this commit. Its slice's
