@@ -93,7 +93,10 @@ runs these steps, each redone when the content of its inputs changes:
    end and the next track, which can leave a pin with no access: with all
    21 of run 39's markers made obstructions (run 40), the second round's
    router stayed at two shorts on M2 from its 41st iteration on, and the
-   run was stopped.
+   run was stopped. With 14 neighbours freed and 7 obstructions (run 41),
+   it stayed at three violations and was stopped too. Neither fallback has
+   yet ended clean on this design; lengthening cleared all 21 markers in
+   one round (run 43).
 3. The routed nets' entries replace theirs in the patched DEF, and their
    wiring is written into the patched database, which keeps what a DEF
    cannot hold (``dont_touch``, LOCKED cells, bus order). The database, its
