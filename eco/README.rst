@@ -85,7 +85,8 @@ runs these steps, each redone when the content of its inputs changes:
    the base does not). A marker on rerouted nets alone fails the stage. The
    route step ends when a check finds no marker on a rerouted net, and fails
    after four rounds for either cause. ``reports/route_check.txt`` lists
-   each round's markers, freed nets and obstructions. One check of the whole
+   each round's markers, lengthened patches and obstructions, and the
+   report lists freed nets with the untouched nets rerouted. One check of the whole
    changed area in a single box took more than 19 GB and was stopped, so the
    check is tiled.
 
