@@ -423,3 +423,13 @@ Then ``--only drc`` on the same layout (02:50 to 03:33 UTC)::
 
 Run 39's DRC, on the same windows, had found the 21 markers there (M2.S.6
 and M3.S.6); run 43's has none.
+
+Flat timing of run 43's changed top (``scripts/flat_timing.tcl`` through
+make, beside the clean run's top placement; 4.7 GB each)::
+
+  flat_timing PASS: acu func SS setup wns_ps 2.5 tns_ps 0.0, hold wns_ps 22.6 tns_ps 0.0 (8 copies of acu_slice)
+  flat_timing PASS: acu func FF setup wns_ps 178.6 tns_ps 0.0, hold wns_ps 10.6 tns_ps 0.0 (8 copies of acu_slice)
+
+As in run 39: +2.5 ps of setup at SS on the memory inputs, +10.6 ps of hold
+at FF. The other project scripts were not run on run 43; the clean run runs
+them all.
