@@ -433,3 +433,9 @@ make, beside the clean run's top placement; 4.7 GB each)::
 As in run 39: +2.5 ps of setup at SS on the memory inputs, +10.6 ps of hold
 at FF. The other project scripts were not run on run 43; the clean run runs
 them all.
+
+By 03:50 UTC run 42 had built the slice (equal to ``runs/run35.sha256``,
+above) and the top through its clock tree. The top's placed and clock tree
+databases equal run 38's byte for byte (sha256 d3cf3414... and
+868796a7..., the latter also run 35's). The run was still in the top's
+global route when this record was written.
