@@ -463,7 +463,14 @@ eco/map_drain.py --netlist build/acu/6_final.v --def build/acu/6_final.def
 and `make top-change-picture` draws the changed west region. `signoff/acu_slice_trial.toml` signs the trial off with a frozen
 comparison against the slice's final database. `scripts/checksums write
 FILE` and `scripts/checksums check FILE` record and compare the checksums of
-both levels' final results.
+both levels' final results; `write FILE --with-change` adds the changed
+top's, and `check` reads whichever the record lists.
+
+Under `make signoff`, the slice's sign-off waits for the last layout, and
+each sign-off runs after the one before it, since the top's route and ECO
+stages reach 29 GB and a top-level sign-off about 30 GB on a 47 GB
+machine. Other large runs beside `make signoff` can run the machine out of
+memory (run 42's slice route was killed so).
 
 ## Hand-off views
 
