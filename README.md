@@ -468,8 +468,8 @@ top's, and `check` reads whichever the record lists.
 
 Under `make signoff`, the slice's sign-off waits for the last layout, and
 each sign-off runs after the one before it, since the top's route and ECO
-stages reach 29 GB and a top-level sign-off about 30 GB on a 47 GB
-machine. Other large runs beside `make signoff` can run the machine out of
+stages reach 29 GB and a top-level sign-off 16 GB and more (31 GB for the
+changed top's with its hand-off beside it) on a 47 GB machine. Other large runs beside `make signoff` can run the machine out of
 memory (run 42's slice route was killed so).
 
 ## Hand-off views
