@@ -437,5 +437,9 @@ them all.
 By 03:50 UTC run 42 had built the slice (equal to ``runs/run35.sha256``,
 above) and the top through its clock tree. The top's placed and clock tree
 databases equal run 38's byte for byte (sha256 d3cf3414... and
-868796a7..., the latter also run 35's). The run was still in the top's
-global route when this record was written.
+868796a7..., the latter also run 35's). The top's global route
+database differs from run 38's in object ids, as run 38's did from run 35's
+(82,343,298 against 82,343,274 bytes). At 04:26 UTC the run was in the
+top's detailed route, at its first optimization iteration, when this
+record was written; the session's stop ends it there, and the same make in
+the same clone and folder takes it up again.
