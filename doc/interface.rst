@@ -253,17 +253,17 @@ Handshakes
 
 A request is transferred at a rising edge of ``core_clk`` at which
 ``req_valid`` and ``req_ready`` are both high. ``req_ready`` comes from a
-flop and does not depend on ``req_valid`` in the same cycle. It is low while
-the core reset is asserted and for a few cycles after it, and while the port
-is drained (section Draining the block). Otherwise it falls only when the
-request held in the ingress register cannot enter the queue of its slice
-because that queue is full. The block places no rule on
-``req_valid``: a request may be withdrawn before it is accepted.
+flop and does not depend on ``req_valid`` in the same cycle. It is low from
+the third CORE_CLK edge after ``core_rst_n`` falls until a few cycles after
+its release, and while the port is drained (section Draining the block).
+Otherwise it falls only when the request held in the ingress register cannot
+enter the queue of its slice because that queue is full. The block places no
+rule on ``req_valid``: a request may be withdrawn before it is accepted.
 
 A response is transferred at a rising edge at which ``rsp_valid`` and
 ``rsp_ready`` are both high. Once ``rsp_valid`` is high, it and ``rsp_data``
 stay unchanged until the response is transferred, except when the core reset
-is asserted, which drops the response. ``rsp_valid`` and ``rsp_data`` come
+takes effect, which drops the response. ``rsp_valid`` and ``rsp_data`` come
 from flops. ``rsp_ready`` may stay low for any time. The block then holds its
 responses, and once its internal buffers fill it stops accepting requests.
 
@@ -477,6 +477,8 @@ acknowledge follows within 12 REG_CLK cycles while the core side is out of
 reset. A write takes effect in the core domain before its acknowledge. A core
 reset during an access delays its acknowledge until the core side is out of
 reset, and the access is then performed on the cleared register file.
+REG_CLK may stop while no access is in progress, and the rest of the block
+goes on.
 
 Register map
 ------------
@@ -717,7 +719,9 @@ Where requests meet
        request that reaches the lookup before the close joins the entry, and
        the update carries the operand of every request that joined. A request
        that reaches the lookup after the close opens a new entry. Which of the
-       two happens near the timeout is free.
+       two happens near the timeout is free. An entry that is open when
+       TIMEOUT changes expires at any time up to 16 age steps of the new
+       setting (16P) after the change reaches its slice.
    * - Combining disabled
      - With ``combine_enable`` 0, no entry stays open. A request that finds
        no open entry opens one and closes it at once, and a request that
@@ -733,7 +737,10 @@ Where requests meet
      - Entries waiting for memory, and entries that close while the channel
        is down, complete with error responses of value 0, as stated in the
        section on the block's end of a channel. Their updates were applied only if the fabric
-       had already sent the response before the block dropped it.
+       had already sent the response before the block dropped it. An entry
+       whose memory response reached the block just before the channel went
+       down completes with values or with errors, and which of the two is
+       free.
    * - Queued and arriving requests
      - A request held in the top's queue for a slice that has a credit has
        priority over arriving requests for other slices, and the queue heads
@@ -911,8 +918,9 @@ cycle, or 0.106 per ns, for each slice. The channels keep up with evenly
 spread traffic at about 89% of their capacity, and a burst of updates can
 then fill a slice's update FIFO and hold its lookup for a few cycles. The
 testbench measures one request per cycle at the reset value 32 only, with
-half of its requests on 16 hot addresses. The range is otherwise a derived
-figure.
+half of its requests on 16 hot addresses, which lie two in each slice and on
+different sets. The range is otherwise a derived figure. Hot addresses that
+crowd one slice can lower the rate below one request per cycle.
 
 Resets and channel down
 =======================
@@ -979,6 +987,10 @@ paths need.
        four-phase handshake is idle.
      - ``csr_ack`` is 0. The register file keeps its contents, and combining
        goes on.
+
+A reset takes effect within three rising edges of each clock that it clears
+after its pin falls, and the outputs that the table lists are 0 from then on.
+A request taken before the core reset takes effect gets no response.
 
 After the core reset is released, ``req_ready`` rises within 8 CORE_CLK
 cycles, and a request held valid from the first cycle after the release is

@@ -1552,12 +1552,13 @@ Testbench
   applied. It checks every response against the serial order that its
   memory model applied, the address and entry of every update, the register
   map, and that every request was answered. Its sustained workload offers
-  one request per cycle with ``rsp_ready`` at 1, a 64 MEM_CLK round trip and
-  half of the requests drawn from 16 hot addresses, and prints ``FIGURE
-  throughput_permille N`` (requests accepted per 1000 cycles in its window,
-  rounded down), with 1000 as the goal. Its runs are listed below, and each
-  ends with a check that every accepted request was answered or lost in a
-  core reset.
+  one request per cycle with ``rsp_ready`` at 1 and a 64 MEM_CLK round trip,
+  and draws half of the requests from 16 hot addresses, two in each slice on
+  different sets. It prints ``FIGURE throughput_permille N`` (requests
+  accepted per 1000 cycles in its window, rounded down), with 1000 as the
+  goal. Hot addresses that crowd one slice can lower the figure. Its runs are
+  listed below, and each ends with a check that every accepted request was
+  answered or lost in a core reset.
 
 .. list-table:: Testbench runs
    :header-rows: 1
