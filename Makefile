@@ -197,16 +197,17 @@ $(acu_slice_views) &: $(slice_dir)/views.stamp
 	  $(OPENROAD) flow/abstract.tcl > $(slice_dir)/views_$$corner.log 2>&1 || { tail -20 $(slice_dir)/views_$$corner.log; exit 1; }; \
 	done
 
-# release 1.2: the RTL and bench change is a patch on a copy of the frozen
-# sources, which stay as they are so that release 1.1 still rebuilds
+# release 1.2: the RTL and bench changes are patches on a copy of the frozen
+# sources, which stay as they are so that release 1.1 still rebuilds. They are
+# applied in this order.
 drain_dir := $(BUILD)/acu_drain
 drain_source := $(drain_dir)/src
-drain_patch ?= eco/acu_drain.patch
+drain_patches ?= eco/acu_drain.patch eco/acu_response_credit.patch
 frozen_sources := $(sort $(shell find rtl tb -type f))
 acu_drain_rtl := $(patsubst build/%,$(BUILD)/%,$(call design_files,acu_drain))
 acu_drain_bench := $(patsubst build/%,$(BUILD)/%,$(call bench_files,acu_drain))
 
-$(drain_dir)/patch.stamp: $(frozen_sources) $(drain_patch) FORCE
+$(drain_dir)/patch.stamp: $(frozen_sources) $(drain_patches) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # The patch must fit the frozen sources exactly. patch names a hunk only when
@@ -215,8 +216,11 @@ $(drain_dir)/patch.log: $(drain_dir)/patch.stamp
 	rm -rf $(drain_source) $(drain_dir)/patch.log
 	mkdir -p $(drain_source)
 	cp -r rtl tb $(drain_source)/
-	patch -d $(drain_source) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  -i $(abspath $(drain_patch)) > $(drain_dir)/patch.out 2>&1 || { cat $(drain_dir)/patch.out; exit 1; }
+	for file in $(drain_patches); do \
+	  echo "applying $$file"; \
+	  patch -d $(drain_source) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -i $(abspath .)/$$file \
+	    || exit 1; \
+	done > $(drain_dir)/patch.out 2>&1 || { cat $(drain_dir)/patch.out; exit 1; }
 	! grep '^Hunk ' $(drain_dir)/patch.out
 	mv $(drain_dir)/patch.out $(drain_dir)/patch.log
 	cat $(drain_dir)/patch.log

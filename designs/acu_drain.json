@@ -111,7 +111,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge +then=ways,drain",
+      "+test=merge +then=ways,drain,response_rate,response_spacing",
       "+test=review",
       "+test=resets +then=drain_reset",
       "+test=sweep",

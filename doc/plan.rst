@@ -653,12 +653,14 @@ Release 1.2 on spare cells
 
 Release 1.2 adds the DRAIN register, BUSY bit 8 ``top_busy`` and revision 2
 of the identifier (*Crevasse-ACU at its ports*, section Draining the block)
-in the metal layers of release 1.1's top. The slice is not changed. The RTL
-and testbench change is ``eco/acu_drain.patch``, which make applies to a
-copy of ``rtl/`` and ``tb/``, and the layout change is
-``eco/acu_drain.change``, which ``make top-metal-change`` applies to the base
-top's final database. ``eco/map_drain.py`` writes the change file from the
-base top's final netlist and DEF.
+in the metal layers of release 1.1's top, and in the same change returns each
+response link's credit in the cycle in which its skid buffer slot frees. The
+slice is not changed. The RTL and testbench changes are
+``eco/acu_drain.patch`` and ``eco/acu_response_credit.patch``, which make
+applies in that order to a copy of ``rtl/`` and ``tb/``, and the layout
+change is ``eco/acu_drain.change``, which ``make top-metal-change`` applies to
+the base top's final database. ``eco/map_drain.py`` writes the change file
+from the base top's final netlist and DEF.
 
 Function
   ``drain`` is a register of the register file on CORE_CLK, with a
@@ -675,7 +677,7 @@ Terms left out
   is full and not taken, and it empties into that register, so it holds a
   request only while the ingress register does. A response in one of the
   collector's skid buffers holds a credit of its slice's link, and that
-  slice's BUSY bit stays 1 until the credit is back, which is two cycles
+  slice's BUSY bit stays 1 until the credit is back at the slice, which is
   after the response has moved on to the collector's output register. The
   testbench checks the whole rule at the ports: every BUSY read of 0 during
   a drain comes with no request outstanding and no response undelivered.
@@ -686,6 +688,19 @@ Handover to a slice
   distribution register would otherwise be visible in no BUSY bit for two
   cycles, so ``sent`` holds the cycle in which a request leaves (a bypass or
   a queue read one cycle earlier), and ``sent_seen`` the cycle after it.
+
+Response link credit
+  A skid buffer grants a credit while its occupied and promised slots number
+  fewer than two, and the slot that the collector takes in a cycle counts as
+  free in that cycle. The credit register is then set at the edge at which
+  the response leaves, and the loop is the four cycles of section Sizes and
+  margins, Top skid buffer. Each link of release 1.1's netlist has one net
+  for ``credit_next`` (or its inverse), which feeds the credit register and
+  both ``granted`` registers. The change moves that net's loads to
+  ``credit_next | (head_take & link_up & ~granted[1] & ~(tail_valid &
+  granted[0]))``, which is the patched RTL's ``credit_next`` because
+  ``head_take`` is high only with ``head_valid``. The arbiter's grant and
+  these registers all lie in the collector's region.
 
 .. list-table:: Function on spare cells
    :header-rows: 1
