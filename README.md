@@ -259,7 +259,7 @@ needs a flow change and a new clean run (see Open).
 |---|---|---|
 | 1.0 | fd4839f | both levels signed off (runs 32 and 33) |
 | 1.1 | 8535e81 | spare cells in both levels, the metal-only change stage, routed repairs aimed at the margins, the slice's `shift` constraints timed on the kit's own clock-gate view, the planned size corrected to the measured one, the late core-reset test; clean run 35 (from 1f40a78, whose RTL, constraints, flow and scripts the release commit keeps unchanged) and its release runs |
-| 1.2 | not yet made | DRAIN register at 0x0010, BUSY bit 8 `top_busy` and identifier revision 2 as a metal-only change of release 1.1's top on 43 spare cells (`eco/acu_drain.patch`, `eco/acu_drain.change`); the top's placement no longer mirrors cells; checksums compare databases through their DEF; the change's timing at both corners in both modes; each route of the change checked by the router's rules with its patches lengthened at corner-spacing markers |
+| 1.2 | not yet made | DRAIN register at 0x0010, BUSY bit 8 `top_busy` and identifier revision 2, and each response link's credit returned in the cycle in which its skid buffer slot frees (0.5 response per cycle from one slice, as planned, where release 1.1 gives 0.4), as one metal-only change of release 1.1's top on spare cells (`eco/acu_drain.patch`, `eco/acu_response_credit.patch`, `eco/acu_drain.change`); the top's placement no longer mirrors cells; checksums compare databases through their DEF; the change's timing at both corners in both modes; each route of the change checked by the router's rules with its patches lengthened at corner-spacing markers |
 
 Each release builds from its own commit: check out the commit and run
 `make -k -j4 THREADS=8 signoff` with an empty build folder. The final
@@ -299,8 +299,13 @@ SLVT and IR drop.
 
 Closed for release 1.2: the register changes in the interface document and
 the reference model with its tests, the specification's section on the
-change, the RTL and testbench change as `eco/acu_drain.patch` (applied by
-make to a copy, so that `rtl/` and `tb/` still build release 1.1), the
+change, the RTL and testbench changes as `eco/acu_drain.patch` and
+`eco/acu_response_credit.patch` (applied in that order by make to a copy, so
+that `rtl/` and `tb/` still build release 1.1), the response credit mend
+with its two bench tests (`response_spacing`, `response_rate`), which fail
+on the drain patch alone and pass with the mend (record *Response link
+credit*), the mapping of the mend onto six spares a link with its
+simulation check of every link's credit and granted registers, the
 patched RTL's synthesis by the same script, the change file and its
 generator, the checksum gate, the layers derived from both wirings, the
 change's timing at both corners in both modes, its sign-off configuration
@@ -433,7 +438,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels and on release 1.2's patched copy (`signoff/acu_drain.toml`, after
-`make drain-source` applies `eco/acu_drain.patch`), the slice flow through
+`make drain-source` applies `eco/acu_drain.patch` and then
+`eco/acu_response_credit.patch`), the slice flow through
 global placement with its constraint, macro and supply checks, the
 floorplan and scan check, `signoff run --early` on both levels, and the
 project's pytest suite.
