@@ -440,6 +440,9 @@ databases equal run 38's byte for byte (sha256 d3cf3414... and
 868796a7..., the latter also run 35's). The top's global route
 database differs from run 38's in object ids, as run 38's did from run 35's
 (82,343,298 against 82,343,274 bytes). At 04:26 UTC the run was in the
-top's detailed route, at its first optimization iteration, when this
-record was written; the session's stop ends it there, and the same make in
-the same clone and folder takes it up again.
+top's detailed route, at its first optimization iteration, when the
+session stopped and ended it. The machine was replaced before the next
+session, and the clone and its build folder were lost with it, so run 42
+never ended. Release 1.2 now also carries the response credit mend, and its
+layouts were built again from the committed files (record *Response link
+credit*).

@@ -501,13 +501,13 @@ router's own count, and sign-off's where the line says so.
      - 14 held neighbours freed (115 nets routed), 7 obstructions; stuck; stopped (record *Release 1.2*)
    * - 42
      - both
-     - clean run under way
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - ``make -k -j4 THREADS=8 signoff`` in a fresh clone of 5f271dd, empty build folder, from 00:51 UTC; the slice's detailed route killed for memory at 01:31 and the make run again at 01:38 in the same clone and folder (record *Release 1.2*)
+     - the top's detailed route; never ended
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - ``make -k -j4 THREADS=8 signoff`` in a fresh clone of 5f271dd, empty build folder, from 00:51 UTC; the slice's detailed route killed for memory at 01:31 and the make run again at 01:38; its slice matched ``runs/run35.sha256`` and its top's placed and clock tree databases matched run 38's; stopped in the top's detailed route with the session, and its build folder was lost with the machine (record *Release 1.2*)
    * - 43
      - top
      - metal-only change
