@@ -747,9 +747,20 @@ Response link credit
      - NAND2, NOR2, OR2 on the D input of ``cross_rdata[8]``
      - ``_16160_``, ``net10835`` (``select_busy``), ``_06887_`` (release
        1.1's read-data bit 8)
+   * - credit of each response link
+     - per link: NAND2, inverter, NOR2 and OAI22 for the freed slot, and an
+       inverter and NAND2 (or one AND2 where the net carries the inverse)
+       for the new ``credit_next``
+     - per link: ``credit_next`` or its inverse, ``head_take`` (the
+       arbiter's grant), ``link_up``, and the QN nets of ``tail_valid``,
+       ``granted[0]`` and ``granted[1]``, each found when the change file is
+       written
 
-The change uses 43 spares in 16 of the 30 west-region clusters: 16 NOR2, 9
-NAND2, 6 AND2, 2 OR2, 3 inverters, an AOI22, an OAI22 and 5 flops.
+The drain part of the change uses 43 spares in 16 of the 30 west-region
+clusters: 16 NOR2, 9 NAND2, 6 AND2, 2 OR2, 3 inverters, an AOI22, an OAI22
+and 5 flops. The credit part takes six spares a link, and one more for each
+tap that the netlist holds only inverted, from the spares that the drain part
+leaves. The change file lists each spare with its distance.
 
 Nets
   Each existing net is found by simulating, with biased random values of
@@ -758,7 +769,10 @@ Nets
   lowest is taken, and a lower copy is looked for only through buffers and
   inverters. Every net of the outputs of ``ingress_valid`` and ``rsp_valid``
   runs on M5 or M6, so each is copied onto a spare flop from its own D net,
-  which is wired on M4 and below.
+  which is wired on M4 and below. Before the change file is written, it is
+  applied to the netlist in memory, and each link's credit and ``granted``
+  registers are simulated against release 1.1's logic fed the patched
+  ``credit_next``. Any difference stops the mapping.
 
 Spares
   A gate takes the free spare of its kind nearest to the mean of its inputs'

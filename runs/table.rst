@@ -517,3 +517,21 @@ router's own count, and sign-off's where the line says so.
      - +10.6 (stage, FF)
      - 0 router violations; 0 markers on rerouted nets after 21 patches lengthened
      - 5f271dd's stage on run 38's top: one round; netlist equal to run 39's; 101 nets rerouted, no other net changed; V4 to M7 kept; hand-off read back (record *Release 1.2*)
+   * - 44
+     - slice
+     - GDS, views and sign-off
+     - +29.2 (before the second ECO round)
+     - 0.0
+     - not read
+     - +7.4 (before the second ECO round)
+     - sign-off's routing and DRC pass
+     - 4016a79 in a new build folder after the machine was replaced; netlist, DEF and GDS equal ``runs/run35.sha256``; ``signoff run signoff/acu_slice.toml --record``: SIGNOFF PASS, 28 passed, figures as recorded (record *Response link credit*)
+   * - 45
+     - top
+     - detailed route, under way
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 9,657 violations after the router's first pass
+     - 4aaa0aa on run 44's slice; placed and clock tree databases equal run 38's; the base for the change with the response credit mend (record *Response link credit*)

@@ -1,0 +1,122 @@
+=====================
+Response link credit
+=====================
+
+Each slice's response link ends in a two-entry skid buffer at the top, and
+the plan's loop is four cycles: a response sent at edge n leaves the skid
+buffer at n+2 at the earliest, and its credit is usable by the slice for
+n+4, which carries 0.5 response per cycle from one slice. Release 1.1 gives
+0.4.
+
+Cause
+=====
+
+``acu_response_skid`` grants a credit while ``head_valid + tail_valid +
+granted`` is below 2. In the cycle in which the collector takes the head
+(``head_take``), the head still counts, so the slot it frees counts as free
+only after the edge at which the response leaves. The credit register is set
+at n+3, the slice registers it at n+4 and sends at n+5, and the loop is five
+cycles. The slice's own part of the loop is as planned.
+
+The other credit links were read for the same fault. The slice's input
+queue already grants the slot that its accept frees in the same cycle
+(``claimed < DEPTH | accept``). The memory response credits count slots of
+an asynchronous FIFO, whose pointers take the crossing delay that the plan
+states. The top's distribution counter and the slice's output and request
+credit counters are senders' counters. None of them changes.
+
+Mend
+====
+
+``eco/acu_response_credit.patch`` counts the head as free in the cycle of
+its take (``head_valid & ~head_take``). make applies it after
+``eco/acu_drain.patch`` to the copy of the frozen sources, so the change is
+part of release 1.2's patched top, and it is carried into release 1.1's
+layout with the drain change, in the same metal-only change on spares.
+
+The patch adds two tests to the bench, chained after ``drain`` in the merge
+run (``+test=merge +then=ways,drain,response_rate,response_spacing``). They
+were built with Verilator 5.046 at ``-O0`` and run on the drain patch alone
+and with the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - drain patch alone
+     - with the mend
+   * - ``response_spacing`` (one entry's four responses at the port, every
+       slice)
+     - gaps 1, 4 and 1 on all eight slices, 9 failed checks
+     - gaps 1, 3 and 1 on all eight slices (seeds 1 to 12), pass
+   * - ``response_rate`` (one slice under merging traffic, 4000 cycles after
+       a 1500-cycle start, at least 1996)
+     - 1600 responses, 0.400 per cycle, fail
+     - 2000, 0.500 per cycle (seeds 1 to 24), pass
+   * - the merge run with both
+     - 10 failed checks
+     - pass, 11.2 s
+
+Mapping on spares
+=================
+
+In release 1.1's synthesized netlist every link has one net for
+``credit_next`` (links 2 and 3) or for its inverse (the other six), and it
+feeds the credit register and both ``granted`` registers. Because
+``head_take`` is high only with ``head_valid``, the patched ``credit_next``
+is that net or'ed with ``head_take & link_up & ~granted[1] & ~(tail_valid &
+granted[0])``. ``eco/map_drain.py`` keeps the net on its driver and moves
+its loads to that function on six spares a link. Before it writes the
+change file, it applies the file to the netlist in memory and simulates each
+link's credit and granted registers against release 1.1's logic fed the
+patched ``credit_next``, over 32 sets of 1,024 random patterns.
+
+The patched copy's checks with both patches, ``make drain-bench``
+(``signoff run signoff/acu_drain.toml --only
+lock,design,bench,mutants,coverage``, after the same checks of the base
+top), 18:51 to 19:27 UTC beside the slice's ECO rounds::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 12 s
+  PASS  bench        24 of 24 items passed, 882 s
+  PASS  coverage     3 of 3 items passed, 896 s
+  PASS  mutants      2 of 2 items passed, 1148 s
+          note: all: 100.0% by the design's own bench alone, which is what binds at a release
+          note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+The project's pytest suite passed, 229 tests, among them
+``tests/test_credit_map.py``: it synthesizes the frozen collector with the
+flow's script, maps the change onto stand-in spares, and shows the mapping's
+check passing, and failing on a load left on the old net and on a gate fed
+the wrong register.
+
+The layouts built again
+=======================
+
+The machine was replaced after run 42 and its build folders were lost, so
+both levels were built again from the committed files, in a new build folder
+at 4016a79 (the slice) and 4aaa0aa (the top; the commits between them change
+no input of the layouts' stages).
+
+Run 44 built the slice with ``make -k -j4 THREADS=8 slice-views
+build/acu_slice/6_final.gds`` from 16:20 to 19:28 UTC (detailed route
+2,957 s, the two ECO rounds about 1 h 50 min, beside the bench builds). Its
+ECO rounds read setup +22.3 and +29.2 ps and hold +2.4 and +7.4 ps before
+rounds 1 and 2, and its results equal release 1.1's::
+
+  acu_slice/6_final.v: same
+  acu_slice/6_final.def: same
+  acu_slice/6_final.odb: not compared, the layout is compared through its DEF
+  acu_slice/6_final.gds: same
+  checksums PASS: 3 of 3 same; databases not compared: 1
+
+Its sign-off, ``signoff run signoff/acu_slice.toml --record`` (19:30 to
+19:57 UTC, beside the top's placement and clock tree, peak 6.5 GB), ended
+in SIGNOFF PASS with 28 checks passed, and every figure that it wrote to
+``runs/signoff.csv`` equals the one recorded there.
+
+Run 45 builds the top on run 44's slice with ``make -k -j4 THREADS=8
+build/acu/6_final.gds drain-synth`` from 19:30 UTC. Its placed and clock
+tree databases equal run 38's byte for byte (sha256 d3cf3414... and
+868796a7...). Its detailed route began at about 20:25 UTC and was in its
+first optimization iteration at 21:07 UTC, which is slower than run 38's.

@@ -32,18 +32,24 @@ Release 1.0 (fd4839f) and release 1.1 (8535e81) are signed off at both
 levels. Release 1.1 adds spare cells for metal-only fixes, the metal-only
 change stage and margins kept at sign-off. Release 1.2 is in progress. It
 adds the DRAIN register, BUSY bit 8 `top_busy` and revision 2 of the
-identifier (*Crevasse-ACU at its ports*, section Draining the block) as a
-metal-only change of release 1.1's top on 43 of its spare cells
-(specification, section Release 1.2 on spare cells). The slice is not
-changed. The change has been made on a rebuilt base top (runs 38 to 43,
-section Release 1.2 below). Run 39's change failed sign-off's routing and
-DRC checks on 21 corner-spacing markers that its router left. The stage now
-checks each route with the router's own rules, every net regular, and
-lengthens the router patches that form such markers; on the same base its
-check found none left (run 43). The change's sign-off with that fix has not
-yet run to its end. The clean run of release 1.2 (run 42, `make -k -j4
-THREADS=8 signoff` from a fresh clone of 5f271dd with an empty build
-folder) is under way and has not ended, so release 1.2 has no commit yet.
+identifier (*Crevasse-ACU at its ports*, section Draining the block), and
+mends the response skid buffer, which returned each link's credit one cycle
+late, so that one slice's responses leave at 0.5 per cycle, as planned,
+instead of 0.4 (record *Response link credit*). Both are RTL patches that
+make applies to a copy of the frozen sources, and both go into release
+1.1's top as one metal-only change on its spare cells (specification,
+section Release 1.2 on spare cells). The slice is not changed. The patched
+RTL passes the bench, coverage and mutants with both patches, and the two
+new bench tests fail on the drain patch alone. The change file has not yet
+been written with the mend, so `eco/acu_drain.change` still holds the drain
+part alone: `eco/map_drain.py` maps the mend from the base top's final
+netlist, and the base top is being built again. The machine was replaced
+after run 42 stopped, and its build folders, with that unfinished clean run,
+were lost. In a new build folder the slice was built again (run 44,
+equal to `runs/run35.sha256`) and signed off again (SIGNOFF PASS, 28
+passed, figures as recorded), and the top's rebuild (run 45) was in its
+detailed route at this commit, with its placed and clock tree databases
+equal to run 38's. So release 1.2 has no commit yet.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -85,9 +91,11 @@ The three misses are at the top, and their causes are in section Release
 | hand-off read-back | nine views pass; SDC within 0.001 ps of sign-off at every mode and corner | seven views pass; SDC within 0.001 ps at every mode, SS and FF | `make handoff` |
 | slice outline 52% at 1.2:1; top die 2:1 | core 113.184 x 136.080 um | 672.84 x 336.42 um | `signoff` |
 
-## Release 1.2, runs 37 to 43
+## Release 1.2, runs 37 to 45
 
-Each figure here is from the named run and record *Release 1.2*.
+Each figure here is from the named run and record *Release 1.2*, except
+runs 44 and 45 and the response credit mend, which are in record *Response
+link credit*. Runs 39 to 43 made the drain part of the change alone.
 
 Base top. Run 37 rebuilt the top from release 1.1's commit on run 36's
 slice. Its placed database differed from run 35's in four cells'
@@ -103,7 +111,7 @@ through its DEF. `signoff run signoff/acu.toml --record` on run 38's top
 passed 28 checks and failed `levels` alone, since no sign-off of the slice
 had yet been run in that build folder. The slice's own sign-off there then
 ended in SIGNOFF PASS (28 passed), with every recorded figure as in run 35.
-The top's sign-off was not run a second time in this session.
+The top's sign-off was run again later (below).
 
 Change. Run 39 is `make top-metal-change` with `eco/acu_drain.change` on
 run 38's top, at c966bad with the patch and design description of 7c98f1b
@@ -328,23 +336,28 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The changed top's full sign-off with the corner-spacing fix has not run
-  to its end in one run. After the fix, the stage's own check found no
-  marker on a rerouted net, and sign-off's `routing` and `drc` checks, run
-  alone, passed (run 43); the clean run's sign-off of the change is the one
-  that counts.
-- Release 1.2 is not yet made. Its clean run (run 42: `make -k -j4
-  THREADS=8 signoff` in a fresh clone of 5f271dd with an empty build
-  folder, started at 00:51 UTC) had not ended at this commit. Its slice's
-  detailed route was killed when the machine ran out of memory at 01:31,
-  with the change's sign-off and the hand-off running beside it, and the
-  same make was run again in the same clone and folder at 01:38, where
-  content stamps redo that stage and the ones after it. Still to do after
-  it: `signoff run --release` on `acu_drain` with the lock compared (the
-  slice's release run is recorded in section Release 1.2), the checksums of
-  release 1.2's results (`scripts/checksums write FILE --with-change`), the
-  README's targets table from the clean run's changed top, and the Releases
-  row.
+- The response credit mend is not yet in the layout. Still to do on the
+  rebuilt base top (run 45): write `eco/acu_drain.change` again with
+  `eco/map_drain.py`, check that its drain part is the committed one, make
+  the change (`make top-metal-change`), read its timing at every mode and
+  corner, in particular from the arbiter's grant to the credit and granted
+  registers, and run its sign-off (`signoff/acu_drain.toml`) to the end.
+  If the spares cannot carry it with timing met at every mode and corner,
+  the top must be run again from the patched RTL.
+- The changed top's full sign-off with the corner-spacing fix has not run to
+  its end in one run. Sign-off's `routing` and `drc` checks, run alone,
+  passed on run 43's drain-only change.
+- Release 1.2 is not yet made. Its clean run (`make -k -j4 THREADS=8
+  signoff` from a fresh clone with an empty build folder) has not been
+  made with the response credit mend; run 42, at 5f271dd, never ended (its
+  folder was lost with the machine). Still to do after the change's
+  sign-off: the clean run, `signoff run --release` on `acu_drain` with the
+  lock compared, the checksums of release 1.2's results (`scripts/checksums
+  write FILE --with-change`), the project's scripts on the changed top
+  (flat timing, CORE_CLK tree, hold buffers, SLVT, scan shift, xcheck and
+  latency on the patched RTL), its hand-off, the README's targets table from
+  the clean run's changed top, the picture of the changed west region, and
+  the Releases row.
 - The stage's fallbacks for a marker that lengthening does not clear,
   freeing the held neighbour or an obstruction over the marker, have not
   ended clean on this design: runs 40 and 41 were stopped with the router
