@@ -118,5 +118,8 @@ in SIGNOFF PASS with 28 checks passed, and every figure that it wrote to
 Run 45 builds the top on run 44's slice with ``make -k -j4 THREADS=8
 build/acu/6_final.gds drain-synth`` from 19:30 UTC. Its placed and clock
 tree databases equal run 38's byte for byte (sha256 d3cf3414... and
-868796a7...). Its detailed route began at about 20:25 UTC and was in its
-first optimization iteration at 21:07 UTC, which is slower than run 38's.
+868796a7...). Its detailed route began at about 20:25 UTC, much slower
+than run 38's: the router's violations were 9,657 after its first pass,
+1,279 after the first optimization iteration (21:33 UTC) and 901 after the
+second (21:48 UTC). The run was stopped there, in its third iteration, and
+the change with the mend was not made on it.

@@ -528,10 +528,10 @@ router's own count, and sign-off's where the line says so.
      - 4016a79 in a new build folder after the machine was replaced; netlist, DEF and GDS equal ``runs/run35.sha256``; ``signoff run signoff/acu_slice.toml --record``: SIGNOFF PASS, 28 passed, figures as recorded (record *Response link credit*)
    * - 45
      - top
-     - detailed route, under way
+     - detailed route; stopped
      - not timed
      - not timed
      - not timed
      - not timed
-     - 9,657 violations after the router's first pass
+     - router violations 9,657, 1,279 and 901 after its first pass and first two iterations
      - 4aaa0aa on run 44's slice; placed and clock tree databases equal run 38's; the base for the change with the response credit mend (record *Response link credit*)
