@@ -121,5 +121,13 @@ tree databases equal run 38's byte for byte (sha256 d3cf3414... and
 868796a7...). Its detailed route began at about 20:25 UTC, much slower
 than run 38's: the router's violations were 9,657 after its first pass,
 1,279 after the first optimization iteration (21:33 UTC) and 901 after the
-second (21:48 UTC). The run was stopped there, in its third iteration, and
-the change with the mend was not made on it.
+second (21:48 UTC), and 0 after the third. The run was stopped before its
+ECO rounds, and the change with the mend was not made on it.
+
+A trial of the mapping on run 45's routed database (before the ECO rounds,
+its netlist and DEF written by OpenROAD) stopped at link 0: the QN net of
+``granted[1]`` (``_04249_``) is wired on M1 to M5, and a tap there would
+remove M5 wiring, which the change must keep. The mapping must take such a
+register from a copy on a spare flop fed from its D net, as the drain part
+does for ``ingress_valid`` and ``rsp_valid``, or from a lower net of the
+same function. That is not yet written.

@@ -533,5 +533,5 @@ router's own count, and sign-off's where the line says so.
      - not timed
      - not timed
      - not timed
-     - router violations 9,657, 1,279 and 901 after its first pass and first two iterations
+     - router violations 9,657, 1,279, 901 and 0 after its first pass and three iterations; stopped before its ECO rounds
      - 4aaa0aa on run 44's slice; placed and clock tree databases equal run 38's; the base for the change with the response credit mend (record *Response link credit*)

@@ -48,7 +48,9 @@ after run 42 stopped, and its build folders, with that unfinished clean run,
 were lost. In a new build folder the slice was built again (run 44,
 equal to `runs/run35.sha256`) and signed off again (SIGNOFF PASS, 28
 passed, figures as recorded). The top's rebuild (run 45), whose placed and
-clock tree databases equal run 38's, was stopped in its detailed route. So release 1.2 has no commit yet.
+clock tree databases equal run 38's, was stopped after its detailed route,
+before its ECO rounds. A trial of the mapping on its routed netlist stopped
+at a tap wired on M5 (record *Response link credit*). So release 1.2 has no commit yet.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -336,8 +338,10 @@ from a report, a review or a failing test; none has been made since.
 Open:
 
 - The response credit mend is not yet in the layout. The base top's
-  rebuild (run 45) must first be finished (it stopped in its detailed
-  route). Still to do on it: write `eco/acu_drain.change` again with
+  rebuild (run 45) must first be finished (it stopped before its ECO
+  rounds). The mapping must take a register whose QN net runs above M4
+  (link 0's `granted[1]` in the trial) from a copy on a spare flop or a
+  lower net, which it does not yet do. Still to do on it: write `eco/acu_drain.change` again with
   `eco/map_drain.py`, check that its drain part is the committed one, make
   the change (`make top-metal-change`), read its timing at every mode and
   corner, in particular from the arbiter's grant to the credit and granted
