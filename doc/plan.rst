@@ -753,14 +753,15 @@ Response link credit
        for the new ``credit_next``
      - per link: ``credit_next`` or its inverse, ``head_take`` (the
        arbiter's grant), ``link_up``, and the QN nets of ``tail_valid``,
-       ``granted[0]`` and ``granted[1]``, each found when the change file is
-       written
+       ``granted[0]`` and ``granted[1]`` (or their D nets, for a copy on a
+       spare flop), each found when the change file is written
 
 The drain part of the change uses 43 spares in 16 of the 30 west-region
 clusters: 16 NOR2, 9 NAND2, 6 AND2, 2 OR2, 3 inverters, an AOI22, an OAI22
-and 5 flops. The credit part takes six spares a link, and one more for each
-tap that the netlist holds only inverted, from the spares that the drain part
-leaves. The change file lists each spare with its distance.
+and 5 flops. The credit part takes six spares a link, one more for each
+tap that the netlist holds only inverted, and a flop for each register that
+is copied, from the spares that the drain part leaves. The change file lists
+each spare with its distance.
 
 Nets
   Each existing net is found by simulating, with biased random values of
@@ -769,10 +770,14 @@ Nets
   lowest is taken, and a lower copy is looked for only through buffers and
   inverters. Every net of the outputs of ``ingress_valid`` and ``rsp_valid``
   runs on M5 or M6, so each is copied onto a spare flop from its own D net,
-  which is wired on M4 and below. Before the change file is written, it is
-  applied to the netlist in memory, and each link's credit and ``granted``
-  registers are simulated against release 1.1's logic fed the patched
-  ``credit_next``. Any difference stops the mapping.
+  which is wired on M4 and below. A skid buffer's ``tail_valid`` or
+  ``granted`` register whose every output net runs above M4 is copied the
+  same way, and a D net wired above M4 stops the mapping. Before the change
+  file is written, it is applied to the netlist in memory. Each copy must sit
+  on its register's D net, and each link's credit and ``granted`` registers
+  are simulated, with every copy holding its register's state, against
+  release 1.1's logic fed the patched ``credit_next``. Any difference stops
+  the mapping.
 
 Spares
   A gate takes the free spare of its kind nearest to the mean of its inputs'
@@ -789,7 +794,7 @@ Layers
   base has them.
 
 Scan
-  Each of the five flops in use is restitched into a CORE_CLK chain in metal:
+  Each flop in use is restitched into a CORE_CLK chain in metal:
   SE from the tie-low net to the scan enable net of the chain's flop, SI from
   that flop's QN, and its own QN to the SI of the flop that came next. The
   hop is the nearest one on M1 to M3 whose flops are on the spare's own clock
