@@ -771,8 +771,9 @@ Nets
   inverters. Every net of the outputs of ``ingress_valid`` and ``rsp_valid``
   runs on M5 or M6, so each is copied onto a spare flop from its own D net,
   which is wired on M4 and below. A skid buffer's ``tail_valid`` or
-  ``granted`` register whose every output net runs above M4 is copied the
-  same way, and a D net wired above M4 stops the mapping. Before the change
+  ``granted`` register whose output nets of the needed polarity all run
+  above M4 is taken from its other polarity with a spare inverter, else
+  copied the same way, and a D net wired above M4 stops the mapping. Before the change
   file is written, it is applied to the netlist in memory. Each copy must sit
   on its register's D net, and each link's credit and ``granted`` registers
   are simulated, with every copy holding its register's state, against

@@ -131,3 +131,52 @@ remove M5 wiring, which the change must keep. The mapping must take such a
 register from a copy on a spare flop fed from its D net, as the drain part
 does for ``ingress_valid`` and ``rsp_valid``, or from a lower net of the
 same function. That is not yet written.
+
+The machine was replaced again before the next runs, and the build folder
+was lost. Run 46 rebuilt both levels in a new folder with ``make -k -j4
+THREADS=8 build/acu/6_final.gds drain-synth``. The slice took 03:12 to
+04:41 UTC (detailed route 1,364 s) and the top 04:41 to 07:04 UTC
+(global route 1,359 s, detailed route 2,512 s), on a faster machine than
+runs 44 and 45. The top's placed and clock tree databases again equal
+run 38's, its detailed route again needed three iterations to reach 0
+violations, and both levels equal release 1.1::
+
+  acu_slice: checksums PASS: 3 of 3 same; databases not compared: 1
+  acu: checksums PASS: 3 of 3 same; databases not compared: 1
+
+The slice's sign-off ran again on run 46 (``signoff run
+signoff/acu_slice.toml --record``, 04:53 to 05:12 UTC, peak 6.5 GB):
+SIGNOFF PASS, 28 passed, with every written figure equal to the recorded
+one.
+
+The mapping now copies a skid register whose every output net runs above
+M4 onto a spare flop fed from its D net, and takes the register's true
+output, with a spare inverter, where only that polarity is wired low. On
+run 46's final top it was run twice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mapping
+     - Where it stopped
+   * - copies only
+     - link 0: the outputs and the D net of ``granted[1]`` run above M4
+   * - copies and the true output
+     - link 4: no net of the arbiter's grant to link 4, and the head
+       register's hold term, which the fallback builds it from, is wired up
+       to M5 on every copy
+
+A read of the final netlist shows why copies rarely help here. Of the 40 D
+nets of the five skid registers (``tail_valid``, ``granted[0]``,
+``granted[1]``, ``credit``, ``head_valid``) of the eight links, 24 are
+wired on M5 or higher (link 7's ``tail_valid`` on M7), so a copy fed from
+its D net would remove upper wiring too. All but two of the 40 registers
+(link 3's ``granted[1]`` and ``head_valid``) have an output net, or a
+buffered or inverted copy of one, wired on M4 or below, but not always in
+the polarity that the change needs, and not always within 40 um of the
+credit register. The mapping of link 4's grant
+and of the later links is not written, and the change file still holds the
+drain part alone. Whether the spares can carry the mend at all with V4 to M7
+kept, or whether the top must be run again from the patched RTL, is still
+open.

@@ -535,3 +535,21 @@ router's own count, and sign-off's where the line says so.
      - not timed
      - router violations 9,657, 1,279, 901 and 0 after its first pass and three iterations; stopped before its ECO rounds
      - 4aaa0aa on run 44's slice; placed and clock tree databases equal run 38's; the base for the change with the response credit mend (record *Response link credit*)
+   * - 46
+     - slice
+     - GDS, views and sign-off
+     - +29.2 (before the second ECO round)
+     - 0.0
+     - not read
+     - +7.4 (before the second ECO round)
+     - sign-off's routing and DRC pass
+     - 8a3bfd2's flow in a new build folder after the machine was replaced again, 03:12 to 04:41 UTC; netlist, DEF and GDS equal ``runs/run35.sha256``; ``signoff run signoff/acu_slice.toml --record`` (04:53 to 05:12): SIGNOFF PASS, 28 passed, figures as recorded (record *Response link credit*)
+   * - 46
+     - top
+     - GDS
+     - +23.5 (before the second ECO round)
+     - 0.0
+     - not read
+     - +11.3 (before the second ECO round)
+     - router violations 0 after three iterations, as in run 45
+     - on run 46's slice, 04:41 to 07:04 UTC; placed and clock tree databases equal run 38's, and netlist, DEF and GDS equal ``runs/run35.sha256`` (3 of 3 same); the base for the change with the response credit mend (record *Response link credit*)
