@@ -1,5 +1,6 @@
-# Release 1.2 on the top's spare cells: the DRAIN register, BUSY bit 8 top_busy and
-# revision 2. Written by eco/map_drain.py from the base top's final netlist and DEF;
+# Release 1.2 on the top's spare cells: the DRAIN register, BUSY bit 8 top_busy,
+# revision 2, and each response link's credit granted in the cycle that frees its slot.
+# Written by eco/map_drain.py from the base top's final netlist and DEF;
 # change the script and write it again rather than editing this file.
 layers M2-M3
 
@@ -33,12 +34,61 @@ layers M2-M3
 #   _08624_: ~queue_empty[5] (queue 5 holds a request), in the distribution register's cone (wired on M1-M2-M3)
 #   _08628_: ~queue_empty[6] (queue 6 holds a request), in the distribution register's cone (wired on M1-M2-M3)
 #   _08632_: ~queue_empty[7] (queue 7 holds a request), in the distribution register's cone (wired on M1-M2-M3)
+#   _13660_: head_take of link 0 (the arbiter's grant), in the cones of link 0's head and tail registers (wired on M1-M2-M3)
+#   _08515_: link_up of link 0, in the cone of link 0's credit register (wired on M1-M2-M3)
+#   net14142: ~tail_valid of link 0, in the fan-out of link 0's tail_valid (wired on M1-M2-M3-M4)
+#   _02223_: ~granted[0] of link 0, in the fan-out of link 0's granted[0] (wired on M1-M2-M3)
+#   _13656_: granted[1] of link 0, in the fan-out of link 0's granted[1] (wired on M1-M2-M3)
+#   _13657_: ~credit_next of link 0, in the cone of link 0's credit register, at its driver (wired on M1-M2-M3)
+#   _13172_: head_take of link 1 (the arbiter's grant), in the cones of link 1's head and tail registers (wired on M1-M2-M3)
+#   _08523_: link_up of link 1, in the cone of link 1's credit register (wired on M1-M2-M3)
+#   _00146_: ~tail_valid of link 1, in the fan-out of link 1's tail_valid (wired on M1-M2-M3)
+#   _02430_: ~granted[0] of link 1, in the fan-out of link 1's granted[0] (wired on M1-M2-M3)
+#   _04250_: ~granted[1] of link 1, in the fan-out of link 1's granted[1] (wired on M1-M2-M3-M4)
+#   _13166_: ~credit_next of link 1, in the cone of link 1's credit register, at its driver (wired on M1-M2-M3)
+#   _12698_: ~head_take of link 2 (the arbiter's grant), in the cones of link 2's head and tail registers (wired on M1-M2-M3)
+#   net11577: link_up of link 2, in the cone of link 2's credit register (wired on M1-M2-M3)
+#   _00140_: ~tail_valid of link 2, in the fan-out of link 2's tail_valid (wired on M1-M2-M3)
+#   _12685_: granted[0] of link 2, in the fan-out of link 2's granted[0] (wired on M1-M2-M3)
+#   _12687_: granted[1] of link 2, in the fan-out of link 2's granted[1] (wired on M1-M2-M3)
+#   _12684_: credit_next of link 2, in the cone of link 2's credit register, at its driver (wired on M1-M2-M3)
+#   _12122_: head_take of link 3 (the arbiter's grant), in the cones of link 3's head and tail registers (wired on M1-M2-M3)
+#   _08540_: link_up of link 3, in the cone of link 3's credit register (wired on M1-M2-M3)
+#   net14128: ~tail_valid of link 3, in the fan-out of link 3's tail_valid (wired on M1-M2-M3-M4)
+#   _02844_: ~granted[0] of link 3, in the fan-out of link 3's granted[0] (wired on M1-M2-M3-M4)
+#   _12114_: credit_next of link 3, in the cone of link 3's credit register, at its driver (wired on M1-M2-M3)
+#   _11637_: ~head_valid & ~head_take of link 4, in the cones of link 4's head, tail and head data registers (wired on M1-M2-M3)
+#   _11626_: head_valid of link 4, in the fan-out of link 4's head_valid (wired on M1-M2-M3)
+#   _08548_: link_up of link 4, in the cone of link 4's credit register (wired on M1-M2-M3)
+#   net14125: ~tail_valid of link 4, in the fan-out of link 4's tail_valid (wired on M1-M2-M3)
+#   _03051_: ~granted[0] of link 4, in the fan-out of link 4's granted[0] (wired on M1-M2-M3-M4)
+#   _04252_: ~granted[1] of link 4, in the fan-out of link 4's granted[1] (wired on M1-M2-M3-M4)
+#   _11631_: ~credit_next of link 4, in the cone of link 4's credit register, at its driver (wired on M1-M2-M3)
+#   _11073_: ~head_take of link 5 (the arbiter's grant), in the cones of link 5's head and tail registers (wired on M1-M2-M3-M4)
+#   _08532_: link_up of link 5, in the cone of link 5's credit register (wired on M1-M2-M3)
+#   _00125_: ~tail_valid of link 5, in the fan-out of link 5's tail_valid (wired on M1-M2-M3-M4)
+#   _03258_: ~granted[0] of link 5, in the fan-out of link 5's granted[0] (wired on M1-M2-M3-M4)
+#   _04255_: ~granted[1] of link 5, in the fan-out of link 5's granted[1] (wired on M1-M2-M3-M4)
+#   _11064_: ~credit_next of link 5, in the cone of link 5's credit register, at its driver (wired on M1-M2-M3)
+#   _10468_: head_take of link 6 (the arbiter's grant), in the cones of link 6's head and tail registers (wired on M1-M2-M3)
+#   net11576: link_up of link 6, in the cone of link 6's credit register, and taken from a buffered copy wired on M1 to M3 (wired on M1-M2-M3)
+#   _00120_: ~tail_valid of link 6, in the fan-out of link 6's tail_valid (wired on M1-M2-M3)
+#   _10458_: granted[0] of link 6, in the fan-out of link 6's granted[0] (wired on M1-M2-M3)
+#   _04253_: ~granted[1] of link 6, in the fan-out of link 6's granted[1] (wired on M1-M2-M3-M4)
+#   _10462_: ~credit_next of link 6, in the cone of link 6's credit register, at its driver (wired on M1-M2-M3)
+#   _09972_: ~head_take of link 7 (the arbiter's grant), in the cones of link 7's head and tail registers (wired on M1-M2-M3)
+#   _08556_: link_up of link 7, in the cone of link 7's credit register (wired on M1-M2-M3-M4)
+#   _09927_: tail_valid of link 7, in the fan-out of link 7's tail_valid (wired on M1-M2-M3-M4)
+#   _09928_: granted[0] of link 7, in the fan-out of link 7's granted[0] (wired on M1-M2)
+#   _09930_: granted[1] of link 7, in the fan-out of link 7's granted[1] (wired on M1-M2-M3)
+#   _09931_: ~credit_next of link 7, in the cone of link 7's credit register, at its driver (wired on M1-M2-M3)
 #   _06895_: D of cross_rdata[0], moved off its register (wired on M1-M2-M3)
 #   _06894_: D of cross_rdata[1], moved off its register (wired on M1-M2-M3)
 #   _06887_: D of cross_rdata[8], moved off its register (wired on M1-M2-M3)
 #   _08343_: D of req_ready, moved off its register (wired on M1-M2-M3-M4)
 #   _08346_: D of u_ingress.ingress_valid, also the D of its copy on a spare flop, since each net of its output runs above M4 (wired on M1-M2-M3-M4)
 #   _08219_: D of u_response_fifo.rsp_valid, also the D of its copy on a spare flop, since each net of its output runs above M4 (wired on M1-M2-M3)
+#   _08254_: D of u_response_collector.link[3].u_skid.granted[1], also the D of its copy on a spare flop, since each net of its output runs above M4 (wired on M1-M2-M3)
 
 # spares, each the nearest free one of its kind to its inputs and loads
 #   spare_12_nor2_1 (10.5 um): access_pending & access_write
@@ -84,6 +134,62 @@ layers M2-M3
 #   spare_12_nand2_1 (4.5 um): ~read of BUSY
 #   spare_12_nor2_0 (5.2 um): read of BUSY with top_busy
 #   spare_12_or2_0 (12.3 um): read-data bit 8: top_busy under the BUSY select
+#   spare_28_inv_strong_0 (5.5 um): ~granted[1] of link 0
+#   spare_25_nand2_1 (5.1 um): ~(head_take & link_up) of link 0
+#   spare_24_inv_strong_0 (7.2 um): granted[1] of link 0
+#   spare_25_nor2_1 (7.4 um): head_take & link_up & ~granted[1] of link 0
+#   spare_24_oai22_0 (3.2 um): ~(head_take & link_up & tail_valid + granted < 2) of link 0
+#   spare_25_and2_0 (7.1 um): ~credit_next of link 0, the slot freed by head_take counted free
+#   spare_27_nand2_1 (22.8 um): ~(head_take & link_up) of link 1
+#   spare_25_inv_strong_0 (7.9 um): granted[1] of link 1
+#   spare_24_nor2_0 (3.3 um): head_take & link_up & ~granted[1] of link 1
+#   spare_28_oai22_0 (17.3 um): ~(head_take & link_up & tail_valid + granted < 2) of link 1
+#   spare_24_and2_0 (12.1 um): ~credit_next of link 1, the slot freed by head_take counted free
+#   spare_26_inv_0 (0.9 um): head_take of link 2 (the arbiter's grant)
+#   spare_27_inv_strong_0 (21.0 um): ~granted[0] of link 2
+#   spare_25_inv_1 (4.8 um): ~granted[1] of link 2
+#   spare_25_nand2_0 (3.4 um): ~(head_take & link_up) of link 2
+#   spare_28_inv_1 (7.5 um): granted[1] of link 2
+#   spare_26_nor2_1 (0.4 um): head_take & link_up & ~granted[1] of link 2
+#   spare_25_oai22_0 (3.5 um): ~(head_take & link_up & tail_valid + granted < 2) of link 2
+#   spare_25_inv_0 (5.5 um): ~credit_next of link 2 before the change
+#   spare_26_nand2_0 (4.4 um): credit_next of link 2, the slot freed by head_take counted free
+#   spare_26_flop_0 (7.2 um): ~granted[1] of link 3 (QN of a copy of the register)
+#   spare_27_nand2_0 (21.1 um): ~(head_take & link_up) of link 3
+#   spare_26_inv_strong_0 (0.6 um): granted[1] of link 3
+#   spare_26_nor2_0 (7.1 um): head_take & link_up & ~granted[1] of link 3
+#   spare_26_oai22_0 (6.4 um): ~(head_take & link_up & tail_valid + granted < 2) of link 3
+#   spare_26_inv_1 (6.0 um): ~credit_next of link 3 before the change
+#   spare_26_nand2_1 (6.1 um): credit_next of link 3, the slot freed by head_take counted free
+#   spare_10_inv_1 (8.7 um): head_valid & ~head_take of link 4
+#   spare_10_inv_strong_0 (7.4 um): ~head_valid of link 4
+#   spare_16_nor2_0 (4.1 um): head_take of link 4
+#   spare_16_nand2_0 (11.2 um): ~(head_take & link_up) of link 4
+#   spare_16_inv_1 (7.2 um): granted[1] of link 4
+#   spare_10_nor2_1 (3.2 um): head_take & link_up & ~granted[1] of link 4
+#   spare_10_oai22_0 (5.0 um): ~(head_take & link_up & tail_valid + granted < 2) of link 4
+#   spare_5_and2_0 (12.5 um): ~credit_next of link 4, the slot freed by head_take counted free
+#   spare_5_inv_1 (16.3 um): head_take of link 5 (the arbiter's grant)
+#   spare_4_nand2_0 (12.4 um): ~(head_take & link_up) of link 5
+#   spare_5_inv_strong_0 (6.0 um): granted[1] of link 5
+#   spare_10_nor2_0 (0.1 um): head_take & link_up & ~granted[1] of link 5
+#   spare_5_oai22_0 (7.6 um): ~(head_take & link_up & tail_valid + granted < 2) of link 5
+#   spare_10_and2_0 (6.4 um): ~credit_next of link 5, the slot freed by head_take counted free
+#   spare_4_inv_strong_0 (3.2 um): ~granted[0] of link 6
+#   spare_4_nand2_1 (5.2 um): ~(head_take & link_up) of link 6
+#   spare_4_inv_1 (5.3 um): granted[1] of link 6
+#   spare_4_nor2_1 (0.4 um): head_take & link_up & ~granted[1] of link 6
+#   spare_4_oai22_0 (1.5 um): ~(head_take & link_up & tail_valid + granted < 2) of link 6
+#   spare_4_and2_0 (3.4 um): ~credit_next of link 6, the slot freed by head_take counted free
+#   spare_4_inv_0 (5.2 um): head_take of link 7 (the arbiter's grant)
+#   spare_3_inv_strong_0 (11.0 um): ~tail_valid of link 7
+#   spare_3_inv_1 (5.8 um): ~granted[0] of link 7
+#   spare_3_inv_0 (20.6 um): ~granted[1] of link 7
+#   spare_5_nand2_0 (13.2 um): ~(head_take & link_up) of link 7
+#   spare_5_inv_0 (7.5 um): granted[1] of link 7
+#   spare_4_nor2_0 (5.1 um): head_take & link_up & ~granted[1] of link 7
+#   spare_3_oai22_0 (5.8 um): ~(head_take & link_up & tail_valid + granted < 2) of link 7
+#   spare_3_and2_0 (9.2 um): ~credit_next of link 7, the slot freed by head_take counted free
 
 # new nets
 new_net eco_drain_write
@@ -129,6 +235,62 @@ new_net eco_drain_top_idle
 new_net eco_drain_read_busy_n
 new_net eco_drain_read_top_busy
 new_net eco_drain_rdata8_new
+new_net eco_credit0_granted1_n
+new_net eco_credit0_take_link_n
+new_net eco_credit0_granted1
+new_net eco_credit0_take_open
+new_net eco_credit0_freed_n
+new_net eco_credit0_next_new_n
+new_net eco_credit1_take_link_n
+new_net eco_credit1_granted1
+new_net eco_credit1_take_open
+new_net eco_credit1_freed_n
+new_net eco_credit1_next_new_n
+new_net eco_credit2_take
+new_net eco_credit2_granted0_n
+new_net eco_credit2_granted1_n
+new_net eco_credit2_take_link_n
+new_net eco_credit2_granted1
+new_net eco_credit2_take_open
+new_net eco_credit2_freed_n
+new_net eco_credit2_next_n
+new_net eco_credit2_next_new
+new_net eco_credit3_granted1_n
+new_net eco_credit3_take_link_n
+new_net eco_credit3_granted1
+new_net eco_credit3_take_open
+new_net eco_credit3_freed_n
+new_net eco_credit3_next_n
+new_net eco_credit3_next_new
+new_net eco_credit4_take_hold
+new_net eco_credit4_take_head_n
+new_net eco_credit4_take
+new_net eco_credit4_take_link_n
+new_net eco_credit4_granted1
+new_net eco_credit4_take_open
+new_net eco_credit4_freed_n
+new_net eco_credit4_next_new_n
+new_net eco_credit5_take
+new_net eco_credit5_take_link_n
+new_net eco_credit5_granted1
+new_net eco_credit5_take_open
+new_net eco_credit5_freed_n
+new_net eco_credit5_next_new_n
+new_net eco_credit6_granted0_n
+new_net eco_credit6_take_link_n
+new_net eco_credit6_granted1
+new_net eco_credit6_take_open
+new_net eco_credit6_freed_n
+new_net eco_credit6_next_new_n
+new_net eco_credit7_take
+new_net eco_credit7_tail_n
+new_net eco_credit7_granted0_n
+new_net eco_credit7_granted1_n
+new_net eco_credit7_take_link_n
+new_net eco_credit7_granted1
+new_net eco_credit7_take_open
+new_net eco_credit7_freed_n
+new_net eco_credit7_next_new_n
 
 # access_pending & access_write
 disconnect spare_12_nor2_1/A
@@ -458,6 +620,391 @@ disconnect spare_12_or2_0/B
 connect spare_12_or2_0/B eco_drain_read_top_busy
 connect spare_12_or2_0/Y eco_drain_rdata8_new
 
+# ~granted[1] of link 0
+disconnect spare_28_inv_strong_0/A
+connect spare_28_inv_strong_0/A _13656_
+connect spare_28_inv_strong_0/Y eco_credit0_granted1_n
+
+# ~(head_take & link_up) of link 0
+disconnect spare_25_nand2_1/A
+connect spare_25_nand2_1/A _13660_
+disconnect spare_25_nand2_1/B
+connect spare_25_nand2_1/B _08515_
+connect spare_25_nand2_1/Y eco_credit0_take_link_n
+
+# granted[1] of link 0
+disconnect spare_24_inv_strong_0/A
+connect spare_24_inv_strong_0/A eco_credit0_granted1_n
+connect spare_24_inv_strong_0/Y eco_credit0_granted1
+
+# head_take & link_up & ~granted[1] of link 0
+disconnect spare_25_nor2_1/A
+connect spare_25_nor2_1/A eco_credit0_take_link_n
+disconnect spare_25_nor2_1/B
+connect spare_25_nor2_1/B eco_credit0_granted1
+connect spare_25_nor2_1/Y eco_credit0_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 0
+disconnect spare_24_oai22_0/A1
+connect spare_24_oai22_0/A1 net14142
+disconnect spare_24_oai22_0/A2
+connect spare_24_oai22_0/A2 _02223_
+disconnect spare_24_oai22_0/B1
+connect spare_24_oai22_0/B1 eco_credit0_take_open
+disconnect spare_24_oai22_0/B2
+connect spare_24_oai22_0/B2 eco_credit0_take_open
+connect spare_24_oai22_0/Y eco_credit0_freed_n
+
+# ~credit_next of link 0, the slot freed by head_take counted free
+disconnect spare_25_and2_0/A
+connect spare_25_and2_0/A _13657_
+disconnect spare_25_and2_0/B
+connect spare_25_and2_0/B eco_credit0_freed_n
+connect spare_25_and2_0/Y eco_credit0_next_new_n
+
+# ~(head_take & link_up) of link 1
+disconnect spare_27_nand2_1/A
+connect spare_27_nand2_1/A _13172_
+disconnect spare_27_nand2_1/B
+connect spare_27_nand2_1/B _08523_
+connect spare_27_nand2_1/Y eco_credit1_take_link_n
+
+# granted[1] of link 1
+disconnect spare_25_inv_strong_0/A
+connect spare_25_inv_strong_0/A _04250_
+connect spare_25_inv_strong_0/Y eco_credit1_granted1
+
+# head_take & link_up & ~granted[1] of link 1
+disconnect spare_24_nor2_0/A
+connect spare_24_nor2_0/A eco_credit1_take_link_n
+disconnect spare_24_nor2_0/B
+connect spare_24_nor2_0/B eco_credit1_granted1
+connect spare_24_nor2_0/Y eco_credit1_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 1
+disconnect spare_28_oai22_0/A1
+connect spare_28_oai22_0/A1 _00146_
+disconnect spare_28_oai22_0/A2
+connect spare_28_oai22_0/A2 _02430_
+disconnect spare_28_oai22_0/B1
+connect spare_28_oai22_0/B1 eco_credit1_take_open
+disconnect spare_28_oai22_0/B2
+connect spare_28_oai22_0/B2 eco_credit1_take_open
+connect spare_28_oai22_0/Y eco_credit1_freed_n
+
+# ~credit_next of link 1, the slot freed by head_take counted free
+disconnect spare_24_and2_0/A
+connect spare_24_and2_0/A _13166_
+disconnect spare_24_and2_0/B
+connect spare_24_and2_0/B eco_credit1_freed_n
+connect spare_24_and2_0/Y eco_credit1_next_new_n
+
+# head_take of link 2 (the arbiter's grant)
+disconnect spare_26_inv_0/A
+connect spare_26_inv_0/A _12698_
+connect spare_26_inv_0/Y eco_credit2_take
+
+# ~granted[0] of link 2
+disconnect spare_27_inv_strong_0/A
+connect spare_27_inv_strong_0/A _12685_
+connect spare_27_inv_strong_0/Y eco_credit2_granted0_n
+
+# ~granted[1] of link 2
+disconnect spare_25_inv_1/A
+connect spare_25_inv_1/A _12687_
+connect spare_25_inv_1/Y eco_credit2_granted1_n
+
+# ~(head_take & link_up) of link 2
+disconnect spare_25_nand2_0/A
+connect spare_25_nand2_0/A eco_credit2_take
+disconnect spare_25_nand2_0/B
+connect spare_25_nand2_0/B net11577
+connect spare_25_nand2_0/Y eco_credit2_take_link_n
+
+# granted[1] of link 2
+disconnect spare_28_inv_1/A
+connect spare_28_inv_1/A eco_credit2_granted1_n
+connect spare_28_inv_1/Y eco_credit2_granted1
+
+# head_take & link_up & ~granted[1] of link 2
+disconnect spare_26_nor2_1/A
+connect spare_26_nor2_1/A eco_credit2_take_link_n
+disconnect spare_26_nor2_1/B
+connect spare_26_nor2_1/B eco_credit2_granted1
+connect spare_26_nor2_1/Y eco_credit2_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 2
+disconnect spare_25_oai22_0/A1
+connect spare_25_oai22_0/A1 _00140_
+disconnect spare_25_oai22_0/A2
+connect spare_25_oai22_0/A2 eco_credit2_granted0_n
+disconnect spare_25_oai22_0/B1
+connect spare_25_oai22_0/B1 eco_credit2_take_open
+disconnect spare_25_oai22_0/B2
+connect spare_25_oai22_0/B2 eco_credit2_take_open
+connect spare_25_oai22_0/Y eco_credit2_freed_n
+
+# ~credit_next of link 2 before the change
+disconnect spare_25_inv_0/A
+connect spare_25_inv_0/A _12684_
+connect spare_25_inv_0/Y eco_credit2_next_n
+
+# credit_next of link 2, the slot freed by head_take counted free
+disconnect spare_26_nand2_0/A
+connect spare_26_nand2_0/A eco_credit2_next_n
+disconnect spare_26_nand2_0/B
+connect spare_26_nand2_0/B eco_credit2_freed_n
+connect spare_26_nand2_0/Y eco_credit2_next_new
+
+# ~granted[1] of link 3 (QN of a copy of the register)
+disconnect spare_26_flop_0/D
+connect spare_26_flop_0/D _08254_
+connect spare_26_flop_0/QN eco_credit3_granted1_n
+# scan: after u_response_collector.link\[2\].u_skid.tail_data\[41\]$_DFFE_PP_, ahead of u_response_collector.link\[1\].u_skid.tail_data\[28\]$_DFFE_PP_ (13.0 um)
+disconnect spare_26_flop_0/SE
+connect spare_26_flop_0/SE net16228
+disconnect spare_26_flop_0/SI
+connect spare_26_flop_0/SI _02575_
+disconnect u_response_collector.link\[1\].u_skid.tail_data\[28\]$_DFFE_PP_/SI
+connect u_response_collector.link\[1\].u_skid.tail_data\[28\]$_DFFE_PP_/SI eco_credit3_granted1_n
+
+# ~(head_take & link_up) of link 3
+disconnect spare_27_nand2_0/A
+connect spare_27_nand2_0/A _12122_
+disconnect spare_27_nand2_0/B
+connect spare_27_nand2_0/B _08540_
+connect spare_27_nand2_0/Y eco_credit3_take_link_n
+
+# granted[1] of link 3
+disconnect spare_26_inv_strong_0/A
+connect spare_26_inv_strong_0/A eco_credit3_granted1_n
+connect spare_26_inv_strong_0/Y eco_credit3_granted1
+
+# head_take & link_up & ~granted[1] of link 3
+disconnect spare_26_nor2_0/A
+connect spare_26_nor2_0/A eco_credit3_take_link_n
+disconnect spare_26_nor2_0/B
+connect spare_26_nor2_0/B eco_credit3_granted1
+connect spare_26_nor2_0/Y eco_credit3_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 3
+disconnect spare_26_oai22_0/A1
+connect spare_26_oai22_0/A1 net14128
+disconnect spare_26_oai22_0/A2
+connect spare_26_oai22_0/A2 _02844_
+disconnect spare_26_oai22_0/B1
+connect spare_26_oai22_0/B1 eco_credit3_take_open
+disconnect spare_26_oai22_0/B2
+connect spare_26_oai22_0/B2 eco_credit3_take_open
+connect spare_26_oai22_0/Y eco_credit3_freed_n
+
+# ~credit_next of link 3 before the change
+disconnect spare_26_inv_1/A
+connect spare_26_inv_1/A _12114_
+connect spare_26_inv_1/Y eco_credit3_next_n
+
+# credit_next of link 3, the slot freed by head_take counted free
+disconnect spare_26_nand2_1/A
+connect spare_26_nand2_1/A eco_credit3_next_n
+disconnect spare_26_nand2_1/B
+connect spare_26_nand2_1/B eco_credit3_freed_n
+connect spare_26_nand2_1/Y eco_credit3_next_new
+
+# head_valid & ~head_take of link 4
+disconnect spare_10_inv_1/A
+connect spare_10_inv_1/A _11637_
+connect spare_10_inv_1/Y eco_credit4_take_hold
+
+# ~head_valid of link 4
+disconnect spare_10_inv_strong_0/A
+connect spare_10_inv_strong_0/A _11626_
+connect spare_10_inv_strong_0/Y eco_credit4_take_head_n
+
+# head_take of link 4
+disconnect spare_16_nor2_0/A
+connect spare_16_nor2_0/A eco_credit4_take_hold
+disconnect spare_16_nor2_0/B
+connect spare_16_nor2_0/B eco_credit4_take_head_n
+connect spare_16_nor2_0/Y eco_credit4_take
+
+# ~(head_take & link_up) of link 4
+disconnect spare_16_nand2_0/A
+connect spare_16_nand2_0/A eco_credit4_take
+disconnect spare_16_nand2_0/B
+connect spare_16_nand2_0/B _08548_
+connect spare_16_nand2_0/Y eco_credit4_take_link_n
+
+# granted[1] of link 4
+disconnect spare_16_inv_1/A
+connect spare_16_inv_1/A _04252_
+connect spare_16_inv_1/Y eco_credit4_granted1
+
+# head_take & link_up & ~granted[1] of link 4
+disconnect spare_10_nor2_1/A
+connect spare_10_nor2_1/A eco_credit4_take_link_n
+disconnect spare_10_nor2_1/B
+connect spare_10_nor2_1/B eco_credit4_granted1
+connect spare_10_nor2_1/Y eco_credit4_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 4
+disconnect spare_10_oai22_0/A1
+connect spare_10_oai22_0/A1 net14125
+disconnect spare_10_oai22_0/A2
+connect spare_10_oai22_0/A2 _03051_
+disconnect spare_10_oai22_0/B1
+connect spare_10_oai22_0/B1 eco_credit4_take_open
+disconnect spare_10_oai22_0/B2
+connect spare_10_oai22_0/B2 eco_credit4_take_open
+connect spare_10_oai22_0/Y eco_credit4_freed_n
+
+# ~credit_next of link 4, the slot freed by head_take counted free
+disconnect spare_5_and2_0/A
+connect spare_5_and2_0/A _11631_
+disconnect spare_5_and2_0/B
+connect spare_5_and2_0/B eco_credit4_freed_n
+connect spare_5_and2_0/Y eco_credit4_next_new_n
+
+# head_take of link 5 (the arbiter's grant)
+disconnect spare_5_inv_1/A
+connect spare_5_inv_1/A _11073_
+connect spare_5_inv_1/Y eco_credit5_take
+
+# ~(head_take & link_up) of link 5
+disconnect spare_4_nand2_0/A
+connect spare_4_nand2_0/A eco_credit5_take
+disconnect spare_4_nand2_0/B
+connect spare_4_nand2_0/B _08532_
+connect spare_4_nand2_0/Y eco_credit5_take_link_n
+
+# granted[1] of link 5
+disconnect spare_5_inv_strong_0/A
+connect spare_5_inv_strong_0/A _04255_
+connect spare_5_inv_strong_0/Y eco_credit5_granted1
+
+# head_take & link_up & ~granted[1] of link 5
+disconnect spare_10_nor2_0/A
+connect spare_10_nor2_0/A eco_credit5_take_link_n
+disconnect spare_10_nor2_0/B
+connect spare_10_nor2_0/B eco_credit5_granted1
+connect spare_10_nor2_0/Y eco_credit5_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 5
+disconnect spare_5_oai22_0/A1
+connect spare_5_oai22_0/A1 _00125_
+disconnect spare_5_oai22_0/A2
+connect spare_5_oai22_0/A2 _03258_
+disconnect spare_5_oai22_0/B1
+connect spare_5_oai22_0/B1 eco_credit5_take_open
+disconnect spare_5_oai22_0/B2
+connect spare_5_oai22_0/B2 eco_credit5_take_open
+connect spare_5_oai22_0/Y eco_credit5_freed_n
+
+# ~credit_next of link 5, the slot freed by head_take counted free
+disconnect spare_10_and2_0/A
+connect spare_10_and2_0/A _11064_
+disconnect spare_10_and2_0/B
+connect spare_10_and2_0/B eco_credit5_freed_n
+connect spare_10_and2_0/Y eco_credit5_next_new_n
+
+# ~granted[0] of link 6
+disconnect spare_4_inv_strong_0/A
+connect spare_4_inv_strong_0/A _10458_
+connect spare_4_inv_strong_0/Y eco_credit6_granted0_n
+
+# ~(head_take & link_up) of link 6
+disconnect spare_4_nand2_1/A
+connect spare_4_nand2_1/A _10468_
+disconnect spare_4_nand2_1/B
+connect spare_4_nand2_1/B net11576
+connect spare_4_nand2_1/Y eco_credit6_take_link_n
+
+# granted[1] of link 6
+disconnect spare_4_inv_1/A
+connect spare_4_inv_1/A _04253_
+connect spare_4_inv_1/Y eco_credit6_granted1
+
+# head_take & link_up & ~granted[1] of link 6
+disconnect spare_4_nor2_1/A
+connect spare_4_nor2_1/A eco_credit6_take_link_n
+disconnect spare_4_nor2_1/B
+connect spare_4_nor2_1/B eco_credit6_granted1
+connect spare_4_nor2_1/Y eco_credit6_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 6
+disconnect spare_4_oai22_0/A1
+connect spare_4_oai22_0/A1 _00120_
+disconnect spare_4_oai22_0/A2
+connect spare_4_oai22_0/A2 eco_credit6_granted0_n
+disconnect spare_4_oai22_0/B1
+connect spare_4_oai22_0/B1 eco_credit6_take_open
+disconnect spare_4_oai22_0/B2
+connect spare_4_oai22_0/B2 eco_credit6_take_open
+connect spare_4_oai22_0/Y eco_credit6_freed_n
+
+# ~credit_next of link 6, the slot freed by head_take counted free
+disconnect spare_4_and2_0/A
+connect spare_4_and2_0/A _10462_
+disconnect spare_4_and2_0/B
+connect spare_4_and2_0/B eco_credit6_freed_n
+connect spare_4_and2_0/Y eco_credit6_next_new_n
+
+# head_take of link 7 (the arbiter's grant)
+disconnect spare_4_inv_0/A
+connect spare_4_inv_0/A _09972_
+connect spare_4_inv_0/Y eco_credit7_take
+
+# ~tail_valid of link 7
+disconnect spare_3_inv_strong_0/A
+connect spare_3_inv_strong_0/A _09927_
+connect spare_3_inv_strong_0/Y eco_credit7_tail_n
+
+# ~granted[0] of link 7
+disconnect spare_3_inv_1/A
+connect spare_3_inv_1/A _09928_
+connect spare_3_inv_1/Y eco_credit7_granted0_n
+
+# ~granted[1] of link 7
+disconnect spare_3_inv_0/A
+connect spare_3_inv_0/A _09930_
+connect spare_3_inv_0/Y eco_credit7_granted1_n
+
+# ~(head_take & link_up) of link 7
+disconnect spare_5_nand2_0/A
+connect spare_5_nand2_0/A eco_credit7_take
+disconnect spare_5_nand2_0/B
+connect spare_5_nand2_0/B _08556_
+connect spare_5_nand2_0/Y eco_credit7_take_link_n
+
+# granted[1] of link 7
+disconnect spare_5_inv_0/A
+connect spare_5_inv_0/A eco_credit7_granted1_n
+connect spare_5_inv_0/Y eco_credit7_granted1
+
+# head_take & link_up & ~granted[1] of link 7
+disconnect spare_4_nor2_0/A
+connect spare_4_nor2_0/A eco_credit7_take_link_n
+disconnect spare_4_nor2_0/B
+connect spare_4_nor2_0/B eco_credit7_granted1
+connect spare_4_nor2_0/Y eco_credit7_take_open
+
+# ~(head_take & link_up & tail_valid + granted < 2) of link 7
+disconnect spare_3_oai22_0/A1
+connect spare_3_oai22_0/A1 eco_credit7_tail_n
+disconnect spare_3_oai22_0/A2
+connect spare_3_oai22_0/A2 eco_credit7_granted0_n
+disconnect spare_3_oai22_0/B1
+connect spare_3_oai22_0/B1 eco_credit7_take_open
+disconnect spare_3_oai22_0/B2
+connect spare_3_oai22_0/B2 eco_credit7_take_open
+connect spare_3_oai22_0/Y eco_credit7_freed_n
+
+# ~credit_next of link 7, the slot freed by head_take counted free
+disconnect spare_3_and2_0/A
+connect spare_3_and2_0/A _09931_
+disconnect spare_3_and2_0/B
+connect spare_3_and2_0/B eco_credit7_freed_n
+connect spare_3_and2_0/Y eco_credit7_next_new_n
+
 # registers moved to the new logic
 disconnect u_csr_registers.cross_rdata\[0\]$_SDFFCE_PP0P_/D
 connect u_csr_registers.cross_rdata\[0\]$_SDFFCE_PP0P_/D eco_drain_rdata0_new
@@ -467,3 +1014,67 @@ disconnect u_csr_registers.cross_rdata\[8\]$_SDFFCE_PP0P_/D
 connect u_csr_registers.cross_rdata\[8\]$_SDFFCE_PP0P_/D eco_drain_rdata8_new
 disconnect u_ingress.req_ready$_SDFF_PP0_/D
 connect u_ingress.req_ready$_SDFF_PP0_/D eco_drain_ready_new
+
+# loads of _13657_ moved to eco_credit0_next_new_n
+disconnect _29661_/B
+connect _29661_/B eco_credit0_next_new_n
+disconnect _29662_/A1
+connect _29662_/A1 eco_credit0_next_new_n
+disconnect _39702_/B
+connect _39702_/B eco_credit0_next_new_n
+
+# loads of _13166_ moved to eco_credit1_next_new_n
+disconnect _28966_/A
+connect _28966_/A eco_credit1_next_new_n
+disconnect _39716_/A
+connect _39716_/A eco_credit1_next_new_n
+disconnect _39720_/B
+connect _39720_/B eco_credit1_next_new_n
+
+# loads of _12684_ moved to eco_credit2_next_new
+disconnect _28280_/B
+connect _28280_/B eco_credit2_next_new
+disconnect _28282_/A1
+connect _28282_/A1 eco_credit2_next_new
+disconnect _39734_/B
+connect _39734_/B eco_credit2_next_new
+
+# loads of _12114_ moved to eco_credit3_next_new
+disconnect _27499_/A
+connect _27499_/A eco_credit3_next_new
+disconnect _39744_/B
+connect _39744_/B eco_credit3_next_new
+disconnect _39747_/B
+connect _39747_/B eco_credit3_next_new
+
+# loads of _11631_ moved to eco_credit4_next_new_n
+disconnect _26807_/B
+connect _26807_/B eco_credit4_next_new_n
+disconnect _26808_/A1
+connect _26808_/A1 eco_credit4_next_new_n
+disconnect _39759_/B
+connect _39759_/B eco_credit4_next_new_n
+
+# loads of _11064_ moved to eco_credit5_next_new_n
+disconnect _26033_/B
+connect _26033_/B eco_credit5_next_new_n
+disconnect _26034_/A1
+connect _26034_/A1 eco_credit5_next_new_n
+disconnect _39771_/B
+connect _39771_/B eco_credit5_next_new_n
+
+# loads of _10462_ moved to eco_credit6_next_new_n
+disconnect _25224_/B
+connect _25224_/B eco_credit6_next_new_n
+disconnect _39785_/B
+connect _39785_/B eco_credit6_next_new_n
+disconnect _39788_/B
+connect _39788_/B eco_credit6_next_new_n
+
+# loads of _09931_ moved to eco_credit7_next_new_n
+disconnect _24486_/B
+connect _24486_/B eco_credit7_next_new_n
+disconnect _39800_/B
+connect _39800_/B eco_credit7_next_new_n
+disconnect _39803_/B
+connect _39803_/B eco_credit7_next_new_n
