@@ -180,3 +180,35 @@ and of the later links is not written, and the change file still holds the
 drain part alone. Whether the spares can carry the mend at all with V4 to M7
 kept, or whether the top must be run again from the patched RTL, is still
 open.
+
+Two more steps let the mapping reach every link on run 46's top. Link 4's
+grant has no net of its own within reach, so it is built from the head
+register's hold term (``head_valid & ~head_take``), which is now also looked
+for in the load-enable cone of the head data registers, and from
+``head_valid``, taken from its true output with an inverter. The check's
+seeds beyond the six mapping seeds lacked their biased presets, which
+stopped the first full run with a KeyError. The full mapping then wrote
+``eco/acu_drain.change`` (23 s) and its simulation check passed on all eight
+links. Its drain part equals the committed one line for line, apart from
+the comment list of D nets, which gains link 3's ``granted[1]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Spares
+   * - drain, ``top_busy``, revision 2
+     - 43, as before
+   * - response link credit
+     - 56 in 10 clusters: 13 INV, 9 strong INV, 10 NAND2, 9 NOR2, 8 OAI22,
+       6 AND2 and one flop copying link 3's ``granted[1]``; 0.1 to 22.8 um
+       from their inputs and loads, 7.4 um on average
+
+Run 47, ``make -k -j4 THREADS=8 top-metal-change`` on run 46's top from
+08:24 UTC, made 664 edits on 215 nets and routed them with the 35,515 other
+nets held. Its router's first round came down from 939 violations to 2
+and stayed at 2 from its 10th to past its 41st optimization iteration
+(08:48 UTC). The run was stopped there with the session, before its later
+rounds, its compare and its timing, so whether the spares carry the mend
+with V4 to M7 kept and timing met is still not known.

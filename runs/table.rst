@@ -553,3 +553,12 @@ router's own count, and sign-off's where the line says so.
      - +11.3 (before the second ECO round)
      - router violations 0 after three iterations, as in run 45
      - on run 46's slice, 04:41 to 07:04 UTC; placed and clock tree databases equal run 38's, and netlist, DEF and GDS equal ``runs/run35.sha256`` (3 of 3 same); the base for the change with the response credit mend (record *Response link credit*)
+   * - 47
+     - top change
+     - route, first round; stopped
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - router violations 939 down to 2, then 2 through the 41st iteration
+     - ``make top-metal-change`` with the change file of 8f2a9ea (drain and response credit, 99 spares, 215 nets) on run 46's top; stopped with the session (record *Response link credit*)

@@ -40,18 +40,15 @@ make applies to a copy of the frozen sources, and both go into release
 1.1's top as one metal-only change on its spare cells (specification,
 section Release 1.2 on spare cells). The slice is not changed. The patched
 RTL passes the bench, coverage and mutants with both patches, and the two
-new bench tests fail on the drain patch alone. The change file has not yet
-been written with the mend, so `eco/acu_drain.change`
-still holds the drain part alone. `eco/map_drain.py` maps the mend from the
-base top's final netlist and does not yet reach every link (record
-*Response link credit*). The machine was replaced twice since run 42, and
-each time the build folders were lost. Run 46 built both levels again in a
-new folder: slice and top equal `runs/run35.sha256` (3 of 3 same at each
-level), and the slice signed off again (SIGNOFF PASS, 28 passed, figures as
-recorded). On run 46's top, the mapping now copies a register whose outputs
-run above M4 or takes its other polarity, and stops at link 4, where no net of
-the arbiter's grant was found and the head register's hold term, from which
-it would be built, is wired up to M5 on every copy. So release 1.2 has no commit yet.
+new bench tests fail on the drain patch alone. `eco/acu_drain.change` now holds both parts: `eco/map_drain.py` wrote it
+from the final netlist of run 46's top, its drain part equals the
+drain-only file committed before, and its simulation check of each response link
+passed. The machine was replaced twice since run 42, and each time the
+build folders were lost. Run 46 built both levels again in a new folder:
+slice and top equal `runs/run35.sha256` (3 of 3 same at each level), and
+the slice signed off again (SIGNOFF PASS, 28 passed, figures as recorded).
+The change itself (run 47) was stopped in its route, at 2 router
+violations, so it has not been made in the layout or signed off. So release 1.2 has no commit yet.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -93,10 +90,10 @@ The three misses are at the top, and their causes are in section Release
 | hand-off read-back | nine views pass; SDC within 0.001 ps of sign-off at every mode and corner | seven views pass; SDC within 0.001 ps at every mode, SS and FF | `make handoff` |
 | slice outline 52% at 1.2:1; top die 2:1 | core 113.184 x 136.080 um | 672.84 x 336.42 um | `signoff` |
 
-## Release 1.2, runs 37 to 46
+## Release 1.2, runs 37 to 47
 
 Each figure here is from the named run and record *Release 1.2*, except
-runs 44 to 46 and the response credit mend, which are in record *Response
+runs 44 to 47 and the response credit mend, which are in record *Response
 link credit*. Runs 39 to 43 made the drain part of the change alone.
 
 Base top. Run 37 rebuilt the top from release 1.1's commit on run 36's
@@ -338,20 +335,17 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The response credit mend is not yet in the layout. Run 46's top is the
-  base (equal to release 1.1). The mapping stops at link 4's grant: it must
-  build the grant from lower nets (the arbiter's mask and the heads'
-  `head_valid` and `room` registers), and links 5 to 7 have not been reached.
-  Of the skid registers' 40 D nets, 24 run on M5 or higher, so copies on
-  spare flops seldom serve. Its new step, which takes a register's true
-  output with a spare inverter, has no test case of its own yet. Still to
-  do: write `eco/acu_drain.change` again with `eco/map_drain.py`, check that
-  its drain part is the committed one, make the change (`make
-  top-metal-change`), read its timing at every mode and corner, in
-  particular from the arbiter's grant to the credit and granted registers,
-  and run its sign-off (`signoff/acu_drain.toml`) to the end. If the spares
-  cannot carry it with V4 to M7 kept and timing met at every mode and
-  corner, the top must be run again from the patched RTL.
+- The response credit mend is not yet in the layout. The change file holds
+  it (99 spares, 56 of them for the credit, 215 nets). Run 47 routed it on
+  run 46's top and stopped at 2 router violations in its first round
+  (record *Response link credit*). Still to do: make the change to its end
+  (`make top-metal-change`), read the 2 violations and the timing at every
+  mode and corner, in particular from the arbiter's grant to the credit and
+  granted registers, and run its sign-off (`signoff/acu_drain.toml`). If
+  the spares cannot carry it with V4 to M7 kept and timing met at every
+  mode and corner, the top must be run again from the patched RTL. The
+  mapping's step that takes a register's true output with an inverter has
+  no test case of its own.
 - The changed top's full sign-off with the corner-spacing fix has not run to
   its end in one run. Sign-off's `routing` and `drc` checks, run alone,
   passed on run 43's drain-only change.
