@@ -208,7 +208,20 @@ the comment list of D nets, which gains link 3's ``granted[1]``:
 Run 47, ``make -k -j4 THREADS=8 top-metal-change`` on run 46's top from
 08:24 UTC, made 664 edits on 215 nets and routed them with the 35,515 other
 nets held. Its router's first round came down from 939 violations to 2
-and stayed at 2 from its 10th to past its 41st optimization iteration
-(08:48 UTC). The run was stopped there with the session, before its later
-rounds, its compare and its timing, so whether the spares carry the mend
-with V4 to M7 kept and timing met is still not known.
+and stayed at 2 through the rest of its iterations (28 min 38 s), and the
+stage stopped at 08:53 UTC::
+
+  metal_change FAIL: the router left 2 violations (build/acu_change/reports/route_drc.rpt)
+  violation type: Short
+  	srcs: net:net10370 net:eco_drain_queues_67_idle
+  	bbox = (120.5280, 169.1460) - (120.5460, 169.1910) on Layer M3
+  violation type: Short
+  	srcs: net:_02879_ net:eco_credit4_take_open
+  	bbox = (148.4950, 137.8800) - (148.5320, 137.8980) on Layer M2
+
+Each short is between a new net and a held one, which the router cannot
+move. The first involves a drain net, which routed without a short in
+run 39, when the drain part was routed alone. Not read further: the stage must free such a held net and route it
+again, or the change must take other spares, before its compare, timing and
+sign-off can run. Whether the spares carry the mend with V4 to M7 kept and
+timing met is therefore still not known.

@@ -555,10 +555,10 @@ router's own count, and sign-off's where the line says so.
      - on run 46's slice, 04:41 to 07:04 UTC; placed and clock tree databases equal run 38's, and netlist, DEF and GDS equal ``runs/run35.sha256`` (3 of 3 same); the base for the change with the response credit mend (record *Response link credit*)
    * - 47
      - top change
-     - route, first round; stopped
+     - route, first round; failed
      - not timed
      - not timed
      - not timed
      - not timed
-     - router violations 939 down to 2, then 2 through the 41st iteration
-     - ``make top-metal-change`` with the change file of 8f2a9ea (drain and response credit, 99 spares, 215 nets) on run 46's top; stopped with the session (record *Response link credit*)
+     - router violations 939 down to 2 shorts between new and held nets (M2, M3), which stayed
+     - ``make top-metal-change`` with the change file of 8f2a9ea (drain and response credit, 99 spares, 215 nets) on run 46's top; the stage failed on the 2 shorts (record *Response link credit*)

@@ -47,8 +47,8 @@ passed. The machine was replaced twice since run 42, and each time the
 build folders were lost. Run 46 built both levels again in a new folder:
 slice and top equal `runs/run35.sha256` (3 of 3 same at each level), and
 the slice signed off again (SIGNOFF PASS, 28 passed, figures as recorded).
-The change itself (run 47) was stopped in its route, at 2 router
-violations, so it has not been made in the layout or signed off. So release 1.2 has no commit yet.
+The change itself (run 47) failed in its route on 2 shorts between new and
+held nets, so it has not been made in the layout or signed off. So release 1.2 has no commit yet.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -337,9 +337,9 @@ Open:
 
 - The response credit mend is not yet in the layout. The change file holds
   it (99 spares, 56 of them for the credit, 215 nets). Run 47 routed it on
-  run 46's top and stopped at 2 router violations in its first round
-  (record *Response link credit*). Still to do: make the change to its end
-  (`make top-metal-change`), read the 2 violations and the timing at every
+  run 46's top and failed on 2 shorts between new and held nets, which the
+  stage does not free (record *Response link credit*). Still to do: clear
+  them, make the change to its end (`make top-metal-change`), read the timing at every
   mode and corner, in particular from the arbiter's grant to the credit and
   granted registers, and run its sign-off (`signoff/acu_drain.toml`). If
   the spares cannot carry it with V4 to M7 kept and timing met at every
