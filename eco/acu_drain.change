@@ -2,7 +2,7 @@
 # revision 2, and each response link's credit granted in the cycle that frees its slot.
 # Written by eco/map_drain.py from the base top's final netlist and DEF;
 # change the script and write it again rather than editing this file.
-layers M2-M3
+layers M2-M4
 
 # existing nets, each found by simulating the cone of the register that reads it
 #   _16160_: access_pending & ~access_write, in the read-data registers' cone (wired on M1-M2-M3-M4)

@@ -577,7 +577,9 @@ def route(arguments):
     The router judges its own wires against the held nets' special shapes, but it does not judge corner spacing
     against them (21 Corner Spacing markers on M2 and M3 at sign-off, run 39). So each splice is checked by the
     router's own rule check with every net regular, and each marker between a changed net and a held one becomes a
-    routing obstruction over the marker's box in the next round's held copy, which keeps the new wiring off it."""
+    routing obstruction over the marker's box in the next round's held copy, which keeps the new wiring off it.
+    A marker between a changed net and a held one, whether the check finds it or the router leaves it, frees the held
+    net instead where --free-top allows, and the next round routes both."""
     work = Path(arguments.work)
     patched = Def.read(arguments.patched)
     changed = read_names(arguments.changed)
@@ -614,7 +616,22 @@ def route(arguments):
             continue
         violations = drc_count(arguments.drc)
         if violations:
-            raise ChangeError(f"the router left {violations} violations ({arguments.drc})")
+            # The router leaves a violation against a held net when no way
+            # round the held wiring reaches the pin; the held net is freed if
+            # it may be, so that the router moves both, else it gets an
+            # obstruction and the round is repeated.
+            markers = read_markers(arguments.drc, counted=False)
+            if len(markers) != violations:
+                raise ChangeError(f"{arguments.drc}: {len(markers)} markers read, {violations} violations")
+            if any(not any(net in reroute for net in nets) for _kind, _layer, nets, _box in markers):
+                raise ChangeError(f"the router left {violations} violations ({arguments.drc}), "
+                                  "some not on a rerouted net")
+            fresh = obstructions(markers, reroute, def_units(patched), round_number)
+            rows.append(f"round {round_number}: the router left {violations} violations"
+                        + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
+                                  for layer, x1, y1, _x2, _y2, _number, why in fresh))
+            blocks += free_or_block(fresh, patched, layers, allowed, masters, released, round_number)
+            continue
         routed = Def.read(arguments.routed)
         order = sorted(reroute, key=lambda net: patched.nets[net][0])
         (work / "spliced.def").write_text(splice(patched, routed, order))
@@ -656,17 +673,7 @@ def route(arguments):
                 routed = repaired
                 break
             (work / "spliced.def").write_text(splice(patched, routed, order))
-        # A held neighbour between standard cells whose wiring reaches no layer
-        # above --free-top is freed and routed with the changed nets, so that
-        # the router judges the pair itself; any other gets an obstruction.
-        for block in fresh:
-            neighbours = block[6].split(" and ", 1)[1].split()
-            free = [net for net in neighbours if releasable(patched, net, layers, allowed, masters)]
-            if free and len(free) == len(neighbours):
-                for net in free:
-                    released.setdefault(net, f"{block[6]} on {block[0]} in round {round_number}")
-            else:
-                blocks.append(block)
+        blocks += free_or_block(fresh, patched, layers, allowed, masters, released, round_number)
     else:
         raise ChangeError(f"the route did not end clean in {arguments.rounds} rounds: " + "; ".join(
             row.splitlines()[0] for row in rows))
@@ -679,6 +686,22 @@ def route(arguments):
     (work / "wires.txt").write_text(encoder_lines(routed, reroute))
     print(f"metal_change: {len(changed)} changed nets and {len(released)} released nets spliced, "
           f"{len(blocks)} obstructions in {round_number} rounds")
+
+
+def free_or_block(fresh, patched, layers, allowed, masters, released, round_number):
+    """A held neighbour between standard cells whose wiring reaches no layer above --free-top is freed (added to
+    released) and routed with the changed nets, so that the router judges the pair itself; the obstructions of the
+    markers whose neighbours may not all be freed are returned."""
+    blocks = []
+    for block in fresh:
+        neighbours = block[6].split(" and ", 1)[1].split()
+        free = [net for net in neighbours if releasable(patched, net, layers, allowed, masters)]
+        if free and len(free) == len(neighbours):
+            for net in free:
+                released.setdefault(net, f"{block[6]} on {block[0]} in round {round_number}")
+        else:
+            blocks.append(block)
+    return blocks
 
 
 PATCH = re.compile(r"^(\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( )(-?\d+) (-?\d+) (-?\d+) (-?\d+)( \).*)$")
@@ -777,8 +800,9 @@ def check_boxes(routed, names, lef, margin=1000, tile=10000):
 MARKER_BOX = re.compile(r"bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) on Layer (\S+)")
 
 
-def read_markers(path):
-    """Markers of a rule-check report: type, layer, the nets among the sources, and the box in microns."""
+def read_markers(path, counted=True):
+    """Markers of a rule-check report: type, layer, the nets among the sources, and the box in microns. The check's
+    report ends with its count of the markers (counted); the router's own report has none."""
     markers = []
     kind = sources = total = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -807,6 +831,10 @@ def read_markers(path):
             raise ChangeError(f"{path}, line {number}: not read: {text}")
     if kind is not None:
         raise ChangeError(f"{path}: the last marker has no box")
+    if not counted:
+        if total is not None:
+            raise ChangeError(f"{path}: a count of the markers, which the router's report does not write")
+        return markers
     if total is None:
         raise ChangeError(f"{path}: no count of the markers")
     if total != len(markers):

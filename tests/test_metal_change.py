@@ -84,14 +84,74 @@ def route(tmp_path, changed, *router):
                 DRC=str(tmp_path / "drc.rpt"))
 
 
-def test_route_fails_on_the_routers_violations(tmp_path):
-    report = ("violation type: Short\\n    srcs: net first net third\\n"
-              "violation type: EOL\\n    srcs: net first\\n")
-    result = route(tmp_path, "first\n", sys.executable, "-c",
+ROUTER_MARKER = ("violation type: Short\\n\\tsrcs: net:%s net:%s\\n"
+                 "\\tbbox = (3.0810, 2.2320) - (3.0990, 2.2500) on Layer M3\\n")
+
+
+def test_route_fails_on_the_routers_violations_between_changed_nets(tmp_path):
+    report = ROUTER_MARKER % ("first", "third") + ROUTER_MARKER % ("third", "first")
+    result = route(tmp_path, "first\nthird\n", sys.executable, "-c",
                    f"import os; open(os.environ['DRC'], 'w').write('{report}')")
     assert result.returncode == 1
-    assert result.stdout.splitlines()[-1] == f"metal_change FAIL: the router left 2 violations ({tmp_path / 'drc.rpt'})"
+    assert result.stdout.splitlines()[-1] == (
+        "metal_change FAIL: Short on M3 at 3.081 2.232 um on rerouted nets first third alone: "
+        "the router judges these itself")
     assert not (tmp_path / "spliced.def").exists()
+
+
+def test_route_fails_on_a_routers_violation_that_it_does_not_read(tmp_path):
+    result = route(tmp_path, "first\n", sys.executable, "-c",
+                   "import os; open(os.environ['DRC'], 'w').write('violation type: Short\\n    srcs: net first\\n')")
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == f"metal_change FAIL: {tmp_path / 'drc.rpt'}: the last marker has no box"
+
+
+# a router that leaves one short against the held net third in the rounds that MARKERS lists, then a clean check
+SHORTED_ROUTER = """
+import os, shutil
+work = os.environ['WORK']
+if os.environ['STEP'] == 'route':
+    rounds = os.path.join(work, 'rounds.txt')
+    open(rounds, 'a').write('route\\n')
+    number = open(rounds).read().count('route')
+    shutil.copy(os.environ['BASE'], os.path.join(work, 'routed.def'))
+    short = str(number) in os.environ['MARKERS'].split(',')
+    open(os.environ['DRC'], 'w').write(os.environ['MARKER'] if short else '')
+else:
+    open(os.environ['CHECK_REPORT'], 'w').write('markers counted 0 in 1 boxes\\n')
+"""
+
+
+def shorted_route(tmp_path, rounds, *free_top):
+    (tmp_path / "changed.txt").write_text("first\n")
+    return tool("route", "--patched", CASES / "base.def", "--changed", tmp_path / "changed.txt", "--lef", CASES / "tech.lef",
+                "--work", tmp_path, "--routed", tmp_path / "routed.def", "--drc", tmp_path / "drc.rpt", "--rounds", "2",
+                *free_top, "--", sys.executable, "-c", SHORTED_ROUTER, WORK=str(tmp_path), BASE=str(CASES / "base.def"),
+                DRC=str(tmp_path / "drc.rpt"), MARKERS=rounds,
+                MARKER=(ROUTER_MARKER % ("third", "first")).encode().decode("unicode_escape"))
+
+
+def test_route_frees_a_held_net_that_the_router_shorts_and_routes_again(tmp_path):
+    result = shorted_route(tmp_path, "1", "--free-top", "M3")
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == (
+        "metal_change: 1 changed nets and 1 released nets spliced, 0 obstructions in 2 rounds")
+    assert (tmp_path / "reroute.txt").read_text() == "first\nthird\n"
+    assert (tmp_path / "released.txt").read_text() == "third\tShort between first and third on M3 in round 1\n"
+    summary = (tmp_path / "route_check.txt").read_text().splitlines()
+    assert summary[:2] == ["round 1: the router left 1 violations",
+                           "  Short between first and third on M3 at 3.081 2.232 um"]
+
+
+def test_route_fails_while_the_router_shorts_a_held_net_that_may_not_be_freed(tmp_path):
+    # without --free-top no held net is freed: the short becomes an obstruction and the router is run again
+    result = shorted_route(tmp_path, "1,2")
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == ("metal_change FAIL: the route did not end clean in 2 rounds: "
+                                              "round 1: the router left 1 violations; round 2: the router left 1 violations")
+    assert "round 2, 1 nets to route, 3 held, 1 obstructions" in result.stdout
+    assert "- LAYER M3 RECT ( 3081 2232 ) ( 3099 2250 )" in (tmp_path / "held.def").read_text()
+    assert not (tmp_path / "wires.txt").exists()
 
 
 def test_route_fails_when_the_router_names_a_changed_net(tmp_path):
