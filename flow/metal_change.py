@@ -643,11 +643,14 @@ def route(arguments):
                 or not report.exists():
             raise ChangeError(f"the check of round {round_number} did not finish ({work / f'check_{round_number}.log'})")
         markers = sorted(set((kind, layer, tuple(nets), box) for kind, layer, nets, box in read_markers(report)))
-        fresh = obstructions(markers, reroute, def_units(patched), round_number)
-        rows.append(f"round {round_number}: {len(fresh)} markers on rerouted nets, {len(markers) - len(fresh)} "
-                    f"between held nets alone, in {len(boxes)} boxes of 10 um"
+        alone = []
+        fresh = obstructions(markers, reroute, def_units(patched), round_number, alone)
+        rows.append(f"round {round_number}: {len(fresh)} markers between rerouted and held nets, {len(alone)} on "
+                    f"rerouted nets alone, {len(markers) - len(fresh) - len(alone)} between held nets alone, "
+                    f"in {len(boxes)} boxes of 10 um"
                     + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
-                              for layer, x1, y1, _x2, _y2, _number, why in fresh))
+                              for layer, x1, y1, _x2, _y2, _number, why in fresh)
+                    + "".join(f"\n  {where}" for where in alone))
         if not fresh:
             break
         # The markers seen so far lie at the router's patches: a rerouted net's
@@ -664,11 +667,14 @@ def route(arguments):
                        CHECK_REPORT=str(report)) != 0 or not report.exists():
                 raise ChangeError(f"the check of round {round_number}'s lengthened patches did not finish")
             markers = sorted(set((kind, layer, tuple(nets), box) for kind, layer, nets, box in read_markers(report)))
-            fresh = obstructions(markers, reroute, def_units(patched), round_number)
-            rows.append(f"round {round_number}, patches lengthened: {len(fresh)} markers on rerouted nets, "
-                        f"{len(markers) - len(fresh)} between held nets alone"
+            alone = []
+            fresh = obstructions(markers, reroute, def_units(patched), round_number, alone)
+            rows.append(f"round {round_number}, patches lengthened: {len(fresh)} markers between rerouted and held "
+                        f"nets, {len(alone)} on rerouted nets alone, {len(markers) - len(fresh) - len(alone)} "
+                        "between held nets alone"
                         + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
-                                  for layer, x1, y1, _x2, _y2, _number, why in fresh))
+                                  for layer, x1, y1, _x2, _y2, _number, why in fresh)
+                        + "".join(f"\n  {where}" for where in alone))
             if not fresh:
                 routed = repaired
                 break
@@ -842,10 +848,12 @@ def read_markers(path, counted=True):
     return markers
 
 
-def obstructions(markers, reroute, units, round_number):
+def obstructions(markers, reroute, units, round_number, alone=None):
     """One obstruction over the box of each marker that lies between a rerouted net and a held one. A marker
     between held nets alone lies between wiring that the change leaves as it was, so it is not the change's (the
-    check, read from the DEF, finds such markers that sign-off's check of the base does not)."""
+    check, read from the DEF, finds such markers that sign-off's check of the base does not). A marker on rerouted
+    nets alone stops the route, unless a list is given for it (alone): the check's markers of one net's own shapes
+    are such, and the router, which judged those nets itself, left none."""
     blocks = []
     for kind, layer, nets, box in markers:
         moved = [net for net in nets if net in reroute]
@@ -853,8 +861,11 @@ def obstructions(markers, reroute, units, round_number):
         if not moved:
             continue
         if not held:
-            raise ChangeError(f"{kind} on {layer} at {box[0]} {box[1]} um on rerouted nets {' '.join(nets)} alone: "
-                              "the router judges these itself")
+            where = f"{kind} on {layer} at {box[0]} {box[1]} um on rerouted nets {' '.join(nets)} alone"
+            if alone is None:
+                raise ChangeError(f"{where}: the router judges these itself")
+            alone.append(where)
+            continue
         x1, y1, x2, y2 = (round(value * units) for value in box)
         if x1 == x2:
             x1, x2 = x1 - 1, x2 + 1

@@ -173,8 +173,9 @@ elif os.environ.get('NO_REPORT') != '1':
     checks = os.path.join(work, 'checks.txt')
     open(checks, 'a').write('check\\n')
     markers = os.environ['MARKERS'].split('|')[open(checks).read().count('check') - 1]
-    text = ''.join('violation type: Corner Spacing\\n\\tsrcs: net:%s net:%s\\n'
-                   '\\tbbox = (3.0810, 2.2500) - (3.0840, 2.2680) on Layer M2\\n' % tuple(pair.split(','))
+    text = ''.join('violation type: %s\\n\\tsrcs: %s\\n\\tbbox = (3.0810, 2.2500) - (3.0840, 2.2680) on Layer M2\\n'
+                   % ('Corner Spacing' if ',' in pair else 'Metal Spacing',
+                      ' '.join('net:' + net for net in pair.split(',')))
                    for pair in markers.split(';') if pair)
     open(os.environ['CHECK_REPORT'], 'w').write(text + 'markers counted %d in 1 boxes\\n' % text.count('violation'))
 """
@@ -193,7 +194,7 @@ def test_route_fails_while_the_check_finds_markers_on_a_rerouted_net(tmp_path):
     result = checked_route(tmp_path, "first,third|first,third|first,third|first,third")
     assert result.returncode == 1
     assert result.stdout.splitlines()[-1].startswith("metal_change FAIL: the route did not end clean in 2 rounds: ")
-    assert "round 2, patches lengthened: 1 markers on rerouted nets" in result.stdout.splitlines()[-1]
+    assert "round 2, patches lengthened: 1 markers between rerouted and held nets" in result.stdout.splitlines()[-1]
     assert not (tmp_path / "wires.txt").exists()
 
 
@@ -210,6 +211,19 @@ def test_route_passes_once_the_lengthened_patch_leaves_no_marker_on_a_rerouted_n
     assert result.stdout.splitlines()[-1] == (
         "metal_change: 1 changed nets and 0 released nets spliced, 0 obstructions in 1 rounds")
     summary = (tmp_path / "route_check.txt").read_text().splitlines()
-    assert summary[0] == "round 1: 1 markers on rerouted nets, 0 between held nets alone, in 1 boxes of 10 um"
+    assert summary[0] == ("round 1: 1 markers between rerouted and held nets, 0 on rerouted nets alone, "
+                          "0 between held nets alone, in 1 boxes of 10 um")
     assert summary[2] == "round 1: 1 patches lengthened"
-    assert summary[4] == "round 1, patches lengthened: 0 markers on rerouted nets, 1 between held nets alone"
+    assert summary[4] == ("round 1, patches lengthened: 0 markers between rerouted and held nets, "
+                          "0 on rerouted nets alone, 1 between held nets alone")
+
+
+def test_route_lists_a_marker_of_a_rerouted_nets_own_shapes_and_goes_on(tmp_path):
+    # the router judged the net itself and left no violation; the check's marker on it alone is listed
+    result = checked_route(tmp_path, "first")
+    assert result.returncode == 0, result.stdout
+    summary = (tmp_path / "route_check.txt").read_text().splitlines()
+    assert summary[:2] == [
+        "round 1: 0 markers between rerouted and held nets, 1 on rerouted nets alone, 0 between held nets alone, "
+        "in 1 boxes of 10 um",
+        "  Metal Spacing on M2 at 3.081 2.25 um on rerouted nets first alone"]
