@@ -9,6 +9,9 @@ metal_change_rounds := 4
 # touches M4 with its removed wiring and keeps V4 and above.
 acu_free_top ?= M4
 acu_slice_free_top ?=
+# freed nets and obstructions that the route starts from (route --start)
+acu_route_start ?= eco/acu_drain.route
+acu_slice_route_start ?=
 # the record of the base databases that a change starts from
 metal_change_checksums ?= runs/run35.sha256
 metal_change_lef := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -55,7 +58,7 @@ $$($(2)_change_work)/patched.odb: $$($(2)_change_dir)/edit.stamp | $(2)-metal-ch
 # regular, since the router does not judge corner spacing against the held
 # shapes; a marker against a held net becomes an obstruction in the next round.
 $$($(2)_change_dir)/route.stamp: $$($(2)_change_work)/patched.odb flow/metal_change.py flow/metal_change_route.tcl \
-    flow/libraries.tcl flow/$(1)_settings.tcl $$($(1)_block_lefs) FORCE
+    flow/libraries.tcl flow/$(1)_settings.tcl $$($(1)_block_lefs) $$($(1)_route_start) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $(metal_change_rounds) $$($(1)_free_top)
 $$($(2)_change_work)/wires.txt: $$($(2)_change_dir)/route.stamp
 	rm -f $$($(2)_change_reports)/route.time
@@ -64,7 +67,7 @@ $$($(2)_change_work)/wires.txt: $$($(2)_change_dir)/route.stamp
 	python3 flow/metal_change.py route --patched $$($(2)_change_work)/patched.def --changed $$($(2)_change_work)/changed.txt \
 	  --lef $(metal_change_lef) --work $$($(2)_change_work) \
 	  --routed $$($(2)_change_work)/routed.def --drc $$($(2)_change_reports)/route_drc.rpt --rounds $(metal_change_rounds) \
-	  $$(if $$($(1)_free_top),--free-top $$($(1)_free_top)) \
+	  $$(if $$($(1)_free_top),--free-top $$($(1)_free_top)) $$(if $$($(1)_route_start),--start $$($(1)_route_start)) \
 	  -- /usr/bin/time -f 'router or check session %e s %M KB' -a -o $$($(2)_change_reports)/route.time $(OPENROAD) flow/metal_change_route.tcl
 
 # the spliced wiring written into the patched database, then compared net by

@@ -579,7 +579,12 @@ def route(arguments):
     router's own rule check with every net regular, and each marker between a changed net and a held one becomes a
     routing obstruction over the marker's box in the next round's held copy, which keeps the new wiring off it.
     A marker between a changed net and a held one, whether the check finds it or the router leaves it, frees the held
-    net instead where --free-top allows, and the next round routes both."""
+    net instead where --free-top allows, and the next round routes both. A marker between two rerouted nets that
+    the lengthened patches leave is routed again in the next round. A round ends the route when no marker on a
+    rerouted net is left but those of one net's own shapes, which are listed.
+
+    The freed nets and obstructions in force after each round are written to route_state.txt in the work folder,
+    and --start reads such a file, so that a route may begin where an earlier one of the same change ended."""
     work = Path(arguments.work)
     patched = Def.read(arguments.patched)
     changed = read_names(arguments.changed)
@@ -589,6 +594,9 @@ def route(arguments):
     layers = Layers(arguments.lef, patched)
     allowed = route_range(layers, arguments.free_top)
     masters = cell_masters(patched)
+    if arguments.start:
+        released, blocks = read_state(arguments.start, patched, layers, allowed, masters, changed)
+        rows.append(f"start: {len(released)} nets freed and {len(blocks)} obstructions from {arguments.start}")
     for round_number in range(1, arguments.rounds + 1):
         reroute = set(changed) | set(released)
         held, count = hold(patched, arguments.lef, reroute, [block[:5] for block in blocks])
@@ -631,6 +639,7 @@ def route(arguments):
                         + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
                                   for layer, x1, y1, _x2, _y2, _number, why in fresh))
             blocks += free_or_block(fresh, patched, layers, allowed, masters, released, round_number)
+            write_state(work / "route_state.txt", released, blocks)
             continue
         routed = Def.read(arguments.routed)
         order = sorted(reroute, key=lambda net: patched.nets[net][0])
@@ -651,7 +660,7 @@ def route(arguments):
                     + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
                               for layer, x1, y1, _x2, _y2, _number, why in fresh)
                     + "".join(f"\n  {where}" for where in alone))
-        if not fresh:
+        if not fresh and not pairs_of(markers, reroute):
             break
         # The markers seen so far lie at the router's patches: a rerouted net's
         # patch ends a few nm short of a held line end on the next track. Such a
@@ -675,11 +684,12 @@ def route(arguments):
                         + "".join(f"\n  {why} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um"
                                   for layer, x1, y1, _x2, _y2, _number, why in fresh)
                         + "".join(f"\n  {where}" for where in alone))
-            if not fresh:
+            if not fresh and not pairs_of(markers, reroute):
                 routed = repaired
                 break
             (work / "spliced.def").write_text(splice(patched, routed, order))
         blocks += free_or_block(fresh, patched, layers, allowed, masters, released, round_number)
+        write_state(work / "route_state.txt", released, blocks)
     else:
         raise ChangeError(f"the route did not end clean in {arguments.rounds} rounds: " + "; ".join(
             row.splitlines()[0] for row in rows))
@@ -692,6 +702,37 @@ def route(arguments):
     (work / "wires.txt").write_text(encoder_lines(routed, reroute))
     print(f"metal_change: {len(changed)} changed nets and {len(released)} released nets spliced, "
           f"{len(blocks)} obstructions in {round_number} rounds")
+
+
+def pairs_of(markers, reroute):
+    """The markers between two nets that are both rerouted."""
+    return [marker for marker in markers if len(marker[2]) == 2 and all(net in reroute for net in marker[2])]
+
+
+def write_state(path, released, blocks):
+    """The freed nets and the obstructions in force, one a line, for --start."""
+    path.write_text("".join(f"free\t{name}\t{why}\n" for name, why in released.items()) + "".join(
+        f"block\t{layer}\t{x1}\t{y1}\t{x2}\t{y2}\t{why}, from round {number}\n"
+        for layer, x1, y1, x2, y2, number, why in blocks))
+
+
+def read_state(path, patched, layers, allowed, masters, changed):
+    """The freed nets and obstructions of a state file; a net that may not be freed, or is changed, stops it."""
+    released = {}
+    blocks = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split("\t")
+        if words[0] == "free" and len(words) == 3:
+            if words[1] in changed or not releasable(patched, words[1], layers, allowed, masters):
+                raise ChangeError(f"{path}, line {number}: {words[1]} may not be freed")
+            released[words[1]] = words[2]
+        elif words[0] == "block" and len(words) == 7 and all(re.fullmatch(r"-?\d+", word) for word in words[2:6]):
+            blocks.append((words[1], *map(int, words[2:6]), 0, words[6]))
+        else:
+            raise ChangeError(f"{path}, line {number}: not read: {line}")
+    return released, blocks
 
 
 def free_or_block(fresh, patched, layers, allowed, masters, released, round_number):
@@ -715,17 +756,19 @@ PATCH = re.compile(r"^(\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( 
 
 def lengthen_patches(routed, markers, reroute, units):
     """The routed DEF with each router patch that forms a marker's corner lengthened 1 nm past the facing corner,
-    along the marker's shorter side; the rows say what was lengthened. A marker at any other shape is left."""
+    along the marker's shorter side; the rows say what was lengthened. A marker between two nets is taken where
+    either is rerouted, the first rerouted net's patch first. A marker at any other shape is left."""
     lines = list(routed.lines)
     rows = []
     for kind, layer, nets, box in markers:
         moved = [net for net in nets if net in reroute]
-        if len(moved) != 1 or len(nets) != 2:
+        if not moved or len(nets) != 2:
             continue
         x1, y1, x2, y2 = (round(value * units) for value in box)
         corners = {(x1, y1), (x1, y2), (x2, y1), (x2, y2)}
-        start, end = routed.nets[moved[0]]
-        for index in range(start, end):
+        indices = [index for net in moved for index in range(*routed.nets[net])]
+        owner = {index: net for net in moved for index in range(*routed.nets[net])}
+        for index in indices:
             found = PATCH.match(lines[index].rstrip("\n"))
             if not found or found.group(2) != layer:
                 continue
@@ -743,8 +786,8 @@ def lengthen_patches(routed, markers, reroute, units):
             offsets[side] += step
             newline = "\n" if lines[index].endswith("\n") else ""
             lines[index] = found.group(1) + " ".join(map(str, offsets)) + found.group(9) + newline
-            rows.append(f"{moved[0]} on {layer}: patch at ( {x} {y} ) {' '.join(found.group(number) for number in range(5, 9))}"
-                        f" to {' '.join(map(str, offsets))}, against {' '.join(net for net in nets if net not in moved)}")
+            rows.append(f"{owner[index]} on {layer}: patch at ( {x} {y} ) {' '.join(found.group(number) for number in range(5, 9))}"
+                        f" to {' '.join(map(str, offsets))}, against {' '.join(net for net in nets if net != owner[index])}")
             break
     return Def("".join(lines)), rows
 
@@ -852,8 +895,9 @@ def obstructions(markers, reroute, units, round_number, alone=None):
     """One obstruction over the box of each marker that lies between a rerouted net and a held one. A marker
     between held nets alone lies between wiring that the change leaves as it was, so it is not the change's (the
     check, read from the DEF, finds such markers that sign-off's check of the base does not). A marker on rerouted
-    nets alone stops the route, unless a list is given for it (alone): the check's markers of one net's own shapes
-    are such, and the router, which judged those nets itself, left none."""
+    nets alone stops the route, unless a list is given for it (alone): the router judged those nets itself and left
+    none, and the check also finds such markers of one net's own shapes on untouched nets of the signed-off base.
+    The route step lists them, and sign-off's rule checks judge the layout."""
     blocks = []
     for kind, layer, nets, box in markers:
         moved = [net for net in nets if net in reroute]
@@ -911,6 +955,8 @@ def main():
     routing.add_argument("--rounds", type=int, default=3)
     routing.add_argument("--free-top", help="top layer that a held neighbour's wiring may reach for it to be freed "
                          "and rerouted; none are freed without it")
+    routing.add_argument("--start", help="a route_state.txt of an earlier route of the same change: its freed nets "
+                         "and obstructions are in force from the first round")
     routing.add_argument("tool", nargs=argparse.REMAINDER, help="the router session, after --")
     comparison = commands.add_parser("compare", help="compare the final DEF with the base and the splice")
     comparison.add_argument("base")

@@ -181,10 +181,11 @@ elif os.environ.get('NO_REPORT') != '1':
 """
 
 
-def checked_route(tmp_path, markers, **environment):
-    (tmp_path / "changed.txt").write_text("first\n")
+def checked_route(tmp_path, markers, changed="first\n", **environment):
+    (tmp_path / "changed.txt").write_text(changed)
     return tool("route", "--patched", CASES / "base.def", "--changed", tmp_path / "changed.txt", "--lef", CASES / "tech.lef",
                 "--work", tmp_path, "--routed", tmp_path / "routed.def", "--drc", tmp_path / "drc.rpt", "--rounds", "2",
+                *(["--free-top", "M3", "--start", environment["START"]] if "START" in environment else []),
                 "--", sys.executable, "-c", FAKE_ROUTER, WORK=str(tmp_path), BASE=str(CASES / "base.def"),
                 DRC=str(tmp_path / "drc.rpt"), MARKERS=markers, **environment)
 
@@ -227,3 +228,45 @@ def test_route_lists_a_marker_of_a_rerouted_nets_own_shapes_and_goes_on(tmp_path
         "round 1: 0 markers between rerouted and held nets, 1 on rerouted nets alone, 0 between held nets alone, "
         "in 1 boxes of 10 um",
         "  Metal Spacing on M2 at 3.081 2.25 um on rerouted nets first alone"]
+
+
+def test_route_lengthens_a_patch_at_a_marker_between_two_rerouted_nets(tmp_path):
+    # third has no patch at the marker, so first's patch is lengthened
+    result = checked_route(tmp_path, "third,first|", changed="first\nthird\n")
+    assert result.returncode == 0, result.stdout
+    summary = (tmp_path / "route_check.txt").read_text().splitlines()
+    assert summary[:4] == [
+        "round 1: 0 markers between rerouted and held nets, 1 on rerouted nets alone, 0 between held nets alone, "
+        "in 1 boxes of 10 um",
+        "  Corner Spacing on M2 at 3.081 2.25 um on rerouted nets third first alone",
+        "round 1: 1 patches lengthened",
+        "  first on M2: patch at ( 3081 2241 ) -23 -9 0 9 to -23 -9 4 9, against third"]
+    assert "( 3081 2241 ) RECT ( -23 -9 4 9 )" in (tmp_path / "spliced.def").read_text()
+
+
+def test_route_routes_again_while_a_marker_between_two_rerouted_nets_stays(tmp_path):
+    result = checked_route(tmp_path, "third,first|third,first|third,first|third,first", changed="first\nthird\n")
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1].startswith("metal_change FAIL: the route did not end clean in 2 rounds: ")
+    assert "round 2, 2 nets to route" in result.stdout
+    assert not (tmp_path / "wires.txt").exists()
+
+
+def test_route_starts_from_an_earlier_routes_state(tmp_path):
+    state = tmp_path / "state.txt"
+    state.write_text("free\tthird\tShort between first and third on M3 in round 1\n"
+                     "block\tM2\t100\t200\t300\t400\tCorner Spacing between first and clock, from round 2\n")
+    result = checked_route(tmp_path, "", START=str(state))
+    assert result.returncode == 0, result.stdout
+    assert (tmp_path / "reroute.txt").read_text() == "first\nthird\n"
+    assert "- LAYER M2 RECT ( 100 200 ) ( 300 400 )" in (tmp_path / "held.def").read_text()
+    assert (tmp_path / "route_check.txt").read_text().splitlines()[0] == (
+        f"start: 1 nets freed and 1 obstructions from {state}")
+
+
+def test_route_fails_on_a_state_that_frees_a_net_that_may_not_be_freed(tmp_path):
+    state = tmp_path / "state.txt"
+    state.write_text("free\tclock\tnot a signal net\n")
+    result = checked_route(tmp_path, "", START=str(state))
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == f"metal_change FAIL: {state}, line 1: clock may not be freed"
