@@ -225,3 +225,87 @@ run 39, when the drain part was routed alone. Not read further: the stage must f
 again, or the change must take other spares, before its compare, timing and
 sign-off can run. Whether the spares carry the mend with V4 to M7 kept and
 timing met is therefore still not known.
+
+Runs 48 and 49: the change's route
+----------------------------------
+
+Both runs are ``make -k -j4 THREADS=8 top-metal-change`` on run 46's top,
+with the same 664 edits on 215 nets.
+
+Run 47's first short lay on a drain net that the router had taken straight
+up one M3 track through a held via stack, and M2 and M3 were all that the
+change file allowed. The removed wiring of 20 of the changed nets already
+reaches M4, so ``eco/map_drain.py`` now writes ``layers M2-M4``; V4 and
+above stay as the base has them. Written again from run 46's top (26 s), the
+change file differs from 8f2a9ea's in that line alone. The route step now
+reads the router's own violations: one between a changed and a held net
+frees the held net where ``--free-top`` (M4) allows, else blocks its box,
+and the round is repeated.
+
+Run 48 (8ed37a6, 14:46 to 15:08 UTC). Round 1: the router went from 817
+violations to 1 (635 s, 11.8 GB), the short between ``_02879_`` and
+``eco_credit4_take_open`` on M2, as in run 47; ``_02879_`` (M1 to M4,
+between standard cells) was freed. Round 2 (216 nets): the router ended
+with 0 violations (321 s). Its splice check (362 s) then stopped the stage
+on a Metal Spacing marker of the tie-low net ``spare_28_low`` alone, an
+8 nm gap on M2 between two via enclosures that the net's own wire covers.
+The router's check run on the splice with boxes of other sizes (an
+OpenROAD session reading the DEF, ``drt::check_drc -box``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - box (um)
+     - run 48's splice
+     - base top (run 46's DEF)
+   * - 120 to 130 by 180 to 190, the stage's tile
+     - 21 markers, 8 on ``spare_28_low`` alone
+     - 16 markers, 4 on ``spare_28_low`` alone, and others on
+       ``_08707_``, ``_09811_`` and ``net10065`` alone
+   * - 119 to 122 by 182 to 185
+     - 1 marker, between two nets
+     - 0
+   * - 120 to 121.5 by 183 to 184.2
+     - 0
+     - 0
+
+A marker that comes and goes with the box, and that the same check also
+finds on untouched nets of the signed-off base, is the check's, so markers
+of one net's own shapes are now listed in the stage's summary and passed,
+and sign-off's rule checks judge the layout (d973d75).
+
+Run 49 (d973d75, 15:18 to 16:37 UTC) ran all four rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - round
+     - nets routed
+     - result
+   * - 1
+     - 215
+     - the router's short on ``_02879_``, freed
+   * - 2
+     - 216
+     - check: 56 markers between rerouted and held nets, 46 patches
+       lengthened, 10 left; 4 nets freed, 5 obstructions (the other
+       neighbours run above M4 or are clock nets)
+   * - 3
+     - 222
+     - 53 markers, 49 patches lengthened, 4 left; 3 nets freed
+   * - 4
+     - 225
+     - 51 markers, 50 patches lengthened, 1 left (``eco_credit2_next_new``
+       against ``net10405``), and 2 markers between two rerouted nets
+       (Corner Spacing, EOL spacing)
+
+The stage ended unfinished. The trend is 10, 4, 1, but each round's router
+makes some 50 new corner markers at its patches against held lines, which
+lengthening clears. A lengthened patch is not judged by the router, so a
+marker between two rerouted nets is now lengthened too and keeps the round
+open. Each round writes the freed nets and obstructions in force, and a
+route may start from them: ``eco/acu_drain.route`` holds run 49's state
+after round 4 (11 nets freed, 5 obstructions), and ``make`` passes it to
+the route (af120ff).

@@ -562,3 +562,21 @@ router's own count, and sign-off's where the line says so.
      - not timed
      - router violations 939 down to 2 shorts between new and held nets (M2, M3), which stayed
      - ``make top-metal-change`` with the change file of 8f2a9ea (drain and response credit, 99 spares, 215 nets) on run 46's top; the stage failed on the 2 shorts (record *Response link credit*)
+   * - 48
+     - top change
+     - route, second round's check; failed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - router 817 down to 1 short in round 1 (M2-M4), 0 in round 2; the check stopped on one-net markers of a tie-low net
+     - ``make top-metal-change`` at 8ed37a6: the change file's new wiring on M2 to M4 and the router's short freeing its held net (record *Response link credit*)
+   * - 49
+     - top change
+     - route, four rounds; failed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - markers between rerouted and held nets after lengthening: 10, 4, 1 in rounds 2 to 4
+     - ``make top-metal-change`` at d973d75; 11 held nets freed, 5 obstructions; its state after round 4 is ``eco/acu_drain.route`` (record *Response link credit*)
