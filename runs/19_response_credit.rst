@@ -309,3 +309,98 @@ open. Each round writes the freed nets and obstructions in force, and a
 route may start from them: ``eco/acu_drain.route`` holds run 49's state
 after round 4 (11 nets freed, 5 obstructions), and ``make`` passes it to
 the route (af120ff).
+
+Run 50: the change made, and its timing
+---------------------------------------
+
+``make -k -j4 THREADS=8 top-metal-change`` at af120ff on run 46's top,
+16:48 to 17:49 UTC. The base passed its checksums (3 of 3 same), and the
+edit made 664 edits on 215 nets (5 s). The route started from
+``eco/acu_drain.route`` (11 nets freed, 5 obstructions) and ended clean in
+two rounds, in 3,169 s with a peak of 14.3 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - round
+     - nets routed
+     - result
+   * - 1
+     - 226
+     - router 907 violations down to 0 (527 s); check: 56 markers between
+       rerouted and held nets, 51 patches lengthened, 5 left; 4 nets freed,
+       1 obstruction
+   * - 2
+     - 230
+     - router 0 (467 s); check: 47 markers, 47 patches lengthened, 0 left;
+       8 markers of one rerouted net's own shapes (tie-low nets of spare
+       clusters 7, 10 and 28), listed and passed
+
+In all, 215 changed nets and 15 untouched ones were rerouted, with 6
+obstructions. The comparison with the base DEF passed: the other 35,500
+nets, every cell, pin and special net unchanged. The change touches M1 to
+M4 with V1 to V3 and keeps V4, M5, V5, M6, V6 and M7.
+
+Timing, one session per mode and corner on the stage's own extraction
+(slack in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mode, corner, check
+     - base
+     - change
+   * - func SS setup
+     - +23.5
+     - **-44.9** (TNS -1,771 ps)
+   * - func FF hold
+     - +10.6
+     - +10.6
+   * - func SS hold, func FF setup
+     - +34.9, +236.5
+     - +34.9, +236.5
+   * - shift SS setup, shift FF hold
+     - +412.9, +10.6
+     - +413.0, +10.6
+
+The change misses setup at SS. The worst path runs from the response
+collector's ``room`` register through the arbiter's grant of link 1 to
+``collect_data[65]``, in the collector itself; the new credit logic is not
+on it. The slack falls at the loads of three tapped nets, each of which is
+rerouted to a spare 15 to 40 um away:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - tapped net (RTL signal)
+     - setup at SS, base / change
+     - wire, base / change
+     - spare that reads it
+   * - ``_13172_`` (link 1's ``head_take``, the grant)
+     - +38.8 / -44.9
+     - 8.3 / 38.7 um
+     - ``spare_27_nand2_1``
+   * - ``_08532_`` (link 5's ``link_up``)
+     - +58.3 / -35.8
+     - 1.8 / 40.6 um
+     - ``spare_4_nand2_0``
+   * - ``net10341`` (``bypass``, a drain tap)
+     - +75.2 / -35.8
+     - 1.4 / 31.1 um
+     - ``spare_24_nor2_1``
+
+The next taps are ``_12698_`` (+55.9 to +5.3, 0.8 to 17.9 um) and
+``_11637_`` (+46.5 to +7.3). The credit logic itself has room: its worst
+new net is +106.5 ps at SS. The mapping places each gate at the mean of its
+inputs' drivers and its loads, so a gate that reads a tap near its driver
+and the credit register at the far end of the link lands between them, and
+the tapped net carries the whole distance. Read, not yet tried: the gate
+that reads a tap with little slack belongs beside the tap's driver, or
+behind a spare buffer there, which leaves that net some 1 to 10 um longer
+instead of 15 to 40.
+
+Sign-off of run 50 (``signoff run signoff/acu_drain.toml --record``) was
+started at 17:52 UTC.

@@ -580,3 +580,12 @@ router's own count, and sign-off's where the line says so.
      - not timed
      - markers between rerouted and held nets after lengthening: 10, 4, 1 in rounds 2 to 4
      - ``make top-metal-change`` at d973d75; 11 held nets freed, 5 obstructions; its state after round 4 is ``eco/acu_drain.route`` (record *Response link credit*)
+   * - 50
+     - top change
+     - final database, GDS, timing
+     - -44.9 (TNS -1.771; +23.5 in the base)
+     - -1.771
+     - +413.0
+     - +10.6
+     - router 0 and check 0 on rerouted nets after two rounds from ``eco/acu_drain.route``; V4 to M7 kept
+     - ``make top-metal-change`` at af120ff; 230 nets rerouted; setup missed at SS through three tapped nets rerouted 15 to 40 um to their spares (record *Response link credit*)
