@@ -787,12 +787,12 @@ Spares
   (6.7 um on average, the change file gives each).
 
 Layers
-  The change file keeps the new wiring on M2 and M3. Every net that gains or
-  loses a pin loses all its wiring, and 20 of the 101 such nets had wires on
-  M4: ten of the clusters' tie-low nets, three of the scan enable nets that
-  the restitched flops join, and seven of the tapped nets. The change therefore
-  touches M1 to M4 with V1 to V3, and leaves V4, M5, V5, M6, V6 and M7 as the
-  base has them.
+  Every net that gains or loses a pin loses all its wiring, and in the
+  drain part alone 20 of the 101 such nets had wires on M4: ten of the
+  clusters' tie-low nets, three of the scan enable nets that the restitched
+  flops join, and seven of the tapped nets. The change file therefore lets
+  the new wiring use M2 to M4. The change touches M1 to M4 with V1 to V3,
+  and leaves V4, M5, V5, M6, V6 and M7 as the base has them.
 
 Scan
   Each flop in use is restitched into a CORE_CLK chain in metal:

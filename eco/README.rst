@@ -57,8 +57,11 @@ runs these steps, each redone when the content of its inputs changes:
    Only the changed nets are routed. When the router stops on a pin without
    an access point (DRT-1231), the net on that pin is taken out of the held
    set and the route is run again. Such a net is counted in the report as an
-   untouched net that was rerouted. The route fails on any violation that
-   the router leaves.
+   untouched net that was rerouted. A violation that the router leaves
+   between a changed net and a held one is handled as a check marker is
+   (below): the held net is freed where it may be, else the box is blocked,
+   and the round is repeated. Any other violation that the router leaves
+   fails the route.
 
    The router does not judge corner spacing between its own wires and the
    held special shapes: run 39's route reported no violation, and sign-off
@@ -82,11 +85,20 @@ runs these steps, each redone when the content of its inputs changes:
    that DRT-1231 frees. A marker between held nets alone is not the
    change's, since neither net's wiring changed; such markers are counted
    and left (the check read from the DEF finds some that sign-off's check of
-   the base does not). A marker on rerouted nets alone fails the stage. The
-   route step ends when a check finds no marker on a rerouted net, and fails
-   after four rounds for either cause. ``reports/route_check.txt`` lists
+   the base does not). A marker between two rerouted nets has its patch
+   lengthened too, and one that remains keeps the round open, since a
+   lengthened patch is not judged by the router. A marker of one rerouted
+   net's own shapes is listed and passed: the same check finds such markers
+   on untouched nets of the signed-off base in the same 10 um box and none
+   in a smaller box round the spot (run 48), and sign-off's rule checks
+   judge the layout. The route step ends when a check finds no other
+   marker on a rerouted net, and fails after four rounds. ``reports/route_check.txt`` lists
    each round's markers, lengthened patches and obstructions, and the
-   report lists freed nets with the untouched nets rerouted. One check of the whole
+   report lists freed nets with the untouched nets rerouted. After each
+   round the freed nets and obstructions in force are written to
+   ``work/route_state.txt``. ``LEVEL_route_start`` names such a file, for
+   the route to start from an earlier route's state of the same change
+   (``eco/acu_drain.route`` for the top). One check of the whole
    changed area in a single box took more than 19 GB and was stopped, so the
    check is tiled.
 
@@ -95,9 +107,10 @@ runs these steps, each redone when the content of its inputs changes:
    21 of run 39's markers made obstructions (run 40), the second round's
    router stayed at two shorts on M2 from its 41st iteration on, and the
    run was stopped. With 14 neighbours freed and 7 obstructions (run 41),
-   it stayed at three violations and was stopped too. Neither fallback has
-   yet ended clean on this design; lengthening cleared all 21 markers in
-   one round (run 43).
+   it stayed at three violations and was stopped too. Lengthening cleared
+   all 21 markers in one round (run 43). With the response credit, 215 nets
+   on M2 to M4, lengthening with 15 held nets freed and 6 obstructions
+   ended clean after six rounds over runs 49 and 50.
 3. The routed nets' entries replace theirs in the patched DEF, and their
    wiring is written into the patched database, which keeps what a DEF
    cannot hold (``dont_touch``, LOCKED cells, bus order). The database, its

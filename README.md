@@ -47,8 +47,15 @@ passed. The machine was replaced twice since run 42, and each time the
 build folders were lost. Run 46 built both levels again in a new folder:
 slice and top equal `runs/run35.sha256` (3 of 3 same at each level), and
 the slice signed off again (SIGNOFF PASS, 28 passed, figures as recorded).
-The change itself (run 47) failed in its route on 2 shorts between new and
-held nets, so it has not been made in the layout or signed off. So release 1.2 has no commit yet.
+Run 50 made the change on run 46's top: 230 nets rerouted on M1 to M4
+with 0 router violations and no check marker between a rerouted and a held
+net, every other net, cell and pin unchanged, and V4 to M7 kept. It misses
+setup at SS, -44.9 ps in func mode where the base has +23.5 ps, on the
+response collector's own data path: three nets that the change taps
+(link 1's arbiter grant, link 5's `link_up`, and `bypass`) are rerouted
+15 to 40 um to the spares that read them (section Release 1.2, runs 37 to
+50). Hold and the other modes and corners are as in the base. The change
+therefore does not meet its timing, and release 1.2 has no commit yet.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -90,10 +97,10 @@ The three misses are at the top, and their causes are in section Release
 | hand-off read-back | nine views pass; SDC within 0.001 ps of sign-off at every mode and corner | seven views pass; SDC within 0.001 ps at every mode, SS and FF | `make handoff` |
 | slice outline 52% at 1.2:1; top die 2:1 | core 113.184 x 136.080 um | 672.84 x 336.42 um | `signoff` |
 
-## Release 1.2, runs 37 to 47
+## Release 1.2, runs 37 to 50
 
 Each figure here is from the named run and record *Release 1.2*, except
-runs 44 to 47 and the response credit mend, which are in record *Response
+runs 44 to 50 and the response credit mend, which are in record *Response
 link credit*. Runs 39 to 43 made the drain part of the change alone.
 
 Base top. Run 37 rebuilt the top from release 1.1's commit on run 36's
@@ -194,6 +201,41 @@ Scan shift. `scripts/scan_shift` on the changed netlist passed all 27
 chains (54,635 flops; 951 spare flops on no chain): chain 24 has 2,098
 flops and its output true, chain 25 has 2,095 and inverted, as the
 hand-off's `acu_scan.txt` gives them; 2,659 s, 3.8 GB.
+
+Response link credit in the change (runs 47 to 50, at the change file of
+8f2a9ea and, from run 48, its M4 version). The route step now reads the
+router's own violations as it reads its check's: a marker between a
+rerouted and a held net frees the held net where it is wired on M4 and
+below between standard cells, else blocks the marker's box, and the round
+is repeated; markers between two rerouted nets have their patches
+lengthened and keep the round open; markers of one rerouted net's own
+shapes are listed and passed, since the same check finds such markers on
+untouched nets of the signed-off base in the same 10 um box and not in a
+smaller box round the spot (run 48). Each round writes the freed nets and
+obstructions in force, and `eco/acu_drain.route`, run 49's state after
+four rounds, is where the route now starts. Run 50 (af120ff) ended clean in
+two rounds (3,169 s, 14.3 GB peak): 215 changed and 15 freed nets, 6
+obstructions, the comparison with the base passed, and the change keeps V4,
+M5, V5, M6, V6 and M7. Its slack, one session per mode and corner on the
+stage's extraction, against the base:
+
+| slack (ps) | base | change |
+|---|---|---|
+| func setup at SS / at FF | +23.5 / +236.5 | **-44.9** (TNS -1,771) / +236.5 |
+| func hold at SS / at FF | +34.9 / +10.6 | +34.9 / +10.6 |
+| shift setup at SS / at FF | +412.9 / +591.0 | +413.0 / +591.1 |
+| shift hold at SS / at FF | +34.9 / +10.6 | +34.9 / +10.6 |
+| tapped nets: `_13172_` (link 1's grant), `_08532_` (link 5's `link_up`), `net10341` (`bypass`) | +38.8, +58.3, +75.2 | -44.9, -35.8, -35.8 |
+| their wire | 8.3, 1.8, 1.4 um | 38.7, 40.6, 31.1 um |
+
+The worst path runs from the collector's `room` register through link 1's
+grant to `collect_data[65]`; the new credit logic is not on it, and its own
+worst net has +106.5 ps at SS. The mapping places each gate at the mean of
+its inputs' drivers and its loads, so a gate that reads a tap and also
+feeds a register far away lands between them and the tapped net carries
+the distance. Not yet tried: placing the gate that reads a tap with little
+slack beside the tap's driver, or behind a spare buffer there; else the
+top is run again from the patched RTL.
 
 The project's scripts on the changed top (run 39): flat timing func setup
 +2.5 ps at SS (the memory response input, as in release 1.1) and hold
@@ -319,7 +361,10 @@ change's timing at both corners in both modes, its sign-off configuration
 with the change's own goals, CI's checks of the patched copy, the rebuild
 of the base top (runs 37 and 38) and its sign-off (SIGNOFF PASS), the
 change on it (run 39) and the check of each route by the router's rules
-with the lengthening of the router's patches (run 43), the scan shift of
+with the lengthening of the router's patches (run 43), the route step's
+freeing of held nets at the router's own violations, its start from an
+earlier route's state, and the change file's new wiring on M2 to M4 (run
+50, which routed and compared the whole change clean), the scan shift of
 the changed netlist, the changed top's hand-off with its scan description
 and read-back (run 43), and the picture of the changed west region
 (`doc/images/acu_drain_west.png`).
@@ -335,17 +380,16 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The response credit mend is not yet in the layout. The change file holds
-  it (99 spares, 56 of them for the credit, 215 nets). Run 47 routed it on
-  run 46's top and failed on 2 shorts between new and held nets, which the
-  stage does not free (record *Response link credit*). Still to do: clear
-  them, make the change to its end (`make top-metal-change`), read the timing at every
-  mode and corner, in particular from the arbiter's grant to the credit and
-  granted registers, and run its sign-off (`signoff/acu_drain.toml`). If
-  the spares cannot carry it with V4 to M7 kept and timing met at every
-  mode and corner, the top must be run again from the patched RTL. The
-  mapping's step that takes a register's true output with an inverter has
-  no test case of its own.
+- The response credit mend is not yet in a layout that meets timing. The
+  change file holds it (99 spares, 56 of them for the credit, 215 nets), and
+  run 50 made the change on run 46's top, routed and compared clean, but
+  func setup at SS is -44.9 ps (base +23.5 ps) through three tapped nets
+  rerouted 15 to 40 um to their spares (record *Response link credit*).
+  Still to do: map the gates that read taps with little slack next to
+  the taps' drivers, or run the top again from the patched RTL, then time
+  every mode and corner and run the change's sign-off
+  (`signoff/acu_drain.toml`). The mapping's step that takes a register's
+  true output with an inverter has no test case of its own.
 - The changed top's full sign-off with the corner-spacing fix has not run to
   its end in one run. Sign-off's `routing` and `drc` checks, run alone,
   passed on run 43's drain-only change.
@@ -360,13 +404,18 @@ Open:
   latency on the patched RTL), its hand-off, the README's targets table from
   the clean run's changed top, the picture of the changed west region, and
   the Releases row.
-- The stage's fallbacks for a marker that lengthening does not clear,
-  freeing the held neighbour or an obstruction over the marker, have not
-  ended clean on this design: runs 40 and 41 were stopped with the router
-  stuck at two and three violations. Only lengthening has been seen to
-  clear markers.
-- The router's check read from the DEF finds 173 markers between held nets
-  alone in the change's tiles (mostly EOL keep-out and metal spacing) that
+- The route of the change with the response credit needed six rounds over
+  two runs (49 and 50), with 15 held nets freed and 6 obstructions, and
+  `eco/acu_drain.route` carries run 49's state into the next route. A change
+  file mapped again starts from no state, and four rounds may not be
+  enough for it.
+- The route step passes markers of one rerouted net's own shapes (8 in run
+  50, on three spare clusters' tie-low nets), on the evidence that the same
+  check finds such markers on untouched nets of the signed-off base in the
+  same box and none in a smaller one. Sign-off's routing and DRC checks of a
+  change that carries such markers have not yet been read.
+- The router's check read from the DEF finds 173 markers (233 in run 50's
+  76 tiles) between held nets alone in the change's tiles (mostly EOL keep-out and metal spacing) that
   sign-off's routing check of the base does not report. They lie between
   wiring that the change leaves as it was, so the stage counts and leaves
   them; why the two checks differ there has not been read.
