@@ -2,6 +2,8 @@
 # revision 2, and each response link's credit granted in the cycle that frees its slot.
 # Written by eco/map_drain.py from the base top's final netlist and DEF;
 # change the script and write it again rather than editing this file.
+# Gates that read a tapped net with under 100 ps of setup slack at SS in the base
+# (acu_drain_base_slack.txt) are placed beside its driver: _08532_ _09972_ _11637_ _12698_ _13172_ net10341.
 layers M2-M4
 
 # existing nets, each found by simulating the cone of the register that reads it
@@ -109,19 +111,19 @@ layers M2-M4
 #   spare_11_oai22_0 (3.4 um): read-data bit 0: ID bit 0 dropped, drain under the DRAIN select
 #   spare_11_or2_0 (0.9 um): read-data bit 1: ID bit 1 taken
 #   spare_18_and2_0 (10.7 um): next req_ready, held low while drain is 1
-#   spare_24_nor2_1 (9.9 um): ~(bypass | read_pending)
-#   spare_22_nor2_1 (10.2 um): next sent
+#   spare_28_nor2_0 (8.2 um): ~(bypass | read_pending)
+#   spare_23_nor2_1 (4.9 um): next sent
 #   spare_22_flop_0 (7.6 um): ~sent (QN)
 #   spare_15_nor2_0 (9.0 um): next sent_seen
 #   spare_15_flop_0 (13.0 um): ~sent_seen (QN)
 #   spare_29_nor2_0 (10.8 um): queues 0 and 1 empty
 #   spare_29_nor2_1 (11.0 um): queues 2 and 3 empty
-#   spare_28_nor2_1 (6.6 um): queues 4 and 5 empty
+#   spare_25_nor2_1 (12.2 um): queues 4 and 5 empty
 #   spare_25_nor2_0 (9.4 um): queues 6 and 7 empty
-#   spare_28_nand2_0 (6.0 um): a queue of 0 to 3 holds a request
-#   spare_28_nand2_1 (4.9 um): a queue of 4 to 7 holds a request
-#   spare_28_nor2_0 (0.7 um): every request queue empty
-#   spare_24_nand2_1 (6.7 um): a queue or a queue read holds a request
+#   spare_28_nand2_1 (5.9 um): a queue of 0 to 3 holds a request
+#   spare_25_nand2_0 (5.2 um): a queue of 4 to 7 holds a request
+#   spare_28_nor2_1 (1.2 um): every request queue empty
+#   spare_24_nand2_1 (6.5 um): a queue or a queue read holds a request
 #   spare_22_nand2_0 (6.4 um): sent | sent_seen
 #   spare_23_nor2_0 (5.3 um): no request past the ingress register
 #   spare_15_nor2_1 (10.0 um): no row stored or read
@@ -135,45 +137,45 @@ layers M2-M4
 #   spare_12_nor2_0 (5.2 um): read of BUSY with top_busy
 #   spare_12_or2_0 (12.3 um): read-data bit 8: top_busy under the BUSY select
 #   spare_28_inv_strong_0 (5.5 um): ~granted[1] of link 0
-#   spare_25_nand2_1 (5.1 um): ~(head_take & link_up) of link 0
+#   spare_28_nand2_0 (12.2 um): ~(head_take & link_up) of link 0
 #   spare_24_inv_strong_0 (7.2 um): granted[1] of link 0
-#   spare_25_nor2_1 (7.4 um): head_take & link_up & ~granted[1] of link 0
-#   spare_24_oai22_0 (3.2 um): ~(head_take & link_up & tail_valid + granted < 2) of link 0
+#   spare_24_nor2_1 (12.6 um): head_take & link_up & ~granted[1] of link 0
+#   spare_24_oai22_0 (3.0 um): ~(head_take & link_up & tail_valid + granted < 2) of link 0
 #   spare_25_and2_0 (7.1 um): ~credit_next of link 0, the slot freed by head_take counted free
-#   spare_27_nand2_1 (22.8 um): ~(head_take & link_up) of link 1
-#   spare_25_inv_strong_0 (7.9 um): granted[1] of link 1
+#   spare_25_nand2_1 (2.3 um): ~(head_take & link_up) of link 1
+#   spare_24_inv_1 (7.4 um): granted[1] of link 1
 #   spare_24_nor2_0 (3.3 um): head_take & link_up & ~granted[1] of link 1
-#   spare_28_oai22_0 (17.3 um): ~(head_take & link_up & tail_valid + granted < 2) of link 1
+#   spare_25_oai22_0 (7.9 um): ~(head_take & link_up & tail_valid + granted < 2) of link 1
 #   spare_24_and2_0 (12.1 um): ~credit_next of link 1, the slot freed by head_take counted free
-#   spare_26_inv_0 (0.9 um): head_take of link 2 (the arbiter's grant)
-#   spare_27_inv_strong_0 (21.0 um): ~granted[0] of link 2
-#   spare_25_inv_1 (4.8 um): ~granted[1] of link 2
-#   spare_25_nand2_0 (3.4 um): ~(head_take & link_up) of link 2
-#   spare_28_inv_1 (7.5 um): granted[1] of link 2
+#   spare_25_inv_1 (4.1 um): head_take of link 2 (the arbiter's grant)
+#   spare_26_inv_1 (7.5 um): ~granted[0] of link 2
+#   spare_25_inv_0 (5.0 um): ~granted[1] of link 2
+#   spare_24_nand2_0 (22.8 um): ~(head_take & link_up) of link 2
+#   spare_25_inv_strong_0 (14.1 um): granted[1] of link 2
 #   spare_26_nor2_1 (0.4 um): head_take & link_up & ~granted[1] of link 2
-#   spare_25_oai22_0 (3.5 um): ~(head_take & link_up & tail_valid + granted < 2) of link 2
-#   spare_25_inv_0 (5.5 um): ~credit_next of link 2 before the change
+#   spare_28_oai22_0 (17.7 um): ~(head_take & link_up & tail_valid + granted < 2) of link 2
+#   spare_28_inv_0 (7.5 um): ~credit_next of link 2 before the change
 #   spare_26_nand2_0 (4.4 um): credit_next of link 2, the slot freed by head_take counted free
 #   spare_26_flop_0 (7.2 um): ~granted[1] of link 3 (QN of a copy of the register)
 #   spare_27_nand2_0 (21.1 um): ~(head_take & link_up) of link 3
 #   spare_26_inv_strong_0 (0.6 um): granted[1] of link 3
 #   spare_26_nor2_0 (7.1 um): head_take & link_up & ~granted[1] of link 3
 #   spare_26_oai22_0 (6.4 um): ~(head_take & link_up & tail_valid + granted < 2) of link 3
-#   spare_26_inv_1 (6.0 um): ~credit_next of link 3 before the change
+#   spare_26_inv_0 (5.5 um): ~credit_next of link 3 before the change
 #   spare_26_nand2_1 (6.1 um): credit_next of link 3, the slot freed by head_take counted free
-#   spare_10_inv_1 (8.7 um): head_valid & ~head_take of link 4
-#   spare_10_inv_strong_0 (7.4 um): ~head_valid of link 4
-#   spare_16_nor2_0 (4.1 um): head_take of link 4
+#   spare_10_inv_strong_0 (5.1 um): head_valid & ~head_take of link 4
+#   spare_10_inv_1 (7.6 um): ~head_valid of link 4
+#   spare_10_nor2_1 (6.4 um): head_take of link 4
 #   spare_16_nand2_0 (11.2 um): ~(head_take & link_up) of link 4
 #   spare_16_inv_1 (7.2 um): granted[1] of link 4
-#   spare_10_nor2_1 (3.2 um): head_take & link_up & ~granted[1] of link 4
+#   spare_5_nor2_1 (7.0 um): head_take & link_up & ~granted[1] of link 4
 #   spare_10_oai22_0 (5.0 um): ~(head_take & link_up & tail_valid + granted < 2) of link 4
 #   spare_5_and2_0 (12.5 um): ~credit_next of link 4, the slot freed by head_take counted free
-#   spare_5_inv_1 (16.3 um): head_take of link 5 (the arbiter's grant)
-#   spare_4_nand2_0 (12.4 um): ~(head_take & link_up) of link 5
-#   spare_5_inv_strong_0 (6.0 um): granted[1] of link 5
+#   spare_4_inv_0 (6.5 um): head_take of link 5 (the arbiter's grant)
+#   spare_10_nand2_1 (2.3 um): ~(head_take & link_up) of link 5
+#   spare_5_inv_strong_0 (6.9 um): granted[1] of link 5
 #   spare_10_nor2_0 (0.1 um): head_take & link_up & ~granted[1] of link 5
-#   spare_5_oai22_0 (7.6 um): ~(head_take & link_up & tail_valid + granted < 2) of link 5
+#   spare_5_oai22_0 (8.3 um): ~(head_take & link_up & tail_valid + granted < 2) of link 5
 #   spare_10_and2_0 (6.4 um): ~credit_next of link 5, the slot freed by head_take counted free
 #   spare_4_inv_strong_0 (3.2 um): ~granted[0] of link 6
 #   spare_4_nand2_1 (5.2 um): ~(head_take & link_up) of link 6
@@ -181,13 +183,13 @@ layers M2-M4
 #   spare_4_nor2_1 (0.4 um): head_take & link_up & ~granted[1] of link 6
 #   spare_4_oai22_0 (1.5 um): ~(head_take & link_up & tail_valid + granted < 2) of link 6
 #   spare_4_and2_0 (3.4 um): ~credit_next of link 6, the slot freed by head_take counted free
-#   spare_4_inv_0 (5.2 um): head_take of link 7 (the arbiter's grant)
-#   spare_3_inv_strong_0 (11.0 um): ~tail_valid of link 7
-#   spare_3_inv_1 (5.8 um): ~granted[0] of link 7
-#   spare_3_inv_0 (20.6 um): ~granted[1] of link 7
-#   spare_5_nand2_0 (13.2 um): ~(head_take & link_up) of link 7
-#   spare_5_inv_0 (7.5 um): granted[1] of link 7
-#   spare_4_nor2_0 (5.1 um): head_take & link_up & ~granted[1] of link 7
+#   spare_3_inv_1 (10.4 um): head_take of link 7 (the arbiter's grant)
+#   spare_3_inv_0 (11.3 um): ~tail_valid of link 7
+#   spare_3_inv_strong_0 (5.8 um): ~granted[0] of link 7
+#   spare_5_inv_1 (18.3 um): ~granted[1] of link 7
+#   spare_4_nand2_0 (8.3 um): ~(head_take & link_up) of link 7
+#   spare_5_inv_0 (7.4 um): granted[1] of link 7
+#   spare_4_nor2_0 (5.0 um): head_take & link_up & ~granted[1] of link 7
 #   spare_3_oai22_0 (5.8 um): ~(head_take & link_up & tail_valid + granted < 2) of link 7
 #   spare_3_and2_0 (9.2 um): ~credit_next of link 7, the slot freed by head_take counted free
 
@@ -436,18 +438,18 @@ connect spare_18_and2_0/B eco_drain_drain_q_n
 connect spare_18_and2_0/Y eco_drain_ready_new
 
 # ~(bypass | read_pending)
-disconnect spare_24_nor2_1/A
-connect spare_24_nor2_1/A net10341
-disconnect spare_24_nor2_1/B
-connect spare_24_nor2_1/B _08639_
-connect spare_24_nor2_1/Y eco_drain_sent_idle
+disconnect spare_28_nor2_0/A
+connect spare_28_nor2_0/A net10341
+disconnect spare_28_nor2_0/B
+connect spare_28_nor2_0/B _08639_
+connect spare_28_nor2_0/Y eco_drain_sent_idle
 
 # next sent
-disconnect spare_22_nor2_1/A
-connect spare_22_nor2_1/A eco_drain_sent_idle
-disconnect spare_22_nor2_1/B
-connect spare_22_nor2_1/B _09148_
-connect spare_22_nor2_1/Y eco_drain_sent_d
+disconnect spare_23_nor2_1/A
+connect spare_23_nor2_1/A eco_drain_sent_idle
+disconnect spare_23_nor2_1/B
+connect spare_23_nor2_1/B _09148_
+connect spare_23_nor2_1/Y eco_drain_sent_d
 
 # ~sent (QN)
 disconnect spare_22_flop_0/D
@@ -495,11 +497,11 @@ connect spare_29_nor2_1/B _08607_
 connect spare_29_nor2_1/Y eco_drain_queues_23_idle
 
 # queues 4 and 5 empty
-disconnect spare_28_nor2_1/A
-connect spare_28_nor2_1/A _08634_
-disconnect spare_28_nor2_1/B
-connect spare_28_nor2_1/B _08624_
-connect spare_28_nor2_1/Y eco_drain_queues_45_idle
+disconnect spare_25_nor2_1/A
+connect spare_25_nor2_1/A _08634_
+disconnect spare_25_nor2_1/B
+connect spare_25_nor2_1/B _08624_
+connect spare_25_nor2_1/Y eco_drain_queues_45_idle
 
 # queues 6 and 7 empty
 disconnect spare_25_nor2_0/A
@@ -509,25 +511,25 @@ connect spare_25_nor2_0/B _08632_
 connect spare_25_nor2_0/Y eco_drain_queues_67_idle
 
 # a queue of 0 to 3 holds a request
-disconnect spare_28_nand2_0/A
-connect spare_28_nand2_0/A eco_drain_queues_01_idle
-disconnect spare_28_nand2_0/B
-connect spare_28_nand2_0/B eco_drain_queues_23_idle
-connect spare_28_nand2_0/Y eco_drain_queues_03_busy
+disconnect spare_28_nand2_1/A
+connect spare_28_nand2_1/A eco_drain_queues_01_idle
+disconnect spare_28_nand2_1/B
+connect spare_28_nand2_1/B eco_drain_queues_23_idle
+connect spare_28_nand2_1/Y eco_drain_queues_03_busy
 
 # a queue of 4 to 7 holds a request
-disconnect spare_28_nand2_1/A
-connect spare_28_nand2_1/A eco_drain_queues_45_idle
-disconnect spare_28_nand2_1/B
-connect spare_28_nand2_1/B eco_drain_queues_67_idle
-connect spare_28_nand2_1/Y eco_drain_queues_47_busy
+disconnect spare_25_nand2_0/A
+connect spare_25_nand2_0/A eco_drain_queues_45_idle
+disconnect spare_25_nand2_0/B
+connect spare_25_nand2_0/B eco_drain_queues_67_idle
+connect spare_25_nand2_0/Y eco_drain_queues_47_busy
 
 # every request queue empty
-disconnect spare_28_nor2_0/A
-connect spare_28_nor2_0/A eco_drain_queues_03_busy
-disconnect spare_28_nor2_0/B
-connect spare_28_nor2_0/B eco_drain_queues_47_busy
-connect spare_28_nor2_0/Y eco_drain_queues_idle
+disconnect spare_28_nor2_1/A
+connect spare_28_nor2_1/A eco_drain_queues_03_busy
+disconnect spare_28_nor2_1/B
+connect spare_28_nor2_1/B eco_drain_queues_47_busy
+connect spare_28_nor2_1/Y eco_drain_queues_idle
 
 # a queue or a queue read holds a request
 disconnect spare_24_nand2_1/A
@@ -626,11 +628,11 @@ connect spare_28_inv_strong_0/A _13656_
 connect spare_28_inv_strong_0/Y eco_credit0_granted1_n
 
 # ~(head_take & link_up) of link 0
-disconnect spare_25_nand2_1/A
-connect spare_25_nand2_1/A _13660_
-disconnect spare_25_nand2_1/B
-connect spare_25_nand2_1/B _08515_
-connect spare_25_nand2_1/Y eco_credit0_take_link_n
+disconnect spare_28_nand2_0/A
+connect spare_28_nand2_0/A _13660_
+disconnect spare_28_nand2_0/B
+connect spare_28_nand2_0/B _08515_
+connect spare_28_nand2_0/Y eco_credit0_take_link_n
 
 # granted[1] of link 0
 disconnect spare_24_inv_strong_0/A
@@ -638,11 +640,11 @@ connect spare_24_inv_strong_0/A eco_credit0_granted1_n
 connect spare_24_inv_strong_0/Y eco_credit0_granted1
 
 # head_take & link_up & ~granted[1] of link 0
-disconnect spare_25_nor2_1/A
-connect spare_25_nor2_1/A eco_credit0_take_link_n
-disconnect spare_25_nor2_1/B
-connect spare_25_nor2_1/B eco_credit0_granted1
-connect spare_25_nor2_1/Y eco_credit0_take_open
+disconnect spare_24_nor2_1/A
+connect spare_24_nor2_1/A eco_credit0_take_link_n
+disconnect spare_24_nor2_1/B
+connect spare_24_nor2_1/B eco_credit0_granted1
+connect spare_24_nor2_1/Y eco_credit0_take_open
 
 # ~(head_take & link_up & tail_valid + granted < 2) of link 0
 disconnect spare_24_oai22_0/A1
@@ -663,16 +665,16 @@ connect spare_25_and2_0/B eco_credit0_freed_n
 connect spare_25_and2_0/Y eco_credit0_next_new_n
 
 # ~(head_take & link_up) of link 1
-disconnect spare_27_nand2_1/A
-connect spare_27_nand2_1/A _13172_
-disconnect spare_27_nand2_1/B
-connect spare_27_nand2_1/B _08523_
-connect spare_27_nand2_1/Y eco_credit1_take_link_n
+disconnect spare_25_nand2_1/A
+connect spare_25_nand2_1/A _13172_
+disconnect spare_25_nand2_1/B
+connect spare_25_nand2_1/B _08523_
+connect spare_25_nand2_1/Y eco_credit1_take_link_n
 
 # granted[1] of link 1
-disconnect spare_25_inv_strong_0/A
-connect spare_25_inv_strong_0/A _04250_
-connect spare_25_inv_strong_0/Y eco_credit1_granted1
+disconnect spare_24_inv_1/A
+connect spare_24_inv_1/A _04250_
+connect spare_24_inv_1/Y eco_credit1_granted1
 
 # head_take & link_up & ~granted[1] of link 1
 disconnect spare_24_nor2_0/A
@@ -682,15 +684,15 @@ connect spare_24_nor2_0/B eco_credit1_granted1
 connect spare_24_nor2_0/Y eco_credit1_take_open
 
 # ~(head_take & link_up & tail_valid + granted < 2) of link 1
-disconnect spare_28_oai22_0/A1
-connect spare_28_oai22_0/A1 _00146_
-disconnect spare_28_oai22_0/A2
-connect spare_28_oai22_0/A2 _02430_
-disconnect spare_28_oai22_0/B1
-connect spare_28_oai22_0/B1 eco_credit1_take_open
-disconnect spare_28_oai22_0/B2
-connect spare_28_oai22_0/B2 eco_credit1_take_open
-connect spare_28_oai22_0/Y eco_credit1_freed_n
+disconnect spare_25_oai22_0/A1
+connect spare_25_oai22_0/A1 _00146_
+disconnect spare_25_oai22_0/A2
+connect spare_25_oai22_0/A2 _02430_
+disconnect spare_25_oai22_0/B1
+connect spare_25_oai22_0/B1 eco_credit1_take_open
+disconnect spare_25_oai22_0/B2
+connect spare_25_oai22_0/B2 eco_credit1_take_open
+connect spare_25_oai22_0/Y eco_credit1_freed_n
 
 # ~credit_next of link 1, the slot freed by head_take counted free
 disconnect spare_24_and2_0/A
@@ -700,31 +702,31 @@ connect spare_24_and2_0/B eco_credit1_freed_n
 connect spare_24_and2_0/Y eco_credit1_next_new_n
 
 # head_take of link 2 (the arbiter's grant)
-disconnect spare_26_inv_0/A
-connect spare_26_inv_0/A _12698_
-connect spare_26_inv_0/Y eco_credit2_take
+disconnect spare_25_inv_1/A
+connect spare_25_inv_1/A _12698_
+connect spare_25_inv_1/Y eco_credit2_take
 
 # ~granted[0] of link 2
-disconnect spare_27_inv_strong_0/A
-connect spare_27_inv_strong_0/A _12685_
-connect spare_27_inv_strong_0/Y eco_credit2_granted0_n
+disconnect spare_26_inv_1/A
+connect spare_26_inv_1/A _12685_
+connect spare_26_inv_1/Y eco_credit2_granted0_n
 
 # ~granted[1] of link 2
-disconnect spare_25_inv_1/A
-connect spare_25_inv_1/A _12687_
-connect spare_25_inv_1/Y eco_credit2_granted1_n
+disconnect spare_25_inv_0/A
+connect spare_25_inv_0/A _12687_
+connect spare_25_inv_0/Y eco_credit2_granted1_n
 
 # ~(head_take & link_up) of link 2
-disconnect spare_25_nand2_0/A
-connect spare_25_nand2_0/A eco_credit2_take
-disconnect spare_25_nand2_0/B
-connect spare_25_nand2_0/B net11577
-connect spare_25_nand2_0/Y eco_credit2_take_link_n
+disconnect spare_24_nand2_0/A
+connect spare_24_nand2_0/A eco_credit2_take
+disconnect spare_24_nand2_0/B
+connect spare_24_nand2_0/B net11577
+connect spare_24_nand2_0/Y eco_credit2_take_link_n
 
 # granted[1] of link 2
-disconnect spare_28_inv_1/A
-connect spare_28_inv_1/A eco_credit2_granted1_n
-connect spare_28_inv_1/Y eco_credit2_granted1
+disconnect spare_25_inv_strong_0/A
+connect spare_25_inv_strong_0/A eco_credit2_granted1_n
+connect spare_25_inv_strong_0/Y eco_credit2_granted1
 
 # head_take & link_up & ~granted[1] of link 2
 disconnect spare_26_nor2_1/A
@@ -734,20 +736,20 @@ connect spare_26_nor2_1/B eco_credit2_granted1
 connect spare_26_nor2_1/Y eco_credit2_take_open
 
 # ~(head_take & link_up & tail_valid + granted < 2) of link 2
-disconnect spare_25_oai22_0/A1
-connect spare_25_oai22_0/A1 _00140_
-disconnect spare_25_oai22_0/A2
-connect spare_25_oai22_0/A2 eco_credit2_granted0_n
-disconnect spare_25_oai22_0/B1
-connect spare_25_oai22_0/B1 eco_credit2_take_open
-disconnect spare_25_oai22_0/B2
-connect spare_25_oai22_0/B2 eco_credit2_take_open
-connect spare_25_oai22_0/Y eco_credit2_freed_n
+disconnect spare_28_oai22_0/A1
+connect spare_28_oai22_0/A1 _00140_
+disconnect spare_28_oai22_0/A2
+connect spare_28_oai22_0/A2 eco_credit2_granted0_n
+disconnect spare_28_oai22_0/B1
+connect spare_28_oai22_0/B1 eco_credit2_take_open
+disconnect spare_28_oai22_0/B2
+connect spare_28_oai22_0/B2 eco_credit2_take_open
+connect spare_28_oai22_0/Y eco_credit2_freed_n
 
 # ~credit_next of link 2 before the change
-disconnect spare_25_inv_0/A
-connect spare_25_inv_0/A _12684_
-connect spare_25_inv_0/Y eco_credit2_next_n
+disconnect spare_28_inv_0/A
+connect spare_28_inv_0/A _12684_
+connect spare_28_inv_0/Y eco_credit2_next_n
 
 # credit_next of link 2, the slot freed by head_take counted free
 disconnect spare_26_nand2_0/A
@@ -799,9 +801,9 @@ connect spare_26_oai22_0/B2 eco_credit3_take_open
 connect spare_26_oai22_0/Y eco_credit3_freed_n
 
 # ~credit_next of link 3 before the change
-disconnect spare_26_inv_1/A
-connect spare_26_inv_1/A _12114_
-connect spare_26_inv_1/Y eco_credit3_next_n
+disconnect spare_26_inv_0/A
+connect spare_26_inv_0/A _12114_
+connect spare_26_inv_0/Y eco_credit3_next_n
 
 # credit_next of link 3, the slot freed by head_take counted free
 disconnect spare_26_nand2_1/A
@@ -811,21 +813,21 @@ connect spare_26_nand2_1/B eco_credit3_freed_n
 connect spare_26_nand2_1/Y eco_credit3_next_new
 
 # head_valid & ~head_take of link 4
-disconnect spare_10_inv_1/A
-connect spare_10_inv_1/A _11637_
-connect spare_10_inv_1/Y eco_credit4_take_hold
+disconnect spare_10_inv_strong_0/A
+connect spare_10_inv_strong_0/A _11637_
+connect spare_10_inv_strong_0/Y eco_credit4_take_hold
 
 # ~head_valid of link 4
-disconnect spare_10_inv_strong_0/A
-connect spare_10_inv_strong_0/A _11626_
-connect spare_10_inv_strong_0/Y eco_credit4_take_head_n
+disconnect spare_10_inv_1/A
+connect spare_10_inv_1/A _11626_
+connect spare_10_inv_1/Y eco_credit4_take_head_n
 
 # head_take of link 4
-disconnect spare_16_nor2_0/A
-connect spare_16_nor2_0/A eco_credit4_take_hold
-disconnect spare_16_nor2_0/B
-connect spare_16_nor2_0/B eco_credit4_take_head_n
-connect spare_16_nor2_0/Y eco_credit4_take
+disconnect spare_10_nor2_1/A
+connect spare_10_nor2_1/A eco_credit4_take_hold
+disconnect spare_10_nor2_1/B
+connect spare_10_nor2_1/B eco_credit4_take_head_n
+connect spare_10_nor2_1/Y eco_credit4_take
 
 # ~(head_take & link_up) of link 4
 disconnect spare_16_nand2_0/A
@@ -840,11 +842,11 @@ connect spare_16_inv_1/A _04252_
 connect spare_16_inv_1/Y eco_credit4_granted1
 
 # head_take & link_up & ~granted[1] of link 4
-disconnect spare_10_nor2_1/A
-connect spare_10_nor2_1/A eco_credit4_take_link_n
-disconnect spare_10_nor2_1/B
-connect spare_10_nor2_1/B eco_credit4_granted1
-connect spare_10_nor2_1/Y eco_credit4_take_open
+disconnect spare_5_nor2_1/A
+connect spare_5_nor2_1/A eco_credit4_take_link_n
+disconnect spare_5_nor2_1/B
+connect spare_5_nor2_1/B eco_credit4_granted1
+connect spare_5_nor2_1/Y eco_credit4_take_open
 
 # ~(head_take & link_up & tail_valid + granted < 2) of link 4
 disconnect spare_10_oai22_0/A1
@@ -865,16 +867,16 @@ connect spare_5_and2_0/B eco_credit4_freed_n
 connect spare_5_and2_0/Y eco_credit4_next_new_n
 
 # head_take of link 5 (the arbiter's grant)
-disconnect spare_5_inv_1/A
-connect spare_5_inv_1/A _11073_
-connect spare_5_inv_1/Y eco_credit5_take
+disconnect spare_4_inv_0/A
+connect spare_4_inv_0/A _11073_
+connect spare_4_inv_0/Y eco_credit5_take
 
 # ~(head_take & link_up) of link 5
-disconnect spare_4_nand2_0/A
-connect spare_4_nand2_0/A eco_credit5_take
-disconnect spare_4_nand2_0/B
-connect spare_4_nand2_0/B _08532_
-connect spare_4_nand2_0/Y eco_credit5_take_link_n
+disconnect spare_10_nand2_1/A
+connect spare_10_nand2_1/A eco_credit5_take
+disconnect spare_10_nand2_1/B
+connect spare_10_nand2_1/B _08532_
+connect spare_10_nand2_1/Y eco_credit5_take_link_n
 
 # granted[1] of link 5
 disconnect spare_5_inv_strong_0/A
@@ -949,31 +951,31 @@ connect spare_4_and2_0/B eco_credit6_freed_n
 connect spare_4_and2_0/Y eco_credit6_next_new_n
 
 # head_take of link 7 (the arbiter's grant)
-disconnect spare_4_inv_0/A
-connect spare_4_inv_0/A _09972_
-connect spare_4_inv_0/Y eco_credit7_take
+disconnect spare_3_inv_1/A
+connect spare_3_inv_1/A _09972_
+connect spare_3_inv_1/Y eco_credit7_take
 
 # ~tail_valid of link 7
-disconnect spare_3_inv_strong_0/A
-connect spare_3_inv_strong_0/A _09927_
-connect spare_3_inv_strong_0/Y eco_credit7_tail_n
+disconnect spare_3_inv_0/A
+connect spare_3_inv_0/A _09927_
+connect spare_3_inv_0/Y eco_credit7_tail_n
 
 # ~granted[0] of link 7
-disconnect spare_3_inv_1/A
-connect spare_3_inv_1/A _09928_
-connect spare_3_inv_1/Y eco_credit7_granted0_n
+disconnect spare_3_inv_strong_0/A
+connect spare_3_inv_strong_0/A _09928_
+connect spare_3_inv_strong_0/Y eco_credit7_granted0_n
 
 # ~granted[1] of link 7
-disconnect spare_3_inv_0/A
-connect spare_3_inv_0/A _09930_
-connect spare_3_inv_0/Y eco_credit7_granted1_n
+disconnect spare_5_inv_1/A
+connect spare_5_inv_1/A _09930_
+connect spare_5_inv_1/Y eco_credit7_granted1_n
 
 # ~(head_take & link_up) of link 7
-disconnect spare_5_nand2_0/A
-connect spare_5_nand2_0/A eco_credit7_take
-disconnect spare_5_nand2_0/B
-connect spare_5_nand2_0/B _08556_
-connect spare_5_nand2_0/Y eco_credit7_take_link_n
+disconnect spare_4_nand2_0/A
+connect spare_4_nand2_0/A eco_credit7_take
+disconnect spare_4_nand2_0/B
+connect spare_4_nand2_0/B _08556_
+connect spare_4_nand2_0/Y eco_credit7_take_link_n
 
 # granted[1] of link 7
 disconnect spare_5_inv_0/A

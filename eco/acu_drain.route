@@ -1,4 +1,4 @@
-# Where the route of eco/acu_drain.change on the base top starts: the held nets
+# Where the route of the change file of af120ff on the base top starts: the held nets
 # freed and the obstructions (M3, DEF units) in force after the fourth round of
 # run 49's route of the same change on the same base (record *Response link
 # credit*), in the form of the stage's route_state.txt (flow/metal_change.py

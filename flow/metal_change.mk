@@ -3,14 +3,15 @@
 # the level's own results are only read.
 acu_slice_change ?= eco/acu_slice_trial.change
 acu_change ?=
-metal_change_rounds := 4
+metal_change_rounds := 6
 # The top layer that a held neighbour's wiring may reach for the route step to
 # free it when the check finds it against a rerouted net. Release 1.2's change
 # touches M4 with its removed wiring and keeps V4 and above.
 acu_free_top ?= M4
 acu_slice_free_top ?=
-# freed nets and obstructions that the route starts from (route --start)
-acu_route_start ?= eco/acu_drain.route
+# freed nets and obstructions that the route starts from (route --start);
+# eco/acu_drain.route is the state of run 49's route of the change file of af120ff
+acu_route_start ?=
 acu_slice_route_start ?=
 # the record of the base databases that a change starts from
 metal_change_checksums ?= runs/run35.sha256
