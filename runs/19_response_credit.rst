@@ -402,5 +402,14 @@ that reads a tap with little slack belongs beside the tap's driver, or
 behind a spare buffer there, which leaves that net some 1 to 10 um longer
 instead of 15 to 40.
 
-Sign-off of run 50 (``signoff run signoff/acu_drain.toml --record``) was
-started at 17:52 UTC.
+Sign-off of run 50. ``signoff run signoff/acu_drain.toml --record`` was
+started at 17:52 UTC and stopped after 5 minutes, once ``slack`` had failed
+(35 of 36 items) as the stage's timing said it would; ``lock``, ``size``,
+``structure``, ``design``, ``parasitics``, ``electrical``, ``corners``,
+``equiv``, ``placement``, ``crossings`` and ``frozen`` had passed. Its
+``routing`` and ``drc`` checks were then run alone (``--only routing,drc``
+with their own output folder, 17:57 to 18:50 UTC): ``routing`` passed 5 of
+5 items and ``drc`` 3 of 3 (463 of 2,312 windows, as for the base). The
+route's way of clearing markers, with the 8 one-net markers that it passed,
+therefore left nothing that sign-off's rule checks find. A partial run
+signs nothing off.
