@@ -54,7 +54,8 @@ setup at SS, -44.9 ps in func mode where the base has +23.5 ps, on the
 response collector's own data path: three nets that the change taps
 (link 1's arbiter grant, link 5's `link_up`, and `bypass`) are rerouted
 15 to 40 um to the spares that read them (section Release 1.2, runs 37 to
-50). Hold and the other modes and corners are as in the base. The change
+50). Hold and the other modes and corners are as in the base. Sign-off's
+`routing` and `drc` checks, run alone on it, passed. The change
 therefore does not meet its timing, and release 1.2 has no commit yet.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
@@ -412,8 +413,10 @@ Open:
 - The route step passes markers of one rerouted net's own shapes (8 in run
   50, on three spare clusters' tie-low nets), on the evidence that the same
   check finds such markers on untouched nets of the signed-off base in the
-  same box and none in a smaller one. Sign-off's routing and DRC checks of a
-  change that carries such markers have not yet been read.
+  same box and none in a smaller one. Sign-off's `routing` (5 of 5) and
+  `drc` (3 of 3, on its sampled windows) checks, run alone on run 50's
+  change, passed; the full sign-off of a change with such markers has not
+  passed, since run 50 misses setup.
 - The router's check read from the DEF finds 173 markers (233 in run 50's
   76 tiles) between held nets alone in the change's tiles (mostly EOL keep-out and metal spacing) that
   sign-off's routing check of the base does not report. They lie between
