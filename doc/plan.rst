@@ -783,7 +783,11 @@ Nets
 Spares
   A gate takes the free spare of its kind nearest to the mean of its inputs'
   drivers and its loads, which are placed in turn, so the logic lies beside
-  the registers that it reads. The spares are 0.2 to 13.9 um from that point
+  the registers that it reads. A tapped net with less than 100 ps of setup
+  slack at SS in the base (the base's slack at the loads of each changed
+  net, ``eco/acu_drain_base_slack.txt``) weighs eight times in that mean, and
+  the gates that read one take their spares first, so that such a net stays
+  short and the new net carries the distance. The spares are 0.2 to 13.9 um from that point
   (6.7 um on average, the change file gives each).
 
 Layers

@@ -532,7 +532,8 @@ scratch folder.
 `acu_change=eco/NAME.change` (`eco/README.rst` gives the format). Before it
 edits, the stage checks the base against `runs/run35.sha256`. `python3
 eco/map_drain.py --netlist build/acu/6_final.v --def build/acu/6_final.def
---out eco/acu_drain.change` writes the change file again from a base top,
+--slack eco/acu_drain_base_slack.txt --out eco/acu_drain.change` writes the
+change file again from a base top,
 and `make top-change-picture` draws the changed west region. `signoff/acu_slice_trial.toml` signs the trial off with a frozen
 comparison against the slice's final database. `scripts/checksums write
 FILE` and `scripts/checksums check FILE` record and compare the checksums of
