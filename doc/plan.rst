@@ -787,8 +787,9 @@ Spares
   slack at SS in the base (the base's slack at the loads of each changed
   net, ``eco/acu_drain_base_slack.txt``) weighs eight times in that mean, and
   the gates that read one take their spares first, so that such a net stays
-  short and the new net carries the distance. The spares are 0.2 to 13.9 um from that point
-  (6.7 um on average, the change file gives each).
+  short and the new net carries the distance. The drain part's spares are 0.9 to 13.9 um from that
+  point (6.7 um on average) and the credit part's 0.1 to 22.8 um (7.3 um);
+  the change file gives each.
 
 Layers
   Every net that gains or loses a pin loses all its wiring, and in the
