@@ -9,9 +9,8 @@ metal_change_rounds := 6
 # touches M4 with its removed wiring and keeps V4 and above.
 acu_free_top ?= M4
 acu_slice_free_top ?=
-# freed nets and obstructions that the route starts from (route --start);
-# eco/acu_drain.route is the state of run 49's route of the change file of af120ff
-acu_route_start ?=
+# freed nets and obstructions that the route starts from (route --start)
+acu_route_start ?= eco/acu_drain.route
 acu_slice_route_start ?=
 # the record of the base databases that a change starts from
 metal_change_checksums ?= runs/run35.sha256

@@ -413,3 +413,59 @@ with their own output folder, 17:57 to 18:50 UTC): ``routing`` passed 5 of
 route's way of clearing markers, with the 8 one-net markers that it passed,
 therefore left nothing that sign-off's rule checks find. A partial run
 signs nothing off.
+
+Run 51: the change mapped with the taps' slack
+----------------------------------------------
+
+``eco/map_drain.py --slack eco/acu_drain_base_slack.txt`` (da3bbda) reads
+the base's setup slack at SS at the loads of every changed net (run 50's
+stage, func SS base session) and weighs the driver of each tap under
+100 ps eight times in the mean that places a gate; those gates take their
+spares first. Six taps are critical: ``_08532_``, ``_09972_``, ``_11637_``,
+``_12698_``, ``_13172_`` and ``net10341``. The spares that read them now lie
+1.5 to 10.2 um from their drivers (run 50: 6.5 to 36.8 um). The simulation
+check of every link passed.
+
+``make -k -j4 THREADS=8 top-metal-change top_change_dir=build/acu_change51``,
+17:59 to 19:46 UTC, from no route state with six rounds allowed: the router
+left one short in round 1 (``_02879_``, freed, as in runs 47 to 49); after
+lengthening, rounds 2 to 4 left 11, 2 and 0 markers between rerouted and
+held nets, with 9 nets freed and 5 obstructions; 12 one-net markers were
+listed and passed. The route took 6,014 s with a peak of 19.5 GB, beside
+the sign-off checks of run 50. The comparison passed, and V4 to M7 are kept.
+The state of its last round is now ``eco/acu_drain.route``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - slack (ps)
+     - base
+     - run 50
+     - run 51
+   * - func setup at SS
+     - +23.5
+     - -44.9
+     - **-4.2** (TNS -4.2)
+   * - func hold at FF; other modes and corners
+     - +10.6
+     - as the base
+     - as the base
+   * - at the loads of ``_11637_``, ``_13172_``, ``_08532_``
+     - +46.5, +38.8, +58.3
+     - +7.3, -44.9, -35.8
+     - -4.2, +19.6, +31.0
+   * - their wire (um)
+     - 0.6, 8.3, 1.8
+     - 8.3, 38.7, 40.6
+     - 7.7, 11.3, 7.3
+   * - worst new net of the credit logic
+     - 
+     - +106.5
+     - +56.8
+
+One endpoint is left, ``link[4].u_skid.head_data[88]`` from the collector's
+``room`` register, through ``_11637_`` (link 4's ``~head_valid & ~head_take``), which
+went from 0.6 to 7.7 um to an inverter 6.3 um from its driver. Not yet
+read: whether a spare nearer that driver is free, or the grant can be
+taken after its buffer. No sign-off of run 51 was run.

@@ -589,3 +589,12 @@ router's own count, and sign-off's where the line says so.
      - +10.6
      - router 0 and check 0 on rerouted nets after two rounds from ``eco/acu_drain.route``; V4 to M7 kept
      - ``make top-metal-change`` at af120ff; 230 nets rerouted; setup missed at SS through three tapped nets rerouted 15 to 40 um to their spares (record *Response link credit*)
+   * - 51
+     - top change
+     - final database, GDS, timing
+     - -4.2 (TNS -0.004; +23.5 in the base)
+     - -0.004
+     - +413.0
+     - +10.6
+     - router 0 and check 0 on rerouted nets after four rounds from no state; V4 to M7 kept
+     - ``make top-metal-change`` at da3bbda, change file mapped with the base's tap slack; 224 nets rerouted; setup missed at SS by 4.2 ps at the loads of ``_11637_`` (record *Response link credit*)

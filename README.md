@@ -55,8 +55,14 @@ response collector's own data path: three nets that the change taps
 (link 1's arbiter grant, link 5's `link_up`, and `bypass`) are rerouted
 15 to 40 um to the spares that read them (section Release 1.2, runs 37 to
 50). Hold and the other modes and corners are as in the base. Sign-off's
-`routing` and `drc` checks, run alone on it, passed. The change
-therefore does not meet its timing, and release 1.2 has no commit yet.
+`routing` and `drc` checks, run alone on it, passed. The change file is now
+mapped with the base's slack at each tap, so that a gate reading a tap with
+under 100 ps lies beside its driver. Run 51 made that change: routed clean
+in four rounds, compared equal outside its nets, V4 to M7 kept, and func
+setup at SS -4.2 ps at one endpoint (every other mode and corner as the
+base). The change still misses its timing, and release 1.2 has no commit
+yet. The figures in this paragraph are from runs 50 and 51 at af120ff and
+da3bbda.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -382,14 +388,16 @@ from a report, a review or a failing test; none has been made since.
 Open:
 
 - The response credit mend is not yet in a layout that meets timing. The
-  change file holds it (99 spares, 56 of them for the credit, 215 nets), and
-  run 50 made the change on run 46's top, routed and compared clean, but
-  func setup at SS is -44.9 ps (base +23.5 ps) through three tapped nets
-  rerouted 15 to 40 um to their spares (record *Response link credit*).
-  Still to do: map the gates that read taps with little slack next to
-  the taps' drivers, or run the top again from the patched RTL, then time
-  every mode and corner and run the change's sign-off
-  (`signoff/acu_drain.toml`). The mapping's step that takes a register's
+  change file holds it (99 spares, 56 of them for the credit, 215 nets).
+  Run 50 made it on run 46's top with func setup at SS of -44.9 ps (base
+  +23.5 ps), through three tapped nets rerouted 15 to 40 um to their
+  spares. Mapped again with the taps' slack, run 51 made it with -4.2 ps,
+  at the loads of `_11637_` (link 4's `~head_valid & ~head_take`), 7.7 um
+  of wire where the base has 0.6 um (record *Response link credit*). Still
+  to do: close those 4.2 ps (a spare nearer that driver, or the tap taken
+  elsewhere), or run the top again from the patched RTL; then the change's
+  sign-off (`signoff/acu_drain.toml`). The stage's timing sessions are the
+  only timing read on run 51. The mapping's step that takes a register's
   true output with an inverter has no test case of its own.
 - The changed top's full sign-off with the corner-spacing fix has not run to
   its end in one run. Sign-off's `routing` and `drc` checks, run alone,
