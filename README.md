@@ -413,11 +413,11 @@ Open:
   latency on the patched RTL), its hand-off, the README's targets table from
   the clean run's changed top, the picture of the changed west region, and
   the Releases row.
-- The route of the change with the response credit needed six rounds over
-  two runs (49 and 50), with 15 held nets freed and 6 obstructions, and
-  `eco/acu_drain.route` carries run 49's state into the next route. A change
-  file mapped again starts from no state, and four rounds may not be
-  enough for it.
+- The route of the change with the response credit needs several rounds:
+  six over runs 49 and 50 for af120ff's change file, and four in run 51 for
+  the current one (9 held nets freed, 5 obstructions, 6,014 s).
+  `eco/acu_drain.route` carries run 51's last state into the next route; a
+  change file mapped again starts from no state.
 - The route step passes markers of one rerouted net's own shapes (8 in run
   50, on three spare clusters' tie-low nets), on the evidence that the same
   check finds such markers on untouched nets of the signed-off base in the
