@@ -59,7 +59,7 @@ layers M2-M4
 #   net14128: ~tail_valid of link 3, in the fan-out of link 3's tail_valid (wired on M1-M2-M3-M4)
 #   _02844_: ~granted[0] of link 3, in the fan-out of link 3's granted[0] (wired on M1-M2-M3-M4)
 #   _12114_: credit_next of link 3, in the cone of link 3's credit register, at its driver (wired on M1-M2-M3)
-#   _11637_: ~head_valid & ~head_take of link 4, in the cones of link 4's head, tail and head data registers (wired on M1-M2-M3)
+#   _11637_: ~head_valid | head_take of link 4, in the cones of link 4's head, tail and head data registers (wired on M1-M2-M3)
 #   _11626_: head_valid of link 4, in the fan-out of link 4's head_valid (wired on M1-M2-M3)
 #   _08548_: link_up of link 4, in the cone of link 4's credit register (wired on M1-M2-M3)
 #   net14125: ~tail_valid of link 4, in the fan-out of link 4's tail_valid (wired on M1-M2-M3)
@@ -163,20 +163,18 @@ layers M2-M4
 #   spare_26_oai22_0 (6.4 um): ~(head_take & link_up & tail_valid + granted < 2) of link 3
 #   spare_26_inv_0 (5.5 um): ~credit_next of link 3 before the change
 #   spare_26_nand2_1 (6.1 um): credit_next of link 3, the slot freed by head_take counted free
-#   spare_10_inv_strong_0 (5.1 um): head_valid & ~head_take of link 4
-#   spare_10_inv_1 (7.6 um): ~head_valid of link 4
-#   spare_10_nor2_1 (6.4 um): head_take of link 4
-#   spare_16_nand2_0 (11.2 um): ~(head_take & link_up) of link 4
-#   spare_16_inv_1 (7.2 um): granted[1] of link 4
-#   spare_5_nor2_1 (7.0 um): head_take & link_up & ~granted[1] of link 4
-#   spare_10_oai22_0 (5.0 um): ~(head_take & link_up & tail_valid + granted < 2) of link 4
-#   spare_5_and2_0 (12.5 um): ~credit_next of link 4, the slot freed by head_take counted free
-#   spare_4_inv_0 (6.5 um): head_take of link 5 (the arbiter's grant)
-#   spare_10_nand2_1 (2.3 um): ~(head_take & link_up) of link 5
-#   spare_5_inv_strong_0 (6.9 um): granted[1] of link 5
-#   spare_10_nor2_0 (0.1 um): head_take & link_up & ~granted[1] of link 5
-#   spare_5_oai22_0 (8.3 um): ~(head_take & link_up & tail_valid + granted < 2) of link 5
-#   spare_10_and2_0 (6.4 um): ~credit_next of link 5, the slot freed by head_take counted free
+#   spare_10_and2_0 (5.2 um): head_take of link 4
+#   spare_16_nand2_0 (6.0 um): ~(head_take & link_up) of link 4
+#   spare_10_inv_1 (2.7 um): granted[1] of link 4
+#   spare_16_nor2_0 (5.5 um): head_take & link_up & ~granted[1] of link 4
+#   spare_10_oai22_0 (7.9 um): ~(head_take & link_up & tail_valid + granted < 2) of link 4
+#   spare_16_and2_0 (13.6 um): ~credit_next of link 4, the slot freed by head_take counted free
+#   spare_5_inv_strong_0 (15.8 um): head_take of link 5 (the arbiter's grant)
+#   spare_10_nand2_1 (2.5 um): ~(head_take & link_up) of link 5
+#   spare_10_inv_0 (6.0 um): granted[1] of link 5
+#   spare_10_nor2_1 (6.6 um): head_take & link_up & ~granted[1] of link 5
+#   spare_5_oai22_0 (13.2 um): ~(head_take & link_up & tail_valid + granted < 2) of link 5
+#   spare_5_and2_0 (6.9 um): ~credit_next of link 5, the slot freed by head_take counted free
 #   spare_4_inv_strong_0 (3.2 um): ~granted[0] of link 6
 #   spare_4_nand2_1 (5.2 um): ~(head_take & link_up) of link 6
 #   spare_4_inv_1 (5.3 um): granted[1] of link 6
@@ -186,10 +184,10 @@ layers M2-M4
 #   spare_3_inv_1 (10.4 um): head_take of link 7 (the arbiter's grant)
 #   spare_3_inv_0 (11.3 um): ~tail_valid of link 7
 #   spare_3_inv_strong_0 (5.8 um): ~granted[0] of link 7
-#   spare_5_inv_1 (18.3 um): ~granted[1] of link 7
+#   spare_4_inv_0 (6.5 um): ~granted[1] of link 7
 #   spare_4_nand2_0 (8.3 um): ~(head_take & link_up) of link 7
-#   spare_5_inv_0 (7.4 um): granted[1] of link 7
-#   spare_4_nor2_0 (5.0 um): head_take & link_up & ~granted[1] of link 7
+#   spare_5_inv_0 (7.5 um): granted[1] of link 7
+#   spare_4_nor2_0 (5.1 um): head_take & link_up & ~granted[1] of link 7
 #   spare_3_oai22_0 (5.8 um): ~(head_take & link_up & tail_valid + granted < 2) of link 7
 #   spare_3_and2_0 (9.2 um): ~credit_next of link 7, the slot freed by head_take counted free
 
@@ -264,8 +262,6 @@ new_net eco_credit3_take_open
 new_net eco_credit3_freed_n
 new_net eco_credit3_next_n
 new_net eco_credit3_next_new
-new_net eco_credit4_take_hold
-new_net eco_credit4_take_head_n
 new_net eco_credit4_take
 new_net eco_credit4_take_link_n
 new_net eco_credit4_granted1
@@ -812,22 +808,12 @@ disconnect spare_26_nand2_1/B
 connect spare_26_nand2_1/B eco_credit3_freed_n
 connect spare_26_nand2_1/Y eco_credit3_next_new
 
-# head_valid & ~head_take of link 4
-disconnect spare_10_inv_strong_0/A
-connect spare_10_inv_strong_0/A _11637_
-connect spare_10_inv_strong_0/Y eco_credit4_take_hold
-
-# ~head_valid of link 4
-disconnect spare_10_inv_1/A
-connect spare_10_inv_1/A _11626_
-connect spare_10_inv_1/Y eco_credit4_take_head_n
-
 # head_take of link 4
-disconnect spare_10_nor2_1/A
-connect spare_10_nor2_1/A eco_credit4_take_hold
-disconnect spare_10_nor2_1/B
-connect spare_10_nor2_1/B eco_credit4_take_head_n
-connect spare_10_nor2_1/Y eco_credit4_take
+disconnect spare_10_and2_0/A
+connect spare_10_and2_0/A _11637_
+disconnect spare_10_and2_0/B
+connect spare_10_and2_0/B _11626_
+connect spare_10_and2_0/Y eco_credit4_take
 
 # ~(head_take & link_up) of link 4
 disconnect spare_16_nand2_0/A
@@ -837,16 +823,16 @@ connect spare_16_nand2_0/B _08548_
 connect spare_16_nand2_0/Y eco_credit4_take_link_n
 
 # granted[1] of link 4
-disconnect spare_16_inv_1/A
-connect spare_16_inv_1/A _04252_
-connect spare_16_inv_1/Y eco_credit4_granted1
+disconnect spare_10_inv_1/A
+connect spare_10_inv_1/A _04252_
+connect spare_10_inv_1/Y eco_credit4_granted1
 
 # head_take & link_up & ~granted[1] of link 4
-disconnect spare_5_nor2_1/A
-connect spare_5_nor2_1/A eco_credit4_take_link_n
-disconnect spare_5_nor2_1/B
-connect spare_5_nor2_1/B eco_credit4_granted1
-connect spare_5_nor2_1/Y eco_credit4_take_open
+disconnect spare_16_nor2_0/A
+connect spare_16_nor2_0/A eco_credit4_take_link_n
+disconnect spare_16_nor2_0/B
+connect spare_16_nor2_0/B eco_credit4_granted1
+connect spare_16_nor2_0/Y eco_credit4_take_open
 
 # ~(head_take & link_up & tail_valid + granted < 2) of link 4
 disconnect spare_10_oai22_0/A1
@@ -860,16 +846,16 @@ connect spare_10_oai22_0/B2 eco_credit4_take_open
 connect spare_10_oai22_0/Y eco_credit4_freed_n
 
 # ~credit_next of link 4, the slot freed by head_take counted free
-disconnect spare_5_and2_0/A
-connect spare_5_and2_0/A _11631_
-disconnect spare_5_and2_0/B
-connect spare_5_and2_0/B eco_credit4_freed_n
-connect spare_5_and2_0/Y eco_credit4_next_new_n
+disconnect spare_16_and2_0/A
+connect spare_16_and2_0/A _11631_
+disconnect spare_16_and2_0/B
+connect spare_16_and2_0/B eco_credit4_freed_n
+connect spare_16_and2_0/Y eco_credit4_next_new_n
 
 # head_take of link 5 (the arbiter's grant)
-disconnect spare_4_inv_0/A
-connect spare_4_inv_0/A _11073_
-connect spare_4_inv_0/Y eco_credit5_take
+disconnect spare_5_inv_strong_0/A
+connect spare_5_inv_strong_0/A _11073_
+connect spare_5_inv_strong_0/Y eco_credit5_take
 
 # ~(head_take & link_up) of link 5
 disconnect spare_10_nand2_1/A
@@ -879,16 +865,16 @@ connect spare_10_nand2_1/B _08532_
 connect spare_10_nand2_1/Y eco_credit5_take_link_n
 
 # granted[1] of link 5
-disconnect spare_5_inv_strong_0/A
-connect spare_5_inv_strong_0/A _04255_
-connect spare_5_inv_strong_0/Y eco_credit5_granted1
+disconnect spare_10_inv_0/A
+connect spare_10_inv_0/A _04255_
+connect spare_10_inv_0/Y eco_credit5_granted1
 
 # head_take & link_up & ~granted[1] of link 5
-disconnect spare_10_nor2_0/A
-connect spare_10_nor2_0/A eco_credit5_take_link_n
-disconnect spare_10_nor2_0/B
-connect spare_10_nor2_0/B eco_credit5_granted1
-connect spare_10_nor2_0/Y eco_credit5_take_open
+disconnect spare_10_nor2_1/A
+connect spare_10_nor2_1/A eco_credit5_take_link_n
+disconnect spare_10_nor2_1/B
+connect spare_10_nor2_1/B eco_credit5_granted1
+connect spare_10_nor2_1/Y eco_credit5_take_open
 
 # ~(head_take & link_up & tail_valid + granted < 2) of link 5
 disconnect spare_5_oai22_0/A1
@@ -902,11 +888,11 @@ connect spare_5_oai22_0/B2 eco_credit5_take_open
 connect spare_5_oai22_0/Y eco_credit5_freed_n
 
 # ~credit_next of link 5, the slot freed by head_take counted free
-disconnect spare_10_and2_0/A
-connect spare_10_and2_0/A _11064_
-disconnect spare_10_and2_0/B
-connect spare_10_and2_0/B eco_credit5_freed_n
-connect spare_10_and2_0/Y eco_credit5_next_new_n
+disconnect spare_5_and2_0/A
+connect spare_5_and2_0/A _11064_
+disconnect spare_5_and2_0/B
+connect spare_5_and2_0/B eco_credit5_freed_n
+connect spare_5_and2_0/Y eco_credit5_next_new_n
 
 # ~granted[0] of link 6
 disconnect spare_4_inv_strong_0/A
@@ -966,9 +952,9 @@ connect spare_3_inv_strong_0/A _09928_
 connect spare_3_inv_strong_0/Y eco_credit7_granted0_n
 
 # ~granted[1] of link 7
-disconnect spare_5_inv_1/A
-connect spare_5_inv_1/A _09930_
-connect spare_5_inv_1/Y eco_credit7_granted1_n
+disconnect spare_4_inv_0/A
+connect spare_4_inv_0/A _09930_
+connect spare_4_inv_0/Y eco_credit7_granted1_n
 
 # ~(head_take & link_up) of link 7
 disconnect spare_4_nand2_0/A
