@@ -71,3 +71,40 @@ def test_slack_file_without_setup_lines_fails(tmp_path):
     path.write_text("base func SS hold net _13172_ loads 5 slack_ps 38.8\n")
     with pytest.raises(map_drain.MapError, match="no setup slack read"):
         map_drain.read_slack(path)
+
+
+def test_a_gate_that_reads_a_critical_tap_takes_no_strong_spare():
+    # the strong inverter is the nearer one, but its input would load the critical net twice as much
+    layout = Layout({"spare_1_inv_strong_0": (1.0, 0.0), "spare_2_inv_0": (3.0, 0.0)})
+    gates = [{"name": "hold", "kind": "inv", "inputs": ["take"], "loads": []}]
+    fixed = {"take": (0.0, 0.0)}
+    plain, _ = map_drain.assign_spares(layout, gates, fixed)
+    weighted, _ = map_drain.assign_spares(layout, gates, fixed, critical={"take"})
+    assert plain["hold"][0] == "spare_1_inv_strong_0"
+    assert weighted["hold"][0] == "spare_2_inv_0"
+
+
+def loop_design(looped):
+    """Two nand2 gates, a fed by the input x and by b; b fed by a if looped, else by the input y."""
+    design = map_drain.Design.__new__(map_drain.Design)
+    nand = compile("~(v['A'] & v['B'])", "NAND2x1", "eval")
+    design.functions = {("NAND2x1", "Y"): nand}
+    design.directions = {("NAND2x1", "A"): "input", ("NAND2x1", "B"): "input", ("NAND2x1", "Y"): "output"}
+    design.cells = {"g1": ("NAND2x1_ASAP7_75t_L", {"A": "x", "B": "b", "Y": "a"}),
+                    "g2": ("NAND2x1_ASAP7_75t_L", {"A": "a" if looped else "y", "B": "x", "Y": "b"})}
+    design.driver = {"a": ("g1", "Y"), "b": ("g2", "Y")}
+    design.preset = {}
+    design.reset_patterns(1)
+    return design
+
+
+def test_simulation_fails_on_a_combinational_loop():
+    with pytest.raises(map_drain.MapError, match="combinational loop"):
+        loop_design(looped=True).value("a")
+
+
+def test_simulation_evaluates_a_net_met_on_two_branches():
+    design = loop_design(looped=False)
+    x, y = design.value("x"), design.value("y")
+    b = ~(y & x) & map_drain.MASK
+    assert design.value("a") == ~(x & b) & map_drain.MASK
