@@ -754,13 +754,16 @@ Response link credit
      - per link: ``credit_next`` or its inverse, ``head_take`` (the
        arbiter's grant), ``link_up``, and the QN nets of ``tail_valid``,
        ``granted[0]`` and ``granted[1]`` (or their D nets, for a copy on a
-       spare flop), each found when the change file is written
+       spare flop), each found when the change file is written. Where the
+       grant has no net of its own wired on M4 or below (link 4), an AND2
+       forms ``head_take`` from ``head_valid`` and ``~head_valid |
+       head_take``, the inverse of the head register's hold term.
 
 The drain part of the change uses 43 spares in 16 of the 30 west-region
 clusters: 16 NOR2, 9 NAND2, 6 AND2, 2 OR2, 3 inverters, an AOI22, an OAI22
 and 5 flops. The credit part takes six spares a link, one more for each
 tap that the netlist holds only inverted, and a flop for each register that
-is copied, from the spares that the drain part leaves. The change file lists
+is copied, from the spares that the drain part leaves: 54 spares in all. The change file lists
 each spare with its distance.
 
 Nets
@@ -787,9 +790,10 @@ Spares
   slack at SS in the base (the base's slack at the loads of each changed
   net, ``eco/acu_drain_base_slack.txt``) weighs eight times in that mean, and
   the gates that read one take their spares first, so that such a net stays
-  short and the new net carries the distance. The drain part's spares are 0.9 to 13.9 um from that
-  point (6.7 um on average) and the credit part's 0.1 to 22.8 um (7.3 um);
-  the change file gives each.
+  short and the new net carries the distance. Such a gate takes no strong
+  spare: an INVx4's input (2.25 fF at SS) is twice an INVx2's. The drain
+  part's spares are 0.9 to 13.9 um from that point (6.7 um on average) and
+  the credit part's 0.4 to 22.8 um (7.4 um); the change file gives each.
 
 Layers
   Every net that gains or loses a pin loses all its wiring, and in the

@@ -465,7 +465,79 @@ The state of its last round is now ``eco/acu_drain.route``.
      - +56.8
 
 One endpoint is left, ``link[4].u_skid.head_data[88]`` from the collector's
-``room`` register, through ``_11637_`` (link 4's ``~head_valid & ~head_take``), which
-went from 0.6 to 7.7 um to an inverter 6.3 um from its driver. Not yet
-read: whether a spare nearer that driver is free, or the grant can be
-taken after its buffer. No sign-off of run 51 was run.
+``room`` register, through ``_11637_`` (link 4's ``~head_valid | head_take``), which
+went from 0.6 to 7.7 um to an inverter 6.3 um from its driver. No sign-off
+of run 51 was run.
+
+Run 52: one AND2 on link 4's hold term
+--------------------------------------
+
+The path of run 51's miss, read in an STA session on each database (func,
+SS, one corner loaded): ``_11637_`` is driven by ``_26813_``, an INVx1 that
+feeds a BUFx5 beside it (1.25 fF in the base). Run 51 hung on it the spare
+``spare_10_inv_strong_0``, an INVx4 with 2.25 fF of input, and 1.29 fF of
+wire, 4.69 fF in all: the INVx1 went from 43.7 to 83.4 ps and the BUFx5
+after it from 74.8 to 84.1 ps, 50.7 ps in all. The nets that carry the
+hold term in its own polarity (``_11636_`` and the BUFx6f copy
+``net10373``) run on M5, which the change keeps, and every other copy of
+``_11637_`` lies behind the BUFx5 and would give the credit logic 75 ps
+more. The spares nearest to the driver form cluster 10, 5.7 to 7.5 um away;
+its one spare buffer is also the nearest for link 5's critical tap.
+
+The mapping therefore changed in two ways (7595725). Where the grant has no
+net of its own, ``head_take`` is ``head_valid & (~head_valid | head_take)``:
+one AND2 (0.46 fF at its A pin) on ``_11637_`` and on ``head_valid``, where
+run 51 used an inverter on each and a NOR2. A gate that reads a critical
+tap takes no strong spare. The simulation of the changed netlist now stops
+on a combinational loop, which an early name clash in the new step made it
+run into without end. The change file has 97 spares (run 51: 99) and 213
+changed nets; the credit part's spares are 0.4 to 22.8 um from their
+points (7.4 um on average), and the drain part's are as before.
+
+``make -k -j4 THREADS=8 top-metal-change``, 23:35 to 01:56 UTC, from
+``eco/acu_drain.route`` (run 51's last state) with six rounds allowed. The
+router ended each round with 0 violations. After lengthening, the check
+left 4, 2, 2, 1 and 0 markers between rerouted and held nets in rounds 1
+to 5; 17 held nets were freed and 6 obstructions set; 12 one-net markers
+were listed and passed. The route took 8,000 s, with a peak of 22.5 GB in
+the first router session. The comparison passed with 230 nets rerouted,
+and V4, M5, V5, M6, V6 and M7 are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - slack (ps)
+     - base
+     - run 51
+     - run 52
+   * - func setup at SS
+     - +23.5
+     - -4.2
+     - **+15.3**
+   * - func hold at FF
+     - +10.6
+     - +10.6
+     - +10.6
+   * - shift setup at SS
+     - +412.9
+     - +413.0
+     - +413.0
+   * - at the loads of ``_11637_``, ``_13172_``, ``_08532_``
+     - +46.5, +38.8, +58.3
+     - -4.2, +19.6, +31.0
+     - +15.3, +17.9, +32.4
+   * - at the loads of ``_12698_``, ``net10341``, ``_09972_``
+     - +55.9, +75.2, +90.0
+     - +41.1, +45.2, +60.7
+     - +39.1, +46.4, +60.0
+   * - worst new net of the credit logic
+     - 
+     - +56.8
+     - +147.6
+
+The worst setup path at SS is still the one through ``_11637_``, now with
+15.3 ps. Sign-off's ``slack`` check, run alone with its own output folder
+(``--only lock,parasitics,corners,slack,electrical``), passed 36 of 36
+items: setup +15.3 ps, hold +10.6 ps; ``lock``, ``parasitics``,
+``corners`` and ``electrical`` passed too. A partial run signs nothing off.

@@ -598,3 +598,12 @@ router's own count, and sign-off's where the line says so.
      - +10.6
      - router 0 and check 0 on rerouted nets after four rounds from no state; V4 to M7 kept
      - ``make top-metal-change`` at da3bbda, change file mapped with the base's tap slack; 224 nets rerouted; setup missed at SS by 4.2 ps at the loads of ``_11637_`` (record *Response link credit*)
+   * - 52
+     - top change
+     - final database, GDS, timing
+     - +15.3 (+23.5 in the base)
+     - 0.0
+     - +413.0
+     - +10.6
+     - router 0 and check 0 on rerouted nets after five rounds from ``eco/acu_drain.route``; V4 to M7 kept
+     - ``make top-metal-change`` at 7595725, link 4's ``head_take`` on one AND2 and no strong spare behind a critical tap; 230 nets rerouted; sign-off's ``slack`` check alone passed 36 of 36 (record *Response link credit*)

@@ -19,10 +19,10 @@ drawn 2,000 pixels wide by `flow/picture.tcl` and `flow/picture.py` as
 is the routed slice of run 35, drawn 1,000 pixels tall by the same scripts,
 as `make slice-picture` draws it.
 
-![Release 1.2's change in the top's west region: the 43 spares in use in red, the unused ones in black](doc/images/acu_drain_west.png)
+![Release 1.2's change in the top's west region: the 97 spares in use in red, the unused ones in black](doc/images/acu_drain_west.png)
 
 The picture is the logic of the top's west region after the metal-only
-change of run 39 (x 0 to 160 um, y 115 to 205 um), drawn by `make
+change of run 52 (x 0 to 160 um, y 115 to 205 um), drawn by `make
 top-change-picture`. The spares that the change wires in are drawn in red
 and enlarged by 0.8 um so that they show, and the unused spares in black.
 
@@ -47,22 +47,20 @@ passed. The machine was replaced twice since run 42, and each time the
 build folders were lost. Run 46 built both levels again in a new folder:
 slice and top equal `runs/run35.sha256` (3 of 3 same at each level), and
 the slice signed off again (SIGNOFF PASS, 28 passed, figures as recorded).
-Run 50 made the change on run 46's top: 230 nets rerouted on M1 to M4
-with 0 router violations and no check marker between a rerouted and a held
-net, every other net, cell and pin unchanged, and V4 to M7 kept. It misses
-setup at SS, -44.9 ps in func mode where the base has +23.5 ps, on the
-response collector's own data path: three nets that the change taps
-(link 1's arbiter grant, link 5's `link_up`, and `bypass`) are rerouted
-15 to 40 um to the spares that read them (section Release 1.2, runs 37 to
-50). Hold and the other modes and corners are as in the base. Sign-off's
-`routing` and `drc` checks, run alone on it, passed. The change file is now
-mapped with the base's slack at each tap, so that a gate reading a tap with
-under 100 ps lies beside its driver. Run 51 made that change: routed clean
-in four rounds, compared equal outside its nets, V4 to M7 kept, and func
-setup at SS -4.2 ps at one endpoint (every other mode and corner as the
-base). The change still misses its timing, and release 1.2 has no commit
-yet. The figures in this paragraph are from runs 50 and 51 at af120ff and
-da3bbda.
+Run 50 made the change on run 46's top and missed setup at SS by 44.9 ps,
+and run 51, with the spares that read a tap of little slack placed beside
+its driver, by 4.2 ps, at one endpoint behind link 4's tap `_11637_`, which
+a spare INVx4 loaded (section Release 1.2, runs 37 to 52). Run 52 made the
+change with link 4's `head_take` formed by one AND2 on that tap and no
+strong spare behind a critical tap: 230 nets rerouted on M1 to M4 in five
+rounds, 0 router violations and no check marker between a rerouted and a
+held net, every other net, cell and pin unchanged, and V4 to M7 kept. The
+stage's timing gives func setup at SS +15.3 ps (base +23.5 ps) and hold at
+FF +10.6 ps, as the base, with shift setup +413.0 ps; sign-off's `slack`
+check, run on its own, passed 36 of 36 items with the same +15.3 and +10.6
+ps. The change's full sign-off has not yet ended on run 52, so release 1.2
+has no commit yet. The figures in this paragraph are from runs 50 to 52 at
+af120ff, da3bbda and 7595725.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -104,10 +102,10 @@ The three misses are at the top, and their causes are in section Release
 | hand-off read-back | nine views pass; SDC within 0.001 ps of sign-off at every mode and corner | seven views pass; SDC within 0.001 ps at every mode, SS and FF | `make handoff` |
 | slice outline 52% at 1.2:1; top die 2:1 | core 113.184 x 136.080 um | 672.84 x 336.42 um | `signoff` |
 
-## Release 1.2, runs 37 to 50
+## Release 1.2, runs 37 to 52
 
 Each figure here is from the named run and record *Release 1.2*, except
-runs 44 to 50 and the response credit mend, which are in record *Response
+runs 44 to 52 and the response credit mend, which are in record *Response
 link credit*. Runs 39 to 43 made the drain part of the change alone.
 
 Base top. Run 37 rebuilt the top from release 1.1's commit on run 36's
@@ -240,9 +238,36 @@ grant to `collect_data[65]`; the new credit logic is not on it, and its own
 worst net has +106.5 ps at SS. The mapping places each gate at the mean of
 its inputs' drivers and its loads, so a gate that reads a tap and also
 feeds a register far away lands between them and the tapped net carries
-the distance. Not yet tried: placing the gate that reads a tap with little
-slack beside the tap's driver, or behind a spare buffer there; else the
-top is run again from the patched RTL.
+the distance.
+
+Runs 51 and 52 (da3bbda, 7595725). The mapping now reads the base's setup
+slack at SS at the loads of each changed net (`--slack
+eco/acu_drain_base_slack.txt`); a gate that reads a tap under 100 ps is
+placed beside the tap's driver and takes its spare first. Run 51 routed
+clean in four rounds (6,014 s, 19.5 GB peak) and missed func setup at SS by
+4.2 ps at one endpoint, link 4's `head_data[88]`, behind `_11637_` (link
+4's `~head_valid | head_take`). That net is driven by an INVx1, and a spare
+INVx4 (2.25 fF at SS) 6.3 um away took the driver from 43.7 to 83.4 ps.
+From 7595725 such a gate takes no strong spare, and where the grant has no
+net of its own, `head_take` is one AND2 of `head_valid` and that net
+(0.46 fF) in place of two inverters and a NOR2. Run 52 routed clean in five
+rounds from `eco/acu_drain.route` (8,000 s, 22.5 GB peak; 213 changed and
+17 freed nets, 6 obstructions), the comparison passed, and V4 to M7 are
+kept.
+
+| slack (ps), run 52 | base | change |
+|---|---|---|
+| func setup at SS / at FF | +23.5 / +236.5 | +15.3 / +236.5 |
+| func hold at SS / at FF | +34.9 / +10.6 | +34.9 / +10.6 |
+| shift setup at SS / at FF | +412.9 / +591.0 | +413.0 / +591.0 |
+| shift hold at SS / at FF | +34.9 / +10.6 | +34.9 / +10.6 |
+| tapped nets `_11637_`, `_13172_`, `_08532_`, `_12698_`, `net10341`, `_09972_` | +46.5, +38.8, +58.3, +55.9, +75.2, +90.0 | +15.3, +17.9, +32.4, +39.1, +46.4, +60.0 |
+| worst new net of the credit logic | | +147.6 (run 51: +56.8) |
+
+Sign-off's `slack` check, run on its own on run 52 (`--only
+lock,parasitics,corners,slack,electrical` with its own output folder),
+passed 36 of 36 items with setup +15.3 ps and hold +10.6 ps, and the other
+four checks passed.
 
 The project's scripts on the changed top (run 39): flat timing func setup
 +2.5 ps at SS (the memory response input, as in release 1.1) and hold
@@ -387,18 +412,13 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The response credit mend is not yet in a layout that meets timing. The
-  change file holds it (99 spares, 56 of them for the credit, 215 nets).
-  Run 50 made it on run 46's top with func setup at SS of -44.9 ps (base
-  +23.5 ps), through three tapped nets rerouted 15 to 40 um to their
-  spares. Mapped again with the taps' slack, run 51 made it with -4.2 ps,
-  at the loads of `_11637_` (link 4's `~head_valid & ~head_take`), 7.7 um
-  of wire where the base has 0.6 um (record *Response link credit*). Still
-  to do: close those 4.2 ps (a spare nearer that driver, or the tap taken
-  elsewhere), or run the top again from the patched RTL; then the change's
-  sign-off (`signoff/acu_drain.toml`). The stage's timing sessions are the
-  only timing read on run 51. The mapping's step that takes a register's
-  true output with an inverter has no test case of its own.
+- The change's full sign-off on run 52 (`signoff run
+  signoff/acu_drain.toml --record`) has not ended in this record; its
+  `slack` check alone passed with func setup +15.3 ps at SS and hold
+  +10.6 ps at FF. The change file holds 97 spares (54 for the credit) and
+  213 nets. The mapping's steps that take a register's true output with an
+  inverter, and that form `head_take` with an AND2, have no test case of
+  their own.
 - The changed top's full sign-off with the corner-spacing fix has not run to
   its end in one run. Sign-off's `routing` and `drc` checks, run alone,
   passed on run 43's drain-only change.
@@ -414,10 +434,11 @@ Open:
   the clean run's changed top, the picture of the changed west region, and
   the Releases row.
 - The route of the change with the response credit needs several rounds:
-  six over runs 49 and 50 for af120ff's change file, and four in run 51 for
-  the current one (9 held nets freed, 5 obstructions, 6,014 s).
-  `eco/acu_drain.route` carries run 51's last state into the next route; a
-  change file mapped again starts from no state.
+  six over runs 49 and 50 for af120ff's change file, four in run 51 from no
+  state, and five in run 52 for the current one from
+  `eco/acu_drain.route` (run 51's last state; 17 held nets freed, 6
+  obstructions, 8,000 s). The route starts from that file, so that make
+  repeats run 52.
 - The route step passes markers of one rerouted net's own shapes (8 in run
   50, on three spare clusters' tie-low nets), on the evidence that the same
   check finds such markers on untouched nets of the signed-off base in the
