@@ -269,15 +269,16 @@ lock,parasitics,corners,slack,electrical` with its own output folder),
 passed 36 of 36 items with setup +15.3 ps and hold +10.6 ps, and the other
 four checks passed.
 
-The project's scripts on the changed top (run 39): flat timing func setup
+The project's scripts on run 52's changed top: flat timing func setup
 +2.5 ps at SS (the memory response input, as in release 1.1) and hold
-+10.6 ps at FF, shift setup +340.4 ps at SS; flat CORE_CLK 491.6 to
-575.6 ps and skew 83.9 ps at SS, 330.2 to 399.5 ps and 69.2 ps at FF, as
-in release 1.1; hold buffers 2.92% (the three spare inverters of the change
-are counted as hold buffers by the script's rule); SLVT 2.38% with the
-spares; no unknown control after reset on the patched RTL; latency 6 and 6
-edges. The scan chains traced from the changed netlist are 2,098 flops
-(chain 24) and 2,095 (chain 25), against 2,094 each in release 1.1.
++10.6 ps at FF, shift setup +340.4 ps at SS and +540.2 ps at FF; flat
+CORE_CLK 492.1 to 575.6 ps and skew 83.5 ps at SS, at most 399.9 ps and
+69.6 ps of skew at FF; schedule paths pass at SS and FF; hold buffers 2.95%
+(the script counts the change's spare inverters in use as hold buffers:
+23 of the 97 spares); SLVT 2.38% with the spares, 2.42% without. On the
+patched RTL, earlier in this release: no unknown control after reset, and
+latency 6 and 6 edges. Scan shift passed through all 27 chains (54,636
+flops; 950 spare flops on no chain, 6 of the top's 60 in use on chains).
 
 ## Release 1.1, run 35
 
