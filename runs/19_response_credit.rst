@@ -541,3 +541,30 @@ The worst setup path at SS is still the one through ``_11637_``, now with
 (``--only lock,parasitics,corners,slack,electrical``), passed 36 of 36
 items: setup +15.3 ps, hold +10.6 ps; ``lock``, ``parasitics``,
 ``corners`` and ``electrical`` passed too. A partial run signs nothing off.
+
+Excerpt of the stage's ``reports/timing.txt`` (change sessions)::
+
+   change func FF setup wns_ps 236.5 tns_ps 0.0
+   change func FF hold wns_ps 10.6 tns_ps 0.0
+   change func SS setup wns_ps 15.3 tns_ps 0.0
+   change func SS hold wns_ps 34.9 tns_ps 0.0
+   change shift FF setup wns_ps 591.0 tns_ps 0.0
+   change shift FF hold wns_ps 10.6 tns_ps 0.0
+   change shift SS setup wns_ps 413.0 tns_ps 0.0
+   change shift SS hold wns_ps 34.9 tns_ps 0.0
+   change func SS setup net _11637_ loads 3 slack_ps 15.3
+
+The project's scripts on the changed top, last line of each::
+
+   flat_timing PASS: acu func SS setup wns_ps 2.5 tns_ps 0.0, hold wns_ps 22.6 tns_ps 0.0 (8 copies of acu_slice)
+   flat_timing PASS: acu func FF setup wns_ps 178.6 tns_ps 0.0, hold wns_ps 10.6 tns_ps 0.0 (8 copies of acu_slice)
+   flat_timing PASS: acu shift SS setup wns_ps 340.4 tns_ps 0.0, hold wns_ps 22.6 tns_ps 0.0 (8 copies of acu_slice)
+   flat_timing PASS: acu shift FF setup wns_ps 540.2 tns_ps 0.0, hold wns_ps 10.6 tns_ps 0.0 (8 copies of acu_slice)
+   clock_schedule PASS: acu SS 0 groups within 15 ps of target
+   clock_schedule PASS: acu FF 0 groups, offsets judged at SS only
+   schedule_paths PASS: acu SS clock trees only, the named paths lie in acu_slice
+   schedule_paths PASS: acu FF clock trees only, the named paths lie in acu_slice
+   scan_shift PASS: chains 27 flops 54636, and 950 spare flops on no chain
+   hold_buffers PASS: acu hold_buffer_pct 2.95 (1633 hold buffers, 118.94 of 4037.57 um2 in 32543 standard cells, unused spares not included; 593 unused spare cell ...
+   vt_share PASS: acu slvt_pct 2.38 (789 SL of 33136 standard cells, 12250 L, 20097 R, judged with the 690 spares among them; without the 593 unused spares 2.42% ( ...
+
