@@ -540,7 +540,17 @@ The worst setup path at SS is still the one through ``_11637_``, now with
 15.3 ps. Sign-off's ``slack`` check, run alone with its own output folder
 (``--only lock,parasitics,corners,slack,electrical``), passed 36 of 36
 items: setup +15.3 ps, hold +10.6 ps; ``lock``, ``parasitics``,
-``corners`` and ``electrical`` passed too. A partial run signs nothing off.
+``corners`` and ``electrical`` passed too.
+
+Sign-off of run 52. ``signoff run signoff/acu_drain.toml --record``, 01:58
+to 02:43 UTC (44 min 35 s, 18.8 GB peak), ended in SIGNOFF PASS: 30 checks
+passed, and antenna, rebuilt, faults and record were not applicable. Among
+them ``slack`` 36 of 36, ``routing`` 5 of 5, ``drc`` 3 of 3, ``lvs`` 7 of
+7, ``frozen`` 9 of 9, ``equiv``, ``bench`` 24 of 24, ``gatesim`` 24 of 24,
+``mutants`` and ``coverage``, and the change's ``goals`` 10 of 10. Its
+figures, written to ``runs/signoff.csv``: setup +15.3 ps, hold +10.6 ps,
+408.36 mW, 22,879 synthesized cells, bench throughput 1000 per mille in
+6,881 cycles.
 
 Excerpt of the stage's ``reports/timing.txt`` (change sessions)::
 

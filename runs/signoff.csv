@@ -14,21 +14,21 @@ acu,setup_slack_ns,0.02345
 acu,synth_cells,22534
 acu,timed_endpoints,23888
 acu,wire_length_um,752568
-acu_drain,bench_cycles,6847
+acu_drain,bench_cycles,6881
 acu_drain,bench_throughput_permille,1000
 acu_drain,cell_area_um2,4106.7
 acu_drain,core_area_um2,225558
 acu_drain,die_area_um2,226357
 acu_drain,excepted_endpoints,308
 acu_drain,exceptions,10
-acu_drain,hold_slack_ns,0.010618
+acu_drain,hold_slack_ns,0.010622
 acu_drain,max_delays_ns,1
 acu_drain,period_ns,1.176
-acu_drain,power_mw,408.324
-acu_drain,setup_slack_ns,0.02345
-acu_drain,synth_cells,22476
-acu_drain,timed_endpoints,23908
-acu_drain,wire_length_um,753702
+acu_drain,power_mw,408.364
+acu_drain,setup_slack_ns,0.015319
+acu_drain,synth_cells,22879
+acu_drain,timed_endpoints,23912
+acu_drain,wire_length_um,754906
 acu_slice,bench_cycles,6847
 acu_slice,bench_throughput_permille,1000
 acu_slice,cell_area_um2,5784.56

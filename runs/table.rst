@@ -606,4 +606,4 @@ router's own count, and sign-off's where the line says so.
      - +413.0
      - +10.6
      - router 0 and check 0 on rerouted nets after five rounds from ``eco/acu_drain.route``; V4 to M7 kept
-     - ``make top-metal-change`` at 7595725, link 4's ``head_take`` on one AND2 and no strong spare behind a critical tap; 230 nets rerouted; sign-off's ``slack`` check alone passed 36 of 36 (record *Response link credit*)
+     - ``make top-metal-change`` at 7595725, link 4's ``head_take`` on one AND2 and no strong spare behind a critical tap; 230 nets rerouted; ``signoff run signoff/acu_drain.toml --record``: SIGNOFF PASS, 30 checks passed (record *Response link credit*)

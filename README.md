@@ -58,9 +58,12 @@ held net, every other net, cell and pin unchanged, and V4 to M7 kept. The
 stage's timing gives func setup at SS +15.3 ps (base +23.5 ps) and hold at
 FF +10.6 ps, as the base, with shift setup +413.0 ps; sign-off's `slack`
 check, run on its own, passed 36 of 36 items with the same +15.3 and +10.6
-ps. The change's full sign-off has not yet ended on run 52, so release 1.2
-has no commit yet. The figures in this paragraph are from runs 50 to 52 at
-af120ff, da3bbda and 7595725.
+ps, and the full `signoff run signoff/acu_drain.toml --record` on run 52
+ended in SIGNOFF PASS (30 checks passed, 44 min 35 s, 18.8 GB peak). The
+project's scripts on the changed top all pass. Release 1.2 has no commit
+yet: its clean run, release run and checksums are still to do. The figures
+in this paragraph are from runs 50 to 52 at af120ff, da3bbda and 7595725,
+with the sign-off and scripts of run 52 at 8792ac5.
 
 Release 1.1's run 35 is its clean run: `make -k -j4 THREADS=8 signoff` in a
 fresh clone of 1f40a78 with an empty build folder, the locked limits
@@ -266,8 +269,12 @@ kept.
 
 Sign-off's `slack` check, run on its own on run 52 (`--only
 lock,parasitics,corners,slack,electrical` with its own output folder),
-passed 36 of 36 items with setup +15.3 ps and hold +10.6 ps, and the other
-four checks passed.
+passed 36 of 36 items with setup +15.3 ps and hold +10.6 ps. The full
+`signoff run signoff/acu_drain.toml --record` on run 52, 01:58 to 02:43
+UTC, ended in SIGNOFF PASS: 30 checks passed (antenna, rebuilt, faults and
+record not applicable), with `drc` 3 of 3 and `routing` 5 of 5, the
+change's goals 10 of 10, and 15 figures written to `runs/signoff.csv`
+(setup +15.3 ps, hold +10.6 ps, 408.36 mW).
 
 The project's scripts on run 52's changed top: flat timing func setup
 +2.5 ps at SS (the memory response input, as in release 1.1) and hold
@@ -399,8 +406,11 @@ freeing of held nets at the router's own violations, its start from an
 earlier route's state, and the change file's new wiring on M2 to M4 (run
 50, which routed and compared the whole change clean), the scan shift of
 the changed netlist, the changed top's hand-off with its scan description
-and read-back (run 43), and the picture of the changed west region
-(`doc/images/acu_drain_west.png`).
+and read-back (run 43), the picture of the changed west region
+(`doc/images/acu_drain_west.png`), and run 52: the whole change, drain and
+response credit, on release 1.1's top with timing met at every mode and
+corner, SIGNOFF PASS on `signoff/acu_drain.toml`, and the project's scripts
+passing on the changed top.
 
 RTL changes after the freeze are made only as patches in `eco/`; `rtl/` is
 still release 1.1's.
@@ -413,26 +423,19 @@ from a report, a review or a failing test; none has been made since.
 
 Open:
 
-- The change's full sign-off on run 52 (`signoff run
-  signoff/acu_drain.toml --record`) has not ended in this record; its
-  `slack` check alone passed with func setup +15.3 ps at SS and hold
-  +10.6 ps at FF. The change file holds 97 spares (54 for the credit) and
-  213 nets. The mapping's steps that take a register's true output with an
+- The mapping's steps that take a register's true output with an
   inverter, and that form `head_take` with an AND2, have no test case of
-  their own.
-- The changed top's full sign-off with the corner-spacing fix has not run to
-  its end in one run. Sign-off's `routing` and `drc` checks, run alone,
-  passed on run 43's drain-only change.
+  their own; the simulation check of every link covers them only on the
+  top's netlist.
 - Release 1.2 is not yet made. Its clean run (`make -k -j4 THREADS=8
   signoff` from a fresh clone with an empty build folder) has not been
   made with the response credit mend; run 42, at 5f271dd, never ended (its
-  folder was lost with the machine). Still to do after the change's
-  sign-off: the clean run, `signoff run --release` on `acu_drain` with the
+  folder was lost with the machine). The change's sign-off passed on run 52.
+  Still to do: the clean run, `signoff run --release` on `acu_drain` with the
   lock compared, the checksums of release 1.2's results (`scripts/checksums
-  write FILE --with-change`), the project's scripts on the changed top
-  (flat timing, CORE_CLK tree, hold buffers, SLVT, scan shift, xcheck and
-  latency on the patched RTL), its hand-off, the README's targets table from
-  the clean run's changed top, the picture of the changed west region, and
+  write FILE --with-change`), the project's scripts again in the clean run
+  (they passed on run 52), the changed top's hand-off from run 52's
+  layout, the README's targets table from the clean run's changed top, and
   the Releases row.
 - The route of the change with the response credit needs several rounds:
   six over runs 49 and 50 for af120ff's change file, four in run 51 from no
